@@ -1,0 +1,18 @@
+// ============================================================================
+// clock_gate.v    Integrated clock gate wrapper
+// ============================================================================
+module clock_gate (
+    input  clk,
+    input  enable,
+    input  test_enable,
+    output gclk
+);
+
+    ICGx1_ASAP7_75t_R u_cell (
+        .CLK  (clk),
+        .ENA  (enable),
+        .SE   (test_enable),
+        .GCLK (gclk)
+    );
+
+endmodule

@@ -1,0 +1,40 @@
+# Counter bank partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000                      # twice the planned 23,000
+
+[limits]
+ir_drop_pct = 0.4                  # partition share of 2% per rail; the top holds 1.6
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power.macro_mw]
+fakeregfile_128x64 = 1.5
+
+[[timing.clock]]
+name = "fclk"
+modes = ["func"]
+period_ns = 1.2047
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = "refclk"
+modes = ["bypass"]
+period_ns = 6.4
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.036]
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.008, 0.036]
+
+[[goal]]
+figure = "bench_updates_per_cycle"
+min = 4.0
