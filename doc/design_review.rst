@@ -1,0 +1,123 @@
+.. ============================================================================
+.. design_review.rst    Review findings on the plan and their cover
+.. ============================================================================
+
+============================
+Kaersutite-IFI design review
+============================
+
+1 Result
+========
+
+The plan was reviewed before any design work by reviews that took only the
+requirements and the plan, and worked concrete cases through it. A second review
+of the plan added three cases on the link slice (S1 to S3). Each finding below
+was checked against the plan, which now carries its fix. Table 1 gives the
+failing case, its severity, the fix or the reason for none, and the test or run
+that covers it. Bench runs are named by their plusargs. A run marked open has
+not passed yet, and signoff/pending or the README lists it.
+
+.. list-table:: Table 1. Findings
+   :header-rows: 1
+   :widths: 5 9 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - R1
+     - serious
+     - Memory bank = class puts all class-0 RMWs (three a cell) in one bank, so cycles_per_cell is 12.
+     - Memory bank = destination[2:0] XOR class, entry = destination.
+     - ifi_tb test=single_class and test=single_destination print cycles_per_cell 4.0.
+   * - R2
+     - serious
+     - Even/odd pickers ignore the grant's and enqueue's banks, so about 3.5 updates per cycle and an idle odd picker.
+     - Eight 128-way pickers and a selector of two banks that skips the grant's and enqueue's banks. Two-entry enqueue  4 buffer.
+     - counter_bank_tb test=fixed_banks prints updates_per_cycle .0 and asserts that no pick is lost.
+   * - R3
+     - serious
+     - A picked VOQ stayed masked for four cycles, so a single VOQ got one request per four cycles.
+     - Same-cycle operations on one VOQ merge into one RMW, and a headroom count with picks in flight replaces the mask.
+     - ifi_tb test=single_voq prints cycles_per_cell 4.0. The Murphi model bank_pipeline checks counts against limits.
+   * - R4
+     - serious
+     - Timeslot table entries were never invalidated, so a 64-timeslot-old entry was read again at 50% load.
+     - Valid bit in each entry, cleared when the reader reads it.
+     - link_slice_tb test=half_load and ifi_tb test=half_load check no late count and no cell in an ungranted timeslot.
+   * - R5
+     - serious
+     - TM dequeue stalls past the timeslot lead leak or reuse staging slots.
+     - A slot is freed only after its own cell is sent. A late cell keeps its slot and is requested again on its plane.
+     - ifi_tb test=deq_backpressure checks every enqueued cell is sent exactly once with a correct CRC.
+   * - R6
+     - serious
+     - ref_rst_n alone stopped the core clock. rst_n alone dropped the spine to the reference with a runt pulse.
+     - PLL registers in the refclk domain. rst_n leaves the clock path alone. ref_rst_n moves the switch to refclk before the PLL is reset.
+     - ifi_tb test=ref_rst_alone and test=pll_switch, with an assertion on the core clock's high and low times.
+   * - R7
+     - serious
+     - A cell dequeued before rst_n arrives after it and goes out under a new grant for its slot.
+     - Tag epoch bit that toggles at each release of rst_n. Wrong-epoch cells are discarded and counted.
+     - ifi_tb test=rst_alone checks no cell goes out under another VOQ's grant.
+   * - R8
+     - serious
+     - Counters start at random values, and stale grants after rst_n wrap requested.
+     - The bank clears all entries after each release of rst_n, decrements saturate, and a grant on requested = 0 gets no dequeue.
+     - Four-state simulation from X; ifi_tb test=rst_alone with stale grants after the reset.
+   * - R9
+     - serious
+     - A handshake completes at the edge after reset assertion while the logic behind it is reset.
+     - Every ready, valid and ahb_hreadyout output is gated by the asynchronously asserted reset of its domain.
+     - Bench assertion on every port in all ifi_tb runs, and an access in the first cycle after each reset ends.
+   * - R10
+     - serious
+     - A top hub of 80 x 75 um makes a 104 um channel.
+     - The bank fills the centre column above the PLL site, and top logic sits in the channels.
+     - scripts/check_floorplan measures every channel.
+   * - R11
+     - serious
+     - The top could not hold two-entry skid stations and the port buffers in 11,000 cells.
+     - Single forward register stations. Port buffers counted in the top from the start.
+     - First synthesis and placement count the top's cells by group; ifi_tb test=workload keeps full rate through them.
+   * - R12
+     - minor
+     - An AHB counter read could hold ahb_hreadyout low for about 1,000 cycles.
+     - Indirect counter read with a done flag.
+     - ifi_tb test=ahb reads counters under sustained traffic.
+   * - R13
+     - minor
+     - The refclk domain's flops had no scan clock in shift.
+     - A scan mux puts them on scan_clk in shift mode.
+     - Scan shift simulation through every chain.
+   * - R14
+     - minor
+     - Lowering OUTSTANDING_LIMIT left stale eligibility.
+     - The limit is static, written only while requests are stopped. A write while REQ_EN = 1 is refused.
+     - ifi_tb test=ahb and counter_bank_tb test=limit change the limit between traffic phases.
+   * - R15
+     - minor
+     - The top took 1.5% of IR drop where its share over the bank reads about 1.7%.
+     - Top 1.6%, partitions 0.4%, still 2% per rail.
+     - IR drop at every level and their sum per rail.
+   * - R16
+     - none
+     - An 80 x 220 um slice places its cells at about 25% of the area beside the macros.
+     - None. Utilization counts cells, taps and macros over the core, as OpenROAD reports it.
+     - Utilization check at each level.
+   * - S1
+     - serious
+     - Late cells hold all 32 staging slots, so the slice refuses every grant and sends idle cells until rst_n.
+     - A grant whose VOQ has a staged late cell is accepted without a free slot and binds to that cell.
+     - link_slice_tb test=all_late and ifi_tb test=deq_backpressure make every slot late.
+   * - S2
+     - serious
+     - A grant reissued before its accept reaches the fabric is accepted twice, overwriting a table entry or sending a second cell in an unintended timeslot.
+     - A reissue keeps its timeslot until the fabric has the accept. The slice keeps a 64-bit map of taken timeslots and refuses a grant for a taken one.
+     - link_slice_tb test=reissue and ifi_tb test=reissue delay the accept's arrival at the fabric.
+   * - S3
+     - serious
+     - After rst_n alone the slice knows neither the fabric's timeslot nor a clean table, so old entries send new cells in slots they were not granted.
+     - The grant word carries the current timeslot, and the slice clears all 64 table entries and the taken map before it accepts.
+     - link_slice_tb test=reset and ifi_tb test=rst_alone pulse rst_n at a timeslot other than 0.

@@ -1,0 +1,398 @@
+.. ============================================================================
+.. specification.rst    Kaersutite-IFI design specification
+.. ============================================================================
+
+=====================================================
+Kaersutite-IFI ingress fabric interface specification
+=====================================================
+
+1 Design
+========
+
+Kaersutite-IFI is the ingress fabric interface subsystem of a line-card packet
+processor. It takes cells from the traffic manager (TM) and sprays them over four
+fabric planes, each reached by one 8-lane 53.125 Gb/s link. One subsystem is
+built per chip, on ASAP7, clocked at 830.08 MHz by its own fabric PLL.
+
+A cell is 256 bytes and crosses a 512-bit bus in four cycles, one cell time. Each
+of the four link slices sends one cell per cell time (425 Gb/s), so the subsystem
+carries 1.7 Tb/s. The fabric arbiters match requests to grants by
+request-grant-accept and reissue an unaccepted grant until it is accepted, as
+described in "FIRM: A Class of Distributed Scheduling Algorithms for High-speed
+ATM Switches with Multiple Input Queues", section III. The inputs hold one
+virtual output queue (VOQ) per destination and class, in the sense of "A study on
+scheduling algorithms for high-speed switching networks based on input-queuing",
+section 1.
+
+A cell's life is as follows.
+
+1. The TM enqueues the cell on its VOQ, and the counter bank counts it as queued.
+2. The bank's scheduler picks eligible VOQs, two per cycle, and counts each pick
+   as requested. The request router hands each request to a slice with a free
+   request slot, and the slice sends it to its plane in the TX control word.
+3. The plane's arbiter grants the VOQ a timeslot, and reissues the grant until
+   the slice accepts it. The slice accepts at most one grant per grant word,
+   allocates a staging slot, reports the accept to the fabric and passes it to
+   the grant router.
+4. The grant router updates the bank, which decrements both counts. When the bank
+   finds requested > 0, the top asks the TM to dequeue the cell into the slice's
+   staging slot.
+5. At the granted timeslot the slice reads the staged cell, appends CRC-32 and
+   sends it to its PCS.
+
+2 Levels and units
+==================
+
+The design has three levels. Four link slices and the counter bank are hardened
+partitions under the top level. Table 1 gives each level with its planned size
+and memories. Sizes are estimates that the first synthesis corrects.
+
+.. table:: Table 1. Levels
+
+   ============ ================== ============= ======================================
+   Level        Instances          Planned cells Memories
+   ============ ================== ============= ======================================
+   ifi_top      1                  11,000        fabric_pll (analog black box)
+   counter_bank u_bank             23,000        8 x fakeregfile_128x64 (1R1W)
+   link_slice   u_slice0..u_slice3 19,000 each   4 x fakeram7_64x256, 1 x fakeram7_64x28
+   ============ ================== ============= ======================================
+
+The total is about 110,000 cells as placed, of which about 53,000 are unique, and
+28 SRAM macros. The parameter VOQ_COUNT of counter_bank sizes its per-VOQ state.
+1,024 is planned and 512 to 1,024 is accepted. It is set once after the first
+synthesis, and the partitions are instantiated with no parameter override.
+
+Every partition port is registered inside the partition at its boundary, so the
+top carries only flop-to-flop wires of at most one cycle.
+
+2.1 Counter bank
+----------------
+
+A VOQ id is {destination[6:0], class[2:0]}, 10 bits wide on every port. The bank
+holds a 32-bit queued count and a 32-bit requested count for each VOQ in eight
+128x64 register files. The memory bank of a VOQ is destination[2:0] XOR class,
+and its entry is the destination, so that traffic on one class or to one
+destination still spreads over all eight memory banks.
+
+In every cycle the bank accepts one enqueue, one grant update, two request picks
+of its own scheduler and one counter read. All operations of one cycle on one VOQ
+merge into a single read-modify-write (RMW), since each changes one count by one.
+Where operations on different VOQs meet on one memory bank, the grant wins, then
+the requests, then the enqueue, then the counter read. An enqueue that loses
+waits in a two-entry buffer, so that enq_ready stays high at line rate.
+
+Each memory bank has a four-stage RMW pipeline: arbitrate and issue the read,
+read data, modify and forward, write. The register file returns old data when one
+entry is read and written in the same cycle, so forwarding covers the write stage
+as well as the modify stage, and back-to-back updates to one VOQ forward in one
+cycle. Decrements saturate at zero. A grant that finds requested = 0 is reported
+with ok = 0 and counted as an error.
+
+A VOQ is eligible while queued > requested and requested < OUTSTANDING_LIMIT.
+OUTSTANDING_LIMIT is a static register, written only while requests are stopped.
+A request carries min(queued - requested, 15), taken after its own increment, as
+its 4-bit depth. The scheduler has eight 128-way round-robin pickers, one per
+memory bank, and a selector that takes two memory banks per cycle in round-robin
+order, skipping the memory banks that the cycle's grant and enqueue hold. A small
+headroom count per VOQ, together with a count of the scheduler's own picks in
+flight, lets one VOQ be picked in consecutive cycles but never beyond its counts.
+
+After each release of rst_n the bank clears all entries, eight memory banks in
+parallel over 128 cycles. During the clear, enq_ready is low, no pick is made and
+no slice accepts a grant.
+
+2.2 Link slice
+--------------
+
+The slice receives one grant word per cell time. It holds the granted timeslot,
+the fabric's current timeslot and up to four grants, each a valid bit and a VOQ.
+The accept arbiter takes the first eligible grant at or after its pointer in
+destination order, and the pointer moves one past the accepted destination only.
+
+A grant is eligible when accepts are enabled, the timeslot table has been cleared
+since reset, its timeslot is not already taken, and a staging slot is free. A
+grant whose VOQ has a staged late cell is eligible without a free slot and binds
+to that cell. A slice with no eligible grant accepts nothing, and the fabric
+reissues.
+
+An accept allocates a staging slot, writes {valid, VOQ, slot} into the 64x28
+timeslot table at the granted timeslot, marks the timeslot as taken, goes out in
+the next TX control word and goes to the grant router. The reader clears the
+entry's valid bit and the taken mark when it reads the entry.
+
+The TX control word carries up to two requests and one accept. Requests wait in a
+four-entry queue, and at most two leave per cell time.
+
+The staging buffer holds 32 cells in four 64x256 single-port SRAMs. Beat b of a
+cell (512 bits) is held in SRAM pair b mod 2 at address {slot, b/2}. At line rate
+all four SRAMs are busy in every cycle, writes on one pair and reads on the other.
+A one-beat realignment register on the write side puts each beat on its pair's
+write cycle without lowering the TM bus rate.
+
+At each timeslot the reader takes the table entry and sends that cell if all four
+beats are staged. Otherwise the timeslot is idle and the cell is counted as late.
+A slot is freed only after its own cell has been sent. A late cell keeps its slot,
+and once its beats have arrived the slice requests its VOQ again on its own
+plane, with no new dequeue and no bank update. The next grant for that VOQ on that
+plane sends it.
+
+A TM cell tag is {epoch, slot}. The epoch toggles at each release of rst_n and is
+not cleared by rst_n, so a cell dequeued before a reset is discarded and counted
+when it arrives after it.
+
+The slice computes CRC-32 over the first 252 bytes of each cell and puts it in
+the last four, so that a cell stays four beats long. The TM leaves those four
+bytes zero.
+
+2.3 Top
+-------
+
+The top holds the AHB-Lite registers, the request and grant routing, the TM bus
+stations, the PLL and its controller, the clock switch and the scan clock muxes.
+
+The request router takes the bank's picks into a 16-entry queue and gives at most
+two requests per cycle to the slices in round-robin order, one per slice, skipping
+slices with no request credit. Each slice has four credits, returned as its
+requests leave in TX control words.
+
+The grant router takes up to four accepts in one cycle and passes one per cycle
+to the bank in arrival order. Every slice accepts at most once per cell time, so
+no accept waits more than three cycles. The bank's result goes to a 32-entry
+dequeue queue when ok = 1, and from there to the TM's dequeue port. When ok = 0
+the slice is told to give up the slot, and the timeslot goes out idle. Slices
+stop accepting while the dequeue queue holds 16 or more entries.
+
+Each TM cell bus has one station in the north channel, a single forward register
+whose ready is the slice's registered ready or an empty station. Counter reads by
+AHB are indirect (select, then read a data register with a done flag), so
+ahb_hreadyout never waits on the bank.
+
+2.4 Latency budgets
+-------------------
+
+Two latencies are fixed and without contention: a grant at a slice's RX port to
+its accept at the TX port (9 cycles max) and a grant to the updated eligibility
+in the bank (11 cycles max). Table 2 gives both by stage. Neither path waits on
+any arbitration but the grant router's.
+
+.. table:: Table 2. Latency budgets, in cycles
+
+   ================================================ =================== ===================
+   Stage                                            Grant to TX accept  Grant to eligibility
+   ================================================ =================== ===================
+   Slice RX port register, decode                   2                   2
+   Accept arbiter and register                      1                   1
+   TX control format and TX port register           2
+   Slice output register, grant router (wait 0..3)                      1 + 3
+   Bank input register, read issue, read data                           3
+   Modify, write and eligibility register                               1
+   Total (limit)                                    5 (9)               11 (11)
+   ================================================ =================== ===================
+
+The eligibility path has no spare cycle, so the grant router sits within one
+cycle's reach of every slice and of the bank, with no further station.
+
+3 Clocks, resets and modes
+==========================
+
+3.1 Clocks
+----------
+
+Everything functional runs on fclk, 830.08 MHz (1204.7 ps), which the PLL makes
+from the 156.25 MHz reference by 85/16 (5.3125). AHB-Lite runs on fclk. Table 3
+gives the clocks. The SDC names are fixed, and the SDC is written in ps.
+
+.. table:: Table 3. Clocks
+
+   ========= ================ ========= ===================
+   SDC clock Source           Period    Modes
+   ========= ================ ========= ===================
+   fclk      u_pll/clk_out    1204.7 ps func
+   refclk    port refclk      6400 ps   func, bypass
+   scan_clk  port scan_clk    10000 ps  shift
+   ========= ================ ========= ===================
+
+The PLL output drives a glitch-free clock switch between refclk and the PLL, then
+the scan clock mux, then the core clock root. The root feeds the top's trunk, the
+partitions' clk ports and the port fclk_out, which carries the core clock to the
+chip spine. The PCS and the TM are clocked from the spine at the same insertion
+delay, so port budgets count from the mean clock arrival at the registers. In the
+partitions every clock enters on port clk, under the name of the mode's clock.
+
+3.2 Resets
+----------
+
+There are two reset inputs, both active low with asynchronous assertion and
+synchronous release, each through its own synchronizer.
+
+- ref_rst_n resets the refclk domain, which holds the PLL controller with the PLL
+  select and divider registers. AHB writes reach these registers through a
+  handshake.
+- rst_n resets the fclk domain, which is all the rest. It leaves the clock path
+  alone.
+
+At power-on both resets are asserted together and the switch starts on refclk.
+Software selects the PLL once the synchronized lock status is set. A power-on
+reset, taken as both inputs asserted at once, also clears the epoch and the
+switch's gate flops. Every flop other than the synchronizers and the switch's
+gate flops resets synchronously, because ASAP7's scan flops have no asynchronous
+reset. Every ready, valid and ahb_hreadyout output is gated by the asynchronously
+asserted reset of its domain, so no port accepts a transfer while the logic
+behind it is in reset.
+
+Table 4 states what each reset does alone.
+
+.. table:: Table 4. A reset of one domain alone
+
+   ========== ==================================================================================
+   Reset      Effect
+   ========== ==================================================================================
+   rst_n      The fclk domain resets. The PLL, the switch, the PLL registers and the core clock
+              are untouched. Every ready and valid output and ahb_hreadyout fall at once. At
+              release the epoch toggles, the bank clears its counters over 128 cycles, each
+              slice clears its timeslot table over 64 cycles and learns the current timeslot
+              from the next grant word. Cells dequeued before the reset are discarded on arrival.
+   ref_rst_n  The controller first moves the switch to refclk by its handshake, then holds the
+              PLL in reset. PLL_SEL reads 0 afterwards. The core clock and fclk_out never stop
+              or glitch, and traffic continues at the reference rate until software selects
+              the PLL again after lock.
+   ========== ==================================================================================
+
+3.3 Modes
+---------
+
+Table 5 gives the three modes. Case analysis sets the mode ports and the switch's
+select pin.
+
+.. table:: Table 5. Modes
+
+   ====== ========== ============ ============== =====================================
+   Mode   scan_mode  scan_enable  Switch select  Core clock
+   ====== ========== ============ ============== =====================================
+   func   0          0            PLL            fclk
+   bypass 0          0            refclk         refclk
+   shift  1          1            (any)          scan_clk
+   ====== ========== ============ ============== =====================================
+
+In shift mode a second scan mux puts the refclk domain's flops on scan_clk, while
+the PLL's ref_clk pin stays on refclk.
+
+4 PLL
+=====
+
+The fabric PLL is a black box from the analog team, 22 x 22 um with its pins on
+its north side. Its own 0.7 V analog supply VDDA_PLL comes from a dedicated bump
+south of it and carries 5 mA (3.5 mW). It multiplies the 156.25 MHz reference by
+fb_div / ref_div (85/16). The divider inputs come from static registers, and lock
+is asynchronous. Its output also leaves by the south port fclk_out to the chip
+spine. A 4 um halo around it is kept free of cells, with no signal routing below
+M8 except for pin access on its north side. The project writes its LEF, its
+Liberty for the SS, TT and FF corners and its behavioral model.
+
+5 Floorplan
+===========
+
+The die is about 450 x 240 um, so about 2:1. Data flows north to south through
+each slice. The TM buses enter on the north edge, the PCS interfaces leave on the
+south edge with the PLL, the reference clock and its supply bump at the south
+centre, and AHB-Lite and scan are on the west edge.
+
+::
+
+    north edge: TM buses (one per slice), enqueue and dequeue (centre)
+    +--------+--------+----------+--------+--------+
+    | slice0 | slice1 |  bank    | slice2 | slice3 |
+    |  R0    |  R0    |          |  MY    |  MY    |
+    |        |        |          |        |        |
+    |        |        +----------+        |        |
+    |        |        |  [PLL]   |        |        |
+    +--------+--------+----------+--------+--------+
+    south edge: PCS0 PCS1 | refclk, PLL bump, fclk_out | PCS2 PCS3
+    west edge: AHB-Lite, resets, scan
+
+Table 6 gives the first region sizes. Utilization counts standard cells, taps and
+macros over the core area, as OpenROAD reports it.
+
+.. table:: Table 6. Regions
+
+   ============ ========== ============ ====================================================
+   Region       Size (um)  Utilization  Content
+   ============ ========== ============ ====================================================
+   link_slice   80 x 220   52%          SRAM column along one side, pins facing the logic,
+                                        64x28 in the south part
+   counter_bank 60 x 180   54%          register files in two columns on the west and east
+                                        edges, pins facing a central spine
+   PLL site     60 x 35                 PLL with its halo at the south edge, clock switch
+                                        and scan muxes beside it
+   Channels     12 wide at most         TM stations in the north channel, routers and AHB
+                                        registers beside the bank, PCS port buffers and
+                                        slice-to-router wires in the south channel
+   ============ ========== ============ ====================================================
+
+The partitions route on M1 to M6. The top routes signals on M1 to M7, and only M7
+crosses a partition. M8 and M9 carry power.
+
+6 Clock tree, power and budgets
+===============================
+
+6.1 Insertion delay and skew
+----------------------------
+
+The PLL output must reach every flop and SRAM clock pin within 590 ps, with at
+most 100 ps of skew, in all five partitions and the top. Table 7 derives the split.
+
+.. table:: Table 7. Insertion delay split
+
+   ========================================================= =========
+   Part                                                      Budget
+   ========================================================= =========
+   Top, from u_pll/clk_out to the partitions' clk pins       260 ps
+   Partition, from its clk pin to its flops and SRAMs        280 ps
+   Margin                                                    50 ps
+   Total (limit)                                             590 ps
+   ========================================================= =========
+
+Each partition keeps its own skew within 40 ps. The top balances its trunk to the
+partitions' measured latencies.
+
+6.2 Power and IR drop
+---------------------
+
+The rails are VDD and VSS at 0.7 V and VDDA_PLL at 0.7 V. Static IR drop is held
+to 2% per rail (14 mV), shared between the levels because their drops add: the
+top takes 1.6% (11.2 mV) and each partition 0.4% (2.8 mV). SRAM power is 3 mW per
+64x256, 1.5 mW per 128x64 and 0.8 mW per 64x28, so 12.8 mW per slice and 12 mW in
+the bank. Bumps are modelled as source points on the M9 straps under each bump,
+on a 50 um grid per rail. At most 32% of all cells are SLVT.
+
+6.3 Port budgets and uncertainty
+--------------------------------
+
+Table 8 gives the external delays and the time they leave inside the design at
+1204.7 ps with 36 ps of setup uncertainty.
+
+.. table:: Table 8. Port budgets
+
+   ============== ============== ==================
+   Interface      External delay Internal (setup)
+   ============== ============== ==================
+   PCS            480 ps         688.7 ps
+   TM             600 ps         568.7 ps
+   AHB-Lite       600 ps         568.7 ps
+   ============== ============== ==================
+
+Setup uncertainty is 36 ps, PLL jitter included, and hold uncertainty is 8 ps, on
+every clock. Setup is timed at SS (0.63 V, 100 C) with 5% on-chip variation and
+hold also at FF.
+
+7 Verification
+==============
+
+The request, grant and accept protocol and the bank's RMW pipeline are
+model-checked in Murphi (make model). A SystemVerilog reference model in
+model/ref holds the subsystem's rules for the testbenches. The top testbench is
+self-checking and written from this specification. Its sustained run prints
+FIGURE cycles_per_cell, the worst slice's mean cycles between cells (4.0 at line
+rate). Each partition has its own bench. The slice bench prints the same figure,
+and the bank bench prints FIGURE updates_per_cycle (4.0 at one enqueue, one grant
+and two requests per cycle to distinct memory banks).
