@@ -1,0 +1,102 @@
+// ============================================================================
+// bank_pick_selector.v    Two picks per cycle over eight memory banks
+// ============================================================================
+module bank_pick_selector (
+    input  wire            clk,
+    input  wire            rst_n,
+    input  wire            enable,
+    input  wire [7:0]      candidate_valid,
+    input  wire [7:0][6:0] candidate_entry,
+    input  wire            grant_valid,
+    input  wire [9:0]      grant_voq,
+    input  wire            enqueue_valid,
+    input  wire [9:0]      enqueue_voq,
+    input  wire [7:0]      sweep_waiting,
+    input  wire [6:0]      sweep_entry,
+    input  wire            read_waiting,
+    input  wire [9:0]      read_voq,
+    output wire [7:0]      taken,
+    output wire            first_valid,
+    output wire [2:0]      first_bank,
+    output wire            second_valid,
+    output wire [2:0]      second_bank
+);
+
+    // Banks at or after the round-robin pointer
+    reg [7:0] upper_q;
+
+    // ---------------------------------------------------------------------------
+    // Banks held by other operations
+    // ---------------------------------------------------------------------------
+    // A candidate on the VOQ of the grant, the enqueue, a waiting sweep or a
+    // waiting counter read merges into their RMW, so only a different VOQ in
+    // the same memory bank blocks it.
+    wire [2:0] grant_bank    = grant_voq[5:3] ^ grant_voq[2:0];
+    wire [6:0] grant_entry   = grant_voq[9:3];
+    wire [2:0] enqueue_bank  = enqueue_voq[5:3] ^ enqueue_voq[2:0];
+    wire [6:0] enqueue_entry = enqueue_voq[9:3];
+    wire [2:0] read_bank     = read_voq[5:3] ^ read_voq[2:0];
+    wire [6:0] read_entry    = read_voq[9:3];
+
+    wire [7:0] available;
+
+    genvar bank;
+    generate
+        for (bank = 0; bank < 8; bank = bank + 1) begin : hold
+            wire grant_blocks   = grant_valid & (grant_bank == bank) & (grant_entry != candidate_entry[bank]);
+            wire enqueue_blocks = enqueue_valid & (enqueue_bank == bank) & (enqueue_entry != candidate_entry[bank]);
+            wire sweep_blocks   = sweep_waiting[bank] & (sweep_entry != candidate_entry[bank]);
+            wire read_blocks    = read_waiting & (read_bank == bank) & (read_entry != candidate_entry[bank]);
+
+            assign available[bank] = enable & candidate_valid[bank] & !grant_blocks & !enqueue_blocks & !sweep_blocks & !read_blocks;
+        end
+    endgenerate
+
+    // ---------------------------------------------------------------------------
+    // First two in round-robin order
+    // ---------------------------------------------------------------------------
+    // Banks at or after the pointer come first, then the others, each in bank
+    // order.
+    wire [15:0] ordered = {available & ~upper_q, available & upper_q};
+    wire [15:0] first_ordered;
+    wire [15:0] second_ordered;
+
+    genvar place;
+    generate
+        for (place = 0; place < 16; place = place + 1) begin : order
+            if (place == 0) begin : lowest
+                assign first_ordered[place]  = ordered[place];
+                assign second_ordered[place] = 1'b0;
+            end else begin : higher
+                wire [place-1:0] below      = ordered[place-1:0];
+                wire [place-1:0] first_seen = first_ordered[place-1:0];
+
+                assign first_ordered[place]  = ordered[place] & ~|below;
+                assign second_ordered[place] = ordered[place] & |below & ~|(below & ~first_seen);
+            end
+        end
+    endgenerate
+
+    wire [7:0] first_hot  = first_ordered[7:0] | first_ordered[15:8];
+    wire [7:0] second_hot = second_ordered[7:0] | second_ordered[15:8];
+
+    assign taken        = first_hot | second_hot;
+    assign first_valid  = |first_hot;
+    assign second_valid = |second_hot;
+    assign first_bank   = {|first_hot[7:4], |(first_hot & 8'b11001100), |(first_hot & 8'b10101010)};
+    assign second_bank  = {|second_hot[7:4], |(second_hot & 8'b11001100), |(second_hot & 8'b10101010)};
+
+    // ---------------------------------------------------------------------------
+    // Pointer moves past the last bank taken
+    // ---------------------------------------------------------------------------
+    wire [2:0] last_bank = second_valid ? second_bank : first_bank;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            upper_q <= 8'hFF;
+        end else if (first_valid) begin
+            upper_q <= (last_bank == 3'd7) ? 8'hFF : (8'hFE << last_bank);
+        end
+    end
+
+endmodule

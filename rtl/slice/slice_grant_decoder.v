@@ -1,0 +1,121 @@
+// ============================================================================
+// slice_grant_decoder.v    Grant word decode and timeslot counter
+// ============================================================================
+module slice_grant_decoder (
+    input              clk,
+    input              rst_n,
+    input              word_valid,
+    input      [63:0]  word,
+    input              accept_enable,
+    input              clear_done,
+    input      [63:0]  taken,
+    input              free_any,
+    input      [31:0]  late_staged,
+    input      [319:0] slot_voq,
+    input      [6:0]   pointer,
+    output reg [5:0]   timeslot,
+    output reg [1:0]   phase,
+    output reg         timeslot_known,
+    output reg [3:0]   grant_eligible,
+    output reg [27:0]  grant_rank,
+    output reg [39:0]  grant_voq,
+    output reg [3:0]   grant_late,
+    output reg [19:0]  grant_late_slot,
+    output reg [5:0]   grant_timeslot
+);
+
+    // ------------------------------------------------------------------------
+    // Timeslot counter
+    // ------------------------------------------------------------------------
+
+    // The word reaches this stage one cycle after the RX port, in the second
+    // cycle of its timeslot, so the counter resumes at phase 2. The timeslot is
+    // learned once per reset and counted from then on.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            timeslot_known <= 1'b0;
+            phase          <= 2'd0;
+            timeslot       <= 6'd0;
+        end else if (word_valid && !timeslot_known) begin
+            timeslot_known <= 1'b1;
+            phase          <= 2'd2;
+            timeslot       <= word[55:50];
+        end else begin
+            phase <= phase + 2'd1;
+            if (phase == 2'd3) begin
+                timeslot <= timeslot + 6'd1;
+            end
+        end
+    end
+
+    // Grant words come once per cell time, in the first cycle
+    always @(posedge clk) begin
+        if (rst_n && timeslot_known && word_valid) begin
+            assert (phase == 2'd1);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Word checks
+    // ------------------------------------------------------------------------
+
+    wire [5:0] granted_timeslot = word[49:44];
+
+    // A grant for the current timeslot would be written after the reader has
+    // passed that entry, so it is refused along with taken timeslots.
+    wire accepting = word_valid
+                   & timeslot_known
+                   & clear_done
+                   & accept_enable
+                   & ~taken[granted_timeslot]
+                   & (granted_timeslot != timeslot);
+
+    // ------------------------------------------------------------------------
+    // Staged late cell match
+    // ------------------------------------------------------------------------
+
+    reg [3:0]  late_hit;
+    reg [19:0] late_hit_slot;
+    integer    g;
+    integer    s;
+
+    always @* begin
+        late_hit      = 4'b0000;
+        late_hit_slot = 20'd0;
+        for (g = 0; g < 4; g = g + 1) begin
+            for (s = 31; s >= 0; s = s - 1) begin
+                if (late_staged[s] && (slot_voq[10*s +: 10] == word[11*g +: 10])) begin
+                    late_hit[g]              = 1'b1;
+                    late_hit_slot[5*g +: 5]  = s[4:0];
+                end
+            end
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Decode register
+    // ------------------------------------------------------------------------
+
+    integer k;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            grant_eligible  <= 4'b0000;
+            grant_rank      <= 28'd0;
+            grant_voq       <= 40'd0;
+            grant_late      <= 4'b0000;
+            grant_late_slot <= 20'd0;
+            grant_timeslot  <= 6'd0;
+        end else begin
+            for (k = 0; k < 4; k = k + 1) begin
+                grant_eligible[k]     <= accepting & word[11*k + 10] & (free_any | late_hit[k]);
+                grant_rank[7*k +: 7]  <= word[11*k + 3 +: 7] - pointer;
+                grant_voq[10*k +: 10] <= word[11*k +: 10];
+            end
+            grant_late      <= late_hit;
+            grant_late_slot <= late_hit_slot;
+            grant_timeslot  <= granted_timeslot;
+        end
+    end
+
+endmodule

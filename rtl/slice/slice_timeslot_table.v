@@ -1,0 +1,120 @@
+// ============================================================================
+// slice_timeslot_table.v    Timeslot table port and taken map
+// ============================================================================
+module slice_timeslot_table (
+    input             clk,
+    input             rst_n,
+    input      [5:0]  timeslot,
+    input      [1:0]  phase,
+    input             timeslot_known,
+    input             accept_valid,
+    input      [9:0]  accept_voq,
+    input      [4:0]  accept_slot,
+    input      [5:0]  accept_timeslot,
+    output reg        table_ce,
+    output reg        table_we,
+    output reg [5:0]  table_addr,
+    output reg [27:0] table_wdata,
+    // Entry bits 11:0 are reserved and written zero
+    // verilator lint_off UNUSEDSIGNAL
+    input      [27:0] table_rdata,
+    // verilator lint_on UNUSEDSIGNAL
+    output reg        clear_done,
+    output            running,
+    output reg [63:0] taken,
+    output reg        entry_valid,
+    output reg [9:0]  entry_voq,
+    output reg [4:0]  entry_slot
+);
+
+    // ------------------------------------------------------------------------
+    // Clear after reset
+    // ------------------------------------------------------------------------
+
+    reg [5:0] clear_address;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            clear_done    <= 1'b0;
+            clear_address <= 6'd0;
+        end else if (!clear_done) begin
+            clear_address <= clear_address + 6'd1;
+            if (clear_address == 6'd63) begin
+                clear_done <= 1'b1;
+            end
+        end
+    end
+
+    assign running = clear_done & timeslot_known;
+
+    // ------------------------------------------------------------------------
+    // Port schedule
+    // ------------------------------------------------------------------------
+
+    // Phase 0 reads the current entry, phase 2 erases it and phase 3 takes
+    // the accept of this cell time, so the single port never sees two users.
+    wire read_entry  = running & (phase == 2'd0);
+    wire erase_entry = running & (phase == 2'd2);
+
+    always @* begin
+        table_ce    = 1'b0;
+        table_we    = 1'b0;
+        table_addr  = timeslot;
+        table_wdata = 28'd0;
+        if (!clear_done) begin
+            table_ce   = 1'b1;
+            table_we   = 1'b1;
+            table_addr = clear_address;
+        end else if (read_entry) begin
+            table_ce = 1'b1;
+        end else if (erase_entry) begin
+            table_ce = 1'b1;
+            table_we = 1'b1;
+        end else if (accept_valid) begin
+            table_ce    = 1'b1;
+            table_we    = 1'b1;
+            table_addr  = accept_timeslot;
+            table_wdata = {1'b1, accept_voq, accept_slot, 12'd0};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst_n && accept_valid) begin
+            assert (phase == 2'd3 && running);
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Entry register
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+            entry_voq   <= 10'd0;
+            entry_slot  <= 5'd0;
+        end else if (running && phase == 2'd1) begin
+            entry_valid <= table_rdata[27];
+            entry_voq   <= table_rdata[26:17];
+            entry_slot  <= table_rdata[16:12];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Taken map
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            taken <= 64'd0;
+        end else begin
+            if (read_entry) begin
+                taken[timeslot] <= 1'b0;
+            end
+            if (accept_valid) begin
+                taken[accept_timeslot] <= 1'b1;
+            end
+        end
+    end
+
+endmodule
