@@ -1,0 +1,162 @@
+# ============================================================================
+# Makefile    Synthesis, layout, checks and sign-off of every level
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+BUILD       := build
+LEVELS      := link_slice counter_bank ifi_top
+PARTITIONS  := link_slice counter_bank
+SIGNOFF     := signoff
+FLOW_HOME   ?= /opt/orfs/flow
+
+design_json = $(if $(filter ifi_top,$(1)),design.json,designs/$(1).json)
+
+.PHONY: all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+all: synth
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stage depends on a stamp that holds the hashes of its inputs and its
+# settings. The stamp is rewritten only when that text changes, so a stage
+# reruns on new content and never on a new date alone.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+FORCE:
+
+# ---------------------------------------------------------------------------
+# File lists
+# ---------------------------------------------------------------------------
+SIM_MODELS := views/macros/*.v views/pll/fabric_pll_model.v
+
+$(BUILD)/%/rtl.f: FORCE
+	@python3 scripts/design_files.py $(call design_json,$*) $@
+
+$(BUILD)/%/bench.f: FORCE
+	@python3 scripts/design_files.py $(call design_json,$*) $@ --bench --models $(wildcard $(SIM_MODELS))
+
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(call design_json,$(LEVEL))"))["bench"]["top"])')
+
+include tools/tools.mk
+-include model/murphi/model.mk
+
+# ---------------------------------------------------------------------------
+# Synthesis, equivalence and placement
+# ---------------------------------------------------------------------------
+synth: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+equiv: $(BUILD)/link_slice/equiv/pass
+place: $(BUILD)/link_slice/4_place.odb
+
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(BUILD)/$(level)/synth.v))
+$(foreach level,$(LEVELS),$(eval equiv-$(level): $(BUILD)/$(level)/equiv/pass))
+$(foreach level,$(LEVELS),$(eval place-$(level): $(BUILD)/$(level)/4_place.odb))
+
+# The placed netlist is the one proved against the RTL in CI
+$(BUILD)/link_slice/equiv/pass: $(BUILD)/link_slice/4_place.odb
+
+# ---------------------------------------------------------------------------
+# Layout to GDS
+# ---------------------------------------------------------------------------
+# Partitions are routed first. The top is floorplanned on their routed
+# abstracts and timing views, and its GDS takes in theirs.
+$(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.gds))
+$(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
+
+$(BUILD)/ifi_top/1_floorplan.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
+
+PLATFORM    := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
+               $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                   asap7sc7p5t_28_SL_1x_220121a.lef fakeram7_64x256.lef fakeram7_64x28.lef fakeregfile_128x64.lef) \
+               views/pll/fabric_pll.lef
+GDS_CELLS    = $(addprefix $(PLATFORM)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds \
+                   asap7sc7p5t_28_SL_220121a.gds)
+BLACK_BOXES := fakeram7_64x256 fakeram7_64x28 fakeregfile_128x64 fabric_pll
+
+GDS_LEFS_ifi_top    = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/$(level).lef)
+GDS_LAYOUTS_ifi_top = $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/final.gds)
+
+.SECONDEXPANSION:
+$(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_LAYOUTS_$$*)
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM)/KLayout/asap7.lyt -rd design=$(BUILD)/$*/final.def \
+	    -rd out=$@ -rd lefs="$(abspath $(GDS_LEFS) $(GDS_LEFS_$*))" \
+	    -rd layouts="$(GDS_CELLS) $(abspath $(GDS_LAYOUTS_$*))" -rd black_boxes="$(BLACK_BOXES)" \
+	    > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
+	@grep "^gds:" $(BUILD)/$*/logs/gds.log
+
+# Layout picture of the routed level, by the open tool
+picture-%: $(BUILD)/%/final.odb
+	LEVEL=$* BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM) STAGE=final QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
+	    || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Sign-off runs
+# ---------------------------------------------------------------------------
+# Quick checks of sources and benches, on every level. Mutants join a
+# level's list once its bench passes.
+CHECKS_link_slice   := lock,design,bench
+CHECKS_counter_bank := lock,design,bench,mutants
+CHECKS_ifi_top      := lock,design,bench
+
+# Early runs: the placed DEF where CI places the level, else the netlist
+EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
+EARLY_INPUT             = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
+
+check-%: FORCE
+	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
+
+early-%: FORCE
+	$(MAKE) --no-print-directory $(call EARLY_INPUT,$*)
+	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_INPUT,$*) -j $(THREADS) --out $(BUILD)/signoff/$*.early
+
+$(BUILD)/link_slice/4_place.def: $(BUILD)/link_slice/4_place.odb
+
+# Floorplan and scan rules on the placed slice
+FLOORPLAN_CHECK := scripts/check_floorplan.tcl
+
+floorplan-check-%: $(BUILD)/%/4_place.odb
+	$(call PNR_ENV,$*) $(PNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$*/logs/floorplan_check.log \
+	    $(FLOORPLAN_CHECK) > /dev/null 2>&1 || { tail -20 $(BUILD)/$*/logs/floorplan_check.log; exit 1; }
+
+# ---------------------------------------------------------------------------
+# Continuous integration
+# ---------------------------------------------------------------------------
+# Every step runs even when an earlier one fails, and the target fails if
+# any did.
+CI_STEPS := tools-present $(addprefix check-,$(LEVELS)) synth place equiv \
+            $(addprefix early-,$(LEVELS)) floorplan-check-link_slice
+
+ci:
+	$(MAKE) --no-print-directory -k ci-steps
+
+ci-steps: $(CI_STEPS)
+
+# ---------------------------------------------------------------------------
+# Model checking
+# ---------------------------------------------------------------------------
+ifeq ($(wildcard model/murphi/model.mk),)
+model:
+	@echo "model: model/murphi/model.mk is missing, so no model was checked"; exit 1
+endif
+
+# ---------------------------------------------------------------------------
+# Full sign-off
+# ---------------------------------------------------------------------------
+# Every level to GDS from a clean build, partitions first, then the whole
+# sign-off of each level.
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+	for level in $(PARTITIONS) ifi_top; do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
+	done; exit $${status:-0}
+
+clean:
+	rm -rf $(BUILD)/*
