@@ -1,0 +1,93 @@
+# ============================================================================
+# counter_bank.tcl    Counter bank layout settings by stage
+# ============================================================================
+
+set partitions {}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# The plan's 180 um grows to 188 um, so that in the top the channel between
+# the bank and the PLL keep-out below it is 11 um, within the 12 um limit.
+set core_height      188.0
+set core_margin      0.0
+set utilization      0.54
+set macro_halo       2.0
+
+# Buffers from placement repair, as a share of the cell area with scan
+# flops (3.2% in the first placed run), so that utilization is met as placed
+set repair_allowance 0.03
+
+# Register files in two columns, west mirrored and east unmirrored, so that
+# every pin faces the central spine
+set macro_columns {
+    left   {u_bank0* u_bank1* u_bank2* u_bank3*}  MY
+    right  {u_bank4* u_bank5* u_bank6* u_bank7*}  R0
+}
+
+# Pin sides: enqueue and dequeue results north toward the TM ports, the
+# routers and the AHB counter access west, on the side of the AHB ports,
+# clock and scan south
+set pin_sides {
+    top     {enq_* grant_done_*}
+    left    {req_ready req_valid* req0_* req1_* grant_valid grant_voq* grant_plane* grant_tag*
+             cnt_rd_* sched_enable outstanding_limit* clear_busy}
+    bottom  {clk rst_n scan_*}
+}
+# West pins stay off M6, whose grid straps shut in the pins that
+# landed on them (no access point for 13 pins in the first detailed route)
+set pin_layers_horizontal  {M4}
+set pin_layers_vertical    {M3 M5}
+set pin_min_tracks         2
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set grid_top_layer   M6
+set grid_pin_layer   M6
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains       4
+set scan_first_port   0
+set scan_exclude      {}
+set sync_first_stages {}
+
+# Port levels under which the last flop of every chain must be cleared
+set scan_reset_values {rst_n 0 scan_enable 0}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M6
+set place_density    0.64
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Clock wires are estimated as M5 and routed on M4 to M6, where the
+# platform's default of 51 ohm/um would overstate the tree by half
+set clock_wire_layer   M5
+set clock_route_layers M4-M6
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_masters     {fakeregfile_128x64}
+set memory_clock_pins  {rclk wclk}
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+
+# Shift runs on the one clock, so the functional repair covers its hold
+set clock_tree_result  5_cts
+
+# Hold is padded 10 ps beyond the 8 ps uncertainty, for the gap between
+# placement estimates and extraction
+set setup_margin       0
+set hold_margin        10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing sees a quarter less capacity on every layer, which leaves
+# the detailed router room for pin access and vias
+set route_adjustment   0.25

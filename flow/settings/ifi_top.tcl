@@ -1,0 +1,113 @@
+# ============================================================================
+# ifi_top.tcl    Top level layout settings by stage
+# ============================================================================
+
+set partitions {link_slice counter_bank}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Partitions stand in one row, west to east, with their tops aligned. The
+# east slices are mirrored so that every slice has its logic column and
+# router pins toward the bank.
+set partition_row {
+    {u_slice0  R0}
+    {u_slice1  R0}
+    {u_bank    R0}
+    {u_slice2  MY}
+    {u_slice3  MY}
+}
+set channel          10.0
+set channel_limit    12.0
+set core_margin      0.0
+set macro_halo       2.0
+
+# PLL at the south centre under the bank, its halo reaching the die edge
+set pll_instance     u_pll
+set pll_under        u_bank
+set pll_halo         4.0
+set pll_bottom       5.0
+
+# Pin sides: PCS south under each slice, TM north over each slice, clock
+# south and TM queue ports north over the bank, AHB, resets and scan west.
+# AHB and the resets take the south half of the west edge, nearest to the
+# AHB registers and the reset synchronizers beside the PLL, and scan the
+# north half.
+set pin_sides {}
+set pin_ranges {
+    left    0.0  0.5  {ahb_* rst_n ref_rst_n}
+    left    0.5  1.0  {scan_*}
+}
+set pin_spans {
+    bottom  u_slice0  {pcs0_*}
+    bottom  u_slice1  {pcs1_*}
+    bottom  u_slice2  {pcs2_*}
+    bottom  u_slice3  {pcs3_*}
+    bottom  u_bank    {refclk fclk_out}
+    top     u_slice0  {tm0_*}
+    top     u_slice1  {tm1_*}
+    top     u_slice2  {tm2_*}
+    top     u_slice3  {tm3_*}
+    top     u_bank    {tm_enq_* tm_deq_*}
+}
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5 M7}
+set pin_min_tracks         2
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+# Each rail has a bump every 50 um in both directions, modelled as source
+# points on the M9 straps under it
+set bump_pitch       50.0
+set grid_top_layer   M9
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains       4
+set scan_first_port   20
+
+# The clock switch's flops run on refclk and the PLL output, which no scan
+# mux reaches, so they stay out of the chains
+set scan_exclude      {u_clock_switch.*}
+set sync_first_stages {*stage1_q*}
+
+# Port levels under which the last flop of every chain must be cleared
+set scan_reset_values {rst_n 0 scan_mode 0 scan_enable 0}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M7
+set place_density    0.60
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Clock wires are estimated as M5 and routed on M4 to M7, where the
+# platform's default of 51 ohm/um would overstate the tree by half
+set clock_wire_layer   M5
+set clock_route_layers M4-M7
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_masters     {}
+set memory_clock_pins  {}
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+
+# The refclk domain's step into the core domain in the chains is timed only
+# in shift mode, so the tree's database gets a shift-mode hold repair
+set clock_tree_result  5_shift
+
+# Hold is padded 10 ps beyond the 8 ps uncertainty, for the gap between
+# placement estimates and extraction
+set setup_margin       0
+set hold_margin        10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing sees a quarter less capacity on every layer, which leaves
+# the detailed router room for pin access and vias
+set route_adjustment   0.25

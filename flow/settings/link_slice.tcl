@@ -1,0 +1,96 @@
+# ============================================================================
+# link_slice.tcl    Link slice layout settings by stage
+# ============================================================================
+
+set partitions {}
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+# Height stays at the plan's 220 um so that all partitions share one row in
+# the top. The width is set by the synthesized area and the utilization.
+set core_height      220.0
+set core_margin      0.0
+set utilization      0.52
+set macro_halo       2.0
+
+# Buffers from placement repair, as a share of the cell area with scan
+# flops (2.1% in the first placed run), so that utilization is met as placed
+set repair_allowance 0.02
+
+# SRAM column at the west edge, north to south in data-flow order, pins
+# mirrored to face the logic in the east
+set macro_column {
+    {u_stage0*  MY}
+    {u_stage1*  MY}
+    {u_stage2*  MY}
+    {u_stage3*  MY}
+    {u_table*   MY}
+}
+set macro_gap        1.08
+
+# Pin sides: TM north, PCS south, router, clock and scan east
+set pin_sides {
+    top     {cell_data* cell_tag* cell_valid cell_ready}
+    bottom  {tx_data* tx_valid tx_sop tx_ctrl* rx_ctrl*}
+    right   {clk rst_n scan_* epoch req_* accept_enable acc_* void_* ev_*}
+}
+
+# The slices are mirrored in the top, and M3 and M5 tracks cannot both stay
+# on grid under a mirror, so north and south pins use M5 alone, on every
+# track, as the SRAM column closes a third of those edges
+set pin_layers_horizontal  {M4 M6}
+set pin_layers_vertical    {M5}
+set pin_min_tracks         1
+
+# ---------------------------------------------------------------------------
+# Power grid
+# ---------------------------------------------------------------------------
+set grid_top_layer   M6
+set grid_pin_layer   M6
+
+# ---------------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------------
+set scan_chains       4
+set scan_first_port   0
+set scan_exclude      {}
+set sync_first_stages {}
+
+# Port levels under which the last flop of every chain must be cleared
+set scan_reset_values {rst_n 0 scan_enable 0}
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+set min_route_layer  M2
+set max_route_layer  M6
+set place_density    0.62
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+# Clock wires are estimated as M5 and routed on M4 to M6, where the
+# platform's default of 51 ohm/um would overstate the tree by half
+set clock_wire_layer   M5
+set clock_route_layers M4-M6
+set clock_root_buffer  BUFx12_ASAP7_75t_L
+set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set memory_masters     {fakeram7_64x256 fakeram7_64x28}
+set memory_clock_pins  {clk}
+set memory_clock_buffer BUFx12_ASAP7_75t_L
+
+# Shift runs on the one clock, so the functional repair covers its hold
+set clock_tree_result  5_cts
+
+# Hold is padded 10 ps beyond the 8 ps uncertainty, for the gap between
+# placement estimates and extraction
+set setup_margin       0
+set hold_margin        10
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+# Global routing sees a quarter less capacity on every layer, which leaves
+# the detailed router room for pin access and vias
+set route_adjustment   0.25
