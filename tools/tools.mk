@@ -147,3 +147,15 @@ $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl
 	        || { tail -20 $(BUILD)/$*/logs/abstract_$$corner.log; exit 1; }; \
 	done
 	@touch $@
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+# The simulator commands end in -f because each script appends its own file
+# list. The flat timing scripts run in the layout tool, which annotates the
+# partitions' boundary nets read by read_spef -path.
+XCHECK_SIM       = $(SIM) sim --top ifi_xcheck_tb --seed $(SIM_SEED) --threads $(THREADS) -f
+XCHECK_SIM_GATES = $(SIM) sim --top ifi_xcheck_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify -f
+SCAN_SIM         = $(SIM) sim --top scan_shift_tb --seed $(SIM_SEED) --threads $(THREADS) -nospecify -f
+FLAT_STA         = $(PNR) -exit -no_init -threads $(THREADS)
+
