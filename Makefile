@@ -149,6 +149,60 @@ model:
 endif
 
 # ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+# What the sign-off command does not measure: no unknown control output after
+# reset, scan shift through every chain, insertion delay and skew and timing
+# flat across both levels, the SLVT share, and the IR drop summed per rail.
+OWN_SIGNOFF := $(BUILD)/signoff
+FLAT_ENV     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIGNOFF_ROOT=$(OWN_SIGNOFF) \
+               FLAT_OUT=$(BUILD)/flat/$(1)/$(2) FLAT_MODE=$(1) CORNER=$(2)
+FINAL_NETLISTS = $(foreach level,ifi_top link_slice counter_bank,$(OWN_SIGNOFF)/$(level)/layout/final.v)
+OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top \
+                clock-tree flat-timing vt-share ir-sum
+
+.PHONY: own-checks xcheck xcheck-gates xcheck-final clock-tree flat-timing vt-share ir-sum
+
+own-checks:
+	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
+
+xcheck:
+	XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck.sh
+
+xcheck-gates: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
+	XCHECK_SIM_GATES='$(XCHECK_SIM_GATES)' scripts/xcheck.sh \
+	    $(BUILD)/ifi_top/synth.v $(BUILD)/link_slice/synth.v $(BUILD)/counter_bank/synth.v
+
+xcheck-final:
+	XCHECK_SIM_GATES='$(XCHECK_SIM_GATES)' XCHECK_WORK=$(BUILD)/xcheck/final scripts/xcheck.sh $(FINAL_NETLISTS)
+
+scan-shift-link_slice scan-shift-counter_bank: scan-shift-%:
+	SCAN_SIM='$(SCAN_SIM)' scripts/scan_shift.sh -l $* -c $(BUILD)/$*/scan_chains.txt $(OWN_SIGNOFF)/$*/layout/final.v
+
+# The partitions sit on scan_in[3:0] (u_bank) and [7:4] to [19:16] (u_slice0 to u_slice3)
+scan-shift-ifi_top:
+	SCAN_SIM='$(SCAN_SIM)' scripts/scan_shift.sh -l ifi_top -c $(BUILD)/ifi_top/scan_chains.txt \
+	    -c $(BUILD)/counter_bank/scan_chains.txt@0 -c $(BUILD)/link_slice/scan_chains.txt@4 \
+	    -c $(BUILD)/link_slice/scan_chains.txt@8 -c $(BUILD)/link_slice/scan_chains.txt@12 \
+	    -c $(BUILD)/link_slice/scan_chains.txt@16 $(FINAL_NETLISTS)
+
+clock-tree:
+	for mode in func bypass shift; do for corner in ss ff; do \
+	    $(call FLAT_ENV,$$mode,$$corner) $(FLAT_STA) scripts/clock_tree.tcl || status=1; \
+	done; done; exit $${status:-0}
+
+flat-timing:
+	for mode in func bypass shift; do for corner in ss tt ff; do \
+	    $(call FLAT_ENV,$$mode,$$corner) $(FLAT_STA) scripts/flat_timing.tcl || status=1; \
+	done; done; exit $${status:-0}
+
+vt-share:
+	python3 scripts/vt_share.py $(FINAL_NETLISTS)
+
+ir-sum:
+	python3 scripts/ir_sum.py --root $(OWN_SIGNOFF)
+
+# ---------------------------------------------------------------------------
 # Full sign-off
 # ---------------------------------------------------------------------------
 # Every level to GDS from a clean build, partitions first, then the whole
@@ -156,7 +210,9 @@ endif
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
 	for level in $(PARTITIONS) ifi_top; do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
-	done; exit $${status:-0}
+	done; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $${status:-0}
 
 clean:
 	rm -rf $(BUILD)/*
