@@ -49,7 +49,7 @@ interface and edge.
    ahb_hwdata           in    32
    ahb_hready           in    1
    ahb_hrdata           out   32
-   ahb_hreadyout        out   1     always high outside reset (zero wait states)
+   ahb_hreadyout        out   1     low in the first data-phase cycle of a read, else high outside reset
    ahb_hresp            out   1     always OKAY (0)
    rst_n                in    1     fclk domain reset, asynchronous assertion
    ref_rst_n            in    1     refclk domain reset, asynchronous assertion
@@ -68,9 +68,11 @@ north edge, and AHB-Lite, the resets and scan on the west edge.
 
 A transfer takes place on a valid/ready port in every cycle in which both are
 high at the clock edge. Valid, once high, holds its data until the transfer.
-Every ready and valid output and ahb_hreadyout is low from the moment its
-domain's reset is asserted, so no transfer completes while that reset is
-asserted, including at the first edge after assertion. After the release of rst_n
+Every ready and valid output and ahb_hreadyout is cut by the rst_n port itself,
+so no transfer completes while rst_n is asserted. The cut reaches the port within
+the reset's bound in the SDC, so a reset asserted at least one cycle before an
+edge also blocks the transfer at that edge. Each output opens again one cycle
+after the synchronized reset has released the logic behind it. After the release of rst_n
 the ports open in this order.
 
 .. table:: Table 2. Ports after the release of rst_n
@@ -154,7 +156,8 @@ gives its fields. Unused fields are zero.
 6 Registers
 ===========
 
-The AHB-Lite slave answers with zero wait states and OKAY. Registers are 32 bits
+The AHB-Lite slave answers writes with zero wait states and reads with one, so
+that ahb_hrdata leaves from a register. Every response is OKAY. Registers are 32 bits
 at word addresses. A read of an unmapped address returns 0 and a write to it is
 ignored. A read right after a write to the same register returns the written
 value. Table 5 gives the register map.

@@ -85,21 +85,31 @@ Each memory bank has a four-stage RMW pipeline: arbitrate and issue the read,
 read data, modify and forward, write. The register file returns old data when one
 entry is read and written in the same cycle, so forwarding covers the write stage
 as well as the modify stage, and back-to-back updates to one VOQ forward in one
-cycle. Decrements saturate at zero. A grant that finds requested = 0 is reported
-with ok = 0 and counted as an error.
+cycle. A grant that finds requested = 0 changes neither count, is reported with
+ok = 0 and is counted as an error. It can only follow a reset of rst_n alone, and
+leaving queued alone keeps the count of a cell that the TM enqueued after the
+reset. Queued never goes below zero, because requested never exceeds it.
 
 A VOQ is eligible while queued > requested and requested < OUTSTANDING_LIMIT.
 OUTSTANDING_LIMIT is a static register, written only while requests are stopped.
 A request carries min(queued - requested, 15), taken after its own increment, as
 its 4-bit depth. The scheduler has eight 128-way round-robin pickers, one per
 memory bank, and a selector that takes two memory banks per cycle in round-robin
-order, skipping the memory banks that the cycle's grant and enqueue hold. A small
-headroom count per VOQ, together with a count of the scheduler's own picks in
-flight, lets one VOQ be picked in consecutive cycles but never beyond its counts.
+order, skipping the memory banks that the cycle's grant and enqueue hold. A
+candidate on the same VOQ as that grant or enqueue is still taken, and merges into
+its RMW, because a single VOQ at line rate would otherwise never be picked. A
+small headroom count per VOQ, together with a count of the scheduler's own picks
+in flight, lets one VOQ be picked in consecutive cycles but never beyond its
+counts.
+
+A change of OUTSTANDING_LIMIT drops every VOQ's eligibility, and a sweep of about
+128 cycles passes every entry through its RMW pipeline again to set eligibility
+against the new limit, while picks go on for the entries already swept.
 
 After each release of rst_n the bank clears all entries, eight memory banks in
-parallel over 128 cycles. During the clear, enq_ready is low, no pick is made and
-no slice accepts a grant.
+parallel over VOQ_COUNT/8 cycles (128 at 1,024). During the clear, enq_ready is
+low, no pick is made and no slice accepts a grant. A grant still in flight from
+before the reset returns ok = 0 and changes nothing.
 
 2.2 Link slice
 --------------
@@ -190,7 +200,41 @@ any arbitration but the grant router's.
    ================================================ =================== ===================
 
 The eligibility path has no spare cycle, so the grant router sits within one
-cycle's reach of every slice and of the bank, with no further station.
+cycle's reach of every slice and of the bank, with no further station. The slice
+needs 4 cycles to the TX accept, one less than its budget, because its TX format
+register is also its port register.
+
+2.5 Latencies at the ports
+--------------------------
+
+Table 3 gives the fixed latencies that the testbenches check, counted at the
+ports of the level named. Cycle 4T is the cycle in which the grant word whose
+current timeslot is T is at the slice's RX port.
+
+.. table:: Table 3. Port latencies
+
+   ===================================================== =============================== ========
+   From                                                  To                              Cycles
+   ===================================================== =============================== ========
+   Grant word at the slice RX port (4C)                  accept in the TX control word   4
+   Grant word at the slice RX port (4C)                  acc_valid at the slice output   4
+   Cell of timeslot T                                    first beat at the slice TX port 4T+8
+   Last beat of a cell at the slice cell port            decision point of timeslot T    4T+1
+   grant_valid at the bank                               eligibility register written    3
+   grant_valid at the bank                               grant_done_valid                4
+   Enqueue accepted at the bank                          counted in a request's depth    4
+   Enqueue accepted at the bank, idle VOQ                first req_valid for it          8
+   req_ready high at the bank                            req_valid of the picks allowed  4
+   cnt_rd_valid at the bank                              cnt_rd_done                     5 min
+   Bank req_valid                                        slice req_valid                 2
+   Slice acc_valid                                       bank grant_valid                0 to 3
+   Bank grant_done with ok = 1                           tm_deq_valid                    1
+   ===================================================== =============================== ========
+
+A cell is sent in timeslot T if its last beat was taken at the slice's cell port
+by cycle 4T+1. Otherwise timeslot T is idle and the cell is late. The slice sends
+at most one TX control word per cell time, in cycles 4k, with the late cell's
+re-request in request field 0 ahead of the router's requests.
 
 3 Clocks, resets and modes
 ==========================
@@ -199,10 +243,10 @@ cycle's reach of every slice and of the bank, with no further station.
 ----------
 
 Everything functional runs on fclk, 830.08 MHz (1204.7 ps), which the PLL makes
-from the 156.25 MHz reference by 85/16 (5.3125). AHB-Lite runs on fclk. Table 3
+from the 156.25 MHz reference by 85/16 (5.3125). AHB-Lite runs on fclk. Table 4
 gives the clocks. The SDC names are fixed, and the SDC is written in ps.
 
-.. table:: Table 3. Clocks
+.. table:: Table 4. Clocks
 
    ========= ================ ========= ===================
    SDC clock Source           Period    Modes
@@ -240,9 +284,9 @@ reset. Every ready, valid and ahb_hreadyout output is gated by the asynchronousl
 asserted reset of its domain, so no port accepts a transfer while the logic
 behind it is in reset.
 
-Table 4 states what each reset does alone.
+Table 5 states what each reset does alone.
 
-.. table:: Table 4. A reset of one domain alone
+.. table:: Table 5. A reset of one domain alone
 
    ========== ==================================================================================
    Reset      Effect
@@ -261,10 +305,10 @@ Table 4 states what each reset does alone.
 3.3 Modes
 ---------
 
-Table 5 gives the three modes. Case analysis sets the mode ports and the switch's
+Table 6 gives the three modes. Case analysis sets the mode ports and the switch's
 select pin.
 
-.. table:: Table 5. Modes
+.. table:: Table 6. Modes
 
    ====== ========== ============ ============== =====================================
    Mode   scan_mode  scan_enable  Switch select  Core clock
@@ -310,10 +354,10 @@ centre, and AHB-Lite and scan are on the west edge.
     south edge: PCS0 PCS1 | refclk, PLL bump, fclk_out | PCS2 PCS3
     west edge: AHB-Lite, resets, scan
 
-Table 6 gives the first region sizes. Utilization counts standard cells, taps and
+Table 7 gives the first region sizes. Utilization counts standard cells, taps and
 macros over the core area, as OpenROAD reports it.
 
-.. table:: Table 6. Regions
+.. table:: Table 7. Regions
 
    ============ ========== ============ ====================================================
    Region       Size (um)  Utilization  Content
@@ -339,9 +383,9 @@ crosses a partition. M8 and M9 carry power.
 ----------------------------
 
 The PLL output must reach every flop and SRAM clock pin within 590 ps, with at
-most 100 ps of skew, in all five partitions and the top. Table 7 derives the split.
+most 100 ps of skew, in all five partitions and the top. Table 8 derives the split.
 
-.. table:: Table 7. Insertion delay split
+.. table:: Table 8. Insertion delay split
 
    ========================================================= =========
    Part                                                      Budget
@@ -368,10 +412,10 @@ on a 50 um grid per rail. At most 32% of all cells are SLVT.
 6.3 Port budgets and uncertainty
 --------------------------------
 
-Table 8 gives the external delays and the time they leave inside the design at
+Table 9 gives the external delays and the time they leave inside the design at
 1204.7 ps with 36 ps of setup uncertainty.
 
-.. table:: Table 8. Port budgets
+.. table:: Table 9. Port budgets
 
    ============== ============== ==================
    Interface      External delay Internal (setup)
@@ -388,11 +432,56 @@ hold also at FF.
 7 Verification
 ==============
 
+7.1 Protocol and pipeline models
+--------------------------------
+
 The request, grant and accept protocol and the bank's RMW pipeline are
-model-checked in Murphi (make model). A SystemVerilog reference model in
-model/ref holds the subsystem's rules for the testbenches. The top testbench is
-self-checking and written from this specification. Its sustained run prints
-FIGURE cycles_per_cell, the worst slice's mean cycles between cells (4.0 at line
-rate). Each partition has its own bench. The slice bench prints the same figure,
-and the bank bench prints FIGURE updates_per_cycle (4.0 at one enqueue, one grant
-and two requests per cycle to distinct memory banks).
+model-checked in Murphi (make model, outside CI). The protocol model holds the TM,
+the bank, two slices with FIRM arbiters that reissue until accepted, messages on
+links with delay, taken timeslots, staging slots, late cells with their
+re-requests, voids and rst_n with the epoch. Any message that a state does not
+expect is an error. The pipeline model holds two memory banks cycle by cycle with
+the counter memory, eligibility, headroom, picks in flight, the merge of one
+cycle's operations, forwarding, the enqueue buffer, the selector and the clear,
+against plain reference counters. Table 10 gives the rules that the models fixed.
+
+.. table:: Table 10. Rules fixed by the models
+
+   ==== ==============================================================================
+   Case Rule
+   ==== ==============================================================================
+   M1   A grant that finds requested = 0 changes neither count.
+   M2   Re-requests owed for late cells are counted per VOQ. A bind never cancels
+        one, and freeing a slot never drops one.
+   M3   After rst_n the slice accepts no grant until every timeslot that it could
+        have accepted before the reset has passed (48 timeslots after the first
+        grant word), since the fabric may still reissue those grants.
+   M4   Two releases of rst_n must be further apart than the TM's longest
+        dequeue-to-delivery time, because the epoch is one bit. The TM flushes the
+        cells it holds for the subsystem when rst_n is asserted.
+   M6   The modify stage forwards from three writes: the one in the write stage and
+        the two before it. A read misses the write of its own cycle (old data) and
+        the two writes that follow it.
+   ==== ==============================================================================
+
+The protocol model uses two timeslots, two staging slots and three cells. It
+leaves out the request router, the request depth and the two-request limit of the
+TX control word, CRC and beats, the dequeue queue, AHB and ref_rst_n, and fabric
+inputs other than one. That a grant or accept reaches its destination before its
+timeslot is assumed, not checked. The pipeline model uses two memory banks,
+two-bit counters and five enqueues, and leaves out the AHB counter read, the
+request depth, grant_done and its order, REQ_EN, req_ready, limit changes and the
+selector's round-robin. Liveness is checked on copies without reset, because a
+reset can flush a stuck cell. Every run ends within five minutes.
+
+7.2 Reference model and testbenches
+-----------------------------------
+
+A SystemVerilog reference model in model/ref holds the subsystem's rules for the
+testbenches: CRC-32, the counters and eligibility, the request depth, the accept
+order and the timeslot table. The top testbench is self-checking and written from
+this specification. Its sustained run prints FIGURE cycles_per_cell, the worst
+slice's mean cycles between cells (4.0 at line rate). Each partition has its own
+bench. The slice bench prints the same figure, and the bank bench prints FIGURE
+updates_per_cycle (4.0 at one enqueue, one grant and two requests per cycle to
+distinct memory banks).
