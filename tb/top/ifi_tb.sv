@@ -1,0 +1,2145 @@
+`timescale 1ns / 1ps
+// ============================================================================
+// ifi_tb.sv    Self-checking top-level testbench
+// ============================================================================
+
+module ifi_tb;
+  import ifi_ref_pkg::*;
+
+  `include "crc_vectors.svh"
+
+  // ---------------------------------------------------------------------------
+  // Documented latencies and limits
+  // ---------------------------------------------------------------------------
+  localparam int TX_OFFSET         = 8;    // first RX cycle of timeslot T to its first TX beat
+  localparam int ACCEPT_LATENCY    = 4;    // grant word to accept at the TX port, fixed
+  localparam int ACCEPT_LIMIT      = 9;    // the specification's bound on it
+  localparam int ELIGIBILITY_LIMIT = 11;   // grant to updated eligibility in the bank
+  // Eligibility update to the request at a TX port: pick 1, bank output 3,
+  // request router 2, slice queue to the next TX control word up to 6
+  localparam int PICK_TO_TX_MAX    = 12;
+  localparam int SYNC_EDGES        = 2;    // reset synchronizer release
+  localparam int OPEN_EDGES        = 4;    // gated outputs open after this many edges
+
+  // Inputs driven at edge n are first sampled by the design at edge n + 1,
+  // so a port cycle is one behind the bench's cycle count for driven words.
+  localparam int DRIVE_SKEW        = 1;
+
+  localparam int MAX_CELLS         = 1 << 16;
+  localparam int TRAFFIC_VOQS      = 512;  // both accepted VOQ_COUNT values hold these
+
+  // ---------------------------------------------------------------------------
+  // Register map
+  // ---------------------------------------------------------------------------
+  localparam logic [11:0] REG_ID            = 12'h000;
+  localparam logic [11:0] REG_CTRL          = 12'h004;
+  localparam logic [11:0] REG_LIMIT         = 12'h008;
+  localparam logic [11:0] REG_STATUS        = 12'h00C;
+  localparam logic [11:0] REG_PLL_CTRL      = 12'h010;
+  localparam logic [11:0] REG_PLL_DIV       = 12'h014;
+  localparam logic [11:0] REG_PLL_STATUS    = 12'h018;
+  localparam logic [11:0] REG_CNT_SEL       = 12'h020;
+  localparam logic [11:0] REG_CNT_STATUS    = 12'h024;
+  localparam logic [11:0] REG_CNT_QUEUED    = 12'h028;
+  localparam logic [11:0] REG_CNT_REQUESTED = 12'h02C;
+  localparam logic [11:0] REG_GRANT_ERRORS  = 12'h030;
+  localparam logic [11:0] REG_ENQ_DROPS     = 12'h034;
+  localparam logic [11:0] REG_CELLS_SENT    = 12'h040;
+  localparam logic [11:0] REG_LATE_CELLS    = 12'h044;
+  localparam logic [11:0] REG_DISCARDS      = 12'h048;
+
+  localparam logic [31:0] ID_VALUE          = 32'h1F1A_0001;
+  localparam logic [31:0] PLL_DIV_RESET     = {16'd0, 8'd85, 3'd0, 5'd16};
+
+  // ---------------------------------------------------------------------------
+  // Run settings
+  // ---------------------------------------------------------------------------
+  string       test_name;
+  real         period_ns;
+  int unsigned seed;
+  rng32        rng;
+
+  typedef enum int { PATTERN_UNIFORM, PATTERN_SINGLE_VOQ, PATTERN_SINGLE_CLASS,
+                     PATTERN_SINGLE_DEST, PATTERN_LIST } pattern_t;
+
+  pattern_t    voq_pattern;
+  int          pattern_voq;                  // single VOQ, class or destination
+  int          pattern_list [$];
+  bit          traffic_on;                   // the TM makes new cells
+  int          backlog_limit;                // cells made but not sent
+  bit [3:0]    grant_enable;
+  int          grants_per_word;
+  int          lead_new;
+  int          accept_delay;                 // cycles until the fabric sees an accept
+  int          reissue_interval;             // cycles between reissues of one word
+  bit          half_load;
+  bit          strict_pairing;               // every accept is followed by its dequeue and cell
+  int          delivery_delay [PLANES];
+  int          delivery_jitter;
+  bit          beat_gaps;
+  bit          deq_ready_force_low;
+  int          deq_ready_random;             // percent of cycles with tm_deq_ready low
+  bit          req_en_written;
+  int          limit_written;
+
+  // ---------------------------------------------------------------------------
+  // Clocks and resets
+  // ---------------------------------------------------------------------------
+  logic refclk    = 1'b0;
+  logic rst_n     = 1'b0;
+  logic ref_rst_n = 1'b0;
+  wire  fclk_out;
+
+  // ---------------------------------------------------------------------------
+  // Device under test
+  // ---------------------------------------------------------------------------
+  logic [63:0]  rx_ctrl       [PLANES];
+  logic [3:0]   rx_ctrl_valid;
+  wire  [511:0] tx_data       [PLANES];
+  wire  [3:0]   tx_valid;
+  wire  [3:0]   tx_sop;
+  wire  [63:0]  tx_ctrl       [PLANES];
+  wire  [3:0]   tx_ctrl_valid;
+
+  logic [511:0] cell_data     [PLANES];
+  logic [5:0]   cell_tag      [PLANES];
+  logic [3:0]   cell_valid;
+  wire  [3:0]   cell_ready;
+
+  logic [9:0]   tm_enq_voq    = '0;
+  logic         tm_enq_valid  = 1'b0;
+  wire          tm_enq_ready;
+  wire  [9:0]   tm_deq_voq;
+  wire  [1:0]   tm_deq_plane;
+  wire  [5:0]   tm_deq_tag;
+  wire          tm_deq_valid;
+  logic         tm_deq_ready  = 1'b0;
+
+  logic         ahb_hsel      = 1'b0;
+  logic [11:0]  ahb_haddr     = '0;
+  logic [1:0]   ahb_htrans    = 2'b00;
+  logic         ahb_hwrite    = 1'b0;
+  logic [2:0]   ahb_hsize     = 3'b010;
+  logic [2:0]   ahb_hburst    = 3'b000;
+  logic [3:0]   ahb_hprot     = 4'b0011;
+  logic [31:0]  ahb_hwdata    = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+
+  logic         scan_clk      = 1'b0;
+  wire  [23:0]  scan_out;
+
+  // Single slave: HREADY returns from the slave's own HREADYOUT
+  assign ahb_hready = ahb_hreadyout;
+
+  // Inputs reach the pins 100 ps after the edge that set them, so the
+  // design never samples them on that same edge, whatever the order in
+  // which a simulator wakes the processes on one clock edge.
+  localparam real INPUT_DELAY = 0.1;
+
+  wire  [63:0]  rx_ctrl_pin    [PLANES];
+  wire  [3:0]   rx_ctrl_valid_pin;
+  wire  [511:0] cell_data_pin  [PLANES];
+  wire  [5:0]   cell_tag_pin   [PLANES];
+  wire  [3:0]   cell_valid_pin;
+  wire  [9:0]   tm_enq_voq_pin;
+  wire          tm_enq_valid_pin;
+  wire          tm_deq_ready_pin;
+  wire          ahb_hsel_pin;
+  wire  [11:0]  ahb_haddr_pin;
+  wire  [1:0]   ahb_htrans_pin;
+  wire          ahb_hwrite_pin;
+  wire  [31:0]  ahb_hwdata_pin;
+
+  for (genvar p = 0; p < PLANES; p++) begin : g_pins
+    assign #(INPUT_DELAY) rx_ctrl_pin[p]   = rx_ctrl[p];
+    assign #(INPUT_DELAY) cell_data_pin[p] = cell_data[p];
+    assign #(INPUT_DELAY) cell_tag_pin[p]  = cell_tag[p];
+  end
+  assign #(INPUT_DELAY) rx_ctrl_valid_pin = rx_ctrl_valid;
+  assign #(INPUT_DELAY) cell_valid_pin    = cell_valid;
+  assign #(INPUT_DELAY) tm_enq_voq_pin    = tm_enq_voq;
+  assign #(INPUT_DELAY) tm_enq_valid_pin  = tm_enq_valid;
+  assign #(INPUT_DELAY) tm_deq_ready_pin  = tm_deq_ready;
+  assign #(INPUT_DELAY) ahb_hsel_pin      = ahb_hsel;
+  assign #(INPUT_DELAY) ahb_haddr_pin     = ahb_haddr;
+  assign #(INPUT_DELAY) ahb_htrans_pin    = ahb_htrans;
+  assign #(INPUT_DELAY) ahb_hwrite_pin    = ahb_hwrite;
+  assign #(INPUT_DELAY) ahb_hwdata_pin    = ahb_hwdata;
+
+  ifi_top dut (
+    .pcs0_tx_data       (tx_data[0]),
+    .pcs0_tx_valid      (tx_valid[0]),
+    .pcs0_tx_sop        (tx_sop[0]),
+    .pcs0_tx_ctrl       (tx_ctrl[0]),
+    .pcs0_tx_ctrl_valid (tx_ctrl_valid[0]),
+    .pcs1_tx_data       (tx_data[1]),
+    .pcs1_tx_valid      (tx_valid[1]),
+    .pcs1_tx_sop        (tx_sop[1]),
+    .pcs1_tx_ctrl       (tx_ctrl[1]),
+    .pcs1_tx_ctrl_valid (tx_ctrl_valid[1]),
+    .pcs2_tx_data       (tx_data[2]),
+    .pcs2_tx_valid      (tx_valid[2]),
+    .pcs2_tx_sop        (tx_sop[2]),
+    .pcs2_tx_ctrl       (tx_ctrl[2]),
+    .pcs2_tx_ctrl_valid (tx_ctrl_valid[2]),
+    .pcs3_tx_data       (tx_data[3]),
+    .pcs3_tx_valid      (tx_valid[3]),
+    .pcs3_tx_sop        (tx_sop[3]),
+    .pcs3_tx_ctrl       (tx_ctrl[3]),
+    .pcs3_tx_ctrl_valid (tx_ctrl_valid[3]),
+    .pcs0_rx_ctrl       (rx_ctrl_pin[0]),
+    .pcs0_rx_ctrl_valid (rx_ctrl_valid_pin[0]),
+    .pcs1_rx_ctrl       (rx_ctrl_pin[1]),
+    .pcs1_rx_ctrl_valid (rx_ctrl_valid_pin[1]),
+    .pcs2_rx_ctrl       (rx_ctrl_pin[2]),
+    .pcs2_rx_ctrl_valid (rx_ctrl_valid_pin[2]),
+    .pcs3_rx_ctrl       (rx_ctrl_pin[3]),
+    .pcs3_rx_ctrl_valid (rx_ctrl_valid_pin[3]),
+    .refclk             (refclk),
+    .fclk_out           (fclk_out),
+    .tm0_cell_data      (cell_data_pin[0]),
+    .tm0_cell_tag       (cell_tag_pin[0]),
+    .tm0_cell_valid     (cell_valid_pin[0]),
+    .tm0_cell_ready     (cell_ready[0]),
+    .tm1_cell_data      (cell_data_pin[1]),
+    .tm1_cell_tag       (cell_tag_pin[1]),
+    .tm1_cell_valid     (cell_valid_pin[1]),
+    .tm1_cell_ready     (cell_ready[1]),
+    .tm2_cell_data      (cell_data_pin[2]),
+    .tm2_cell_tag       (cell_tag_pin[2]),
+    .tm2_cell_valid     (cell_valid_pin[2]),
+    .tm2_cell_ready     (cell_ready[2]),
+    .tm3_cell_data      (cell_data_pin[3]),
+    .tm3_cell_tag       (cell_tag_pin[3]),
+    .tm3_cell_valid     (cell_valid_pin[3]),
+    .tm3_cell_ready     (cell_ready[3]),
+    .tm_enq_voq         (tm_enq_voq_pin),
+    .tm_enq_valid       (tm_enq_valid_pin),
+    .tm_enq_ready       (tm_enq_ready),
+    .tm_deq_voq         (tm_deq_voq),
+    .tm_deq_plane       (tm_deq_plane),
+    .tm_deq_tag         (tm_deq_tag),
+    .tm_deq_valid       (tm_deq_valid),
+    .tm_deq_ready       (tm_deq_ready_pin),
+    .ahb_hsel           (ahb_hsel_pin),
+    .ahb_haddr          (ahb_haddr_pin),
+    .ahb_htrans         (ahb_htrans_pin),
+    .ahb_hwrite         (ahb_hwrite_pin),
+    .ahb_hsize          (ahb_hsize),
+    .ahb_hburst         (ahb_hburst),
+    .ahb_hprot          (ahb_hprot),
+    .ahb_hwdata         (ahb_hwdata_pin),
+    .ahb_hready         (ahb_hready),
+    .ahb_hrdata         (ahb_hrdata),
+    .ahb_hreadyout      (ahb_hreadyout),
+    .ahb_hresp          (ahb_hresp),
+    .rst_n              (rst_n),
+    .ref_rst_n          (ref_rst_n),
+    .scan_clk           (scan_clk),
+    .scan_mode          (1'b0),
+    .scan_enable        (1'b0),
+    .scan_in            (24'd0),
+    .scan_out           (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Error reporting
+  // ---------------------------------------------------------------------------
+  int unsigned cyc;
+  int          errors;
+  int          wait_states;
+  int          error_limit = 25;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors > error_limit)
+      return;
+    $display("BENCH FAIL cycle %0d (%.1f ns): %s", cyc, $realtime, message);
+    if (errors >= error_limit) begin
+      $display("BENCH FAIL: %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string message);
+    $display("[%0d] %s", cyc, message);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reference clock
+  // ---------------------------------------------------------------------------
+  real ref_half;
+
+  initial begin
+    wait (ref_half > 0.0);
+    forever begin
+      #(ref_half) refclk = ~refclk;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Core clock checks
+  // ---------------------------------------------------------------------------
+  // Every high and low time must be at least a half period of the faster
+  // source and no phase may last longer than the switch's stretch allows.
+  real   pll_half_ns;
+  real   clock_min_phase;
+  real   clock_max_phase;
+  real   last_edge_time;
+  real   last_rise_time;
+  real   core_period;
+  bit    clock_check_on;
+  int    clock_phases;
+
+  always @(fclk_out) begin
+    real   now;
+    real   phase;
+    string level;
+    now = $realtime;
+    phase = now - last_edge_time;
+    level = fclk_out ? "low" : "high";
+    if (clock_check_on && clock_phases > 2) begin
+      if (phase < clock_min_phase)
+        fail($sformatf("core clock %s time %.4f ns is below %.4f ns", level, phase, clock_min_phase));
+      if (phase > clock_max_phase)
+        fail($sformatf("core clock %s time %.4f ns is above %.4f ns", level, phase, clock_max_phase));
+    end
+    if (fclk_out) begin
+      core_period = now - last_rise_time;
+      last_rise_time = now;
+    end
+    last_edge_time = now;
+    clock_phases++;
+  end
+
+  always begin
+    #5;
+    if (clock_check_on && ($realtime - last_edge_time > clock_max_phase))
+      fail($sformatf("core clock stopped for %.1f ns", $realtime - last_edge_time));
+  end
+
+  function automatic void clock_limits(real pll_period_ns);
+    pll_half_ns     = pll_period_ns / 2.0;
+    clock_min_phase = 0.98 * ((pll_half_ns < ref_half) ? pll_half_ns : ref_half);
+    clock_max_phase = 8.0 * ref_half;
+  endfunction
+
+  // Mean period over a number of cycles
+  task automatic measure_period(output real mean);
+    real start;
+    @(edge_sampled);
+    start = $realtime;
+    repeat (32) @(edge_sampled);
+    mean = ($realtime - start) / 32.0;
+  endtask
+
+  task automatic check_period(real expected, string what);
+    real mean;
+    measure_period(mean);
+    if (mean < 0.99 * expected || mean > 1.01 * expected)
+      fail($sformatf("%s: core clock period %.4f ns, expected %.4f ns", what, mean, expected));
+    else
+      note($sformatf("%s: core clock period %.4f ns", what, mean));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Reset tracking
+  // ---------------------------------------------------------------------------
+  int unsigned edges_since_release;
+  int          generation;                   // rst_n assertions so far
+  int unsigned reset_assert_cycle;
+  int unsigned reset_release_cycle;
+  bit          setup_done;
+
+  function automatic bit core_in_reset();
+    return !rst_n || (edges_since_release <= SYNC_EDGES);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cells
+  // ---------------------------------------------------------------------------
+  typedef enum byte { CELL_QUEUED, CELL_DEQUEUED, CELL_SENT, CELL_LOST } cell_state_t;
+
+  int          cells_made;
+  int          cells_sent_total;
+  int          cells_lost;
+  int unsigned cell_voq_of  [MAX_CELLS];
+  cell_state_t cell_state   [MAX_CELLS];
+  byte         cell_plane   [MAX_CELLS];
+  logic [5:0]  cell_tag_of  [MAX_CELLS];
+  int          cell_gen     [MAX_CELLS];
+  int unsigned cell_due     [MAX_CELLS];
+  bit          cell_stale_delivered [MAX_CELLS];
+
+  int          tm_queue [VOQS][$];           // cells held by the TM, oldest first
+  int          announce_queue [$];           // enqueue notifications still to give
+  int          deliver_queue [PLANES][$];
+  int          deliver_cell [PLANES];
+  int          deliver_beat [PLANES];
+  int          slot_cell [PLANES][64];       // by tag {epoch, slot}
+  logic        epoch_expected;
+  bit          epoch_known;
+  int          stale_delivered [PLANES];     // whole old-epoch cells given after a reset
+  int          stale_beats [PLANES];
+
+  // ---------------------------------------------------------------------------
+  // Bank mirror, counted at the ports since the last reset
+  // ---------------------------------------------------------------------------
+  voq_counters bank_model;
+  int unsigned enq_seen  [VOQS];
+  int unsigned req_seen  [VOQS];
+  int unsigned acc_seen  [VOQS];
+  int unsigned idle_seen [VOQS];
+  int unsigned requests_total;
+  bit          depth_capture;
+  int          depth_list [VOQS][$];
+  int          probe_voq = -1;
+  bit          probe_waiting;
+  int unsigned probe_grant_cycle;
+  int          probe_samples [$];
+  int unsigned req_stop_cycle;
+
+  // ---------------------------------------------------------------------------
+  // Fabric model per plane
+  // ---------------------------------------------------------------------------
+  typedef enum byte { GROUP_FREE, GROUP_PENDING, GROUP_ACCEPTED, GROUP_EXPIRED } group_state_t;
+
+  int unsigned  fabric_start [PLANES];       // cycle of word 0
+  int unsigned  fabric_base  [PLANES];       // absolute timeslot of word 0
+  int           req_pool     [PLANES][VOQS]; // requests not yet consumed by an accept
+  int           in_grant     [PLANES][VOQS]; // requests held by live grant words
+  int           dest_free    [PLANES][DESTINATIONS];
+  int           dest_pointer [PLANES];
+  int           class_pointer[PLANES][DESTINATIONS];
+  int           retry_queue  [PLANES][$];
+
+  group_state_t group_state  [PLANES][TIMESLOTS];
+  int           group_abs    [PLANES][TIMESLOTS];
+  logic [3:0]   group_valid  [PLANES][TIMESLOTS];
+  logic [39:0]  group_voqs   [PLANES][TIMESLOTS];
+  int unsigned  group_prev   [PLANES][TIMESLOTS];   // issue before the last
+  int unsigned  group_last   [PLANES][TIMESLOTS];
+  int           group_issues [PLANES][TIMESLOTS];
+
+  int unsigned  seen_time    [PLANES][$];    // accept visibility queue
+  logic [15:0]  seen_accept  [PLANES][$];
+
+  int           words_sent      [PLANES];
+  int           grants_sent     [PLANES];
+  int           reissues_sent   [PLANES];
+  int           reissues_after_accept [PLANES];
+  int           groups_expired  [PLANES];
+  int           words_empty     [PLANES];   // in the throughput window
+  int           words_no_slot   [PLANES];
+  int           accepts_total   [PLANES];
+  int           accept_latency_max;
+  int           stale_requests;
+
+  // ---------------------------------------------------------------------------
+  // Scoreboard per plane and timeslot
+  // ---------------------------------------------------------------------------
+  bit           ts_accepted  [PLANES][TIMESLOTS];
+  int           ts_abs       [PLANES][TIMESLOTS];
+  int           ts_voq       [PLANES][TIMESLOTS];
+  int           ts_cell      [PLANES][TIMESLOTS];
+  int           pair_queue   [PLANES*VOQS][$];  // absolute timeslots waiting for a dequeue
+
+  accept_arbiter arbiter [PLANES];
+  slice_timeslots slice_model [PLANES];
+  int           rr_checks;
+
+  int unsigned  last_ctrl_cycle [PLANES];
+  bit           ctrl_seen       [PLANES];
+
+  // PCS window state
+  bit           win_open     [PLANES];
+  int           win_abs      [PLANES];
+  int           win_beat     [PLANES];
+  bit           win_cell     [PLANES];
+  bit           win_lenient  [PLANES];
+  cell_t        win_data     [PLANES];
+
+  int           sent_plane      [PLANES];   // since the last counter clear
+  int           idle_accepted   [PLANES];
+  int           late_open       [PLANES];
+  int           late_open_peak  [PLANES];
+  int           void_or_late    [PLANES];
+
+  // Throughput window
+  int unsigned  measure_from;
+  int unsigned  measure_to;
+  int           measure_count [PLANES];
+  int unsigned  measure_first [PLANES];
+  int unsigned  measure_last  [PLANES];
+
+  // ---------------------------------------------------------------------------
+  // Helpers
+  // ---------------------------------------------------------------------------
+  typedef int queue_t [$];
+
+  function automatic bit same_list(int first [$], int second [$]);
+    if (first.size() != second.size())
+      return 0;
+    foreach (first[i])
+      if (first[i] != second[i])
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic string list_text(int values [$]);
+    string text;
+    text = "";
+    foreach (values[i])
+      text = {text, (i == 0) ? "" : " ", $sformatf("%0d", values[i])};
+    return {"{", text, "}"};
+  endfunction
+
+  function automatic int voq_dest(int v);
+    return v >> 3;
+  endfunction
+
+  function automatic int next_voq();
+    int d;
+    int c;
+    case (voq_pattern)
+      PATTERN_SINGLE_VOQ:   return pattern_voq;
+      PATTERN_SINGLE_CLASS: begin
+        d = rng.below(TRAFFIC_VOQS / CLASSES);
+        return d * CLASSES + pattern_voq;
+      end
+      PATTERN_SINGLE_DEST:  begin
+        c = rng.below(CLASSES);
+        return pattern_voq * CLASSES + c;
+      end
+      PATTERN_LIST:         return pattern_list[rng.below(pattern_list.size())];
+      default:              return rng.below(TRAFFIC_VOQS);
+    endcase
+  endfunction
+
+  function automatic int make_cell(int v);
+    int id;
+    if (cells_made >= MAX_CELLS) begin
+      fail("cell table full");
+      return -1;
+    end
+    id = cells_made;
+    cells_made++;
+    cell_voq_of[id] = v;
+    cell_state[id]  = CELL_QUEUED;
+    cell_plane[id]  = -1;
+    cell_gen[id]    = -1;
+    cell_stale_delivered[id] = 0;
+    tm_queue[v].push_back(id);
+    announce_queue.push_back(v);
+    return id;
+  endfunction
+
+  function automatic int cells_in_system();
+    return cells_made - cells_sent_total - cells_lost;
+  endfunction
+
+  // Word n of plane p starts absolute timeslot fabric_base + n
+  function automatic int abs_of_cycle(int p, int unsigned c);
+    return fabric_base[p] + (c - fabric_start[p]) / 4;
+  endfunction
+
+  function automatic bit timeslot_open(int p, int a);
+    logic [31:0] x;
+    if (!half_load)
+      return 1;
+    x = a * 32'h9E37_79B1 + p * 32'h7F4A_7C15;
+    x = x ^ (x >> 16);
+    return x[3];
+  endfunction
+
+  function automatic void pool_change(int p, int v, int delta);
+    int d;
+    d = voq_dest(v);
+    dest_free[p][d] = dest_free[p][d] + delta;
+  endfunction
+
+  function automatic int group_has(int p, int t, int v);
+    for (int g = 0; g < 4; g++)
+      if (group_valid[p][t][g] && group_voqs[p][t][10*g +: 10] == v)
+        return g;
+    return -1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Reset checks on every port
+  // ---------------------------------------------------------------------------
+  function automatic void check_reset_gating();
+    if (!core_in_reset())
+      return;
+    if (tm_enq_ready)
+      fail("tm_enq_ready high while the core domain is in reset");
+    if (cell_ready != 4'b0)
+      fail($sformatf("tm cell ready %b while the core domain is in reset", cell_ready));
+    if (tm_deq_valid)
+      fail("tm_deq_valid high while the core domain is in reset");
+    if (tx_valid != 4'b0)
+      fail($sformatf("pcs tx_valid %b while the core domain is in reset", tx_valid));
+    if (tx_ctrl_valid != 4'b0)
+      fail($sformatf("pcs tx_ctrl_valid %b while the core domain is in reset", tx_ctrl_valid));
+    if (ahb_hreadyout)
+      fail("ahb_hreadyout high while the core domain is in reset");
+  endfunction
+
+  function automatic void check_known();
+    if ($isunknown({tm_enq_ready, cell_ready, tm_deq_valid, tx_valid, tx_sop, tx_ctrl_valid,
+                    ahb_hreadyout, ahb_hresp, fclk_out}))
+      fail("unknown value on a control output");
+    if (tm_deq_valid && $isunknown({tm_deq_voq, tm_deq_plane, tm_deq_tag}))
+      fail("unknown dequeue fields");
+    for (int p = 0; p < PLANES; p++)
+      if (tx_ctrl_valid[p] && $isunknown(tx_ctrl[p]))
+        fail($sformatf("plane %0d: unknown bits in a TX control word", p));
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // AHB wait states
+  // ---------------------------------------------------------------------------
+  // A read has exactly one wait state and a write none; outside transfers
+  // ahb_hreadyout stays high once the outputs have opened after a reset.
+  bit ahb_read_data;
+  bit ahb_read_waited;
+
+  function automatic void ahb_wait_check();
+    bit    expected;
+    string where;
+    if (!rst_n)
+      ahb_read_data = 0;
+    expected = !(ahb_read_data && !ahb_read_waited);
+    if (rst_n && edges_since_release > OPEN_EDGES && ahb_hreadyout != expected) begin
+      where = ahb_read_data ? "read data phase" : "bus outside a read";
+      if (wait_states == 0)
+        fail($sformatf("ahb_hreadyout %0d where the %s expects %0d; later ones are counted", ahb_hreadyout,
+                       where, expected));
+      wait_states++;
+    end
+    if (ahb_read_data) begin
+      if (!ahb_read_waited && !ahb_hreadyout)
+        ahb_read_waited = 1;
+      else if (ahb_hreadyout)
+        ahb_read_data = 0;
+    end
+    if (ahb_hreadyout && ahb_hsel_pin && ahb_htrans_pin[1] && !ahb_hwrite_pin) begin
+      ahb_read_data   = 1;
+      ahb_read_waited = 0;
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Enqueue source
+  // ---------------------------------------------------------------------------
+  int enq_stalls;          // in the throughput window
+  int enq_idle;
+
+  function automatic void enqueue_step();
+    int v;
+    if (cyc >= measure_from && cyc < measure_to) begin
+      if (tm_enq_valid && !tm_enq_ready)
+        enq_stalls++;
+      if (!tm_enq_valid)
+        enq_idle++;
+    end
+    if (tm_enq_valid && tm_enq_ready) begin
+      v = announce_queue.pop_front();
+      if (v != tm_enq_voq)
+        fail("enqueue bookkeeping out of step");
+      enq_seen[v]++;
+      bank_model.enqueue(v);
+    end
+
+    if (traffic_on && cells_in_system() < backlog_limit && announce_queue.size() < 4)
+      void'(make_cell(next_voq()));
+
+    if (announce_queue.size() > 0) begin
+      tm_enq_valid <= 1'b1;
+      tm_enq_voq   <= announce_queue[0];
+    end else begin
+      tm_enq_valid <= 1'b0;
+      tm_enq_voq   <= 10'(rng.below(VOQS));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Dequeue responder
+  // ---------------------------------------------------------------------------
+  logic        deq_held;
+  logic [17:0] deq_held_fields;
+
+  function automatic void dequeue_step();
+    int v;
+    int p;
+    int id;
+    int key;
+    int a;
+
+    if (deq_held && rst_n && !tm_deq_valid)
+      fail("tm_deq_valid fell before tm_deq_ready took the dequeue");
+    if (deq_held && tm_deq_valid && deq_held_fields != {tm_deq_voq, tm_deq_plane, tm_deq_tag})
+      fail("dequeue fields changed while tm_deq_valid waited for ready");
+    deq_held = tm_deq_valid && !tm_deq_ready;
+    deq_held_fields = {tm_deq_voq, tm_deq_plane, tm_deq_tag};
+
+    if (tm_deq_valid && tm_deq_ready) begin
+      v = tm_deq_voq;
+      p = tm_deq_plane;
+      if (epoch_known && !cell_tag_current(tm_deq_tag, epoch_expected))
+        fail($sformatf("dequeue tag %02h carries epoch %0d, expected %0d", tm_deq_tag,
+                       tm_deq_tag[5], epoch_expected));
+      if (tm_queue[v].size() == 0) begin
+        fail($sformatf("dequeue of VOQ %0d, which holds no cell", v));
+      end else begin
+        id = tm_queue[v].pop_front();
+        cell_state[id]  = CELL_DEQUEUED;
+        cell_plane[id]  = p;
+        cell_tag_of[id] = tm_deq_tag;
+        cell_gen[id]    = generation;
+        cell_due[id]    = cyc + delivery_delay[p] + rng.below(delivery_jitter + 1);
+        if (slot_cell[p][tm_deq_tag] >= 0)
+          fail($sformatf("plane %0d: tag %02h dequeued again while cell %0d still holds it", p,
+                         tm_deq_tag, slot_cell[p][tm_deq_tag]));
+        slot_cell[p][tm_deq_tag] = id;
+        deliver_queue[p].push_back(id);
+        if (strict_pairing) begin
+          key = p * VOQS + v;
+          if (pair_queue[key].size() == 0) begin
+            fail($sformatf("plane %0d: dequeue of VOQ %0d without an accept waiting for it", p, v));
+          end else begin
+            a = pair_queue[key].pop_front();
+            if (ts_accepted[p][a % TIMESLOTS] && ts_abs[p][a % TIMESLOTS] == a)
+              ts_cell[p][a % TIMESLOTS] = id;
+          end
+        end
+      end
+    end
+
+    if (deq_ready_force_low)
+      tm_deq_ready <= 1'b0;
+    else if (deq_ready_random > 0)
+      tm_deq_ready <= (rng.below(100) >= deq_ready_random);
+    else
+      tm_deq_ready <= 1'b1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Cell delivery on the TM buses
+  // ---------------------------------------------------------------------------
+  bit delivery_pause;
+
+  function automatic void delivery_step(int p);
+    int id;
+    if (cell_valid[p] && cell_ready[p]) begin
+      id = deliver_cell[p];
+      if (cell_gen[id] != generation)
+        stale_beats[p]++;
+      if (deliver_beat[p] == 0 && cell_gen[id] != generation)
+        cell_stale_delivered[id] = 1;
+      deliver_beat[p]++;
+      if (deliver_beat[p] == CELL_BEATS) begin
+        if (cell_gen[id] != generation && cell_stale_delivered[id])
+          stale_delivered[p]++;
+        slice_model[p].late_arrived(cell_voq_of[id]);
+        deliver_cell[p] = -1;
+        deliver_beat[p] = 0;
+      end
+    end
+
+    if (deliver_cell[p] < 0 && deliver_queue[p].size() > 0 && !delivery_pause) begin
+      id = deliver_queue[p][0];
+      if (cyc >= cell_due[id]) begin
+        deliver_cell[p] = deliver_queue[p].pop_front();
+        deliver_beat[p] = 0;
+      end
+    end
+
+    if (deliver_cell[p] >= 0 && !(beat_gaps && rng.below(4) == 0)) begin
+      id = deliver_cell[p];
+      cell_valid[p] <= 1'b1;
+      cell_data[p]  <= cell_payload(cell_voq_of[id], id) >> (512 * deliver_beat[p]);
+      cell_tag[p]   <= cell_tag_of[id];
+    end else begin
+      cell_valid[p] <= 1'b0;
+      cell_data[p]  <= {16{rng.next()}};
+      cell_tag[p]   <= 6'(rng.below(64));
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Fabric: grant words
+  // ---------------------------------------------------------------------------
+  function automatic void group_release(int p, int t, int keep_g);
+    int v;
+    for (int g = 0; g < 4; g++) begin
+      if (group_valid[p][t][g]) begin
+        v = group_voqs[p][t][10*g +: 10];
+        in_grant[p][v]--;
+        if (g != keep_g) begin
+          pool_change(p, v, 1);
+          retry_queue[p].push_back(v);
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit choose_grants(int p, output logic [3:0] valid, output logic [39:0] voqs);
+    int count;
+    int wanted;
+    int v;
+    int d;
+    int c;
+    bit used [DESTINATIONS];
+    int retries;
+
+    valid  = '0;
+    voqs   = '0;
+    count  = 0;
+    wanted = 1 + rng.below(grants_per_word);
+    for (int i = 0; i < DESTINATIONS; i++)
+      used[i] = 0;
+
+    // One unaccepted grant comes back first; more would starve the
+    // round-robin while a full slice refuses them all
+    retries = retry_queue[p].size();
+    for (int i = 0; i < retries && count < 1; i++) begin
+      v = retry_queue[p].pop_front();
+      d = voq_dest(v);
+      if (req_pool[p][v] - in_grant[p][v] > 0 && !used[d]) begin
+        used[d] = 1;
+        valid[count] = 1'b1;
+        voqs[10*count +: 10] = v;
+        in_grant[p][v]++;
+        pool_change(p, v, -1);
+        count++;
+      end
+    end
+
+    for (int i = 0; i < DESTINATIONS && count < wanted; i++) begin
+      d = (dest_pointer[p] + i) % DESTINATIONS;
+      if (dest_free[p][d] > 0 && !used[d]) begin
+        for (int k = 0; k < CLASSES; k++) begin
+          c = (class_pointer[p][d] + k) % CLASSES;
+          v = d * CLASSES + c;
+          if (req_pool[p][v] - in_grant[p][v] > 0) begin
+            used[d] = 1;
+            valid[count] = 1'b1;
+            voqs[10*count +: 10] = v;
+            in_grant[p][v]++;
+            pool_change(p, v, -1);
+            class_pointer[p][d] = (c + 1) % CLASSES;
+            count++;
+            dest_pointer[p] = (d + 1) % DESTINATIONS;
+            break;
+          end
+        end
+      end
+    end
+    return count > 0;
+  endfunction
+
+  function automatic void fabric_word(int p);
+    int cur;
+    int t;
+    int a;
+    int chosen;
+    int found;
+    logic [3:0]  valid;
+    logic [39:0] voqs;
+    logic [63:0] word;
+
+    cur = abs_of_cycle(p, cyc);
+
+    // Expire and free groups
+    for (t = 0; t < TIMESLOTS; t++) begin
+      if (group_state[p][t] == GROUP_PENDING && group_abs[p][t] - cur < LEAD_MIN &&
+          cyc > group_last[p][t] + DRIVE_SKEW + ACCEPT_LIMIT + accept_delay + 1) begin
+        group_state[p][t] = GROUP_EXPIRED;
+        group_release(p, t, -1);
+        groups_expired[p]++;
+      end
+      if (group_state[p][t] != GROUP_FREE && group_state[p][t] != GROUP_PENDING &&
+          group_abs[p][t] < cur)
+        group_state[p][t] = GROUP_FREE;
+    end
+
+    chosen = -1;
+    found = 0;
+    word = '0;
+    if (grant_enable[p]) begin
+      // Reissue the oldest word whose accept has not been seen
+      for (a = cur + LEAD_MIN; a <= cur + LEAD_MAX; a++) begin
+        t = a % TIMESLOTS;
+        if (chosen < 0 && group_state[p][t] == GROUP_PENDING && group_abs[p][t] == a &&
+            cyc >= group_last[p][t] + reissue_interval)
+          chosen = t;
+      end
+      if (chosen >= 0) begin
+        group_prev[p][chosen] = group_last[p][chosen];
+        group_last[p][chosen] = cyc;
+        group_issues[p][chosen]++;
+        reissues_sent[p]++;
+        if (ts_accepted[p][chosen] && ts_abs[p][chosen] == group_abs[p][chosen])
+          reissues_after_accept[p]++;
+        word = grant_word(group_valid[p][chosen], group_voqs[p][chosen], 6'(chosen), 6'(cur));
+      end else begin
+        // New word at the earliest free timeslot of the window
+        for (a = cur + lead_new; a <= cur + LEAD_MAX; a++) begin
+          t = a % TIMESLOTS;
+          if (chosen < 0 && group_state[p][t] == GROUP_FREE && timeslot_open(p, a) &&
+              !(ts_accepted[p][t] && ts_abs[p][t] > a - TIMESLOTS)) begin
+            chosen = t;
+            found = a;
+          end
+        end
+        if (chosen >= 0 && choose_grants(p, valid, voqs)) begin
+          a = found;
+          group_state[p][chosen]  = GROUP_PENDING;
+          group_abs[p][chosen]    = a;
+          group_valid[p][chosen]  = valid;
+          group_voqs[p][chosen]   = voqs;
+          group_last[p][chosen]   = cyc;
+          group_prev[p][chosen]   = cyc;
+          group_issues[p][chosen] = 1;
+          grants_sent[p] += $countones(valid);
+          word = grant_word(valid, voqs, 6'(chosen), 6'(cur));
+          if (probe_voq >= 0 && group_has(p, chosen, probe_voq) >= 0 && !probe_waiting) begin
+            probe_waiting = 1;
+            probe_grant_cycle = cyc;
+          end
+        end else begin
+          word = grant_word(4'b0, {4{10'(rng.below(VOQS))}}, 6'((cur + lead_new) % TIMESLOTS), 6'(cur));
+          if (cyc >= measure_from && cyc < measure_to) begin
+            if (chosen < 0)
+              words_no_slot[p]++;
+            else
+              words_empty[p]++;
+          end
+        end
+      end
+    end else begin
+      word = grant_word(4'b0, '0, 6'((cur + lead_new) % TIMESLOTS), 6'(cur));
+    end
+
+    rx_ctrl[p]       <= word;
+    rx_ctrl_valid[p] <= 1'b1;
+    words_sent[p]++;
+  endfunction
+
+  // The fabric learns of an accept after the visibility delay
+  function automatic void fabric_accept_seen(int p, logic [15:0] accept);
+    int v;
+    int t;
+    int g;
+    v = accept[9:0];
+    t = accept[15:10];
+    if (group_state[p][t] != GROUP_PENDING)
+      return;
+    g = group_has(p, t, v);
+    if (g < 0)
+      return;
+    group_state[p][t] = GROUP_ACCEPTED;
+    group_release(p, t, g);
+    req_pool[p][v]--;
+  endfunction
+
+  function automatic void fabric_step(int p);
+    while (seen_time[p].size() > 0 && seen_time[p][0] <= cyc) begin
+      void'(seen_time[p].pop_front());
+      fabric_accept_seen(p, seen_accept[p].pop_front());
+    end
+
+    if (cyc >= fabric_start[p] && (cyc - fabric_start[p]) % 4 == 0) begin
+      fabric_word(p);
+    end else begin
+      rx_ctrl_valid[p] <= 1'b0;
+      rx_ctrl[p]       <= {rng.next(), rng.next()};
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // TX control monitor
+  // ---------------------------------------------------------------------------
+  function automatic void request_seen(int p, int v, int depth);
+    req_seen[v]++;
+    requests_total++;
+    req_pool[p][v]++;
+    pool_change(p, v, 1);
+    if (depth_capture)
+      depth_list[v].push_back(depth);
+    if (probe_voq == v && probe_waiting) begin
+      probe_samples.push_back(cyc - probe_grant_cycle - DRIVE_SKEW);
+      probe_waiting = 0;
+    end
+    if (req_seen[v] > enq_seen[v] + idle_seen[v])
+      fail($sformatf("plane %0d: request %0d for VOQ %0d, which has only %0d cells enqueued", p,
+                     req_seen[v], v, enq_seen[v]));
+    if (req_seen[v] > acc_seen[v] + limit_written + idle_seen[v])
+      fail($sformatf("plane %0d: VOQ %0d has %0d requests outstanding, above the limit %0d", p, v,
+                     req_seen[v] - acc_seen[v], limit_written));
+    if (!req_en_written && cyc > req_stop_cycle + 64 && idle_seen[v] == 0)
+      fail($sformatf("plane %0d: request for VOQ %0d while REQ_EN = 0", p, v));
+  endfunction
+
+  function automatic void accept_seen(int p, int v, int ts);
+    int t;
+    int g;
+    int a;
+    int latency;
+    int predicted;
+    bit bound;
+
+    t = ts;
+    accepts_total[p]++;
+    acc_seen[v]++;
+
+    if (group_state[p][t] == GROUP_FREE || group_abs[p][t] <= abs_of_cycle(p, cyc)) begin
+      fail($sformatf("plane %0d: accept of VOQ %0d for timeslot %0d, which has no live grant", p, v, ts));
+      return;
+    end
+    if (group_state[p][t] == GROUP_EXPIRED)
+      fail($sformatf("plane %0d: accept of VOQ %0d for timeslot %0d after the fabric gave up on it", p, v, ts));
+    g = group_has(p, t, v);
+    if (g < 0) begin
+      fail($sformatf("plane %0d: accept of VOQ %0d for timeslot %0d, whose grants are %010h/%b", p, v,
+                     ts, group_voqs[p][t], group_valid[p][t]));
+      return;
+    end
+    a = group_abs[p][t];
+    if (ts_accepted[p][t] && ts_abs[p][t] == a) begin
+      fail($sformatf("plane %0d: second accept for timeslot %0d (VOQ %0d, first VOQ %0d)", p, ts, v,
+                     ts_voq[p][t]));
+      return;
+    end
+
+    // An accept answers a word at least one cycle old; a reissue sent in
+    // the accept's own cycle cannot be the one it answers
+    latency = cyc - group_last[p][t] - DRIVE_SKEW;
+    if (latency < 1)
+      latency = cyc - group_prev[p][t] - DRIVE_SKEW;
+    if (latency > accept_latency_max)
+      accept_latency_max = latency;
+    if (latency > ACCEPT_LIMIT)
+      fail($sformatf("plane %0d: accept of timeslot %0d came %0d cycles after its grant word (limit %0d)",
+                     p, ts, latency, ACCEPT_LIMIT));
+    else if (latency != ACCEPT_LATENCY)
+      fail($sformatf("plane %0d: accept of timeslot %0d came %0d cycles after its grant word, the slice gives %0d",
+                     p, ts, latency, ACCEPT_LATENCY));
+
+    // Round-robin order, where the bench knows every grant was eligible
+    if (arbiter[p].known && slice_model[p].slots_in_use < STAGING_SLOTS - 4 &&
+        slice_model[p].late_total == 0) begin
+      predicted = arbiter[p].choose(group_valid[p][t], group_voqs[p][t], 4'hF);
+      if ($countones(group_valid[p][t]) > 1)
+        rr_checks++;
+      if (predicted != g)
+        fail($sformatf("plane %0d: accepted VOQ %0d, round-robin from destination %0d gives VOQ %0d",
+                       p, v, arbiter[p].pointer, group_voqs[p][t][10*predicted +: 10]));
+    end
+    arbiter[p].accept(10'(v));
+
+    ts_accepted[p][t] = 1;
+    ts_abs[p][t]      = a;
+    ts_voq[p][t]      = v;
+    ts_cell[p][t]     = -1;
+    bound = slice_model[p].accept(a, v);
+    if (strict_pairing && !bound)
+      pair_queue[p * VOQS + v].push_back(a);
+
+    seen_time[p].push_back(cyc + accept_delay);
+    seen_accept[p].push_back({6'(ts), 10'(v)});
+  endfunction
+
+  function automatic void control_monitor(int p);
+    tx_control_t fields;
+    if (!tx_ctrl_valid[p])
+      return;
+    if (ctrl_seen[p] && cyc - last_ctrl_cycle[p] < 4)
+      fail($sformatf("plane %0d: TX control words %0d cycles apart", p, cyc - last_ctrl_cycle[p]));
+    ctrl_seen[p] = 1;
+    last_ctrl_cycle[p] = cyc;
+    fields = tx_control_decode(tx_ctrl[p]);
+    if (!fields.reserved_clear)
+      fail($sformatf("plane %0d: reserved bits set in TX control word %016h", p, tx_ctrl[p]));
+    if (fields.request0_valid)
+      request_seen(p, fields.request0_voq, fields.request0_depth);
+    if (fields.request1_valid)
+      request_seen(p, fields.request1_voq, fields.request1_depth);
+    if (fields.accept_valid)
+      accept_seen(p, fields.accept_voq, fields.accept_timeslot);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PCS checker
+  // ---------------------------------------------------------------------------
+  function automatic void cell_check(int p, int a, cell_t data);
+    int t;
+    int v;
+    int id;
+    logic [31:0] crc;
+
+    t   = a % TIMESLOTS;
+    crc = crc32_cell(data);
+    if (data[2016 +: 32] !== crc)
+      fail($sformatf("plane %0d timeslot %0d: CRC field %08h, CRC of the cell %08h", p, a,
+                     data[2016 +: 32], crc));
+    v  = cell_voq(data);
+    id = cell_seq(data);
+    if (id >= cells_made || cell_voq_of[id] != v || data !== cell_on_wire(v, id)) begin
+      fail($sformatf("plane %0d timeslot %0d: cell content matches no cell (VOQ %0d, sequence %0d)",
+                     p, a, v, id));
+      return;
+    end
+    if (!(ts_accepted[p][t] && ts_abs[p][t] == a))
+      fail($sformatf("plane %0d: cell %0d of VOQ %0d sent in timeslot %0d, which was not accepted",
+                     p, id, v, a));
+    else if (ts_voq[p][t] != v)
+      fail($sformatf("plane %0d: cell of VOQ %0d sent in timeslot %0d accepted for VOQ %0d", p, v, a,
+                     ts_voq[p][t]));
+    if (cell_state[id] == CELL_SENT)
+      fail($sformatf("plane %0d: cell %0d of VOQ %0d sent twice", p, id, v));
+    else if (cell_state[id] == CELL_LOST || cell_gen[id] != generation)
+      fail($sformatf("plane %0d: cell %0d dequeued before the reset was sent after it", p, id));
+    else if (cell_state[id] != CELL_DEQUEUED || cell_plane[id] != p)
+      fail($sformatf("plane %0d: cell %0d was not dequeued to this plane", p, id));
+    if (strict_pairing && ts_cell[p][t] != id)
+      fail($sformatf("plane %0d timeslot %0d: sent cell %0d, the accept's dequeue gave cell %0d", p, a,
+                     id, ts_cell[p][t]));
+
+    if (cell_state[id] == CELL_DEQUEUED) begin
+      cell_state[id] = CELL_SENT;
+      cells_sent_total++;
+      if (slot_cell[p][cell_tag_of[id]] == id)
+        slot_cell[p][cell_tag_of[id]] = -1;
+    end
+    sent_plane[p]++;
+  endfunction
+
+  function automatic void pcs_step(int p);
+    int unsigned offset;
+    int a;
+    int t;
+    bit expect_cell;
+    timeslot_outcome_t outcome;
+
+    if (cyc < fabric_start[p] + DRIVE_SKEW + TX_OFFSET) begin
+      if (tx_valid[p])
+        fail($sformatf("plane %0d: tx_valid before the first timeslot", p));
+      return;
+    end
+    offset = (cyc - fabric_start[p] - DRIVE_SKEW - TX_OFFSET) % 4;
+
+    if (offset == 0) begin
+      a = abs_of_cycle(p, cyc - DRIVE_SKEW - TX_OFFSET);
+      win_abs[p]     = a;
+      win_beat[p]    = 0;
+      win_cell[p]    = tx_valid[p];
+      win_lenient[p] = core_in_reset();
+      win_data[p]    = '0;
+      if (tx_valid[p] && !tx_sop[p] && !win_lenient[p])
+        fail($sformatf("plane %0d timeslot %0d: first beat without tx_sop", p, a));
+    end else begin
+      if (core_in_reset() || !rst_n)
+        win_lenient[p] = 1;
+      if (tx_valid[p] != win_cell[p] && !win_lenient[p])
+        fail($sformatf("plane %0d timeslot %0d: tx_valid %0d in beat %0d of the timeslot", p,
+                       win_abs[p], tx_valid[p], offset));
+      if (tx_sop[p] && !win_lenient[p])
+        fail($sformatf("plane %0d timeslot %0d: tx_sop in beat %0d", p, win_abs[p], offset));
+    end
+    if (tx_valid[p])
+      win_data[p][512*offset +: 512] = tx_data[p];
+
+    if (offset == 3) begin
+      a = win_abs[p];
+      t = a % TIMESLOTS;
+      expect_cell = ts_accepted[p][t] && ts_abs[p][t] == a;
+      if (!win_lenient[p]) begin
+        if (win_cell[p]) begin
+          cell_check(p, a, win_data[p]);
+          if (cyc >= measure_from && cyc < measure_to) begin
+            if (measure_count[p] == 0)
+              measure_first[p] = cyc;
+            measure_last[p] = cyc;
+            measure_count[p]++;
+          end
+          outcome = slice_model[p].read(a, 1);
+        end else if (expect_cell) begin
+          idle_accepted[p]++;
+          idle_seen[ts_voq[p][t]]++;
+          outcome = slice_model[p].read(a, 0);
+          if (strict_pairing)
+            fail($sformatf("plane %0d: timeslot %0d accepted for VOQ %0d went idle", p, a, ts_voq[p][t]));
+        end
+      end
+      if (expect_cell)
+        ts_accepted[p][t] = 0;
+      late_open[p] = slice_model[p].late_total;
+      if (late_open[p] > late_open_peak[p])
+        late_open_peak[p] = late_open[p];
+    end
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Per-cycle step
+  // ---------------------------------------------------------------------------
+  // Port values at the edge for the sequence tasks. A task that resumes
+  // on the clock itself can run after the design's registers have
+  // updated, so the tasks read these copies instead.
+  logic        seen_hready;
+  logic [31:0] seen_hrdata;
+  logic        seen_hresp;
+  logic        seen_enq_valid;
+  logic        seen_enq_ready;
+  logic [3:0]  seen_cell_ready;
+  event        edge_sampled;
+
+  always @(posedge fclk_out) begin
+    seen_hready     = ahb_hreadyout;
+    seen_hrdata     = ahb_hrdata;
+    seen_hresp      = ahb_hresp;
+    seen_enq_valid  = tm_enq_valid;
+    seen_enq_ready  = tm_enq_ready;
+    seen_cell_ready = cell_ready;
+    cyc++;
+    if (!rst_n)
+      edges_since_release = 0;
+    else if (edges_since_release < 1000)
+      edges_since_release++;
+
+    check_reset_gating();
+    if (setup_done)
+      check_known();
+    ahb_wait_check();
+
+    for (int p = 0; p < PLANES; p++) begin
+      control_monitor(p);
+      pcs_step(p);
+    end
+    enqueue_step();
+    dequeue_step();
+    for (int p = 0; p < PLANES; p++) begin
+      delivery_step(p);
+      fabric_step(p);
+    end
+    -> edge_sampled;
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB-Lite master
+  // ---------------------------------------------------------------------------
+  task automatic ahb_transfer(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                              output logic [31:0] rdata);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= write;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= write ? wdata : 32'h0;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    rdata = seen_hrdata;
+    if ($test$plusargs("ahb_trace"))
+      note($sformatf("AHB %s %03h data %08h", write ? "write" : "read", address, write ? wdata : rdata));
+    if (seen_hresp)
+      fail($sformatf("AHB %s of %03h answered ERROR", write ? "write" : "read", address));
+  endtask
+
+  task automatic reg_write(logic [11:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    ahb_transfer(1'b1, address, value, unused);
+  endtask
+
+  task automatic reg_read(logic [11:0] address, output logic [31:0] value);
+    ahb_transfer(1'b0, address, 32'h0, value);
+  endtask
+
+  task automatic reg_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (value & mask))
+      fail($sformatf("%s: register %03h reads %08h, expected %08h under mask %08h", what, address,
+                     data, value, mask));
+  endtask
+
+  // Write, then read in the next address phase
+  task automatic reg_write_read(logic [11:0] address, logic [31:0] value, output logic [31:0] data);
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= address;
+    ahb_hwrite <= 1'b1;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    ahb_hwrite <= 1'b0;
+    ahb_hwdata <= value;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    data = seen_hrdata;
+  endtask
+
+  task automatic reg_poll(logic [11:0] address, logic [31:0] mask, logic [31:0] value, int tries,
+                          string what);
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      reg_read(address, data);
+      if ((data & mask) == (value & mask))
+        return;
+      repeat (4) @(edge_sampled);
+    end
+    fail($sformatf("%s: register %03h still reads %08h", what, address, data));
+  endtask
+
+  task automatic set_req_en(bit enable);
+    reg_write(REG_CTRL, {31'd0, enable});
+    req_en_written = enable;
+    if (!enable)
+      req_stop_cycle = cyc;
+  endtask
+
+  task automatic set_limit(int value);
+    logic [31:0] data;
+    reg_write(REG_LIMIT, value);
+    reg_read(REG_LIMIT, data);
+    if (data[15:0] != value)
+      fail($sformatf("OUTSTANDING_LIMIT reads %0d after writing %0d", data[15:0], value));
+    limit_written = value;
+    bank_model.limit = value;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Counter reads
+  // ---------------------------------------------------------------------------
+  task automatic read_counter(logic [9:0] voq, output logic [31:0] queued, output logic [31:0] requested);
+    reg_write(REG_CNT_SEL, {22'd0, voq});
+    reg_poll(REG_CNT_STATUS, 32'h1, 32'h1, 200, $sformatf("counter read of VOQ %0d", voq));
+    reg_read(REG_CNT_QUEUED, queued);
+    reg_read(REG_CNT_REQUESTED, requested);
+  endtask
+
+  task automatic check_counters_quiet(int count);
+    logic [31:0] queued;
+    logic [31:0] requested;
+    int v;
+    for (int i = 0; i < count; i++) begin
+      v = (i * 37 + 5) % TRAFFIC_VOQS;
+      read_counter(10'(v), queued, requested);
+      if (queued != tm_queue[v].size() || requested != 0)
+        fail($sformatf("VOQ %0d counts queued %0d requested %0d after the drain, expected %0d and 0",
+                       v, queued, requested, tm_queue[v].size()));
+    end
+  endtask
+
+  // Bounds from the port counts around the read
+  task automatic check_counter_live(int v);
+    logic [31:0] queued;
+    logic [31:0] requested;
+    int enq_before;
+    int acc_before;
+    int req_before;
+    int low;
+    int high;
+    enq_before = enq_seen[v];
+    acc_before = acc_seen[v];
+    req_before = req_seen[v];
+    read_counter(10'(v), queued, requested);
+    low  = enq_before - 8 - acc_seen[v];
+    high = enq_seen[v] - acc_before + 16;
+    if ($signed(queued) < low || $signed(queued) > high)
+      fail($sformatf("VOQ %0d queued count %0d outside %0d..%0d", v, queued, low, high));
+    low  = req_before - acc_seen[v] - idle_seen[v];
+    high = req_seen[v] - acc_before + 64;
+    if ($signed(requested) < low || $signed(requested) > high)
+      fail($sformatf("VOQ %0d requested count %0d outside %0d..%0d", v, requested, low, high));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Software start-up
+  // ---------------------------------------------------------------------------
+  task automatic power_on();
+    rst_n     = 1'b0;
+    ref_rst_n = 1'b0;
+    repeat (20) @(posedge refclk);
+    #(ref_half / 2.0);
+    rst_n     = 1'b1;
+    ref_rst_n = 1'b1;
+    reset_release_cycle = cyc;
+  endtask
+
+  task automatic check_reset_values();
+    reg_expect(REG_ID,           32'hFFFF_FFFF, ID_VALUE,      "ID");
+    reg_expect(REG_CTRL,         32'hFFFF_FFFF, 32'd0,         "CTRL reset value");
+    reg_expect(REG_LIMIT,        32'h0000_FFFF, LIMIT_RESET,   "OUTSTANDING_LIMIT reset value");
+    reg_expect(REG_PLL_CTRL,     32'h0000_0001, 32'd0,         "PLL_CTRL reset value");
+    reg_expect(REG_PLL_DIV,      32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV reset value");
+    reg_expect(REG_GRANT_ERRORS, 32'hFFFF_FFFF, 32'd0,         "GRANT_ERRORS reset value");
+    reg_expect(REG_ENQ_DROPS,    32'hFFFF_FFFF, 32'd0,         "ENQ_DROPS reset value");
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(REG_CELLS_SENT + 12'(16 * p), 32'hFFFF_FFFF, 32'd0, "CELLS_SENT reset value");
+      reg_expect(REG_LATE_CELLS + 12'(16 * p), 32'hFFFF_FFFF, 32'd0, "LATE_CELLS reset value");
+      reg_expect(REG_DISCARDS   + 12'(16 * p), 32'hFFFF_FFFF, 32'd0, "DISCARDS reset value");
+    end
+    reg_expect(12'h100, 32'hFFFF_FFFF, 32'd0, "unmapped register");
+  endtask
+
+  // The expected period follows the divider that the PLL_DIV register holds
+  task automatic select_pll(string what);
+    logic [31:0] divider;
+    real         pll_period;
+    reg_read(REG_PLL_DIV, divider);
+    pll_period = period_ns * real'(divider[4:0]) / real'(divider[15:8]);
+    reg_poll(REG_PLL_STATUS, 32'h1, 32'h1, 400, {what, ": PLL lock"});
+    clock_limits(pll_period);
+    reg_write(REG_PLL_CTRL, 32'h1);
+    reg_poll(REG_PLL_STATUS, 32'h6, 32'h2, 400, {what, ": switch to the PLL"});
+    check_period(pll_period, what);
+  endtask
+
+  task automatic select_refclk(string what);
+    reg_write(REG_PLL_CTRL, 32'h0);
+    reg_poll(REG_PLL_STATUS, 32'h6, 32'h0, 400, {what, ": switch to refclk"});
+    check_period(period_ns, what);
+  endtask
+
+  task automatic software_start();
+    logic [31:0] data;
+    reg_read(REG_STATUS, data);
+    check_reset_values();
+    reg_poll(REG_STATUS, 32'h1, 32'h0, 200, "bank clear");
+    reg_read(REG_STATUS, data);
+    epoch_expected = data[2];
+    epoch_known    = 1;
+    if (data[2] != 1'b1)
+      fail("STATUS.EPOCH reads 0 after power-on; the first release of the core reset sets it");
+    select_pll("start-up");
+    set_limit(LIMIT_RESET);
+    setup_done = 1;
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Traffic phases
+  // ---------------------------------------------------------------------------
+  task automatic wait_cycles(int count);
+    repeat (count) @(edge_sampled);
+  endtask
+
+  task automatic wait_drain(int max_cycles, string what);
+    int waited;
+    waited = 0;
+    while ((cells_in_system() > 0 || announce_queue.size() > 0) && waited < max_cycles) begin
+      @(edge_sampled);
+      waited++;
+    end
+    if (cells_in_system() > 0)
+      fail($sformatf("%s: %0d cells still in the system after %0d cycles (made %0d, sent %0d, lost %0d)",
+                     what, cells_in_system(), max_cycles, cells_made, cells_sent_total, cells_lost));
+  endtask
+
+  // Remaining fabric requests are stale ones that the bank no longer counts
+  task automatic wait_requests_granted(int max_cycles, string what);
+    int waited;
+    int open;
+    waited = 0;
+    do begin
+      open = 0;
+      for (int p = 0; p < PLANES; p++)
+        for (int v = 0; v < VOQS; v++)
+          open += req_pool[p][v];
+      if (open > 0)
+        wait_cycles(16);
+      waited += 16;
+    end while (open > 0 && waited < max_cycles);
+    if (open > 0)
+      fail($sformatf("%s: %0d requests never granted and accepted", what, open));
+  endtask
+
+  function automatic void measure_window(int unsigned from_cycle, int unsigned length);
+    measure_from = from_cycle;
+    measure_to   = from_cycle + length;
+    for (int p = 0; p < PLANES; p++)
+      measure_count[p] = 0;
+  endfunction
+
+  function automatic real worst_cycles_per_cell(bit print_each);
+    real worst;
+    real mean;
+    worst = 0.0;
+    for (int p = 0; p < PLANES; p++) begin
+      if (measure_count[p] < 2)
+        mean = 1.0e9;
+      else
+        mean = real'(measure_last[p] - measure_first[p]) / real'(measure_count[p] - 1);
+      if (print_each)
+        note($sformatf("plane %0d: %0d cells in the window, %.3f cycles per cell; %0d words without a request to grant, %0d without a free timeslot, %0d grant words expired",
+                       p, measure_count[p], mean, words_empty[p], words_no_slot[p], groups_expired[p]));
+      if (mean > worst)
+        worst = mean;
+    end
+    return worst;
+  endfunction
+
+  // A void in time leaves its timeslot idle without a late count, a void
+  // after the decision point adds a late count to an idle timeslot
+  task automatic counters_against_bench(string what);
+    logic [31:0] data;
+    logic [31:0] grant_errors;
+    int          late [PLANES];
+    int          late_total;
+    int          idle_total;
+    reg_read(REG_GRANT_ERRORS, grant_errors);
+    if (strict_pairing && grant_errors != 0)
+      fail($sformatf("%s: GRANT_ERRORS reads %0d in a run without stale or extra grants", what, grant_errors));
+    late_total = 0;
+    idle_total = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_CELLS_SENT + 12'(16 * p), data);
+      if (data != sent_plane[p])
+        fail($sformatf("%s: CELLS_SENT%0d reads %0d, the PCS port saw %0d", what, p, data, sent_plane[p]));
+      reg_read(REG_LATE_CELLS + 12'(16 * p), data);
+      late[p] = data;
+      late_total += data;
+      idle_total += idle_accepted[p];
+      if (grant_errors == 0 && data != idle_accepted[p])
+        fail($sformatf("%s: LATE_CELLS%0d reads %0d, %0d accepted timeslots went idle", what, p, data,
+                       idle_accepted[p]));
+    end
+    if (idle_total > late_total + grant_errors || idle_total + grant_errors < late_total)
+      fail($sformatf("%s: %0d late counts and %0d grant errors do not explain %0d idle accepted timeslots",
+                     what, late_total, grant_errors, idle_total));
+    note($sformatf("%s: late counts %0d %0d %0d %0d, grant errors %0d, idle accepted timeslots %0d",
+                   what, late[0], late[1], late[2], late[3], grant_errors, idle_total));
+  endtask
+
+  // Line-rate run: backlog first, then the window
+  task automatic line_rate_run(string what, int prefill, int warm_cells, int window_cells, bit figure);
+    real worst;
+    real window_start_ns;
+    real window_end_ns;
+    traffic_on = 1;
+    wait_cycles(prefill);
+    set_req_en(1);
+    wait_cycles(4 * warm_cells);
+    measure_window(cyc, 4 * window_cells);
+    window_start_ns = $realtime;
+    wait_cycles(4 * window_cells);
+    window_end_ns = $realtime;
+    wait_cycles(8);
+    traffic_on = 0;
+    worst = worst_cycles_per_cell(1);
+    note($sformatf("%s: in the window tm_enq_ready held back %0d enqueues, the TM had none for %0d cycles",
+                   what, enq_stalls, enq_idle));
+    // The window's edges in ns serve as the activity window for power
+    if (figure)
+      $display("FIGURE cycles_per_cell %.3f", worst);
+    if (figure && what == "workload") begin
+      $display("FIGURE window_start_ns %.1f", window_start_ns);
+      $display("FIGURE window_end_ns %.1f", window_end_ns);
+    end
+    else
+      note($sformatf("%s: worst slice %.3f cycles per cell", what, worst));
+    if (worst > 4.0)
+      fail($sformatf("%s: worst slice needs %.3f cycles per cell, limit 4.0", what, worst));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+  task automatic run_workload();
+    grants_per_word = 4;
+    line_rate_run("workload", 200, 300, 1000, 1);
+    wait_drain(8000, "workload");
+    counters_against_bench("workload");
+  endtask
+
+  task automatic run_single(pattern_t pattern, int value, string what);
+    voq_pattern = pattern;
+    pattern_voq = value;
+    line_rate_run(what, 200, 200, 500, 1);
+    wait_drain(8000, what);
+    counters_against_bench(what);
+  endtask
+
+  task automatic run_half_load();
+    logic [31:0] data;
+    half_load = 1;
+    beat_gaps = 1;
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 900);
+    traffic_on = 0;
+    wait_drain(8000, "half load");
+    counters_against_bench("half load");
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_LATE_CELLS + 12'(16 * p), data);
+      if (data != 0)
+        fail($sformatf("half load: LATE_CELLS%0d reads %0d", p, data));
+    end
+  endtask
+
+  task automatic run_deq_stall();
+    strict_pairing = 0;
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 200);
+    for (int i = 0; i < 2; i++) begin
+      deq_ready_force_low = 1;
+      note("tm_deq_ready held low for 600 cycles");
+      wait_cycles(600);
+      deq_ready_force_low = 0;
+      wait_cycles(4 * 150);
+    end
+    deq_ready_random = 30;
+    wait_cycles(4 * 150);
+    deq_ready_random = 0;
+    traffic_on = 0;
+    wait_drain(12000, "dequeue stall");
+    counters_against_bench("dequeue stall");
+    if (idle_accepted[0] + idle_accepted[1] + idle_accepted[2] + idle_accepted[3] == 0)
+      fail("dequeue stall: no timeslot went late, so the run did not reach its case");
+  endtask
+
+  task automatic run_late_all();
+    strict_pairing = 0;
+    delivery_delay[0] = 700;
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 120);
+    delivery_delay[0] = 6;
+    wait_cycles(4 * 300);
+    traffic_on = 0;
+    wait_drain(12000, "all slots late");
+    counters_against_bench("all slots late");
+    note($sformatf("plane 0: at most %0d late cells held at once", late_open_peak[0]));
+    if (late_open_peak[0] < STAGING_SLOTS)
+      fail($sformatf("all slots late: plane 0 held at most %0d late cells, the run needs %0d",
+                     late_open_peak[0], STAGING_SLOTS));
+  endtask
+
+  task automatic run_reissue();
+    accept_delay     = 30;
+    lead_new         = 30;
+    grants_per_word  = 2;
+    beat_gaps        = 1;
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 700);
+    traffic_on = 0;
+    wait_drain(8000, "reissue");
+    counters_against_bench("reissue");
+    note($sformatf("reissued words %0d, of which %0d after the accept",
+                   reissues_sent[0] + reissues_sent[1] + reissues_sent[2] + reissues_sent[3],
+                   reissues_after_accept[0] + reissues_after_accept[1] + reissues_after_accept[2] +
+                   reissues_after_accept[3]));
+    if (reissues_after_accept[0] + reissues_after_accept[1] + reissues_after_accept[2] +
+        reissues_after_accept[3] == 0)
+      fail("reissue: no grant was reissued after its accept, so the run did not reach its case");
+  endtask
+
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic        epoch_before;
+    int          stale;
+    int          discards;
+    int          stale_low;
+    int          grant_errors;
+    real         period_before;
+    bit          ready_before_reset;
+
+    strict_pairing = 0;
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 400);
+    measure_period(period_before);
+    reg_read(REG_CELLS_SENT, data);
+    if (data == 0)
+      fail("core reset: no cell sent before the reset");
+
+    // Assert 200 ps before an edge that follows one with every ready high
+    ready_before_reset = 0;
+    for (int i = 0; i < 200 && !ready_before_reset; i++) begin
+      @(edge_sampled);
+      ready_before_reset = seen_enq_valid && seen_enq_ready && (seen_cell_ready == 4'hF) && seen_hready;
+    end
+    if (!ready_before_reset)
+      fail("core reset: no edge with tm_enq_valid and every ready high before the reset");
+    #(core_period - 0.2);
+    rst_n = 1'b0;
+    reset_assert_cycle = cyc;
+    generation++;
+    epoch_before = epoch_expected;
+    stale = 0;
+    for (int p = 0; p < PLANES; p++)
+      for (int v = 0; v < VOQS; v++)
+        stale += req_pool[p][v];
+    stale_requests = stale;
+    note($sformatf("rst_n asserted, %0d requests open at the fabric", stale));
+    for (int p = 0; p < PLANES; p++)
+      note($sformatf("plane %0d: %0d beats of the cell on the TM bus taken before the reset, %0d cells waiting",
+                     p, deliver_beat[p], deliver_queue[p].size()));
+    core_reset_bookkeeping();
+
+    repeat (40) @(edge_sampled);
+
+    // Release so that the first cycle after it carries an access on every port
+    while ((cyc + 1 - fabric_start[0]) % 4 != 0)
+      @(edge_sampled);
+    rst_n <= 1'b1;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= REG_STATUS;
+    ahb_hwrite <= 1'b0;
+    @(edge_sampled);
+    reset_release_cycle = cyc;
+    if (!tm_enq_valid || cell_valid == 4'b0)
+      note("no enqueue or cell beat was waiting in the first cycle after the reset");
+    while (!seen_hready)
+      @(edge_sampled);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    data = seen_hrdata;
+    epoch_expected = !epoch_before;
+    if (data[2] != epoch_expected)
+      fail($sformatf("core reset: STATUS.EPOCH reads %0d, expected %0d", data[2], epoch_expected));
+    if (data[0] != 1'b1)
+      fail("core reset: STATUS.CLEAR_BUSY was 0 in the first access after the reset");
+
+    // Counters cleared
+    for (int p = 0; p < PLANES; p++)
+      reg_expect(REG_DISCARDS + 12'(16 * p), 32'hFFFF_FFFF, 32'd0, "DISCARDS after the reset");
+    for (int p = 0; p < PLANES; p++) begin
+      reg_expect(REG_CELLS_SENT + 12'(16 * p), 32'hFFFF_FFFF, 32'd0, "CELLS_SENT after the reset");
+      reg_expect(REG_LATE_CELLS + 12'(16 * p), 32'hFFFF_FFFF, 32'd0, "LATE_CELLS after the reset");
+    end
+    reg_expect(REG_GRANT_ERRORS, 32'hFFFF_FFFF, 32'd0, "GRANT_ERRORS after the reset");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after the reset");
+    reg_expect(REG_LIMIT, 32'h0000_FFFF, LIMIT_RESET, "OUTSTANDING_LIMIT after the reset");
+    req_en_written = 0;
+    req_stop_cycle = reset_assert_cycle;
+    reg_expect(REG_PLL_STATUS, 32'h2, 32'h2, "rst_n left the switch on the PLL");
+    reg_poll(REG_STATUS, 32'h1, 32'h0, 200, "bank clear after the reset");
+    set_limit(LIMIT_RESET);
+    set_req_en(1);
+
+    wait_cycles(4 * 400);
+    traffic_on = 0;
+    wait_drain(10000, "core reset");
+    wait_requests_granted(4000, "core reset");
+    wait_cycles(200);
+
+    reg_read(REG_GRANT_ERRORS, data);
+    grant_errors = data;
+    if (grant_errors != stale)
+      fail($sformatf("core reset: GRANT_ERRORS reads %0d, %0d stale requests were granted",
+                     grant_errors, stale));
+    discards = 0;
+    stale_low = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_DISCARDS + 12'(16 * p), data);
+      discards += data;
+      stale_low += stale_delivered[p];
+      if (data != (stale_beats[p] + 3) / 4)
+        fail($sformatf("core reset: DISCARDS%0d reads %0d, %0d old-epoch beats arrived after the reset",
+                       p, data, stale_beats[p]));
+    end
+    note($sformatf("core reset: %0d discards, %0d old cells delivered whole, %0d grant errors",
+                   discards, stale_low, grant_errors));
+    counters_against_bench("core reset");
+    check_period(period_before, "after rst_n");
+  endtask
+
+  function automatic void core_reset_bookkeeping();
+    // Cells dequeued and not sent are lost; the TM tells the bank its queue again
+    for (int id = 0; id < cells_made; id++) begin
+      if (cell_state[id] == CELL_DEQUEUED) begin
+        cell_state[id] = CELL_LOST;
+        cells_lost++;
+      end
+    end
+    announce_queue.delete();
+    for (int v = 0; v < VOQS; v++) begin
+      foreach (tm_queue[v][i])
+        announce_queue.push_back(v);
+      enq_seen[v]  = 0;
+      req_seen[v]  = 0;
+      acc_seen[v]  = 0;
+      idle_seen[v] = 0;
+    end
+    bank_model.clear();
+    for (int p = 0; p < PLANES; p++) begin
+      for (int t = 0; t < TIMESLOTS; t++) begin
+        ts_accepted[p][t] = 0;
+        ts_cell[p][t] = -1;
+      end
+      for (int s = 0; s < 64; s++)
+        slot_cell[p][s] = -1;
+      for (int v = 0; v < VOQS; v++)
+        pair_queue[p * VOQS + v].delete();
+      slice_model[p].reset();
+      arbiter[p].accept(10'h3F8);
+      sent_plane[p]    = 0;
+      idle_accepted[p] = 0;
+    end
+    limit_written = LIMIT_RESET;
+    bank_model.limit = LIMIT_RESET;
+  endfunction
+
+  task automatic run_ref_reset();
+    logic [31:0] data;
+    int          sent_before;
+    int          sent_during;
+
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 300);
+
+    sent_before = cells_sent_total;
+    @(posedge refclk);
+    #(ref_half * 0.37);
+    ref_rst_n = 1'b0;
+    note("ref_rst_n asserted");
+    repeat (12) @(posedge refclk);
+
+    // The address phase sits in the first core cycle after the release
+    #(ref_half * 0.5);
+    ref_rst_n  = 1'b1;
+    ahb_hsel   <= 1'b1;
+    ahb_htrans <= 2'b10;
+    ahb_haddr  <= REG_PLL_DIV;
+    ahb_hwrite <= 1'b1;
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+    ahb_hsel   <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= {16'd0, 8'd80, 3'd0, 5'd16};
+    @(edge_sampled);
+    while (!seen_hready)
+      @(edge_sampled);
+
+    // The controller is not ready yet, so the write is lost and busy shows it
+    reg_expect(REG_PLL_STATUS, 32'h4, 32'h4, "HANDSHAKE_BUSY right after ref_rst_n");
+    sent_during = cells_sent_total - sent_before;
+    note($sformatf("ref_rst_n: %0d cells sent from the assertion to the release", sent_during));
+    if (sent_during == 0)
+      fail("ref_rst_n: traffic stopped while the reference domain was in reset");
+    check_period(period_ns, "core clock on refclk after ref_rst_n");
+    reg_expect(REG_PLL_CTRL, 32'h1, 32'h0, "PLL_SEL after ref_rst_n");
+    reg_poll(REG_PLL_STATUS, 32'h4, 32'h0, 400, "controller ready after ref_rst_n");
+    reg_expect(REG_PLL_STATUS, 32'h2, 32'h0, "switch on refclk after ref_rst_n");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV after a write lost to ref_rst_n");
+
+    // Software writes the divider again once the controller is ready
+    reg_write(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
+    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, {16'd0, 8'd80, 3'd0, 5'd16}, "PLL_DIV after ref_rst_n");
+    select_pll("relock at 80/16 after ref_rst_n");
+
+    wait_cycles(4 * 300);
+    traffic_on = 0;
+    wait_drain(8000, "ref reset");
+    counters_against_bench("ref reset");
+  endtask
+
+  task automatic run_pll_switch();
+    logic [31:0] data;
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 200);
+    select_refclk("back to refclk under traffic");
+
+    // The divider is refused while the PLL is selected
+    select_pll("PLL again");
+    reg_write(REG_PLL_DIV, {16'd0, 8'd68, 3'd0, 5'd16});
+    wait_cycles(40);
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV written while the PLL is selected");
+    select_refclk("refclk before the divider change");
+    reg_write(REG_PLL_DIV, {16'd0, 8'd68, 3'd0, 5'd16});
+    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, {16'd0, 8'd68, 3'd0, 5'd16}, "PLL_DIV read back");
+    select_pll("PLL at 68/16");
+    wait_cycles(4 * 150);
+    select_refclk("refclk before restoring the divider");
+    reg_write(REG_PLL_DIV, PLL_DIV_RESET);
+    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
+    select_pll("PLL at 85/16");
+    wait_cycles(4 * 150);
+    traffic_on = 0;
+    wait_drain(8000, "PLL switch");
+    counters_against_bench("PLL switch");
+  endtask
+
+  // Depths of the picks that a VOQ with this many cells makes under the limit
+  function automatic queue_t expected_depths(int v, int cells, int limit);
+    voq_counters model;
+    queue_t      depths;
+    model = new();
+    model.limit = limit;
+    repeat (cells)
+      model.enqueue(v);
+    while (model.eligible(v))
+      depths.push_back(model.pick(v));
+    depths.sort();
+    return depths;
+  endfunction
+
+  task automatic run_ahb();
+    logic [31:0] data;
+    int          depth_sorted [$];
+    int          expected [$];
+    int          voq_a;
+    int          voq_b;
+    int          voq_c;
+    int          worst;
+
+    // Read after write
+    reg_write_read(REG_LIMIT, 32'd1234, data);
+    if (data[15:0] != 1234)
+      fail($sformatf("OUTSTANDING_LIMIT read right after its write gives %0d", data[15:0]));
+    reg_write_read(REG_CNT_SEL, 32'd77, data);
+    if (data[9:0] != 77)
+      fail($sformatf("CNT_SEL read right after its write gives %0d", data[9:0]));
+    reg_write_read(REG_CTRL, 32'd0, data);
+    if (data[0] != 0)
+      fail("CTRL read right after its write gives REQ_EN = 1");
+    reg_write(12'h100, 32'hFFFF_FFFF);
+    reg_expect(12'h100, 32'hFFFF_FFFF, 32'd0, "unmapped register after a write");
+    reg_expect(12'hFFC, 32'hFFFF_FFFF, 32'd0, "last unmapped register");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write");
+    set_limit(8);
+
+    // Limit and depth with grants held back. The limit change starts a
+    // sweep that holds the enqueues back, so every cell is counted first.
+    voq_a = 8 * 21 + 4;
+    voq_b = 8 * 3 + 0;
+    grant_enable = 4'b0000;
+    depth_capture = 1;
+    wait_cycles(200);
+    repeat (20) void'(make_cell(voq_a));
+    repeat (3) void'(make_cell(voq_b));
+    for (int i = 0; i < 400 && !(enq_seen[voq_a] == 20 && enq_seen[voq_b] == 3); i++)
+      wait_cycles(1);
+    if (enq_seen[voq_a] != 20 || enq_seen[voq_b] != 3)
+      fail("limit 8: the enqueues were not taken within 400 cycles");
+    wait_cycles(8);
+    set_req_en(1);
+    wait_cycles(400);
+    if (req_seen[voq_a] != 8 || req_seen[voq_b] != 3)
+      fail($sformatf("limit 8: VOQ %0d sent %0d requests (expected 8), VOQ %0d sent %0d (expected 3)",
+                     voq_a, req_seen[voq_a], voq_b, req_seen[voq_b]));
+    depth_sorted = depth_list[voq_a];
+    depth_sorted.sort();
+    expected = expected_depths(voq_a, 20, 8);
+    if (!same_list(depth_sorted, expected))
+      fail($sformatf("limit 8: depths of VOQ %0d are %s, expected %s", voq_a, list_text(depth_sorted),
+                     list_text(expected)));
+    depth_sorted = depth_list[voq_b];
+    depth_sorted.sort();
+    expected = expected_depths(voq_b, 3, 8);
+    if (!same_list(depth_sorted, expected))
+      fail($sformatf("depths of VOQ %0d are %s, expected %s", voq_b, list_text(depth_sorted),
+                     list_text(expected)));
+    depth_capture = 0;
+
+    // Refused write while REQ_EN = 1
+    reg_write(REG_LIMIT, 32'd100);
+    reg_expect(REG_LIMIT, 32'h0000_FFFF, 32'd8, "OUTSTANDING_LIMIT written while REQ_EN = 1");
+    reg_expect(REG_STATUS, 32'h2, 32'h2, "STATUS.LIMIT_WRITE_REFUSED");
+    reg_write(REG_STATUS, 32'h2);
+    reg_expect(REG_STATUS, 32'h2, 32'h0, "STATUS.LIMIT_WRITE_REFUSED after its clear");
+    check_counter_live(voq_a);
+
+    grant_enable = 4'b1111;
+    wait_drain(4000, "limit 8 phase");
+    if (req_seen[voq_a] != 20)
+      fail($sformatf("VOQ %0d sent %0d requests for 20 cells", voq_a, req_seen[voq_a]));
+
+    // Grant to the next request of one VOQ with limit 1
+    set_req_en(0);
+    wait_cycles(64);
+    set_limit(1);
+    set_req_en(1);
+    voq_c = 8 * 50 + 6;
+    grants_per_word = 1;
+    probe_voq = voq_c;
+    repeat (12) void'(make_cell(voq_c));
+    wait_drain(4000, "limit 1 phase");
+    probe_voq = -1;
+    worst = 0;
+    foreach (probe_samples[i])
+      if (probe_samples[i] > worst)
+        worst = probe_samples[i];
+    note($sformatf("grant word to the next request of VOQ %0d: %s cycles", voq_c, list_text(probe_samples)));
+    if (probe_samples.size() < 8)
+      fail($sformatf("limit 1: only %0d grant-to-request samples", probe_samples.size()));
+    if (worst > ELIGIBILITY_LIMIT + PICK_TO_TX_MAX)
+      fail($sformatf("grant to the next request took %0d cycles, limit %0d + %0d", worst,
+                     ELIGIBILITY_LIMIT, PICK_TO_TX_MAX));
+
+    // Sustained traffic with counter reads
+    set_req_en(0);
+    wait_cycles(64);
+    set_limit(LIMIT_RESET);
+    set_req_en(1);
+    grants_per_word = 4;
+    voq_pattern = PATTERN_LIST;
+    pattern_list = '{5, 6, 7, 100, 101, 200, 300, 301, 302, 411};
+    traffic_on = 1;
+    wait_cycles(4 * 100);
+    for (int i = 0; i < 30; i++) begin
+      check_counter_live(pattern_list[i % pattern_list.size()]);
+      reg_read(REG_CELLS_SENT + 12'(16 * (i % PLANES)), data);
+      if ($signed(data) < sent_plane[i % PLANES] - 3 || $signed(data) > sent_plane[i % PLANES] + 3)
+        fail($sformatf("CELLS_SENT%0d reads %0d under traffic, the PCS port saw %0d", i % PLANES,
+                       data, sent_plane[i % PLANES]));
+    end
+    traffic_on = 0;
+    wait_drain(8000, "AHB run");
+    counters_against_bench("AHB run");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Bench start-up
+  // ---------------------------------------------------------------------------
+  task automatic self_test();
+    cell_t bits;
+    for (int i = 0; i < CRC_CELL_VECTORS; i++) begin
+      bits = cell_payload(CRC_CELL_VOQ[i], CRC_CELL_SEQ[i]);
+      if (crc32_cell(bits) != CRC_CELL_CRC[i])
+        fail($sformatf("reference CRC of cell vector %0d is %08h, zlib gives %08h", i,
+                       crc32_cell(bits), CRC_CELL_CRC[i]));
+    end
+    for (int i = 0; i < CRC_BYTE_VECTORS; i++)
+      if (crc32_bytes({32'd0, CRC_BYTE_DATA[i]}, CRC_BYTE_LENGTH[i]) != CRC_BYTE_CRC[i])
+        fail($sformatf("reference CRC of byte vector %0d differs from zlib", i));
+  endtask
+
+  function automatic void defaults();
+    voq_pattern       = PATTERN_UNIFORM;
+    pattern_voq       = 0;
+    traffic_on        = 0;
+    backlog_limit     = 900;
+    grant_enable      = 4'b1111;
+    grants_per_word   = 2;
+    lead_new          = 20;
+    accept_delay      = 0;
+    reissue_interval  = 12;
+    half_load         = 0;
+    strict_pairing    = 1;
+    delivery_jitter   = 4;
+    beat_gaps         = 0;
+    deq_ready_force_low = 0;
+    deq_ready_random  = 0;
+    req_en_written    = 0;
+    limit_written     = LIMIT_RESET;
+    measure_from      = 0;
+    measure_to        = 0;
+    bank_model        = new();
+    for (int p = 0; p < PLANES; p++) begin
+      delivery_delay[p] = 6;
+      fabric_start[p]   = 16 + p;
+      fabric_base[p]    = 5 + 17 * p;
+      deliver_cell[p]   = -1;
+      deliver_beat[p]   = 0;
+      arbiter[p]        = new();
+      arbiter[p].accept(10'h3F8);
+      slice_model[p]    = new();
+      rx_ctrl[p]        = '0;
+      cell_data[p]      = '0;
+      cell_tag[p]       = '0;
+      dest_pointer[p]   = 0;
+      for (int t = 0; t < TIMESLOTS; t++) begin
+        group_state[p][t] = GROUP_FREE;
+        group_abs[p][t]   = -1000;
+        ts_accepted[p][t] = 0;
+        ts_abs[p][t]      = -1000;
+        ts_cell[p][t]     = -1;
+      end
+      for (int s = 0; s < 64; s++)
+        slot_cell[p][s] = -1;
+    end
+    rx_ctrl_valid = '0;
+    cell_valid    = '0;
+  endfunction
+
+  int unsigned watchdog_ns;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 6.4;
+    ref_half = period_ns / 2.0;
+    rng = new(seed * 32'h2545_F491 + test_name.len());
+    defaults();
+    clock_limits(period_ns * 16.0 / 85.0);
+    self_test();
+    note($sformatf("run %s, refclk period %.3f ns", test_name, period_ns));
+
+    power_on();
+    clock_check_on = 1;
+    software_start();
+
+    case (test_name)
+      "workload":     run_workload();
+      "single_voq":   run_single(PATTERN_SINGLE_VOQ, 8 * 36 + 3, "single VOQ");
+      "single_class": run_single(PATTERN_SINGLE_CLASS, 5, "single class");
+      "single_dest":  run_single(PATTERN_SINGLE_DEST, 41, "single destination");
+      "half_load":    run_half_load();
+      "deq_stall":    run_deq_stall();
+      "late_all":     run_late_all();
+      "reissue":      run_reissue();
+      "core_reset":   run_core_reset();
+      "ref_reset":    run_ref_reset();
+      "pll_switch":   run_pll_switch();
+      "ahb":          run_ahb();
+      default:        fail({"unknown test ", test_name});
+    endcase
+
+    note($sformatf("cells made %0d, sent %0d, lost to reset %0d; accepts %0d; longest grant-to-accept %0d cycles; %0d round-robin checks on words with several grants",
+                   cells_made, cells_sent_total, cells_lost,
+                   accepts_total[0] + accepts_total[1] + accepts_total[2] + accepts_total[3],
+                   accept_latency_max, rr_checks));
+    if (wait_states > 0)
+      note($sformatf("%0d AHB cycles broke the wait-state rule", wait_states));
+    if (errors == 0 && cells_sent_total == 0)
+      fail("no cell was sent");
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", errors);
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    if (!$value$plusargs("watchdog_ns=%d", watchdog_ns))
+      watchdog_ns = 40_000;
+    #(watchdog_ns * 1.0);
+    fail("watchdog expired");
+    $display("BENCH FAIL: watchdog");
+    $finish;
+  end
+
+endmodule
