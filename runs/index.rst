@@ -1,0 +1,102 @@
+.. ============================================================================
+.. index.rst    Table of layout and bench runs
+.. ============================================================================
+
+===================
+Kaersutite-IFI runs
+===================
+
+1 Run table
+===========
+
+Each row is one run that decided something. Setup figures are at SS (0.63 V,
+100 C) with 5% derates and 36 ps setup uncertainty, hold at SS with ideal clocks
+until a clock tree exists. Placement figures use placement-estimated parasitics.
+SRAM timing rests on typical-only views, so every slack through an SRAM is an
+estimate. Table 1 gives the runs in order. The record named in the last column
+holds the report lines, the diagnosis and what followed.
+
+.. list-table:: Table 1. Runs
+   :header-rows: 1
+   :widths: 6 12 12 8 8 8 9 7 12 20
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S1
+     - all
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,239 / 5,549 / 8,594
+     - r01_first_synthesis.rst
+   * - P1-A
+     - link_slice
+     - placement
+     - +78.9
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r02_placement.rst
+   * - P1-G
+     - link_slice
+     - placement
+     - +93.4
+     - 0
+     - +19.4
+     - 0 (GR probe)
+     - n/a
+     - 9,214
+     - r02_placement.rst
+   * - P1-G
+     - counter_bank
+     - placement
+     - +84.7
+     - 0
+     - +6.8
+     - 0 (GR probe)
+     - n/a
+     - 5,952
+     - r02_placement.rst
+   * - P1-G
+     - ifi_top
+     - placement
+     - -89.1
+     - -155.8
+     - -6.0
+     - 0 (GR probe)
+     - n/a
+     - 85,119
+     - r02_placement.rst
+   * - P1-T3
+     - link_slice
+     - global route probe
+     - +94.4
+     - 0
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - r02_placement.rst
+   * - B1
+     - ifi_top
+     - RTL bench
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r03_bench_throughput.rst
