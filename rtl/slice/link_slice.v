@@ -136,10 +136,8 @@ module link_slice (
     wire [5:0]   read_address;
     wire [1:0]   read_beat;
     wire         idle_late;
-    wire         rerequest_valid;
-    wire [4:0]   rerequest_slot;
-    wire [9:0]   rerequest_voq;
-    wire         rerequest_take;
+    wire         owed_push;
+    wire [9:0]   owed_voq;
     wire         pair0_ce;
     wire         pair0_we;
     wire [5:0]   pair0_addr;
@@ -226,11 +224,8 @@ module link_slice (
         .send_done_slot      (send_done_slot),
         .void_valid          (void_valid_q),
         .void_slot           (void_slot_q),
-        .rerequest_take      (rerequest_take),
-        .rerequest_take_slot (rerequest_slot),
-        .rerequest_valid     (rerequest_valid),
-        .rerequest_slot      (rerequest_slot),
-        .rerequest_voq       (rerequest_voq),
+        .owed_push           (owed_push),
+        .owed_voq            (owed_voq),
         .free_any            (free_any),
         .free_slot           (free_slot),
         .late_staged         (late_staged),
@@ -282,14 +277,10 @@ module link_slice (
         .request_voq     (req_voq_q),
         .request_depth   (req_depth_q),
         .accept_valid    (accept_valid),
-        .accept_bind     (accept_bind),
         .accept_voq      (accept_voq),
-        .accept_slot     (accept_slot),
         .accept_timeslot (accept_timeslot),
-        .rerequest_valid (rerequest_valid),
-        .rerequest_slot  (rerequest_slot),
-        .rerequest_voq   (rerequest_voq),
-        .rerequest_take  (rerequest_take),
+        .owed_push       (owed_push),
+        .owed_voq        (owed_voq),
         .tx_ctrl         (tx_ctrl),
         .tx_ctrl_valid   (tx_ctrl_valid),
         .req_release     (req_release)

@@ -48,6 +48,28 @@ module slice_grant_decoder (
         end
     end
 
+    // ------------------------------------------------------------------------
+    // Hold-off after reset
+    // ------------------------------------------------------------------------
+
+    // The fabric may still reissue grants that were accepted before the reset,
+    // for timeslots up to 48 ahead. Words are therefore refused until 49
+    // timeslots after the word that taught the timeslot, which counts as
+    // word 0 here.
+    localparam [5:0] HOLD_OFF_WORDS = 6'd49;
+
+    reg [5:0] hold_off_count;
+
+    wire settled = hold_off_count == HOLD_OFF_WORDS;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            hold_off_count <= 6'd0;
+        end else if (timeslot_known && !settled && phase == 2'd3) begin
+            hold_off_count <= hold_off_count + 6'd1;
+        end
+    end
+
     // Grant words come once per cell time, in the first cycle
     always @(posedge clk) begin
         if (rst_n && timeslot_known && word_valid) begin
@@ -65,6 +87,7 @@ module slice_grant_decoder (
     // passed that entry, so it is refused along with taken timeslots.
     wire accepting = word_valid
                    & timeslot_known
+                   & settled
                    & clear_done
                    & accept_enable
                    & ~taken[granted_timeslot]

@@ -25,11 +25,8 @@ module slice_slot_state (
     input      [4:0]   send_done_slot,
     input              void_valid,
     input      [4:0]   void_slot,
-    input              rerequest_take,
-    input      [4:0]   rerequest_take_slot,
-    output reg         rerequest_valid,
-    output reg [4:0]   rerequest_slot,
-    output     [9:0]   rerequest_voq,
+    output reg         owed_push,
+    output     [9:0]   owed_voq,
     output reg         free_any,
     output reg [4:0]   free_slot,
     output     [31:0]  late_staged,
@@ -41,13 +38,11 @@ module slice_slot_state (
     // ------------------------------------------------------------------------
 
     // A slot is allocated from its accept until its cell is sent or its void
-    // timeslot passes. Pending marks a late and staged cell whose re-request
-    // has not yet gone to TX control.
+    // timeslot passes
     reg [31:0] allocated;
     reg [31:0] staged;
     reg [31:0] late;
     reg [31:0] voided;
-    reg [31:0] pending;
 
     reg [31:0] late_staged_q;
 
@@ -123,29 +118,18 @@ module slice_slot_state (
         end
     end
 
-    // ------------------------------------------------------------------------
-    // Re-request marks
-    // ------------------------------------------------------------------------
-
-    // A slot is marked when it turns late and staged, one cycle after the
-    // flags, and the mark is dropped once a grant binds the cell.
-    wire [31:0] rerequest_taken = rerequest_take ? (32'd1 << rerequest_take_slot) : 32'd0;
-    wire [31:0] pending_next    = late_staged & (pending | ~late_staged_q) & ~rerequest_taken;
-
     always @(posedge clk) begin
         if (!rst_n) begin
             allocated     <= 32'd0;
             staged        <= 32'd0;
             late          <= 32'd0;
             voided        <= 32'd0;
-            pending       <= 32'd0;
             late_staged_q <= 32'd0;
         end else begin
             allocated     <= allocated_next;
             staged        <= staged_next;
             late          <= late_next;
             voided        <= voided_next;
-            pending       <= pending_next;
             late_staged_q <= late_staged;
         end
     end
@@ -196,23 +180,28 @@ module slice_slot_state (
     end
 
     // ------------------------------------------------------------------------
-    // Re-request select
+    // Owed re-requests
     // ------------------------------------------------------------------------
 
-    integer r;
+    // A late cell owes one re-request when it turns late and staged. Only the
+    // slot of the cycle's last beat can turn, so at most one slot rises.
+    wire [31:0] late_staged_rise = late_staged & ~late_staged_q;
+
+    reg [4:0] rise_slot;
+    integer   r;
 
     always @* begin
-        rerequest_valid = 1'b0;
-        rerequest_slot  = 5'd0;
+        owed_push = 1'b0;
+        rise_slot = 5'd0;
         for (r = 31; r >= 0; r = r - 1) begin
-            if (pending[r] && late_staged[r]) begin
-                rerequest_valid = 1'b1;
-                rerequest_slot  = r[4:0];
+            if (late_staged_rise[r]) begin
+                owed_push = 1'b1;
+                rise_slot = r[4:0];
             end
         end
     end
 
-    assign rerequest_voq = slot_voq[10*rerequest_slot +: 10];
+    assign owed_voq = slot_voq[10*rise_slot +: 10];
 
     // ------------------------------------------------------------------------
     // Rules
@@ -224,6 +213,9 @@ module slice_slot_state (
         end
         if (rst_n && accept_valid && accept_bind) begin
             assert (late_staged[accept_slot]);
+        end
+        if (rst_n) begin
+            assert ((late_staged_rise & (late_staged_rise - 32'd1)) == 32'd0);
         end
     end
 

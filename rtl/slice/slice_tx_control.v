@@ -10,46 +10,65 @@ module slice_tx_control (
     input      [9:0]  request_voq,
     input      [3:0]  request_depth,
     input             accept_valid,
-    input             accept_bind,
     input      [9:0]  accept_voq,
-    input      [4:0]  accept_slot,
     input      [5:0]  accept_timeslot,
-    input             rerequest_valid,
-    input      [4:0]  rerequest_slot,
-    input      [9:0]  rerequest_voq,
-    output            rerequest_take,
+    input             owed_push,
+    input      [9:0]  owed_voq,
     output reg [63:0] tx_ctrl,
     output reg        tx_ctrl_valid,
     output reg [1:0]  req_release
 );
 
     // ------------------------------------------------------------------------
-    // Late cell re-request register
+    // Owed re-request queue
     // ------------------------------------------------------------------------
 
-    reg       late_valid;
-    reg [9:0] late_voq;
-    reg [4:0] late_slot;
+    // Each late cell that turns staged owes one request of its VOQ. The debt
+    // outlives its slot, because the bank counted a request for the grant
+    // that binds the cell, so a bind or a freed slot never drops an entry.
+    localparam OWED_DEPTH = 32;
 
-    wire word_cycle   = timeslot_known & (phase == 2'd3);
-    wire bind_late    = late_valid & accept_valid & accept_bind & (accept_slot == late_slot);
-    wire send_late    = word_cycle & late_valid & ~bind_late;
-    wire bind_pending = accept_valid & accept_bind & (accept_slot == rerequest_slot);
+    reg [9:0] owed_entry [0:OWED_DEPTH-1];
+    reg [4:0] owed_write_pointer;
+    reg [4:0] owed_read_pointer;
+    reg [5:0] owed_count;
 
-    // A late cell that a grant has already bound needs no further request
-    assign rerequest_take = ~late_valid & rerequest_valid & ~bind_pending;
+    wire       word_cycle = timeslot_known & (phase == 2'd3);
+    wire       send_owed  = word_cycle & (owed_count != 6'd0);
+    wire [9:0] owed_head  = owed_entry[owed_read_pointer];
+
+    integer o;
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            late_valid <= 1'b0;
-            late_voq   <= 10'd0;
-            late_slot  <= 5'd0;
-        end else if (send_late || bind_late) begin
-            late_valid <= 1'b0;
-        end else if (rerequest_take) begin
-            late_valid <= 1'b1;
-            late_voq   <= rerequest_voq;
-            late_slot  <= rerequest_slot;
+            for (o = 0; o < OWED_DEPTH; o = o + 1) begin
+                owed_entry[o] <= 10'd0;
+            end
+            owed_write_pointer <= 5'd0;
+            owed_read_pointer  <= 5'd0;
+            owed_count         <= 6'd0;
+        end else begin
+            if (owed_push) begin
+                owed_entry[owed_write_pointer] <= owed_voq;
+                owed_write_pointer             <= owed_write_pointer + 5'd1;
+            end
+            if (send_owed) begin
+                owed_read_pointer <= owed_read_pointer + 5'd1;
+            end
+            if (owed_push && !send_owed) begin
+                owed_count <= owed_count + 6'd1;
+            end else if (send_owed && !owed_push) begin
+                owed_count <= owed_count - 6'd1;
+            end
+        end
+    end
+
+    // One slot can owe again only after its cell was bound, sent and the slot
+    // granted anew, over 32 cell times later with the fabric's lead of 16
+    // timeslots, and one entry leaves per cell time. So 32 entries suffice.
+    always @(posedge clk) begin
+        if (rst_n && owed_push) begin
+            assert (owed_count != OWED_DEPTH || send_owed);
         end
     end
 
@@ -65,7 +84,7 @@ module slice_tx_control (
     wire [13:0] head       = queue[read_pointer];
     wire [13:0] second     = queue[read_pointer + 2'd1];
     wire        pop_first  = word_cycle & (count != 3'd0);
-    wire        pop_second = word_cycle & ~send_late & (count >= 3'd2);
+    wire        pop_second = word_cycle & ~send_owed & (count >= 3'd2);
     wire [1:0]  popped     = {1'b0, pop_first} + {1'b0, pop_second};
 
     integer e;
@@ -99,12 +118,12 @@ module slice_tx_control (
     // Word
     // ------------------------------------------------------------------------
 
-    // Late re-request first, with depth 1
-    wire        request0_valid = send_late | pop_first;
-    wire [13:0] request0_entry = send_late ? {4'd1, late_voq} : head;
+    // Owed re-request first, with depth 1
+    wire        request0_valid = send_owed | pop_first;
+    wire [13:0] request0_entry = send_owed ? {4'd1, owed_head} : head;
     wire [13:0] request0       = request0_valid ? request0_entry : 14'd0;
-    wire        request1_valid = send_late ? pop_first : pop_second;
-    wire [13:0] request1_entry = send_late ? head : second;
+    wire        request1_valid = send_owed ? pop_first : pop_second;
+    wire [13:0] request1_entry = send_owed ? head : second;
     wire [13:0] request1       = request1_valid ? request1_entry : 14'd0;
     wire        accept_in_word = word_cycle & accept_valid;
     wire        word_valid     = request0_valid | request1_valid | accept_in_word;

@@ -5,6 +5,7 @@ module cell_station (
     input          clk,
     input          rst_n,
     input          scan_enable,
+    input          port_open,
 
     // From the TM
     input  [511:0] tm_data,
@@ -29,11 +30,14 @@ module cell_station (
     // on, or when empty
     assign open_station = slice_ready | ~valid_q;
 
+    // The top closes tm_ready for one cycle after the reset release, so a beat
+    // offered then is not taken here either. Taking it would pass the beat
+    // twice, since the TM offers it again.
     always @(posedge clk) begin
         if (!rst_n) begin
             valid_q <= 1'b0;
         end else if (open_station) begin
-            valid_q <= tm_valid;
+            valid_q <= tm_valid & port_open;
         end
     end
 

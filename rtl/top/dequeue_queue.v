@@ -47,19 +47,16 @@ module dequeue_queue (
     wire [17:0] result;
     wire        push;
     wire        empty;
-    wire        load_out;
-    wire [5:0]  stored_hold;
+    wire [17:0] head;
+    wire [5:0]  stored_push;
     wire [5:0]  stored_pop;
     wire [5:0]  held;
 
-    assign result   = {done_plane, done_tag, done_voq};
-    assign push     = done_valid & done_ok;
-    assign empty    = stored_q == 6'd0;
-    assign load_out = ~out_valid_q | deq_ready;
-
-    // tm_deq_ready arrives late, so both outcomes are prepared from registers
-    // and the port only selects between them
-    assign stored_hold = stored_q + {5'd0, push};
+    assign result      = {done_plane, done_tag, done_voq};
+    assign push        = done_valid & done_ok;
+    assign empty       = stored_q == 6'd0;
+    assign head        = entry_q[read_pointer_q];
+    assign stored_push = stored_q + {5'd0, push};
     assign stored_pop  = empty ? 6'd0 : stored_q + {5'd0, push} - 6'd1;
     assign held        = stored_q + {5'd0, out_valid_q};
 
@@ -72,10 +69,38 @@ module dequeue_queue (
         end
     end
 
+    // ---------------------------------------------------------------------------
+    // Next state for both outcomes of tm_deq_ready
+    // ---------------------------------------------------------------------------
+    // tm_deq_ready arrives late in the cycle, so every next state is prepared
+    // from registers for a taken and a held output, and the port only drives
+    // the last select.
+    wire [17:0] out_taken;
+    wire [17:0] out_held;
+    wire        out_valid_taken;
+    wire        out_valid_held;
+    wire [4:0]  read_pointer_taken;
+    wire [4:0]  read_pointer_held;
+    wire [4:0]  write_pointer_taken;
+    wire [4:0]  write_pointer_held;
+    wire [5:0]  stored_taken;
+    wire [5:0]  stored_held;
+
+    assign out_taken           = empty ? result : head;
+    assign out_valid_taken     = ~empty | push;
+    assign read_pointer_taken  = empty ? read_pointer_q : read_pointer_q + 5'd1;
+    assign write_pointer_taken = (push & ~empty) ? write_pointer_q + 5'd1 : write_pointer_q;
+    assign stored_taken        = stored_pop;
+
+    // An empty output register loads whether or not the TM is ready
+    assign out_held            = out_valid_q ? out_q : out_taken;
+    assign out_valid_held      = out_valid_q | out_valid_taken;
+    assign read_pointer_held   = out_valid_q ? read_pointer_q : read_pointer_taken;
+    assign write_pointer_held  = out_valid_q ? write_pointer_q + {4'd0, push} : write_pointer_taken;
+    assign stored_held         = out_valid_q ? stored_push : stored_taken;
+
     always @(posedge clk) begin
-        if (load_out) begin
-            out_q <= empty ? result : entry_q[read_pointer_q];
-        end
+        out_q <= deq_ready ? out_taken : out_held;
     end
 
     always @(posedge clk) begin
@@ -85,16 +110,10 @@ module dequeue_queue (
             stored_q        <= 6'd0;
             out_valid_q     <= 1'b0;
         end else begin
-            if (push && !(load_out && empty)) begin
-                write_pointer_q <= write_pointer_q + 5'd1;
-            end
-            if (load_out && !empty) begin
-                read_pointer_q <= read_pointer_q + 5'd1;
-            end
-            stored_q <= load_out ? stored_pop : stored_hold;
-            if (load_out) begin
-                out_valid_q <= ~empty | push;
-            end
+            write_pointer_q <= deq_ready ? write_pointer_taken : write_pointer_held;
+            read_pointer_q  <= deq_ready ? read_pointer_taken : read_pointer_held;
+            stored_q        <= deq_ready ? stored_taken : stored_held;
+            out_valid_q     <= deq_ready ? out_valid_taken : out_valid_held;
         end
     end
 
@@ -132,7 +151,7 @@ module dequeue_queue (
     // ---------------------------------------------------------------------------
     always @(posedge clk) begin
         if (rst_n) begin
-            assert (!(push && !(load_out && empty) && stored_q == DEPTH))
+            assert (!(push && !((deq_ready || !out_valid_q) && empty) && stored_q == DEPTH))
                 else $error("dequeue queue overflow");
         end
     end

@@ -185,6 +185,21 @@ module ifi_top (
         .epoch            (epoch)
     );
 
+    // Port groups open one cycle after the synchronized reset has released
+    // the logic behind them. One flag per group keeps each gate next to its
+    // ports.
+    reg pcs_open_q;
+    reg cell_open_q;
+    reg queue_open_q;
+    reg ahb_open_q;
+
+    always @(posedge core_clock) begin
+        pcs_open_q   <= core_rst_n;
+        cell_open_q  <= core_rst_n;
+        queue_open_q <= core_rst_n;
+        ahb_open_q   <= core_rst_n;
+    end
+
     // ---------------------------------------------------------------------------
     // PLL control
     // ---------------------------------------------------------------------------
@@ -400,6 +415,7 @@ module ifi_top (
         .clk         (core_clock),
         .rst_n       (core_rst_n),
         .scan_enable (scan_enable),
+        .port_open   (cell_open_q),
         .tm_data     (tm0_cell_data),
         .tm_tag      (tm0_cell_tag),
         .tm_valid    (tm0_cell_valid),
@@ -414,6 +430,7 @@ module ifi_top (
         .clk         (core_clock),
         .rst_n       (core_rst_n),
         .scan_enable (scan_enable),
+        .port_open   (cell_open_q),
         .tm_data     (tm1_cell_data),
         .tm_tag      (tm1_cell_tag),
         .tm_valid    (tm1_cell_valid),
@@ -428,6 +445,7 @@ module ifi_top (
         .clk         (core_clock),
         .rst_n       (core_rst_n),
         .scan_enable (scan_enable),
+        .port_open   (cell_open_q),
         .tm_data     (tm2_cell_data),
         .tm_tag      (tm2_cell_tag),
         .tm_valid    (tm2_cell_valid),
@@ -442,6 +460,7 @@ module ifi_top (
         .clk         (core_clock),
         .rst_n       (core_rst_n),
         .scan_enable (scan_enable),
+        .port_open   (cell_open_q),
         .tm_data     (tm3_cell_data),
         .tm_tag      (tm3_cell_tag),
         .tm_valid    (tm3_cell_valid),
@@ -640,30 +659,16 @@ module ifi_top (
     // Port gating and ties
     // ---------------------------------------------------------------------------
     // Each handshake output is cut by the rst_n port itself, so that it drops
-    // within the reset's own max-delay bound, and opens only one cycle after the
-    // synchronized reset has released the logic behind it. One open flag per
-    // port group keeps each gate next to its ports.
-    reg pcs_open_q;
-    reg cell_open_q;
-    reg queue_open_q;
-    reg ahb_open_q;
-
-    always @(posedge core_clock) begin
-        pcs_open_q <= core_rst_n;
-        cell_open_q  <= core_rst_n;
-        queue_open_q <= core_rst_n;
-        ahb_open_q <= core_rst_n;
-    end
-
+    // within the reset's own max-delay bound, and opens with its group's flag.
     wire pcs_open;
     wire cell_open;
     wire queue_open;
     wire ahb_open;
 
-    assign pcs_open = pcs_open_q & rst_n;
+    assign pcs_open   = pcs_open_q & rst_n;
     assign cell_open  = cell_open_q & rst_n;
     assign queue_open = queue_open_q & rst_n;
-    assign ahb_open = ahb_open_q & rst_n;
+    assign ahb_open   = ahb_open_q & rst_n;
 
     assign pcs0_tx_valid      = slice_tx_valid[0] & pcs_open;
     assign pcs1_tx_valid      = slice_tx_valid[1] & pcs_open;
