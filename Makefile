@@ -12,7 +12,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 design_json = $(if $(filter ifi_top,$(1)),design.json,designs/$(1).json)
 
-.PHONY: all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
+.PHONY: macro-views all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -99,6 +99,17 @@ picture-%: $(BUILD)/%/final.odb
 	    || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
+# SRAM power views
+# ---------------------------------------------------------------------------
+MACRO_VIEWS := $(addprefix $(BUILD)/views/,fakeram7_64x256.lib fakeram7_64x28.lib fakeregfile_128x64.lib)
+
+$(BUILD)/views/%.lib: scripts/macro_power_views.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_views.py $(FLOW_HOME)/platforms/asap7/lib/NLDM/$*.lib $@
+
+macro-views: $(MACRO_VIEWS)
+
+# ---------------------------------------------------------------------------
 # Sign-off runs
 # ---------------------------------------------------------------------------
 # Quick checks of sources and benches, on every level. Mutants join a
@@ -111,10 +122,10 @@ CHECKS_ifi_top      := lock,design,bench
 EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
 EARLY_INPUT             = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
 
-check-%: FORCE
+check-%: FORCE macro-views
 	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
 
-early-%: FORCE
+early-%: FORCE macro-views
 	$(MAKE) --no-print-directory $(call EARLY_INPUT,$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_INPUT,$*) -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
@@ -207,7 +218,7 @@ ir-sum:
 # ---------------------------------------------------------------------------
 # Every level to GDS from a clean build, partitions first, then the whole
 # sign-off of each level.
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds)
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) macro-views
 	for level in $(PARTITIONS) ifi_top; do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
 	done; \

@@ -55,10 +55,13 @@ load_ff   = 4.0
 # ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
+# The Liberty views are run-time copies of the kit's (make macro-views) without
+# their generic clock-pin energies, so that each SRAM's power is the
+# specification's power.macro_mw and is not counted twice.
 [[macro]]
 name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+lib   = "build/views/fakeregfile_128x64.lib"
 model = ["views/macros/fakeregfile_128x64.v"]
 
 # ---------------------------------------------------------------------------

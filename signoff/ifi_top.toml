@@ -103,19 +103,19 @@ model = ["views/pll/fabric_pll_model.v"]
 [[macro]]
 name  = "fakeram7_64x256"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+lib   = "build/views/fakeram7_64x256.lib"
 model = ["views/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name  = "fakeram7_64x28"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+lib   = "build/views/fakeram7_64x28.lib"
 model = ["views/macros/fakeram7_64x28.v"]
 
 [[macro]]
 name  = "fakeregfile_128x64"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib"
+lib   = "build/views/fakeregfile_128x64.lib"
 model = ["views/macros/fakeregfile_128x64.v"]
 
 # ---------------------------------------------------------------------------

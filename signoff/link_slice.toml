@@ -64,16 +64,19 @@ load_ff   = 4.0
 # ---------------------------------------------------------------------------
 # Memories
 # ---------------------------------------------------------------------------
+# The Liberty views are run-time copies of the kit's (make macro-views) without
+# their generic clock-pin energies, so that each SRAM's power is the
+# specification's power.macro_mw and is not counted twice.
 [[macro]]
 name  = "fakeram7_64x256"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+lib   = "build/views/fakeram7_64x256.lib"
 model = ["views/macros/fakeram7_64x256.v"]
 
 [[macro]]
 name  = "fakeram7_64x28"
 lef   = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x28.lef"
-lib   = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x28.lib"
+lib   = "build/views/fakeram7_64x28.lib"
 model = ["views/macros/fakeram7_64x28.v"]
 
 # ---------------------------------------------------------------------------
