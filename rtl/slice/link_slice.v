@@ -101,6 +101,10 @@ module link_slice (
     wire [6:0]   pointer;
     wire         accept_valid;
     wire         accept_bind;
+    wire         accept_defer;
+    wire         grant_defer;
+    wire         all_late;
+    wire         owed_space;
     wire [9:0]   accept_voq;
     wire [4:0]   accept_slot;
     wire [5:0]   accept_timeslot;
@@ -164,6 +168,8 @@ module link_slice (
         .clear_done      (clear_done),
         .taken           (taken),
         .free_any        (free_any),
+        .all_late        (all_late),
+        .owed_space      (owed_space),
         .late_staged     (late_staged),
         .slot_voq        (slot_voq),
         .pointer         (pointer),
@@ -175,6 +181,7 @@ module link_slice (
         .grant_voq       (grant_voq),
         .grant_late      (grant_late),
         .grant_late_slot (grant_late_slot),
+        .grant_defer     (grant_defer),
         .grant_timeslot  (grant_timeslot)
     );
 
@@ -186,11 +193,13 @@ module link_slice (
         .grant_voq       (grant_voq),
         .grant_late      (grant_late),
         .grant_late_slot (grant_late_slot),
+        .grant_defer     (grant_defer),
         .grant_timeslot  (grant_timeslot),
         .free_slot       (free_slot),
         .pointer         (pointer),
         .accept_valid    (accept_valid),
         .accept_bind     (accept_bind),
+        .accept_defer    (accept_defer),
         .accept_voq      (accept_voq),
         .accept_slot     (accept_slot),
         .accept_timeslot (accept_timeslot)
@@ -205,6 +214,7 @@ module link_slice (
         .rst_n               (rst_n),
         .accept_valid        (accept_valid),
         .accept_bind         (accept_bind),
+        .accept_defer        (accept_defer),
         .accept_slot         (accept_slot),
         .cell_slot           (cell_tag_q[4:0]),
         .cell_expected       (cell_expected),
@@ -228,6 +238,7 @@ module link_slice (
         .owed_voq            (owed_voq),
         .free_any            (free_any),
         .free_slot           (free_slot),
+        .all_late            (all_late),
         .late_staged         (late_staged),
         .slot_voq            (slot_voq)
     );
@@ -239,6 +250,7 @@ module link_slice (
         .phase           (phase),
         .timeslot_known  (timeslot_known),
         .accept_valid    (accept_valid),
+        .accept_defer    (accept_defer),
         .accept_voq      (accept_voq),
         .accept_slot     (accept_slot),
         .accept_timeslot (accept_timeslot),
@@ -277,10 +289,12 @@ module link_slice (
         .request_voq     (req_voq_q),
         .request_depth   (req_depth_q),
         .accept_valid    (accept_valid),
+        .accept_defer    (accept_defer),
         .accept_voq      (accept_voq),
         .accept_timeslot (accept_timeslot),
         .owed_push       (owed_push),
         .owed_voq        (owed_voq),
+        .owed_space      (owed_space),
         .tx_ctrl         (tx_ctrl),
         .tx_ctrl_valid   (tx_ctrl_valid),
         .req_release     (req_release)
@@ -411,8 +425,8 @@ module link_slice (
     reg [9:0] acc_voq_q;
     reg [5:0] acc_tag_q;
 
-    // Accepts bound to a late cell have no dequeue, so the grant router never sees them
-    wire new_accept = accept_valid & ~accept_bind;
+    // Binds and deferrals have no dequeue, so the grant router never sees them
+    wire new_accept = accept_valid & ~accept_bind & ~accept_defer;
 
     always @(posedge clk) begin
         if (!rst_n) begin

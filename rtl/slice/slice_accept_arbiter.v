@@ -9,11 +9,13 @@ module slice_accept_arbiter (
     input      [39:0] grant_voq,
     input      [3:0]  grant_late,
     input      [19:0] grant_late_slot,
+    input             grant_defer,
     input      [5:0]  grant_timeslot,
     input      [4:0]  free_slot,
     output reg [6:0]  pointer,
     output reg        accept_valid,
     output reg        accept_bind,
+    output reg        accept_defer,
     output reg [9:0]  accept_voq,
     output reg [4:0]  accept_slot,
     output reg [5:0]  accept_timeslot
@@ -64,7 +66,8 @@ module slice_accept_arbiter (
         end
     end
 
-    wire any_winner = |winner;
+    wire any_winner   = |winner;
+    wire winner_defer = any_winner & ~winner_late & grant_defer;
 
     // ------------------------------------------------------------------------
     // Accept register and pointer
@@ -75,16 +78,18 @@ module slice_accept_arbiter (
             pointer         <= 7'd0;
             accept_valid    <= 1'b0;
             accept_bind     <= 1'b0;
+            accept_defer    <= 1'b0;
             accept_voq      <= 10'd0;
             accept_slot     <= 5'd0;
             accept_timeslot <= 6'd0;
         end else begin
             accept_valid <= any_winner;
             accept_bind  <= winner_late;
+            accept_defer <= winner_defer;
             accept_voq   <= winner_voq;
             if (winner_late) begin
                 accept_slot <= winner_late_slot;
-            end else if (any_winner) begin
+            end else if (any_winner && !grant_defer) begin
                 accept_slot <= free_slot;
             end else begin
                 accept_slot <= 5'd0;

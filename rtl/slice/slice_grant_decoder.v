@@ -10,6 +10,8 @@ module slice_grant_decoder (
     input              clear_done,
     input      [63:0]  taken,
     input              free_any,
+    input              all_late,
+    input              owed_space,
     input      [31:0]  late_staged,
     input      [319:0] slot_voq,
     input      [6:0]   pointer,
@@ -21,6 +23,7 @@ module slice_grant_decoder (
     output reg [39:0]  grant_voq,
     output reg [3:0]   grant_late,
     output reg [19:0]  grant_late_slot,
+    output reg         grant_defer,
     output reg [5:0]   grant_timeslot
 );
 
@@ -116,6 +119,17 @@ module slice_grant_decoder (
     end
 
     // ------------------------------------------------------------------------
+    // Deferral
+    // ------------------------------------------------------------------------
+
+    // With every slot held by a late cell, a grant without a staged late cell
+    // of its VOQ is accepted without a slot and its VOQ owed again. The fabric
+    // holds such a grant until it is accepted, so refusing it could stall the
+    // outputs that the late cells wait for. It is refused while the owed
+    // FIFO holds 31 entries or more.
+    wire defer = all_late & owed_space;
+
+    // ------------------------------------------------------------------------
     // Decode register
     // ------------------------------------------------------------------------
 
@@ -128,15 +142,17 @@ module slice_grant_decoder (
             grant_voq       <= 40'd0;
             grant_late      <= 4'b0000;
             grant_late_slot <= 20'd0;
+            grant_defer     <= 1'b0;
             grant_timeslot  <= 6'd0;
         end else begin
             for (k = 0; k < 4; k = k + 1) begin
-                grant_eligible[k]     <= accepting & word[11*k + 10] & (free_any | late_hit[k]);
+                grant_eligible[k]     <= accepting & word[11*k + 10] & (free_any | late_hit[k] | defer);
                 grant_rank[7*k +: 7]  <= word[11*k + 3 +: 7] - pointer;
                 grant_voq[10*k +: 10] <= word[11*k +: 10];
             end
             grant_late      <= late_hit;
             grant_late_slot <= late_hit_slot;
+            grant_defer     <= defer;
             grant_timeslot  <= granted_timeslot;
         end
     end

@@ -6,6 +6,7 @@ module slice_slot_state (
     input              rst_n,
     input              accept_valid,
     input              accept_bind,
+    input              accept_defer,
     input      [4:0]   accept_slot,
     input      [4:0]   cell_slot,
     output             cell_expected,
@@ -25,10 +26,11 @@ module slice_slot_state (
     input      [4:0]   send_done_slot,
     input              void_valid,
     input      [4:0]   void_slot,
-    output reg         owed_push,
+    output             owed_push,
     output     [9:0]   owed_voq,
     output reg         free_any,
     output reg [4:0]   free_slot,
+    output reg         all_late,
     output     [31:0]  late_staged,
     output reg [319:0] slot_voq
 );
@@ -71,7 +73,7 @@ module slice_slot_state (
             slot_voided    = voided[s];
 
             // Allocate or bind
-            if (accept_valid && accept_slot == s[4:0]) begin
+            if (accept_valid && !accept_defer && accept_slot == s[4:0]) begin
                 if (accept_bind) begin
                     slot_late = 1'b0;
                 end else begin
@@ -169,13 +171,16 @@ module slice_slot_state (
         end
     end
 
+    // A late cell in every slot, staged or not, opens the deferral
     always @(posedge clk) begin
         if (!rst_n) begin
             free_any  <= 1'b0;
             free_slot <= 5'd0;
+            all_late  <= 1'b0;
         end else begin
             free_any  <= ~&allocated;
             free_slot <= first_free;
+            all_late  <= &(allocated & late);
         end
     end
 
@@ -187,28 +192,47 @@ module slice_slot_state (
     // slot of the cycle's last beat can turn, so at most one slot rises.
     wire [31:0] late_staged_rise = late_staged & ~late_staged_q;
 
-    reg [4:0] rise_slot;
+    // One-hot select, shorter than an encoder and a mux on the path into the
+    // owed FIFO
+    reg [9:0] rise_voq;
     integer   r;
 
     always @* begin
-        owed_push = 1'b0;
-        rise_slot = 5'd0;
-        for (r = 31; r >= 0; r = r - 1) begin
-            if (late_staged_rise[r]) begin
-                owed_push = 1'b1;
-                rise_slot = r[4:0];
-            end
+        rise_voq = 10'd0;
+        for (r = 0; r < 32; r = r + 1) begin
+            rise_voq = rise_voq | (slot_voq[10*r +: 10] & {10{late_staged_rise[r]}});
         end
     end
 
-    assign owed_voq = slot_voq[10*rise_slot +: 10];
+    assign owed_push = |late_staged_rise;
+    assign owed_voq  = rise_voq;
 
     // ------------------------------------------------------------------------
     // Rules
     // ------------------------------------------------------------------------
 
+    // all_late as the decoder and then the arbiter saw it
+    reg all_late_decoded;
+    reg all_late_arbitrated;
+
     always @(posedge clk) begin
-        if (rst_n && accept_valid && !accept_bind) begin
+        if (!rst_n) begin
+            all_late_decoded    <= 1'b0;
+            all_late_arbitrated <= 1'b0;
+        end else begin
+            all_late_decoded    <= all_late;
+            all_late_arbitrated <= all_late_decoded;
+        end
+    end
+
+    // A deferral needs every slot late when its word was decoded. Only a void
+    // can free such a slot before the accept lands, so no slot may then hold
+    // a cell that is not late.
+    always @(posedge clk) begin
+        if (rst_n && accept_valid && accept_defer) begin
+            assert (!accept_bind && all_late_arbitrated && (allocated & ~late) == 32'd0);
+        end
+        if (rst_n && accept_valid && !accept_bind && !accept_defer) begin
             assert (!allocated[accept_slot]);
         end
         if (rst_n && accept_valid && accept_bind) begin

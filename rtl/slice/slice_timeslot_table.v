@@ -8,6 +8,7 @@ module slice_timeslot_table (
     input      [1:0]  phase,
     input             timeslot_known,
     input             accept_valid,
+    input             accept_defer,
     input      [9:0]  accept_voq,
     input      [4:0]  accept_slot,
     input      [5:0]  accept_timeslot,
@@ -70,7 +71,7 @@ module slice_timeslot_table (
         end else if (erase_entry) begin
             table_ce = 1'b1;
             table_we = 1'b1;
-        end else if (accept_valid) begin
+        end else if (accept_valid && !accept_defer) begin
             table_ce    = 1'b1;
             table_we    = 1'b1;
             table_addr  = accept_timeslot;
@@ -104,6 +105,8 @@ module slice_timeslot_table (
     // Taken map
     // ------------------------------------------------------------------------
 
+    // A deferral takes its timeslot too, so that a reissue of the deferred
+    // grant is refused. Its entry stays empty and the timeslot goes out idle.
     always @(posedge clk) begin
         if (!rst_n) begin
             taken <= 64'd0;

@@ -10,10 +10,12 @@ module slice_tx_control (
     input      [9:0]  request_voq,
     input      [3:0]  request_depth,
     input             accept_valid,
+    input             accept_defer,
     input      [9:0]  accept_voq,
     input      [5:0]  accept_timeslot,
     input             owed_push,
     input      [9:0]  owed_voq,
+    output            owed_space,
     output reg [63:0] tx_ctrl,
     output reg        tx_ctrl_valid,
     output reg [1:0]  req_release
@@ -23,10 +25,12 @@ module slice_tx_control (
     // Owed re-request queue
     // ------------------------------------------------------------------------
 
-    // Each late cell that turns staged owes one request of its VOQ. The debt
-    // outlives its slot, because the bank counted a request for the grant
-    // that binds the cell, so a bind or a freed slot never drops an entry.
-    localparam OWED_DEPTH = 32;
+    // Each late cell that turns staged, and each deferred grant, owes one
+    // request of its VOQ. The debt outlives the slot, because the bank counted
+    // a request for the grant that binds the cell or that was deferred, so
+    // nothing ever drops an entry.
+    localparam       OWED_DEPTH = 32;
+    localparam [5:0] OWED_ROOM  = 6'd30;
 
     reg [9:0] owed_entry [0:OWED_DEPTH-1];
     reg [4:0] owed_write_pointer;
@@ -36,6 +40,13 @@ module slice_tx_control (
     wire       word_cycle = timeslot_known & (phase == 2'd3);
     wire       send_owed  = word_cycle & (owed_count != 6'd0);
     wire [9:0] owed_head  = owed_entry[owed_read_pointer];
+    wire       defer_push = accept_valid & accept_defer;
+
+    // A deferral and a late cell can owe in one cycle. The deferral takes the
+    // first place because owed_push settles late, and this keeps it out of
+    // the entry data select.
+    wire [4:0] late_pointer = defer_push ? owed_write_pointer + 5'd1 : owed_write_pointer;
+    wire [1:0] owed_pushes  = {1'b0, owed_push} + {1'b0, defer_push};
 
     integer o;
 
@@ -48,27 +59,29 @@ module slice_tx_control (
             owed_read_pointer  <= 5'd0;
             owed_count         <= 6'd0;
         end else begin
-            if (owed_push) begin
-                owed_entry[owed_write_pointer] <= owed_voq;
-                owed_write_pointer             <= owed_write_pointer + 5'd1;
+            if (defer_push) begin
+                owed_entry[owed_write_pointer] <= accept_voq;
             end
+            if (owed_push) begin
+                owed_entry[late_pointer] <= owed_voq;
+            end
+            owed_write_pointer <= owed_write_pointer + {3'd0, owed_pushes};
             if (send_owed) begin
                 owed_read_pointer <= owed_read_pointer + 5'd1;
             end
-            if (owed_push && !send_owed) begin
-                owed_count <= owed_count + 6'd1;
-            end else if (send_owed && !owed_push) begin
-                owed_count <= owed_count - 6'd1;
-            end
+            owed_count <= owed_count + {4'd0, owed_pushes} - {5'd0, send_owed};
         end
     end
 
-    // One slot can owe again only after its cell was bound, sent and the slot
-    // granted anew, over 32 cell times later with the fabric's lead of 16
-    // timeslots, and one entry leaves per cell time. So 32 entries suffice.
+    // A deferral needs a count of 30 or below when its word is decoded, two
+    // cycles ahead of its push. Late cells owe at most once in four cycles
+    // (one last beat per cell) and one entry leaves in every word cycle, so
+    // the count is at most 31 after a word cycle and 32 in between.
+    assign owed_space = owed_count <= OWED_ROOM;
+
     always @(posedge clk) begin
-        if (rst_n && owed_push) begin
-            assert (owed_count != OWED_DEPTH || send_owed);
+        if (rst_n) begin
+            assert (owed_count + {4'd0, owed_pushes} - {5'd0, send_owed} <= 6'd32);
         end
     end
 
