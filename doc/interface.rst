@@ -33,7 +33,7 @@ interface and edge.
    tmN_cell_ready       out   1     beat accepted when valid and ready
    tm_enq_voq           in    10    VOQ of an enqueued cell
    tm_enq_valid         in    1
-   tm_enq_ready         out   1
+   tm_enq_ready         out   1     low in reset, during the bank's clear, and while its buffer is full
    tm_deq_voq           out   10    VOQ to dequeue
    tm_deq_plane         out   2     plane whose cell bus must carry the cell
    tm_deq_tag           out   6     {epoch, slot} that the cell must carry
@@ -81,10 +81,12 @@ the ports open in this order.
    Port                     First cycle in which a transfer can complete
    ======================== ====================================================================
    ahb_hreadyout            the first cycle in which the synchronized reset is released
-   tmN_cell_ready           after the slice's 64-cycle table clear
+   tmN_cell_ready           the first open cycle (the station holds one beat until the slice has
+                            cleared its table and seen a grant word)
    tm_enq_ready             after the bank's 128-cycle clear
    tm_deq_valid             after the first accepted grant has passed the bank
-   pcsN_tx_ctrl_valid       after the first grant word, for requests and accepts
+   pcsN_tx_ctrl_valid       after the first grant word for requests, and from the 50th grant word for
+                            accepts
    ======================== ====================================================================
 
 3 Cells
@@ -128,7 +130,8 @@ Table 3 gives its fields.
 
 The fabric grants a timeslot 16 to 48 timeslots after the current one. A grant
 that has not been accepted is reissued in later words, with its VOQ and timeslot
-unchanged until the fabric has received the accept.
+unchanged until the fabric has received the accept, or until the timeslot is
+less than 16 timeslots ahead, when the fabric gives the grant a new timeslot.
 
 5 TX control word
 =================
@@ -212,6 +215,9 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
                                                          made, and the slot is freed with its timeslot sent idle.
    Reissued grant                                        Refused, because its timeslot is already taken. A grant for a
                                                          taken timeslot is never accepted.
+   Grant while every staging slot holds a late cell      Accepted as a deferral if its VOQ has no staged late cell: the
+                                                         timeslot is idle and uncounted, and a re-request of the VOQ is
+                                                         owed.
    Cell arriving after its timeslot                      The timeslot was idle and LATE_CELLSn counted it. The cell keeps
                                                          its slot, the slice requests its VOQ again on its own plane, and
                                                          the next grant for that VOQ on that plane sends it.

@@ -119,11 +119,19 @@ the fabric's current timeslot and up to four grants, each a valid bit and a VOQ.
 The accept arbiter takes the first eligible grant at or after its pointer in
 destination order, and the pointer moves one past the accepted destination only.
 
-A grant is eligible when accepts are enabled, the timeslot table has been cleared
-since reset, its timeslot is not already taken, and a staging slot is free. A
-grant whose VOQ has a staged late cell is eligible without a free slot and binds
-to that cell. A slice with no eligible grant accepts nothing, and the fabric
+A grant is eligible when accepts are enabled, the hold-off after reset has
+passed, its timeslot is not already taken, and a staging slot is free. A grant
+whose VOQ has a staged late cell is eligible without a free slot and binds to
+that cell. A slice with no eligible grant accepts nothing, and the fabric
 reissues.
+
+While every one of the 32 slots holds a late cell, any other grant is accepted as
+a deferral. Its accept goes out, so that the fabric's arbiter moves on, but no
+slot is taken, nothing is dequeued, the bank is not updated, and the timeslot
+goes out idle without a late count. The slice then owes a re-request of that
+VOQ. Without this rule, FIRM arbiters that hold grants for other VOQs of the late
+cells' destinations would reissue them for good, and nothing would move until
+rst_n.
 
 An accept allocates a staging slot, writes {valid, VOQ, slot} into the 64x28
 timeslot table at the granted timeslot, marks the timeslot as taken, goes out in
@@ -142,9 +150,17 @@ write cycle without lowering the TM bus rate.
 At each timeslot the reader takes the table entry and sends that cell if all four
 beats are staged. Otherwise the timeslot is idle and the cell is counted as late.
 A slot is freed only after its own cell has been sent. A late cell keeps its slot,
-and once its beats have arrived the slice requests its VOQ again on its own
-plane, with no new dequeue and no bank update. The next grant for that VOQ on that
-plane sends it.
+and once its beats have arrived the slice owes one re-request of its VOQ on its
+own plane, with no new dequeue and no bank update. The next grant for that VOQ on
+that plane sends it. Owed re-requests wait in a FIFO of their own and go first in
+the TX control word. A bind never cancels one, so the fabric's request count for
+the VOQ stays equal to the bank's.
+
+After rst_n the slice clears its timeslot table over 64 cycles and learns the
+current timeslot from the first grant word. It then refuses every grant until 49
+grant words after that first word, because the fabric may still reissue grants,
+or hold accepts, for timeslots up to 48 ahead that the slice accepted before the
+reset.
 
 A TM cell tag is {epoch, slot}. The epoch toggles at each release of rst_n and is
 not cleared by rst_n, so a cell dequeued before a reset is discarded and counted
