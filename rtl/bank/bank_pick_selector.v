@@ -11,6 +11,8 @@ module bank_pick_selector (
     input  wire [9:0]      grant_voq,
     input  wire            enqueue_valid,
     input  wire [9:0]      enqueue_voq,
+    input  wire            next_enqueue_valid,
+    input  wire [9:0]      next_enqueue_voq,
     input  wire [7:0]      sweep_waiting,
     input  wire [6:0]      sweep_entry,
     input  wire            read_waiting,
@@ -28,13 +30,15 @@ module bank_pick_selector (
     // ---------------------------------------------------------------------------
     // Banks held by other operations
     // ---------------------------------------------------------------------------
-    // A candidate on the VOQ of the grant, the enqueue, a waiting sweep or a
-    // waiting counter read merges into their RMW, so only a different VOQ in
+    // A candidate on the VOQ of the grant, either enqueue, a waiting sweep or
+    // a waiting counter read merges into their RMW, so only a different VOQ in
     // the same memory bank blocks it.
     wire [2:0] grant_bank    = grant_voq[5:3] ^ grant_voq[2:0];
     wire [6:0] grant_entry   = grant_voq[9:3];
     wire [2:0] enqueue_bank  = enqueue_voq[5:3] ^ enqueue_voq[2:0];
     wire [6:0] enqueue_entry = enqueue_voq[9:3];
+    wire [2:0] next_bank     = next_enqueue_voq[5:3] ^ next_enqueue_voq[2:0];
+    wire [6:0] next_entry    = next_enqueue_voq[9:3];
     wire [2:0] read_bank     = read_voq[5:3] ^ read_voq[2:0];
     wire [6:0] read_entry    = read_voq[9:3];
 
@@ -45,10 +49,12 @@ module bank_pick_selector (
         for (bank = 0; bank < 8; bank = bank + 1) begin : hold
             wire grant_blocks   = grant_valid & (grant_bank == bank) & (grant_entry != candidate_entry[bank]);
             wire enqueue_blocks = enqueue_valid & (enqueue_bank == bank) & (enqueue_entry != candidate_entry[bank]);
+            wire next_blocks    = next_enqueue_valid & (next_bank == bank) & (next_entry != candidate_entry[bank]);
             wire sweep_blocks   = sweep_waiting[bank] & (sweep_entry != candidate_entry[bank]);
             wire read_blocks    = read_waiting & (read_bank == bank) & (read_entry != candidate_entry[bank]);
 
-            assign available[bank] = enable & candidate_valid[bank] & !grant_blocks & !enqueue_blocks & !sweep_blocks & !read_blocks;
+            assign available[bank] = enable & candidate_valid[bank] & !grant_blocks & !enqueue_blocks & !next_blocks
+                                   & !sweep_blocks & !read_blocks;
         end
     endgenerate
 

@@ -109,7 +109,19 @@ module counter_bank #(
         .clear_entry  (clear_entry)
     );
 
-    assign clear_busy = clearing;
+    // The port has a flop of its own, so it does not share the clear's
+    // fan-out. It is set and cleared on the same edges as the sequencer's flag.
+    reg clear_busy_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            clear_busy_q <= 1'b1;
+        end else if (clear_ending) begin
+            clear_busy_q <= 1'b0;
+        end
+    end
+
+    assign clear_busy = clear_busy_q;
 
     // ---------------------------------------------------------------------------
     // Eligibility refresh after a limit change
@@ -174,26 +186,30 @@ module counter_bank #(
     wire [2:0]      second_bank;
     wire            enqueue_head_valid;
     wire [9:0]      enqueue_head_voq;
+    wire            enqueue_next_valid;
+    wire [9:0]      enqueue_next_voq;
 
     bank_pick_selector u_selector (
-        .clk             (clk),
-        .rst_n           (rst_n),
-        .enable          (selector_enable),
-        .candidate_valid (candidate_valid),
-        .candidate_entry (candidate_entry),
-        .grant_valid     (grant_valid_q & !clearing),
-        .grant_voq       (grant_voq_q),
-        .enqueue_valid   (enqueue_head_valid),
-        .enqueue_voq     (enqueue_head_voq),
-        .sweep_waiting   (sweep_waiting),
-        .sweep_entry     (sweep_entry),
-        .read_waiting    (read_waiting),
-        .read_voq        (read_voq),
-        .taken           (pick_taken),
-        .first_valid     (first_valid),
-        .first_bank      (first_bank),
-        .second_valid    (second_valid),
-        .second_bank     (second_bank)
+        .clk                (clk),
+        .rst_n              (rst_n),
+        .enable             (selector_enable),
+        .candidate_valid    (candidate_valid),
+        .candidate_entry    (candidate_entry),
+        .grant_valid        (grant_valid_q & !clearing),
+        .grant_voq          (grant_voq_q),
+        .enqueue_valid      (enqueue_head_valid),
+        .enqueue_voq        (enqueue_head_voq),
+        .next_enqueue_valid (enqueue_next_valid),
+        .next_enqueue_voq   (enqueue_next_voq),
+        .sweep_waiting      (sweep_waiting),
+        .sweep_entry        (sweep_entry),
+        .read_waiting       (read_waiting),
+        .read_voq           (read_voq),
+        .taken              (pick_taken),
+        .first_valid        (first_valid),
+        .first_bank         (first_bank),
+        .second_valid       (second_valid),
+        .second_bank        (second_bank)
     );
 
     // ---------------------------------------------------------------------------
@@ -215,6 +231,8 @@ module counter_bank #(
         .enqueue_ready      (enqueue_ready),
         .enqueue_head_valid (enqueue_head_valid),
         .enqueue_head_voq   (enqueue_head_voq),
+        .enqueue_next_valid (enqueue_next_valid),
+        .enqueue_next_voq   (enqueue_next_voq),
         .grant_valid        (grant_valid_q),
         .grant_voq          (grant_voq_q),
         .pick_taken         (pick_taken),
@@ -563,6 +581,7 @@ module counter_bank #(
             assert (!enq_valid_q || {1'b0, enq_voq_q} < 11'(VOQ_COUNT));
             assert (!grant_valid_q || {1'b0, grant_voq_q} < 11'(VOQ_COUNT));
             assert (!cnt_rd_valid_q || {1'b0, cnt_rd_voq_q} < 11'(VOQ_COUNT));
+            assert (clear_busy_q == clearing);
         end
     end
 
