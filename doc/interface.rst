@@ -207,7 +207,7 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
                                                          gains the picks and loses 1, and eligibility follows the result.
    Operations on different VOQs in one memory bank       The grant wins, then the requests, then the enqueue, then the
                                                          counter read. The scheduler never picks the grant's or the
-                                                         enqueue's memory bank. A losing enqueue waits in a two-entry
+                                                         enqueue's memory bank. A losing enqueue waits in an eight-entry
                                                          buffer, and a losing counter read waits.
    Four slices accepting in one cycle                    The grant router passes them to the bank in slice order, one per
                                                          cycle, the last after three cycles of wait.

@@ -79,7 +79,14 @@ of its own scheduler and one counter read. All operations of one cycle on one VO
 merge into a single read-modify-write (RMW), since each changes one count by one.
 Where operations on different VOQs meet on one memory bank, the grant wins, then
 the requests, then the enqueue, then the counter read. An enqueue that loses
-waits in a two-entry buffer, so that enq_ready stays high at line rate.
+waits in an eight-entry buffer. At line rate the TM enqueues in every cycle, and
+about one cycle in eight the enqueue's memory bank is held by the grant, which is
+never stalled. To catch up, the next enqueue issues in the same cycle as the
+buffer's head when the two lie in different memory banks that no grant, waiting
+counter read or sweep holds, and the scheduler then skips that memory bank too.
+Two enqueues of one VOQ never issue together. enq_ready is registered, and is
+high while the waiting entries and enq_ready itself number at most seven, so it
+stays high at line rate.
 
 Each memory bank has a four-stage RMW pipeline: arbitrate and issue the read,
 read data, modify and forward, write. The register file returns old data when one
