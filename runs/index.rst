@@ -100,3 +100,13 @@ holds the report lines, the diagnosis and what followed.
      - n/a
      - n/a
      - r03_bench_throughput.rst
+   * - L1
+     - counter_bank
+     - routed, GDS, sign-off timing, layout and decks
+     - +25.9
+     - 0
+     - +7.7 (FF)
+     - 0
+     - 0
+     - 11,467 (die)
+     - r04_bank_routed_signoff.rst
