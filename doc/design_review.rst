@@ -121,3 +121,59 @@ not passed yet, and signoff/pending or the README lists it.
      - After rst_n alone the slice knows neither the fabric's timeslot nor a clean table, so old entries send new cells in slots they were not granted.
      - The grant word carries the current timeslot, and the slice clears all 64 table entries and the taken map before it accepts.
      - link_slice_tb test=reset and ifi_tb test=rst_alone pulse rst_n at a timeslot other than 0.
+
+2 Review of the changes
+=======================
+
+The changes that followed the first simulations and the models were reviewed in
+the same way, from the requirements and the specification only: the second
+enqueue issue and the eight-entry buffer, the grant rule on requested = 0, the
+limit-change sweep, owed re-requests, deferrals, the accept hold-off after rst_n,
+the reset cut at the ports and the AHB read wait state. Table 2 gives the faults
+that the review showed and what followed.
+
+.. list-table:: Table 2. Findings on the changes
+   :header-rows: 1
+   :widths: 5 9 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - F1
+     - serious
+     - On a shared bus an AHB address phase to the block is taken while it is in reset. Its data phase completes with OKAY when the port opens, but the address was never recorded, so a write is lost and a read returns 0.
+     - The slave's address-phase state is cleared only by the power-on reset, and a data phase completes, with its write or read, in the first cycle in which ahb_hreadyout is high.
+     - ifi_tb test=ahb and test=core_reset take an address phase during reset.
+   * - F2
+     - serious
+     - A deferral that left its timeslot free could be accepted again from a reissue, giving two accepts in one timeslot and a grant error later.
+     - A deferral marks its timeslot taken, and only a grant that passes every test but the free slot is deferred (the RTL did so, the specification now says so).
+     - link_slice_tb test=all_late and ifi_tb test=late_all reissue deferred grants.
+   * - F3
+     - minor
+     - With rst_n asserted less than about 750 ps before an edge, the logic resets at that edge while the port cut may not yet have reached the output, so a transfer completes on a port whose logic has reset.
+     - The fclk domain's synchronous reset passes one more flop, so the logic resets an edge later than the cut reaches the ports, and each port opens after its logic.
+     - ifi_tb assertion that no handshake completes while its logic is in reset.
+   * - F4
+     - minor
+     - One enqueue that keeps losing its memory bank to a VOQ taking a grant in every cycle blocks the enqueues behind it.
+     - None. It needs one VOQ at the whole line rate in one memory bank and ends when that VOQ's grants stop. The specification states it.
+     - None.
+   * - F5
+     - minor
+     - The depth of an owed re-request was not stated.
+     - Depth 1, stated.
+     - link_slice_tb checks the depth of every request.
+   * - F6
+     - minor
+     - The sweep's priority, length and effect on enqueues were not stated.
+     - Stated: one entry of every memory bank per cycle, yielding to grants and picks, outranking enqueues.
+     - counter_bank_tb test=limit.
+   * - F7
+     - minor
+     - The interface contradicted the specification on a grant with requested = 0, on when tm_enq_ready falls and on when ahb_hreadyout opens.
+     - Corrected.
+     - None needed.
+

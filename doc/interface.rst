@@ -33,7 +33,7 @@ interface and edge.
    tmN_cell_ready       out   1     beat accepted when valid and ready
    tm_enq_voq           in    10    VOQ of an enqueued cell
    tm_enq_valid         in    1
-   tm_enq_ready         out   1     low in reset, during the bank's clear, and while its buffer is full
+   tm_enq_ready         out   1     low in reset, during the bank's clear, and while the bank's enqueue buffer holds seven or more
    tm_deq_voq           out   10    VOQ to dequeue
    tm_deq_plane         out   2     plane whose cell bus must carry the cell
    tm_deq_tag           out   6     {epoch, slot} that the cell must carry
@@ -80,7 +80,7 @@ the ports open in this order.
    ======================== ====================================================================
    Port                     First cycle in which a transfer can complete
    ======================== ====================================================================
-   ahb_hreadyout            the first cycle in which the synchronized reset is released
+   ahb_hreadyout            one cycle after the synchronized reset has released the registers
    tmN_cell_ready           the first open cycle (the station holds one beat until the slice has
                             cleared its table and seen a grant word)
    tm_enq_ready             after the bank's 128-cycle clear
@@ -211,13 +211,14 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
                                                          buffer, and a losing counter read waits.
    Four slices accepting in one cycle                    The grant router passes them to the bank in slice order, one per
                                                          cycle, the last after three cycles of wait.
-   Grant for a VOQ with requested = 0                    The counts stay at zero, GRANT_ERRORS counts it, no dequeue is
+   Grant for a VOQ with requested = 0                    Neither count changes, GRANT_ERRORS counts it, no dequeue is
                                                          made, and the slot is freed with its timeslot sent idle.
    Reissued grant                                        Refused, because its timeslot is already taken. A grant for a
                                                          taken timeslot is never accepted.
    Grant while every staging slot holds a late cell      Accepted as a deferral if its VOQ has no staged late cell: the
-                                                         timeslot is idle and uncounted, and a re-request of the VOQ is
-                                                         owed.
+                                                         timeslot is marked taken and sent idle and uncounted, and a
+                                                         re-request of the VOQ (depth 1) is owed.
+   Limit change sweep and enqueues on one memory bank    The sweep outranks the enqueue, which waits in the buffer.
    Cell arriving after its timeslot                      The timeslot was idle and LATE_CELLSn counted it. The cell keeps
                                                          its slot, the slice requests its VOQ again on its own plane, and
                                                          the next grant for that VOQ on that plane sends it.

@@ -109,9 +109,19 @@ small headroom count per VOQ, together with a count of the scheduler's own picks
 in flight, lets one VOQ be picked in consecutive cycles but never beyond its
 counts.
 
-A change of OUTSTANDING_LIMIT drops every VOQ's eligibility, and a sweep of about
-128 cycles passes every entry through its RMW pipeline again to set eligibility
-against the new limit, while picks go on for the entries already swept.
+A change of OUTSTANDING_LIMIT drops every VOQ's eligibility, and a sweep passes
+every entry through its RMW pipeline again to set eligibility against the new
+limit, while picks go on for the entries already swept. The sweep takes one entry
+of all eight memory banks per cycle, VOQ_COUNT/8 cycles in all plus one for each
+cycle in which a grant holds a memory bank it needs. It yields to grants and
+picks and outranks enqueues, which wait in the buffer meanwhile. Software changes
+the limit only while CTRL.REQ_EN = 0, when the TM should not be enqueueing at
+line rate.
+
+One enqueue that keeps losing its memory bank to grants on another VOQ blocks the
+enqueues behind it, because the buffer issues in order. This happens only while
+one VOQ in that memory bank takes a grant in every cycle, which is the whole line
+rate, and it ends when that VOQ's grants stop. Issue out of order was not built.
 
 After each release of rst_n the bank clears all entries, eight memory banks in
 parallel over VOQ_COUNT/8 cycles (128 at 1,024). During the clear, enq_ready is
@@ -132,11 +142,13 @@ whose VOQ has a staged late cell is eligible without a free slot and binds to
 that cell. A slice with no eligible grant accepts nothing, and the fabric
 reissues.
 
-While every one of the 32 slots holds a late cell, any other grant is accepted as
-a deferral. Its accept goes out, so that the fabric's arbiter moves on, but no
-slot is taken, nothing is dequeued, the bank is not updated, and the timeslot
-goes out idle without a late count. The slice then owes a re-request of that
-VOQ. Without this rule, FIRM arbiters that hold grants for other VOQs of the late
+While every one of the 32 slots holds a late cell, a grant that passes every
+test but the free slot, and whose VOQ has no staged late cell, is accepted as a
+deferral. Its accept goes out, so that the fabric's arbiter moves on, and its
+timeslot is marked taken, so that a reissue is refused. No slot is taken,
+nothing is dequeued, the bank is not updated, and the timeslot goes out idle
+without a late count. The slice then owes a re-request of that VOQ, with depth 1.
+A deferral waits while the FIFO of owed re-requests holds 31 or more. Without this rule, FIRM arbiters that hold grants for other VOQs of the late
 cells' destinations would reissue them for good, and nothing would move until
 rst_n.
 
@@ -159,8 +171,8 @@ beats are staged. Otherwise the timeslot is idle and the cell is counted as late
 A slot is freed only after its own cell has been sent. A late cell keeps its slot,
 and once its beats have arrived the slice owes one re-request of its VOQ on its
 own plane, with no new dequeue and no bank update. The next grant for that VOQ on
-that plane sends it. Owed re-requests wait in a FIFO of their own and go first in
-the TX control word. A bind never cancels one, so the fabric's request count for
+that plane sends it. Owed re-requests carry depth 1, wait in a FIFO of their own
+and go first in the TX control word. A bind never cancels one, so the fabric's request count for
 the VOQ stays equal to the bank's.
 
 After rst_n the slice clears its timeslot table over 64 cycles and learns the
