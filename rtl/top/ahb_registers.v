@@ -6,6 +6,7 @@ module ahb_registers #(
 ) (
     input         clk,
     input         rst_n,
+    input         por_n,
 
     // AHB-Lite
     input         ahb_hsel,
@@ -19,6 +20,7 @@ module ahb_registers #(
     input         ahb_hready,
     output [31:0] ahb_hrdata,
     output        ahb_ready,
+    input         port_open,
 
     // Control and status
     output        sched_enable,
@@ -74,33 +76,43 @@ module ahb_registers #(
     // ---------------------------------------------------------------------------
     // Address and data phase
     // ---------------------------------------------------------------------------
-    wire transfer;
-
+    wire selected;
     wire read_low_page;
+    wire write_done;
 
+    reg        data_phase_q;
     reg        write_q;
-    reg        read_wait_q;
     reg [9:0]  address_q;
     reg [31:0] read_select_q;
 
-    assign transfer      = ahb_hsel & ahb_hready & ahb_htrans[1];
-    assign read_low_page = transfer & ~ahb_hwrite & (ahb_haddr[11:7] == 5'd0);
+    assign selected      = ahb_hsel & ahb_htrans[1];
+    assign read_low_page = selected & ~ahb_hwrite & (ahb_haddr[11:7] == 5'd0);
 
-    // Reads are decoded one-hot in the address phase, so the data phase
-    // drives ahb_hrdata through an AND-OR only
+    // Only the power-on reset clears the address phase. An address phase
+    // taken on a shared bus while rst_n holds this slave then completes once
+    // ahb_hreadyout opens, instead of ending OKAY with nothing written.
+    // Reads are decoded one-hot here, so the read mux is an AND-OR only.
     always @(posedge clk) begin
-        if (!rst_n) begin
+        if (!por_n) begin
+            data_phase_q  <= 1'b0;
             write_q       <= 1'b0;
-            read_wait_q   <= 1'b0;
             address_q     <= 10'd0;
             read_select_q <= 32'd0;
-        end else begin
-            write_q       <= transfer & ahb_hwrite;
-            read_wait_q   <= transfer & ~ahb_hwrite;
+        end else if (ahb_hready) begin
+            data_phase_q  <= selected;
+            write_q       <= selected & ahb_hwrite;
             address_q     <= ahb_haddr[11:2];
             read_select_q <= read_low_page ? (32'd1 << ahb_haddr[6:2]) : 32'd0;
         end
     end
+
+    // A write is strobed whenever the port group is open, without waiting on
+    // ahb_hready, to keep the input off the wide write enables. A write that
+    // the rst_n cut holds at the master is then undone by the core reset at
+    // that edge or the next, and strobed again when the port opens. The PLL
+    // registers keep their value over rst_n, so their strobes wait for
+    // ahb_hready, which the bus returns from ahb_hreadyout.
+    assign write_done = write_q & port_open;
 
     // Write strobes, in the data phase
     wire write_ctrl;
@@ -110,14 +122,14 @@ module ahb_registers #(
     wire write_grant_errors;
     wire write_enq_drops;
 
-    assign write_ctrl         = write_q & (address_q == ADDR_CTRL);
-    assign write_limit        = write_q & (address_q == ADDR_LIMIT);
-    assign write_status       = write_q & (address_q == ADDR_STATUS);
-    assign write_cnt_sel      = write_q & (address_q == ADDR_CNT_SEL);
-    assign write_grant_errors = write_q & (address_q == ADDR_GRANT_ERRORS);
-    assign write_enq_drops    = write_q & (address_q == ADDR_ENQ_DROPS);
-    assign pll_ctrl_write     = write_q & (address_q == ADDR_PLL_CTRL);
-    assign pll_div_write      = write_q & (address_q == ADDR_PLL_DIV);
+    assign write_ctrl         = write_done & (address_q == ADDR_CTRL);
+    assign write_limit        = write_done & (address_q == ADDR_LIMIT);
+    assign write_status       = write_done & (address_q == ADDR_STATUS);
+    assign write_cnt_sel      = write_done & (address_q == ADDR_CNT_SEL);
+    assign write_grant_errors = write_done & (address_q == ADDR_GRANT_ERRORS);
+    assign write_enq_drops    = write_done & (address_q == ADDR_ENQ_DROPS);
+    assign pll_ctrl_write     = write_done & ahb_hready & (address_q == ADDR_PLL_CTRL);
+    assign pll_div_write      = write_done & ahb_hready & (address_q == ADDR_PLL_DIV);
     assign write_data         = ahb_hwdata;
 
     // ---------------------------------------------------------------------------
@@ -261,7 +273,7 @@ module ahb_registers #(
             event_counter u_cells_sent (
                 .clk       (clk),
                 .rst_n     (rst_n),
-                .clear     (write_q & (address_q == BASE)),
+                .clear     (write_done & (address_q == BASE)),
                 .increment (ev_sent[slice]),
                 .count     (cells_sent[slice])
             );
@@ -269,7 +281,7 @@ module ahb_registers #(
             event_counter u_late_cells (
                 .clk       (clk),
                 .rst_n     (rst_n),
-                .clear     (write_q & (address_q == BASE + 10'd1)),
+                .clear     (write_done & (address_q == BASE + 10'd1)),
                 .increment (ev_late[slice]),
                 .count     (late_cells[slice])
             );
@@ -277,7 +289,7 @@ module ahb_registers #(
             event_counter u_discards (
                 .clk       (clk),
                 .rst_n     (rst_n),
-                .clear     (write_q & (address_q == BASE + 10'd2)),
+                .clear     (write_done & (address_q == BASE + 10'd2)),
                 .increment (ev_discard[slice]),
                 .count     (discards[slice])
             );
@@ -317,7 +329,9 @@ module ahb_registers #(
 
     reg [31:0] read_data;
     reg [31:0] read_data_q;
+    reg        read_ready_q;
     integer    word;
+    wire       read_capture;
 
     // Unmapped addresses select nothing and read as zero
     always @(*) begin
@@ -329,16 +343,23 @@ module ahb_registers #(
 
     // A read takes one wait state so that ahb_hrdata leaves from a register.
     // The read mux spans registers all over the top, which left no room for
-    // the 600 ps output budget.
+    // the 600 ps output budget. A read held over rst_n is taken again at the
+    // first edge after the release, so it returns the value after the reset.
+    assign read_capture = data_phase_q & ~write_q & ~read_ready_q;
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            read_data_q <= 32'd0;
-        end else if (read_wait_q) begin
-            read_data_q <= read_data;
+            read_data_q  <= 32'd0;
+            read_ready_q <= 1'b0;
+        end else begin
+            if (read_capture) begin
+                read_data_q <= read_data;
+            end
+            read_ready_q <= read_capture | (read_ready_q & ~ahb_hready);
         end
     end
 
     assign ahb_hrdata = read_data_q;
-    assign ahb_ready  = ~read_wait_q;
+    assign ahb_ready  = ~data_phase_q | write_q | read_ready_q;
 
 endmodule

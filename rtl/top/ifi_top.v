@@ -123,7 +123,8 @@ module ifi_top (
     wire ref_active;
     wire pll_active;
 
-    // por_n clears the switch asynchronously and the epoch synchronously
+    // por_n clears the switch asynchronously, and the epoch and the AHB
+    // address phase synchronously
     /* verilator lint_off SYNCASYNCNET */
     wire por_n;
     /* verilator lint_on SYNCASYNCNET */
@@ -185,7 +186,7 @@ module ifi_top (
         .epoch            (epoch)
     );
 
-    // Port groups open one cycle after the synchronized reset has released
+    // Port groups open one cycle after the delayed core reset has released
     // the logic behind them. One flag per group keeps each gate next to its
     // ports.
     reg pcs_open_q;
@@ -622,6 +623,7 @@ module ifi_top (
     ) u_registers (
         .clk                (core_clock),
         .rst_n              (core_rst_n),
+        .por_n              (por_n),
         .ahb_hsel           (ahb_hsel),
         .ahb_haddr          (ahb_haddr),
         .ahb_htrans         (ahb_htrans),
@@ -630,6 +632,7 @@ module ifi_top (
         .ahb_hready         (ahb_hready),
         .ahb_hrdata         (ahb_hrdata),
         .ahb_ready          (ahb_register_ready),
+        .port_open          (ahb_open_q),
         .sched_enable       (sched_enable),
         .outstanding_limit  (outstanding_limit),
         .clear_busy         (clear_busy),

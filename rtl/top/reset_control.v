@@ -17,12 +17,13 @@ module reset_control (
     // Synchronizers
     // ---------------------------------------------------------------------------
     wire por_port_n;
+    wire core_sync_n;
 
     reset_sync u_core_reset (
         .clk       (core_clock),
         .arst_n    (rst_n),
         .test_mode (scan_mode),
-        .rst_n     (core_rst_n)
+        .rst_n     (core_sync_n)
     );
 
     reset_sync u_ref_reset (
@@ -41,6 +42,21 @@ module reset_control (
         .test_mode (scan_mode),
         .rst_n     (por_n)
     );
+
+    // ---------------------------------------------------------------------------
+    // Core reset delay
+    // ---------------------------------------------------------------------------
+    // The core logic resets one edge after the synchronizer asserts. The rst_n
+    // cut may reach the ports only after the next edge, and a transfer that
+    // completes there must still find the logic running.
+    reg core_delay_q;
+
+    always @(posedge core_clock) begin
+        core_delay_q <= core_sync_n;
+    end
+
+    // Shift and capture take the reset from the pin, as the synchronizer does
+    assign core_rst_n = scan_mode ? rst_n : core_delay_q;
 
     // ---------------------------------------------------------------------------
     // Epoch
