@@ -47,7 +47,7 @@ interface and edge.
    ahb_hburst           in    3     bursts are taken as single transfers
    ahb_hprot            in    4     ignored
    ahb_hwdata           in    32
-   ahb_hready           in    1
+   ahb_hready           in    1     the bus's ready, returned from ahb_hreadyout on a single-slave bus
    ahb_hrdata           out   32
    ahb_hreadyout        out   1     low in the first data-phase cycle of a read, else high outside reset
    ahb_hresp            out   1     always OKAY (0)
@@ -80,7 +80,8 @@ the ports open in this order.
    ======================== ====================================================================
    Port                     First cycle in which a transfer can complete
    ======================== ====================================================================
-   ahb_hreadyout            one cycle after the synchronized reset has released the registers
+   ahb_hreadyout            one cycle after the registers have left reset (the fifth edge at which the
+                            synchronizer sees rst_n high)
    tmN_cell_ready           the first open cycle (the station holds one beat until the slice has
                             cleared its table and seen a grant word)
    tm_enq_ready             after the bank's 128-cycle clear
@@ -224,6 +225,8 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
                                                          the next grant for that VOQ on that plane sends it.
    Wrong-epoch cell                                      Discarded and counted in DISCARDSn.
    AHB write to a counter that hardware increments       The write wins, and the increment of that cycle is lost.
+   AHB address phase taken while the block is in reset   Recorded. Its data phase completes, with the write or read, when
+                                                         ahb_hreadyout opens.
    Counter read under traffic                            The value is that of one cycle between the CNT_SEL write and DONE.
    OUTSTANDING_LIMIT written while REQ_EN = 1            The write is ignored and LIMIT_WRITE_REFUSED is set.
    PLL_DIV written while PLL_SEL = 1                     The write is ignored.

@@ -317,7 +317,12 @@ switch's gate flops. Every flop other than the synchronizers and the switch's
 gate flops resets synchronously, because ASAP7's scan flops have no asynchronous
 reset. Every ready, valid and ahb_hreadyout output is gated by the asynchronously
 asserted reset of its domain, so no port accepts a transfer while the logic
-behind it is in reset.
+behind it is in reset. The cut comes from the rst_n port itself and reaches the
+ports within the reset's bound in the SDC. The fclk domain's synchronous reset
+passes one more flop after its synchronizer, so the logic resets one edge after
+the cut has reached the ports, and each port group opens one edge after its
+logic has left reset. rst_n must be held low for at least three core clock
+cycles.
 
 Table 5 states what each reset does alone.
 
