@@ -494,8 +494,8 @@ against plain reference counters. Table 10 gives the rules that the models fixed
    M2   Re-requests owed for late cells are counted per VOQ. A bind never cancels
         one, and freeing a slot never drops one.
    M3   After rst_n the slice accepts no grant until every timeslot that it could
-        have accepted before the reset has passed (48 timeslots after the first
-        grant word), since the fabric may still reissue those grants.
+        have accepted before the reset has passed (49 grant words after the first
+        one), since the fabric may still reissue those grants.
    M4   Two releases of rst_n must be further apart than the TM's longest
         dequeue-to-delivery time, because the epoch is one bit. The TM flushes the
         cells it holds for the subsystem when rst_n is asserted.

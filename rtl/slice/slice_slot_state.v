@@ -136,12 +136,20 @@ module slice_slot_state (
         end
     end
 
-    // VOQ of each slot, taken from its table entry ahead of the decision
+    // VOQ of each slot, taken from its table entry ahead of the decision. It
+    // is written slot by slot because the variable part-select on the left-hand
+    // side came out as a constant zero in Yosys's reading of the RTL.
+    integer record_slot;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             slot_voq <= 320'd0;
         end else if (voq_record) begin
-            slot_voq[10*entry_slot +: 10] <= entry_voq;
+            for (record_slot = 0; record_slot < 32; record_slot = record_slot + 1) begin
+                if (entry_slot == record_slot[4:0]) begin
+                    slot_voq[10*record_slot +: 10] <= entry_voq;
+                end
+            end
         end
     end
 

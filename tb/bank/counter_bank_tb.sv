@@ -285,6 +285,8 @@ module counter_bank_tb;
   int enq_low_cycles   = 0;
   int watch_voq        = -1;
   int watch_picks      [$];
+  int order_bank       = -1;
+  int order_picks      [$];
 
   // ---------------------------------------------------------------------------
   // Reset and clear tracking
@@ -461,6 +463,8 @@ module counter_bank_tb;
           last_pick_cycle = cycle;
           if (voq == watch_voq)
             watch_picks.push_back(cycle);
+          if (bank_of(voq) == order_bank)
+            order_picks.push_back(voq >> 3);
         end
       end
     end
@@ -991,6 +995,166 @@ module counter_bank_tb;
     if (watch_picks.size() != 6)
       fail($sformatf("%0d picks of voq %0d after a sixth cell", watch_picks.size(), voq));
     watch_voq = -1;
+
+    // every memory bank: 16 consecutive picks under limit 16, full rate on one voq, then exactly
+    // five picks for five cells
+    for (int bank = 0; bank < 8; bank++) begin
+      voq = bank_voq(90 + bank, bank);
+      sched_enable = 1'b0;
+      cycles(PICK_WINDOW + 4);
+      watch_voq = voq;
+      watch_picks.delete();
+      enq_fixed = voq;
+      enq_mode  = ONE_VOQ;
+      enq_budget = 20;
+      wait_budget();
+      cycles(10);
+      sched_enable = 1'b1;
+      wait_quiet(30);
+      if (watch_picks.size() != 16)
+        fail($sformatf("%0d picks of voq %0d of memory bank %0d, expected 16 (limit)", watch_picks.size(), voq,
+                       bank));
+      else if (watch_picks[15] - watch_picks[0] != 15)
+        fail($sformatf("16 picks of voq %0d of memory bank %0d took %0d cycles", voq, bank,
+                       watch_picks[15] - watch_picks[0] + 1));
+      grant_mode    = BANKS;
+      grant_banks   = 8'hff;
+      grant_min_age = 1;
+      enq_budget    = -1;
+      cycles(40);
+      watch_picks.delete();
+      cycles(100);
+      if (watch_picks.size() < 100)
+        fail($sformatf("voq %0d of memory bank %0d picked in %0d of 100 cycles at full rate", voq, bank,
+                       watch_picks.size()));
+      stop_enqueues();
+      wait_quiet(30);
+      grant_mode = OFF;
+      watch_voq  = -1;
+      exact_picks(bank_voq(30 + bank, bank), 5, 0);
+
+      // two to five cells enqueued with the scheduler off, then exactly that many picks
+      for (int count = 2; count <= 5; count++) begin
+        voq = bank_voq(10 + 4 * bank + count - 2, bank);
+        sched_enable = 1'b0;
+        cycles(PICK_WINDOW + 4);
+        watch_voq = voq;
+        watch_picks.delete();
+        enq_fixed  = voq;
+        enq_budget = count;
+        wait_budget();
+        cycles(10);
+        sched_enable = 1'b1;
+        wait_quiet(30);
+        if (watch_picks.size() != count)
+          fail($sformatf("%0d picks of voq %0d with %0d queued", watch_picks.size(), voq, count));
+        watch_voq = -1;
+      end
+    end
+
+    // an idle voq picked as its enqueue is written, and two enqueues back to back or close together
+    for (int bank = 0; bank < 8; bank++)
+      exact_picks(bank_voq(50 + bank, bank), 1, 0);
+    exact_picks(bank_voq(23, 6), 1, 0);
+    exact_picks(bank_voq(62, 6), 1, 0);
+    for (int gap = 0; gap < 6; gap++)
+      exact_picks(bank_voq(110 + gap, gap), 2, gap);
+    exact_picks(bank_voq(23, 6), 2, 0);
+    exact_picks(bank_voq(62, 6), 2, 1);
+
+    // an enqueue with the scheduler off on the voq that its bank's picker took last
+    for (int bank = 0; bank < 8; bank++) begin
+      voq = bank_voq(62, bank);
+      exact_picks(voq, 1, 0);
+      sched_enable = 1'b0;
+      cycles(PICK_WINDOW + 4);
+      watch_voq = voq;
+      watch_picks.delete();
+      enq_fixed  = voq;
+      enq_budget = 1;
+      wait_budget();
+      cycles(20);
+      sched_enable = 1'b1;
+      wait_quiet(30);
+      if (watch_picks.size() != 1)
+        fail($sformatf("%0d picks of voq %0d after an enqueue with the scheduler off", watch_picks.size(), voq));
+      watch_voq = -1;
+    end
+
+    // round-robin order in every memory bank, each entry held first once
+    set_limit(16'hffff);
+    for (int bank = 0; bank < 8; bank++)
+      for (int start = 0; start < 8; start++)
+        pick_order(bank, start);
+  endtask
+
+  function automatic int bank_voq(input int dest, input int bank);
+    return make_voq(dest, (dest & 7) ^ bank);
+  endfunction
+
+  // cells on an idle voq, gap cycles apart, with the scheduler on: one pick each, exact counts
+  task automatic exact_picks(input int voq, input int count, input int gap);
+    int unsigned start;
+    start     = queued[voq];
+    if (requested[voq] != start)
+      fail($sformatf("voq %0d not idle before its exact-pick case", voq));
+    watch_voq = voq;
+    watch_picks.delete();
+    enq_mode  = ONE_VOQ;
+    enq_fixed = voq;
+    if (gap == 0) begin
+      enq_budget = count;
+      wait_budget();
+    end else begin
+      for (int k = 0; k < count; k++) begin
+        enq_budget = 1;
+        wait_budget();
+        cycles(gap);
+      end
+    end
+    wait_quiet(30);
+    if (watch_picks.size() != count)
+      fail($sformatf("%0d picks of voq %0d after %0d enqueues %0d cycles apart", watch_picks.size(), voq, count,
+                     gap));
+    read_one(voq, start + count, start + count);
+    watch_voq = -1;
+  endtask
+
+  // Eight voqs of one memory bank with three cells each, loaded with the scheduler off from the
+  // given one on, so that the picker holds that voq with its full headroom: the bank's picks go
+  // round their entries in order from there
+  task automatic pick_order(input int bank, input int start);
+    int entries [8];
+    int first;
+    entries = '{2, 13, 21, 40, 57, 64, 101, 127};
+    sched_enable = 1'b0;
+    cycles(PICK_WINDOW + 4);
+    enq_mode = ONE_VOQ;
+    for (int k = 0; k < 8; k++) begin
+      enq_fixed  = bank_voq(entries[(start + k) % 8], bank);
+      enq_budget = 3;
+      wait_budget();
+    end
+    cycles(10);
+    order_picks.delete();
+    order_bank   = bank;
+    sched_enable = 1'b1;
+    wait_quiet(30);
+    order_bank = -1;
+    if (order_picks.size() != 24) begin
+      fail($sformatf("%0d picks in memory bank %0d, expected 24", order_picks.size(), bank));
+      return;
+    end
+    first = -1;
+    foreach (entries[k])
+      if (entries[k] == order_picks[0])
+        first = k;
+    for (int n = 0; n < 16 && first >= 0; n++)
+      if (order_picks[n] != entries[(first + n) % 8]) begin
+        fail($sformatf("pick %0d in memory bank %0d on entry %0d, round-robin order gives %0d", n, bank,
+                       order_picks[n], entries[(first + n) % 8]));
+        break;
+      end
   endtask
 
   task automatic run_class_dest();
@@ -1243,6 +1407,17 @@ module counter_bank_tb;
                        GRANT_TO_PICK));
     end
     watch_voq = -1;
+
+    // limit changes while enqueues of one memory bank arrive, which wait behind the refresh sweep
+    enq_slack = 64;
+    enq_mode  = BANKS;
+    for (int bank = 0; bank < 8; bank++) begin
+      enq_banks  = 8'd1 << bank;
+      enq_budget = 24;
+      set_limit(2 + bank % 2);
+      wait_budget();
+    end
+    enq_banks = 8'hff;
 
     // raise the limit
     set_limit(12);

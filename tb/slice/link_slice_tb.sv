@@ -17,17 +17,26 @@ module link_slice_tb;
   // when a slot is freed, or a late cell can be bound, is not documented to the cycle
   localparam int FREE_SLACK      = 8;
   localparam int LATE_SLACK      = 4;
+  // With every slot late, a bind and a deferral look alike at the accept, so there a late cell binds
+  // only if its last beat crossed the cell port by w-1 for the word in cycle w, two cycles ahead of
+  // the decoder as the decision point is ahead of the reader, and the word came after its timeslot
+  localparam int BIND_BEAT_LEAD  = 1;
   localparam int ENABLE_BEFORE   = 0;
   localparam int ENABLE_AFTER    = 0;
   localparam int TABLE_CLEAR     = 64;
+  // grant words refused after rst_n, counted from the word that teaches the timeslot
+  localparam int HOLD_OFF_WORDS  = 49;
   localparam int READY_AFTER     = 65;
   localparam int REQUEST_DELAY   = 3;
   localparam int DISCARD_DELAY   = 2;
   localparam int REREQUEST_LIMIT = 40;
   localparam int SLOTS           = 32;
+  // a deferral is only required while the owed requests leave room in a 32-entry queue
+  localparam int OWED_SURE       = 24;
   localparam int LEAD_MIN        = 16;
   localparam int MAX_CELLS       = 16384;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int VOQS            = 1024;
 
   // ---------------------------------------------------------------------------
   // Clock and run selection
@@ -246,11 +255,16 @@ module link_slice_tb;
   int  tm_gap           = 0;
   bit  tm_hold          = 1'b0;
   int  void_rate        = 0;
+  int  late_void_rate   = 0;
   int  wrong_epoch_rate = 0;
   int  duplicate_rate   = 0;
   int  same_dest_rate   = 0;
   int  router_dest_step = 1;
   bit  measure          = 1'b0;
+  bit  firm_outputs     = 1'b0;
+  int  hold_voq         = -1;
+  int  prereset_rate    = 0;
+  int  stall_limit      = 0;
 
   // ---------------------------------------------------------------------------
   // Fabric plane model
@@ -267,7 +281,13 @@ module link_slice_tb;
   int          words_reissued = 0;
   int          words_moved    = 0;
   int          words_probe    = 0;
+  int          words_prereset = 0;
+  int          reissues_prereset = 0;
 
+  // FIRM: an output keeps offering its granted voq until the accept arrives
+  int          output_voq     [128];
+  int          held_requests  [$];
+  int          router_script  [$];
   // words at the RX port, kept for the accept check
   int          sent_cycle  [$];
   int          sent_ts     [$];
@@ -304,6 +324,9 @@ module link_slice_tb;
       for (int g = 0; g < 4; g++)
         if (grants[11*g+10] && grants[11*g +: 10] == request_pool[k])
           voq_used = 1'b1;
+      if (firm_outputs && output_voq[dest_of(request_pool[k])] >= 0 &&
+          output_voq[dest_of(request_pool[k])] != request_pool[k])
+        voq_used = 1'b1;
       if (!voq_used && (!used[dest_of(request_pool[k])] || random_below(100) < same_dest_rate)) begin
         for (int g = 0; g < 4; g++) begin
           if (!grants[11*g+10]) begin
@@ -312,6 +335,8 @@ module link_slice_tb;
           end
         end
         used[dest_of(request_pool[k])] = 1'b1;
+        if (firm_outputs)
+          output_voq[dest_of(request_pool[k])] = request_pool[k];
         request_pool.delete(k);
         count++;
       end else begin
@@ -325,6 +350,8 @@ module link_slice_tb;
   function automatic void fabric_sees(input int voq, input int timeslot);
     logic [43:0] grants;
     ts_held[timeslot] = 1'b1;
+    if (output_voq[dest_of(voq)] == voq)
+      output_voq[dest_of(voq)] = -1;
     for (int k = 0; k < pending_ts.size(); k++) begin
       if (pending_ts[k] == timeslot) begin
         grants = pending_grants[k];
@@ -356,11 +383,13 @@ module link_slice_tb;
   int  cell_slot      [MAX_CELLS];
   int  cell_beats     [MAX_CELLS];
   int  cell_last_beat [MAX_CELLS];
-  int  cell_state     [MAX_CELLS];   // 0 unused, 1 waiting, 2 sent, 3 void, 4 lost, 5 wrong epoch, 6 copy
+  int  cell_state     [MAX_CELLS];   // 0 unused, 1 waiting, 2 sent, 3 void, 4 lost, 5 wrong epoch, 6 copy, 7 deferred grant
   bit  cell_late      [MAX_CELLS];
   int  cell_late_cycle [MAX_CELLS];
   int  cell_rerequest [MAX_CELLS];   // 0 none, 1 due, 2 seen, 3 optional
   int  cell_due_cycle [MAX_CELLS];
+  int  rerequest_cycle [MAX_CELLS];
+  int  bound_cycle    [MAX_CELLS];
   int  cells          = 1;
   int  slot_cell      [SLOTS];
   int  slot_freed     [SLOTS];
@@ -368,8 +397,17 @@ module link_slice_tb;
   int  entry_cell     [64];
   int  entry_start    [64];
   int  late_cells     [$];
+  int  owed           [$];
   int  pointer        = -1;
   bit  enable_history [128];
+  int  prereset_start [64];
+  int  resets         = 0;
+
+  // per voq: requests and accepts on the fabric link, router requests and new accepts at the bank side
+  int  link_requests  [VOQS];
+  int  link_accepts   [VOQS];
+  int  router_given   [VOQS];
+  int  new_accepts    [VOQS];
 
   function automatic int new_cell();
     if (cells == MAX_CELLS) begin
@@ -380,6 +418,9 @@ module link_slice_tb;
   endfunction
 
   function automatic void slice_reset();
+    resets++;
+    for (int t = 0; t < 64; t++)
+      prereset_start[t] = entry_valid[t] ? entry_start[t] : -1;
     for (int s = 0; s < SLOTS; s++) begin
       if (slot_cell[s] >= 0 && cell_state[slot_cell[s]] == 1)
         cell_state[slot_cell[s]] = 4;
@@ -392,6 +433,7 @@ module link_slice_tb;
       entry_valid[t] = 1'b0;
     end
     late_cells.delete();
+    owed.delete();
     pointer = 0;
   endfunction
 
@@ -450,6 +492,33 @@ module link_slice_tb;
     return 1;
   endfunction
 
+  // 2: every slot surely holds a late cell at word w, 1: perhaps, 0: no
+  function automatic int all_late_status(input int w);
+    int sure;
+    int id;
+    bit turning;
+    sure = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      id = slot_cell[s];
+      if (id < 0)
+        return 0;
+      if (cell_late[id] && bound_cycle[id] < w - 8) begin
+        sure++;
+      end else if (!cell_late[id]) begin
+        // the slice marks a cell late at its decision point, the bench only at the TX boundary
+        turning = 1'b0;
+        for (int t = 0; t < 64; t++)
+          if (entry_valid[t] && entry_cell[t] == id && cell_state[id] == 1 &&
+              entry_start[t] - DECISION_LEAD <= w + 2 + LATE_SLACK &&
+              !(cell_beats[id] == 4 && cell_last_beat[id] <= entry_start[t] - DECISION_LEAD))
+            turning = 1'b1;
+        if (!turning && bound_cycle[id] < w - 8)
+          return 0;
+      end
+    end
+    return sure == SLOTS ? 2 : 1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Router, bank and traffic manager stand-ins
   // ---------------------------------------------------------------------------
@@ -466,6 +535,8 @@ module link_slice_tb;
   int  tm_beat  = 0;
   int  void_slots [$];
   int  void_cycle [$];
+  int  void_cells [$];
+  int  late_voids = 0;
   int  acc_cycle [$];
   int  acc_voq_q [$];
   int  acc_tag_q [$];
@@ -480,6 +551,10 @@ module link_slice_tb;
   int refused_disabled = 0;
   int refused_full     = 0;
   int bound_full       = 0;
+  int bound_owing      = 0;
+  int deferrals        = 0;
+  int deferred_idle    = 0;
+  int last_sent_cycle  = 0;
   int choices          = 0;
   int same_dest_words  = 0;
   int latency_max      = 0;
@@ -509,11 +584,12 @@ module link_slice_tb;
   int last_low      = -1000;
   bit ever_reset    = 1'b0;
 
-  // the table clear ends 64 cycles after the release, and the word that teaches the timeslot is never accepted
+  // after the release the table clear takes 64 cycles, and words are refused until the 49th after the
+  // word that teaches the timeslot
   function automatic int clear_status(input int w);
     if (last_low >= w)
       return 0;
-    if (w < release_cycle + TABLE_CLEAR - 1 || w == first_word)
+    if (w < release_cycle + TABLE_CLEAR - 1 || first_word < release_cycle || w < first_word + 4 * HOLD_OFF_WORDS)
       return 0;
     return 2;
   endfunction
@@ -541,6 +617,7 @@ module link_slice_tb;
     int  clear;
     int  free;
     int  late;
+    int  all_late;
     int  chosen;
     int  id;
     int  slot;
@@ -554,6 +631,7 @@ module link_slice_tb;
     enable = enable_status(w);
     clear  = clear_status(w);
     free   = free_status(w);
+    all_late = all_late_status(w);
     taken  = entry_valid[timeslot] && entry_start[timeslot] > w;
     any_sure = 1'b0;
     chosen = -1;
@@ -564,8 +642,10 @@ module link_slice_tb;
       if (grants[11*g+10]) begin
         gvoq = grants[11*g +: 10];
         late = late_status(gvoq, w);
-        sure[g]  = !taken && enable == 2 && clear == 2 && (late == 2 || free == 2);
-        maybe[g] = !taken && enable >= 1 && clear >= 1 && (late >= 1 || free >= 1);
+        // with every slot held by a late cell, any other grant is taken as a deferral
+        sure[g]  = !taken && enable == 2 && clear == 2 &&
+                   (late == 2 || free == 2 || all_late == 2 && owed.size() < OWED_SURE);
+        maybe[g] = !taken && enable >= 1 && clear >= 1 && (late >= 1 || free >= 1 || all_late >= 1);
         key[g]   = pointer < 0 ? 0 : (dest_of(gvoq) - pointer + 128) % 128;
         if (sure[g])
           any_sure = 1'b1;
@@ -604,8 +684,8 @@ module link_slice_tb;
       return;
     end
     if (!maybe[chosen]) begin
-      fail($sformatf("accept of voq %0d in the word of cycle %0d although no grant was eligible (enable %0d clear %0d free %0d)",
-                     voq, w, enable, clear, free));
+      fail($sformatf("accept of voq %0d in the word of cycle %0d although no grant was eligible (enable %0d clear %0d free %0d all late %0d)",
+                     voq, w, enable, clear, free, all_late));
     end else begin
       for (int g = 0; g < 4; g++) begin
         if (sure[g] && key[g] < key[chosen])
@@ -664,7 +744,13 @@ module link_slice_tb;
       if (random_below(100) < void_rate) begin
         void_slots.push_back(slot);
         void_cycle.push_back(cycle + random_range(2, 10));
+        void_cells.push_back(-1);
         cell_state[id] = 3;
+      end else if (random_below(100) < late_void_rate) begin
+        // the bank's answer comes after the timeslot has passed: the cell is late, then its slot is freed
+        void_slots.push_back(slot);
+        void_cycle.push_back(start_of(timeslot, w + 1) + TX_OFFSET + random_range(4, 24));
+        void_cells.push_back(id);
       end else begin
         tm_cell.push_back(id);
         tm_slot.push_back(slot);
@@ -676,6 +762,8 @@ module link_slice_tb;
       index = -1;
       for (int k = 0; k < late_cells.size(); k++) begin
         if (cell_voq[late_cells[k]] == voq && cell_beats[late_cells[k]] == 4 &&
+            (all_late == 0 || cell_last_beat[late_cells[k]] <= w - BIND_BEAT_LEAD &&
+                              cell_late_cycle[late_cells[k]] < w) &&
             (id < 0 || cell_slot[late_cells[k]] < cell_slot[id])) begin
           id    = late_cells[k];
           index = k;
@@ -683,16 +771,31 @@ module link_slice_tb;
       end
       if (id >= 0)
         late_cells.delete(index);
-      if (id < 0) begin
+      if (id < 0 && all_late == 0) begin
         fail($sformatf("accept of voq %0d without acc_valid, and no staged late cell of that voq", voq));
         return;
       end
-      accepts_bound++;
-      if (free == 0)
-        bound_full++;
-      cell_late[id] = 1'b0;
-      if (cell_rerequest[id] == 1)
-        cell_rerequest[id] = 3;
+      if (id >= 0) begin
+        accepts_bound++;
+        if (free == 0)
+          bound_full++;
+        // the cell still owes its own request again if that has not left yet
+        if (cell_rerequest[id] == 1 || cell_rerequest[id] == 2 && rerequest_cycle[id] == cycle)
+          bound_owing++;
+        cell_late[id]    = 1'b0;
+        bound_cycle[id]  = w;
+      end else begin
+        // deferral: the timeslot stays idle and the voq is owed one request again
+        id = new_cell();
+        deferrals++;
+        cell_voq[id]       = voq;
+        cell_slot[id]      = -1;
+        cell_state[id]     = 7;
+        cell_late[id]      = 1'b0;
+        cell_rerequest[id] = 1;
+        cell_due_cycle[id] = cycle + REREQUEST_LIMIT + 4 * owed.size();
+        owed.push_back(id);
+      end
     end
     entry_valid[timeslot] = 1'b1;
     entry_cell[timeslot]  = id;
@@ -758,6 +861,7 @@ module link_slice_tb;
         acc_tag_q.delete();
         void_slots.delete();
         void_cycle.delete();
+        void_cells.delete();
         sent_cycle.delete();
         sent_ts.delete();
         sent_grants.delete();
@@ -787,9 +891,101 @@ module link_slice_tb;
     if (rst_n) begin
       // new accepts towards the grant router
       if (acc_valid === 1'b1) begin
+        new_accepts[acc_voq]++;
         acc_cycle.push_back(cycle);
         acc_voq_q.push_back(acc_voq);
         acc_tag_q.push_back(acc_tag);
+      end
+
+      // TX cells: one timeslot boundary every four cycles
+      sent_now = 1'b0;
+      late_now = 1'b0;
+      if (capture_cell >= 0) begin
+        expect_data = sent_beat(capture_cell, capture_beat);
+        if (tx_valid !== 1'b1 || tx_sop !== 1'b0)
+          fail($sformatf("beat %0d of the cell of voq %0d missing", capture_beat, cell_voq[capture_cell]));
+        else if (tx_data !== expect_data)
+          fail($sformatf("beat %0d of the cell of voq %0d differs (word 15 %h, expected %h)", capture_beat,
+                         cell_voq[capture_cell], tx_data[511:480], expect_data[511:480]));
+        capture_beat++;
+        if (capture_beat == 4) begin
+          capture_cell = -1;
+          sent_now     = 1'b1;
+          cells_sent++;
+        end
+      end else if (cycle >= fabric_base + TX_OFFSET && (cycle - TX_OFFSET - fabric_base) % 4 == 0) begin
+        timeslot = ts_at(cycle - TX_OFFSET);
+        if (entry_valid[timeslot]) begin
+          id = entry_cell[timeslot];
+          decision = entry_start[timeslot] - DECISION_LEAD;
+          entry_valid[timeslot] = 1'b0;
+          if (cell_state[id] == 7) begin
+            if (tx_valid !== 1'b0 || tx_sop !== 1'b0)
+              fail($sformatf("deferred timeslot %0d not idle", timeslot));
+            deferred_idle++;
+          end else if (cell_state[id] == 3) begin
+            if (tx_valid !== 1'b0)
+              fail($sformatf("voided timeslot %0d not idle", timeslot));
+            cells_void++;
+            if (slot_cell[cell_slot[id]] == id) begin
+              slot_cell[cell_slot[id]]  = -1;
+              slot_freed[cell_slot[id]] = cycle;
+            end
+          end else begin
+            sure_on_time = cell_beats[id] == 4 && cell_last_beat[id] <= decision;
+            sure_late    = !sure_on_time;
+            if (tx_sop === 1'b1) begin
+              if (sure_late)
+                fail($sformatf("cell of voq %0d sent in timeslot %0d although it was late", cell_voq[id],
+                               timeslot));
+              expect_data = sent_beat(id, 0);
+              if (tx_valid !== 1'b1)
+                fail("tx_sop without tx_valid");
+              else if (tx_data !== expect_data)
+                fail($sformatf("beat 0 of the cell of voq %0d differs (word 0 %h, expected %h)", cell_voq[id],
+                               tx_data[31:0], expect_data[31:0]));
+              if (cell_rerequest[id] == 2 && !cell_was_late[id])
+                fail($sformatf("voq %0d requested again for a cell that was sent in time", cell_voq[id]));
+              capture_cell = id;
+              capture_beat = 1;
+              cell_state[id] = 2;
+              if (measure)
+                sops.push_back(cycle);
+              if (slot_cell[cell_slot[id]] == id) begin
+                slot_cell[cell_slot[id]]  = -1;
+                slot_freed[cell_slot[id]] = cycle + 3;
+              end
+            end else begin
+              if (sure_on_time)
+                fail($sformatf("cell of voq %0d staged in time but timeslot %0d left idle", cell_voq[id],
+                               timeslot));
+              if (tx_valid !== 1'b0)
+                fail("tx_valid without tx_sop at a timeslot boundary");
+              late_seen++;
+              late_now            = 1'b1;
+              cell_late[id]       = 1'b1;
+              cell_was_late[id]   = 1'b1;
+              cell_late_cycle[id] = decision;
+              late_cells.push_back(id);
+            end
+          end
+        end else if (tx_valid !== 1'b0 || tx_sop !== 1'b0) begin
+          fail($sformatf("cell sent in timeslot %0d, which this slice did not accept", timeslot));
+        end
+      end else if (tx_valid !== 1'b0 || tx_sop !== 1'b0) begin
+        fail("tx_valid between timeslot boundaries");
+      end
+
+      // late cells: one request again once staged, kept through a bind
+      foreach (late_cells[k]) begin
+        id = late_cells[k];
+        if (cell_late[id] && cell_beats[id] == 4 && cell_rerequest[id] == 0) begin
+          cell_rerequest[id] = 1;
+          cell_due_cycle[id] = cell_late_cycle[id] > cell_last_beat[id] ? cell_late_cycle[id] :
+                               cell_last_beat[id];
+          cell_due_cycle[id] += REREQUEST_LIMIT + DECISION_LEAD + TX_OFFSET + 4 * owed.size();
+          owed.push_back(id);
+        end
       end
 
       // TX control word
@@ -815,7 +1011,11 @@ module link_slice_tb;
           if (tx_ctrl[16*r + 15]) begin
             voq   = tx_ctrl[16*r +: 10];
             depth = tx_ctrl[16*r + 10 +: 4];
-            request_pool.push_back(voq);
+            link_requests[voq]++;
+            if (voq == hold_voq)
+              held_requests.push_back(voq);
+            else
+              request_pool.push_back(voq);
             if (router_voq.size() > 0 && router_voq[0] == voq && router_depth[0] == depth) begin
               void'(router_voq.pop_front());
               void'(router_depth.pop_front());
@@ -829,18 +1029,22 @@ module link_slice_tb;
                 fail("late cell's request in request field 1");
               found = 1'b0;
               if (depth == 1) begin
-                foreach (late_cells[k]) begin
-                  id = late_cells[k];
-                  if (!found && cell_voq[id] == voq && cell_rerequest[id] == 1) begin
-                    cell_rerequest[id] = 2;
+                for (int k = 0; k < owed.size() && !found; k++) begin
+                  id = owed[k];
+                  if (cell_voq[id] == voq) begin
+                    cell_rerequest[id]  = 2;
+                    rerequest_cycle[id] = cycle;
+                    owed.delete(k);
                     found = 1'b1;
                   end
                 end
+                // a cell whose late timeslot the bench has not reached yet
                 for (int t = 0; t < 64 && !found; t++) begin
                   id = entry_cell[t];
                   if (entry_valid[t] && cell_voq[id] == voq &&
                       cell_rerequest[id] == 0 && cell_state[id] == 1 && !cell_late[id]) begin
-                    cell_rerequest[id] = 2;
+                    cell_rerequest[id]  = 2;
+                    rerequest_cycle[id] = cycle;
                     found = 1'b1;
                   end
                 end
@@ -858,6 +1062,10 @@ module link_slice_tb;
           accepted = 1'b1;
           voq      = tx_ctrl[41:32];
           timeslot = tx_ctrl[47:42];
+          link_accepts[voq]++;
+          if (prereset_start[timeslot] > cycle)
+            fail($sformatf("second accept for timeslot %0d, which was accepted before the reset and starts in cycle %0d",
+                           timeslot, prereset_start[timeslot]));
           seen_cycle.push_back(cycle + visibility);
           seen_voq.push_back(voq);
           seen_ts.push_back(timeslot);
@@ -916,83 +1124,9 @@ module link_slice_tb;
           fail("more requests released than the router gave");
       end
 
-      // TX cells: one timeslot boundary every four cycles
-      sent_now = 1'b0;
-      late_now = 1'b0;
-      if (capture_cell >= 0) begin
-        expect_data = sent_beat(capture_cell, capture_beat);
-        if (tx_valid !== 1'b1 || tx_sop !== 1'b0)
-          fail($sformatf("beat %0d of the cell of voq %0d missing", capture_beat, cell_voq[capture_cell]));
-        else if (tx_data !== expect_data)
-          fail($sformatf("beat %0d of the cell of voq %0d differs (word 15 %h, expected %h)", capture_beat,
-                         cell_voq[capture_cell], tx_data[511:480], expect_data[511:480]));
-        capture_beat++;
-        if (capture_beat == 4) begin
-          capture_cell = -1;
-          sent_now     = 1'b1;
-          cells_sent++;
-        end
-      end else if (cycle >= fabric_base + TX_OFFSET && (cycle - TX_OFFSET - fabric_base) % 4 == 0) begin
-        timeslot = ts_at(cycle - TX_OFFSET);
-        if (entry_valid[timeslot]) begin
-          id = entry_cell[timeslot];
-          decision = entry_start[timeslot] - DECISION_LEAD;
-          entry_valid[timeslot] = 1'b0;
-          if (cell_state[id] == 3) begin
-            if (tx_valid !== 1'b0)
-              fail($sformatf("voided timeslot %0d not idle", timeslot));
-            cells_void++;
-            if (slot_cell[cell_slot[id]] == id) begin
-              slot_cell[cell_slot[id]]  = -1;
-              slot_freed[cell_slot[id]] = cycle;
-            end
-          end else begin
-            sure_on_time = cell_beats[id] == 4 && cell_last_beat[id] <= decision;
-            sure_late    = !sure_on_time;
-            if (tx_sop === 1'b1) begin
-              if (sure_late)
-                fail($sformatf("cell of voq %0d sent in timeslot %0d although it was late", cell_voq[id],
-                               timeslot));
-              expect_data = sent_beat(id, 0);
-              if (tx_valid !== 1'b1)
-                fail("tx_sop without tx_valid");
-              else if (tx_data !== expect_data)
-                fail($sformatf("beat 0 of the cell of voq %0d differs (word 0 %h, expected %h)", cell_voq[id],
-                               tx_data[31:0], expect_data[31:0]));
-              if (cell_rerequest[id] == 2 && !cell_was_late[id])
-                fail($sformatf("voq %0d requested again for a cell that was sent in time", cell_voq[id]));
-              capture_cell = id;
-              capture_beat = 1;
-              cell_state[id] = 2;
-              if (measure)
-                sops.push_back(cycle);
-              if (slot_cell[cell_slot[id]] == id) begin
-                slot_cell[cell_slot[id]]  = -1;
-                slot_freed[cell_slot[id]] = cycle + 3;
-              end
-            end else begin
-              if (sure_on_time)
-                fail($sformatf("cell of voq %0d staged in time but timeslot %0d left idle", cell_voq[id],
-                               timeslot));
-              if (tx_valid !== 1'b0)
-                fail("tx_valid without tx_sop at a timeslot boundary");
-              late_seen++;
-              late_now            = 1'b1;
-              cell_late[id]       = 1'b1;
-              cell_was_late[id]   = 1'b1;
-              cell_late_cycle[id] = decision;
-              late_cells.push_back(id);
-            end
-          end
-        end else if (tx_valid !== 1'b0 || tx_sop !== 1'b0) begin
-          fail($sformatf("cell sent in timeslot %0d, which this slice did not accept", timeslot));
-        end
-      end else if (tx_valid !== 1'b0 || tx_sop !== 1'b0) begin
-        fail("tx_valid between timeslot boundaries");
-      end
-
       // events
       if (ev_sent === 1'b1)    sent_events++;
+      if (ev_sent === 1'b1)    last_sent_cycle = cycle;
       if (ev_late === 1'b1)    late_events++;
       if (ev_discard === 1'b1) discard_events++;
       if (ev_sent !== sent_now)
@@ -1012,17 +1146,15 @@ module link_slice_tb;
         end
       end
 
-      // late cells: one request again once staged
-      foreach (late_cells[k]) begin
-        id = late_cells[k];
-        if (cell_late[id] && cell_beats[id] == 4 && cell_rerequest[id] == 0) begin
-          cell_rerequest[id] = 1;
-          cell_due_cycle[id] = cell_late_cycle[id] > cell_last_beat[id] ? cell_late_cycle[id] :
-                               cell_last_beat[id];
-        end
-        if (cell_rerequest[id] == 1 && cycle - cell_due_cycle[id] > REREQUEST_LIMIT + DECISION_LEAD + TX_OFFSET) begin
-          fail($sformatf("late cell of voq %0d staged but its voq not requested again", cell_voq[id]));
+      // owed requests again leave one per TX control word
+      for (int k = 0; k < owed.size(); k++) begin
+        id = owed[k];
+        if (cycle > cell_due_cycle[id]) begin
+          fail($sformatf("voq %0d owed a request again (%s) that has not left", cell_voq[id],
+                         cell_state[id] == 7 ? "deferred grant" : "late cell"));
           cell_rerequest[id] = 2;
+          owed.delete(k);
+          k--;
         end
       end
     end
@@ -1085,11 +1217,29 @@ module link_slice_tb;
       found    = 1'b0;
       probe    = 1'b0;
 
+      // after rst_n, a word on a timeslot that the slice accepted before the reset
+      if (!found && prereset_rate > 0 && random_below(100) < prereset_rate && request_pool.size() > 0) begin
+        for (int t = 0; t < 48 && !found; t++) begin
+          if (prereset_start[(current + LEAD_MIN + t) % 64] >= w + 4 * LEAD_MIN) begin
+            timeslot = (current + LEAD_MIN + t) % 64;
+            found    = 1'b1;
+          end
+        end
+        if (found) begin
+          for (int g = 0; g < 4 && g < request_pool.size(); g++)
+            grants[11*g +: 11] = {1'b1, 10'(request_pool[g])};
+          probe = 1'b1;
+          words_prereset++;
+        end
+      end
+
       // FIRM: reissue a refused word, or move it once its lead has run out
       for (int k = 0; k < pending_ts.size() && !found; k++) begin
         if (blind_reissue || w > pending_last[k] + ACCEPT_LIMIT + visibility) begin
           lead = lead_of(pending_ts[k], w);
           if (lead >= LEAD_MIN) begin
+            if (resets > 1 && prereset_start[pending_ts[k]] > w)
+              reissues_prereset++;
             if (add_on_reissue)
               pending_grants[k] = fill_grants(pending_grants[k], 4);
             grants   = pending_grants[k];
@@ -1099,8 +1249,9 @@ module link_slice_tb;
             words_reissued++;
           end else if (w > pending_last[k] + ACCEPT_LIMIT + visibility) begin
             ts_held[pending_ts[k]] = 1'b0;
-            // a refused grant goes to the back, so the other requests are offered too
-            return_grants(pending_grants[k], 1'b1);
+            // a refused grant goes to the back, so the other requests are offered too, unless the
+            // output holds it
+            return_grants(pending_grants[k], !firm_outputs);
             pending_ts.delete(k);
             pending_grants.delete(k);
             pending_last.delete(k);
@@ -1161,8 +1312,10 @@ module link_slice_tb;
 
     // request router: credits of the four-entry queue
     req_valid <= 1'b0;
-    if (rst_n && router_on && credits > 0 && random_below(100) < router_rate) begin
-      if (distinct_dests) begin
+    if (rst_n && credits > 0 && (router_script.size() > 0 || router_on && random_below(100) < router_rate)) begin
+      if (router_script.size() > 0) begin
+        voq = router_script.pop_front();
+      end else if (distinct_dests) begin
         voq = 8 * random_below(128);
         voq = voq | (dest_of(voq) & 7);
       end else begin
@@ -1174,6 +1327,7 @@ module link_slice_tb;
       req_depth <= 4'(depth);
       credits--;
       router_sent++;
+      router_given[voq]++;
       router_voq.push_back(voq);
       router_depth.push_back(depth);
       router_cycle.push_back(w);
@@ -1181,10 +1335,30 @@ module link_slice_tb;
 
     // bank results with requested = 0
     void_valid <= 1'b0;
-    if (rst_n && void_slots.size() > 0 && void_cycle[0] <= w) begin
-      void_valid <= 1'b1;
-      void_slot  <= 5'(void_slots.pop_front());
-      void'(void_cycle.pop_front());
+    for (int k = 0; k < void_cycle.size(); k++) begin
+      if (rst_n && void_cycle[k] <= w) begin
+        void_valid <= 1'b1;
+        void_slot  <= 5'(void_slots[k]);
+        id = void_cells[k];
+        if (id >= 0) begin
+          if (!cell_late[id])
+            fail($sformatf("cell of voq %0d not late before its late void", cell_voq[id]));
+          cell_state[id] = 3;
+          cell_late[id]  = 1'b0;
+          foreach (late_cells[j])
+            if (late_cells[j] == id)
+              late_cells.delete(j);
+          if (slot_cell[cell_slot[id]] == id) begin
+            slot_cell[cell_slot[id]]  = -1;
+            slot_freed[cell_slot[id]] = w + 1;
+          end
+          late_voids++;
+        end
+        void_slots.delete(k);
+        void_cycle.delete(k);
+        void_cells.delete(k);
+        break;
+      end
     end
 
     // traffic manager: beats in order, one cell at a time
@@ -1210,7 +1384,14 @@ module link_slice_tb;
       end
     end
 
-    // throughput window
+    // no cell sent for too long while cells wait
+    if (stall_limit > 0 && rst_n && cycle - last_sent_cycle > stall_limit && (cells_waiting() > 0 || late_cells.size() > 0)) begin
+      $display("ERROR cycle %0d: no cell sent for %0d cycles: %0d cells waiting, %0d late, %0d requests and %0d words at the fabric",
+               cycle, stall_limit, cells_waiting(), late_cells.size(), request_pool.size(), pending_ts.size());
+      $display("BENCH FAIL: no progress in run %s", test);
+      $finish;
+    end
+
     cycle++;
     if (cycle > WATCHDOG_CYCLES) begin
       $display("ERROR cycle %0d: watchdog: %0d router requests not seen, %0d requests and %0d words at the fabric, %0d cells waiting, %0d at the traffic manager, %0d late",
@@ -1237,6 +1418,15 @@ module link_slice_tb;
     cycles(READY_AFTER + 8);
   endtask
 
+  function automatic int slots_held();
+    int n;
+    n = 0;
+    for (int s = 0; s < SLOTS; s++)
+      if (slot_cell[s] >= 0)
+        n++;
+    return n;
+  endfunction
+
   function automatic int cells_waiting();
     int n;
     n = 0;
@@ -1246,15 +1436,24 @@ module link_slice_tb;
     return n;
   endfunction
 
+  task automatic wait_idle();
+    while (router_script.size() > 0 || router_voq.size() > 0 || request_pool.size() > 0 || pending_ts.size() > 0 ||
+           cells_waiting() > 0 || tm_cell.size() > 0 || owed.size() > 0 || held_requests.size() > 0)
+      cycles(4);
+  endtask
+
   // stop new requests and wait until every accepted cell has gone out
   task automatic drain_and_check();
     int spare;
+    int unbalanced;
     router_on = 1'b0;
     tm_hold   = 1'b0;
     accept_enable = 1'b1;
-    while (router_voq.size() > 0 || request_pool.size() > 0 || pending_ts.size() > 0 || cells_waiting() > 0 ||
-           tm_cell.size() > 0)
-      cycles(4);
+    hold_voq  = -1;
+    foreach (held_requests[k])
+      request_pool.push_back(held_requests[k]);
+    held_requests.delete();
+    wait_idle();
     cycles(200);
     if (credits != 4)
       fail($sformatf("%0d router credits after the drain, expected 4", credits));
@@ -1270,6 +1469,24 @@ module link_slice_tb;
         spare++;
     if (spare > 0)
       fail($sformatf("%0d late cells never sent", spare));
+    if (owed.size() > 0)
+      fail($sformatf("%0d requests again still owed", owed.size()));
+
+    // every request on the link was answered by one accept, and every router request by one new accept;
+    // a reset in the run loses requests, so there the counts are not compared
+    unbalanced = 0;
+    if (resets == 1) begin
+      for (int v = 0; v < VOQS; v++) begin
+        if (link_requests[v] != link_accepts[v] || router_given[v] != new_accepts[v]) begin
+          unbalanced++;
+          if (unbalanced <= 4)
+            fail($sformatf("voq %0d: %0d requests and %0d accepts on the link, %0d router requests and %0d new accepts",
+                           v, link_requests[v], link_accepts[v], router_given[v], new_accepts[v]));
+        end
+      end
+    end else begin
+      $display("INFO request balance not compared: rst_n in mid-run");
+    end
   endtask
 
   task automatic measure_window(input int length, output real per_cell);
@@ -1343,6 +1560,71 @@ module link_slice_tb;
       fail("no reissue reached the slice before the fabric saw its accept");
   endtask
 
+  // two cells of one voq made late, the higher slot staged first; the lower slot is staged offset cycles
+  // after the fabric has seen the first request again, and the fabric grants 16 cycles after that
+  task automatic late_pair(input int voq, input int offset);
+    int earlier;
+    int first;
+    int second;
+    int index;
+    tm_hold = 1'b1;
+    earlier = new_accepts[voq];
+    router_script.push_back(voq);
+    router_script.push_back(voq);
+    while (new_accepts[voq] < earlier + 2)
+      cycles(1);
+    cycles(1);
+    first  = -1;
+    second = -1;
+    for (int id = cells - 1; id > 0 && second < 0; id--) begin
+      if (cell_voq[id] == voq && cell_state[id] == 1) begin
+        if (first < 0)
+          first = id;
+        else
+          second = id;
+      end
+    end
+    if (second < 0) begin
+      fail($sformatf("two accepted cells of voq %0d not found", voq));
+      return;
+    end
+    if (cell_slot[first] > cell_slot[second]) begin
+      index  = first;
+      first  = second;
+      second = index;
+    end
+    while (!cell_late[first] || !cell_late[second])
+      cycles(1);
+
+    hold_voq = voq;
+    for (int k = 0; k < tm_cell.size(); k++) begin
+      if (tm_cell[k] == first)
+        tm_ready[k] = 1 << 30;
+      if (tm_cell[k] == second)
+        tm_ready[k] = cycle;
+    end
+    if (tm_cell.size() == 2 && tm_cell[0] == first) begin
+      tm_cell.reverse();
+      tm_slot.reverse();
+      tm_epoch.reverse();
+      tm_ready.reverse();
+    end
+    tm_hold = 1'b0;
+    while (held_requests.size() == 0)
+      cycles(1);
+    foreach (tm_cell[k])
+      if (tm_cell[k] == first)
+        tm_ready[k] = cycle + offset;
+    cycles(16);
+    hold_voq = -1;
+    foreach (held_requests[k])
+      request_pool.push_back(held_requests[k]);
+    held_requests.delete();
+    while (cell_state[first] != 2 || cell_state[second] != 2)
+      cycles(1);
+    wait_idle();
+  endtask
+
   task automatic run_late();
     tm_delay_low  = 20;
     tm_delay_high = 160;
@@ -1350,9 +1632,20 @@ module link_slice_tb;
     router_rate   = 20;
     router_on     = 1'b1;
     cycles(2000);
+
+    router_on     = 1'b0;
+    tm_delay_low  = 8;
+    tm_delay_high = 8;
+    tm_gap        = 0;
+    wait_idle();
+    for (int k = 0; k < 16; k++)
+      late_pair(8 * (40 + k) + 3, k);
+    if (bound_owing == 0)
+      fail("no grant bound a late cell before that cell's request again had left");
   endtask
 
   task automatic run_all_late();
+    int first_late;
     distinct_dests = 1'b1;
     lead_low  = 16;
     lead_high = 18;
@@ -1366,12 +1659,42 @@ module link_slice_tb;
     cycles(1500);
     if (bound_full == 0)
       fail("no grant bound to a late cell while every slot was held");
+
+    // Every slot held by a late cell of class 1 while each of those destinations' outputs keeps
+    // offering class 5, so only a deferral lets the late cells' own grants through.
+    router_on = 1'b0;
+    wait_idle();
+    first_late   = late_seen;
+    firm_outputs = 1'b1;
+    tm_hold      = 1'b1;
+    stall_limit  = 4000;
+    for (int k = 0; k < SLOTS; k++)
+      router_script.push_back(8 * (4 * k) + 1);
+    while (slots_held() < SLOTS)
+      cycles(4);
+    for (int k = 0; k < SLOTS; k++)
+      router_script.push_back(8 * (4 * k) + 5);
+    while (late_seen < first_late + SLOTS)
+      cycles(4);
+    cycles(200);
+    tm_hold = 1'b0;
+    cycles(2000);
+    if (deferrals == 0)
+      fail("no grant deferred while every slot held a late cell");
   endtask
 
+  // early voids, then long leads so that every slot is voided some time, with voids after the timeslot
   task automatic run_void();
     void_rate = 30;
     router_on = 1'b1;
     cycles(2500);
+    lead_random    = 1'b1;
+    lead_low       = 40;
+    lead_high      = 48;
+    late_void_rate = 15;
+    cycles(2500);
+    if (late_voids == 0)
+      fail("no void after its timeslot had passed");
   endtask
 
   task automatic run_epoch();
@@ -1394,18 +1717,33 @@ module link_slice_tb;
       fail($sformatf("%0d late timeslots (%0d ev_late) at half grant load", late_seen, late_events));
   endtask
 
-  // the traffic manager is mid-cell when rst_n is asserted
+  // Leads up to 48, and the fabric sees the accepts of the last 40 cycles before each reset only 160
+  // cycles later, so it reissues those grants after the reset. It also offers other voqs on the
+  // timeslots accepted before the reset. The traffic manager is mid-cell when rst_n is asserted.
   task automatic run_reset();
-    router_on = 1'b1;
+    router_on     = 1'b1;
+    lead_random   = 1'b1;
+    lead_low      = 16;
+    lead_high     = 48;
+    prereset_rate = 50;
     cycles(900);
+    visibility = 160;
+    cycles(40);
     while (tm_beat != 2)
       cycles(1);
+    visibility = 2;
     reset_slice(3);
     cycles(900);
+    visibility = 160;
+    cycles(40);
     while (tm_beat != 1)
       cycles(1);
+    visibility = 2;
     reset_slice(6);
     cycles(900);
+    if (words_prereset == 0 || reissues_prereset == 0)
+      fail($sformatf("%0d words and %0d reissues after rst_n on timeslots accepted before it", words_prereset,
+                     reissues_prereset));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1419,6 +1757,10 @@ module link_slice_tb;
       slot_cell[s]  = -1;
       slot_freed[s] = -1000;
     end
+    for (int d = 0; d < 128; d++)
+      output_voq[d] = -1;
+    for (int t = 0; t < 64; t++)
+      prereset_start[t] = -1;
     fabric_base = 5 + random_below(4);
     ts_base     = random_below(64);
     rst_n = 1'b0;
@@ -1448,6 +1790,9 @@ module link_slice_tb;
              words_new, words_reissued, words_moved, words_probe);
     $display("INFO refused: %0d taken timeslot, %0d accept_enable low, %0d no free slot; %0d binds with every slot held; %0d round-robin choices, %0d words with one destination twice",
              refused_taken, refused_disabled, refused_full, bound_full, choices, same_dest_words);
+    $display("INFO %0d voids after the timeslot", late_voids);
+    $display("INFO %0d binds before the cell's request again left, %0d deferrals (%0d idle timeslots), %0d words and %0d reissues on timeslots accepted before rst_n",
+             bound_owing, deferrals, deferred_idle, words_prereset, reissues_prereset);
     if (errors == 0 && cells_sent == 0)
       fail("no cell sent in the whole run");
     if (errors == 0)
