@@ -148,7 +148,9 @@ deferral. Its accept goes out, so that the fabric's arbiter moves on, and its
 timeslot is marked taken, so that a reissue is refused. No slot is taken,
 nothing is dequeued, the bank is not updated, and the timeslot goes out idle
 without a late count. The slice then owes a re-request of that VOQ, with depth 1.
-A deferral waits while the FIFO of owed re-requests holds 31 or more. Without this rule, FIRM arbiters that hold grants for other VOQs of the late
+A deferral waits while the FIFO of owed re-requests holds 31 or more. A late cell
+that a grant has bound is no longer late for this rule, so the first bind leaves
+a slot that is not late and ends the deferrals. Without this rule, FIRM arbiters that hold grants for other VOQs of the late
 cells' destinations would reissue them for good, and nothing would move until
 rst_n.
 

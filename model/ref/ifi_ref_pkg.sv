@@ -328,6 +328,332 @@ package ifi_ref_pkg;
   endclass
 
   // ---------------------------------------------------------------------------
+  // Staging slots of one slice, cell by cell
+  // ---------------------------------------------------------------------------
+  // A grant's outcome follows from the slots when its word is decoded. The
+  // exact cycle in which a slot turns late, staged or free is not given at the
+  // ports, so an outcome that a change within SETTLE cycles could alter is
+  // reported as unsure and the fabric model holds such a grant back.
+  typedef enum int { GRANT_REFUSED, GRANT_NEW_SLOT, GRANT_BIND, GRANT_DEFER, GRANT_UNSURE } grant_class_t;
+  typedef enum int { SLOT_WAITING, SLOT_LATE, SLOT_BOUND } slot_phase_t;
+
+  localparam int SETTLE       = 12;
+  localparam int STAGE_SETTLE = 6;
+  localparam int RECORDS      = 48;
+  localparam int OWED_MARGIN  = 24;
+
+  class staging_slots;
+    bit          used       [RECORDS];
+    slot_phase_t phase      [RECORDS];
+    int          voq        [RECORDS];
+    int          timeslot   [RECORDS];
+    int          cell_id       [RECORDS];
+    int          slot       [RECORDS];
+    int          staged_at  [RECORDS];
+    int          changed_at [RECORDS];
+    int          decide_at  [RECORDS];
+    int          free_at    [RECORDS];
+    bit          undecided  [RECORDS];
+    bit          sure_sent  [RECORDS];
+
+    int          waiting_dequeue [VOQS][$];
+    int          owed_voq   [$];
+    int          owed_since [$];
+    int          owed_pushed [VOQS];
+    int          early      [VOQS];
+    bit          deferred   [TIMESLOTS];
+    int          deferred_abs [TIMESLOTS];
+    int          last_free;
+    int          free_times [$];
+    int          late_count;
+    int          late_peak;
+    int          defer_count;
+    int          defer_idle;
+    int          bind_count;
+    int          bind_ahead;
+    int          refusals;
+
+    function new();
+      for (int r = 0; r < RECORDS; r++)
+        used[r] = 0;
+      for (int t = 0; t < TIMESLOTS; t++) begin
+        deferred[t] = 0;
+        deferred_abs[t] = -1000;
+      end
+      for (int v = 0; v < VOQS; v++) begin
+        owed_pushed[v] = 0;
+        early[v] = 0;
+      end
+      last_free = -1000;
+    endfunction
+
+    function int recent_frees(int w);
+      int n;
+      n = 0;
+      foreach (free_times[i])
+        if (free_times[i] > w - SETTLE)
+          n++;
+      return n;
+    endfunction
+
+    function int count();
+      int n;
+      n = 0;
+      for (int r = 0; r < RECORDS; r++)
+        n += used[r];
+      return n;
+    endfunction
+
+    function int late_open(int v);
+      int n;
+      n = 0;
+      for (int r = 0; r < RECORDS; r++)
+        if (used[r] && voq[r] == v && (phase[r] == SLOT_LATE || undecided[r]))
+          n++;
+      return n;
+    endfunction
+
+    function int late_held();
+      int n;
+      n = 0;
+      for (int r = 0; r < RECORDS; r++)
+        if (used[r] && phase[r] == SLOT_LATE)
+          n++;
+      return n;
+    endfunction
+
+    function void owe(int v, int now);
+      owed_voq.push_back(v);
+      owed_since.push_back(now);
+      owed_pushed[v]++;
+    endfunction
+
+    function int owed_of(int v);
+      int n;
+      n = 0;
+      foreach (owed_voq[i])
+        if (owed_voq[i] == v)
+          n++;
+      return n;
+    endfunction
+
+    // Outcome of a grant of VOQ v in the word of cycle w. arriving is a cell
+    // whose last beat may still land near w.
+    function grant_class_t classify(int v, int w, int arriving_first, int arriving_second);
+      int  staged_sure;
+      bit  unsure;
+      bit  all_late;
+      staged_sure = 0;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (!used[r] || voq[r] != v)
+          continue;
+        if (undecided[r])
+          return GRANT_UNSURE;
+        if (phase[r] != SLOT_LATE)
+          continue;
+        if (staged_at[r] < 0 && (cell_id[r] == arriving_first || cell_id[r] == arriving_second))
+          return GRANT_UNSURE;
+        if (staged_at[r] >= 0 && (staged_at[r] > w - STAGE_SETTLE || changed_at[r] > w - STAGE_SETTLE))
+          return GRANT_UNSURE;
+        if (staged_at[r] >= 0)
+          staged_sure++;
+      end
+      if (staged_sure > 0)
+        return GRANT_BIND;
+
+      // A free slot that no early or late free can take away
+      if (count() + recent_frees(w) < STAGING_SLOTS)
+        return GRANT_NEW_SLOT;
+      if (count() < STAGING_SLOTS)
+        return GRANT_UNSURE;
+
+      unsure = 0;
+      all_late = 1;
+      for (int r = 0; r < RECORDS; r++) begin
+        if (!used[r])
+          continue;
+        if (undecided[r] || changed_at[r] > w - SETTLE)
+          unsure = 1;
+        if (decide_at[r] >= w - SETTLE && decide_at[r] <= w + 4)
+          unsure = 1;
+        if (free_at[r] >= w - SETTLE && free_at[r] <= w + 4)
+          unsure = 1;
+        if (phase[r] != SLOT_LATE)
+          all_late = 0;
+      end
+      if (unsure)
+        return GRANT_UNSURE;
+      if (!all_late)
+        return GRANT_REFUSED;
+      return (owed_voq.size() >= OWED_MARGIN) ? GRANT_UNSURE : GRANT_DEFER;
+    endfunction
+
+    // Effects of an accept, applied in its accept cycle
+    function void take(int v, int a, int now, int decide_cycle, int free_cycle);
+      for (int r = 0; r < RECORDS; r++) begin
+        if (!used[r]) begin
+          used[r]       = 1;
+          phase[r]      = SLOT_WAITING;
+          voq[r]        = v;
+          timeslot[r]   = a;
+          cell_id[r]       = -1;
+          slot[r]       = -1;
+          staged_at[r]  = -1;
+          changed_at[r] = now;
+          decide_at[r]  = decide_cycle;
+          free_at[r]    = free_cycle;
+          undecided[r]  = 0;
+          sure_sent[r]  = 0;
+          waiting_dequeue[v].push_back(r);
+          return;
+        end
+      end
+    endfunction
+
+    // The lowest-numbered staged late slot of the VOQ binds
+    function bit bind_late(int v, int a, int now, int free_cycle);
+      int best;
+      best = -1;
+      for (int r = 0; r < RECORDS; r++)
+        if (used[r] && voq[r] == v && phase[r] == SLOT_LATE && staged_at[r] >= 0 &&
+            (best < 0 || slot[r] < slot[best]))
+          best = r;
+      if (best < 0)
+        return 0;
+      phase[best]      = SLOT_BOUND;
+      timeslot[best]   = a;
+      changed_at[best] = now;
+      decide_at[best]  = -1000;
+      free_at[best]    = free_cycle;
+      sure_sent[best]  = 1;
+      bind_count++;
+      return 1;
+    endfunction
+
+    function void defer(int v, int a, int now);
+      deferred[a % TIMESLOTS]     = 1;
+      deferred_abs[a % TIMESLOTS] = a;
+      defer_count++;
+      owe(v, now);
+    endfunction
+
+    function bit dequeued(int v, int id, int tag_slot);
+      int r;
+      if (waiting_dequeue[v].size() == 0)
+        return 0;
+      r = waiting_dequeue[v].pop_front();
+      cell_id[r] = id;
+      slot[r] = tag_slot;
+      return 1;
+    endfunction
+
+    function void beat_done(int id, int now);
+      for (int r = 0; r < RECORDS; r++) begin
+        if (used[r] && cell_id[r] == id && staged_at[r] < 0) begin
+          staged_at[r] = now;
+          if (phase[r] == SLOT_LATE && !undecided[r]) begin
+            changed_at[r] = now;
+            owe(voq[r], now);
+          end
+        end
+      end
+    endfunction
+
+    // Decision for timeslot a, run once every beat up to in_time + 3 is known
+    function void decide(int a, int in_time, int now);
+      for (int r = 0; r < RECORDS; r++) begin
+        if (!used[r] || phase[r] != SLOT_WAITING || timeslot[r] != a)
+          continue;
+        if (staged_at[r] >= 0 && staged_at[r] <= in_time - 2) begin
+          sure_sent[r] = 1;
+        end else if (staged_at[r] >= 0 && staged_at[r] <= in_time + 2) begin
+          undecided[r] = 1;
+        end else begin
+          phase[r]      = SLOT_LATE;
+          changed_at[r] = now;
+          late_count++;
+        end
+      end
+      if (late_held() > late_peak)
+        late_peak = late_held();
+    endfunction
+
+    // Cell expected in timeslot a: a cell_id id, -1 for idle, -2 for either
+    function int expected(int a);
+      for (int r = 0; r < RECORDS; r++) begin
+        if (!used[r] || timeslot[r] != a || phase[r] == SLOT_LATE)
+          continue;
+        if (undecided[r])
+          return -2;
+        if (sure_sent[r])
+          return cell_id[r];
+      end
+      return -1;
+    endfunction
+
+    // The TX port showed timeslot a: the sent cell_id's slot is freed, an
+    // undecided slot is settled
+    function void observed(int a, int id, int now);
+      for (int r = 0; r < RECORDS; r++) begin
+        if (!used[r] || timeslot[r] != a || phase[r] == SLOT_LATE)
+          continue;
+        if (id >= 0 && cell_id[r] == id) begin
+          used[r] = 0;
+          last_free = now;
+          free_times.push_back(now);
+          if (free_times.size() > 8)
+            void'(free_times.pop_front());
+          if (early[voq[r]] > 0)
+            early[voq[r]] = 0;
+        end else if (undecided[r] && id < 0) begin
+          undecided[r]  = 0;
+          phase[r]      = SLOT_LATE;
+          changed_at[r] = now;
+          late_count++;
+          if (early[voq[r]] > 0)
+            early[voq[r]]--;
+          else
+            owe(voq[r], now);
+        end
+      end
+      if (late_held() > late_peak)
+        late_peak = late_held();
+    endfunction
+
+    // A request in field 0 with depth 1 may be an owed re-request
+    function void request_seen(int v, int now);
+      foreach (owed_voq[i]) begin
+        if (owed_voq[i] == v) begin
+          owed_voq.delete(i);
+          owed_since.delete(i);
+          return;
+        end
+      end
+      for (int r = 0; r < RECORDS; r++)
+        if (used[r] && voq[r] == v && undecided[r]) begin
+          early[v]++;
+          return;
+        end
+    endfunction
+
+    // Oldest owed re-request that should have left by now, or -1
+    function int overdue(int now);
+      if (owed_since.size() > 0 && now - owed_since[0] > 4 * owed_since.size() + 16)
+        return owed_voq[0];
+      return -1;
+    endfunction
+
+    function int unsure_slack(int v);
+      int n;
+      n = 0;
+      for (int r = 0; r < RECORDS; r++)
+        if (used[r] && voq[r] == v && undecided[r])
+          n++;
+      return n;
+    endfunction
+  endclass
+
+  // ---------------------------------------------------------------------------
   // Epoch
   // ---------------------------------------------------------------------------
   function automatic logic [5:0] dequeue_tag(logic epoch, logic [4:0] slot);

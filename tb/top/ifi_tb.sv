@@ -19,6 +19,7 @@ module ifi_tb;
   // request router 2, slice queue to the next TX control word up to 6
   localparam int PICK_TO_TX_MAX    = 12;
   localparam int SYNC_EDGES        = 2;    // reset synchronizer release
+  localparam int HOLDOFF_WORDS     = 49;   // grant words refused after the first one after rst_n
   localparam int OPEN_EDGES        = 4;    // gated outputs open after this many edges
 
   // Inputs driven at edge n are first sampled by the design at edge n + 1,
@@ -76,6 +77,7 @@ module ifi_tb;
   bit          strict_pairing;               // every accept is followed by its dequeue and cell
   int          delivery_delay [PLANES];
   int          delivery_jitter;
+  int          delivery_spread [PLANES];     // extra jitter on one plane
   bit          beat_gaps;
   bit          deq_ready_force_low;
   int          deq_ready_random;             // percent of cycles with tm_deq_ready low
@@ -451,6 +453,25 @@ module ifi_tb;
   slice_timeslots slice_model [PLANES];
   int           rr_checks;
 
+  // Hold-off after rst_n
+  bit           holdoff_on;
+  int           holdoff_base   [PLANES];   // port cycle of the first word after the release
+  int           holdoff_first  [PLANES];   // word of the first accept
+  int           holdoff_grant  [PLANES];   // first word from 49 on that carried a grant
+  int           stale_reissues [PLANES];
+  bit           group_stale    [PLANES][TIMESLOTS];
+
+  // Planes followed cell by cell, one grant per word
+  bit           tracked       [PLANES];
+  staging_slots staging       [PLANES];
+  grant_class_t expect_class  [PLANES];
+  int unsigned  expect_cycle  [PLANES];
+  int           expect_voq    [PLANES];
+  int           expect_slot   [PLANES];
+  int           grants_held   [PLANES];
+  int           refusals_seen [PLANES];
+  bit           delivery_reorder;
+
   int unsigned  last_ctrl_cycle [PLANES];
   bit           ctrl_seen       [PLANES];
 
@@ -544,6 +565,53 @@ module ifi_tb;
   // Word n of plane p starts absolute timeslot fabric_base + n
   function automatic int abs_of_cycle(int p, int unsigned c);
     return fabric_base[p] + (c - fabric_start[p]) / 4;
+  endfunction
+
+  // Port cycle 4T of absolute timeslot a
+  function automatic int cycle_of_abs(int p, int a);
+    return fabric_start[p] + 4 * (a - fabric_base[p]) + DRIVE_SKEW;
+  endfunction
+
+  function automatic int owed_allowance(int v);
+    int n;
+    n = 0;
+    for (int p = 0; p < PLANES; p++)
+      if (tracked[p])
+        n += staging[p].owed_pushed[v] + staging[p].unsure_slack(v);
+    return n;
+  endfunction
+
+  // An accepted timeslot past its decision point whose TX window has not
+  // been seen yet may already have made its cell late and re-requested
+  function automatic int undecided_allowance(int v);
+    int n;
+    n = 0;
+    for (int p = 0; p < PLANES; p++)
+      if (!tracked[p])
+        for (int t = 0; t < TIMESLOTS; t++)
+          if (ts_accepted[p][t] && ts_voq[p][t] == v && cycle_of_abs(p, ts_abs[p][t]) + 2 <= cyc)
+            n++;
+    return n;
+  endfunction
+
+  function automatic int late_allowance(int v);
+    int n;
+    n = 0;
+    for (int p = 0; p < PLANES; p++)
+      if (tracked[p])
+        n += staging[p].late_open(v);
+    return n;
+  endfunction
+
+  function automatic grant_class_t grant_outcome(int p, int v);
+    int first;
+    int second;
+    first  = deliver_cell[p];
+    second = -1;
+    for (int i = 0; i < deliver_queue[p].size(); i++)
+      if (second < 0 || cell_due[deliver_queue[p][i]] < cell_due[second])
+        second = deliver_queue[p][i];
+    return staging[p].classify(v, cyc + DRIVE_SKEW, first, second);
   endfunction
 
   function automatic bit timeslot_open(int p, int a);
@@ -700,12 +768,14 @@ module ifi_tb;
         cell_plane[id]  = p;
         cell_tag_of[id] = tm_deq_tag;
         cell_gen[id]    = generation;
-        cell_due[id]    = cyc + delivery_delay[p] + rng.below(delivery_jitter + 1);
+        cell_due[id]    = cyc + delivery_delay[p] + rng.below(delivery_jitter + delivery_spread[p] + 1);
         if (slot_cell[p][tm_deq_tag] >= 0)
           fail($sformatf("plane %0d: tag %02h dequeued again while cell %0d still holds it", p,
                          tm_deq_tag, slot_cell[p][tm_deq_tag]));
         slot_cell[p][tm_deq_tag] = id;
         deliver_queue[p].push_back(id);
+        if (tracked[p] && !staging[p].dequeued(v, id, tm_deq_tag[4:0]))
+          fail($sformatf("plane %0d: dequeue of VOQ %0d, which no accept of a new slot asked for", p, v));
         if (strict_pairing) begin
           key = p * VOQS + v;
           if (pair_queue[key].size() == 0) begin
@@ -734,6 +804,7 @@ module ifi_tb;
 
   function automatic void delivery_step(int p);
     int id;
+    int next;
     if (cell_valid[p] && cell_ready[p]) begin
       id = deliver_cell[p];
       if (cell_gen[id] != generation)
@@ -744,16 +815,26 @@ module ifi_tb;
       if (deliver_beat[p] == CELL_BEATS) begin
         if (cell_gen[id] != generation && cell_stale_delivered[id])
           stale_delivered[p]++;
-        slice_model[p].late_arrived(cell_voq_of[id]);
+        if (tracked[p] && cell_gen[id] == generation)
+          staging[p].beat_done(id, cyc);
+        else
+          slice_model[p].late_arrived(cell_voq_of[id]);
         deliver_cell[p] = -1;
         deliver_beat[p] = 0;
       end
     end
 
     if (deliver_cell[p] < 0 && deliver_queue[p].size() > 0 && !delivery_pause) begin
-      id = deliver_queue[p][0];
+      // In order of dequeue, or of due time where the TM reorders
+      next = 0;
+      if (delivery_reorder)
+        for (int i = 1; i < deliver_queue[p].size(); i++)
+          if (cell_due[deliver_queue[p][i]] < cell_due[deliver_queue[p][next]])
+            next = i;
+      id = deliver_queue[p][next];
       if (cyc >= cell_due[id]) begin
-        deliver_cell[p] = deliver_queue[p].pop_front();
+        deliver_cell[p] = id;
+        deliver_queue[p].delete(next);
         deliver_beat[p] = 0;
       end
     end
@@ -795,11 +876,13 @@ module ifi_tb;
     int c;
     bit used [DESTINATIONS];
     int retries;
+    bit held;
 
     valid  = '0;
     voqs   = '0;
     count  = 0;
-    wanted = 1 + rng.below(grants_per_word);
+    wanted = tracked[p] ? 1 : 1 + rng.below(grants_per_word);
+    held   = 0;
     for (int i = 0; i < DESTINATIONS; i++)
       used[i] = 0;
 
@@ -809,6 +892,11 @@ module ifi_tb;
     for (int i = 0; i < retries && count < 1; i++) begin
       v = retry_queue[p].pop_front();
       d = voq_dest(v);
+      if (tracked[p] && req_pool[p][v] - in_grant[p][v] > 0 && grant_outcome(p, v) == GRANT_UNSURE) begin
+        retry_queue[p].push_back(v);
+        held = 1;
+        continue;
+      end
       if (req_pool[p][v] - in_grant[p][v] > 0 && !used[d]) begin
         used[d] = 1;
         valid[count] = 1'b1;
@@ -825,6 +913,10 @@ module ifi_tb;
         for (int k = 0; k < CLASSES; k++) begin
           c = (class_pointer[p][d] + k) % CLASSES;
           v = d * CLASSES + c;
+          if (tracked[p] && req_pool[p][v] - in_grant[p][v] > 0 && grant_outcome(p, v) == GRANT_UNSURE) begin
+            held = 1;
+            continue;
+          end
           if (req_pool[p][v] - in_grant[p][v] > 0) begin
             used[d] = 1;
             valid[count] = 1'b1;
@@ -839,7 +931,43 @@ module ifi_tb;
         end
       end
     end
+    if (held && count == 0)
+      grants_held[p]++;
     return count > 0;
+  endfunction
+
+  // The word of a tracked plane carries one grant, whose outcome is applied
+  // to the slot model in its accept cycle and checked there
+  function automatic void predict_accept(int p, int t);
+    int v;
+    int a;
+    int w;
+    int start;
+    v = group_voqs[p][t][9:0];
+    a = group_abs[p][t];
+    w = cyc + DRIVE_SKEW;
+    start = cycle_of_abs(p, a);
+    expect_class[p] = grant_outcome(p, v);
+    expect_cycle[p] = w + ACCEPT_LATENCY;
+    expect_voq[p]   = v;
+    expect_slot[p]  = t;
+    case (expect_class[p])
+      GRANT_NEW_SLOT: staging[p].take(v, a, w + 3, start + 2, start + TX_OFFSET + 3);
+      GRANT_BIND:     void'(staging[p].bind_late(v, a, w + 3, start + TX_OFFSET + 3));
+      GRANT_DEFER:    staging[p].defer(v, a, w + 3);
+      default:        ;
+    endcase
+  endfunction
+
+  function automatic void holdoff_word(int p, int t);
+    int w;
+    w = cyc + DRIVE_SKEW;
+    if (!holdoff_on || w < holdoff_base[p])
+      return;
+    if (group_stale[p][t] && w < holdoff_base[p] + 4 * HOLDOFF_WORDS)
+      stale_reissues[p]++;
+    if (w >= holdoff_base[p] + 4 * HOLDOFF_WORDS && holdoff_grant[p] < 0)
+      holdoff_grant[p] = w;
   endfunction
 
   function automatic void fabric_word(int p);
@@ -875,7 +1003,8 @@ module ifi_tb;
       for (a = cur + LEAD_MIN; a <= cur + LEAD_MAX; a++) begin
         t = a % TIMESLOTS;
         if (chosen < 0 && group_state[p][t] == GROUP_PENDING && group_abs[p][t] == a &&
-            cyc >= group_last[p][t] + reissue_interval)
+            cyc >= group_last[p][t] + reissue_interval &&
+            !(tracked[p] && grant_outcome(p, group_voqs[p][t][9:0]) == GRANT_UNSURE))
           chosen = t;
       end
       if (chosen >= 0) begin
@@ -886,6 +1015,9 @@ module ifi_tb;
         if (ts_accepted[p][chosen] && ts_abs[p][chosen] == group_abs[p][chosen])
           reissues_after_accept[p]++;
         word = grant_word(group_valid[p][chosen], group_voqs[p][chosen], 6'(chosen), 6'(cur));
+        if (tracked[p])
+          predict_accept(p, chosen);
+        holdoff_word(p, chosen);
       end else begin
         // New word at the earliest free timeslot of the window
         for (a = cur + lead_new; a <= cur + LEAD_MAX; a++) begin
@@ -907,6 +1039,10 @@ module ifi_tb;
           group_issues[p][chosen] = 1;
           grants_sent[p] += $countones(valid);
           word = grant_word(valid, voqs, 6'(chosen), 6'(cur));
+          group_stale[p][chosen] = 0;
+          if (tracked[p])
+            predict_accept(p, chosen);
+          holdoff_word(p, chosen);
           if (probe_voq >= 0 && group_has(p, chosen, probe_voq) >= 0 && !probe_waiting) begin
             probe_waiting = 1;
             probe_grant_cycle = cyc;
@@ -975,13 +1111,14 @@ module ifi_tb;
       probe_samples.push_back(cyc - probe_grant_cycle - DRIVE_SKEW);
       probe_waiting = 0;
     end
-    if (req_seen[v] > enq_seen[v] + idle_seen[v])
-      fail($sformatf("plane %0d: request %0d for VOQ %0d, which has only %0d cells enqueued", p,
-                     req_seen[v], v, enq_seen[v]));
-    if (req_seen[v] > acc_seen[v] + limit_written + idle_seen[v])
+    // Owed re-requests of late cells and deferrals come on top of the bank's
+    if (req_seen[v] > enq_seen[v] + idle_seen[v] + owed_allowance(v) + undecided_allowance(v))
+      fail($sformatf("plane %0d: request %0d for VOQ %0d, which has only %0d cells enqueued and %0d re-requests owed",
+                     p, req_seen[v], v, enq_seen[v], idle_seen[v] + owed_allowance(v)));
+    if (req_seen[v] > acc_seen[v] + limit_written + idle_seen[v] + late_allowance(v) + undecided_allowance(v))
       fail($sformatf("plane %0d: VOQ %0d has %0d requests outstanding, above the limit %0d", p, v,
                      req_seen[v] - acc_seen[v], limit_written));
-    if (!req_en_written && cyc > req_stop_cycle + 64 && idle_seen[v] == 0)
+    if (!req_en_written && cyc > req_stop_cycle + 64 && idle_seen[v] == 0 && owed_allowance(v) == 0)
       fail($sformatf("plane %0d: request for VOQ %0d while REQ_EN = 0", p, v));
   endfunction
 
@@ -1010,6 +1147,15 @@ module ifi_tb;
       return;
     end
     a = group_abs[p][t];
+    if (holdoff_on) begin
+      if (cyc - ACCEPT_LATENCY < holdoff_base[p] + 4 * HOLDOFF_WORDS)
+        fail($sformatf("plane %0d: accept of VOQ %0d from word %0d after the first word after rst_n, within the hold-off",
+                       p, v, (int'(cyc - ACCEPT_LATENCY) - holdoff_base[p]) / 4));
+      if (group_stale[p][t])
+        fail($sformatf("plane %0d: accept of VOQ %0d for timeslot %0d, a grant accepted before rst_n", p, v, ts));
+      if (holdoff_first[p] < 0)
+        holdoff_first[p] = cyc - ACCEPT_LATENCY;
+    end
     if (ts_accepted[p][t] && ts_abs[p][t] == a) begin
       fail($sformatf("plane %0d: second accept for timeslot %0d (VOQ %0d, first VOQ %0d)", p, ts, v,
                      ts_voq[p][t]));
@@ -1031,7 +1177,7 @@ module ifi_tb;
                      p, ts, latency, ACCEPT_LATENCY));
 
     // Round-robin order, where the bench knows every grant was eligible
-    if (arbiter[p].known && slice_model[p].slots_in_use < STAGING_SLOTS - 4 &&
+    if (!tracked[p] && arbiter[p].known && slice_model[p].slots_in_use < STAGING_SLOTS - 4 &&
         slice_model[p].late_total == 0) begin
       predicted = arbiter[p].choose(group_valid[p][t], group_voqs[p][t], 4'hF);
       if ($countones(group_valid[p][t]) > 1)
@@ -1046,7 +1192,10 @@ module ifi_tb;
     ts_abs[p][t]      = a;
     ts_voq[p][t]      = v;
     ts_cell[p][t]     = -1;
-    bound = slice_model[p].accept(a, v);
+    if (tracked[p])
+      bound = (expect_class[p] == GRANT_BIND);
+    else
+      bound = slice_model[p].accept(a, v);
     if (strict_pairing && !bound)
       pair_queue[p * VOQS + v].push_back(a);
 
@@ -1054,10 +1203,43 @@ module ifi_tb;
     seen_accept[p].push_back({6'(ts), 10'(v)});
   endfunction
 
+  function automatic void accept_expected(int p);
+    tx_control_t fields;
+    bit          accepted;
+    fields   = tx_control_decode(tx_ctrl[p]);
+    accepted = tx_ctrl_valid[p] && fields.accept_valid;
+    if (expect_class[p] == GRANT_REFUSED) begin
+      refusals_seen[p]++;
+      if (accepted)
+        fail($sformatf("plane %0d: accepted VOQ %0d, but every slot was taken and not every one late",
+                       p, fields.accept_voq));
+    end else if (accepted && fields.accept_voq == expect_voq[p] && fields.accept_timeslot == expect_slot[p]) begin
+      // A bind that leaves while a re-request of its VOQ is still owed
+      if (expect_class[p] == GRANT_BIND && staging[p].owed_of(expect_voq[p]) > 0)
+        staging[p].bind_ahead++;
+    end else begin
+      fail($sformatf("plane %0d: grant of VOQ %0d for timeslot %0d should be accepted as %s, the TX port shows %s",
+                     p, expect_voq[p], expect_slot[p], expect_class[p].name(),
+                     accepted ? $sformatf("VOQ %0d timeslot %0d", fields.accept_voq, fields.accept_timeslot)
+                              : "no accept"));
+    end
+  endfunction
+
   function automatic void control_monitor(int p);
     tx_control_t fields;
+    int          overdue;
+    if (tracked[p] && expect_cycle[p] == cyc)
+      accept_expected(p);
     if (!tx_ctrl_valid[p])
       return;
+    if (tracked[p]) begin
+      overdue = staging[p].overdue(cyc);
+      if (overdue >= 0) begin
+        fail($sformatf("plane %0d: re-request of VOQ %0d owed since cycle %0d has not left", p, overdue,
+                       staging[p].owed_since[0]));
+        staging[p].request_seen(overdue, cyc);
+      end
+    end
     if (ctrl_seen[p] && cyc - last_ctrl_cycle[p] < 4)
       fail($sformatf("plane %0d: TX control words %0d cycles apart", p, cyc - last_ctrl_cycle[p]));
     ctrl_seen[p] = 1;
@@ -1065,6 +1247,8 @@ module ifi_tb;
     fields = tx_control_decode(tx_ctrl[p]);
     if (!fields.reserved_clear)
       fail($sformatf("plane %0d: reserved bits set in TX control word %016h", p, tx_ctrl[p]));
+    if (tracked[p] && fields.request0_valid && fields.request0_depth == 1)
+      staging[p].request_seen(fields.request0_voq, cyc);
     if (fields.request0_valid)
       request_seen(p, fields.request0_voq, fields.request0_depth);
     if (fields.request1_valid)
@@ -1119,6 +1303,29 @@ module ifi_tb;
     sent_plane[p]++;
   endfunction
 
+  // A deferred timeslot goes out idle, a sent cell is the one that the
+  // slot model holds for the timeslot
+  function automatic void tracked_outcome(int p, int a, int id);
+    int t;
+    int expected;
+    t = a % TIMESLOTS;
+    expected = staging[p].expected(a);
+    if (staging[p].deferred[t] && staging[p].deferred_abs[t] == a) begin
+      staging[p].deferred[t] = 0;
+      if (id >= 0)
+        fail($sformatf("plane %0d: deferred timeslot %0d carried cell %0d", p, a, id));
+      else
+        staging[p].defer_idle++;
+    end else if (expected >= 0 && id != expected) begin
+      fail($sformatf("plane %0d timeslot %0d: expected cell %0d, the TX port shows %s", p, a, expected,
+                     (id < 0) ? "an idle timeslot" : $sformatf("cell %0d", id)));
+    end else if (expected == -1 && id >= 0) begin
+      fail($sformatf("plane %0d timeslot %0d: cell %0d sent where the slots hold no staged cell for it", p,
+                     a, id));
+    end
+    staging[p].observed(a, id, cyc);
+  endfunction
+
   function automatic void pcs_step(int p);
     int unsigned offset;
     int a;
@@ -1132,6 +1339,12 @@ module ifi_tb;
       return;
     end
     offset = (cyc - fabric_start[p] - DRIVE_SKEW - TX_OFFSET) % 4;
+
+    // Cycle 4T+4: every beat that could make timeslot T is known
+    if (tracked[p] && offset == 0) begin
+      a = abs_of_cycle(p, cyc - DRIVE_SKEW) - 1;
+      staging[p].decide(a, cycle_of_abs(p, a), cyc);
+    end
 
     if (offset == 0) begin
       a = abs_of_cycle(p, cyc - DRIVE_SKEW - TX_OFFSET);
@@ -1158,6 +1371,8 @@ module ifi_tb;
       a = win_abs[p];
       t = a % TIMESLOTS;
       expect_cell = ts_accepted[p][t] && ts_abs[p][t] == a;
+      if (tracked[p] && !win_lenient[p])
+        tracked_outcome(p, a, win_cell[p] ? cell_seq(win_data[p]) : -1);
       if (!win_lenient[p]) begin
         if (win_cell[p]) begin
           cell_check(p, a, win_data[p]);
@@ -1170,7 +1385,8 @@ module ifi_tb;
           outcome = slice_model[p].read(a, 1);
         end else if (expect_cell) begin
           idle_accepted[p]++;
-          idle_seen[ts_voq[p][t]]++;
+          if (!tracked[p])
+            idle_seen[ts_voq[p][t]]++;
           outcome = slice_model[p].read(a, 0);
           if (strict_pairing)
             fail($sformatf("plane %0d: timeslot %0d accepted for VOQ %0d went idle", p, a, ts_voq[p][t]));
@@ -1178,7 +1394,7 @@ module ifi_tb;
       end
       if (expect_cell)
         ts_accepted[p][t] = 0;
-      late_open[p] = slice_model[p].late_total;
+      late_open[p] = tracked[p] ? staging[p].late_held() : slice_model[p].late_total;
       if (late_open[p] > late_open_peak[p])
         late_open_peak[p] = late_open[p];
     end
@@ -1502,6 +1718,7 @@ module ifi_tb;
     int          late [PLANES];
     int          late_total;
     int          idle_total;
+    int          idle_late;
     reg_read(REG_GRANT_ERRORS, grant_errors);
     if (strict_pairing && grant_errors != 0)
       fail($sformatf("%s: GRANT_ERRORS reads %0d in a run without stale or extra grants", what, grant_errors));
@@ -1514,10 +1731,16 @@ module ifi_tb;
       reg_read(REG_LATE_CELLS + 12'(16 * p), data);
       late[p] = data;
       late_total += data;
-      idle_total += idle_accepted[p];
-      if (grant_errors == 0 && data != idle_accepted[p])
-        fail($sformatf("%s: LATE_CELLS%0d reads %0d, %0d accepted timeslots went idle", what, p, data,
-                       idle_accepted[p]));
+
+      // A deferred timeslot is idle but never late
+      idle_late = idle_accepted[p] - (tracked[p] ? staging[p].defer_idle : 0);
+      idle_total += idle_late;
+      if (grant_errors == 0 && data != idle_late)
+        fail($sformatf("%s: LATE_CELLS%0d reads %0d, %0d accepted timeslots went idle without a deferral", what,
+                       p, data, idle_late));
+      if (tracked[p] && data != staging[p].late_count)
+        fail($sformatf("%s: LATE_CELLS%0d reads %0d, the slot model counted %0d late cells", what, p, data,
+                       staging[p].late_count));
     end
     if (idle_total > late_total + grant_errors || idle_total + grant_errors < late_total)
       fail($sformatf("%s: %0d late counts and %0d grant errors do not explain %0d idle accepted timeslots",
@@ -1614,21 +1837,63 @@ module ifi_tb;
       fail("dequeue stall: no timeslot went late, so the run did not reach its case");
   endtask
 
+  // Plane 0 is followed cell by cell. Its first cells arrive 700 cycles
+  // late in shuffled order, so every slot holds a late cell, grants for
+  // other VOQs are deferred, and several late cells of one VOQ are bound.
   task automatic run_late_all();
-    strict_pairing = 0;
+    int open;
+    int wrong;
+    strict_pairing   = 0;
+    tracked[0]       = 1;
+    delivery_reorder = 1;
     delivery_delay[0] = 700;
+    delivery_spread[0] = 60;
+    voq_pattern      = PATTERN_LIST;
+    pattern_list     = '{8 * 10 + 1, 8 * 23 + 2, 8 * 37 + 3, 8 * 52 + 4, 8 * 66 + 5, 8 * 81 + 6};
     traffic_on = 1;
     set_req_en(1);
     wait_cycles(4 * 120);
     delivery_delay[0] = 6;
+    delivery_spread[0] = 0;
+    voq_pattern       = PATTERN_UNIFORM;
     wait_cycles(4 * 300);
     traffic_on = 0;
     wait_drain(12000, "all slots late");
+    wait_requests_granted(4000, "all slots late");
+    wait_cycles(200);
     counters_against_bench("all slots late");
-    note($sformatf("plane 0: at most %0d late cells held at once", late_open_peak[0]));
-    if (late_open_peak[0] < STAGING_SLOTS)
+
+    note($sformatf("plane 0: at most %0d late cells held at once; %0d late, %0d deferrals (%0d idle), %0d binds, %0d of them ahead of their re-request, %0d refusals, %0d grants held back",
+                   staging[0].late_peak, staging[0].late_count, staging[0].defer_count, staging[0].defer_idle,
+                   staging[0].bind_count, staging[0].bind_ahead, refusals_seen[0], grants_held[0]));
+    if (staging[0].late_peak < STAGING_SLOTS)
       fail($sformatf("all slots late: plane 0 held at most %0d late cells, the run needs %0d",
-                     late_open_peak[0], STAGING_SLOTS));
+                     staging[0].late_peak, STAGING_SLOTS));
+    if (staging[0].defer_count == 0)
+      fail("all slots late: no grant was deferred, so the run did not reach its case");
+    if (staging[0].defer_idle != staging[0].defer_count)
+      fail($sformatf("all slots late: %0d deferrals, %0d deferred timeslots went out idle",
+                     staging[0].defer_count, staging[0].defer_idle));
+    if (staging[0].bind_ahead == 0)
+      fail("all slots late: no late cell was bound ahead of its own re-request");
+    if (staging[0].owed_voq.size() != 0)
+      fail($sformatf("all slots late: %0d owed re-requests never left, the first for VOQ %0d",
+                     staging[0].owed_voq.size(), staging[0].owed_voq[0]));
+    if (staging[0].count() != 0)
+      fail($sformatf("all slots late: the slot model still holds %0d slots", staging[0].count()));
+
+    // Each VOQ's requests at the fabric are its cells plus the re-requests
+    // owed for late cells and deferrals
+    wrong = 0;
+    for (int v = 0; v < VOQS; v++) begin
+      open = enq_seen[v] + idle_seen[v] + staging[0].owed_pushed[v];
+      if (req_seen[v] != open || acc_seen[v] != open) begin
+        if (wrong == 0)
+          fail($sformatf("all slots late: VOQ %0d has %0d requests and %0d accepts for %0d cells and %0d re-requests",
+                         v, req_seen[v], acc_seen[v], enq_seen[v], idle_seen[v] + staging[0].owed_pushed[v]));
+        wrong++;
+      end
+    end
   endtask
 
   task automatic run_reissue();
@@ -1651,17 +1916,26 @@ module ifi_tb;
       fail("reissue: no grant was reissued after its accept, so the run did not reach its case");
   endtask
 
+  // Two pulses, the second long after every cell dequeued before it has
+  // reached the slices, since the one-bit epoch cannot tell closer ones apart
   task automatic run_core_reset();
+    strict_pairing = 0;
+    lead_new       = 40;
+    core_reset_pulse("core reset");
+    core_reset_pulse("second core reset");
+  endtask
+
+  task automatic core_reset_pulse(string what);
     logic [31:0] data;
     logic        epoch_before;
     int          stale;
     int          discards;
     int          stale_low;
     int          grant_errors;
+    int          reopened;
     real         period_before;
     bit          ready_before_reset;
 
-    strict_pairing = 0;
     traffic_on = 1;
     set_req_en(1);
     wait_cycles(4 * 400);
@@ -1683,12 +1957,16 @@ module ifi_tb;
     reset_assert_cycle = cyc;
     generation++;
     epoch_before = epoch_expected;
+    reopened = reopen_accepted();
     stale = 0;
     for (int p = 0; p < PLANES; p++)
       for (int v = 0; v < VOQS; v++)
         stale += req_pool[p][v];
     stale_requests = stale;
-    note($sformatf("rst_n asserted, %0d requests open at the fabric", stale));
+    note($sformatf("rst_n asserted, %0d requests open at the fabric, %0d accepted grants to be reissued", stale,
+                   reopened));
+    if (reopened == 0)
+      fail($sformatf("%s: no accepted grant was ahead at the reset, so the hold-off is not reached", what));
     for (int p = 0; p < PLANES; p++)
       note($sformatf("plane %0d: %0d beats of the cell on the TM bus taken before the reset, %0d cells waiting",
                      p, deliver_beat[p], deliver_queue[p].size()));
@@ -1706,6 +1984,7 @@ module ifi_tb;
     ahb_hwrite <= 1'b0;
     @(edge_sampled);
     reset_release_cycle = cyc;
+    holdoff_start();
     if (!tm_enq_valid || cell_valid == 4'b0)
       note("no enqueue or cell beat was waiting in the first cycle after the reset");
     while (!seen_hready)
@@ -1745,11 +2024,12 @@ module ifi_tb;
     wait_requests_granted(4000, "core reset");
     wait_cycles(200);
 
+    holdoff_check(what);
     reg_read(REG_GRANT_ERRORS, data);
     grant_errors = data;
     if (grant_errors != stale)
-      fail($sformatf("core reset: GRANT_ERRORS reads %0d, %0d stale requests were granted",
-                     grant_errors, stale));
+      fail($sformatf("%s: GRANT_ERRORS reads %0d, %0d stale requests were granted",
+                     what, grant_errors, stale));
     discards = 0;
     stale_low = 0;
     for (int p = 0; p < PLANES; p++) begin
@@ -1757,13 +2037,80 @@ module ifi_tb;
       discards += data;
       stale_low += stale_delivered[p];
       if (data != (stale_beats[p] + 3) / 4)
-        fail($sformatf("core reset: DISCARDS%0d reads %0d, %0d old-epoch beats arrived after the reset",
-                       p, data, stale_beats[p]));
+        fail($sformatf("%s: DISCARDS%0d reads %0d, %0d old-epoch beats arrived after the reset",
+                       what, p, data, stale_beats[p]));
     end
-    note($sformatf("core reset: %0d discards, %0d old cells delivered whole, %0d grant errors",
-                   discards, stale_low, grant_errors));
-    counters_against_bench("core reset");
+    note($sformatf("%s: %0d discards, %0d old cells delivered whole, %0d grant errors",
+                   what, discards, stale_low, grant_errors));
+    counters_against_bench(what);
     check_period(period_before, "after rst_n");
+  endtask
+
+  // The fabric holds the accepts of grants still ahead at the reset and
+  // reissues them, as it may until their timeslot is too close
+  function automatic int reopen_accepted();
+    int n;
+    int cur;
+    int g;
+    int v;
+    n = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      cur = abs_of_cycle(p, cyc);
+      for (int t = 0; t < TIMESLOTS; t++) begin
+        if (group_state[p][t] != GROUP_ACCEPTED || group_abs[p][t] < cur + LEAD_MIN + 2)
+          continue;
+        g = -1;
+        for (int k = 0; k < 4; k++)
+          if (group_valid[p][t][k] && ts_accepted[p][t] && ts_abs[p][t] == group_abs[p][t] &&
+              group_voqs[p][t][10*k +: 10] == ts_voq[p][t])
+            g = k;
+        if (g < 0)
+          continue;
+        v = group_voqs[p][t][10*g +: 10];
+        group_state[p][t] = GROUP_PENDING;
+        group_valid[p][t] = 4'b0001;
+        group_voqs[p][t]  = {30'd0, 10'(v)};
+        group_last[p][t]  = cyc - reissue_interval;
+        group_stale[p][t] = 1;
+        req_pool[p][v]++;
+        in_grant[p][v]++;
+        n++;
+      end
+    end
+    return n;
+  endfunction
+
+  // First word after the release that the slice can have seen
+  function automatic void holdoff_start();
+    for (int p = 0; p < PLANES; p++) begin
+      holdoff_base[p]  = fabric_start[p] + DRIVE_SKEW +
+                         4 * ((reset_release_cycle + 1 - fabric_start[p] - DRIVE_SKEW + 3) / 4);
+      holdoff_first[p] = -1;
+      holdoff_grant[p] = -1;
+      stale_reissues[p] = 0;
+    end
+    holdoff_on = 1;
+  endfunction
+
+  // Words 0 to 48 after the first are refused; the first grant from word 49
+  // on is accepted, one word later where the slice saw its first word late
+  task automatic holdoff_check(string what);
+    int reissued;
+    holdoff_on = 0;
+    reissued = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      reissued += stale_reissues[p];
+      note($sformatf("%s: plane %0d first accept from word %0d after the first word, first grant offered at word %0d",
+                     what, p, (holdoff_first[p] - holdoff_base[p]) / 4, (holdoff_grant[p] - holdoff_base[p]) / 4));
+      if (holdoff_first[p] < 0)
+        fail($sformatf("%s: plane %0d accepted nothing after the reset", what, p));
+      else if (holdoff_grant[p] >= 0 && holdoff_first[p] > holdoff_grant[p] + 4)
+        fail($sformatf("%s: plane %0d accepted first from word %0d after the first word, grants were offered from word %0d",
+                       what, p, (holdoff_first[p] - holdoff_base[p]) / 4, (holdoff_grant[p] - holdoff_base[p]) / 4));
+    end
+    note($sformatf("%s: %0d reissues of grants accepted before the reset, all refused", what, reissued));
+    if (reissued == 0)
+      fail($sformatf("%s: no grant accepted before the reset was reissued after it", what));
   endtask
 
   function automatic void core_reset_bookkeeping();
@@ -1797,6 +2144,8 @@ module ifi_tb;
       arbiter[p].accept(10'h3F8);
       sent_plane[p]    = 0;
       idle_accepted[p] = 0;
+      stale_beats[p]   = 0;
+      stale_delivered[p] = 0;
     end
     limit_written = LIMIT_RESET;
     bank_model.limit = LIMIT_RESET;
@@ -2056,6 +2405,7 @@ module ifi_tb;
     bank_model        = new();
     for (int p = 0; p < PLANES; p++) begin
       delivery_delay[p] = 6;
+      delivery_spread[p] = 0;
       fabric_start[p]   = 16 + p;
       fabric_base[p]    = 5 + 17 * p;
       deliver_cell[p]   = -1;
@@ -2063,11 +2413,16 @@ module ifi_tb;
       arbiter[p]        = new();
       arbiter[p].accept(10'h3F8);
       slice_model[p]    = new();
+      staging[p]        = new();
+      tracked[p]        = 0;
+      expect_class[p]   = GRANT_UNSURE;
+      expect_cycle[p]   = 0;
       rx_ctrl[p]        = '0;
       cell_data[p]      = '0;
       cell_tag[p]       = '0;
       dest_pointer[p]   = 0;
       for (int t = 0; t < TIMESLOTS; t++) begin
+        group_stale[p][t] = 0;
         group_state[p][t] = GROUP_FREE;
         group_abs[p][t]   = -1000;
         ts_accepted[p][t] = 0;
