@@ -480,14 +480,16 @@ hold also at FF.
 The request, grant and accept protocol and the bank's RMW pipeline are
 model-checked in Murphi (make model, outside CI). The protocol model holds the TM,
 the bank, two slices with FIRM arbiters that reissue until accepted, messages on
-links with delay, taken timeslots, staging slots, late cells with their
-re-requests, voids and rst_n with the epoch. Any message that a state does not
-expect is an error. The pipeline model holds two memory banks cycle by cycle with
-the counter memory, eligibility, headroom, picks in flight, the merge of one
-cycle's operations, forwarding, the enqueue buffer, the selector and the clear,
-against plain reference counters. Table 10 gives the rules that the models fixed.
+links with delay, taken timeslots, staging slots, late cells with their owed
+re-requests, deferrals, voids and rst_n with the epoch and the accept hold-off.
+Any message that a state does not expect is an error. The pipeline model holds
+two memory banks cycle by cycle with the counter memory, eligibility, headroom,
+picks in flight, the merge of one cycle's operations, forwarding, the enqueue
+buffer with its second issue, the selector and the clear, against plain
+reference counters. Table 11 gives the rules that the models fixed, each shown
+by a counterexample on the rule's absence.
 
-.. table:: Table 10. Rules fixed by the models
+.. table:: Table 11. Rules fixed by the models
 
    ==== ==============================================================================
    Case Rule
@@ -504,17 +506,40 @@ against plain reference counters. Table 10 gives the rules that the models fixed
    M6   The modify stage forwards from three writes: the one in the write stage and
         the two before it. A read misses the write of its own cycle (old data) and
         the two writes that follow it.
+   M10  While every slot holds a late cell, a grant for another VOQ is deferred.
+        Without it an output that reissues such a grant for ever holds the slice.
+   M11  The selector skips the memory bank of the second enqueue, unless its
+        candidate is on that VOQ, or a pick meets another VOQ on that bank.
    ==== ==============================================================================
 
-The protocol model uses two timeslots, two staging slots and three cells. It
-leaves out the request router, the request depth and the two-request limit of the
-TX control word, CRC and beats, the dequeue queue, AHB and ref_rst_n, and fabric
-inputs other than one. That a grant or accept reaches its destination before its
-timeslot is assumed, not checked. The pipeline model uses two memory banks,
-two-bit counters and five enqueues, and leaves out the AHB counter read, the
-request depth, grant_done and its order, REQ_EN, req_ready, limit changes and the
-selector's round-robin. Liveness is checked on copies without reset, because a
-reset can flush a stuck cell. Every run ends within five minutes.
+Each model runs in two copies, the full one and a progress copy without reset in
+which liveness is checked, because a reset can flush a stuck cell. Table 12 gives
+the last runs (make model, two threads, 6 min 44 s in all).
+
+.. table:: Table 12. Model runs
+
+   ======================== ========== ======== =====================
+   Run                      States     Time     Result
+   ======================== ========== ======== =====================
+   ifi_protocol             1,125,996  169 s    no error
+   ifi_protocol progress    95,584     15 s     liveness holds
+   bank_pipeline            4,372,241  163 s    no error
+   bank_pipeline progress   299,227    20 s     liveness holds
+   ======================== ========== ======== =====================
+
+The protocol model uses two timeslots, two staging slots, three VOQs (one a
+second class on output 0) and one rst_n pulse. It leaves out the request router,
+the request depth and the two-request limit of the TX control word, CRC and
+beats, the dequeue queue, AHB and ref_rst_n, fabric inputs other than one, two
+resets close together (M4), the owed FIFO's order, depth and rate, and the
+one-cycle window in which a just-staged late cell is deferred instead of bound.
+The hold-off is modelled by its purpose, not by its count. That a grant or accept
+reaches its destination before its timeslot is assumed, not checked. The
+pipeline model uses two memory banks, two-bit counters, a three-entry buffer
+(the smallest at which an entry stays behind two that issue together) and five
+cells in each of two traffic plans, and leaves out the counter read, the sweep
+and limit changes, the request depth, grant_done and its order, REQ_EN, req_ready
+and the selector's round-robin.
 
 7.2 Reference model and testbenches
 -----------------------------------

@@ -8,22 +8,38 @@
 
 -- A VOQ id is {destination, class} with one bit each. The memory bank is
 -- destination XOR class and the entry is the destination, so every bank
--- holds two VOQs. The traffic manager enqueues up to two cells on VOQ 0
--- and one on each other VOQ over a run.
+-- holds two VOQs (0 and 3 in bank 0, 1 and 2 in bank 1).
 const
   BANKS:           2;
   ENTRIES:         2;
   VOQS:            4;
   QUEUED_MAX:      2;
   LIMIT:           2;
-  BUFFER_DEPTH:    2;
   CELLS:           2;
 
--- The progress run has no reset and one cell per VOQ, since the liveness
--- search does not finish on the full state space. Its covers are removed.
+-- The buffer is three deep with enq_ready high while waiting entries plus
+-- enq_ready number at most two, the RTL rule scaled from eight. Depth 2 is
+-- the smallest at which a second enqueue exists, but three is the smallest
+-- at which an entry stays behind two that issue together.
+  BUFFER_DEPTH:    3;
+
+-- Two traffic plans share the run, each from its own start state, because
+-- one plan with both and rst_n does not finish in five minutes. The spread
+-- plan enqueues two cells on VOQ 0 and one on every other VOQ, with no
+-- reset, so that a second enqueue can find the other VOQ of its bank
+-- eligible. The paired plan enqueues two cells on VOQs 0 and 1, one on
+-- VOQ 3 and none on VOQ 2, with one rst_n pulse, so that a grant and a pick
+-- can merge with the two enqueues of one cycle.
+  SPREAD:          0;
+  PAIRED:          1;
+
+-- The progress run has no reset and only the spread plan with one cell per
+-- VOQ, since the liveness search does not finish on the full state space.
+-- Its covers are removed.
   PROGRESS_RUN:    false;
   RESET_PULSES:    (PROGRESS_RUN ? 0 : 1);
-  CELLS_VOQ0:      (PROGRESS_RUN ? 1 : CELLS);
+  LAST_PLAN:       (PROGRESS_RUN ? SPREAD : PAIRED);
+  CELLS_TWO:       (PROGRESS_RUN ? 1 : CELLS);
 
 -- Writes that a read cannot see. The read misses the write stage's own
 -- write because the register file returns old data, so three are needed.
@@ -40,6 +56,7 @@ type
   queued_t:      0..QUEUED_MAX;
   requested_t:   0..LIMIT;
   depth_t:       0..BUFFER_DEPTH;
+  waiting_t:     0..BUFFER_DEPTH+1;
 
   counts_t: record
     queued:    queued_t;
@@ -147,23 +164,37 @@ begin
   end;
 end;
 
-function pending_enq(v: voq_t): 0..BUFFER_DEPTH+1;
-var n: 0..BUFFER_DEPTH+1;
+-- Waiting enqueues in order: the buffer, then the input register
+function waiting_count(): waiting_t;
+begin
+  return buffer_count + (enq_in.valid ? 1 : 0);
+end;
+
+function waiting_at(k: 0..BUFFER_DEPTH): voq_t;
+begin
+  if k < buffer_count then
+    return buffer[k];
+  end;
+  return enq_in.voq;
+end;
+
+function pending_enq(v: voq_t): waiting_t;
+var n: waiting_t;
 begin
   n := 0;
-  for i: 0..BUFFER_DEPTH-1 do
-    if i < buffer_count then
-      if buffer[i] = v then
+  for k: 0..BUFFER_DEPTH do
+    if k < waiting_count() then
+      if waiting_at(k) = v then
         n := n + 1;
       end;
     end;
   end;
-  if enq_in.valid then
-    if enq_in.voq = v then
-      n := n + 1;
-    end;
-  end;
   return n;
+end;
+
+function older_waiting(k: 0..BUFFER_DEPTH): boolean;
+begin
+  return exists j: 0..BUFFER_DEPTH do j < k & waiting_at(j) = waiting_at(k) end;
 end;
 
 function ops_in_flight(v: voq_t): 0..3;
@@ -269,15 +300,21 @@ end;
 -- ---------------------------------------------------------------------------
 
 -- The register files power up unknown and only the clear defines them.
-startstate "power on"
-begin
-  undefine memory;
-  reset_flops();
-  stale_grant := false;
-  for v: voq_t do
-    budget[v] := (v = 0 ? CELLS_VOQ0 : 1);
+ruleset plan: SPREAD..LAST_PLAN do
+  startstate "power on"
+  begin
+    undefine memory;
+    reset_flops();
+    stale_grant := false;
+    for v: voq_t do
+      if plan = SPREAD then
+        budget[v] := (v = 0 ? CELLS_TWO : 1);
+      else
+        budget[v] := (v < 2 ? CELLS : (v = 3 ? 1 : 0));
+      end;
+    end;
+    pulses := (plan = SPREAD ? 0 : RESET_PULSES);
   end;
-  pulses := RESET_PULSES;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -324,24 +361,24 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
   ==>
   var issue:      array [bank_t] of op_t;
       modified:   array [bank_t] of written_t;
-      candidate:  port_t;
-      from_buffer: boolean;
-      enq_issued: boolean;
-      skip:       array [bank_t] of boolean;
+      waiting:    waiting_t;
+      issued:     waiting_t;
+      head_bank:  bank_t;
+      next_bank:  bank_t;
+      split:      boolean;
+      allowed:    boolean;
+      picked:     boolean;
       b:          bank_t;
       e:          entry_t;
       v:          voq_t;
       base:       counts_t;
       found:      boolean;
-      legit:      boolean;
   begin
-    legit := grant_voq < VOQS & grantable(grant_voq);
     stale_grant := false;
 
-    -- Arbitrate and issue the read
+    -- Grant
     for i: bank_t do
       clear_op(issue[i]);
-      skip[i] := false;
     end;
 
     if grant_in.valid then
@@ -351,58 +388,127 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
       issue[b].grant := true;
       issue[b].enq := false;
       issue[b].pick := false;
-      skip[b] := true;
     end;
 
-    clear_port(candidate);
-    from_buffer := buffer_count > 0;
-    if from_buffer then
-      candidate.valid := true;
-      candidate.voq := buffer[0];
-    elsif enq_in.valid then
-      candidate := enq_in;
-    end;
-
-    enq_issued := false;
-    if candidate.valid then
-      b := bank_of(candidate.voq);
-      if !issue[b].valid then
-        issue[b].valid := true;
-        issue[b].voq := candidate.voq;
-        issue[b].grant := false;
-        issue[b].enq := true;
-        issue[b].pick := false;
-        enq_issued := true;
-      elsif issue[b].voq = candidate.voq then
+    -- Head enqueue
+    waiting := waiting_count();
+    issued := 0;
+    if waiting >= 1 then
+      v := waiting_at(0);
+      head_bank := bank_of(v);
+      if !issue[head_bank].valid then
+        issue[head_bank].valid := true;
+        issue[head_bank].voq := v;
+        issue[head_bank].grant := false;
+        issue[head_bank].enq := true;
+        issue[head_bank].pick := false;
+        issued := 1;
+      elsif issue[head_bank].voq = v then
         cover "grant and enqueue merge" true;
-        issue[b].enq := true;
-        enq_issued := true;
+        issue[head_bank].enq := true;
+        issued := 1;
       else
         cover "enqueue loses its bank to a grant" true;
       end;
-      skip[b] := true;
     end;
 
+    -- Second enqueue, only beside an issuing head in the other bank
+    split := false;
+    if waiting >= 2 then
+      v := waiting_at(1);
+      next_bank := bank_of(v);
+      split := next_bank != head_bank;
+      if split & issued = 1 then
+        if !issue[next_bank].valid then
+          cover "second enqueue issues with the head" true;
+          issue[next_bank].valid := true;
+          issue[next_bank].voq := v;
+          issue[next_bank].grant := false;
+          issue[next_bank].enq := true;
+          issue[next_bank].pick := false;
+          issued := 2;
+        elsif issue[next_bank].voq = v then
+          assert !issue[next_bank].enq "two enqueues in one read-modify-write";
+          cover "second enqueue merges with a grant" true;
+          issue[next_bank].enq := true;
+          issued := 2;
+        else
+          cover "second enqueue loses its bank to a grant" true;
+        end;
+      end;
+      if waiting >= 3 & issued = 2 then
+        cover "enqueue waits behind two that issue" true;
+      end;
+    end;
+
+    for k: 0..BUFFER_DEPTH do
+      if k < issued then
+        assert !older_waiting(k) "enqueue issued ahead of an older one of its VOQ";
+      end;
+    end;
+
+    -- Pick selector
+    -- A bank held by the grant, the head or a second enqueue in another bank
+    -- is skipped unless the picker's candidate is on that same VOQ, in which
+    -- case the pick merges. The second enqueue's bank is held even in a cycle
+    -- in which it does not issue.
+    picked := false;
     for i: bank_t do
-      if !skip[i] then
-        found := false;
-        for k: 0..ENTRIES-1 do
-          e := (pointer[i] + k) % ENTRIES;
+      found := false;
+      for k: 0..ENTRIES-1 do
+        e := (pointer[i] + k) % ENTRIES;
+        if !found & pickable(voq_at(i, e)) then
+          found := true;
           v := voq_at(i, e);
-          if !found & pickable(v) then
-            found := true;
-            pointer[i] := (e + 1) % ENTRIES;
+        end;
+      end;
+
+      if found then
+        allowed := true;
+        if grant_in.valid then
+          if bank_of(grant_in.voq) = i & grant_in.voq != v then allowed := false; end;
+        end;
+        if waiting >= 1 then
+          if head_bank = i & waiting_at(0) != v then allowed := false; end;
+        end;
+        if split then
+          if next_bank = i & waiting_at(1) != v then
+            if allowed then
+              cover "pick skipped for the second enqueue" true;
+            end;
+            allowed := false;
+          end;
+        end;
+
+        if allowed then
+          picked := true;
+          pointer[i] := (entry_of(v) + 1) % ENTRIES;
+          if in_flight[v] > 0 then
+            cover "VOQ picked again before its update is written" true;
+          end;
+          if issue[i].valid then
+            if issue[i].voq != v then
+              error "pick meets another VOQ on its memory bank";
+            end;
+            if issue[i].enq then
+              cover "pick merges with an enqueue" true;
+            end;
+            if issue[i].grant then
+              cover "pick merges with a grant" true;
+            end;
+          else
             issue[i].valid := true;
             issue[i].voq := v;
             issue[i].grant := false;
             issue[i].enq := false;
-            issue[i].pick := true;
-            if in_flight[v] > 0 then
-              cover "VOQ picked again before its update is written" true;
-            end;
           end;
+          issue[i].pick := true;
         end;
       end;
+    end;
+
+    if issued = 2 & grant_in.valid & picked then
+      cover "second enqueue, grant and pick in one cycle" true;
     end;
 
     -- Reference counters, updated at issue
@@ -477,23 +583,17 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
     end;
 
     -- Enqueue buffer
-    if from_buffer & enq_issued then
-      for k: 0..BUFFER_DEPTH-1 do
-        if k + 1 < buffer_count then
-          buffer[k] := buffer[k+1];
-        else
-          undefine buffer[k];
-        end;
-      end;
-      buffer_count := buffer_count - 1;
+    if waiting - issued > BUFFER_DEPTH then
+      error "enqueue buffer overflow";
     end;
-    if enq_in.valid & (from_buffer | !enq_issued) then
-      if buffer_count = BUFFER_DEPTH then
-        error "enqueue lost";
+    for k: 0..BUFFER_DEPTH-1 do
+      if k + issued < waiting then
+        buffer[k] := waiting_at(k + issued);
+      else
+        undefine buffer[k];
       end;
-      buffer[buffer_count] := enq_in.voq;
-      buffer_count := buffer_count + 1;
     end;
+    buffer_count := waiting - issued;
 
     -- Port registers
     clear_port(grant_in);
@@ -508,7 +608,7 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
       held[enq_voq] := held[enq_voq] + 1;
       budget[enq_voq] := budget[enq_voq] - 1;
     end;
-    enq_ready := buffer_count + (enq_in.valid ? 1 : 0) < BUFFER_DEPTH;
+    enq_ready := buffer_count + (enq_ready ? 1 : 0) <= BUFFER_DEPTH - 1;
     if !enq_ready then
       cover "enqueue ready low" true;
     end;

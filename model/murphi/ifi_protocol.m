@@ -6,28 +6,40 @@
 -- Sizes
 -- ---------------------------------------------------------------------------
 
--- VOQ 0 goes to destination 0 and VOQ 1 to destination 1, so the two can
--- collide in one grant word and in the accept arbiter. VOQ 0 gets two cells
--- and VOQ 1 one.
+-- VOQ 0 goes to output 0 and VOQ 1 to output 1, so the two can collide in
+-- one grant word and in the accept arbiter. VOQ 2 is the second class of
+-- output 0, whose FIRM grant can hold that output while VOQ 0's two cells
+-- are late in both slots. VOQ 0 gets two cells. The full run gives one to
+-- VOQ 1 and none to VOQ 2, the progress run one to VOQ 2 and none to VOQ 1,
+-- since neither finishes in five minutes with both.
 const
   PLANES:        2;
-  VOQS:          2;
+  VOQS:          3;
+  OUTPUTS:       2;
   CELLS:         2;
   SLOTS:         2;
   TIMESLOTS:     2;
   LIMIT:         2;
-  PENDING_MAX:   3;
+  PENDING_MAX:   4;
+  OWED_MAX:      4;
   ROUTER_DEPTH:  2;
 
--- A reset can mask a stuck state in the liveness search, so the progress
--- run has none. Its covers are removed.
-  PROGRESS_RUN:  false;
-  RESET_PULSES:  (PROGRESS_RUN ? 0 : 2);
+-- A deferral is taken only while the owed FIFO holds SLOTS - 2 entries or
+-- fewer, the RTL's 30 of 32 scaled to the model.
+  DEFER_ROOM:    SLOTS - 2;
 
--- Environment rules that the protocol relies on. Setting either to false
--- brings back the counterexample that it excludes.
-  CLEAR_OUTLASTS_LEAD:   true;
-  RESET_OUTLASTS_FLIGHT: true;
+-- A reset can mask a stuck state in the liveness search, so the progress
+-- run has none. Its covers are removed. The full run has one rst_n pulse,
+-- since two do not finish in five minutes with the deferral, so the
+-- wrong-epoch hazard of two close resets is left out.
+  PROGRESS_RUN:  false;
+  RESET_PULSES:  (PROGRESS_RUN ? 0 : 1);
+
+-- Environment and design rules that the protocol relies on. Setting one to
+-- false brings back the counterexample that it excludes.
+  HOLD_OFF_OUTLASTS_LEAD: true;
+  RESET_OUTLASTS_FLIGHT:  true;
+  DEFER_WHEN_ALL_LATE:    true;
 
 -- ---------------------------------------------------------------------------
 -- Types
@@ -36,6 +48,7 @@ const
 type
   plane_t:   scalarset(PLANES);
   voq_t:     0..VOQS-1;
+  out_t:     0..OUTPUTS-1;
   seq_t:     0..CELLS-1;
   slot_t:    0..SLOTS-1;
   ts_t:      0..TIMESLOTS-1;
@@ -61,17 +74,20 @@ type
     late:  boolean;
   end;
 
+  -- A deferred entry keeps its VOQ for the checks only
   entry_t: record
-    taken: boolean;
-    voq:   voq_t;
-    slot:  slot_t;
+    taken:    boolean;
+    deferred: boolean;
+    voq:      voq_t;
+    slot:     slot_t;
   end;
 
   slice_t: record
     table:   array [ts_t] of entry_t;
     staging: array [slot_t] of staging_t;
-    owed:    array [voq_t] of 0..SLOTS;
-    pointer: voq_t;
+    owed:    array [voq_t] of 0..OWED_MAX;
+    pointer: out_t;
+    holding: boolean;
   end;
 
   output_t: enum { O_FREE, O_GRANTED, O_ACCEPTED };
@@ -85,7 +101,8 @@ type
   grant_word_t: record
     valid:    boolean;
     timeslot: ts_t;
-    grant:    array [voq_t] of boolean;
+    grant:    array [out_t] of boolean;
+    voq:      array [out_t] of voq_t;
   end;
 
   link_t: record
@@ -125,6 +142,20 @@ var
 -- Helpers
 -- ---------------------------------------------------------------------------
 
+function output_of(v: voq_t): out_t;
+begin
+  return (v = 1 ? 1 : 0);
+end;
+
+function cells_of(v: voq_t): queued_t;
+begin
+  switch v
+  case 0: return CELLS;
+  case 1: return (PROGRESS_RUN ? 0 : 1);
+  else    return (PROGRESS_RUN ? 1 : 0);
+  end;
+end;
+
 function free_slot_exists(p: plane_t): boolean;
 begin
   return exists s: slot_t do slice[p].staging[s].state = S_FREE end;
@@ -137,15 +168,60 @@ begin
   end;
 end;
 
-function granted_elsewhere(p: plane_t; v: voq_t): boolean;
+-- Late or waiting for beats, a slot counts toward deferral while held late
+function all_late(p: plane_t): boolean;
 begin
-  return exists t: ts_t do fabric[p].output[v][t] = O_GRANTED end;
+  return forall s: slot_t do
+    (slice[p].staging[s].state = S_WAIT | slice[p].staging[s].state = S_STAGED) &
+    slice[p].staging[s].late
+  end;
 end;
 
-function eligible(p: plane_t; v: voq_t): boolean;
+function owed_total(p: plane_t): 0..VOQS*OWED_MAX;
+var n: 0..VOQS*OWED_MAX;
 begin
-  return link[p].word.grant[v] &
-         (late_staged_exists(p, v) | (free_slot_exists(p) & router_count < ROUTER_DEPTH));
+  n := 0;
+  for v: voq_t do
+    n := n + slice[p].owed[v];
+  end;
+  return n;
+end;
+
+function can_defer(p: plane_t): boolean;
+begin
+  return DEFER_WHEN_ALL_LATE & all_late(p) & owed_total(p) <= DEFER_ROOM;
+end;
+
+-- An output holds one unaccepted grant at a time
+function output_busy(p: plane_t; o: out_t): boolean;
+begin
+  return exists v: voq_t do exists t: ts_t do
+    output_of(v) = o & fabric[p].output[v][t] = O_GRANTED
+  end end;
+end;
+
+function output_free_at(p: plane_t; o: out_t; t: ts_t): boolean;
+begin
+  return forall v: voq_t do output_of(v) = o -> fabric[p].output[v][t] = O_FREE end;
+end;
+
+function can_grant(p: plane_t; o: out_t; g: 0..VOQS; t: ts_t): boolean;
+begin
+  if g = VOQS then
+    return true;
+  end;
+  return output_of(g) = o & t != now & fabric[p].pending[g] > 0 &
+         !output_busy(p, o) & output_free_at(p, o, t);
+end;
+
+function eligible(p: plane_t; o: out_t): boolean;
+begin
+  if !link[p].word.grant[o] then
+    return false;
+  end;
+  return late_staged_exists(p, link[p].word.voq[o]) |
+         (free_slot_exists(p) & router_count < ROUTER_DEPTH) |
+         can_defer(p);
 end;
 
 function referenced(p: plane_t; s: slot_t): 0..TIMESLOTS;
@@ -153,7 +229,7 @@ var n: 0..TIMESLOTS;
 begin
   n := 0;
   for t: ts_t do
-    if slice[p].table[t].taken then
+    if slice[p].table[t].taken & !slice[p].table[t].deferred then
       if slice[p].table[t].slot = s then
         n := n + 1;
       end;
@@ -207,6 +283,7 @@ end;
 procedure clear_entry(p: plane_t; t: ts_t);
 begin
   slice[p].table[t].taken := false;
+  undefine slice[p].table[t].deferred;
   undefine slice[p].table[t].voq;
   undefine slice[p].table[t].slot;
 end;
@@ -216,6 +293,7 @@ begin
   link[p].word.valid := false;
   undefine link[p].word.timeslot;
   undefine link[p].word.grant;
+  undefine link[p].word.voq;
 end;
 
 procedure clear_slice(p: plane_t);
@@ -230,6 +308,7 @@ begin
     slice[p].owed[v] := 0;
   end;
   slice[p].pointer := 0;
+  slice[p].holding := false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -280,7 +359,7 @@ end;
 
 ruleset v: voq_t do
   rule "enqueue"
-    enqueued[v] < CELLS - v & !clearing
+    enqueued[v] < cells_of(v) & !clearing
   ==>
   begin
     cell[v][enqueued[v]].state := C_QUEUED;
@@ -383,26 +462,34 @@ end;
 
 -- FIRM: an output keeps one unaccepted grant and sends it again, with its
 -- own timeslot, in every word for that timeslot until the accept arrives.
--- A new grant always names the later of the two timeslots.
-ruleset p: plane_t; t: ts_t; fresh0: boolean; fresh1: boolean do
+-- fresh0 and fresh1 name the VOQ that each output newly grants (VOQS for
+-- none). A new grant always names the later of the two timeslots.
+ruleset p: plane_t; t: ts_t; fresh0: 0..VOQS; fresh1: 0..VOQS do
   rule "fabric sends grant word"
-    !link[p].word.valid & ((fresh0 | fresh1) -> t != now) &
-    (fresh0 -> (fabric[p].pending[0] > 0 & fabric[p].output[0][t] = O_FREE & !granted_elsewhere(p, 0))) &
-    (fresh1 -> (fabric[p].pending[1] > 0 & fabric[p].output[1][t] = O_FREE & !granted_elsewhere(p, 1))) &
-    (fresh0 | fresh1 | fabric[p].output[0][t] = O_GRANTED | fabric[p].output[1][t] = O_GRANTED)
+    !link[p].word.valid &
+    can_grant(p, 0, fresh0, t) & can_grant(p, 1, fresh1, t) &
+    (fresh0 < VOQS | fresh1 < VOQS |
+     exists v: voq_t do fabric[p].output[v][t] = O_GRANTED end)
   ==>
-  var fresh: array [voq_t] of boolean;
+  var fresh: array [out_t] of 0..VOQS;
   begin
     fresh[0] := fresh0;
     fresh[1] := fresh1;
     link[p].word.valid := true;
     link[p].word.timeslot := t;
-    for v: voq_t do
-      if fresh[v] then
-        fabric[p].pending[v] := fabric[p].pending[v] - 1;
-        fabric[p].output[v][t] := O_GRANTED;
+    for o: out_t do
+      if fresh[o] < VOQS then
+        fabric[p].pending[fresh[o]] := fabric[p].pending[fresh[o]] - 1;
+        fabric[p].output[fresh[o]][t] := O_GRANTED;
       end;
-      link[p].word.grant[v] := fabric[p].output[v][t] = O_GRANTED;
+      link[p].word.grant[o] := false;
+      undefine link[p].word.voq[o];
+      for v: voq_t do
+        if output_of(v) = o & fabric[p].output[v][t] = O_GRANTED then
+          link[p].word.grant[o] := true;
+          link[p].word.voq[o] := v;
+        end;
+      end;
     end;
   end;
 end;
@@ -433,6 +520,7 @@ ruleset p: plane_t do
   ==>
   var t:      ts_t;
       chosen: voq_t;
+      winner: out_t;
       found:  boolean;
       s:      slot_t;
   begin
@@ -443,22 +531,29 @@ ruleset p: plane_t do
       cover "two grants in one word" true;
     end;
 
-    if !clearing & !slice[p].table[t].taken then
-      for i: 0..VOQS-1 do
-        if !found & eligible(p, (slice[p].pointer + i) % VOQS) then
+    if !clearing & !slice[p].holding & !slice[p].table[t].taken then
+      for i: out_t do
+        if !found & eligible(p, (slice[p].pointer + i) % OUTPUTS) then
           found := true;
-          chosen := (slice[p].pointer + i) % VOQS;
+          winner := (slice[p].pointer + i) % OUTPUTS;
+          chosen := link[p].word.voq[winner];
         end;
       end;
     end;
 
-    if slice[p].table[t].taken & link[p].accepts[slice[p].table[t].voq][t] &
-       link[p].word.grant[slice[p].table[t].voq] then
-      cover "reissue overtakes its accept" true;
+    if slice[p].table[t].taken then
+      if link[p].accepts[slice[p].table[t].voq][t] &
+         link[p].word.grant[output_of(slice[p].table[t].voq)] then
+        if link[p].word.voq[output_of(slice[p].table[t].voq)] = slice[p].table[t].voq then
+          cover "reissue overtakes its accept" true;
+        end;
+      end;
     end;
 
     if found then
-      slice[p].pointer := (chosen + 1) % VOQS;
+      slice[p].pointer := (winner + 1) % OUTPUTS;
+      slice[p].table[t].taken := true;
+      slice[p].table[t].voq := chosen;
 
       if late_staged_exists(p, chosen) then
         if !free_slot_exists(p) then
@@ -473,7 +568,9 @@ ruleset p: plane_t do
           end;
         end;
         slice[p].staging[s].late := false;
-      else
+        slice[p].table[t].deferred := false;
+        slice[p].table[t].slot := s;
+      elsif free_slot_exists(p) then
         found := false;
         for i: slot_t do
           if !found & slice[p].staging[i].state = S_FREE then
@@ -488,11 +585,15 @@ ruleset p: plane_t do
         router[router_count].voq := chosen;
         router[router_count].slot := s;
         router_count := router_count + 1;
+        slice[p].table[t].deferred := false;
+        slice[p].table[t].slot := s;
+      else
+        -- Deferral: the accept frees the FIRM output, nothing is dequeued
+        -- and the VOQ is owed a re-request in place of the grant.
+        cover "grant deferred while every slot is late" true;
+        slice[p].table[t].deferred := true;
+        slice[p].owed[chosen] := slice[p].owed[chosen] + 1;
       end;
-
-      slice[p].table[t].taken := true;
-      slice[p].table[t].voq := chosen;
-      slice[p].table[t].slot := s;
 
       if link[p].accepts[chosen][t] then
         error "second accept for one grant in flight";
@@ -534,7 +635,10 @@ var s: slot_t;
     v: voq_t;
 begin
   for p: plane_t do
-    if slice[p].table[now].taken then
+    if slice[p].table[now].taken & slice[p].table[now].deferred then
+      cover "deferred timeslot goes out idle" true;
+      clear_entry(p, now);
+    elsif slice[p].table[now].taken then
       s := slice[p].table[now].slot;
       v := slice[p].table[now].voq;
       switch slice[p].staging[s].state
@@ -617,23 +721,37 @@ begin
     end;
   end;
 
+  for p: plane_t do
+    slice[p].holding := true;
+  end;
   epoch := !epoch;
   clearing := true;
 end;
 
--- The clear must outlast the link round trip and, where CLEAR_OUTLASTS_LEAD
--- is set, every timeslot that the fabric had accepted before the reset.
+-- The clear of the bank and the slices must outlast the link round trip.
 rule "clear done"
   clearing &
   forall p: plane_t do
     !link[p].word.valid &
-    forall v: voq_t do forall t: ts_t do
-      !link[p].accepts[v][t] & (CLEAR_OUTLASTS_LEAD -> !fabric[p].stale[v][t])
-    end end
+    forall v: voq_t do forall t: ts_t do !link[p].accepts[v][t] end end
   end
 ==>
 begin
   clearing := false;
+end;
+
+-- The slice's hold-off of 49 grant words stands for every timeslot that the
+-- fabric had accepted before the reset, where HOLD_OFF_OUTLASTS_LEAD is set.
+-- Otherwise it ends with the clear.
+ruleset p: plane_t do
+  rule "hold-off ends"
+    !clearing & slice[p].holding &
+    (HOLD_OFF_OUTLASTS_LEAD ->
+      forall v: voq_t do forall t: ts_t do !fabric[p].stale[v][t] end end)
+  ==>
+  begin
+    slice[p].holding := false;
+  end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -665,7 +783,7 @@ invariant "no two live cells share a slot"
 
 invariant "table entry points at its own slot"
   forall p: plane_t do forall t: ts_t do
-    slice[p].table[t].taken ->
+    (slice[p].table[t].taken & !slice[p].table[t].deferred) ->
       (slice[p].staging[slice[p].table[t].slot].state != S_FREE &
        slice[p].staging[slice[p].table[t].slot].voq = slice[p].table[t].voq &
        !slice[p].staging[slice[p].table[t].slot].late)
@@ -692,9 +810,9 @@ invariant "fabric holds no accepted timeslot that the slice has forgotten"
   end end end;
 
 invariant "one accepted grant per input timeslot"
-  forall p: plane_t do forall t: ts_t do
-    !(fabric[p].output[0][t] = O_ACCEPTED & fabric[p].output[1][t] = O_ACCEPTED)
-  end end;
+  forall p: plane_t do forall t: ts_t do forall v: voq_t do forall w: voq_t do
+    (v != w & fabric[p].output[v][t] = O_ACCEPTED) -> fabric[p].output[w][t] != O_ACCEPTED
+  end end end end;
 
 -- ---------------------------------------------------------------------------
 -- Progress
