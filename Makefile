@@ -114,7 +114,7 @@ macro-views: $(MACRO_VIEWS)
 # ---------------------------------------------------------------------------
 # Quick checks of sources and benches, on every level. Mutants join a
 # level's list once its bench passes.
-CHECKS_link_slice   := lock,design,bench
+CHECKS_link_slice   := lock,design,bench,mutants
 CHECKS_counter_bank := lock,design,bench,mutants
 CHECKS_ifi_top      := lock,design,bench
 

@@ -110,3 +110,23 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 11,467 (die)
      - r04_bank_routed_signoff.rst
+   * - S2
+     - all
+     - synthesis at RTL freeze
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 2,268 / 5,777 / 8,906
+     - r05_rtl_freeze.rst
+   * - L2
+     - link_slice
+     - routed, GDS, sign-off timing, layout and decks
+     - +94.9
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 0
+     - 18,372 (die)
+     - r06_slice_routed_signoff.rst
