@@ -31,6 +31,13 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
 
 # ---------------------------------------------------------------------------
+# Port buffers
+# ---------------------------------------------------------------------------
+# Every port gets its own buffer, so a boundary register never drives or
+# loads a port pin directly and the abstract's pin timing stays stable.
+buffer_ports -inputs -outputs
+
+# ---------------------------------------------------------------------------
 # Electrical repair
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement
@@ -72,6 +79,38 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 puts [format "place: %d cells, %d SLVT (%.1f%%)" $cells $slvt [expr {100.0 * $slvt / $cells}]]
+
+# ---------------------------------------------------------------------------
+# Gate
+# ---------------------------------------------------------------------------
+# A placed database with a misplaced macro or an unconnected supply pin stops
+# the flow here, so that CI fails on it.
+check_placement
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+set block [ord::get_db_block]
+set die   [$block getDieArea]
+set problems {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {($type eq "POWER" || $type eq "GROUND") && [$iterm getNet] eq "NULL"} {
+            lappend problems "[$inst getName]/[[$iterm getMTerm] getName] has no supply net"
+        }
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {![$inst isPlaced] || [$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+            [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+            lappend problems "macro [$inst getName] is unplaced or outside the die"
+        }
+    }
+}
+if {[llength $problems] > 0} {
+    puts [join [lrange $problems 0 9] \n]
+    error "place: [llength $problems] supply or macro faults"
+}
 
 write_db      $results/4_place.odb
 write_def     $results/4_place.def
