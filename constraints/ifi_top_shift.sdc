@@ -21,6 +21,10 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 1 [get_ports scan_mode]
 # Every chain shifts
 set_case_analysis 1 [get_ports scan_enable]
+# The tester holds both resets released while it shifts, so no reset path is
+# timed against scan_clk in this mode
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ref_rst_n]
 
 # ---------------------------------------------------------------------------
 # On-chip variation
@@ -68,10 +72,9 @@ set_input_delay  {*}$outside -min 0   $ahb_inputs
 set_output_delay {*}$outside -max 600 $ahb_outputs
 set_output_delay {*}$outside -min 0   $ahb_outputs
 
-# Scan chains and the resets, driven by the tester on scan_clk. The reset
-# synchronizers are bypassed in this mode.
-set_input_delay  {*}$outside -max 2000 [get_ports {scan_in* rst_n ref_rst_n}]
-set_input_delay  {*}$outside -min 0    [get_ports {scan_in* rst_n ref_rst_n}]
+# Scan chains, driven by the tester on scan_clk
+set_input_delay  {*}$outside -max 2000 [get_ports {scan_in*}]
+set_input_delay  {*}$outside -min 0    [get_ports {scan_in*}]
 set_output_delay {*}$outside -max 2000 [get_ports {scan_out*}]
 set_output_delay {*}$outside -min 0    [get_ports {scan_out*}]
 

@@ -147,7 +147,7 @@ reason = "every access is taken as one 32-bit word, so size, burst and protectio
 scheme = "reset"
 from   = ["rst_n", "ref_rst_n"]
 modes  = ["func", "bypass"]
-reason = "each reset input asserts asynchronously and is released through its own two-stage synchronizer; por joins both through a third"
+reason = "each reset input asserts asynchronously and is released through its own two-stage synchronizer, followed in the fclk domain by one plain flop so that the logic resets an edge after the port cut; por joins both through a third synchronizer; in shift both resets are held released by case analysis"
 
 [[crossing]]
 scheme = "other"
