@@ -107,14 +107,15 @@ sim: $(BUILD)/$(LEVEL)/bench.f
 # OpenROAD's commands.
 PNR_ENV = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=constraints/$(1)_func.sdc \
-          CTS_OPTIONS='$(CTS_OPTIONS)'
+          CTS_OPTIONS='$(CTS_OPTIONS)' LAYOUT_HOOKS=tools/layout_hooks.tcl
 
 # The tree builder trades skew for slack unless it is bounded; the bound
 # leaves room under the 40 ps that a partition may spend
 CTS_OPTIONS := -max_skew 25
 
 define pnr_stage
-$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) flow/$(3).tcl flow/libraries.tcl flow/settings/%.tcl $(4) FORCE
+$(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) flow/$(3).tcl flow/libraries.tcl flow/settings/%.tcl $(4) \
+                       tools/layout_hooks.tcl FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^) constraints/$$*_func.sdc,$(PNR) $(THREADS) $(CTS_OPTIONS))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
@@ -123,15 +124,16 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
 	    flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$$*/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call pnr_stage,1_floorplan,synth.v,floorplan))
-$(eval $(call pnr_stage,2_pdn,1_floorplan.odb,pdn))
-$(eval $(call pnr_stage,3_scan,2_pdn.odb,scan))
+$(eval $(call pnr_stage,1_floorplan,synth.v,floorplan,flow/top_outline.tcl flow/top_macros.tcl))
+$(eval $(call pnr_stage,2_pdn,1_floorplan.odb,pdn,flow/pins.tcl flow/top_grid.tcl))
+$(eval $(call pnr_stage,3_scan,2_pdn.odb,scan,flow/reset_analysis.tcl))
 $(eval $(call pnr_stage,4_place,3_scan.odb,place))
 $(eval $(call pnr_stage,5_cts,4_place.odb,cts,flow/reports.tcl))
 $(eval $(call pnr_stage,5_shift,5_cts.odb,shift_hold,flow/reports.tcl constraints/%_shift.sdc))
 $(eval $(call pnr_stage,6_groute,5_cts.odb,groute,flow/reports.tcl))
 $(eval $(call pnr_stage,7_droute,6_groute.odb,droute))
-$(eval $(call pnr_stage,8_antenna,7_droute.odb,antenna))
+$(eval $(call pnr_stage,7_eco,7_droute.odb,eco,flow/reports.tcl))
+$(eval $(call pnr_stage,8_antenna,7_eco.odb,antenna))
 $(eval $(call pnr_stage,9_fill,8_antenna.odb,fill))
 $(eval $(call pnr_stage,final,9_fill.odb,final,flow/reports.tcl))
 
@@ -139,7 +141,7 @@ $(eval $(call pnr_stage,final,9_fill.odb,final,flow/reports.tcl))
 $(BUILD)/ifi_top/6_groute.stamp: $(BUILD)/ifi_top/5_shift.odb
 
 # Partition views for the top, one corner a session
-$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl flow/settings/%.tcl
 	@mkdir -p $(BUILD)/$*/logs
 	for corner in ss tt ff; do \
 	    $(call PNR_ENV,$*) CORNER=$$corner STAGE=final $(PNR) -exit -no_init -threads $(THREADS) \
