@@ -33,6 +33,8 @@ if {$stage eq "final"} {
     read_sdc $view_sdc
     set_propagated_clock [all_clocks]
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $results/${level}_view_$corner.spef
+    read_spef $results/${level}_view_$corner.spef
 } else {
     read_sdc $view_sdc
     estimate_parasitics -placement
@@ -41,4 +43,29 @@ if {$stage eq "final"} {
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 if {$corner eq "ss"} {
     write_abstract_lef -bloat_occupied_layers $results/$level.lef
+
+    # The whole-layer obstructions reach 23 nm past the edge and cover the
+    # pins, which the top could then reach only through a via into the M6
+    # obstruction (10,996 violations at the partitions' edges). On the pin
+    # layers the obstruction is drawn back from every edge by more than a
+    # pin's depth, so that top wires reach the pins on their own layer.
+    set die [[ord::get_db_block] getDieArea]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width  [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    set lef [open $results/$level.lef]
+    set text [read $lef]
+    close $lef
+    set inner [format "RECT  %.3f %.3f %.3f %.3f ;" $pin_clearance $pin_clearance \
+        [expr {$width - $pin_clearance}] [expr {$height - $pin_clearance}]]
+    set drawn 0
+    foreach layer $pin_layers {
+        incr drawn [regsub "(\n    LAYER $layer ;\n     )RECT \[^;\]*;" $text "\\1$inner" text]
+    }
+    if {$drawn != [llength $pin_layers]} {
+        error "abstract: $drawn of [llength $pin_layers] pin layer obstructions found in $level.lef"
+    }
+    set lef [open $results/$level.lef w]
+    puts -nonewline $lef $text
+    close $lef
 }

@@ -11,7 +11,7 @@ file mkdir $reports
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_views 0
-read_db $results/7_droute.odb
+read_db $results/7_eco.odb
 
 # ASAP7's technology LEF states no antenna rules, so the check is expected
 # to find nothing. A violation stops the flow, since the kit has no diode.

@@ -19,10 +19,9 @@ set dbu   [$block getDbUnitsPerMicron]
 set flow_sdc $results/${level}_flow.sdc
 write_flow_sdc $::env(SDC_FILE) $flow_sdc
 read_sdc $flow_sdc
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
+set_wire_models
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
+bar_cells
 
 # ---------------------------------------------------------------------------
 # Memory clock pins

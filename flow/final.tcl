@@ -22,7 +22,7 @@ write_verilog $results/final.v
 # Router violations
 # ---------------------------------------------------------------------------
 set markers 0
-set drc_report [open $reports/7_droute_drc.rpt]
+set drc_report [open $reports/7_eco_drc.rpt]
 foreach line [split [read $drc_report] \n] {
     if {[string match "violation type:*" $line]} {
         incr markers
@@ -44,6 +44,8 @@ if {$grid_top_layer eq "M9"} {
     set_layer_rc -layer M8 -resistance 8.4e-3
     set_layer_rc -layer M9 -resistance 8.9e-3
 }
+# The timer takes extracted wires only as SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
+read_spef $results/final.spef
 report_stage final

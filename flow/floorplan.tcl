@@ -117,12 +117,12 @@ set core_left   $core_margin
 set core_bottom $core_margin
 set core_right  [expr {$core_margin + $core_width}]
 set core_top    [expr {$core_margin + $core_height}]
-set blocked_edges {}
 
 switch $level {
     link_slice {
-        # Staging column from the north edge down, table at the south edge
-        set y $core_top
+        # Staging column from the north edge down, table at the south edge,
+        # each kept a little off the edge so that pin slots over them stay open
+        set y [expr {$core_top - $macro_edge_clearance}]
         foreach entry [lrange $macro_column 0 end-1] {
             lassign $entry pattern orientation
             set inst [find_macro $pattern]
@@ -133,7 +133,20 @@ switch $level {
         }
         lassign [lindex $macro_column end] pattern orientation
         set inst [find_macro $pattern]
-        put_macro $inst $core_left $core_bottom $orientation
+        put_macro $inst $core_left [expr {$core_bottom + $macro_edge_clearance}] $orientation
+
+        # No cell in the strips between the column and the edges, whose rows
+        # the taps beside the column do not reach
+        foreach inst $macros {
+            set box [$inst getBBox]
+            set right [expr {[$box xMax] / double($dbu) + $macro_halo}]
+            if {[$box yMax] / double($dbu) > $core_top - $macro_halo} {
+                create_blockage -region [list $core_left [expr {[$box yMax] / double($dbu)}] $right $core_top]
+            }
+            if {[$box yMin] / double($dbu) < $core_bottom + $macro_halo} {
+                create_blockage -region [list $core_left $core_bottom $right [expr {[$box yMin] / double($dbu)}]]
+            }
+        }
     }
     counter_bank {
         foreach {side patterns orientation} $macro_columns {
@@ -156,22 +169,6 @@ switch $level {
     }
 }
 
-# Macros along an edge close it to pins. A macro that snapped down from an
-# edge still counts as on it, as no pin slot fits the sliver that is left.
-set edge_reach $row_height
-foreach inst $macros {
-    set box [$inst getBBox]
-    set llx [expr {[$box xMin] / double($dbu)}]
-    set lly [expr {[$box yMin] / double($dbu)}]
-    set urx [expr {[$box xMax] / double($dbu)}]
-    set ury [expr {[$box yMax] / double($dbu)}]
-    if {$llx <= $core_left + $edge_reach} { lappend blocked_edges left:$lly-$ury }
-    if {$urx >= $core_right - $edge_reach} { lappend blocked_edges right:$lly-$ury }
-    if {$lly <= $core_bottom + $edge_reach} { lappend blocked_edges bottom:$llx-$urx }
-    if {$ury >= $core_top - $edge_reach} { lappend blocked_edges top:$llx-$urx }
-}
-set blocked_edges [lsort -unique $blocked_edges]
-
 # ---------------------------------------------------------------------------
 # Taps
 # ---------------------------------------------------------------------------
@@ -181,72 +178,6 @@ tapcell \
     -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $macro_halo \
     -halo_width_y $macro_halo
-
-# ---------------------------------------------------------------------------
-# Pins
-# ---------------------------------------------------------------------------
-set all_ports [get_ports *]
-set placed_ports {}
-foreach {side patterns} $pin_sides {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports -quiet $pattern] {
-            set name [get_full_name $port]
-            if {[lsearch -exact $placed_ports $name] < 0} {
-                lappend names $name
-                lappend placed_ports $name
-            }
-        }
-    }
-    if {[llength $names] > 0} {
-        set_io_pin_constraint -pin_names $names -region $side:*
-    }
-}
-if {[info exists pin_spans]} {
-    foreach {side instance patterns} $pin_spans {
-        set box [[$block findInst $instance] getBBox]
-        set from [format %.3f [expr {[$box xMin] / double($dbu)}]]
-        set to   [format %.3f [expr {[$box xMax] / double($dbu)}]]
-        set names {}
-        foreach pattern $patterns {
-            foreach port [get_ports -quiet $pattern] {
-                lappend names [get_full_name $port]
-                lappend placed_ports [get_full_name $port]
-            }
-        }
-        set_io_pin_constraint -pin_names $names -region $side:$from-$to
-    }
-}
-if {[info exists pin_ranges]} {
-    foreach {side from to patterns} $pin_ranges {
-        set length [expr {$side in {left right} ? $die_height : $die_width}]
-        set names {}
-        foreach pattern $patterns {
-            foreach port [get_ports -quiet $pattern] {
-                lappend names [get_full_name $port]
-                lappend placed_ports [get_full_name $port]
-            }
-        }
-        set_io_pin_constraint -pin_names $names \
-            -region $side:[format %.3f [expr {$from * $length}]]-[format %.3f [expr {$to * $length}]]
-    }
-}
-set loose_ports {}
-foreach port $all_ports {
-    if {[lsearch -exact $placed_ports [get_full_name $port]] < 0} {
-        lappend loose_ports [get_full_name $port]
-    }
-}
-if {[llength $loose_ports] > 0} {
-    error "floorplan: ports with no side: [lrange $loose_ports 0 9]"
-}
-
-set exclude_args {}
-foreach edge $blocked_edges {
-    lappend exclude_args -exclude $edge
-}
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -min_distance $pin_min_tracks -min_distance_in_tracks {*}$exclude_args
 
 report_design_area
 write_db  $results/1_floorplan.odb

@@ -16,9 +16,8 @@ read_db $results/$clock_tree_result.odb
 set ::clock_tree_built 1
 read_sdc $results/${level}_flow.sdc
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
+set_wire_models
+bar_cells
 
 # ---------------------------------------------------------------------------
 # Global route

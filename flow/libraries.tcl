@@ -107,3 +107,24 @@ proc write_flow_sdc {source target} {
     close $input
     close $output
 }
+
+# Wire models of the estimates: the platform's layer values, clock wires
+# as on their own layer, then the router's own settings that the make flow
+# names in LAYOUT_HOOKS
+proc set_wire_models {} {
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer $::clock_wire_layer
+    if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+        source $::env(LAYOUT_HOOKS)
+    }
+}
+
+# Cells that repair may not use: plain flops, which have no place in a
+# chain, SLVT, well under its 32% cap, and the fractional drives, as in
+# synthesis. The hold buffers among the fractional drives are freed, since
+# every input port of a level needs about 50 ps of hold padding against the
+# derated tree and these give it in one cell.
+proc bar_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
+    unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
+}

@@ -2,35 +2,38 @@
 # reports.tcl    Slack by corner and the stage's timing reports
 # ============================================================================
 
-# Late rising arrivals come from the slow corner, and skew is their spread over
-# every register and memory clock pin of the level's own
+# Late rising arrivals come from the slow corner. Each clock is reported
+# apart, and at the top a partition's clock pin apart from the registers,
+# since the partition's own tree lies behind it.
 proc report_insertion {label} {
-    set count 0
-    set low  ""
-    set high ""
-    set sum  0.0
-    foreach pin [all_registers -clock_pins] {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
-            continue
-        }
-        incr count
-        set sum [expr {$sum + $arrival}]
-        if {$low eq "" || $arrival < $low} {
-            set low $arrival
-            set low_pin [get_full_name $pin]
-        }
-        if {$high eq "" || $arrival > $high} {
-            set high $arrival
-            set high_pin [get_full_name $pin]
+    array unset groups
+    foreach clock [all_clocks] {
+        foreach pin [all_registers -clock $clock -clock_pins] {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+                continue
+            }
+            set cell [get_property [get_property $pin instance] ref_name]
+            set kind [expr {$cell in $::partitions ? "partition pins" : "registers"}]
+            set key "[get_name $clock] $kind"
+            lappend groups($key) [list $arrival [get_full_name $pin]]
         }
     }
-    if {$count == 0} {
-        error "clock_report: no clocked register pin"
+    if {[array size groups] == 0} {
+        error "report_insertion: no clocked register pin"
     }
-    puts [format "clock %s: %d pins, insertion min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
-        $label $count $low [expr {$sum / $count}] $high [expr {$high - $low}]]
-    puts "clock $label: earliest $low_pin, latest $high_pin"
+    foreach group [lsort [array names groups]] {
+        set pins [lsort -real -index 0 $groups($group)]
+        set sum 0.0
+        foreach entry $pins {
+            set sum [expr {$sum + [lindex $entry 0]}]
+        }
+        lassign [lindex $pins 0] low low_pin
+        lassign [lindex $pins end] high high_pin
+        puts [format "clock %s %s: %d pins, insertion min %.1f mean %.1f max %.1f ps, spread %.1f ps" \
+            $label $group [llength $pins] $low [expr {$sum / [llength $pins]}] $high [expr {$high - $low}]]
+        puts "clock $label $group: earliest $low_pin, latest $high_pin"
+    }
 }
 
 proc report_corners {} {

@@ -3,7 +3,8 @@
 # ============================================================================
 
 # Constants are carried forward from the reset and test ports through the
-# cells' Liberty functions and through asynchronously cleared flops
+# cells' Liberty functions, through asynchronously cleared flops and through
+# flops whose D is already constant
 proc cell_function {master pin} {
     set key $master/$pin
     if {![info exists ::functions($key)]} {
@@ -98,7 +99,24 @@ proc reset_constants {port_values} {
                 } elseif {[info exists levels(SETN)] && $levels(SETN) == 0} {
                     set outputs [list QN 0]
                 }
-            } elseif {[regexp {^(DFF|SDF|DHL|DLL|ICG)} $master] || [llength $unknown] > 8} {
+            } elseif {[regexp {^(DFF|SDF)} $master]} {
+                # A flop whose D is constant takes that value at the next
+                # edge, while the reset is held for several cycles
+                array unset levels
+                array set levels $known
+                set outputs {}
+                if {[info exists levels(D)] && ![info exists levels(SE)] || \
+                    [info exists levels(D)] && $levels(SE) == 0} {
+                    foreach iterm [$inst getITerms] {
+                        set pin [[$iterm getMTerm] getName]
+                        if {$pin eq "QN"} {
+                            lappend outputs QN [expr {!$levels(D)}]
+                        } elseif {$pin eq "Q"} {
+                            lappend outputs Q $levels(D)
+                        }
+                    }
+                }
+            } elseif {[regexp {^(DHL|DLL|ICG)} $master] || [llength $unknown] > 8} {
                 continue
             } else {
                 set outputs {}

@@ -19,9 +19,8 @@ read_db $results/5_cts.odb
 set ::clock_tree_built 1
 read_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_shift.sdc]
 set_propagated_clock [all_clocks]
-source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
+set_wire_models
+bar_cells
 estimate_parasitics -placement
 
 report_corners

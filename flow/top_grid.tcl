@@ -15,12 +15,21 @@ set pll_centre [expr {([$pll_box xMin] + [$pll_box xMax]) / 2.0 / $dbu}]
 # ---------------------------------------------------------------------------
 # M7 at 10.8 um leaves at least one strap pair in every 10 um channel. M8 and
 # M9 carry each rail every 50 um, under the bumps. One M8 VSS strap crosses
-# the PLL north of its pins, where the PLL's own VSS strap meets it, and the
+# the PLL along its upper VSS pin (17 um up), where the PLL's own VSS strap
+# meets it, and the
 # M9 straps are set so that VDD and VSS keep clear of the PLL and its halo.
 set strap_width 1.600
+
+# Centred on the PLL's upper M8 VSS pin (16 to 18 um up). At 19.2 um the
+# strap left a 0.4 um notch to the pin, a spacing fault on M8.
+set pll_vss_strap 17.000
 set rail_gap    [expr {$bump_pitch / 2.0 - $strap_width}]
-set m8_offset   [expr {fmod($pll_lly + 19.2, $bump_pitch)}]
-set m9_offset   [expr {fmod($pll_centre - $strap_width / 2.0, $bump_pitch)}]
+# Strap offsets count from the core's corner, not the die's
+set core_box    [$block getCoreArea]
+set core_llx    [expr {[$core_box xMin] / double($dbu)}]
+set core_lly    [expr {[$core_box yMin] / double($dbu)}]
+set m8_offset   [expr {fmod($pll_lly + $pll_vss_strap - $core_lly, $bump_pitch)}]
+set m9_offset   [expr {fmod($pll_centre - $strap_width / 2.0 - $core_llx, $bump_pitch)}]
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.800 -pitch 10.800 -offset 2.000 \
     -nets {VDD VSS}
@@ -52,7 +61,7 @@ define_pdn_grid -name pll -voltage_domains CORE -macro -instances "^${pll_instan
     -halo [list $pll_halo $pll_halo $pll_halo $pll_halo]
 add_pdn_stripe -grid pll -layer M9 -width $strap_width -spacing 6.600 -pitch 16.400 \
     -offset 2.000 -nets {VDDA_PLL VSS}
-add_pdn_stripe -grid pll -layer M8 -width $strap_width -pitch $bump_pitch -offset 19.200 \
+add_pdn_stripe -grid pll -layer M8 -width $strap_width -pitch $bump_pitch -offset $pll_vss_strap \
     -nets {VSS}
 add_pdn_connect -grid pll -layers {M8 M9} -cut_pitch {0.114 0.114}
 set pdngen_options -skip_trim
@@ -66,7 +75,7 @@ proc finish_pll_supply {} {
     set dbu   [$block getDbUnitsPerMicron]
     set box   [[$block findInst $::pll_instance] getBBox]
     set reach [expr {round(($::pll_halo + 6.0) * $dbu)}]
-    set y     [expr {[$box yMin] + round(19.2 * $dbu)}]
+    set y     [expr {[$box yMin] + round($::pll_vss_strap * $dbu)}]
     set half  [expr {round($::strap_width * $dbu / 2.0)}]
     set net   [$block findNet VSS]
     set wire  [odb::dbSWire_create $net ROUTED]

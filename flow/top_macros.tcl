@@ -90,4 +90,3 @@ foreach row [$block getRows] {
     }
 }
 
-lappend blocked_edges bottom:[format %.3f $halo_llx]-[format %.3f $halo_urx]

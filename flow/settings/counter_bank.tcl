@@ -34,10 +34,12 @@ set pin_sides {
              cnt_rd_* sched_enable outstanding_limit* clear_busy}
     bottom  {clk rst_n scan_*}
 }
-# West pins stay off M6, whose grid straps shut in the pins that
-# landed on them (no access point for 13 pins in the first detailed route)
+# West pins stay off M6, whose grid straps shut in the pins that landed on
+# them (no access point for 13 pins in the first detailed route). North and
+# south pins stay off M3: the top's router found no access point for any of
+# the 21 north pins on M3 of the bank's abstract.
 set pin_layers_horizontal  {M4}
-set pin_layers_vertical    {M3 M5}
+set pin_layers_vertical    {M5}
 set pin_min_tracks         2
 
 # ---------------------------------------------------------------------------
@@ -45,6 +47,17 @@ set pin_min_tracks         2
 # ---------------------------------------------------------------------------
 set grid_top_layer   M6
 set grid_pin_layer   M6
+
+# Straps in um. M6 pins every 5.4 um keep the M5 run from any cell to a pin
+# within 2.7 um. At 0.216 um an M5 strap takes four cuts on V3 and three on
+# V4, where 0.120 um took two of each.
+set m5_strap_width   0.216
+set m5_strap_spacing 0.072
+set m5_strap_pitch   5.400
+set m5_strap_offset  0.300
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch   5.400
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -85,9 +98,20 @@ set clock_tree_result  5_cts
 set setup_margin       0
 set hold_margin        10
 
+# On extracted wires the repair after routing aims closer to the limit
+set eco_hold_margin    4
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # Global routing sees a quarter less capacity on every layer, which leaves
 # the detailed router room for pin access and vias
 set route_adjustment   0.25
+
+# ---------------------------------------------------------------------------
+# Abstract for the top
+# ---------------------------------------------------------------------------
+# The obstruction on the pin layers stops this far inside every edge; the
+# pins reach 84 nm in
+set pin_layers       {M4 M5}
+set pin_clearance    0.100

@@ -19,7 +19,10 @@ set partition_row {
 }
 set channel          10.0
 set channel_limit    12.0
-set core_margin      0.0
+# Two rows between the core and the die edge. With the core on the edge,
+# the rails' via stacks and the M7 and M9 straps reached past the die (100
+# router markers on supply wires).
+set core_margin      0.54
 set macro_halo       2.0
 
 # PLL at the south centre under the bank, its halo reaching the die edge
@@ -50,8 +53,12 @@ set pin_spans {
     top     u_slice3  {tm3_*}
     top     u_bank    {tm_enq_* tm_deq_*}
 }
+# North and south ports use M5 alone, the layer of the partitions' pins
+# and on the same track grid, so that each bus bit runs straight across its
+# channel. With M7 ports as well, the first detailed route left 18,304
+# violations, nearly all V6 and M6 at the partitions' north and south edges.
 set pin_layers_horizontal  {M4 M6}
-set pin_layers_vertical    {M5 M7}
+set pin_layers_vertical    {M5}
 set pin_min_tracks         2
 
 # ---------------------------------------------------------------------------
@@ -104,6 +111,9 @@ set clock_tree_result  5_shift
 # placement estimates and extraction
 set setup_margin       0
 set hold_margin        10
+
+# On extracted wires the repair after routing aims closer to the limit
+set eco_hold_margin    4
 
 # ---------------------------------------------------------------------------
 # Routing

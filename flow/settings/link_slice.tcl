@@ -29,6 +29,10 @@ set macro_column {
 }
 set macro_gap        1.08
 
+# Four rows between the column and the north and south edges, inside the
+# macro halo, so no cell is placed there
+set macro_edge_clearance 1.08
+
 # Pin sides: TM north, PCS south, router, clock and scan east
 set pin_sides {
     top     {cell_data* cell_tag* cell_valid cell_ready}
@@ -37,17 +41,32 @@ set pin_sides {
 }
 
 # The slices are mirrored in the top, and M3 and M5 tracks cannot both stay
-# on grid under a mirror, so north and south pins use M5 alone, on every
-# track, as the SRAM column closes a third of those edges
-set pin_layers_horizontal  {M4 M6}
+# on grid under a mirror, so north and south pins use M5 alone. The SRAM
+# column stands clear of both edges, which opens the edge above it to pins
+# (the fakeram obstructs M1 to M4 only), so that the 650 PCS pins can keep
+# a free track between them for their V5 cuts. East pins stay off M6,
+# where four of them lay within 0.1 um of a grid strap and the first
+# detailed route stalled at 76 spacing faults on M4 to M6.
+set pin_layers_horizontal  {M4}
 set pin_layers_vertical    {M5}
-set pin_min_tracks         1
+set pin_min_tracks         2
 
 # ---------------------------------------------------------------------------
 # Power grid
 # ---------------------------------------------------------------------------
 set grid_top_layer   M6
 set grid_pin_layer   M6
+
+# Straps in um. M6 pins every 5.4 um keep the M5 run from any cell to a pin
+# within 2.7 um. At 0.216 um an M5 strap takes four cuts on V3 and three on
+# V4, where 0.120 um took two of each.
+set m5_strap_width   0.216
+set m5_strap_spacing 0.072
+set m5_strap_pitch   5.400
+set m5_strap_offset  0.300
+set m6_strap_width   0.288
+set m6_strap_spacing 0.096
+set m6_strap_pitch   5.400
 
 # ---------------------------------------------------------------------------
 # Scan
@@ -88,9 +107,20 @@ set clock_tree_result  5_cts
 set setup_margin       0
 set hold_margin        10
 
+# On extracted wires the repair after routing aims closer to the limit
+set eco_hold_margin    4
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 # Global routing sees a quarter less capacity on every layer, which leaves
 # the detailed router room for pin access and vias
 set route_adjustment   0.25
+
+# ---------------------------------------------------------------------------
+# Abstract for the top
+# ---------------------------------------------------------------------------
+# The obstruction on the pin layers stops this far inside every edge; the
+# pins reach 84 nm in
+set pin_layers       {M4 M5}
+set pin_clearance    0.100

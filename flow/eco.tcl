@@ -1,0 +1,134 @@
+# ============================================================================
+# eco.tcl    Timing repair on extracted wires, routed again in place
+# ============================================================================
+
+set level $::env(LEVEL)
+source [file join [file dirname [info script]] settings $level.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+set results $build_root/$level
+set reports $results/reports
+file mkdir $reports
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+read_corner_views {ss ff}
+read_db $results/7_droute.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $results/${level}_flow.sdc
+set_propagated_clock [all_clocks]
+set_wire_models
+bar_cells
+
+# The timer takes extracted wires only as SPEF, and repair keeps them for
+# every net that it leaves as it is
+proc annotate {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::results/$name.spef
+    read_spef $::results/$name.spef
+}
+
+annotate 7_droute
+puts "eco: before repair"
+report_corners
+
+# ---------------------------------------------------------------------------
+# Snapshot
+# ---------------------------------------------------------------------------
+# Every cell that stands now is locked, so legalization moves only the new
+# and resized ones
+proc net_pins {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    lsort $pins
+}
+
+set before_pins {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+        dict set before_pins [$net getName] [net_pins $net]
+    }
+}
+set before_cells {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
+        continue
+    }
+    dict set before_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+    $inst setPlacementStatus LOCKED
+}
+
+# ---------------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------------
+global_route -start_incremental
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin $eco_hold_margin
+
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name]} {
+        if {[[$inst getMaster] getName] ne [lindex [dict get $before_cells $name] 0]} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[dict exists $before_cells [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+check_placement -verbose
+
+# ---------------------------------------------------------------------------
+# Wires of the changed nets
+# ---------------------------------------------------------------------------
+# A net whose pins changed or whose cells moved loses its wire and is
+# routed again from its new guides
+set changed 0
+set moved {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] && \
+        [$inst getLocation] ne [lindex [dict get $before_cells $name] 1]} {
+        dict set moved $name 1
+    }
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
+    set name [$net getName]
+    set touched [expr {![dict exists $before_pins $name] || [dict get $before_pins $name] ne [net_pins $net]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $moved [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed
+    }
+}
+puts "eco: [dict size $moved] cells moved, wires of $changed nets taken up"
+global_route -end_incremental
+
+detailed_route \
+    -output_drc $reports/7_eco_drc.rpt \
+    -bottom_routing_layer $min_route_layer \
+    -top_routing_layer $max_route_layer \
+    -verbose 1
+
+# Written before extraction, which would drop the router's patches
+write_db  $results/7_eco.odb
+write_def $results/7_eco.def
+
+annotate 7_eco
+puts "eco: after repair"
+report_corners
