@@ -230,6 +230,8 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
    Counter read under traffic                            The value is that of one cycle between the CNT_SEL write and DONE.
    OUTSTANDING_LIMIT written while REQ_EN = 1            The write is ignored and LIMIT_WRITE_REFUSED is set.
    PLL_DIV written while PLL_SEL = 1                     The write is ignored.
+   PLL_SEL written while LOCK is 0                       Held. The switch moves to the PLL only once the synchronized
+                                                         lock is seen, so SWITCH_ON_PLL never reads 1 while LOCK is 0.
    ===================================================== =====================================================================
 
 8 PLL pins

@@ -371,11 +371,14 @@ package ifi_ref_pkg;
     int          defer_idle;
     int          bind_count;
     int          bind_ahead;
+    int          bind_slots [STAGING_SLOTS];
     int          refusals;
 
     function new();
       for (int r = 0; r < RECORDS; r++)
         used[r] = 0;
+      for (int s = 0; s < STAGING_SLOTS; s++)
+        bind_slots[s] = 0;
       for (int t = 0; t < TIMESLOTS; t++) begin
         deferred[t] = 0;
         deferred_abs[t] = -1000;
@@ -527,6 +530,7 @@ package ifi_ref_pkg;
       free_at[best]    = free_cycle;
       sure_sent[best]  = 1;
       bind_count++;
+      bind_slots[slot[best]]++;
       return 1;
     endfunction
 

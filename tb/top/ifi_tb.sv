@@ -27,7 +27,8 @@ module ifi_tb;
   localparam int DRIVE_SKEW        = 1;
 
   localparam int MAX_CELLS         = 1 << 16;
-  localparam int TRAFFIC_VOQS      = 512;  // both accepted VOQ_COUNT values hold these
+  localparam int VOQ_COUNT_MIN     = 512;  // the smallest accepted VOQ_COUNT
+  localparam int LATE_PLANES [2]   = '{0, 2};  // followed cell by cell in late_all
 
   // ---------------------------------------------------------------------------
   // Register map
@@ -66,6 +67,7 @@ module ifi_tb;
   pattern_t    voq_pattern;
   int          pattern_voq;                  // single VOQ, class or destination
   int          pattern_list [$];
+  int          traffic_voqs;                 // VOQs that the bank holds, learned at start-up
   bit          traffic_on;                   // the TM makes new cells
   int          backlog_limit;                // cells made but not sent
   bit [3:0]    grant_enable;
@@ -82,6 +84,7 @@ module ifi_tb;
   bit          deq_ready_force_low;
   int          deq_ready_random;             // percent of cycles with tm_deq_ready low
   bit          req_en_written;
+  bit          planes_aligned;               // every plane's words in the same cycle
   int          limit_written;
 
   // ---------------------------------------------------------------------------
@@ -418,6 +421,14 @@ module ifi_tb;
   int           class_pointer[PLANES][DESTINATIONS];
   int           retry_queue  [PLANES][$];
 
+  // Extra grants: the next plane repeats a grant one cycle later, which the
+  // bank must refuse as a grant on requested = 0
+  int           extra_voq = -1;
+  int           extra_left;
+  int           extra_plane = -1;
+  int           extra_errors;
+  bit           group_extra  [PLANES][TIMESLOTS];
+
   group_state_t group_state  [PLANES][TIMESLOTS];
   int           group_abs    [PLANES][TIMESLOTS];
   logic [3:0]   group_valid  [PLANES][TIMESLOTS];
@@ -447,6 +458,8 @@ module ifi_tb;
   int           ts_abs       [PLANES][TIMESLOTS];
   int           ts_voq       [PLANES][TIMESLOTS];
   int           ts_cell      [PLANES][TIMESLOTS];
+  bit           ts_void      [PLANES][TIMESLOTS];
+  int           void_idle    [PLANES];
   int           pair_queue   [PLANES*VOQS][$];  // absolute timeslots waiting for a dequeue
 
   accept_arbiter arbiter [PLANES];
@@ -528,7 +541,7 @@ module ifi_tb;
     case (voq_pattern)
       PATTERN_SINGLE_VOQ:   return pattern_voq;
       PATTERN_SINGLE_CLASS: begin
-        d = rng.below(TRAFFIC_VOQS / CLASSES);
+        d = rng.below(traffic_voqs / CLASSES);
         return d * CLASSES + pattern_voq;
       end
       PATTERN_SINGLE_DEST:  begin
@@ -536,7 +549,7 @@ module ifi_tb;
         return pattern_voq * CLASSES + c;
       end
       PATTERN_LIST:         return pattern_list[rng.below(pattern_list.size())];
-      default:              return rng.below(TRAFFIC_VOQS);
+      default:              return rng.below(traffic_voqs);
     endcase
   endfunction
 
@@ -654,6 +667,23 @@ module ifi_tb;
       fail($sformatf("pcs tx_ctrl_valid %b while the core domain is in reset", tx_ctrl_valid));
     if (ahb_hreadyout)
       fail("ahb_hreadyout high while the core domain is in reset");
+  endfunction
+
+  // A station that has taken no beat since the release is empty, and an
+  // empty station is ready whatever the slice behind it does
+  bit station_used [PLANES];
+
+  function automatic void check_station_ready();
+    for (int p = 0; p < PLANES; p++) begin
+      if (!rst_n) begin
+        station_used[p] = 0;
+        continue;
+      end
+      if (edges_since_release > OPEN_EDGES && !station_used[p] && !cell_ready[p])
+        fail($sformatf("plane %0d: tm%0d_cell_ready low while its station is empty", p, p));
+      if (cell_valid[p] && cell_ready[p])
+        station_used[p] = 1;
+    end
   endfunction
 
   function automatic void check_known();
@@ -868,6 +898,19 @@ module ifi_tb;
     end
   endfunction
 
+  // A tracked plane's single grant sits in the word's field p, so that
+  // binds are also made through fields other than grant 0
+  function automatic int grant_position(int p, int count);
+    return tracked[p] ? p : count;
+  endfunction
+
+  function automatic int single_grant_voq(int p, int t);
+    for (int g = 0; g < 4; g++)
+      if (group_valid[p][t][g])
+        return group_voqs[p][t][10*g +: 10];
+    return -1;
+  endfunction
+
   function automatic bit choose_grants(int p, output logic [3:0] valid, output logic [39:0] voqs);
     int count;
     int wanted;
@@ -899,8 +942,8 @@ module ifi_tb;
       end
       if (req_pool[p][v] - in_grant[p][v] > 0 && !used[d]) begin
         used[d] = 1;
-        valid[count] = 1'b1;
-        voqs[10*count +: 10] = v;
+        valid[grant_position(p, count)] = 1'b1;
+        voqs[10*grant_position(p, count) +: 10] = v;
         in_grant[p][v]++;
         pool_change(p, v, -1);
         count++;
@@ -919,8 +962,8 @@ module ifi_tb;
           end
           if (req_pool[p][v] - in_grant[p][v] > 0) begin
             used[d] = 1;
-            valid[count] = 1'b1;
-            voqs[10*count +: 10] = v;
+            valid[grant_position(p, count)] = 1'b1;
+            voqs[10*grant_position(p, count) +: 10] = v;
             in_grant[p][v]++;
             pool_change(p, v, -1);
             class_pointer[p][d] = (c + 1) % CLASSES;
@@ -943,7 +986,7 @@ module ifi_tb;
     int a;
     int w;
     int start;
-    v = group_voqs[p][t][9:0];
+    v = single_grant_voq(p, t);
     a = group_abs[p][t];
     w = cyc + DRIVE_SKEW;
     start = cycle_of_abs(p, a);
@@ -982,6 +1025,11 @@ module ifi_tb;
 
     cur = abs_of_cycle(p, cyc);
 
+    if (extra_plane == p) begin
+      extra_word(p, cur);
+      return;
+    end
+
     // Expire and free groups
     for (t = 0; t < TIMESLOTS; t++) begin
       if (group_state[p][t] == GROUP_PENDING && group_abs[p][t] - cur < LEAD_MIN &&
@@ -1004,7 +1052,7 @@ module ifi_tb;
         t = a % TIMESLOTS;
         if (chosen < 0 && group_state[p][t] == GROUP_PENDING && group_abs[p][t] == a &&
             cyc >= group_last[p][t] + reissue_interval &&
-            !(tracked[p] && grant_outcome(p, group_voqs[p][t][9:0]) == GRANT_UNSURE))
+            !(tracked[p] && grant_outcome(p, single_grant_voq(p, t)) == GRANT_UNSURE))
           chosen = t;
       end
       if (chosen >= 0) begin
@@ -1040,6 +1088,11 @@ module ifi_tb;
           grants_sent[p] += $countones(valid);
           word = grant_word(valid, voqs, 6'(chosen), 6'(cur));
           group_stale[p][chosen] = 0;
+          group_extra[p][chosen] = 0;
+          if (extra_left > 0 && group_has(p, chosen, extra_voq) >= 0) begin
+            extra_plane = (p + 1) % PLANES;
+            extra_left--;
+          end
           if (tracked[p])
             predict_accept(p, chosen);
           holdoff_word(p, chosen);
@@ -1061,6 +1114,45 @@ module ifi_tb;
       word = grant_word(4'b0, '0, 6'((cur + lead_new) % TIMESLOTS), 6'(cur));
     end
 
+    rx_ctrl[p]       <= word;
+    rx_ctrl_valid[p] <= 1'b1;
+    words_sent[p]++;
+  endfunction
+
+  // A grant of extra_voq that no request backs, in the word that follows
+  // the plane before by one cycle
+  function automatic void extra_word(int p, int cur);
+    int t;
+    int chosen;
+    int v;
+    logic [63:0] word;
+    extra_plane = -1;
+    v = extra_voq;
+    chosen = -1;
+    for (int a = cur + lead_new; a <= cur + LEAD_MAX && chosen < 0; a++) begin
+      t = a % TIMESLOTS;
+      if (group_state[p][t] == GROUP_FREE && !(ts_accepted[p][t] && ts_abs[p][t] > a - TIMESLOTS)) begin
+        chosen = t;
+        group_state[p][t]  = GROUP_PENDING;
+        group_abs[p][t]    = a;
+        group_valid[p][t]  = 4'b0001;
+        group_voqs[p][t]   = {30'd0, 10'(v)};
+        group_last[p][t]   = cyc;
+        group_prev[p][t]   = cyc;
+        group_issues[p][t] = 1;
+        group_stale[p][t]  = 0;
+        group_extra[p][t]  = 1;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("plane %0d: no free timeslot for the extra grant of VOQ %0d", p, v));
+      word = grant_word(4'b0, '0, 6'((cur + lead_new) % TIMESLOTS), 6'(cur));
+    end else begin
+      req_pool[p][v]++;
+      in_grant[p][v]++;
+      grants_sent[p]++;
+      word = grant_word(4'b0001, {30'd0, 10'(v)}, 6'(chosen), 6'(cur));
+    end
     rx_ctrl[p]       <= word;
     rx_ctrl_valid[p] <= 1'b1;
     words_sent[p]++;
@@ -1192,12 +1284,20 @@ module ifi_tb;
     ts_abs[p][t]      = a;
     ts_voq[p][t]      = v;
     ts_cell[p][t]     = -1;
-    if (tracked[p])
-      bound = (expect_class[p] == GRANT_BIND);
-    else
-      bound = slice_model[p].accept(a, v);
-    if (strict_pairing && !bound)
-      pair_queue[p * VOQS + v].push_back(a);
+    ts_void[p][t]     = group_extra[p][t];
+
+    // The bank refuses an extra grant, so its slot is freed and its timeslot
+    // goes out idle without a late count
+    if (group_extra[p][t]) begin
+      extra_errors++;
+    end else begin
+      if (tracked[p])
+        bound = (expect_class[p] == GRANT_BIND);
+      else
+        bound = slice_model[p].accept(a, v);
+      if (strict_pairing && !bound)
+        pair_queue[p * VOQS + v].push_back(a);
+    end
 
     seen_time[p].push_back(cyc + accept_delay);
     seen_accept[p].push_back({6'(ts), 10'(v)});
@@ -1373,7 +1473,13 @@ module ifi_tb;
       expect_cell = ts_accepted[p][t] && ts_abs[p][t] == a;
       if (tracked[p] && !win_lenient[p])
         tracked_outcome(p, a, win_cell[p] ? cell_seq(win_data[p]) : -1);
-      if (!win_lenient[p]) begin
+      if (expect_cell && ts_void[p][t]) begin
+        ts_void[p][t] = 0;
+        if (win_cell[p])
+          fail($sformatf("plane %0d: timeslot %0d of a refused extra grant carried a cell", p, a));
+        else
+          void_idle[p]++;
+      end else if (!win_lenient[p]) begin
         if (win_cell[p]) begin
           cell_check(p, a, win_data[p]);
           if (cyc >= measure_from && cyc < measure_to) begin
@@ -1428,6 +1534,7 @@ module ifi_tb;
       edges_since_release++;
 
     check_reset_gating();
+    check_station_ready();
     if (setup_done)
       check_known();
     ahb_wait_check();
@@ -1554,7 +1661,7 @@ module ifi_tb;
     logic [31:0] requested;
     int v;
     for (int i = 0; i < count; i++) begin
-      v = (i * 37 + 5) % TRAFFIC_VOQS;
+      v = (i * 37 + 5) % traffic_voqs;
       read_counter(10'(v), queued, requested);
       if (queued != tm_queue[v].size() || requested != 0)
         fail($sformatf("VOQ %0d counts queued %0d requested %0d after the drain, expected %0d and 0",
@@ -1614,6 +1721,33 @@ module ifi_tb;
     reg_expect(12'h100, 32'hFFFF_FFFF, 32'd0, "unmapped register");
   endtask
 
+  // VOQ_COUNT may be 512 to 1024. One cell on the last VOQ is either held
+  // by the bank and sent later, or dropped and counted in ENQ_DROPS.
+  task automatic learn_voq_count();
+    logic [31:0] drops;
+    int          id;
+    id = make_cell(VOQS - 1);
+    for (int i = 0; i < 100 && announce_queue.size() > 0; i++)
+      @(edge_sampled);
+    if (announce_queue.size() > 0)
+      fail("VOQ count probe: the enqueue was not taken within 100 cycles");
+    wait_cycles(8);
+    reg_read(REG_ENQ_DROPS, drops);
+    if (drops == 0) begin
+      traffic_voqs = VOQS;
+    end else if (drops == 1) begin
+      traffic_voqs = VOQ_COUNT_MIN;
+      void'(tm_queue[VOQS - 1].pop_back());
+      cell_state[id] = CELL_LOST;
+      cells_lost++;
+      enq_seen[VOQS - 1]--;
+      bank_model.queued[VOQS - 1]--;
+    end else begin
+      fail($sformatf("ENQ_DROPS reads %0d after one enqueue on VOQ %0d", drops, VOQS - 1));
+    end
+    note($sformatf("the bank holds %0d VOQs; traffic uses all of them", traffic_voqs));
+  endtask
+
   // The expected period follows the divider that the PLL_DIV register holds
   task automatic select_pll(string what);
     logic [31:0] divider;
@@ -1624,6 +1758,35 @@ module ifi_tb;
     clock_limits(pll_period);
     reg_write(REG_PLL_CTRL, 32'h1);
     reg_poll(REG_PLL_STATUS, 32'h6, 32'h2, 400, {what, ": switch to the PLL"});
+    check_period(pll_period, what);
+  endtask
+
+  // PLL_SEL written while the PLL relocks. The switch must wait for lock,
+  // so SWITCH_ON_PLL never reads 1 while LOCK reads 0.
+  task automatic select_pll_before_lock(string what);
+    logic [31:0] divider;
+    logic [31:0] status;
+    real         pll_period;
+    bit          unlocked_seen;
+    bit          switched;
+    reg_read(REG_PLL_DIV, divider);
+    pll_period = period_ns * real'(divider[4:0]) / real'(divider[15:8]);
+    clock_limits(pll_period);
+    reg_write(REG_PLL_CTRL, 32'h1);
+    unlocked_seen = 0;
+    switched = 0;
+    for (int i = 0; i < 400 && !switched; i++) begin
+      reg_read(REG_PLL_STATUS, status);
+      if (!status[0])
+        unlocked_seen = 1;
+      if (status[1] && !status[0])
+        fail($sformatf("%s: PLL_STATUS reads %03b, the switch is on the PLL before lock", what, status[2:0]));
+      switched = status[1] && !status[2];
+    end
+    if (!switched)
+      fail($sformatf("%s: the switch did not reach the PLL", what));
+    if (!unlocked_seen)
+      fail($sformatf("%s: LOCK never read 0, so PLL_SEL was not written before lock", what));
     check_period(pll_period, what);
   endtask
 
@@ -1643,6 +1806,7 @@ module ifi_tb;
     epoch_known    = 1;
     if (data[2] != 1'b1)
       fail("STATUS.EPOCH reads 0 after power-on; the first release of the core reset sets it");
+    learn_voq_count();
     select_pll("start-up");
     set_limit(LIMIT_RESET);
     setup_done = 1;
@@ -1720,8 +1884,9 @@ module ifi_tb;
     int          idle_total;
     int          idle_late;
     reg_read(REG_GRANT_ERRORS, grant_errors);
-    if (strict_pairing && grant_errors != 0)
-      fail($sformatf("%s: GRANT_ERRORS reads %0d in a run without stale or extra grants", what, grant_errors));
+    if (strict_pairing && grant_errors != extra_errors)
+      fail($sformatf("%s: GRANT_ERRORS reads %0d, the fabric sent %0d extra grants and no stale ones", what,
+                     grant_errors, extra_errors));
     late_total = 0;
     idle_total = 0;
     for (int p = 0; p < PLANES; p++) begin
@@ -1802,6 +1967,7 @@ module ifi_tb;
     logic [31:0] data;
     half_load = 1;
     beat_gaps = 1;
+    deq_ready_random = 25;
     traffic_on = 1;
     set_req_en(1);
     wait_cycles(4 * 900);
@@ -1837,24 +2003,32 @@ module ifi_tb;
       fail("dequeue stall: no timeslot went late, so the run did not reach its case");
   endtask
 
-  // Plane 0 is followed cell by cell. Its first cells arrive 700 cycles
-  // late in shuffled order, so every slot holds a late cell, grants for
-  // other VOQs are deferred, and several late cells of one VOQ are bound.
+  // Planes 0 and 2 are followed cell by cell. Their first cells arrive
+  // 700 cycles late in shuffled order, so every slot holds a late cell,
+  // grants for other VOQs are deferred, and several late cells of one VOQ
+  // are bound.
   task automatic run_late_all();
     int open;
     int wrong;
+    int owed;
+    int unbound;
+    int bind_ahead;
     strict_pairing   = 0;
-    tracked[0]       = 1;
     delivery_reorder = 1;
-    delivery_delay[0] = 700;
-    delivery_spread[0] = 60;
+    foreach (LATE_PLANES[i]) begin
+      tracked[LATE_PLANES[i]]         = 1;
+      delivery_delay[LATE_PLANES[i]]  = 700;
+      delivery_spread[LATE_PLANES[i]] = 60;
+    end
     voq_pattern      = PATTERN_LIST;
     pattern_list     = '{8 * 10 + 1, 8 * 23 + 2, 8 * 37 + 3, 8 * 52 + 4, 8 * 66 + 5, 8 * 81 + 6};
     traffic_on = 1;
     set_req_en(1);
     wait_cycles(4 * 120);
-    delivery_delay[0] = 6;
-    delivery_spread[0] = 0;
+    foreach (LATE_PLANES[i]) begin
+      delivery_delay[LATE_PLANES[i]]  = 6;
+      delivery_spread[LATE_PLANES[i]] = 0;
+    end
     voq_pattern       = PATTERN_UNIFORM;
     wait_cycles(4 * 300);
     traffic_on = 0;
@@ -1863,34 +2037,51 @@ module ifi_tb;
     wait_cycles(200);
     counters_against_bench("all slots late");
 
-    note($sformatf("plane 0: at most %0d late cells held at once; %0d late, %0d deferrals (%0d idle), %0d binds, %0d of them ahead of their re-request, %0d refusals, %0d grants held back",
-                   staging[0].late_peak, staging[0].late_count, staging[0].defer_count, staging[0].defer_idle,
-                   staging[0].bind_count, staging[0].bind_ahead, refusals_seen[0], grants_held[0]));
-    if (staging[0].late_peak < STAGING_SLOTS)
-      fail($sformatf("all slots late: plane 0 held at most %0d late cells, the run needs %0d",
-                     staging[0].late_peak, STAGING_SLOTS));
-    if (staging[0].defer_count == 0)
-      fail("all slots late: no grant was deferred, so the run did not reach its case");
-    if (staging[0].defer_idle != staging[0].defer_count)
-      fail($sformatf("all slots late: %0d deferrals, %0d deferred timeslots went out idle",
-                     staging[0].defer_count, staging[0].defer_idle));
-    if (staging[0].bind_ahead == 0)
+    bind_ahead = 0;
+    foreach (LATE_PLANES[i]) begin
+      staging_slots model;
+      int           p;
+      p = LATE_PLANES[i];
+      model = staging[p];
+      note($sformatf("plane %0d: at most %0d late cells held at once; %0d late, %0d deferrals (%0d idle), %0d binds, %0d of them ahead of their re-request, %0d refusals, %0d grants held back",
+                     p, model.late_peak, model.late_count, model.defer_count, model.defer_idle,
+                     model.bind_count, model.bind_ahead, refusals_seen[p], grants_held[p]));
+      if (model.late_peak < STAGING_SLOTS)
+        fail($sformatf("all slots late: plane %0d held at most %0d late cells, the run needs %0d",
+                       p, model.late_peak, STAGING_SLOTS));
+      if (model.defer_count == 0)
+        fail($sformatf("all slots late: plane %0d deferred no grant, so the run did not reach its case", p));
+      if (model.defer_idle != model.defer_count)
+        fail($sformatf("all slots late: plane %0d made %0d deferrals, %0d deferred timeslots went out idle",
+                       p, model.defer_count, model.defer_idle));
+      bind_ahead += model.bind_ahead;
+      unbound = 0;
+      for (int s = 0; s < STAGING_SLOTS; s++)
+        if (model.bind_slots[s] == 0)
+          unbound++;
+      if (unbound > 0)
+        fail($sformatf("all slots late: plane %0d bound no late cell in %0d of its slots", p, unbound));
+      if (model.owed_voq.size() != 0)
+        fail($sformatf("all slots late: plane %0d has %0d owed re-requests that never left, the first for VOQ %0d",
+                       p, model.owed_voq.size(), model.owed_voq[0]));
+      if (model.count() != 0)
+        fail($sformatf("all slots late: the slot model of plane %0d still holds %0d slots", p, model.count()));
+    end
+    if (bind_ahead == 0)
       fail("all slots late: no late cell was bound ahead of its own re-request");
-    if (staging[0].owed_voq.size() != 0)
-      fail($sformatf("all slots late: %0d owed re-requests never left, the first for VOQ %0d",
-                     staging[0].owed_voq.size(), staging[0].owed_voq[0]));
-    if (staging[0].count() != 0)
-      fail($sformatf("all slots late: the slot model still holds %0d slots", staging[0].count()));
 
     // Each VOQ's requests at the fabric are its cells plus the re-requests
     // owed for late cells and deferrals
     wrong = 0;
     for (int v = 0; v < VOQS; v++) begin
-      open = enq_seen[v] + idle_seen[v] + staging[0].owed_pushed[v];
+      owed = 0;
+      foreach (LATE_PLANES[i])
+        owed += staging[LATE_PLANES[i]].owed_pushed[v];
+      open = enq_seen[v] + idle_seen[v] + owed;
       if (req_seen[v] != open || acc_seen[v] != open) begin
         if (wrong == 0)
           fail($sformatf("all slots late: VOQ %0d has %0d requests and %0d accepts for %0d cells and %0d re-requests",
-                         v, req_seen[v], acc_seen[v], enq_seen[v], idle_seen[v] + staging[0].owed_pushed[v]));
+                         v, req_seen[v], acc_seen[v], enq_seen[v], idle_seen[v] + owed));
         wrong++;
       end
     end
@@ -2135,6 +2326,7 @@ module ifi_tb;
       for (int t = 0; t < TIMESLOTS; t++) begin
         ts_accepted[p][t] = 0;
         ts_cell[p][t] = -1;
+        ts_void[p][t] = 0;
       end
       for (int s = 0; s < 64; s++)
         slot_cell[p][s] = -1;
@@ -2228,8 +2420,7 @@ module ifi_tb;
     wait_cycles(4 * 150);
     select_refclk("refclk before restoring the divider");
     reg_write(REG_PLL_DIV, PLL_DIV_RESET);
-    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
-    select_pll("PLL at 85/16");
+    select_pll_before_lock("PLL at 85/16, selected before lock");
     wait_cycles(4 * 150);
     traffic_on = 0;
     wait_drain(8000, "PLL switch");
@@ -2257,6 +2448,7 @@ module ifi_tb;
     int          voq_a;
     int          voq_b;
     int          voq_c;
+    int          voq_d;
     int          worst;
 
     // Read after write
@@ -2278,29 +2470,36 @@ module ifi_tb;
 
     // Limit and depth with grants held back. The limit change starts a
     // sweep that holds the enqueues back, so every cell is counted first.
+    // VOQs a and d lie in memory banks 1 and 7.
     voq_a = 8 * 21 + 4;
     voq_b = 8 * 3 + 0;
+    voq_d = 8 * 9 + 6;
     grant_enable = 4'b0000;
     depth_capture = 1;
     wait_cycles(200);
     repeat (20) void'(make_cell(voq_a));
     repeat (3) void'(make_cell(voq_b));
-    for (int i = 0; i < 400 && !(enq_seen[voq_a] == 20 && enq_seen[voq_b] == 3); i++)
+    repeat (20) void'(make_cell(voq_d));
+    for (int i = 0; i < 400 && !(enq_seen[voq_a] == 20 && enq_seen[voq_b] == 3 && enq_seen[voq_d] == 20); i++)
       wait_cycles(1);
-    if (enq_seen[voq_a] != 20 || enq_seen[voq_b] != 3)
+    if (enq_seen[voq_a] != 20 || enq_seen[voq_b] != 3 || enq_seen[voq_d] != 20)
       fail("limit 8: the enqueues were not taken within 400 cycles");
     wait_cycles(8);
     set_req_en(1);
     wait_cycles(400);
-    if (req_seen[voq_a] != 8 || req_seen[voq_b] != 3)
-      fail($sformatf("limit 8: VOQ %0d sent %0d requests (expected 8), VOQ %0d sent %0d (expected 3)",
-                     voq_a, req_seen[voq_a], voq_b, req_seen[voq_b]));
-    depth_sorted = depth_list[voq_a];
-    depth_sorted.sort();
-    expected = expected_depths(voq_a, 20, 8);
-    if (!same_list(depth_sorted, expected))
-      fail($sformatf("limit 8: depths of VOQ %0d are %s, expected %s", voq_a, list_text(depth_sorted),
-                     list_text(expected)));
+    if (req_seen[voq_a] != 8 || req_seen[voq_b] != 3 || req_seen[voq_d] != 8)
+      fail($sformatf("limit 8: VOQs %0d, %0d and %0d sent %0d, %0d and %0d requests (expected 8, 3 and 8)",
+                     voq_a, voq_b, voq_d, req_seen[voq_a], req_seen[voq_b], req_seen[voq_d]));
+    for (int i = 0; i < 2; i++) begin
+      int v;
+      v = (i == 0) ? voq_a : voq_d;
+      depth_sorted = depth_list[v];
+      depth_sorted.sort();
+      expected = expected_depths(v, 20, 8);
+      if (!same_list(depth_sorted, expected))
+        fail($sformatf("limit 8: depths of VOQ %0d are %s, expected %s", v, list_text(depth_sorted),
+                       list_text(expected)));
+    end
     depth_sorted = depth_list[voq_b];
     depth_sorted.sort();
     expected = expected_depths(voq_b, 3, 8);
@@ -2319,20 +2518,33 @@ module ifi_tb;
 
     grant_enable = 4'b1111;
     wait_drain(4000, "limit 8 phase");
-    if (req_seen[voq_a] != 20)
-      fail($sformatf("VOQ %0d sent %0d requests for 20 cells", voq_a, req_seen[voq_a]));
+    if (req_seen[voq_a] != 20 || req_seen[voq_d] != 20)
+      fail($sformatf("VOQs %0d and %0d sent %0d and %0d requests for 20 cells each", voq_a, voq_d,
+                     req_seen[voq_a], req_seen[voq_d]));
 
     // Grant to the next request of one VOQ with limit 1
     set_req_en(0);
     wait_cycles(64);
     set_limit(1);
     set_req_en(1);
+    // Two of the grants are repeated on the next plane one cycle later, so
+    // the bank meets the second on requested = 0 right behind the first
     voq_c = 8 * 50 + 6;
     grants_per_word = 1;
     probe_voq = voq_c;
+    extra_voq = voq_c;
+    extra_left = 2;
     repeat (12) void'(make_cell(voq_c));
     wait_drain(4000, "limit 1 phase");
     probe_voq = -1;
+    wait_cycles(200);
+    if (extra_left != 0 || extra_errors != 2)
+      fail($sformatf("limit 1: %0d of 2 extra grants were accepted", extra_errors));
+    reg_expect(REG_GRANT_ERRORS, 32'hFFFF_FFFF, 32'd2, "GRANT_ERRORS after two extra grants");
+    note($sformatf("limit 1: extra grants left %0d %0d %0d %0d timeslots idle", void_idle[0], void_idle[1],
+                   void_idle[2], void_idle[3]));
+    if (void_idle[0] + void_idle[1] + void_idle[2] + void_idle[3] != 2)
+      fail("limit 1: the timeslots of the refused extra grants did not both go out idle");
     worst = 0;
     foreach (probe_samples[i])
       if (probe_samples[i] > worst)
@@ -2385,6 +2597,7 @@ module ifi_tb;
   function automatic void defaults();
     voq_pattern       = PATTERN_UNIFORM;
     pattern_voq       = 0;
+    traffic_voqs      = VOQ_COUNT_MIN;
     traffic_on        = 0;
     backlog_limit     = 900;
     grant_enable      = 4'b1111;
@@ -2406,7 +2619,7 @@ module ifi_tb;
     for (int p = 0; p < PLANES; p++) begin
       delivery_delay[p] = 6;
       delivery_spread[p] = 0;
-      fabric_start[p]   = 16 + p;
+      fabric_start[p]   = planes_aligned ? 16 : 16 + p;
       fabric_base[p]    = 5 + 17 * p;
       deliver_cell[p]   = -1;
       deliver_beat[p]   = 0;
@@ -2423,6 +2636,8 @@ module ifi_tb;
       dest_pointer[p]   = 0;
       for (int t = 0; t < TIMESLOTS; t++) begin
         group_stale[p][t] = 0;
+        group_extra[p][t] = 0;
+        ts_void[p][t]     = 0;
         group_state[p][t] = GROUP_FREE;
         group_abs[p][t]   = -1000;
         ts_accepted[p][t] = 0;
@@ -2447,6 +2662,7 @@ module ifi_tb;
       period_ns = 6.4;
     ref_half = period_ns / 2.0;
     rng = new(seed * 32'h2545_F491 + test_name.len());
+    planes_aligned = (test_name == "single_dest" || test_name == "half_load");
     defaults();
     clock_limits(period_ns * 16.0 / 85.0);
     self_test();
