@@ -112,11 +112,11 @@ macro-views: $(MACRO_VIEWS)
 # ---------------------------------------------------------------------------
 # Sign-off runs
 # ---------------------------------------------------------------------------
-# Quick checks of sources and benches, on every level. Mutants join a
-# level's list once its bench passes.
-CHECKS_link_slice   := lock,design,bench,mutants
-CHECKS_counter_bank := lock,design,bench,mutants
-CHECKS_ifi_top      := lock,design,bench
+# Quick checks of sources and benches on every level, with coverage since
+# the RTL freeze and mutants since each bench first passed.
+CHECKS_link_slice   := lock,design,bench,coverage,mutants
+CHECKS_counter_bank := lock,design,bench,coverage,mutants
+CHECKS_ifi_top      := lock,design,bench,coverage,mutants
 
 # Early runs: the placed DEF where CI places the level, else the netlist
 EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
