@@ -130,3 +130,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 18,372 (die)
      - r06_slice_routed_signoff.rst
+   * - L3
+     - counter_bank
+     - whole sign-off, SIGNOFF PASS
+     - +36.1
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 11,660 (die)
+     - r07_bank_signoff_pass.rst
