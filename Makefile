@@ -12,7 +12,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 design_json = $(if $(filter ifi_top,$(1)),design.json,designs/$(1).json)
 
-.PHONY: macro-views all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
+.PHONY: handoff macro-views all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -68,7 +68,12 @@ $(BUILD)/link_slice/equiv/pass: $(BUILD)/link_slice/4_place.odb
 # Partitions are routed first. The top is floorplanned on their routed
 # abstracts and timing views, and its GDS takes in theirs.
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.gds))
-$(foreach level,$(PARTITIONS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
+$(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
+
+# Hand-off for chip integration: each level's GDS (the top's with the
+# partitions merged), abstract, timing views per corner, final netlist and
+# SPEF, beside the committed SDC of each mode
+handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.stamp)
 
 $(BUILD)/ifi_top/1_floorplan.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
 

@@ -17,11 +17,11 @@ into its GDS. Table 1 lists the views that make builds for chip integration.
    ===================== =================================================== ==================================
    View                  File                                                Made by
    ===================== =================================================== ==================================
-   GDS                   build/ifi_top/final.gds (partitions merged)         make signoff
-   Abstract              build/ifi_top/ifi_top.lef                           make views
-   Timing                build/ifi_top/ifi_top_{ss,tt,ff}.lib                make views
-   Netlist               build/<level>/final.v, each level                   make signoff
-   Parasitics            build/signoff/<level>/parasitics/<corner>.spef      make signoff
+   GDS                   build/ifi_top/final.gds (partitions merged)         make handoff
+   Abstract              build/ifi_top/ifi_top.lef                           make handoff
+   Timing                build/ifi_top/ifi_top_{ss,tt,ff}.lib                make handoff
+   Netlist               build/<level>/final.v, each level                   make handoff
+   Parasitics            build/<level>/final.spef, each level                make handoff
    Constraints           constraints/ifi_top_{func,bypass,shift}.sdc         committed
    Partition budgets     constraints/<partition>_<mode>.sdc                  committed
    PLL views             views/pll/fabric_pll.lef, fabric_pll_{ss,tt,ff}.lib committed

@@ -184,35 +184,40 @@ reason = "test inputs, held by case analysis in every mode and changed only whil
 # Power
 # ---------------------------------------------------------------------------
 # A bump every 50 um per rail, VSS offset by 25 um in x from VDD, each taken
-# as one source point on the M9 strap under it. VDDA_PLL gets its point once
-# the top grid places the strap under its own bump.
+# as one source point on the M9 strap under it (VDD straps at x = 52.928 +
+# 50k um, VSS at 27.928 + 50k um; the VSS strap over the PLL starts above its
+# halo, so it has no point at y = 25 um). The VDDA_PLL bump lies south
+# of the PLL, over both VDDA_PLL straps where they run to the die edge, so
+# each strap gets a point there.
 [power]
 mode = "func"
 
 [power.sources]
 VDD = [
-    ["M9",  25.0,  25.0], ["M9",  75.0,  25.0], ["M9", 125.0,  25.0], ["M9", 175.0,  25.0],
-    ["M9", 225.0,  25.0], ["M9", 275.0,  25.0], ["M9", 325.0,  25.0], ["M9", 375.0,  25.0],
-    ["M9", 425.0,  25.0], ["M9",  25.0,  75.0], ["M9",  75.0,  75.0], ["M9", 125.0,  75.0],
-    ["M9", 175.0,  75.0], ["M9", 225.0,  75.0], ["M9", 275.0,  75.0], ["M9", 325.0,  75.0],
-    ["M9", 375.0,  75.0], ["M9", 425.0,  75.0], ["M9",  25.0, 125.0], ["M9",  75.0, 125.0],
-    ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0],
-    ["M9", 325.0, 125.0], ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9",  25.0, 175.0],
-    ["M9",  75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0],
-    ["M9", 275.0, 175.0], ["M9", 325.0, 175.0], ["M9", 375.0, 175.0], ["M9", 425.0, 175.0],
-    ["M9",  25.0, 225.0], ["M9",  75.0, 225.0], ["M9", 125.0, 225.0], ["M9", 175.0, 225.0],
-    ["M9", 225.0, 225.0], ["M9", 275.0, 225.0], ["M9", 325.0, 225.0], ["M9", 375.0, 225.0],
-    ["M9", 425.0, 225.0],
+    ["M9", 52.928,  25.0], ["M9", 102.928,  25.0], ["M9", 152.928,  25.0], ["M9", 202.928,  25.0],
+    ["M9", 252.928,  25.0], ["M9", 302.928,  25.0], ["M9", 352.928,  25.0], ["M9", 402.928,  25.0],
+    ["M9", 452.928,  25.0], ["M9", 52.928,  75.0], ["M9", 102.928,  75.0], ["M9", 152.928,  75.0],
+    ["M9", 202.928,  75.0], ["M9", 252.928,  75.0], ["M9", 302.928,  75.0], ["M9", 352.928,  75.0],
+    ["M9", 402.928,  75.0], ["M9", 452.928,  75.0], ["M9", 52.928, 125.0], ["M9", 102.928, 125.0],
+    ["M9", 152.928, 125.0], ["M9", 202.928, 125.0], ["M9", 252.928, 125.0], ["M9", 302.928, 125.0],
+    ["M9", 352.928, 125.0], ["M9", 402.928, 125.0], ["M9", 452.928, 125.0], ["M9", 52.928, 175.0],
+    ["M9", 102.928, 175.0], ["M9", 152.928, 175.0], ["M9", 202.928, 175.0], ["M9", 252.928, 175.0],
+    ["M9", 302.928, 175.0], ["M9", 352.928, 175.0], ["M9", 402.928, 175.0], ["M9", 452.928, 175.0],
+    ["M9", 52.928, 225.0], ["M9", 102.928, 225.0], ["M9", 152.928, 225.0], ["M9", 202.928, 225.0],
+    ["M9", 252.928, 225.0], ["M9", 302.928, 225.0], ["M9", 352.928, 225.0], ["M9", 402.928, 225.0],
+    ["M9", 452.928, 225.0],
 ]
 VSS = [
-    ["M9",  50.0,  25.0], ["M9", 100.0,  25.0], ["M9", 150.0,  25.0], ["M9", 200.0,  25.0],
-    ["M9", 250.0,  25.0], ["M9", 300.0,  25.0], ["M9", 350.0,  25.0], ["M9", 400.0,  25.0],
-    ["M9",  50.0,  75.0], ["M9", 100.0,  75.0], ["M9", 150.0,  75.0], ["M9", 200.0,  75.0],
-    ["M9", 250.0,  75.0], ["M9", 300.0,  75.0], ["M9", 350.0,  75.0], ["M9", 400.0,  75.0],
-    ["M9",  50.0, 125.0], ["M9", 100.0, 125.0], ["M9", 150.0, 125.0], ["M9", 200.0, 125.0],
-    ["M9", 250.0, 125.0], ["M9", 300.0, 125.0], ["M9", 350.0, 125.0], ["M9", 400.0, 125.0],
-    ["M9",  50.0, 175.0], ["M9", 100.0, 175.0], ["M9", 150.0, 175.0], ["M9", 200.0, 175.0],
-    ["M9", 250.0, 175.0], ["M9", 300.0, 175.0], ["M9", 350.0, 175.0], ["M9", 400.0, 175.0],
-    ["M9",  50.0, 225.0], ["M9", 100.0, 225.0], ["M9", 150.0, 225.0], ["M9", 200.0, 225.0],
-    ["M9", 250.0, 225.0], ["M9", 300.0, 225.0], ["M9", 350.0, 225.0], ["M9", 400.0, 225.0],
+    ["M9", 27.928,  25.0], ["M9", 77.928,  25.0], ["M9", 127.928,  25.0], ["M9", 177.928,  25.0],
+    ["M9", 277.928,  25.0], ["M9", 327.928,  25.0], ["M9", 377.928,  25.0], ["M9", 427.928,  25.0],
+    ["M9", 27.928,  75.0], ["M9", 77.928,  75.0], ["M9", 127.928,  75.0], ["M9", 177.928,  75.0],
+    ["M9", 227.928,  75.0], ["M9", 277.928,  75.0], ["M9", 327.928,  75.0], ["M9", 377.928,  75.0],
+    ["M9", 427.928,  75.0], ["M9", 27.928, 125.0], ["M9", 77.928, 125.0], ["M9", 127.928, 125.0],
+    ["M9", 177.928, 125.0], ["M9", 227.928, 125.0], ["M9", 277.928, 125.0], ["M9", 327.928, 125.0],
+    ["M9", 377.928, 125.0], ["M9", 427.928, 125.0], ["M9", 27.928, 175.0], ["M9", 77.928, 175.0],
+    ["M9", 127.928, 175.0], ["M9", 177.928, 175.0], ["M9", 227.928, 175.0], ["M9", 277.928, 175.0],
+    ["M9", 327.928, 175.0], ["M9", 377.928, 175.0], ["M9", 427.928, 175.0], ["M9", 27.928, 225.0],
+    ["M9", 77.928, 225.0], ["M9", 127.928, 225.0], ["M9", 177.928, 225.0], ["M9", 227.928, 225.0],
+    ["M9", 277.928, 225.0], ["M9", 327.928, 225.0], ["M9", 377.928, 225.0], ["M9", 427.928, 225.0],
 ]
+VDDA_PLL = [["M9", 219.728, 2.4], ["M9", 236.128, 2.4]]

@@ -87,3 +87,11 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace the plain ones after the floorplan and the chains are stitched after global placement; the RTL ties scan_out low"
+
+# ---------------------------------------------------------------------------
+# Inputs the function leaves unread
+# ---------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["rx_ctrl[56]", "rx_ctrl[57]", "rx_ctrl[58]", "rx_ctrl[59]", "rx_ctrl[60]", "rx_ctrl[61]", "rx_ctrl[62]", "rx_ctrl[63]"]
+reason = "bits 63 to 56 of the grant word are reserved and sent as zero"
