@@ -107,7 +107,8 @@ sim: $(BUILD)/$(LEVEL)/bench.f
 # OpenROAD's commands.
 PNR_ENV = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=constraints/$(1)_func.sdc \
-          CTS_OPTIONS='$(CTS_OPTIONS)' LAYOUT_HOOKS=tools/layout_hooks.tcl
+          CTS_OPTIONS='$(CTS_OPTIONS)' LAYOUT_HOOKS=tools/layout_hooks.tcl \
+          ECO_STAGE=$(ECO_STAGE) ECO_RESULT=$(ECO_RESULT_$(1))
 
 # The tree builder trades skew for slack unless it is bounded; the bound
 # leaves room under the 40 ps that a partition may spend
@@ -133,12 +134,20 @@ $(eval $(call pnr_stage,5_shift,5_cts.odb,shift_hold,flow/reports.tcl constraint
 $(eval $(call pnr_stage,6_groute,5_cts.odb,groute,flow/reports.tcl))
 $(eval $(call pnr_stage,7_droute,6_groute.odb,droute))
 $(eval $(call pnr_stage,7_eco,7_droute.odb,eco,flow/reports.tcl))
+$(eval $(call pnr_stage,7_eco_shift,7_eco.odb,eco,flow/reports.tcl constraints/%_shift.sdc))
+$(eval $(call pnr_stage,7_eco_bypass,7_eco_shift.odb,eco,flow/reports.tcl constraints/%_bypass.sdc))
 $(eval $(call pnr_stage,8_antenna,7_eco.odb,antenna))
 $(eval $(call pnr_stage,9_fill,8_antenna.odb,fill))
 $(eval $(call pnr_stage,final,9_fill.odb,final,flow/reports.tcl))
 
-# The top's global route starts from the shift-mode hold repair
+# The top's global route starts from the shift-mode hold repair, and its
+# routed database gets hold repair in shift and bypass mode before the
+# antenna check
 $(BUILD)/ifi_top/6_groute.stamp: $(BUILD)/ifi_top/5_shift.odb
+$(BUILD)/ifi_top/8_antenna.stamp: $(BUILD)/ifi_top/7_eco_bypass.odb
+$(BUILD)/%/7_eco_shift.odb: ECO_STAGE := 7_eco_shift
+$(BUILD)/%/7_eco_bypass.odb: ECO_STAGE := 7_eco_bypass
+ECO_RESULT_ifi_top := 7_eco_bypass
 
 # Partition views for the top, one corner a session
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl flow/settings/%.tcl
