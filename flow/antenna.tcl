@@ -11,7 +11,9 @@ file mkdir $reports
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 read_views 0
-read_db $results/7_eco.odb
+# The top's last repair round is in bypass mode
+set eco_result [expr {[info exists ::env(ECO_RESULT)] && $::env(ECO_RESULT) ne "" ? $::env(ECO_RESULT) : "7_eco"}]
+read_db $results/$eco_result.odb
 
 # ASAP7's technology LEF states no antenna rules, so the check is expected
 # to find nothing. A violation stops the flow, since the kit has no diode.

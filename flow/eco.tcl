@@ -11,11 +11,29 @@ set reports $results/reports
 file mkdir $reports
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
+# ---------------------------------------------------------------------------
+# Stage and mode
+# ---------------------------------------------------------------------------
+# The functional round repairs setup and hold. At the top, two more rounds
+# repair hold in shift and bypass mode on the extracted wires, one mode a
+# session because constraints can't be unloaded.
+set stage_inputs {
+    7_eco         {7_droute     func}
+    7_eco_shift   {7_eco        shift}
+    7_eco_bypass  {7_eco_shift  bypass}
+}
+set stage [expr {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne "" ? $::env(ECO_STAGE) : "7_eco"}]
+lassign [dict get $stage_inputs $stage] input mode
+
 read_corner_views {ss ff}
-read_db $results/7_droute.odb
+read_db $results/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $results/${level}_flow.sdc
+if {$mode eq "func"} {
+    read_sdc $results/${level}_flow.sdc
+} else {
+    read_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_${mode}.sdc]
+}
 set_propagated_clock [all_clocks]
 set_wire_models
 bar_cells
@@ -28,8 +46,8 @@ proc annotate {name} {
     read_spef $::results/$name.spef
 }
 
-annotate 7_droute
-puts "eco: before repair"
+annotate $input
+puts "eco: $mode before repair"
 report_corners
 
 # ---------------------------------------------------------------------------
@@ -64,7 +82,9 @@ foreach inst [$block getInsts] {
 # Repair
 # ---------------------------------------------------------------------------
 global_route -start_incremental
-repair_timing -setup -setup_margin 0
+if {$mode eq "func"} {
+    repair_timing -setup -setup_margin 0
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 
 foreach inst [$block getInsts] {
@@ -120,15 +140,15 @@ puts "eco: [dict size $moved] cells moved, wires of $changed nets taken up"
 global_route -end_incremental
 
 detailed_route \
-    -output_drc $reports/7_eco_drc.rpt \
+    -output_drc $reports/${stage}_drc.rpt \
     -bottom_routing_layer $min_route_layer \
     -top_routing_layer $max_route_layer \
     -verbose 1
 
 # Written before extraction, which would drop the router's patches
-write_db  $results/7_eco.odb
-write_def $results/7_eco.def
+write_db  $results/$stage.odb
+write_def $results/$stage.def
 
-annotate 7_eco
-puts "eco: after repair"
+annotate $stage
+puts "eco: $mode after repair"
 report_corners

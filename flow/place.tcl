@@ -26,6 +26,39 @@ set_routing_layers -signal $min_route_layer-$max_route_layer
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
 
 # ---------------------------------------------------------------------------
+# Clock muxes
+# ---------------------------------------------------------------------------
+# The clock switch's output gate and the scan muxes are the root of the core
+# clock tree. Left to the placer they landed up to 40 um east of the PLL,
+# which put the top's registers at 470 ps and the partition pins 40 ps over
+# their trunk budget, so they are fixed in the first row above the PLL's
+# halo, at its centre.
+if {[info exists clock_mux_cells]} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set box   [[$block findInst $pll_instance] getBBox]
+    set x     [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y     [expr {[$box yMax] + round(($pll_halo + 1.5) * $dbu)}]
+    set row   ""
+    foreach candidate [$block getRows] {
+        lassign [$candidate getOrigin] row_x row_y
+        if {$row_y >= $y && ($row eq "" || $row_y < [lindex [$row getOrigin] 1])} {
+            set row $candidate
+        }
+    }
+    lassign [$row getOrigin] row_x row_y
+    set site [[$row getSite] getWidth]
+    set step 0
+    foreach name $clock_mux_cells {
+        set inst [$block findInst $name]
+        $inst setOrient [$row getOrient]
+        $inst setLocation [expr {$row_x + (($x + $step - $row_x) / $site) * $site}] $row_y
+        $inst setPlacementStatus FIRM
+        incr step [expr {round(1.5 * $dbu)}]
+    }
+}
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
@@ -36,6 +69,86 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # Every port gets its own buffer, so a boundary register never drives or
 # loads a port pin directly and the abstract's pin timing stays stable.
 buffer_ports -inputs -outputs
+
+# ---------------------------------------------------------------------------
+# Scan clock wire
+# ---------------------------------------------------------------------------
+# scan_clk is no clock in the functional constraints, so repair would buffer
+# its wire as data (14 slew buffers ahead of the scan muxes, 0.3 ns at FF).
+# The wire from the port buffer to the muxes beside the PLL gets a chain of
+# clock buffers instead, and its nets and buffers stay out of every repair.
+if {[llength [get_ports -quiet scan_clk]] > 0} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $clock_root_buffer]
+    set port_buffer [[lindex [[$block findNet scan_clk] getITerms] 0] getInst]
+    $port_buffer swapMaster $master
+    set drive_net   [[$port_buffer findITerm Y] getNet]
+    set loads       [$drive_net getITerms]
+    set loads       [lsearch -all -inline -not -exact $loads [$port_buffer findITerm Y]]
+
+    lassign [$port_buffer getLocation] from_x from_y
+    set to_x 0
+    set to_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        incr to_x $x
+        incr to_y $y
+    }
+    set to_x [expr {$to_x / [llength $loads]}]
+    set to_y [expr {$to_y / [llength $loads]}]
+    # The wire runs down the west channel, east along the south channel and
+    # up to the muxes, since the partitions fill the rows between
+    set channel_y [[$block getDieArea] yMax]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set channel_y [expr {min($channel_y, [[$inst getBBox] yMin])}]
+        }
+    }
+    set channel_y [expr {$channel_y / 2}]
+    set corners [list $from_x $from_y $from_x $channel_y $to_x $channel_y $to_x $to_y]
+    set dbu    [$block getDbUnitsPerMicron]
+    set length [expr {(abs($from_y - $channel_y) + abs($to_x - $from_x) + abs($to_y - $channel_y)) / double($dbu)}]
+    set count  [expr {max(1, int(ceil($length / $scan_clock_spacing)))}]
+
+    foreach iterm $loads {
+        $iterm disconnect
+    }
+    set scan_clock_nets [list scan_clk [$drive_net getName]]
+    set scan_clock_cells [list [$port_buffer getName]]
+    set input_net $drive_net
+    for {set index 1} {$index <= $count} {incr index} {
+        set buffer [odb::dbInst_create $block $master scan_clock_buffer_$index]
+        set net    [odb::dbNet_create $block scan_clock_net_$index]
+        [$buffer findITerm A] connect $input_net
+        [$buffer findITerm Y] connect $net
+        set distance [expr {$length * $dbu * $index / ($count + 0.5)}]
+        lassign $corners x0 y0 x1 y1 x2 y2 x3 y3
+        set legs [list [list $x0 $y0 $x1 $y1] [list $x1 $y1 $x2 $y2] [list $x2 $y2 $x3 $y3]]
+        foreach leg $legs {
+            lassign $leg ax ay bx by
+            set span [expr {abs($bx - $ax) + abs($by - $ay)}]
+            if {$distance <= $span || $leg eq [lindex $legs end]} {
+                set fraction [expr {$span > 0 ? min(1.0, double($distance) / $span) : 0.0}]
+                set x [expr {round($ax + ($bx - $ax) * $fraction)}]
+                set y [expr {round($ay + ($by - $ay) * $fraction)}]
+                break
+            }
+            set distance [expr {$distance - $span}]
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        lappend scan_clock_nets [$net getName]
+        lappend scan_clock_cells [$buffer getName]
+        set input_net $net
+    }
+    foreach iterm $loads {
+        $iterm connect $input_net
+    }
+    global_connect
+    set_dont_touch [get_nets $scan_clock_nets]
+    set_dont_touch [get_cells $scan_clock_cells]
+    puts [format "place: scan_clk runs %.0f um through %d buffers to %d muxes" $length $count [llength $loads]]
+}
 
 # ---------------------------------------------------------------------------
 # Electrical repair

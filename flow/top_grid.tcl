@@ -106,4 +106,50 @@ proc finish_pll_supply {} {
         odb::dbBox_create $pin $m9 $xmin $bottom $xmax [expr {$bottom + $xmax - $xmin}]
         $pin setPlacementStatus FIRM
     }
+
+    clear_pll_pin_exits $box
+}
+
+# The PLL's M5 pins leave north through the halo on their own tracks. Where
+# an M7 strap lies over a pin, the first rail via stacks above the halo
+# closed that track (an M5 spacing marker at the pin exit), so those stacks
+# and their metal patches are left out. The rails keep their stacks on the
+# other straps.
+proc clear_pll_pin_exits {pll_box} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set pll   [$block findInst $::pll_instance]
+    set exit_low  [expr {[$pll_box yMax] + round($::pll_halo * $dbu)}]
+    set exit_high [expr {$exit_low + round($::pll_exit_clearance * $dbu)}]
+    set columns {}
+    foreach iterm [$pll getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK ANALOG}} {
+            continue
+        }
+        set pin [$iterm getBBox]
+        lappend columns [list [$pin xMin] [$pin xMax]]
+    }
+
+    set removed 0
+    foreach name {VDD VSS} {
+        foreach wire [[$block findNet $name] getSWires] {
+            foreach shape [$wire getWires] {
+                # Stack parts only, not the rails' own M1 to M2 vias
+                set stack_part [expr {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"}]
+                set narrow [expr {[$shape xMax] - [$shape xMin] < $dbu}]
+                if {!$stack_part || !$narrow || [$shape yMax] < $exit_low || [$shape yMin] > $exit_high} {
+                    continue
+                }
+                foreach column $columns {
+                    lassign $column left right
+                    if {[$shape xMin] <= $right && [$shape xMax] >= $left} {
+                        odb::dbSBox_destroy $shape
+                        incr removed
+                        break
+                    }
+                }
+            }
+        }
+    }
+    puts "pdn: $removed rail vias left out above the PLL's pins"
 }

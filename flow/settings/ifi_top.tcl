@@ -69,6 +69,9 @@ set pin_min_tracks         2
 set bump_pitch       50.0
 set grid_top_layer   M9
 
+# No rail via stack within 1.2 um above the PLL's halo over one of its pins
+set pll_exit_clearance 1.2
+
 # ---------------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------------
@@ -89,6 +92,12 @@ set scan_reset_values {rst_n 0 scan_mode 0 scan_enable 0}
 set min_route_layer  M2
 set max_route_layer  M7
 set place_density    0.60
+
+# One clock buffer every 50 um on the scan_clk wire from the west edge
+set scan_clock_spacing 50.0
+
+# Core clock root cells, fixed above the PLL before global placement
+set clock_mux_cells {u_clock_switch.u_combine u_core_scan_mux.u_mux u_ref_scan_mux.u_mux}
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
@@ -112,8 +121,9 @@ set clock_tree_result  5_shift
 set setup_margin       0
 set hold_margin        10
 
-# On extracted wires the repair after routing aims closer to the limit
-set eco_hold_margin    4
+# Repair on extracted wires keeps 12 ps of hold, because sign-off read FF
+# hold up to 10 ps below the flow's own figure on the partitions
+set eco_hold_margin    12
 
 # ---------------------------------------------------------------------------
 # Routing
