@@ -140,3 +140,23 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 11,660 (die)
      - r07_bank_signoff_pass.rst
+   * - G2
+     - link_slice
+     - partition grid, sign-off grid, power, ir, routing, drc, slack
+     - +39.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 18,372 (die)
+     - r08_slice_signoff.rst
+   * - L4
+     - link_slice
+     - whole sign-off, 27 passed, structure failed (fixed since)
+     - +39.5
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 18,372 (die)
+     - r08_slice_signoff.rst

@@ -17,3 +17,17 @@ counter_bank,setup_slack_ns,0.036095
 counter_bank,synth_cells,29807
 counter_bank,timed_endpoints,23931
 counter_bank,wire_length_um,178889
+link_slice,bench_accept_latency_cycles,4
+link_slice,bench_cycles_per_cell,4
+link_slice,cell_area_um2,3337.84
+link_slice,core_area_um2,18371.8
+link_slice,die_area_um2,18371.8
+link_slice,excepted_endpoints,0
+link_slice,exceptions,3
+link_slice,hold_slack_ns,0.01146
+link_slice,period_ns,1.2047
+link_slice,power_mw,27.5944
+link_slice,setup_slack_ns,0.03951
+link_slice,synth_cells,18563
+link_slice,timed_endpoints,28935
+link_slice,wire_length_um,346180
