@@ -30,7 +30,7 @@ not passed yet, and signoff/pending or the README lists it.
      - serious
      - Memory bank = class puts all class-0 RMWs (three a cell) in one bank, so cycles_per_cell is 12.
      - Memory bank = destination[2:0] XOR class, entry = destination.
-     - ifi_tb test=single_class and test=single_destination print cycles_per_cell 4.0.
+     - ifi_tb test=single_class and test=single_dest print cycles_per_cell 4.0.
    * - R2
      - serious
      - Even/odd pickers ignore the grant's and enqueue's banks, so about 3.5 updates per cycle and an idle odd picker.
@@ -50,22 +50,22 @@ not passed yet, and signoff/pending or the README lists it.
      - serious
      - TM dequeue stalls past the timeslot lead leak or reuse staging slots.
      - A slot is freed only after its own cell is sent. A late cell keeps its slot and is requested again on its plane.
-     - ifi_tb test=deq_backpressure checks every enqueued cell is sent exactly once with a correct CRC.
+     - ifi_tb test=deq_stall checks every enqueued cell is sent exactly once with a correct CRC.
    * - R6
      - serious
      - ref_rst_n alone stopped the core clock. rst_n alone dropped the spine to the reference with a runt pulse.
      - PLL registers in the refclk domain. rst_n leaves the clock path alone. ref_rst_n moves the switch to refclk before the PLL is reset.
-     - ifi_tb test=ref_rst_alone and test=pll_switch, with an assertion on the core clock's high and low times.
+     - ifi_tb test=ref_reset and test=pll_switch, with an assertion on the core clock's high and low times.
    * - R7
      - serious
      - A cell dequeued before rst_n arrives after it and goes out under a new grant for its slot.
      - Tag epoch bit that toggles at each release of rst_n. Wrong-epoch cells are discarded and counted.
-     - ifi_tb test=rst_alone checks no cell goes out under another VOQ's grant.
+     - ifi_tb test=core_reset checks no cell goes out under another VOQ's grant.
    * - R8
      - serious
      - Counters start at random values, and stale grants after rst_n wrap requested.
      - The bank clears all entries after each release of rst_n, decrements saturate, and a grant on requested = 0 gets no dequeue.
-     - Four-state simulation from X; ifi_tb test=rst_alone with stale grants after the reset.
+     - Four-state simulation from X; ifi_tb test=core_reset with stale grants after the reset.
    * - R9
      - serious
      - A handshake completes at the edge after reset assertion while the logic behind it is reset.
@@ -110,7 +110,7 @@ not passed yet, and signoff/pending or the README lists it.
      - serious
      - Late cells hold all 32 staging slots, so the slice refuses every grant and sends idle cells until rst_n.
      - A grant whose VOQ has a staged late cell is accepted without a free slot and binds to that cell.
-     - link_slice_tb test=all_late and ifi_tb test=deq_backpressure make every slot late.
+     - link_slice_tb test=all_late and ifi_tb test=deq_stall make every slot late.
    * - S2
      - serious
      - A grant reissued before its accept reaches the fabric is accepted twice, overwriting a table entry or sending a second cell in an unintended timeslot.
@@ -120,7 +120,7 @@ not passed yet, and signoff/pending or the README lists it.
      - serious
      - After rst_n alone the slice knows neither the fabric's timeslot nor a clean table, so old entries send new cells in slots they were not granted.
      - The grant word carries the current timeslot, and the slice clears all 64 table entries and the taken map before it accepts.
-     - link_slice_tb test=reset and ifi_tb test=rst_alone pulse rst_n at a timeslot other than 0.
+     - link_slice_tb test=reset and ifi_tb test=core_reset pulse rst_n at a timeslot other than 0.
 
 2 Review of the changes
 =======================
@@ -176,4 +176,40 @@ that the review showed and what followed.
      - The interface contradicted the specification on a grant with requested = 0, on when tm_enq_ready falls and on when ahb_hreadyout opens.
      - Corrected.
      - None needed.
+
+3 Cases from the models
+=======================
+
+The Murphi models of the protocol and the bank pipeline found faults in the plan
+as first written. Each is fixed in the specification (Table 11 there) and has a
+test. Table 3 gives them.
+
+.. list-table:: Table 3. Model cases
+   :header-rows: 1
+   :widths: 5 40 40
+
+   * - Case
+     - Failing case
+     - Test that covers it
+   * - M1
+     - A stale grant after rst_n alone decrements queued and orphans a cell that the TM still holds.
+     - counter_bank_tb test=grant_zero; ifi_tb test=ahb (grants with no request behind them).
+   * - M2
+     - A bind cancels a late cell's re-request, so the fabric's request count falls below the bank's and a later cell of that VOQ waits for good.
+     - link_slice_tb test=late (16 cases of two late cells of one VOQ); ifi_tb test=late_all.
+   * - M3
+     - After rst_n the slice accepts a reissued grant for a timeslot that it had accepted before the reset.
+     - link_slice_tb test=reset; ifi_tb test=core_reset (pre-reset grants reissued after the reset).
+   * - M4
+     - Two releases of rst_n closer than the TM's delivery time make a two-resets-old cell look current, since the epoch is one bit.
+     - None: outside the specification, which states the spacing. ifi_tb test=core_reset runs the specified case.
+   * - M6
+     - With two forwarding sources a pick of a newly eligible VOQ reads the old count in the cycle of the enqueue's write.
+     - counter_bank_tb test=single_voq (one enqueue on an idle VOQ, two enqueues 0 to 5 cycles apart).
+   * - M10
+     - Without deferrals an output that reissues a grant for another class holds a slice whose slots are all late.
+     - link_slice_tb test=all_late; ifi_tb test=late_all.
+   * - M11
+     - Without the skip of the second enqueue's bank a pick meets another VOQ on that bank.
+     - counter_bank_tb test=workload and test=conflict (random traffic); an assertion in the bank.
 
