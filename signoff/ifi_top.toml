@@ -137,8 +137,13 @@ reason = "the slave answers every transfer with OKAY"
 
 [[allow]]
 what   = "unread_input"
-names  = ["ahb_hsize", "ahb_hburst", "ahb_hprot"]
-reason = "every access is taken as one 32-bit word, so size, burst and protection are not decoded"
+names  = ["ahb_hsize", "ahb_hburst", "ahb_hprot", "ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]"]
+reason = "every access is taken as one 32-bit word at a word address, so size, burst, protection, the byte offset and the NONSEQ/SEQ distinction are not decoded"
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no register has a writable bit above bit 15, and a write to a counter clears it whatever the data"
 
 # ---------------------------------------------------------------------------
 # Crossings and asynchronous inputs
