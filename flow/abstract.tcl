@@ -42,6 +42,12 @@ if {$stage eq "final"} {
 
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/${level}_$corner.lib
 if {$corner eq "ss"} {
+    # The top's own abstract, for chip integration, keeps the same clearance
+    # on the layers that carry its ports
+    if {![info exists pin_layers]} {
+        set pin_layers    {M4 M5 M6}
+        set pin_clearance 0.100
+    }
     write_abstract_lef -bloat_occupied_layers $results/$level.lef
 
     # The whole-layer obstructions reach 23 nm past the edge and cover the

@@ -156,13 +156,13 @@ reason = "each reset input asserts asynchronously and is released through its ow
 
 [[crossing]]
 scheme = "other"
-from   = ["pll_lock", "u_reset_control.u_por_reset.stage2_q*"]
+from   = ["u_pll.lock", "u_reset_control.u_por_reset.stage2_q*"]
 to     = ["u_clock_switch.u_pll_gate", "u_clock_switch.u_pll_report", "u_clock_switch.u_select_stage*", "u_clock_switch.u_ref_on_stage*"]
 reason = "por and an unlocked PLL clear the switch's PLL-side flops; the PLL output is held low while unlocked, so the clear cannot cut a pulse, and por releases before software may select the PLL"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["pll_lock"]
+from   = ["u_pll.lock"]
 reason = "lock is asynchronous to both clocks and has a two-stage synchronizer in each domain that reads it"
 
 [[crossing]]
