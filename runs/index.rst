@@ -160,3 +160,33 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 18,372 (die)
      - r08_slice_signoff.rst
+   * - T6
+     - ifi_top
+     - routed, GDS
+     - +75.5
+     - 0
+     - +12.4 (FF)
+     - 0
+     - 1
+     - 110,318 (die)
+     - r09_top_layout_and_signoff.rst
+   * - T8
+     - ifi_top
+     - routed, GDS, views (make from a clean checkout)
+     - +20.6
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 110,318 (die)
+     - r09_top_layout_and_signoff.rst
+   * - L5
+     - ifi_top
+     - whole sign-off (slack passes; IR, LVS, crossings open)
+     - pass
+     - 0
+     - pass
+     - 0
+     - see record
+     - 110,318 (die)
+     - r09_top_layout_and_signoff.rst

@@ -3,54 +3,74 @@
 Kaersutite-IFI is the ingress fabric interface subsystem of a line-card packet
 processor, with its fabric PLL, on ASAP7 at 830.08 MHz. It takes cells from the
 traffic manager and sprays them over four fabric planes, one 425 Gb/s link
-slice per plane. Four link slices and one counter bank are hardened partitions
-under the top level, ifi_top: about 110,000 cells and 28 SRAM macros.
+slice per plane, 1.7 Tb/s in all. Four link slices and one counter bank are
+hardened partitions under the top level, ifi_top, with 28 SRAM macros.
 
-![ifi_top placed, partitions as abstracts](doc/images/ifi_top.png)
+![ifi_top routed, partitions drawn as their abstracts](doc/images/ifi_top.png)
 
-The picture is the top level after its first placement (run P1-G).
-
-## Targets
-
-Figures come from the runs named, on the RTL of commit e62d231 or earlier. The
-run table and records are in [runs/](runs/index.rst).
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| fclk setup, SS, placed, link_slice | WNS >= 0 | +93.4 ps | P1-G |
-| fclk setup, SS, placed, counter_bank | WNS >= 0 | +84.7 ps | P1-G |
-| fclk setup, SS, placed, ifi_top | WNS >= 0 | -89.1 ps | P1-G |
-| Sustained throughput (top bench) | 4.0 cycles per cell | 4.415 | B1 |
-| Bank updates per cycle (bank bench) | 4.0 min | pass | bank bench |
-| SLVT share | 32% max | 0% | S1 |
-| Utilization, slice / bank | 52% / 54% | 52.0% / 54.0% | P1-G |
-| Insertion delay, skew | 590 ps / 100 ps | not measured | open |
-| Static IR drop per rail | 2% | not measured | open |
+The picture is the routed top level of run T8, with the partitions drawn as
+their abstracts; [doc/images/](doc/images/) holds each partition's own picture.
 
 ## Status
 
-Closed: full-size RTL of every unit, the Murphi models, the benches, synthesis
-and placement of every level on its designed floorplan.
+The design is **not signed off**. Of the whole sign-off runs, the counter bank's
+gives SIGNOFF PASS (run L3). The link slice's passed 27 checks and failed only
+its structure check, on the grant word's reserved inputs, which the
+configuration now allows; a structure run alone passes, but the whole run has not
+been repeated (run L4). The top's whole run (L5) passes slack in every mode and
+corner, but fails its IR drop, one LVS short and its reset crossings, which
+[signoff/pending](signoff/pending) lists with their figures.
 
-Open: the design is not signed off. The sustained throughput misses 4.0 cycles
-per cell; the top's placed setup misses on the reset gating path (RTL fixed
-since, not yet re-placed); no level has a clock tree, routing or GDS yet.
-signoff/pending lists every open sign-off item with its figure.
+Closed: full-size RTL of every unit, frozen at commit bc4bceb; the Murphi models
+of the protocol and the bank pipeline; the benches of every level with coverage
+and mutants at every level; synthesis, placement, clock trees, routing, GDS and
+views of every level, rebuilt by make from a clean checkout.
+
+Open: the top's IR drop and power grid, its LVS short, its reset crossings, the
+slice's whole run again, and the own checks of flat timing, insertion delay and
+skew across both levels, which have not run on the final layouts (the figures
+below add the top's pin arrivals to each partition's own tree).
+
+## Targets
+
+Each figure names its run; the runs, their records and report excerpts are in
+[runs/](runs/index.rst). Figures through an SRAM rest on typical-only views and
+are estimates. Figures come from commit 9a8e11d or earlier, as each record says.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | L5 bench |
+| Bank updates, bank bench | 4.0 per cycle min | 4.000 | L3 |
+| Grant to accept at the TX port | 9 cycles | 4 | L4 bench |
+| Setup, SS, every mode | 0 ps min | bank +36.1, slice +39.5, top passes | L3, L4, L5 |
+| Hold, FF, every mode | 0 ps min | bank +10.6, slice +11.5, top passes | L3, L4, L5 |
+| Static IR drop, partitions | 0.4% per rail | bank 0.16%, slice 0.24% | L3, L4 |
+| Static IR drop, top | 1.6% per rail | VDD 7.56%, VSS 15.5%, VDDA_PLL 1.96% (open) | L5 |
+| Utilization, slice / bank | 52% / 54% | 52.9% / 54.6% | L4, L3 |
+| Trunk, PLL to partition clock pins | 260 ps | 211.5 to 254.0 ps | T8 |
+| Insertion delay, PLL to every sink | 590 ps | about 457 ps (sum of levels, not flat) | T8 |
+| Skew | 100 ps | about 61 ps (sum of levels, not flat) | T8 |
+| SLVT share | 32% max | 0% | S2 |
+| Cells, as placed | about 110,000 | about 152,000 (4 x 21,886, 32,240, 32,519) | S2, T8 |
 
 ## Use
 
-    make ci        # the test command: quick sign-off checks, synthesis, placement
-                   # of the link slice, equivalence, early checks, floorplan check
+    make ci        # the test command: quick sign-off checks with coverage and
+                   # mutants, synthesis, placement of the link slice,
+                   # equivalence, early checks, floorplan check
     make model     # Murphi models of the protocol and the bank pipeline
-    make signoff   # every level to GDS, the whole sign-off, and the own checks
+    make handoff   # GDS, abstracts, timing views, netlists and SPEF of every level
+    make signoff   # every level to GDS, the whole sign-off, the own checks
 
-The project needs the machine's `signoff` command, which is its sign-off, and the
-synthesis, layout, simulation and equivalence tools that [tools/README.rst](tools/README.rst)
-lists with their versions. build/ may be a link to a cache folder.
+The project needs the machine's `signoff` command, which is its sign-off, and
+the synthesis, layout, simulation and equivalence tools that
+[tools/README.rst](tools/README.rst) lists with their versions and steps.
+build/ may be a link to a cache folder; make rebuilds every result from the
+committed files.
 
 ## Documents
 
-- [doc/specification.rst](doc/specification.rst): the design, floorplan and clocking
-- [doc/interface.rst](doc/interface.rst): ports, word formats, registers
-- [doc/integration.rst](doc/integration.rst): notes for chip integration
-- [doc/design_review.rst](doc/design_review.rst): review findings and their cover
+- [doc/specification.rst](doc/specification.rst): the design, floorplan, clocking and models
+- [doc/interface.rst](doc/interface.rst): ports, word formats, registers, outcomes where requests meet
+- [doc/integration.rst](doc/integration.rst): notes for chip integration and the hand-off views
+- [doc/design_review.rst](doc/design_review.rst): review findings and the tests that cover them
