@@ -78,6 +78,32 @@ ground joint and feeds each bump over the straps under its pad.
 ============
 
 The SLVT share on the final netlists of every level, counted per instance, is 0%
-of 152,303 cells (scripts/vt_share.py, PASS). The flat insertion delay, skew and
-timing across both levels were not run to completion in this session; the
-figures of the README add the top's pin arrivals to each partition's own tree.
+of 152,303 cells (scripts/vt_share.py, PASS). Table 2 gives the insertion delay
+and skew from u_pll/clk_out (scan_clk in the shift mode) to every flop and SRAM
+clock pin, flat across both levels on the signed-off layouts and their extracted
+parasitics (scripts/clock_tree.tcl, 23,356 clock pins on fclk).
+
+.. table:: Table 2. Flat insertion delay and skew
+
+   ====== ====== ============== ========== ======
+   Mode   Corner Latency (ps)   Skew (ps)  Result
+   ====== ====== ============== ========== ======
+   func   SS     442.8          70.7       PASS
+   func   FF     266.5          55.2       PASS
+   bypass SS     522.5          70.7       PASS
+   bypass FF     305.8          55.2       PASS
+   shift  SS     695.1          276.1      FAIL
+   shift  FF     429.3          181.8      FAIL
+   ====== ====== ============== ========== ======
+
+Every partition keeps its own tree within 280 ps and 40 ps (177 to 186 ps, 26 ps
+of skew). The shift mode's scan_clk enters on the west edge and reaches the root
+through its channel buffers, which the func and bypass trees do not share.
+
+The first flat timing run read the port budgets as ideal, because the script did
+not mark the trees as built before reading the SDC, and showed PCS inputs into
+the slices missing hold by up to 268 ps. With that mended, func FF passes and func
+SS misses setup by 98.2 ps on paths from the rst_n port into the slices' boundary
+registers (u_slice0/cell_data_q), which the top's own sign-off, timing the
+partitions by their views, does not see. Bypass and shift were not rerun after
+the mend. Both misses are listed in signoff/pending.

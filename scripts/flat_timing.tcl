@@ -86,6 +86,9 @@ if {[llength $missing]} {
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
+# The trees are built, so the port budgets count from the mean clock
+# arrival at the registers, as sign-off reads them
+set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 
