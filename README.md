@@ -27,9 +27,10 @@ and mutants at every level; synthesis, placement, clock trees, routing, GDS and
 views of every level, rebuilt by make from a clean checkout.
 
 Open: the top's IR drop and power grid, its LVS short, its reset crossings, the
-slice's whole run again, and the own checks of flat timing, insertion delay and
-skew across both levels, which have not run on the final layouts (the figures
-below add the top's pin arrivals to each partition's own tree).
+slice's whole run again, flat timing at SS (98.2 ps short on paths from the rst_n
+port into the slices) and the shift mode's insertion delay and skew. The own
+checks of scan shift through all 24 chains, the four-state reset run on the final
+netlists and the SLVT share pass.
 
 ## Targets
 
@@ -48,8 +49,9 @@ are estimates. Figures come from commit 9a8e11d or earlier, as each record says.
 | Static IR drop, top | 1.6% per rail | VDD 7.56%, VSS 15.5%, VDDA_PLL 1.96% (open) | L5 |
 | Utilization, slice / bank | 52% / 54% | 52.9% / 54.6% | L4, L3 |
 | Trunk, PLL to partition clock pins | 260 ps | 211.5 to 254.0 ps | T8 |
-| Insertion delay, PLL to every sink | 590 ps | about 457 ps (sum of levels, not flat) | T8 |
-| Skew | 100 ps | about 61 ps (sum of levels, not flat) | T8 |
+| Insertion delay, PLL to every sink, flat | 590 ps | func 442.8 ps, bypass 522.5 ps, shift 695.1 ps (open) | L5 |
+| Skew, flat | 100 ps | func and bypass 70.7 ps, shift 276.1 ps (open) | L5 |
+| Flat timing across both levels | 0 ps min | func FF passes, func SS setup -98.2 ps (open) | L5 |
 | SLVT share | 32% max | 0% | S2 |
 | Cells, as placed | about 110,000 | about 152,000 (4 x 21,886, 32,240, 32,519) | S2, T8 |
 
