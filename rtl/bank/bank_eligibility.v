@@ -66,8 +66,19 @@ module bank_eligibility #(
         end
     endgenerate
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && !drop_all) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && rst_n && !drop_all) begin
             assert (!pick_taken || (eligible_q & pick_select) != {ENTRY_COUNT{1'b0}});
             assert (!update_valid || update_value <= 3'd4);
             assert (!update_picked || update_value != 3'd0);

@@ -194,13 +194,24 @@ module bank_op_arbiter #(
     assign head_issued = |head_merged;
     assign read_issued    = |read_merged;
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Rules
     // ---------------------------------------------------------------------------
     // No pick is lost: a pick never meets a grant or an enqueue on another VOQ
     // of its bank. The next enqueue always joins, and only with the head.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert ((pick_taken & op_grant) == 8'd0 || (pick_entry[grant_bank] == grant_entry));
             assert (!(enqueue_head_valid && pick_taken[enqueue_bank]) || (pick_entry[enqueue_bank] == enqueue_entry));
             assert (!(next_issues && pick_taken[next_bank]) || (pick_entry[next_bank] == next_entry));

@@ -109,11 +109,22 @@ module bank_picker #(
         end
     end
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Rules
     // ---------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (!(valid_q && enable) || headroom_q != 3'd0);
             assert (!(enable && (!valid_q || taken) && other_found && update_next) || update_adjusted != 3'd0);
         end

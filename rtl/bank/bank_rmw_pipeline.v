@@ -244,12 +244,23 @@ module bank_rmw_pipeline (
     assign memory_write_entry  = clear_busy ? clear_entry : write_entry_q;
     assign memory_write_data   = clear_busy ? 64'd0 : {write_requested_q, write_queued_q};
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Rules
     // ---------------------------------------------------------------------------
     // Nothing enters the pipeline while the clear owns the write port.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (!(clear_busy && (op_valid || write_valid_q)));
             assert (!(modify_valid_q && grant_ok && queued_was_zero));
         end

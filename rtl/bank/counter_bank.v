@@ -572,12 +572,23 @@ module counter_bank #(
     assign req1_voq   = req1_voq_q;
     assign req1_depth = req1_depth_q;
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Rules
     // ---------------------------------------------------------------------------
     // VOQ ids at or above VOQ_COUNT are dropped in the top.
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (!enq_valid_q || {1'b0, enq_voq_q} < 11'(VOQ_COUNT));
             assert (!grant_valid_q || {1'b0, grant_voq_q} < 11'(VOQ_COUNT));
             assert (!cnt_rd_valid_q || {1'b0, cnt_rd_voq_q} < 11'(VOQ_COUNT));

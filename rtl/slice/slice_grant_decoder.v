@@ -73,9 +73,20 @@ module slice_grant_decoder (
         end
     end
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Grant words come once per cell time, in the first cycle
     always @(posedge clk) begin
-        if (rst_n && timeslot_known && word_valid) begin
+        if (checks_armed && rst_n && timeslot_known && word_valid) begin
             assert (phase == 2'd1);
         end
     end

@@ -233,20 +233,31 @@ module slice_slot_state (
         end
     end
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // A deferral needs every slot late when its word was decoded. Only a void
     // can free such a slot before the accept lands, so no slot may then hold
     // a cell that is not late.
     always @(posedge clk) begin
-        if (rst_n && accept_valid && accept_defer) begin
+        if (checks_armed && rst_n && accept_valid && accept_defer) begin
             assert (!accept_bind && all_late_arbitrated && (allocated & ~late) == 32'd0);
         end
-        if (rst_n && accept_valid && !accept_bind && !accept_defer) begin
+        if (checks_armed && rst_n && accept_valid && !accept_bind && !accept_defer) begin
             assert (!allocated[accept_slot]);
         end
-        if (rst_n && accept_valid && accept_bind) begin
+        if (checks_armed && rst_n && accept_valid && accept_bind) begin
             assert (late_staged[accept_slot]);
         end
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert ((late_staged_rise & (late_staged_rise - 32'd1)) == 32'd0);
         end
     end

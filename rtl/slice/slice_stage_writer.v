@@ -81,9 +81,20 @@ module slice_stage_writer (
         end
     end
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // Consecutive kept beats alternate pairs, so a held beat never meets an aligned one
     always @(posedge clk) begin
-        if (rst_n && held && store) begin
+        if (checks_armed && rst_n && held && store) begin
             assert (!aligned);
         end
     end

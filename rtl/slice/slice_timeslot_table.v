@@ -79,8 +79,19 @@ module slice_timeslot_table (
         end
     end
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n && accept_valid) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && rst_n && accept_valid) begin
             assert (phase == 2'd3 && running);
         end
     end

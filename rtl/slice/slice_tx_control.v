@@ -79,8 +79,19 @@ module slice_tx_control (
     // the count is at most 31 after a word cycle and 32 in between.
     assign owed_space = owed_count <= OWED_ROOM;
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (checks_armed && rst_n) begin
             assert (owed_count + {4'd0, owed_pushes} - {5'd0, send_owed} <= 6'd32);
         end
     end
@@ -122,7 +133,7 @@ module slice_tx_control (
 
     // The router holds four credits per slice
     always @(posedge clk) begin
-        if (rst_n && request_valid) begin
+        if (checks_armed && rst_n && request_valid) begin
             assert (count - {1'b0, popped} < 3'd4);
         end
     end

@@ -146,11 +146,22 @@ module dequeue_queue (
     assign accept_enable = accept_enable_q;
     assign grant_error   = done_valid & ~done_ok;
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Checks
     // ---------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (!(push && !((deq_ready || !out_valid_q) && empty) && stored_q == DEPTH))
                 else $error("dequeue queue overflow");
         end

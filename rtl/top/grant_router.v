@@ -115,11 +115,22 @@ module grant_router (
     assign grant_tag   = selected[15:10];
     assign grant_voq   = selected[9:0];
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Checks
     // ---------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert (required <= DEPTH)
                 else $error("grant router queue overflow");
         end

@@ -178,11 +178,22 @@ module request_router (
     assign slice_req_valid = out_valid_q;
     assign req_ready       = ready_q;
 
+    // The rules judge only once a reset has acted: from power-up until then
+    // the flops hold whatever state they came up in. The flag is read by
+    // the rules alone, so synthesis removes it.
+    reg checks_armed = 1'b0;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            checks_armed <= 1'b1;
+        end
+    end
+
     // ---------------------------------------------------------------------------
     // Checks
     // ---------------------------------------------------------------------------
     always @(posedge clk) begin
-        if (rst_n) begin
+        if (checks_armed && rst_n) begin
             assert ({1'b0, count_q} + {4'd0, push_count} <= 6'd16 + {4'd0, pop_count})
                 else $error("request FIFO overflow");
             assert (credit_q[0] <= CREDITS && credit_q[1] <= CREDITS && credit_q[2] <= CREDITS && credit_q[3] <= CREDITS)
