@@ -4,7 +4,6 @@
 module reset_sync (
     input  clk,
     input  arst_n,
-    input  test_mode,
     output rst_n
 );
 
@@ -21,7 +20,8 @@ module reset_sync (
         end
     end
 
-    // Test mode hands the reset to the tester's pin, so shift and capture see no synchronizer
-    assign rst_n = test_mode ? arst_n : stage2_q;
+    // No test bypass: shift mode holds both reset inputs released, and a mux
+    // here would let the raw reset reach the logic's data paths in every mode
+    assign rst_n = stage2_q;
 
 endmodule

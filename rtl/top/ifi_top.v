@@ -177,7 +177,6 @@ module ifi_top (
     reset_control u_reset_control (
         .core_clock       (core_clock),
         .ref_domain_clock (ref_domain_clock),
-        .scan_mode        (scan_mode),
         .rst_n            (rst_n),
         .ref_rst_n        (ref_rst_n),
         .core_rst_n       (core_rst_n),

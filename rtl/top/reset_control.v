@@ -4,7 +4,6 @@
 module reset_control (
     input  core_clock,
     input  ref_domain_clock,
-    input  scan_mode,
     input  rst_n,
     input  ref_rst_n,
     output core_rst_n,
@@ -22,14 +21,12 @@ module reset_control (
     reset_sync u_core_reset (
         .clk       (core_clock),
         .arst_n    (rst_n),
-        .test_mode (scan_mode),
         .rst_n     (core_sync_n)
     );
 
     reset_sync u_ref_reset (
         .clk       (ref_domain_clock),
         .arst_n    (ref_rst_n),
-        .test_mode (scan_mode),
         .rst_n     (ref_domain_rst_n)
     );
 
@@ -39,7 +36,6 @@ module reset_control (
     reset_sync u_por_reset (
         .clk       (core_clock),
         .arst_n    (por_port_n),
-        .test_mode (scan_mode),
         .rst_n     (por_n)
     );
 
@@ -55,8 +51,7 @@ module reset_control (
         core_delay_q <= core_sync_n;
     end
 
-    // Shift and capture take the reset from the pin, as the synchronizer does
-    assign core_rst_n = scan_mode ? rst_n : core_delay_q;
+    assign core_rst_n = core_delay_q;
 
     // ---------------------------------------------------------------------------
     // Epoch
