@@ -104,9 +104,14 @@ picture-%: $(BUILD)/%/final.odb
 	    || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
 # ---------------------------------------------------------------------------
-# SRAM power views
+# Macro power views
 # ---------------------------------------------------------------------------
-MACRO_VIEWS := $(addprefix $(BUILD)/views/,fakeram7_64x256.lib fakeram7_64x28.lib fakeregfile_128x64.lib)
+MACRO_VIEWS := $(addprefix $(BUILD)/views/,fakeram7_64x256.lib fakeram7_64x28.lib fakeregfile_128x64.lib \
+                   fabric_pll_ss.lib fabric_pll_tt.lib fabric_pll_ff.lib)
+
+$(BUILD)/views/fabric_pll_%.lib: views/pll/fabric_pll_%.lib scripts/macro_power_views.py
+	@mkdir -p $(@D)
+	python3 scripts/macro_power_views.py $< $@
 
 $(BUILD)/views/%.lib: scripts/macro_power_views.py
 	@mkdir -p $(@D)

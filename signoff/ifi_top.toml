@@ -91,10 +91,12 @@ lib  = { slow = "build/counter_bank/counter_bank_ss.lib", typical = "build/count
 # ---------------------------------------------------------------------------
 # PLL black box
 # ---------------------------------------------------------------------------
+# Sign-off reads run-time copies of the PLL's views without their 3.5 mW, which
+# power.macro_mw already gives (make macro-views)
 [[macro]]
 name  = "fabric_pll"
 lef   = "views/pll/fabric_pll.lef"
-lib   = { slow = "views/pll/fabric_pll_ss.lib", typical = "views/pll/fabric_pll_tt.lib", fast = "views/pll/fabric_pll_ff.lib" }
+lib   = { slow = "build/views/fabric_pll_ss.lib", typical = "build/views/fabric_pll_tt.lib", fast = "build/views/fabric_pll_ff.lib" }
 model = ["views/pll/fabric_pll_model.v"]
 
 # ---------------------------------------------------------------------------
@@ -190,8 +192,8 @@ reason = "test inputs, held by case analysis in every mode and changed only whil
 # ---------------------------------------------------------------------------
 # A bump every 50 um per rail, VSS offset by 25 um in x from VDD, each taken
 # as one source point on the M9 strap under it (VDD straps at x = 52.928 +
-# 50k um, VSS at 27.928 + 50k um; the VSS strap over the PLL starts above its
-# halo, so it has no point at y = 25 um). The VDDA_PLL bump lies south
+# 50k um, VSS at 27.928 + 50k um). The VSS bump at (227.928, 25) lies over
+# the PLL and meets the PLL grid's own VSS strap. The VDDA_PLL bump lies south
 # of the PLL, over both VDDA_PLL straps where they run to the die edge, so
 # each strap gets a point there.
 [power]
@@ -213,16 +215,17 @@ VDD = [
     ["M9", 452.928, 225.0],
 ]
 VSS = [
-    ["M9", 27.928,  25.0], ["M9", 77.928,  25.0], ["M9", 127.928,  25.0], ["M9", 177.928,  25.0],
-    ["M9", 277.928,  25.0], ["M9", 327.928,  25.0], ["M9", 377.928,  25.0], ["M9", 427.928,  25.0],
-    ["M9", 27.928,  75.0], ["M9", 77.928,  75.0], ["M9", 127.928,  75.0], ["M9", 177.928,  75.0],
-    ["M9", 227.928,  75.0], ["M9", 277.928,  75.0], ["M9", 327.928,  75.0], ["M9", 377.928,  75.0],
-    ["M9", 427.928,  75.0], ["M9", 27.928, 125.0], ["M9", 77.928, 125.0], ["M9", 127.928, 125.0],
-    ["M9", 177.928, 125.0], ["M9", 227.928, 125.0], ["M9", 277.928, 125.0], ["M9", 327.928, 125.0],
-    ["M9", 377.928, 125.0], ["M9", 427.928, 125.0], ["M9", 27.928, 175.0], ["M9", 77.928, 175.0],
-    ["M9", 127.928, 175.0], ["M9", 177.928, 175.0], ["M9", 227.928, 175.0], ["M9", 277.928, 175.0],
-    ["M9", 327.928, 175.0], ["M9", 377.928, 175.0], ["M9", 427.928, 175.0], ["M9", 27.928, 225.0],
-    ["M9", 77.928, 225.0], ["M9", 127.928, 225.0], ["M9", 177.928, 225.0], ["M9", 227.928, 225.0],
-    ["M9", 277.928, 225.0], ["M9", 327.928, 225.0], ["M9", 377.928, 225.0], ["M9", 427.928, 225.0],
+    ["M9",  27.928,  25.0], ["M9",  77.928,  25.0], ["M9", 127.928,  25.0], ["M9", 177.928,  25.0],
+    ["M9", 227.928,  25.0], ["M9", 277.928,  25.0], ["M9", 327.928,  25.0], ["M9", 377.928,  25.0],
+    ["M9", 427.928,  25.0], ["M9",  27.928,  75.0], ["M9",  77.928,  75.0], ["M9", 127.928,  75.0],
+    ["M9", 177.928,  75.0], ["M9", 227.928,  75.0], ["M9", 277.928,  75.0], ["M9", 327.928,  75.0],
+    ["M9", 377.928,  75.0], ["M9", 427.928,  75.0], ["M9",  27.928, 125.0], ["M9",  77.928, 125.0],
+    ["M9", 127.928, 125.0], ["M9", 177.928, 125.0], ["M9", 227.928, 125.0], ["M9", 277.928, 125.0],
+    ["M9", 327.928, 125.0], ["M9", 377.928, 125.0], ["M9", 427.928, 125.0], ["M9",  27.928, 175.0],
+    ["M9",  77.928, 175.0], ["M9", 127.928, 175.0], ["M9", 177.928, 175.0], ["M9", 227.928, 175.0],
+    ["M9", 277.928, 175.0], ["M9", 327.928, 175.0], ["M9", 377.928, 175.0], ["M9", 427.928, 175.0],
+    ["M9",  27.928, 225.0], ["M9",  77.928, 225.0], ["M9", 127.928, 225.0], ["M9", 177.928, 225.0],
+    ["M9", 227.928, 225.0], ["M9", 277.928, 225.0], ["M9", 327.928, 225.0], ["M9", 377.928, 225.0],
+    ["M9", 427.928, 225.0],
 ]
 VDDA_PLL = [["M9", 219.728, 2.4], ["M9", 236.128, 2.4]]
