@@ -125,8 +125,8 @@ $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
 	    flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$$*/logs/$(1).log; exit 1; }
 endef
 
-$(eval $(call pnr_stage,1_floorplan,synth.v,floorplan,flow/top_outline.tcl flow/top_macros.tcl))
-$(eval $(call pnr_stage,2_pdn,1_floorplan.odb,pdn,flow/pins.tcl flow/top_grid.tcl))
+$(eval $(call pnr_stage,1_floorplan,synth.v,floorplan))
+$(eval $(call pnr_stage,2_pdn,1_floorplan.odb,pdn,flow/pins.tcl))
 $(eval $(call pnr_stage,3_scan,2_pdn.odb,scan,flow/reset_analysis.tcl))
 $(eval $(call pnr_stage,4_place,3_scan.odb,place))
 $(eval $(call pnr_stage,5_cts,4_place.odb,cts,flow/reports.tcl))
@@ -139,6 +139,10 @@ $(eval $(call pnr_stage,7_eco_bypass,7_eco_shift.odb,eco,flow/reports.tcl constr
 $(eval $(call pnr_stage,8_antenna,7_eco.odb,antenna))
 $(eval $(call pnr_stage,9_fill,8_antenna.odb,fill))
 $(eval $(call pnr_stage,final,9_fill.odb,final,flow/reports.tcl))
+
+# The top's outline, partition row and grid have scripts of their own
+$(BUILD)/ifi_top/1_floorplan.stamp: flow/top_outline.tcl flow/top_macros.tcl
+$(BUILD)/ifi_top/2_pdn.stamp: flow/top_grid.tcl
 
 # The top's global route starts from the shift-mode hold repair, and its
 # routed database gets hold repair in shift and bypass mode before the
