@@ -145,6 +145,11 @@ if {[llength [get_ports -quiet scan_clk]] > 0} {
         $iterm connect $input_net
     }
     global_connect
+
+    # Routed as clock nets, on the clock layers, rather than on M2 and M3
+    foreach name $scan_clock_nets {
+        [$block findNet $name] setSigType CLOCK
+    }
     set_dont_touch [get_nets $scan_clock_nets]
     set_dont_touch [get_cells $scan_clock_cells]
     puts [format "place: scan_clk runs %.0f um through %d buffers to %d muxes" $length $count [llength $loads]]

@@ -60,6 +60,31 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
     }
 }
 
+# ---------------------------------------------------------------------------
+# Partition edges
+# ---------------------------------------------------------------------------
+# A partition's top and bottom rails lie on its edge, and their via stacks
+# reach a few nanometres past it. The abstract leaves them out, so a top
+# wire along the edge touched one (an LVS short to VSS). A thin band outside
+# each edge is closed to the top's lower layers, leaving the pins' own layer
+# (M5 north and south, M4 east and west) open.
+set edge_band 0.100
+foreach entry $partition_row {
+    set box [[$block findInst [lindex $entry 0]] getBBox]
+    set llx [expr {[$box xMin] / double($dbu)}]
+    set lly [expr {[$box yMin] / double($dbu)}]
+    set urx [expr {[$box xMax] / double($dbu)}]
+    set ury [expr {[$box yMax] / double($dbu)}]
+    foreach layer {M1 M2 M3 M4} {
+        routing_blockage $layer $llx $ury $urx [expr {$ury + $edge_band}]
+        routing_blockage $layer $llx [expr {$lly - $edge_band}] $urx $lly
+    }
+    foreach layer {M1 M2 M3} {
+        routing_blockage $layer [expr {$llx - $edge_band}] $lly $llx $ury
+        routing_blockage $layer $urx $lly [expr {$urx + $edge_band}] $ury
+    }
+}
+
 # Rows stop at the keep-out, so no tap or endcap is left there without a
 # supply strap above it
 foreach row [$block getRows] {

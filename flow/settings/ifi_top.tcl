@@ -35,11 +35,13 @@ set pll_bottom       5.0
 # south and TM queue ports north over the bank, AHB, resets and scan west.
 # AHB and the resets take the south half of the west edge, nearest to the
 # AHB registers and the reset synchronizers beside the PLL, and scan the
-# north half.
+# north half. scan_clk stands at the south-west corner, where its wire to
+# the scan muxes beside the PLL is shortest.
 set pin_sides {}
 set pin_ranges {
-    left    0.0  0.5  {ahb_* rst_n ref_rst_n}
-    left    0.5  1.0  {scan_*}
+    left    0.00 0.05 {scan_clk}
+    left    0.05 0.50 {ahb_* rst_n ref_rst_n}
+    left    0.50 1.00 {scan_in* scan_out* scan_mode scan_enable}
 }
 set pin_spans {
     bottom  u_slice0  {pcs0_*}
@@ -95,6 +97,13 @@ set place_density    0.60
 
 # One clock buffer every 50 um on the scan_clk wire from the west edge
 set scan_clock_spacing 50.0
+
+# The refclk domain's scan mux, and the chain that holds its flops within
+# the core tree's window in shift mode
+set scan_balance_mux    u_ref_scan_mux.u_mux
+set scan_balance_buffer BUFx2_ASAP7_75t_L
+set scan_balance_margin 20.0
+set scan_balance_limit  40
 
 # Core clock root cells, fixed above the PLL before global placement
 set clock_mux_cells {u_clock_switch.u_combine u_core_scan_mux.u_mux u_ref_scan_mux.u_mux}
