@@ -70,8 +70,8 @@ scan_mode = 1 and scan_enable = 1 put every flop but the clock switch's on
 scan_clk. The 24 chains run from scan_in[n] to scan_out[n]: chains 0 to 3 are in
 the counter bank, 4 to 19 in the four slices (four each, in slice order) and 20
 to 23 in the top. The chains invert where they hold an odd number of scan flops,
-since ASAP7's scan flop has only an inverting output. The reset synchronizers pass
-their inputs straight through in the shift mode.
+since ASAP7's scan flop has only an inverting output. Both reset inputs must be
+held high in the shift mode, as its SDC states by case analysis.
 
 6 Limits of the views
 =====================

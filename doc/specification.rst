@@ -314,15 +314,20 @@ synchronous release, each through its own synchronizer.
 
 At power-on both resets are asserted together and the switch starts on refclk.
 Software selects the PLL once the synchronized lock status is set. A power-on
-reset, taken as both inputs asserted at once, also clears the epoch and the
-switch's gate flops. Every flop other than the synchronizers and the switch's
-gate flops resets synchronously, because ASAP7's scan flops have no asynchronous
-reset. Every ready, valid and ahb_hreadyout output is gated by the asynchronously
-asserted reset of its domain, so no port accepts a transfer while the logic
-behind it is in reset. The cut comes from the rst_n port itself and reaches the
-ports within the reset's bound in the SDC. The fclk domain's synchronous reset
-passes one more flop after its synchronizer, so the logic resets one edge after
-the cut has reached the ports, and each port group opens one edge after its
+reset, taken as both inputs asserted at once, clears the switch's gate flops
+asynchronously, since the core clock may stand still until the switch is
+cleared, and clears the epoch, the AHB address phase and the PLL interface two
+edges later through a second synchronizer. Every flop other than the power-on
+synchronizer and the switch's gate flops resets synchronously, because ASAP7's
+scan flops have no asynchronous reset.
+
+Every ready, valid and ahb_hreadyout output is gated by the raw reset input of
+its domain, so the assertion reaches the ports asynchronously and no port
+accepts a transfer while the logic behind it is in reset. The cut reaches the
+ports within the reset's bound in the SDC. Behind the ports each reset input
+is sampled by a two-stage synchronizer, and the fclk domain's reset passes one
+more flop. The logic therefore resets on the fourth edge after rst_n falls,
+while the ports are already cut, and each port group opens one edge after its
 logic has left reset. rst_n must be held low for at least three core clock
 cycles.
 

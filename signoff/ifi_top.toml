@@ -151,10 +151,17 @@ reason = "no register has a writable bit above bit 15, and a write to a counter 
 # Crossings and asynchronous inputs
 # ---------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "ref_rst_n"]
+to     = ["u_clock_switch.*"]
+modes  = ["func", "bypass"]
+reason = "power-on reset, both inputs low at once, clears the switch's gate flops asynchronously through u_por_reset, because the core clock may stand still until the switch is cleared; either input alone leaves the switch alone, and the flops change otherwise only through the select handshake"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ref_rst_n"]
 modes  = ["func", "bypass"]
-reason = "each reset input asserts asynchronously and is released through its own two-stage synchronizer, followed in the fclk domain by one plain flop so that the logic resets an edge after the port cut; por joins both through a third synchronizer; in shift both resets are held released by case analysis"
+reason = "the raw inputs cut the ports at once; the logic behind them resets synchronously, each input through its own two-stage synchronizer and, in the fclk domain, one more flop; power-on reset reaches the synchronous logic through two stages after u_por_reset; in shift both resets are held released by case analysis"
 
 [[crossing]]
 scheme = "other"
@@ -190,42 +197,88 @@ reason = "test inputs, held by case analysis in every mode and changed only whil
 # ---------------------------------------------------------------------------
 # Power
 # ---------------------------------------------------------------------------
-# A bump every 50 um per rail, VSS offset by 25 um in x from VDD, each taken
-# as one source point on the M9 strap under it (VDD straps at x = 52.928 +
-# 50k um, VSS at 27.928 + 50k um). The VSS bump at (227.928, 25) lies over
-# the PLL and meets the PLL grid's own VSS strap. The VDDA_PLL bump lies south
-# of the PLL, over both VDDA_PLL straps where they run to the die edge, so
-# each strap gets a point there.
+# A bump every 50 um per rail, where the rail's M8 and M9 straps cross: VDD
+# at x = 52.928 + 50i um and y = 34.36 + 50j um, VSS 25 um west and 12.5 um
+# south of it. Each bump is taken as three source points on the M9 strap
+# under its 16 um pad, at its centre and 5 um to either side. The VSS bump
+# at (227.928, 21.86) lies over the PLL and meets the PLL grid's own VSS
+# strap, which ends 5 um above it. The VDDA_PLL bump lies south of the PLL,
+# over both VDDA_PLL straps where they run to the die edge, so each strap
+# gets a point there.
 [power]
 mode = "func"
 
 [power.sources]
 VDD = [
-    ["M9", 52.928,  25.0], ["M9", 102.928,  25.0], ["M9", 152.928,  25.0], ["M9", 202.928,  25.0],
-    ["M9", 252.928,  25.0], ["M9", 302.928,  25.0], ["M9", 352.928,  25.0], ["M9", 402.928,  25.0],
-    ["M9", 452.928,  25.0], ["M9", 52.928,  75.0], ["M9", 102.928,  75.0], ["M9", 152.928,  75.0],
-    ["M9", 202.928,  75.0], ["M9", 252.928,  75.0], ["M9", 302.928,  75.0], ["M9", 352.928,  75.0],
-    ["M9", 402.928,  75.0], ["M9", 452.928,  75.0], ["M9", 52.928, 125.0], ["M9", 102.928, 125.0],
-    ["M9", 152.928, 125.0], ["M9", 202.928, 125.0], ["M9", 252.928, 125.0], ["M9", 302.928, 125.0],
-    ["M9", 352.928, 125.0], ["M9", 402.928, 125.0], ["M9", 452.928, 125.0], ["M9", 52.928, 175.0],
-    ["M9", 102.928, 175.0], ["M9", 152.928, 175.0], ["M9", 202.928, 175.0], ["M9", 252.928, 175.0],
-    ["M9", 302.928, 175.0], ["M9", 352.928, 175.0], ["M9", 402.928, 175.0], ["M9", 452.928, 175.0],
-    ["M9", 52.928, 225.0], ["M9", 102.928, 225.0], ["M9", 152.928, 225.0], ["M9", 202.928, 225.0],
-    ["M9", 252.928, 225.0], ["M9", 302.928, 225.0], ["M9", 352.928, 225.0], ["M9", 402.928, 225.0],
-    ["M9", 452.928, 225.0],
+    ["M9",  52.928,  29.36], ["M9",  52.928,  34.36], ["M9",  52.928,  39.36], ["M9", 102.928,  29.36],
+    ["M9", 102.928,  34.36], ["M9", 102.928,  39.36], ["M9", 152.928,  29.36], ["M9", 152.928,  34.36],
+    ["M9", 152.928,  39.36], ["M9", 202.928,  29.36], ["M9", 202.928,  34.36], ["M9", 202.928,  39.36],
+    ["M9", 252.928,  29.36], ["M9", 252.928,  34.36], ["M9", 252.928,  39.36], ["M9", 302.928,  29.36],
+    ["M9", 302.928,  34.36], ["M9", 302.928,  39.36], ["M9", 352.928,  29.36], ["M9", 352.928,  34.36],
+    ["M9", 352.928,  39.36], ["M9", 402.928,  29.36], ["M9", 402.928,  34.36], ["M9", 402.928,  39.36],
+    ["M9", 452.928,  29.36], ["M9", 452.928,  34.36], ["M9", 452.928,  39.36], ["M9",  52.928,  79.36],
+    ["M9",  52.928,  84.36], ["M9",  52.928,  89.36], ["M9", 102.928,  79.36], ["M9", 102.928,  84.36],
+    ["M9", 102.928,  89.36], ["M9", 152.928,  79.36], ["M9", 152.928,  84.36], ["M9", 152.928,  89.36],
+    ["M9", 202.928,  79.36], ["M9", 202.928,  84.36], ["M9", 202.928,  89.36], ["M9", 252.928,  79.36],
+    ["M9", 252.928,  84.36], ["M9", 252.928,  89.36], ["M9", 302.928,  79.36], ["M9", 302.928,  84.36],
+    ["M9", 302.928,  89.36], ["M9", 352.928,  79.36], ["M9", 352.928,  84.36], ["M9", 352.928,  89.36],
+    ["M9", 402.928,  79.36], ["M9", 402.928,  84.36], ["M9", 402.928,  89.36], ["M9", 452.928,  79.36],
+    ["M9", 452.928,  84.36], ["M9", 452.928,  89.36], ["M9",  52.928, 129.36], ["M9",  52.928, 134.36],
+    ["M9",  52.928, 139.36], ["M9", 102.928, 129.36], ["M9", 102.928, 134.36], ["M9", 102.928, 139.36],
+    ["M9", 152.928, 129.36], ["M9", 152.928, 134.36], ["M9", 152.928, 139.36], ["M9", 202.928, 129.36],
+    ["M9", 202.928, 134.36], ["M9", 202.928, 139.36], ["M9", 252.928, 129.36], ["M9", 252.928, 134.36],
+    ["M9", 252.928, 139.36], ["M9", 302.928, 129.36], ["M9", 302.928, 134.36], ["M9", 302.928, 139.36],
+    ["M9", 352.928, 129.36], ["M9", 352.928, 134.36], ["M9", 352.928, 139.36], ["M9", 402.928, 129.36],
+    ["M9", 402.928, 134.36], ["M9", 402.928, 139.36], ["M9", 452.928, 129.36], ["M9", 452.928, 134.36],
+    ["M9", 452.928, 139.36], ["M9",  52.928, 179.36], ["M9",  52.928, 184.36], ["M9",  52.928, 189.36],
+    ["M9", 102.928, 179.36], ["M9", 102.928, 184.36], ["M9", 102.928, 189.36], ["M9", 152.928, 179.36],
+    ["M9", 152.928, 184.36], ["M9", 152.928, 189.36], ["M9", 202.928, 179.36], ["M9", 202.928, 184.36],
+    ["M9", 202.928, 189.36], ["M9", 252.928, 179.36], ["M9", 252.928, 184.36], ["M9", 252.928, 189.36],
+    ["M9", 302.928, 179.36], ["M9", 302.928, 184.36], ["M9", 302.928, 189.36], ["M9", 352.928, 179.36],
+    ["M9", 352.928, 184.36], ["M9", 352.928, 189.36], ["M9", 402.928, 179.36], ["M9", 402.928, 184.36],
+    ["M9", 402.928, 189.36], ["M9", 452.928, 179.36], ["M9", 452.928, 184.36], ["M9", 452.928, 189.36],
+    ["M9",  52.928, 229.36], ["M9",  52.928, 234.36], ["M9",  52.928, 239.36], ["M9", 102.928, 229.36],
+    ["M9", 102.928, 234.36], ["M9", 102.928, 239.36], ["M9", 152.928, 229.36], ["M9", 152.928, 234.36],
+    ["M9", 152.928, 239.36], ["M9", 202.928, 229.36], ["M9", 202.928, 234.36], ["M9", 202.928, 239.36],
+    ["M9", 252.928, 229.36], ["M9", 252.928, 234.36], ["M9", 252.928, 239.36], ["M9", 302.928, 229.36],
+    ["M9", 302.928, 234.36], ["M9", 302.928, 239.36], ["M9", 352.928, 229.36], ["M9", 352.928, 234.36],
+    ["M9", 352.928, 239.36], ["M9", 402.928, 229.36], ["M9", 402.928, 234.36], ["M9", 402.928, 239.36],
+    ["M9", 452.928, 229.36], ["M9", 452.928, 234.36], ["M9", 452.928, 239.36],
 ]
 VSS = [
-    ["M9",  27.928,  25.0], ["M9",  77.928,  25.0], ["M9", 127.928,  25.0], ["M9", 177.928,  25.0],
-    ["M9", 227.928,  25.0], ["M9", 277.928,  25.0], ["M9", 327.928,  25.0], ["M9", 377.928,  25.0],
-    ["M9", 427.928,  25.0], ["M9",  27.928,  75.0], ["M9",  77.928,  75.0], ["M9", 127.928,  75.0],
-    ["M9", 177.928,  75.0], ["M9", 227.928,  75.0], ["M9", 277.928,  75.0], ["M9", 327.928,  75.0],
-    ["M9", 377.928,  75.0], ["M9", 427.928,  75.0], ["M9",  27.928, 125.0], ["M9",  77.928, 125.0],
-    ["M9", 127.928, 125.0], ["M9", 177.928, 125.0], ["M9", 227.928, 125.0], ["M9", 277.928, 125.0],
-    ["M9", 327.928, 125.0], ["M9", 377.928, 125.0], ["M9", 427.928, 125.0], ["M9",  27.928, 175.0],
-    ["M9",  77.928, 175.0], ["M9", 127.928, 175.0], ["M9", 177.928, 175.0], ["M9", 227.928, 175.0],
-    ["M9", 277.928, 175.0], ["M9", 327.928, 175.0], ["M9", 377.928, 175.0], ["M9", 427.928, 175.0],
-    ["M9",  27.928, 225.0], ["M9",  77.928, 225.0], ["M9", 127.928, 225.0], ["M9", 177.928, 225.0],
-    ["M9", 227.928, 225.0], ["M9", 277.928, 225.0], ["M9", 327.928, 225.0], ["M9", 377.928, 225.0],
-    ["M9", 427.928, 225.0],
+    ["M9",  27.928,  16.86], ["M9",  27.928,  21.86], ["M9",  27.928,  26.86], ["M9",  77.928,  16.86],
+    ["M9",  77.928,  21.86], ["M9",  77.928,  26.86], ["M9", 127.928,  16.86], ["M9", 127.928,  21.86],
+    ["M9", 127.928,  26.86], ["M9", 177.928,  16.86], ["M9", 177.928,  21.86], ["M9", 177.928,  26.86],
+    ["M9", 227.928,  16.86], ["M9", 227.928,  21.86], ["M9", 227.928,  25.00], ["M9", 277.928,  16.86],
+    ["M9", 277.928,  21.86], ["M9", 277.928,  26.86], ["M9", 327.928,  16.86], ["M9", 327.928,  21.86],
+    ["M9", 327.928,  26.86], ["M9", 377.928,  16.86], ["M9", 377.928,  21.86], ["M9", 377.928,  26.86],
+    ["M9", 427.928,  16.86], ["M9", 427.928,  21.86], ["M9", 427.928,  26.86], ["M9",  27.928,  66.86],
+    ["M9",  27.928,  71.86], ["M9",  27.928,  76.86], ["M9",  77.928,  66.86], ["M9",  77.928,  71.86],
+    ["M9",  77.928,  76.86], ["M9", 127.928,  66.86], ["M9", 127.928,  71.86], ["M9", 127.928,  76.86],
+    ["M9", 177.928,  66.86], ["M9", 177.928,  71.86], ["M9", 177.928,  76.86], ["M9", 227.928,  66.86],
+    ["M9", 227.928,  71.86], ["M9", 227.928,  76.86], ["M9", 277.928,  66.86], ["M9", 277.928,  71.86],
+    ["M9", 277.928,  76.86], ["M9", 327.928,  66.86], ["M9", 327.928,  71.86], ["M9", 327.928,  76.86],
+    ["M9", 377.928,  66.86], ["M9", 377.928,  71.86], ["M9", 377.928,  76.86], ["M9", 427.928,  66.86],
+    ["M9", 427.928,  71.86], ["M9", 427.928,  76.86], ["M9",  27.928, 116.86], ["M9",  27.928, 121.86],
+    ["M9",  27.928, 126.86], ["M9",  77.928, 116.86], ["M9",  77.928, 121.86], ["M9",  77.928, 126.86],
+    ["M9", 127.928, 116.86], ["M9", 127.928, 121.86], ["M9", 127.928, 126.86], ["M9", 177.928, 116.86],
+    ["M9", 177.928, 121.86], ["M9", 177.928, 126.86], ["M9", 227.928, 116.86], ["M9", 227.928, 121.86],
+    ["M9", 227.928, 126.86], ["M9", 277.928, 116.86], ["M9", 277.928, 121.86], ["M9", 277.928, 126.86],
+    ["M9", 327.928, 116.86], ["M9", 327.928, 121.86], ["M9", 327.928, 126.86], ["M9", 377.928, 116.86],
+    ["M9", 377.928, 121.86], ["M9", 377.928, 126.86], ["M9", 427.928, 116.86], ["M9", 427.928, 121.86],
+    ["M9", 427.928, 126.86], ["M9",  27.928, 166.86], ["M9",  27.928, 171.86], ["M9",  27.928, 176.86],
+    ["M9",  77.928, 166.86], ["M9",  77.928, 171.86], ["M9",  77.928, 176.86], ["M9", 127.928, 166.86],
+    ["M9", 127.928, 171.86], ["M9", 127.928, 176.86], ["M9", 177.928, 166.86], ["M9", 177.928, 171.86],
+    ["M9", 177.928, 176.86], ["M9", 227.928, 166.86], ["M9", 227.928, 171.86], ["M9", 227.928, 176.86],
+    ["M9", 277.928, 166.86], ["M9", 277.928, 171.86], ["M9", 277.928, 176.86], ["M9", 327.928, 166.86],
+    ["M9", 327.928, 171.86], ["M9", 327.928, 176.86], ["M9", 377.928, 166.86], ["M9", 377.928, 171.86],
+    ["M9", 377.928, 176.86], ["M9", 427.928, 166.86], ["M9", 427.928, 171.86], ["M9", 427.928, 176.86],
+    ["M9",  27.928, 216.86], ["M9",  27.928, 221.86], ["M9",  27.928, 226.86], ["M9",  77.928, 216.86],
+    ["M9",  77.928, 221.86], ["M9",  77.928, 226.86], ["M9", 127.928, 216.86], ["M9", 127.928, 221.86],
+    ["M9", 127.928, 226.86], ["M9", 177.928, 216.86], ["M9", 177.928, 221.86], ["M9", 177.928, 226.86],
+    ["M9", 227.928, 216.86], ["M9", 227.928, 221.86], ["M9", 227.928, 226.86], ["M9", 277.928, 216.86],
+    ["M9", 277.928, 221.86], ["M9", 277.928, 226.86], ["M9", 327.928, 216.86], ["M9", 327.928, 221.86],
+    ["M9", 327.928, 226.86], ["M9", 377.928, 216.86], ["M9", 377.928, 221.86], ["M9", 377.928, 226.86],
+    ["M9", 427.928, 216.86], ["M9", 427.928, 221.86], ["M9", 427.928, 226.86],
 ]
 VDDA_PLL = [["M9", 219.728, 2.4], ["M9", 236.128, 2.4]]

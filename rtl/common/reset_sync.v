@@ -20,8 +20,6 @@ module reset_sync (
         end
     end
 
-    // No test bypass: shift mode holds both reset inputs released, and a mux
-    // here would let the raw reset reach the logic's data paths in every mode
     assign rst_n = stage2_q;
 
 endmodule

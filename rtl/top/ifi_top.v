@@ -123,11 +123,12 @@ module ifi_top (
     wire ref_active;
     wire pll_active;
 
-    // por_n clears the switch asynchronously, and the epoch and the AHB
-    // address phase synchronously
+    // Power-on reset clears the switch asynchronously, and the epoch, the AHB
+    // address phase and the PLL interface synchronously, two edges later
     /* verilator lint_off SYNCASYNCNET */
-    wire por_n;
+    wire por_clear_n;
     /* verilator lint_on SYNCASYNCNET */
+    wire por_n;
 
     fabric_pll u_pll (
         .ref_clk (refclk),
@@ -143,7 +144,7 @@ module ifi_top (
         .pll_clock  (pll_clock),
         .select     (pll_select),
         .pll_lock   (pll_lock),
-        .por_n      (por_n),
+        .por_n      (por_clear_n),
         .clock      (switch_clock),
         .ref_active (ref_active),
         .pll_active (pll_active)
@@ -181,6 +182,7 @@ module ifi_top (
         .ref_rst_n        (ref_rst_n),
         .core_rst_n       (core_rst_n),
         .ref_domain_rst_n (ref_domain_rst_n),
+        .por_clear_n      (por_clear_n),
         .por_n            (por_n),
         .epoch            (epoch)
     );

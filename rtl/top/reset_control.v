@@ -8,6 +8,7 @@ module reset_control (
     input  ref_rst_n,
     output core_rst_n,
     output ref_domain_rst_n,
+    output por_clear_n,
     output por_n,
     output epoch
 );
@@ -15,36 +16,50 @@ module reset_control (
     // ---------------------------------------------------------------------------
     // Synchronizers
     // ---------------------------------------------------------------------------
+    // The ports are cut by the raw inputs at once. Every flop behind them
+    // resets synchronously, so each input is sampled by a plain two-stage
+    // synchronizer and reaches no logic ahead of it.
     wire por_port_n;
     wire core_sync_n;
 
-    reset_sync u_core_reset (
-        .clk       (core_clock),
-        .arst_n    (rst_n),
-        .rst_n     (core_sync_n)
+    sync_2ff u_core_reset (
+        .clk   (core_clock),
+        .rst_n (1'b1),
+        .d     (rst_n),
+        .q     (core_sync_n)
     );
 
-    reset_sync u_ref_reset (
-        .clk       (ref_domain_clock),
-        .arst_n    (ref_rst_n),
-        .rst_n     (ref_domain_rst_n)
+    sync_2ff u_ref_reset (
+        .clk   (ref_domain_clock),
+        .rst_n (1'b1),
+        .d     (ref_rst_n),
+        .q     (ref_domain_rst_n)
     );
 
-    // Power-on reset is asserted only while both reset inputs are low
+    // Power-on reset is asserted only while both reset inputs are low. It
+    // clears the clock switch asynchronously, since the core clock may stand
+    // still until the switch is cleared, and reaches the synchronous logic
+    // through two more stages.
     assign por_port_n = rst_n | ref_rst_n;
 
     reset_sync u_por_reset (
-        .clk       (core_clock),
-        .arst_n    (por_port_n),
-        .rst_n     (por_n)
+        .clk    (core_clock),
+        .arst_n (por_port_n),
+        .rst_n  (por_clear_n)
+    );
+
+    sync_2ff u_por_core (
+        .clk   (core_clock),
+        .rst_n (1'b1),
+        .d     (por_clear_n),
+        .q     (por_n)
     );
 
     // ---------------------------------------------------------------------------
     // Core reset delay
     // ---------------------------------------------------------------------------
-    // The core logic resets one edge after the synchronizer asserts. The rst_n
-    // cut may reach the ports only after the next edge, and a transfer that
-    // completes there must still find the logic running.
+    // One more flop keeps the release where the ports expect it: the port
+    // groups open on the fifth edge at which the synchronizer sees rst_n high.
     reg core_delay_q;
 
     always @(posedge core_clock) begin
