@@ -13,11 +13,13 @@ set pll_centre [expr {([$pll_box xMin] + [$pll_box xMax]) / 2.0 / $dbu}]
 # ---------------------------------------------------------------------------
 # Straps
 # ---------------------------------------------------------------------------
-# M7 at 10.8 um leaves at least one strap pair in every 10 um channel. M8 and
-# M9 carry each rail every 50 um, under the bumps. One M8 VSS strap crosses
-# the PLL along its upper VSS pin (17 um up), where the PLL's own VSS strap
-# meets it, and the
-# M9 straps are set so that VDD and VSS keep clear of the PLL and its halo.
+# M7 at 10.8 um leaves at least one strap pair in every 10 um channel. M9
+# carries each rail every 50 um, under the bump columns, and M8 every 25 um,
+# so that no cell lies more than 12.5 um of M7 from a strap of either rail.
+# Each bump stands where its rail's M8 and M9 straps cross. One M8 VSS strap
+# crosses the PLL along its upper VSS pin (17 um up), where the PLL's own
+# VSS strap meets it, and the M9 straps are set so that VDD and VSS keep
+# clear of the PLL and its halo.
 set strap_width 1.600
 
 # Centred on the PLL's upper M8 VSS pin (16 to 18 um up). At 19.2 um the
@@ -28,13 +30,25 @@ set rail_gap    [expr {$bump_pitch / 2.0 - $strap_width}]
 set core_box    [$block getCoreArea]
 set core_llx    [expr {[$core_box xMin] / double($dbu)}]
 set core_lly    [expr {[$core_box yMin] / double($dbu)}]
-set m8_offset   [expr {fmod($pll_lly + $pll_vss_strap - $core_lly, $bump_pitch)}]
+set m8_pitch    [expr {$bump_pitch / 2.0}]
+set m8_gap      [expr {$m8_pitch / 2.0 - $strap_width}]
+set m8_offset   [expr {fmod($pll_lly + $pll_vss_strap - $m8_pitch / 2.0 - $core_lly, $m8_pitch)}]
 set m9_offset   [expr {fmod($pll_centre - $strap_width / 2.0 - $core_llx, $bump_pitch)}]
 
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.800 -pitch 10.800 -offset 2.000 \
     -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $rail_gap -pitch $bump_pitch \
-    -offset $m8_offset -nets {VSS VDD}
+add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $m8_gap -pitch $m8_pitch \
+    -offset $m8_offset -nets {VDD VSS}
+
+# The periodic M8 ends with VDD 6 um from the north edge and starts with it
+# 9 um from the south edge, so a VSS strap runs along each edge as well. The
+# northern one stands 2.4 um clear of the last VDD strap, since pdngen left
+# it out at 1.6 um.
+set core_top [expr {[$core_box yMax] / double($dbu)}]
+foreach edge_strap [list 3.000 [expr {$core_top - $core_lly - 2.200}]] {
+    add_pdn_stripe -grid core -layer M8 -width $strap_width -pitch $m8_pitch \
+        -offset $edge_strap -number_of_straps 1 -nets {VSS}
+}
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $rail_gap -pitch $bump_pitch \
     -offset $m9_offset -nets {VSS VDD}
 
