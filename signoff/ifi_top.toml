@@ -151,13 +151,6 @@ reason = "no register has a writable bit above bit 15, and a write to a counter 
 # Crossings and asynchronous inputs
 # ---------------------------------------------------------------------------
 [[crossing]]
-scheme = "other"
-from   = ["rst_n", "ref_rst_n"]
-to     = ["u_clock_switch.*"]
-modes  = ["func", "bypass"]
-reason = "power-on reset, both inputs low at once, clears the switch's gate flops asynchronously through u_por_reset, because the core clock may stand still until the switch is cleared; either input alone leaves the switch alone, and the flops change otherwise only through the select handshake"
-
-[[crossing]]
 scheme = "reset"
 from   = ["rst_n", "ref_rst_n"]
 modes  = ["func", "bypass"]
