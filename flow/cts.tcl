@@ -59,6 +59,98 @@ clock_tree_synthesis \
     -balance_levels \
     {*}$cts_options
 
+# ---------------------------------------------------------------------------
+# Clock switch
+# ---------------------------------------------------------------------------
+# The tree builder balanced the switch's own flops with the core's registers,
+# up to 13 buffer levels behind the PLL, while the switch's combine gate takes
+# each clock at the root. A gate flop's output then came late in the half
+# cycle that the combine allows. Each switch flop is clocked from the net at
+# its combine input again, and the buffers left without a load are removed.
+if {[info exists switch_combine]} {
+    proc driver_iterm {net} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                return $iterm
+            }
+        }
+        return ""
+    }
+
+    # The nets of a clock from its source through buffers to a net, in order
+    proc buffer_chain {net} {
+        set chain [list $net]
+        while {1} {
+            set driver [driver_iterm $net]
+            if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+                return $chain
+            }
+            set net [[[$driver getInst] findITerm A] getNet]
+            if {$net eq "NULL"} {
+                return $chain
+            }
+            lappend chain $net
+        }
+    }
+
+    set combine [$block findInst $switch_combine]
+    set moved 0
+    foreach root_pin {A1 B1} {
+        set root [[$combine findITerm $root_pin] getNet]
+        set source [lindex [buffer_chain $root] end]
+        foreach inst [$block getInsts] {
+            if {![string match $switch_cells [$inst getName]] || $inst eq $combine} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set name [[$iterm getMTerm] getName]
+                set clock_input [expr {$name eq "CLK" || ([string match INV* [[$inst getMaster] getName]] && $name eq "A")}]
+                if {!$clock_input || [$iterm getNet] eq "NULL" || [$iterm getNet] eq $root} {
+                    continue
+                }
+                # A pin behind the switch's own inverter is taken to the
+                # inverter's output, any other to the combine input's net
+                set top    [lindex [buffer_chain [$iterm getNet]] end]
+                set driver [driver_iterm $top]
+                if {$top eq $source} {
+                    set target $root
+                } elseif {$driver ne "" && [string match $switch_cells [[$driver getInst] getName]]} {
+                    set target $top
+                } else {
+                    continue
+                }
+                if {[$iterm getNet] ne $target} {
+                    $iterm disconnect
+                    $iterm connect $target
+                    incr moved
+                }
+            }
+        }
+    }
+
+    set removed 0
+    set pruning 1
+    while {$pruning} {
+        set pruning 0
+        foreach inst [$block getInsts] {
+            if {![string match BUF* [[$inst getMaster] getName]] || ![string match clkbuf* [$inst getName]]} {
+                continue
+            }
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]] > 0)} {
+                continue
+            }
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set pruning 1
+        }
+    }
+    puts "cts: $moved clock pins of the switch moved to its combine inputs, $removed tree buffers removed"
+}
+
 proc iterm_location {iterm} {
     set box [$iterm getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]

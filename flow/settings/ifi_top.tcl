@@ -95,8 +95,10 @@ set min_route_layer  M2
 set max_route_layer  M7
 set place_density    0.60
 
-# One clock buffer every 50 um on the scan_clk wire from the west edge
-set scan_clock_spacing 50.0
+# One clock buffer every 90 um on the scan_clk wire from the west edge. The
+# wire runs on the clock layers, where each buffer costs more than the wire
+# it drives: at 50 um the seven buffers took 220 ps to the scan mux at SS.
+set scan_clock_spacing 90.0
 
 # The refclk domain's scan mux, and the chain that holds its flops within
 # the core tree's window in shift mode
@@ -104,6 +106,11 @@ set scan_balance_mux    u_ref_scan_mux.u_mux
 set scan_balance_buffer BUFx2_ASAP7_75t_L
 set scan_balance_margin 20.0
 set scan_balance_limit  40
+
+# The clock switch's flops take their clocks from the nets at its combine
+# gate, not from the balanced trees
+set switch_combine u_clock_switch.u_combine
+set switch_cells   *u_clock_switch*
 
 # Core clock root cells, fixed above the PLL before global placement
 set clock_mux_cells {u_clock_switch.u_combine u_core_scan_mux.u_mux u_ref_scan_mux.u_mux}
