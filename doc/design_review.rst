@@ -213,3 +213,40 @@ test. Table 3 gives them.
      - Without the skip of the second enqueue's bank a pick meets another VOQ on that bank.
      - counter_bank_tb test=workload and test=conflict (random traffic); an assertion in the bank.
 
+
+4 Changes during closure
+========================
+
+The sign-off runs of the routed design called for the changes in Table 4. They
+were not reviewed apart from the plan. Each rests on the report that showed the
+fault, and each has the run or test that covers it.
+
+.. list-table:: Table 4. Changes during closure
+   :header-rows: 1
+   :widths: 5 9 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - C1
+     - serious
+     - The reset synchronizers cleared asynchronously and fed the logic's synchronous resets, so an assertion of rst_n or ref_rst_n entered the data paths of about 700 flops unsynchronized. The scan_mode bypass behind each synchronizer, which synthesis merged into the reset logic, gave the raw inputs a second path.
+     - The ports keep their cut by the raw inputs. Behind them each reset is sampled by a plain two-stage synchronizer, and the fclk domain's by one more flop, so the ports open on the same edge as before. Power-on reset still clears the clock switch asynchronously and reaches the other logic two stages later. The bypass is removed.
+     - Crossings check (reset item); ifi_tb test=core_reset, test=ref_reset and test=ahb; the four-state reset run on RTL and final netlists.
+   * - C2
+     - minor
+     - The tree builder balanced the clock switch's flops with the core's registers, up to 13 levels behind the PLL, while the combine gate takes each clock at the root. Where the switch is not held by case analysis, the PLL gate's output reached the combine late in its half cycle.
+     - The switch's clock pins are taken back to the nets at its combine inputs after the tree is built.
+     - Flat timing in shift mode at SS.
+   * - C3
+     - serious
+     - Source points between two M8 straps, and a top strip 40 um from the last VDD strap, gave 7.6% of VDD drop and 15.5% of VSS drop at the PLL, whose ground was fed through one M8 piece.
+     - Bumps on the crossings of each rail's M8 and M9 straps, M8 every 25 um per rail, a VSS strap along each edge, and a VSS bump over the PLL grid's own strap.
+     - ir check of the top; the IR drop summed over the levels.
+   * - C4
+     - minor
+     - In shift the refclk domain's flops took scan_clk 260 ps ahead of the core's, and the scan_clk wire from the west edge took 220 ps through seven buffers, so the shift insertion was 695 ps with 276 ps of skew.
+     - scan_clk enters at the south-west corner, runs on the clock layers through three buffers, and a chain of buffers holds the refclk domain within 20 ps of the core registers' mean in shift.
+     - Insertion and skew flat across the levels in every mode at SS and FF.

@@ -60,8 +60,11 @@ accepted write restarts the PLL, which must lock again before it is selected.
 
 The block has three supplies: VDD and VSS at 0.7 V on the M8 and M9 straps, and
 VDDA_PLL at 0.7 V, 5 mA, from a dedicated bump south of the PLL. Bumps are
-expected on a 50 um grid per rail. The static IR drop is held to 2% per rail in
-all, of which the block's top level takes 1.6% and each partition 0.4%.
+expected on a 50 um grid per rail, where the rail's M8 and M9 straps cross: VDD
+at x = 52.928 + 50i um and y = 34.36 + 50j um from the block's origin, VSS 25 um
+west and 12.5 um south of each VDD bump, one VSS bump over the PLL. The static IR
+drop is held to 2% per rail in all, of which the block's top level takes 1.6%
+and each partition 0.4%. A bump map with other positions moves the drop.
 
 5 Test
 ======

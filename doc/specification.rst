@@ -454,7 +454,11 @@ to 2% per rail (14 mV), shared between the levels because their drops add: the
 top takes 1.6% (11.2 mV) and each partition 0.4% (2.8 mV). SRAM power is 3 mW per
 64x256, 1.5 mW per 128x64 and 0.8 mW per 64x28, so 12.8 mW per slice and 12 mW in
 the bank. Bumps are modelled as source points on the M9 straps under each bump,
-on a 50 um grid per rail. At most 32% of all cells are SLVT.
+on a 50 um grid per rail. Each bump stands where its rail's M8 and M9 straps
+cross: VDD bumps at x = 52.928 + 50i um and y = 34.36 + 50j um, VSS bumps 25 um
+west and 12.5 um south of them. The top's M9 carries each rail every 50 um under
+the bump columns, and its M8 every 25 um, with one more VSS strap along the north
+and south edges. At most 32% of all cells are SLVT.
 
 6.3 Port budgets and uncertainty
 --------------------------------
