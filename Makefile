@@ -103,6 +103,14 @@ picture-%: $(BUILD)/%/final.odb
 	    openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	    || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
+# Small pictures for the documents, reduced to 64 colours
+DOC_IMAGE_WIDTH_ifi_top := 378
+DOC_IMAGE_WIDTH          = $(or $(DOC_IMAGE_WIDTH_$(1)),297)
+
+doc/images/%.png: FORCE
+	$(MAKE) --no-print-directory picture-$*
+	convert $(BUILD)/$*/$*_final.png -resize $(call DOC_IMAGE_WIDTH,$*)x -colors 64 $@
+
 # ---------------------------------------------------------------------------
 # Macro power views
 # ---------------------------------------------------------------------------
