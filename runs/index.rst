@@ -190,3 +190,63 @@ holds the report lines, the diagnosis and what followed.
      - see record
      - 110,318 (die)
      - r09_top_layout_and_signoff.rst
+   * - T9
+     - ifi_top
+     - routed, GDS (reset bypass out, partition edge bands, shift balance)
+     - +20.6
+     - 0
+     - +14.8 (FF)
+     - not recorded
+     - 0
+     - 110,318 (die)
+     - r10_top_closure.rst
+   * - T10
+     - ifi_top
+     - routed, GDS (M8 every 25 um per rail)
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 110,318 (die)
+     - r10_top_closure.rst
+   * - T11
+     - ifi_top
+     - routed, GDS (two-stage reset synchronizers, VSS edge straps)
+     - +76.3
+     - 0
+     - +17.1 (FF)
+     - not recorded
+     - not recorded
+     - 110,318 (die)
+     - r10_top_closure.rst
+   * - T12
+     - ifi_top
+     - routed, GDS (switch clocks at the combine, scan_clk in three buffers)
+     - +10.2
+     - 0
+     - +16.0 (FF)
+     - 7 edges
+     - 0
+     - 110,318 (die)
+     - r10_top_closure.rst
+   * - L6
+     - link_slice
+     - whole sign-off, SIGNOFF PASS
+     - +39.5
+     - 0
+     - +11.5
+     - 0
+     - pass
+     - 18,372 (die)
+     - r10_top_closure.rst
+   * - L7
+     - counter_bank
+     - whole sign-off, SIGNOFF PASS
+     - +36.1
+     - 0
+     - +10.6
+     - 0
+     - pass
+     - 11,660 (die)
+     - r10_top_closure.rst
