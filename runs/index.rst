@@ -250,3 +250,23 @@ holds the report lines, the diagnosis and what followed.
      - pass
      - 11,660 (die)
      - r10_top_closure.rst
+   * - L8
+     - ifi_top
+     - whole sign-off on T12: 29 checks pass, record had no row
+     - +32.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 110,318 (die)
+     - r10_top_closure.rst
+   * - L9
+     - ifi_top
+     - whole sign-off on T12 with --record, SIGNOFF PASS
+     - +32.3
+     - 0
+     - +14.2
+     - 0
+     - 0
+     - 110,318 (die)
+     - r10_top_closure.rst

@@ -2,16 +2,16 @@
 .. r10_top_closure.rst    Closing the top: resets, grid, clocks, LVS
 .. ============================================================================
 
-==============================================
-Runs T9 to T12, L6 to L8: closing the top level
-==============================================
+===================================================
+Runs T9 to T12 and L6 to L10: closing the top level
+===================================================
 
 Run L5 left the top with five open items: IR drop, one LVS short, the reset
 crossings, the shift mode's insertion delay and skew, and flat timing at SS. Its
-gate-level runs had also failed, which the run record did not show because the
-run was stopped before its summary. This record covers the fixes, the layouts
-T9 to T12 (make route-ifi_top, 4 threads) and the whole sign-off runs L6 (link
-slice), L7 (counter bank) and L8 (top) on one build.
+gate-level runs had also failed; its excerpt shows the failure, but its record
+and the pending list left it out. This record covers the fixes, the layouts
+T9 to T12 (make route-ifi_top, 4 threads) and the whole sign-off runs L6 to L10
+on one build.
 
 1 Causes and fixes
 ==================
@@ -98,10 +98,70 @@ worst setup path at SS is u_registers.read_data_q[28] to ahb_hrdata[28], 9.2 ps
 to spare against the AHB port's 600 ps budget.
 
 Run L6 (link slice) gave SIGNOFF PASS with 29 checks, and run L7 (counter bank)
-SIGNOFF PASS with 29. Both ran on the partitions that the top merges.
+SIGNOFF PASS with 29. Both ran on the partitions that the top merges. L6 started
+before three slice modules had their rules armed (the same commit, 282d114), so
+its RTL checks read those three files without the change; run L10 repeats it on
+the committed sources.
+
+Run L8, the top's whole run on T12, passed 29 checks and failed only its record
+check, since runs/signoff.csv held no row for the top yet. Run L9 repeated it
+with --record on the same layout and gave SIGNOFF PASS with 29 checks, its figures
+equal to L8's; runs/signoff.csv holds the figures that it wrote. Table 2 gives
+the top's figures.
+
+.. table:: Table 2. The top's sign-off figures, runs L8 and L9
+
+   ================================== ==========================================
+   Figure                             Value
+   ================================== ==========================================
+   Setup slack at SS                  func +32.3, bypass +38.0, shift +393.7 ps
+   Hold slack, worst (shift, FF)      +14.2 ps
+   Drop VDD / VSS / VDDA_PLL          1.33 / 1.19 / 0.98%
+   Drop summed over the levels        VDD 1.57%, VSS 1.43%, VDDA_PLL 0.98%
+   Lines / branches covered           99.5 / 99.3%
+   Mutants killed, all / control      28 of 30 / 18 of 20
+   DRC violations, LVS                0, clean
+   Placed cells                       32,239
+   ================================== ==========================================
+
+The summed drop comes from scripts/ir_sum.py on the runs L6, L7 and L8.
+
+The own checks on the same netlists and parasitics also passed: scan shift
+through all 24 chains and through each partition's four, the four-state reset
+run on RTL and on the final netlists (826 samples), the floorplan checks of
+every level (channels 9.96 to 11.57 um, every scan flop chained) and the SLVT
+share (0% of 152,023 cells). A clean checkout of commit 4bb3230 rebuilt every
+level to GDS with make in 12 minutes 8 seconds (4 threads, partitions side by
+side), to the same final DEF of every level.
 
 3 Not run, unchecked or open
 ============================
+
+- Mutants that survived the benches are listed in Table 3. Each level's mutants
+  check passes its bar, but none of these has a test of its own yet.
+
+.. table:: Table 3. Surviving mutants
+
+   ============ ===== ======= =========================================================================
+   Level        Run   Mutant  Change
+   ============ ===== ======= =========================================================================
+   link_slice   L6    14      address bit 0 of the owed-request memory's write inverted (all)
+   link_slice   L6    93      bind condition stuck at 0 in the voided flag's next state (control)
+   counter_bank L7    27      bit 0 of update_value - 1 stuck at 0 in slice 0's eligibility (all)
+   counter_bank L7    92      headroom != 0 stuck at 1 in slice 1's pipeline (control)
+   counter_bank L7    97      headroom bit 2 stuck at 0 in slice 5's picker (control)
+   counter_bank L7    109     pick_taken stuck at 1 in slice 6's eligibility hit (control)
+   ifi_top      L8    24      bit 6 inverted in a late-cell counter's saturation compare (all)
+   ifi_top      L8    31      core scan mux select stuck at 1 at its scan input's gate (all)
+   ifi_top      L8    90      as slice mutant 93, in u_slice2 (control)
+   ifi_top      L8    106     read_entry inverted as the condition that frees a timeslot, u_slice2 (control)
+   ============ ===== ======= =========================================================================
+
+Mutant 14 changes which entry of the owed-request queue one step of the reset
+loop clears. Every entry is written before it is read, so no run can tell the
+mutant apart. Mutant 24 acts only within 64 counts of a 32-bit counter's
+saturation, which no run reaches, and mutant 31 only while scan_clk toggles
+in the functional mode, which no run does. The others were not analysed.
 
 - The ir checks of T11 and T12 share T11's grid; T12 changed clocks and the
   scan_clk wire, not the grid. The whole run L8 reads T12.

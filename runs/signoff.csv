@@ -17,6 +17,22 @@ counter_bank,setup_slack_ns,0.036095
 counter_bank,synth_cells,29807
 counter_bank,timed_endpoints,23931
 counter_bank,wire_length_um,178889
+ifi_top,bench_cycles_per_cell,4
+ifi_top,bench_window_end_ns,7782.2
+ifi_top,bench_window_start_ns,2966.2
+ifi_top,cell_area_um2,3523.91
+ifi_top,core_area_um2,109565
+ifi_top,die_area_um2,110318
+ifi_top,excepted_endpoints,234
+ifi_top,exceptions,40
+ifi_top,hold_slack_ns,0.014225
+ifi_top,max_delays_ns,7.6047
+ifi_top,period_ns,6.4
+ifi_top,power_mw,142.059
+ifi_top,setup_slack_ns,0.03229
+ifi_top,synth_cells,11668
+ifi_top,timed_endpoints,37436
+ifi_top,wire_length_um,210537
 link_slice,bench_accept_latency_cycles,4
 link_slice,bench_cycles_per_cell,4
 link_slice,cell_area_um2,3337.84
