@@ -270,3 +270,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,318 (die)
      - r10_top_closure.rst
+   * - L10
+     - link_slice
+     - whole sign-off on the committed sources, SIGNOFF PASS
+     - +39.5
+     - 0
+     - +11.5
+     - 0
+     - pass
+     - 18,372 (die)
+     - r10_top_closure.rst

@@ -100,8 +100,9 @@ to spare against the AHB port's 600 ps budget.
 Run L6 (link slice) gave SIGNOFF PASS with 29 checks, and run L7 (counter bank)
 SIGNOFF PASS with 29. Both ran on the partitions that the top merges. L6 started
 before three slice modules had their rules armed (the same commit, 282d114), so
-its RTL checks read those three files without the change; run L10 repeats it on
-the committed sources.
+its RTL checks read those three files without the change. Run L10 repeated it
+on the committed sources and gave SIGNOFF PASS with 29 checks and the same
+figures and surviving mutants.
 
 Run L8, the top's whole run on T12, passed 29 checks and failed only its record
 check, since runs/signoff.csv held no row for the top yet. Run L9 repeated it
@@ -124,7 +125,8 @@ the top's figures.
    Placed cells                       32,239
    ================================== ==========================================
 
-The summed drop comes from scripts/ir_sum.py on the runs L6, L7 and L8.
+The summed drop comes from scripts/ir_sum.py on the runs L6, L7 and L8, and
+again on L7, L9 and L10 with the same result.
 
 The own checks on the same netlists and parasitics also passed: scan shift
 through all 24 chains and through each partition's four, the four-state reset
@@ -145,16 +147,16 @@ side), to the same final DEF of every level.
    ============ ===== ======= =========================================================================
    Level        Run   Mutant  Change
    ============ ===== ======= =========================================================================
-   link_slice   L6    14      address bit 0 of the owed-request memory's write inverted (all)
-   link_slice   L6    93      bind condition stuck at 0 in the voided flag's next state (control)
+   link_slice   L10   14      address bit 0 of the owed-request memory's write inverted (all)
+   link_slice   L10   93      bind condition stuck at 0 in the voided flag's next state (control)
    counter_bank L7    27      bit 0 of update_value - 1 stuck at 0 in slice 0's eligibility (all)
    counter_bank L7    92      headroom != 0 stuck at 1 in slice 1's pipeline (control)
    counter_bank L7    97      headroom bit 2 stuck at 0 in slice 5's picker (control)
    counter_bank L7    109     pick_taken stuck at 1 in slice 6's eligibility hit (control)
-   ifi_top      L8    24      bit 6 inverted in a late-cell counter's saturation compare (all)
-   ifi_top      L8    31      core scan mux select stuck at 1 at its scan input's gate (all)
-   ifi_top      L8    90      as slice mutant 93, in u_slice2 (control)
-   ifi_top      L8    106     read_entry inverted as the condition that frees a timeslot, u_slice2 (control)
+   ifi_top      L9    24      bit 6 inverted in a late-cell counter's saturation compare (all)
+   ifi_top      L9    31      core scan mux select stuck at 1 at its scan input's gate (all)
+   ifi_top      L9    90      as slice mutant 93, in u_slice2 (control)
+   ifi_top      L9    106     read_entry inverted as the condition that frees a timeslot, u_slice2 (control)
    ============ ===== ======= =========================================================================
 
 Mutant 14 changes which entry of the owed-request queue one step of the reset

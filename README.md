@@ -8,52 +8,59 @@ hardened partitions under the top level, ifi_top, with 28 SRAM macros.
 
 ![ifi_top routed, partitions drawn as their abstracts](doc/images/ifi_top.png)
 
-The picture is the routed top level of run T8, with the partitions drawn as
-their abstracts; [doc/images/](doc/images/) holds each partition's own picture.
+The picture is the routed top level of run T12, with the partitions drawn as
+their abstracts (make doc/images/ifi_top.png); [doc/images/](doc/images/)
+holds each partition's own picture.
 
 ## Status
 
-The design is **not signed off**. Of the whole sign-off runs, the counter bank's
-gives SIGNOFF PASS (run L3). The link slice's passed 27 checks and failed only
-its structure check, on the grant word's reserved inputs, which the
-configuration now allows; a structure run alone passes, but the whole run has not
-been repeated (run L4). The top's whole run (L5) passes slack in every mode and
-corner, but fails its IR drop, one LVS short and its reset crossings, which
-[signoff/pending](signoff/pending) lists with their figures.
+All three levels are **signed off**: the top level ifi_top gives SIGNOFF PASS
+in run L9, the link slice in run L10 and the counter bank in run L7, all on the
+build whose partitions the top merges. [signoff/pending](signoff/pending) holds
+no row. CI (.ci/run, a clean clone and an empty HOME) passed at commit 4bb3230.
 
-Closed: full-size RTL of every unit, frozen at commit bc4bceb; the Murphi models
-of the protocol and the bank pipeline; the benches of every level with coverage
-and mutants at every level; synthesis, placement, clock trees, routing, GDS and
-views of every level, rebuilt by make from a clean checkout.
+Closed: full-size RTL of every unit, frozen at commit bc4bceb and changed since
+only for reasons from reports (runs/r10_top_closure.rst); the Murphi models of
+the protocol and the bank pipeline; the benches of every level with coverage and
+mutants; synthesis, placement, clock trees, routing, GDS and views of every
+level, which make rebuilt from a clean checkout of commit 4bb3230 in 12 minutes
+to the same final layouts; the whole sign-off of every level; the own checks on the
+final netlists: insertion delay and skew flat across both levels in every mode,
+flat timing in every mode at SS, TT and FF, scan shift through all 24 chains,
+the four-state reset run, the SLVT share and the IR drop summed over the levels.
 
-Open: the top's IR drop and power grid, its LVS short, its reset crossings, the
-slice's whole run again, flat timing at SS (98.2 ps short on paths from the rst_n
-port into the slices) and the shift mode's insertion delay and skew. The own
-checks of scan shift through all 24 chains, the four-state reset run on the final
-netlists and the SLVT share pass.
+Open: a test of its own for each mutant that survives the benches (below).
+
+Known weaknesses: the top's trunk reaches the partitions' clock pins in 263 to
+304 ps at SS, over its own budget of 260 ps, which the 50 ps margin absorbs
+(490.6 ps in all against 590). Flat timing keeps 9.2 ps of setup slack on the
+AHB read data outputs at SS. Ten mutants survive the benches over the three
+levels (runs L10, L7, L9, listed in runs/r10_top_closure.rst). Three of them act
+only where no run goes, and none has a test of its own yet.
 
 ## Targets
 
 Each figure names its run; the runs, their records and report excerpts are in
 [runs/](runs/index.rst). Figures through an SRAM rest on typical-only views and
-are estimates. Figures come from commit 9a8e11d or earlier, as each record says.
+are estimates. Figures come from the layouts of commit 0c2528a (T12 and the
+partitions' builds), signed off in runs L7, L9 and L10.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | L5 bench |
-| Bank updates, bank bench | 4.0 per cycle min | 4.000 | L3 |
-| Grant to accept at the TX port | 9 cycles | 4 | L4 bench |
-| Setup, SS, every mode | 0 ps min | bank +36.1, slice +39.5, top passes | L3, L4, L5 |
-| Hold, FF, every mode | 0 ps min | bank +10.6, slice +11.5, top passes | L3, L4, L5 |
-| Static IR drop, partitions | 0.4% per rail | bank 0.16%, slice 0.24% | L3, L4 |
-| Static IR drop, top | 1.6% per rail | VDD 7.56%, VSS 15.5%, VDDA_PLL 1.96% (open) | L5 |
-| Utilization, slice / bank | 52% / 54% | 52.9% / 54.6% | L4, L3 |
-| Trunk, PLL to partition clock pins | 260 ps | 211.5 to 254.0 ps | T8 |
-| Insertion delay, PLL to every sink, flat | 590 ps | func 442.8 ps, bypass 522.5 ps, shift 695.1 ps (open) | L5 |
-| Skew, flat | 100 ps | func and bypass 70.7 ps, shift 276.1 ps (open) | L5 |
-| Flat timing across both levels | 0 ps min | func FF passes, func SS setup -98.2 ps (open) | L5 |
-| SLVT share | 32% max | 0% | S2 |
-| Cells, as placed | about 110,000 | about 152,000 (4 x 21,886, 32,240, 32,519) | S2, T8 |
+| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | L9 bench |
+| Bank updates, bank bench | 4.0 per cycle min | 4.000 | L7 |
+| Grant to accept at the TX port | 9 cycles | 4 | L10 bench |
+| Setup, SS, every mode | 0 ps min | bank +36.1, slice +39.5, top +32.3 (func), +38.0 (bypass), +393.7 (shift) | L7, L10, L9 |
+| Hold, FF, every mode | 0 ps min | bank +10.6, slice +11.5, top +14.2 | L7, L10, L9 |
+| Static IR drop, partitions | 0.4% per rail | bank 0.16%, slice 0.24% | L7, L10 |
+| Static IR drop, top | 1.6% per rail | VDD 1.33%, VSS 1.19%, VDDA_PLL 0.98% | L9 |
+| Static IR drop, summed over levels | 2% per rail | VDD 1.57%, VSS 1.43%, VDDA_PLL 0.98% | L9, L10, L7 (ir_sum) |
+| Utilization, slice / bank | 52% / 54% | 52.9% / 54.6% | L10, L7 |
+| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 490.6, bypass 570.3, shift 580.9 ps | T12 |
+| Skew, flat, SS and FF | 100 ps | 64.3 to 75.1 ps | T12 |
+| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +9.2 ps (func SS), hold +10.6 ps (FF) | T12 |
+| SLVT share | 32% max | 0% | T12 |
+| Cells, as placed | about 110,000 | 152,023 (4 x 21,886, 32,240, 32,239) | T12 |
 
 ## Use
 
