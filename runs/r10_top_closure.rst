@@ -72,7 +72,9 @@ the combine inputs (10 pins, 21 buffers removed).
 
 Table 1 gives the figures before and after. Drop is the ir check's worst static
 drop. Flat figures come from scripts/clock_tree.tcl and scripts/flat_timing.tcl
-on the sign-off runs' netlists and parasitics (build/signoff).
+on the sign-off runs' netlists and parasitics (build/signoff); their worst paths
+and per-partition figures are in runs/excerpts/flat_timing_T12.txt and
+runs/excerpts/clock_tree_T12.txt.
 
 .. table:: Table 1. The top before and after
 
@@ -134,7 +136,8 @@ run on RTL and on the final netlists (826 samples), the floorplan checks of
 every level (channels 9.96 to 11.57 um, every scan flop chained) and the SLVT
 share (0% of 152,023 cells). A clean checkout of commit 4bb3230 rebuilt every
 level to GDS with make in 12 minutes 8 seconds (4 threads, partitions side by
-side), to the same final DEF of every level.
+side), to the same final DEF of every level, and make handoff then wrote the
+top's abstract and its three timing views as well.
 
 3 Not run, unchecked or open
 ============================

@@ -17,7 +17,8 @@ holds each partition's own picture.
 All three levels are **signed off**: the top level ifi_top gives SIGNOFF PASS
 in run L9, the link slice in run L10 and the counter bank in run L7, all on the
 build whose partitions the top merges. [signoff/pending](signoff/pending) holds
-no row. CI (.ci/run, a clean clone and an empty HOME) passed at commit 4bb3230.
+no row. CI (.ci/run, a clean clone and an empty HOME) passed at commit c371111,
+in 28 minutes 38 seconds.
 
 Closed: full-size RTL of every unit, frozen at commit bc4bceb and changed since
 only for reasons from reports (runs/r10_top_closure.rst); the Murphi models of
