@@ -38,3 +38,7 @@ uncertainty_ns = [0.008, 0.036]
 [[goal]]
 figure = "bench_updates_per_cycle"
 min = 4.0
+
+[[goal]]
+figure = "die_area_um2"                   # outline at 54% utilization (cells, taps and macros over the core)
+max = 11800

@@ -62,3 +62,11 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 4.0
+
+[[goal]]
+figure = "bench_grant_to_eligibility_cycles"   # grant at a slice's RX port to updated eligibility in the bank, no contention
+max = 11
+
+[[goal]]
+figure = "die_area_um2"                   # partitions at their utilization, channels of 12 um at most
+max = 116600

@@ -39,3 +39,11 @@ uncertainty_ns = [0.008, 0.036]
 [[goal]]
 figure = "bench_cycles_per_cell"
 max = 4.0
+
+[[goal]]
+figure = "bench_accept_latency_cycles"    # grant at the RX port to its accept at the TX port
+max = 9
+
+[[goal]]
+figure = "die_area_um2"                   # outline at 52% utilization (cells, taps and macros over the core)
+max = 18700
