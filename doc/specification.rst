@@ -321,15 +321,23 @@ edges later through a second synchronizer. Every flop other than the power-on
 synchronizer and the switch's gate flops resets synchronously, because ASAP7's
 scan flops have no asynchronous reset.
 
-Every ready, valid and ahb_hreadyout output is gated by the raw reset input of
-its domain, so the assertion reaches the ports asynchronously and no port
-accepts a transfer while the logic behind it is in reset. The cut reaches the
-ports within the reset's bound in the SDC. Behind the ports each reset input
-is sampled by a two-stage synchronizer, and the fclk domain's reset passes one
-more flop. The logic therefore resets on the fourth edge after rst_n falls,
-while the ports are already cut, and each port group opens one edge after its
-logic has left reset. rst_n must be held low for at least three core clock
-cycles.
+Every ready, valid and ahb_hreadyout output is gated by a flag of its port
+group, a flop on the core clock. Behind the ports each reset input is sampled by
+a two-stage synchronizer, and the fclk domain's reset passes one more flop. The
+flags fall on the third edge after rst_n falls, as the synchronizer's output
+reaches them, and the logic resets on the fourth. No port therefore accepts a
+transfer while the logic behind it is in reset, and every port output changes
+only at a core clock edge, since no port output has a path from a reset input.
+A transfer completed at any of the first three edges is taken by the logic and
+then lost to the reset. At release the logic leaves reset on the fourth edge at
+which the synchronizer sees rst_n high, and the flags rise one edge later. rst_n
+must be held low for at least three core clock cycles.
+
+Between power-on and the third core clock edge the synchronizers and the flags
+hold their power-up state, so the port outputs are undefined. The switch starts
+on refclk at power-on, so the ports are closed from the third refclk edge
+(19.2 ns) with rst_n low. The TM and PCS must not act on these outputs while
+their own resets are asserted.
 
 Table 5 states what each reset does alone.
 
@@ -339,7 +347,7 @@ Table 5 states what each reset does alone.
    Reset      Effect
    ========== ==================================================================================
    rst_n      The fclk domain resets. The PLL, the switch, the PLL registers and the core clock
-              are untouched. Every ready and valid output and ahb_hreadyout fall at once. At
+              are untouched. Every ready and valid output and ahb_hreadyout fall at the third edge. At
               release the epoch toggles, the bank clears its counters over 128 cycles, each
               slice clears its timeslot table over 64 cycles and learns the current timeslot
               from the next grant word. Cells dequeued before the reset are discarded on arrival.

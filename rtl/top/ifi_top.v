@@ -172,6 +172,7 @@ module ifi_top (
     // Resets and epoch
     // ---------------------------------------------------------------------------
     wire core_rst_n;
+    wire port_open;
     wire ref_domain_rst_n;
     wire epoch;
 
@@ -181,25 +182,26 @@ module ifi_top (
         .rst_n            (rst_n),
         .ref_rst_n        (ref_rst_n),
         .core_rst_n       (core_rst_n),
+        .port_open        (port_open),
         .ref_domain_rst_n (ref_domain_rst_n),
         .por_clear_n      (por_clear_n),
         .por_n            (por_n),
         .epoch            (epoch)
     );
 
-    // Port groups open one cycle after the delayed core reset has released
-    // the logic behind them. One flag per group keeps each gate next to its
-    // ports.
+    // Port groups close one edge before their logic enters reset and open
+    // one edge after it has left. One flag per group keeps each gate next to
+    // its ports.
     reg pcs_open_q;
     reg cell_open_q;
     reg queue_open_q;
     reg ahb_open_q;
 
     always @(posedge core_clock) begin
-        pcs_open_q   <= core_rst_n;
-        cell_open_q  <= core_rst_n;
-        queue_open_q <= core_rst_n;
-        ahb_open_q   <= core_rst_n;
+        pcs_open_q   <= port_open;
+        cell_open_q  <= port_open;
+        queue_open_q <= port_open;
+        ahb_open_q   <= port_open;
     end
 
     // ---------------------------------------------------------------------------
@@ -662,33 +664,23 @@ module ifi_top (
     // ---------------------------------------------------------------------------
     // Port gating and ties
     // ---------------------------------------------------------------------------
-    // Each handshake output is cut by the rst_n port itself, so that it drops
-    // within the reset's own max-delay bound, and opens with its group's flag.
-    wire pcs_open;
-    wire cell_open;
-    wire queue_open;
-    wire ahb_open;
-
-    assign pcs_open   = pcs_open_q & rst_n;
-    assign cell_open  = cell_open_q & rst_n;
-    assign queue_open = queue_open_q & rst_n;
-    assign ahb_open   = ahb_open_q & rst_n;
-
-    assign pcs0_tx_valid      = slice_tx_valid[0] & pcs_open;
-    assign pcs1_tx_valid      = slice_tx_valid[1] & pcs_open;
-    assign pcs2_tx_valid      = slice_tx_valid[2] & pcs_open;
-    assign pcs3_tx_valid      = slice_tx_valid[3] & pcs_open;
-    assign pcs0_tx_ctrl_valid = slice_tx_ctrl_valid[0] & pcs_open;
-    assign pcs1_tx_ctrl_valid = slice_tx_ctrl_valid[1] & pcs_open;
-    assign pcs2_tx_ctrl_valid = slice_tx_ctrl_valid[2] & pcs_open;
-    assign pcs3_tx_ctrl_valid = slice_tx_ctrl_valid[3] & pcs_open;
-    assign tm0_cell_ready     = station_tm_ready[0] & cell_open;
-    assign tm1_cell_ready     = station_tm_ready[1] & cell_open;
-    assign tm2_cell_ready     = station_tm_ready[2] & cell_open;
-    assign tm3_cell_ready     = station_tm_ready[3] & cell_open;
-    assign tm_enq_ready       = enq_port_ready & queue_open;
-    assign tm_deq_valid       = deq_valid & queue_open;
-    assign ahb_hreadyout      = ahb_register_ready & ahb_open;
+    // Each handshake output is gated by its group's flag alone, so no
+    // port output has a path from a reset input.
+    assign pcs0_tx_valid      = slice_tx_valid[0] & pcs_open_q;
+    assign pcs1_tx_valid      = slice_tx_valid[1] & pcs_open_q;
+    assign pcs2_tx_valid      = slice_tx_valid[2] & pcs_open_q;
+    assign pcs3_tx_valid      = slice_tx_valid[3] & pcs_open_q;
+    assign pcs0_tx_ctrl_valid = slice_tx_ctrl_valid[0] & pcs_open_q;
+    assign pcs1_tx_ctrl_valid = slice_tx_ctrl_valid[1] & pcs_open_q;
+    assign pcs2_tx_ctrl_valid = slice_tx_ctrl_valid[2] & pcs_open_q;
+    assign pcs3_tx_ctrl_valid = slice_tx_ctrl_valid[3] & pcs_open_q;
+    assign tm0_cell_ready     = station_tm_ready[0] & cell_open_q;
+    assign tm1_cell_ready     = station_tm_ready[1] & cell_open_q;
+    assign tm2_cell_ready     = station_tm_ready[2] & cell_open_q;
+    assign tm3_cell_ready     = station_tm_ready[3] & cell_open_q;
+    assign tm_enq_ready       = enq_port_ready & queue_open_q;
+    assign tm_deq_valid       = deq_valid & queue_open_q;
+    assign ahb_hreadyout      = ahb_register_ready & ahb_open_q;
     assign ahb_hresp          = 1'b0;
 
     // Top chains until stitching

@@ -7,6 +7,7 @@ module reset_control (
     input  rst_n,
     input  ref_rst_n,
     output core_rst_n,
+    output port_open,
     output ref_domain_rst_n,
     output por_clear_n,
     output por_n,
@@ -16,9 +17,8 @@ module reset_control (
     // ---------------------------------------------------------------------------
     // Synchronizers
     // ---------------------------------------------------------------------------
-    // The ports are cut by the raw inputs at once. Every flop behind them
-    // resets synchronously, so each input is sampled by a plain two-stage
-    // synchronizer and reaches no logic ahead of it.
+    // Every flop resets synchronously, so each input is sampled by a plain
+    // two-stage synchronizer and reaches no logic ahead of it.
     wire por_port_n;
     wire core_sync_n;
 
@@ -67,6 +67,10 @@ module reset_control (
     end
 
     assign core_rst_n = core_delay_q;
+
+    // The port flags close on the synchronizer's output, one edge ahead of
+    // the logic's reset, and open only once the logic has left it.
+    assign port_open = core_sync_n & core_delay_q;
 
     // ---------------------------------------------------------------------------
     // Epoch
