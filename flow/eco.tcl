@@ -32,7 +32,23 @@ set ::clock_tree_built 1
 if {$mode eq "func"} {
     read_sdc $results/${level}_flow.sdc
 } else {
-    read_sdc [file join [file dirname $::env(SDC_FILE)] ${level}_${mode}.sdc]
+    # Hold repair in the other modes must not spend setup slack that the
+    # functional mode needs on shared nets, so every clock runs at fclk's
+    # period here. A bypass round at refclk's 6.4 ns put 1 ns of delay cells
+    # behind a gate that a func path shares.
+    set source [open [file join [file dirname $::env(SDC_FILE)] ${level}_${mode}.sdc]]
+    set text [read $source]
+    close $source
+    regexp {create_clock -name fclk -period ([0-9.]+)} $text -> fclk_period
+    set output [open $results/${level}_${stage}.sdc w]
+    foreach line [split $text \n] {
+        if {[string match "create_clock *" $line]} {
+            regsub -- {-period [0-9.]+} $line "-period $fclk_period" line
+        }
+        puts $output $line
+    }
+    close $output
+    read_sdc $results/${level}_${stage}.sdc
 }
 set_propagated_clock [all_clocks]
 set_wire_models
