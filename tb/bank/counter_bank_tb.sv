@@ -933,6 +933,53 @@ module counter_bank_tb;
     cycles(10);
     read_one(voq, queued[voq], requested[voq]);
     watch_voq = -1;
+
+    // a backlog on one voq of each memory bank, with grants on another voq of that bank
+    set_limit(16'hffff);
+    for (int bank = 0; bank < 8; bank++)
+      picks_around_grants(bank);
+  endtask
+
+  // A grant on another voq takes the memory bank for its own cycle only, so the backlog's picks
+  // lose exactly one cycle to each grant and go on in consecutive cycles around it
+  task automatic picks_around_grants(input int bank);
+    int voq;
+    int other;
+    int span;
+    voq   = bank_voq(80 + bank, bank);
+    other = bank_voq(100 + bank, bank);
+    sched_enable = 1'b1;
+    enq_mode   = ONE_VOQ;
+    enq_fixed  = other;
+    enq_budget = 3;
+    wait_budget();
+    wait_quiet(20);
+
+    sched_enable = 1'b0;
+    cycles(PICK_WINDOW + 4);
+    enq_fixed  = voq;
+    enq_budget = 40;
+    wait_budget();
+    cycles(10);
+    watch_voq = voq;
+    watch_picks.delete();
+    sched_enable = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      while (watch_picks.size() < 4 + 10 * k)
+        cycles(1);
+      grant_oneshot.push_back(other);
+    end
+    wait_quiet(30);
+    watch_voq = -1;
+
+    if (watch_picks.size() != 40) begin
+      fail($sformatf("%0d picks of voq %0d with 40 queued", watch_picks.size(), voq));
+    end else begin
+      span = watch_picks[39] - watch_picks[0] + 1;
+      if (span != 43)
+        fail($sformatf("40 picks of voq %0d around 3 grants in memory bank %0d took %0d cycles, expected 43",
+                       voq, bank, span));
+    end
   endtask
 
   task automatic run_single_voq();
@@ -1369,8 +1416,38 @@ module counter_bank_tb;
 
   task automatic run_limit();
     int voqs [$];
+    int held [$];
     int target;
     int grant_cycle;
+
+    // a candidate held with headroom when the limit falls to its requests: no pick afterwards. The
+    // cell enqueued with the scheduler off raises the held candidate's headroom above one.
+    for (int bank = 0; bank < 8; bank++)
+      held.push_back(bank_voq(62, bank));
+    set_limit(2);
+    enq_mode = ONE_VOQ;
+    foreach (held[k]) begin
+      enq_fixed  = held[k];
+      enq_budget = 10;
+      wait_budget();
+    end
+    sched_enable = 1'b1;
+    wait_quiet(30);
+    sched_enable = 1'b0;
+    set_limit(8);
+    foreach (held[k]) begin
+      enq_fixed  = held[k];
+      enq_budget = 1;
+      wait_budget();
+    end
+    cycles(10);
+    set_limit(2);
+    sched_enable = 1'b1;
+    wait_quiet(30);
+    foreach (held[k])
+      if (requested[held[k]] != 2)
+        fail($sformatf("voq %0d requested %0d after the limit fell back to 2", held[k], requested[held[k]]));
+
     for (int k = 0; k < 16; k++)
       voqs.push_back(make_voq(8 * k + 1, k & 7));
     set_limit(8);
