@@ -11,7 +11,7 @@
     "data": [],
     "plusargs": ["+test=workload", "+test=fixed_banks", "+test=same_voq", "+test=single_voq",
                  "+test=class_dest", "+test=conflict", "+test=reset", "+test=grant_zero",
-                 "+test=reads", "+test=limit", "+test=req_ready"]
+                 "+test=reads", "+test=limit", "+test=req_ready", "+test=shared_bank"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ref/ifi_ref_pkg.sv",

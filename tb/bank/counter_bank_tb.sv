@@ -1504,6 +1504,59 @@ module counter_bank_tb;
         fail($sformatf("voq %0d requested %0d under limit 12", voqs[k], requested[voqs[k]]));
   endtask
 
+  // Line-rate enqueues, picks and grants on one voq of memory bank 6 while three other voqs of that
+  // bank wait with three cells each: those are still picked
+  task automatic run_shared_bank();
+    int voq;
+    int own_picks;
+    int neighbours      [3];
+    int neighbour_picks [3];
+    voq           = make_voq(5, 3);
+    neighbours[0] = bank_voq(20, 6);
+    neighbours[1] = bank_voq(40, 6);
+    neighbours[2] = bank_voq(100, 6);
+    set_limit(16'hffff);
+    enq_mode = ONE_VOQ;
+    foreach (neighbours[k]) begin
+      enq_fixed  = neighbours[k];
+      enq_budget = 3;
+      wait_budget();
+    end
+    cycles(10);
+
+    order_picks.delete();
+    order_bank    = 6;
+    enq_fixed     = voq;
+    enq_budget    = 200;
+    sched_enable  = 1'b1;
+    grant_mode    = BANKS;
+    grant_banks   = 8'hff;
+    grant_min_age = 1;
+    wait_budget();
+    order_bank = -1;
+
+    own_picks = 0;
+    foreach (neighbour_picks[k])
+      neighbour_picks[k] = 0;
+    foreach (order_picks[n]) begin
+      if (order_picks[n] == (voq >> 3))
+        own_picks++;
+      foreach (neighbours[k])
+        if (order_picks[n] == (neighbours[k] >> 3))
+          neighbour_picks[k]++;
+    end
+    $display("INFO 200 line-rate enqueues on voq %0d: %0d picks of it, %0d %0d %0d picks of voqs %0d %0d %0d",
+             voq, own_picks, neighbour_picks[0], neighbour_picks[1], neighbour_picks[2], neighbours[0],
+             neighbours[1], neighbours[2]);
+    foreach (neighbours[k])
+      if (neighbour_picks[k] != 3)
+        fail($sformatf("voq %0d of memory bank 6 picked %0d times for 3 cells during line-rate enqueues on voq %0d",
+                       neighbours[k], neighbour_picks[k], voq));
+    stop_enqueues();
+    wait_quiet(30);
+    grant_mode = OFF;
+  endtask
+
   task automatic run_req_ready();
     set_limit(16'hffff);
     enq_mode   = ANY;
@@ -1540,6 +1593,7 @@ module counter_bank_tb;
       "reads":       run_reads();
       "limit":       run_limit();
       "req_ready":   run_req_ready();
+      "shared_bank": run_shared_bank();
       default:       fail($sformatf("unknown run %s", test));
     endcase
     drain_and_check();
