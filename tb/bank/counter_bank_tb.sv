@@ -933,6 +933,53 @@ module counter_bank_tb;
     cycles(10);
     read_one(voq, queued[voq], requested[voq]);
     watch_voq = -1;
+
+    // a backlog on one voq of each memory bank, with grants on another voq of that bank
+    set_limit(16'hffff);
+    for (int bank = 0; bank < 8; bank++)
+      picks_around_grants(bank);
+  endtask
+
+  // A grant on another voq takes the memory bank for its own cycle only, so the backlog's picks
+  // lose exactly one cycle to each grant and go on in consecutive cycles around it
+  task automatic picks_around_grants(input int bank);
+    int voq;
+    int other;
+    int span;
+    voq   = bank_voq(80 + bank, bank);
+    other = bank_voq(100 + bank, bank);
+    sched_enable = 1'b1;
+    enq_mode   = ONE_VOQ;
+    enq_fixed  = other;
+    enq_budget = 3;
+    wait_budget();
+    wait_quiet(20);
+
+    sched_enable = 1'b0;
+    cycles(PICK_WINDOW + 4);
+    enq_fixed  = voq;
+    enq_budget = 40;
+    wait_budget();
+    cycles(10);
+    watch_voq = voq;
+    watch_picks.delete();
+    sched_enable = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      while (watch_picks.size() < 4 + 10 * k)
+        cycles(1);
+      grant_oneshot.push_back(other);
+    end
+    wait_quiet(30);
+    watch_voq = -1;
+
+    if (watch_picks.size() != 40) begin
+      fail($sformatf("%0d picks of voq %0d with 40 queued", watch_picks.size(), voq));
+    end else begin
+      span = watch_picks[39] - watch_picks[0] + 1;
+      if (span != 43)
+        fail($sformatf("40 picks of voq %0d around 3 grants in memory bank %0d took %0d cycles, expected 43",
+                       voq, bank, span));
+    end
   endtask
 
   task automatic run_single_voq();
@@ -1369,8 +1416,38 @@ module counter_bank_tb;
 
   task automatic run_limit();
     int voqs [$];
+    int held [$];
     int target;
     int grant_cycle;
+
+    // a candidate held with headroom when the limit falls to its requests: no pick afterwards. The
+    // cell enqueued with the scheduler off raises the held candidate's headroom above one.
+    for (int bank = 0; bank < 8; bank++)
+      held.push_back(bank_voq(62, bank));
+    set_limit(2);
+    enq_mode = ONE_VOQ;
+    foreach (held[k]) begin
+      enq_fixed  = held[k];
+      enq_budget = 10;
+      wait_budget();
+    end
+    sched_enable = 1'b1;
+    wait_quiet(30);
+    sched_enable = 1'b0;
+    set_limit(8);
+    foreach (held[k]) begin
+      enq_fixed  = held[k];
+      enq_budget = 1;
+      wait_budget();
+    end
+    cycles(10);
+    set_limit(2);
+    sched_enable = 1'b1;
+    wait_quiet(30);
+    foreach (held[k])
+      if (requested[held[k]] != 2)
+        fail($sformatf("voq %0d requested %0d after the limit fell back to 2", held[k], requested[held[k]]));
+
     for (int k = 0; k < 16; k++)
       voqs.push_back(make_voq(8 * k + 1, k & 7));
     set_limit(8);
@@ -1427,6 +1504,59 @@ module counter_bank_tb;
         fail($sformatf("voq %0d requested %0d under limit 12", voqs[k], requested[voqs[k]]));
   endtask
 
+  // Line-rate enqueues, picks and grants on one voq of memory bank 6 while three other voqs of that
+  // bank wait with three cells each: those are still picked
+  task automatic run_shared_bank();
+    int voq;
+    int own_picks;
+    int neighbours      [3];
+    int neighbour_picks [3];
+    voq           = make_voq(5, 3);
+    neighbours[0] = bank_voq(20, 6);
+    neighbours[1] = bank_voq(40, 6);
+    neighbours[2] = bank_voq(100, 6);
+    set_limit(16'hffff);
+    enq_mode = ONE_VOQ;
+    foreach (neighbours[k]) begin
+      enq_fixed  = neighbours[k];
+      enq_budget = 3;
+      wait_budget();
+    end
+    cycles(10);
+
+    order_picks.delete();
+    order_bank    = 6;
+    enq_fixed     = voq;
+    enq_budget    = 200;
+    sched_enable  = 1'b1;
+    grant_mode    = BANKS;
+    grant_banks   = 8'hff;
+    grant_min_age = 1;
+    wait_budget();
+    order_bank = -1;
+
+    own_picks = 0;
+    foreach (neighbour_picks[k])
+      neighbour_picks[k] = 0;
+    foreach (order_picks[n]) begin
+      if (order_picks[n] == (voq >> 3))
+        own_picks++;
+      foreach (neighbours[k])
+        if (order_picks[n] == (neighbours[k] >> 3))
+          neighbour_picks[k]++;
+    end
+    $display("INFO 200 line-rate enqueues on voq %0d: %0d picks of it, %0d %0d %0d picks of voqs %0d %0d %0d",
+             voq, own_picks, neighbour_picks[0], neighbour_picks[1], neighbour_picks[2], neighbours[0],
+             neighbours[1], neighbours[2]);
+    foreach (neighbours[k])
+      if (neighbour_picks[k] != 3)
+        fail($sformatf("voq %0d of memory bank 6 picked %0d times for 3 cells during line-rate enqueues on voq %0d",
+                       neighbours[k], neighbour_picks[k], voq));
+    stop_enqueues();
+    wait_quiet(30);
+    grant_mode = OFF;
+  endtask
+
   task automatic run_req_ready();
     set_limit(16'hffff);
     enq_mode   = ANY;
@@ -1463,6 +1593,7 @@ module counter_bank_tb;
       "reads":       run_reads();
       "limit":       run_limit();
       "req_ready":   run_req_ready();
+      "shared_bank": run_shared_bank();
       default:       fail($sformatf("unknown run %s", test));
     endcase
     drain_and_check();
