@@ -207,9 +207,11 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
    Enqueue, grant and requests on one VOQ in one cycle   One RMW applies all of them. Queued gains 1 and loses 1, requested
                                                          gains the picks and loses 1, and eligibility follows the result.
    Operations on different VOQs in one memory bank       The grant wins, then the requests, then the enqueue, then the
-                                                         counter read. The scheduler never picks the grant's or the
-                                                         enqueue's memory bank. A losing enqueue waits in an eight-entry
-                                                         buffer, and a losing counter read waits.
+                                                         counter read. The scheduler skips the grant's and the
+                                                         enqueue's memory bank, except for a candidate that the enqueue
+                                                         has held off for seven cycles in a row. A losing or yielding
+                                                         enqueue waits in an eight-entry buffer, and a losing counter
+                                                         read waits.
    Four slices accepting in one cycle                    The grant router passes them to the bank in slice order, one per
                                                          cycle, the last after three cycles of wait.
    Grant for a VOQ with requested = 0                    Neither count changes, GRANT_ERRORS counts it, no dequeue is

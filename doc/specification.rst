@@ -105,6 +105,10 @@ memory bank, and a selector that takes two memory banks per cycle in round-robin
 order, skipping the memory banks that the cycle's grant and enqueue hold. A
 candidate on the same VOQ as that grant or enqueue is still taken, and merges into
 its RMW, because a single VOQ at line rate would otherwise never be picked. A
+candidate on another VOQ that the enqueue has held off for seven cycles in a row
+is taken next, and the enqueue waits in the buffer until it is. Enqueues on one
+VOQ at line rate therefore leave the other VOQs of their memory bank one pick in
+every eight cycles, and enq_ready can fall while those VOQs are eligible. A
 small headroom count per VOQ, together with a count of the scheduler's own picks
 in flight, lets one VOQ be picked in consecutive cycles but never beyond its
 counts.
@@ -246,7 +250,9 @@ register is also its port register.
 
 Table 3 gives the fixed latencies that the testbenches check, counted at the
 ports of the level named. Cycle 4T is the cycle in which the grant word whose
-current timeslot is T is at the slice's RX port.
+current timeslot is T is at the slice's RX port. An enqueue that waits in the
+bank's buffer reaches the depth and the first request later by the cycles that
+it waited.
 
 .. table:: Table 3. Port latencies
 
@@ -259,7 +265,7 @@ current timeslot is T is at the slice's RX port.
    Last beat of a cell at the slice cell port            decision point of timeslot T    4T+1
    grant_valid at the bank                               eligibility register written    3
    grant_valid at the bank                               grant_done_valid                4
-   Enqueue accepted at the bank                          counted in a request's depth    4
+   Enqueue accepted at the bank, not waiting             counted in a request's depth    4
    Enqueue accepted at the bank, idle VOQ                first req_valid for it          8
    req_ready high at the bank                            req_valid of the picks allowed  4
    cnt_rd_valid at the bank                              cnt_rd_done                     5 min

@@ -19,6 +19,7 @@ module bank_op_arbiter #(
     input  wire [9:0]      grant_voq,
     input  wire [7:0]      pick_taken,
     input  wire [7:0][6:0] pick_entry,
+    input  wire [7:0]      enqueue_yield,
     input  wire [7:0]      sweep_active,
     input  wire [6:0]      sweep_entry,
     output wire [7:0]      sweep_issued,
@@ -122,7 +123,10 @@ module bank_op_arbiter #(
     wire grant_on = !clear_busy & grant_valid;
     wire read_on  = !clear_busy & read_valid & read_waiting;
 
-    wire head_held = (grant_on & (grant_bank == enqueue_bank) & (grant_entry != enqueue_entry))
+    wire head_yields = enqueue_yield[enqueue_bank];
+
+    wire head_held = head_yields
+                   | (grant_on & (grant_bank == enqueue_bank) & (grant_entry != enqueue_entry))
                    | (read_on & (read_bank == enqueue_bank) & (read_entry != enqueue_entry))
                    | (sweep_active[enqueue_bank] & (sweep_entry != enqueue_entry));
     wire next_held = (grant_on & (grant_bank == next_bank) & (grant_entry != next_entry))
@@ -155,7 +159,7 @@ module bank_op_arbiter #(
             wire grant_hit   = grant_on & (grant_bank == bank);
             wire pick_hit    = pick_taken[bank];
             wire sweep_hit   = sweep_active[bank];
-            wire head_hit    = !clear_busy & enqueue_head_valid & (enqueue_bank == bank);
+            wire head_hit    = !clear_busy & enqueue_head_valid & !head_yields & (enqueue_bank == bank);
             wire next_hit    = next_issues & (next_bank == bank);
             wire read_hit    = !clear_busy & read_valid & (read_bank == bank);
             wire read_first  = read_hit & read_waiting;
@@ -208,12 +212,14 @@ module bank_op_arbiter #(
     // ---------------------------------------------------------------------------
     // Rules
     // ---------------------------------------------------------------------------
-    // No pick is lost: a pick never meets a grant or an enqueue on another VOQ
-    // of its bank. The next enqueue always joins, and only with the head.
+    // No pick is lost: a pick never meets a grant or an issuing enqueue on
+    // another VOQ of its bank. The next enqueue always joins, and only with
+    // the head.
     always @(posedge clk) begin
         if (checks_armed && rst_n) begin
             assert ((pick_taken & op_grant) == 8'd0 || (pick_entry[grant_bank] == grant_entry));
-            assert (!(enqueue_head_valid && pick_taken[enqueue_bank]) || (pick_entry[enqueue_bank] == enqueue_entry));
+            assert (!(enqueue_head_valid && !head_yields && pick_taken[enqueue_bank])
+                    || (pick_entry[enqueue_bank] == enqueue_entry));
             assert (!(next_issues && pick_taken[next_bank]) || (pick_entry[next_bank] == next_entry));
             assert (next_merged == (next_issues ? (8'd1 << next_bank) : 8'd0));
             assert (!next_issues || head_merged == (8'd1 << enqueue_bank));

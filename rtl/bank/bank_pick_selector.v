@@ -18,6 +18,7 @@ module bank_pick_selector (
     input  wire            read_waiting,
     input  wire [9:0]      read_voq,
     output wire [7:0]      taken,
+    output wire [7:0]      enqueue_yield,
     output wire            first_valid,
     output wire [2:0]      first_bank,
     output wire            second_valid,
@@ -26,6 +27,10 @@ module bank_pick_selector (
 
     // Banks at or after the round-robin pointer
     reg [7:0] upper_q;
+
+    // Cycles in a row that the enqueue has held off each bank's candidate
+    reg [7:0][2:0] held_off_q;
+    wire [7:0]     yield_now;
 
     // ---------------------------------------------------------------------------
     // Banks held by other operations
@@ -43,18 +48,26 @@ module bank_pick_selector (
     wire [6:0] read_entry    = read_voq[9:3];
 
     wire [7:0] available;
+    wire [7:0] held_off;
 
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : hold
             wire grant_blocks   = grant_valid & (grant_bank == bank) & (grant_entry != candidate_entry[bank]);
-            wire enqueue_blocks = enqueue_valid & (enqueue_bank == bank) & (enqueue_entry != candidate_entry[bank]);
+            wire enqueue_meets  = enqueue_valid & (enqueue_bank == bank) & (enqueue_entry != candidate_entry[bank]);
+            wire enqueue_blocks = enqueue_meets & !yield_now[bank];
             wire next_blocks    = next_enqueue_valid & (next_bank == bank) & (next_entry != candidate_entry[bank]);
             wire sweep_blocks   = sweep_waiting[bank] & (sweep_entry != candidate_entry[bank]);
             wire read_blocks    = read_waiting & (read_bank == bank) & (read_entry != candidate_entry[bank]);
 
             assign available[bank] = enable & candidate_valid[bank] & !grant_blocks & !enqueue_blocks & !next_blocks
                                    & !sweep_blocks & !read_blocks;
+
+            // Enqueues on one VOQ at line rate would keep every other VOQ of
+            // their bank from being picked. After seven held-off cycles in a
+            // row the enqueue yields the bank until the candidate is taken.
+            assign held_off[bank]  = enable & candidate_valid[bank] & enqueue_meets & !taken[bank];
+            assign yield_now[bank] = &held_off_q[bank];
         end
     endgenerate
 
@@ -104,5 +117,19 @@ module bank_pick_selector (
             upper_q <= (last_bank == 3'd7) ? 8'hFF : (8'hFE << last_bank);
         end
     end
+
+    integer index;
+
+    always @(posedge clk) begin
+        for (index = 0; index < 8; index = index + 1) begin
+            if (!rst_n || !held_off[index]) begin
+                held_off_q[index] <= 3'd0;
+            end else if (!yield_now[index]) begin
+                held_off_q[index] <= held_off_q[index] + 3'd1;
+            end
+        end
+    end
+
+    assign enqueue_yield = yield_now;
 
 endmodule

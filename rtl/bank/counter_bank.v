@@ -180,6 +180,7 @@ module counter_bank #(
     wire [7:0]      candidate_valid;
     wire [7:0][6:0] candidate_entry;
     wire [7:0]      pick_taken;
+    wire [7:0]      enqueue_yield;
     wire            first_valid;
     wire [2:0]      first_bank;
     wire            second_valid;
@@ -206,6 +207,7 @@ module counter_bank #(
         .read_waiting       (read_waiting),
         .read_voq           (read_voq),
         .taken              (pick_taken),
+        .enqueue_yield      (enqueue_yield),
         .first_valid        (first_valid),
         .first_bank         (first_bank),
         .second_valid       (second_valid),
@@ -237,6 +239,7 @@ module counter_bank #(
         .grant_voq          (grant_voq_q),
         .pick_taken         (pick_taken),
         .pick_entry         (candidate_entry),
+        .enqueue_yield      (enqueue_yield),
         .sweep_active       (sweep_active),
         .sweep_entry        (sweep_entry),
         .sweep_issued       (sweep_issued),
