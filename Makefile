@@ -188,7 +188,7 @@ FLAT_ENV     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIGNOFF_ROOT=$(OWN_SIGN
                FLAT_OUT=$(BUILD)/flat/$(1)/$(2) FLAT_MODE=$(1) CORNER=$(2)
 FINAL_NETLISTS = $(foreach level,ifi_top link_slice counter_bank,$(OWN_SIGNOFF)/$(level)/layout/final.v)
 OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top \
-                clock-tree flat-timing vt-share ir-sum
+                clock-tree flat-timing vt-share ir-sum $(addprefix floorplan-check-,$(LEVELS))
 
 .PHONY: own-checks xcheck xcheck-gates xcheck-final clock-tree flat-timing vt-share ir-sum
 
@@ -235,10 +235,10 @@ ir-sum:
 # Full sign-off
 # ---------------------------------------------------------------------------
 # Every level to GDS from a clean build, partitions first, then the whole
-# sign-off of each level.
+# sign-off of each level. SIGNOFF_FLAGS takes --release and --record.
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) macro-views
 	for level in $(PARTITIONS) ifi_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $${status:-0}
