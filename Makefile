@@ -76,6 +76,7 @@ $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
 handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.stamp)
 
 $(BUILD)/ifi_top/1_floorplan.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
+$(BUILD)/ifi_top/views.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
 
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \

@@ -1,5 +1,5 @@
 # ============================================================================
-# abstract.tcl    Partition LEF and timing view for one corner
+# abstract.tcl    Abstract, timing view and SPEF of a level
 # ============================================================================
 
 set level $::env(LEVEL)
@@ -32,6 +32,11 @@ if {$stage eq "final"} {
     set ::clock_tree_built 1
     read_sdc $view_sdc
     set_propagated_clock [all_clocks]
+    if {$grid_top_layer eq "M9"} {
+        # The platform gives the top straps no resistance
+        set_layer_rc -layer M8 -resistance 8.4e-3
+        set_layer_rc -layer M9 -resistance 8.9e-3
+    }
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $results/${level}_view_$corner.spef
     read_spef $results/${level}_view_$corner.spef
@@ -71,6 +76,41 @@ if {$corner eq "ss"} {
     if {$drawn != [llength $pin_layers]} {
         error "abstract: $drawn of [llength $pin_layers] pin layer obstructions found in $level.lef"
     }
+
+    # The PLL's keep-out at the top is carried into the abstract as its own
+    # obstructions on M1 to M7, so that the chip's router keeps signals off
+    # the halo even where the block leaves a layer open
+    if {[info exists pll_instance]} {
+        set pll_box [[[ord::get_db_block] findInst $pll_instance] getBBox]
+        set reach [expr {round($pll_halo * $dbu)}]
+        set halo_llx [expr {[$pll_box xMin] - $reach}]
+        set halo_lly [expr {[$pll_box yMin] - $reach}]
+        set halo_urx [expr {[$pll_box xMax] + $reach}]
+        set halo_ury [expr {[$pll_box yMax] + $reach}]
+        set keepout ""
+        set keepout_layers {}
+        foreach obstruction [[ord::get_db_block] getObstructions] {
+            set box [$obstruction getBBox]
+            set layer [[$box getTechLayer] getName]
+            if {[lsearch {M1 M2 M3 M4 M5 M6 M7} $layer] < 0 ||
+                [$box xMax] <= $halo_llx || [$box xMin] >= $halo_urx ||
+                [$box yMax] <= $halo_lly || [$box yMin] >= $halo_ury} {
+                continue
+            }
+            append keepout [format "    LAYER %s ;\n     RECT  %.3f %.3f %.3f %.3f ;\n" $layer \
+                [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+                [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+            lappend keepout_layers $layer
+        }
+        if {[llength [lsort -unique $keepout_layers]] != 7} {
+            error "abstract: PLL keep-out found on [lsort -unique $keepout_layers] only"
+        }
+        if {![regsub "\n  END\nEND $level" $text "\n$keepout  END\nEND $level" text]} {
+            error "abstract: no obstruction section in $level.lef"
+        }
+        puts "abstract: PLL keep-out, [llength $keepout_layers] obstructions on M1 to M7"
+    }
+
     set lef [open $results/$level.lef w]
     puts -nonewline $lef $text
     close $lef
