@@ -153,8 +153,9 @@ $(BUILD)/%/7_eco_shift.odb: ECO_STAGE := 7_eco_shift
 $(BUILD)/%/7_eco_bypass.odb: ECO_STAGE := 7_eco_bypass
 ECO_RESULT_ifi_top := 7_eco_bypass
 
-# Partition views for the top, one corner a session
-$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl flow/settings/%.tcl
+# Abstract, Liberty and SPEF of a level, one corner a session, because with
+# several corners loaded the fast view took the slow corner's delays
+$(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl flow/libraries.tcl flow/settings/%.tcl
 	@mkdir -p $(BUILD)/$*/logs
 	for corner in ss tt ff; do \
 	    $(call PNR_ENV,$*) CORNER=$$corner STAGE=final $(PNR) -exit -no_init -threads $(THREADS) \
