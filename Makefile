@@ -98,6 +98,15 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_LAYOUTS_$$*)
 	    > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@grep "^gds:" $(BUILD)/$*/logs/gds.log
 
+# Each GDS is read back, and every partition merged into it must be drawn
+# and placed
+$(BUILD)/%/gds_check.log: $(BUILD)/%/final.gds flow/gds_check.py
+	klayout -zz -r flow/gds_check.py -rd gds=$< -rd top=$* -rd partitions="$(GDS_PARTITIONS_$*)" \
+	    -rd black_boxes="$(BLACK_BOXES)" > $@.next 2>&1 || { cat $@.next; exit 1; }
+	@mv $@.next $@ && tail -1 $@
+
+GDS_PARTITIONS_ifi_top := $(PARTITIONS)
+
 # Layout picture of the routed level, by the open tool
 picture-%: $(BUILD)/%/final.odb
 	LEVEL=$* BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM) STAGE=final QT_QPA_PLATFORM=offscreen \
