@@ -70,11 +70,6 @@ $(BUILD)/link_slice/equiv/pass: $(BUILD)/link_slice/4_place.odb
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
 
-# Hand-off for chip integration: each level's GDS (the top's with the
-# partitions merged), abstract, timing views per corner, final netlist and
-# SPEF, beside the committed SDC of each mode
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.stamp)
-
 $(BUILD)/ifi_top/1_floorplan.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
 $(BUILD)/ifi_top/views.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
 
@@ -106,6 +101,42 @@ $(BUILD)/%/gds_check.log: $(BUILD)/%/final.gds flow/gds_check.py
 	@mv $@.next $@ && tail -1 $@
 
 GDS_PARTITIONS_ifi_top := $(PARTITIONS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# For chip integration, every level's GDS (the top's with the partitions
+# merged), abstract, Liberty and SPEF per corner, final netlist and the SDC
+# of each mode, and the PLL's views, in one folder
+HANDOFF := $(BUILD)/handoff
+CORNERS := ss tt ff
+MODES   := func bypass shift
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/files.txt) $(HANDOFF)/pll/files.txt
+	@du -sh $(HANDOFF)
+
+$(foreach level,$(LEVELS) pll,$(eval handoff-$(level): $(HANDOFF)/$(level)/files.txt))
+
+$(HANDOFF)/%/files.txt: $(BUILD)/%/final.gds $(BUILD)/%/gds_check.log $(BUILD)/%/views.stamp \
+                        $(foreach mode,$(MODES),constraints/%_$(mode).sdc)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(BUILD)/$*/final.gds $(@D)/$*.gds
+	cp $(BUILD)/$*/gds_check.log $(BUILD)/$*/$*.lef $(@D)/
+	cp $(BUILD)/$*/final.v $(@D)/$*.v
+	for corner in $(CORNERS); do \
+	    cp $(BUILD)/$*/$*_$$corner.lib $(@D)/$*_$$corner.lib && \
+	    cp $(BUILD)/$*/$*_view_$$corner.spef $(@D)/$*_$$corner.spef || exit 1; \
+	done
+	cp $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) $(@D)/
+	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
+
+PLL_VIEWS := $(addprefix views/pll/,fabric_pll.lef fabric_pll_ss.lib fabric_pll_tt.lib fabric_pll_ff.lib \
+                 fabric_pll_model.v)
+
+$(HANDOFF)/pll/files.txt: $(PLL_VIEWS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $^ $(@D)/
+	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
 
 # Layout picture of the routed level, by the open tool
 picture-%: $(BUILD)/%/final.odb

@@ -10,22 +10,60 @@ Kaersutite-IFI integration notes
 ================
 
 The block is delivered as one hard macro, ifi_top, with its partitions merged
-into its GDS. Table 1 lists the views that make builds for chip integration.
+into its GDS. ``make handoff`` builds every view from a clean checkout and
+copies it to build/handoff, one folder per level and one for the PLL. The
+Liberty of every level is written from the extracted routed database, one
+corner a session, with the mode's SDC less its set_driving_cell lines. The
+kit's extraction rules have a single corner, so the three SPEF files of a
+level differ only in the last digits of a few values. Table 1 lists the views, with their paths
+under build/.
 
 .. table:: Table 1. Hand-off views
 
-   ===================== =================================================== ==================================
-   View                  File                                                Made by
-   ===================== =================================================== ==================================
-   GDS                   build/ifi_top/final.gds (partitions merged)         make handoff
-   Abstract              build/ifi_top/ifi_top.lef                           make handoff
-   Timing                build/ifi_top/ifi_top_{ss,tt,ff}.lib                make handoff
-   Netlist               build/<level>/final.v, each level                   make handoff
-   Parasitics            build/<level>/final.spef, each level                make handoff
-   Constraints           constraints/ifi_top_{func,bypass,shift}.sdc         committed
-   Partition budgets     constraints/<partition>_<mode>.sdc                  committed
-   PLL views             views/pll/fabric_pll.lef, fabric_pll_{ss,tt,ff}.lib committed
-   ===================== =================================================== ==================================
+   ============ ================== ================= ==================== =================================================
+   Level        View               Corner or mode    Make target          Path under build/
+   ============ ================== ================= ==================== =================================================
+   ifi_top      GDS                                  handoff-ifi_top      handoff/ifi_top/ifi_top.gds
+   ifi_top      GDS read-back                        handoff-ifi_top      handoff/ifi_top/gds_check.log
+   ifi_top      LEF abstract                         handoff-ifi_top      handoff/ifi_top/ifi_top.lef
+   ifi_top      Liberty            SS, TT, FF        handoff-ifi_top      handoff/ifi_top/ifi_top_{ss,tt,ff}.lib
+   ifi_top      Netlist                              handoff-ifi_top      handoff/ifi_top/ifi_top.v
+   ifi_top      SPEF               SS, TT, FF        handoff-ifi_top      handoff/ifi_top/ifi_top_{ss,tt,ff}.spef
+   ifi_top      SDC                func, bypass,     handoff-ifi_top      handoff/ifi_top/ifi_top_{func,bypass,shift}.sdc
+                                   shift
+   link_slice   GDS                                  handoff-link_slice   handoff/link_slice/link_slice.gds
+   link_slice   GDS read-back                        handoff-link_slice   handoff/link_slice/gds_check.log
+   link_slice   LEF abstract                         handoff-link_slice   handoff/link_slice/link_slice.lef
+   link_slice   Liberty            SS, TT, FF        handoff-link_slice   handoff/link_slice/link_slice_{ss,tt,ff}.lib
+   link_slice   Netlist                              handoff-link_slice   handoff/link_slice/link_slice.v
+   link_slice   SPEF               SS, TT, FF        handoff-link_slice   handoff/link_slice/link_slice_{ss,tt,ff}.spef
+   link_slice   SDC                func, bypass,     handoff-link_slice   handoff/link_slice/link_slice_{func,bypass,shift}.sdc
+                                   shift
+   counter_bank GDS                                  handoff-counter_bank handoff/counter_bank/counter_bank.gds
+   counter_bank GDS read-back                        handoff-counter_bank handoff/counter_bank/gds_check.log
+   counter_bank LEF abstract                         handoff-counter_bank handoff/counter_bank/counter_bank.lef
+   counter_bank Liberty            SS, TT, FF        handoff-counter_bank handoff/counter_bank/counter_bank_{ss,tt,ff}.lib
+   counter_bank Netlist                              handoff-counter_bank handoff/counter_bank/counter_bank.v
+   counter_bank SPEF               SS, TT, FF        handoff-counter_bank handoff/counter_bank/counter_bank_{ss,tt,ff}.spef
+   counter_bank SDC                func, bypass,     handoff-counter_bank handoff/counter_bank/counter_bank_{func,bypass,shift}.sdc
+                                   shift
+   fabric_pll   LEF abstract                         handoff-pll          handoff/pll/fabric_pll.lef
+   fabric_pll   Liberty            SS, TT, FF        handoff-pll          handoff/pll/fabric_pll_{ss,tt,ff}.lib
+   fabric_pll   Behavioral model                     handoff-pll          handoff/pll/fabric_pll_model.v
+   ============ ================== ================= ==================== =================================================
+
+The GDS read-back opens each GDS again and fails when a partition cell is
+missing, empty or never placed, or when any cell other than an SRAM or the PLL
+has no layout. The top's abstract carries the PLL keep-out (the PLL and its
+4 um halo, from x = 213.728 to 243.728 um and y = 0.54 to 30.86 um) as
+obstructions on M1 to M7, beside the whole-layer obstructions of every
+occupied layer. Each folder holds files.txt, the list of its files with their
+sizes.
+
+Note that the core clock starts at the PLL's output inside the block, and no
+port carries it in. The top's Liberty therefore times only refclk (its clock
+tree, pulse width and period, and the setup of ref_rst_n). The ports on the
+core clock are timed against fclk_out by the SDC of each mode.
 
 The PLL's LEF, Liberty and model are abstract views written for this block. They
 stand for the analog team's black box until its own views are delivered.
