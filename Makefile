@@ -181,11 +181,15 @@ CHECKS_ifi_top      := lock,design,bench,coverage,mutants
 EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
 EARLY_INPUT             = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
 
-check-%: FORCE macro-views
-	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
+# The top's quick checks are the longest step of CI, so they keep four
+# threads when the others get fewer
+CHECK_THREADS_ifi_top := 4
 
-early-%: FORCE macro-views
-	$(MAKE) --no-print-directory $(call EARLY_INPUT,$*)
+check-%: FORCE macro-views
+	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(or $(CHECK_THREADS_$*),$(THREADS)) \
+	    --out $(BUILD)/signoff/$*.check
+
+early-%: FORCE macro-views $$(call EARLY_INPUT,$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_INPUT,$*) -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
 $(BUILD)/link_slice/4_place.def: $(BUILD)/link_slice/4_place.odb
@@ -201,12 +205,17 @@ floorplan-check-%: $(BUILD)/%/4_place.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails if
-# any did.
-CI_STEPS := tools-present $(addprefix check-,$(LEVELS)) synth place equiv \
-            $(addprefix early-,$(LEVELS)) floorplan-check-link_slice
+# any did. Three steps run side by side on two threads each, the top's
+# quick checks on four, so that CI takes at most eight cores. The longest
+# steps are listed first, because make starts them in this order.
+CI_STEPS   := check-ifi_top $(addprefix check-,$(PARTITIONS)) early-ifi_top synth place equiv \
+              early-link_slice early-counter_bank floorplan-check-link_slice
+CI_JOBS    := 3
+CI_THREADS := 2
 
 ci:
-	$(MAKE) --no-print-directory -k ci-steps
+	$(MAKE) --no-print-directory tools-present
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) ci-steps
 
 ci-steps: $(CI_STEPS)
 
