@@ -70,12 +70,8 @@ $(BUILD)/link_slice/equiv/pass: $(BUILD)/link_slice/4_place.odb
 $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
 
-# Hand-off for chip integration: each level's GDS (the top's with the
-# partitions merged), abstract, timing views per corner, final netlist and
-# SPEF, beside the committed SDC of each mode
-handoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds $(BUILD)/$(level)/views.stamp)
-
 $(BUILD)/ifi_top/1_floorplan.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
+$(BUILD)/ifi_top/views.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
 
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -96,6 +92,51 @@ $(BUILD)/%/final.gds: $(BUILD)/%/final.odb flow/gds.py $$(GDS_LAYOUTS_$$*)
 	    -rd layouts="$(GDS_CELLS) $(abspath $(GDS_LAYOUTS_$*))" -rd black_boxes="$(BLACK_BOXES)" \
 	    > $(BUILD)/$*/logs/gds.log 2>&1 || { tail -5 $(BUILD)/$*/logs/gds.log; exit 1; }
 	@grep "^gds:" $(BUILD)/$*/logs/gds.log
+
+# Each GDS is read back, and every partition merged into it must be drawn
+# and placed
+$(BUILD)/%/gds_check.log: $(BUILD)/%/final.gds flow/gds_check.py
+	klayout -zz -r flow/gds_check.py -rd gds=$< -rd top=$* -rd partitions="$(GDS_PARTITIONS_$*)" \
+	    -rd black_boxes="$(BLACK_BOXES)" > $@.next 2>&1 || { cat $@.next; exit 1; }
+	@mv $@.next $@ && tail -1 $@
+
+GDS_PARTITIONS_ifi_top := $(PARTITIONS)
+
+# ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+# For chip integration, every level's GDS (the top's with the partitions
+# merged), abstract, Liberty and SPEF per corner, final netlist and the SDC
+# of each mode, and the PLL's views, in one folder
+HANDOFF := $(BUILD)/handoff
+CORNERS := ss tt ff
+MODES   := func bypass shift
+
+handoff: $(foreach level,$(LEVELS),$(HANDOFF)/$(level)/files.txt) $(HANDOFF)/pll/files.txt
+	@du -sh $(HANDOFF)
+
+$(foreach level,$(LEVELS) pll,$(eval handoff-$(level): $(HANDOFF)/$(level)/files.txt))
+
+$(HANDOFF)/%/files.txt: $(BUILD)/%/final.gds $(BUILD)/%/gds_check.log $(BUILD)/%/views.stamp \
+                        $(foreach mode,$(MODES),constraints/%_$(mode).sdc)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(BUILD)/$*/final.gds $(@D)/$*.gds
+	cp $(BUILD)/$*/gds_check.log $(BUILD)/$*/$*.lef $(@D)/
+	cp $(BUILD)/$*/final.v $(@D)/$*.v
+	for corner in $(CORNERS); do \
+	    cp $(BUILD)/$*/$*_$$corner.lib $(@D)/$*_$$corner.lib && \
+	    cp $(BUILD)/$*/$*_view_$$corner.spef $(@D)/$*_$$corner.spef || exit 1; \
+	done
+	cp $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) $(@D)/
+	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
+
+PLL_VIEWS := $(addprefix views/pll/,fabric_pll.lef fabric_pll_ss.lib fabric_pll_tt.lib fabric_pll_ff.lib \
+                 fabric_pll_model.v)
+
+$(HANDOFF)/pll/files.txt: $(PLL_VIEWS)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $^ $(@D)/
+	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
 
 # Layout picture of the routed level, by the open tool
 picture-%: $(BUILD)/%/final.odb
@@ -140,11 +181,15 @@ CHECKS_ifi_top      := lock,design,bench,coverage,mutants
 EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
 EARLY_INPUT             = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
 
-check-%: FORCE macro-views
-	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(THREADS) --out $(BUILD)/signoff/$*.check
+# The top's quick checks are the longest step of CI, so they keep four
+# threads when the others get fewer
+CHECK_THREADS_ifi_top := 4
 
-early-%: FORCE macro-views
-	$(MAKE) --no-print-directory $(call EARLY_INPUT,$*)
+check-%: FORCE macro-views
+	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(or $(CHECK_THREADS_$*),$(THREADS)) \
+	    --out $(BUILD)/signoff/$*.check
+
+early-%: FORCE macro-views $$(call EARLY_INPUT,$$*)
 	$(SIGNOFF) run signoff/$*.toml --early $(call EARLY_INPUT,$*) -j $(THREADS) --out $(BUILD)/signoff/$*.early
 
 $(BUILD)/link_slice/4_place.def: $(BUILD)/link_slice/4_place.odb
@@ -160,12 +205,17 @@ floorplan-check-%: $(BUILD)/%/4_place.odb
 # Continuous integration
 # ---------------------------------------------------------------------------
 # Every step runs even when an earlier one fails, and the target fails if
-# any did.
-CI_STEPS := tools-present $(addprefix check-,$(LEVELS)) synth place equiv \
-            $(addprefix early-,$(LEVELS)) floorplan-check-link_slice
+# any did. Three steps run side by side on two threads each, the top's
+# quick checks on four, so that CI takes at most eight cores. The longest
+# steps are listed first, because make starts them in this order.
+CI_STEPS   := check-ifi_top $(addprefix check-,$(PARTITIONS)) early-ifi_top synth place equiv \
+              early-link_slice early-counter_bank floorplan-check-link_slice
+CI_JOBS    := 3
+CI_THREADS := 2
 
 ci:
-	$(MAKE) --no-print-directory -k ci-steps
+	$(MAKE) --no-print-directory tools-present
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) --output-sync=target THREADS=$(CI_THREADS) ci-steps
 
 ci-steps: $(CI_STEPS)
 
