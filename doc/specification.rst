@@ -44,23 +44,35 @@ A cell's life is as follows.
 ==================
 
 The design has three levels. Four link slices and the counter bank are hardened
-partitions under the top level. Table 1 gives each level with its planned size
-and memories. Sizes are estimates that the first synthesis corrects.
+partitions under the top level. The top holds the PLL, the bank eight
+fakeregfile_128x64 register files (1R1W), and each slice four fakeram7_64x256 and
+one fakeram7_64x28 SRAM, 28 SRAM macros in all. The parameter VOQ_COUNT of
+counter_bank sizes its per-VOQ state. It was set to 1,024 after the first
+synthesis (512 to 1,024 is accepted), and the partitions are instantiated with no
+parameter override.
 
-.. table:: Table 1. Levels
+Table 1 gives each level's size as planned, as synthesized and as placed, with
+the placed cells by group. The placed figures are those of the layouts T12 (top),
+L7 (bank) and L10 (slice), counted per copy by scripts/cell_groups.py from each
+level's final netlist. Taps, endcaps, fill, the SRAM macros and the PLL are not
+counted. Section 2.6 gives the cause of each group.
 
-   ============ ================== ============= ======================================
-   Level        Instances          Planned cells Memories
-   ============ ================== ============= ======================================
-   ifi_top      1                  11,000        fabric_pll (analog black box)
-   counter_bank u_bank             23,000        8 x fakeregfile_128x64 (1R1W)
-   link_slice   u_slice0..u_slice3 19,000 each   4 x fakeram7_64x256, 1 x fakeram7_64x28
-   ============ ================== ============= ======================================
+.. table:: Table 1. Levels and placed cells
 
-The total is about 110,000 cells as placed, of which about 53,000 are unique, and
-28 SRAM macros. The parameter VOQ_COUNT of counter_bank sizes its per-VOQ state.
-1,024 is planned and 512 to 1,024 is accepted. It is set once after the first
-synthesis, and the partitions are instantiated with no parameter override.
+   ============ ======= ======= =========== ====== ========= ===== ===== ====== ====== =======
+   Level        Copies  Planned Synthesized Logic  Registers Port  Clock Hold   Repair Placed
+                                                             buf.  tree  buf.   buf.
+   ============ ======= ======= =========== ====== ========= ===== ===== ====== ====== =======
+   ifi_top      1       11,000  11,668       7,867     3,806 4,780   198  8,652  6,936  32,239
+   counter_bank 1       23,000  29,807      26,672     3,608   185   102    883    790  32,240
+   link_slice   4       19,000  18,563      14,587     3,988 1,210   102    892  1,107  21,886
+   All levels   6       110,000 115,727     92,887    23,366 9,805   708 13,103 12,154 152,023
+   ============ ======= ======= =========== ====== ========= ===== ===== ====== ====== =======
+
+The synthesized counts are those of the sign-off runs L9, L7 and L10. The planned
+size of the subsystem is therefore 152,023 cells as placed, with the 28 SRAM
+macros. One copy of each level places 86,365 cells, of which 60,038 come from
+synthesis.
 
 Every partition port is registered inside the partition at its boundary, so the
 top carries only flop-to-flop wires of at most one cycle.
@@ -273,6 +285,62 @@ by cycle 4T+1. Otherwise timeslot T is idle and the cell is late. The slice send
 at most one TX control word per cell time, in cycles 4k, with the late cell's
 re-request in request field 0 ahead of the router's requests.
 
+2.6 Size as placed
+------------------
+
+The plan's 110,000 cells were the estimated synthesized size grown by 7.4%, the
+growth of the slice from synthesis to placement in the first placed run. That
+holds for the function but not for the cells that the layout inserts, most of
+which stand at the top.
+
+Synthesis gives 115,727 cells over all levels, 5% above the plan. Only the bank
+exceeds its estimate, by 6,807 cells, because VOQ_COUNT is 1,024. Its per-VOQ
+eligibility, headroom counts and the eight 128-way pickers scale with the VOQ
+count, and 512 VOQs gave 22,453 cells at the first synthesis. The slice is 437
+cells below its estimate and the top 668 above it. The placed logic and
+registers (116,253) differ from the synthesized count only by the cones that
+timing repair rebuilds.
+
+The layout inserts 35,770 cells, which the plan left out:
+
+- Port buffers (9,805). Every port bit of every level has its own buffer. The top
+  has 4,780 port bits, the bank 185 and each slice 1,210.
+- Hold buffers (13,103). The top's 8,652 include 8,116 on the TM cell data and
+  tag inputs, described below, and 309 on the PCS RX control inputs into the
+  slices. In the bank 804 of 883 pad the register files' inputs. In each slice
+  354 pad the SRAM inputs and 436 the cell data register behind the TM port.
+- Repair buffers (12,154), mostly for slew. At the top, 6,483 of 6,936 are slew
+  repair on channel wires. 2,320 of these stand one per bit on the PCS TX
+  outputs, where each slice output pin, driven by the slice's smallest port
+  buffer (HB1xp67), crosses the south channel to the top's port buffer.
+- Clock tree buffers (708), including the memory clock buffers and the scan clock
+  buffers of the top.
+
+Taps and endcaps (10,658 at the top, 1,818 in the bank and 2,119 in each slice)
+and fill cells are placed as well but are not counted.
+
+The TM cell buses (4 x 512 data and 4 x 6 tag bits) enter on the north edge and
+pass one port buffer to the station registers in the north channel. Both ends of
+each path are on fclk. Their input delay counts from the fclk arrival at the
+top's register nearest the mean arrival (417.6 ps at SS and 245.7 ps at FF in
+run L9), with a minimum of 0 ps, so a bit reaches the station one port buffer
+after the mean clock arrival. The station's word registers are clocked behind
+the station's clock gate and a leaf buffer of their own, about 25 ps later than
+the mean. In the hold check the launch clock is derated early and the capture
+clock late by 5% each, which on about 400 ps of tree at SS opens about 40 ps
+more. With 8 ps of uncertainty, 13 to 15 ps of hold time and the repair's 10 ps
+of margin, a port buffer of 27 ps leaves about 70 ps to pad at SS (61.1 ps of
+violation on tm1_cell_data[373] after the tree was built in layout T12), two to
+four hold buffers a bit.
+
+The first hold repair after the tree inserted 4,204 hold buffers on the TM data
+inputs. The later rounds (after global routing, and on extracted wires in the
+three modes) added 3,801 more, because the repair also pads endpoints that meet
+hold by only a few ps. In layout T12 the 2,048 data paths keep a hold slack of
+20.1 ps at worst and 45.6 ps at the median at FF, and 74.8 ps at worst at SS, so
+about half of these buffers are beyond need. Each data bit carries two to seven
+of them (3.9 on average).
+
 3 Clocks, resets and modes
 ==========================
 
@@ -391,8 +459,8 @@ Liberty for the SS, TT and FF corners and its behavioral model.
 5 Floorplan
 ===========
 
-The die is about 450 x 240 um, so about 2:1. Data flows north to south through
-each slice. The TM buses enter on the north edge, the PCS interfaces leave on the
+The die is 457.5 x 241.1 um (1.9:1). Data flows north to south through each
+slice. The TM buses enter on the north edge, the PCS interfaces leave on the
 south edge with the PLL, the reference clock and its supply bump at the south
 centre, and AHB-Lite and scan are on the west edge.
 
@@ -409,24 +477,100 @@ centre, and AHB-Lite and scan are on the west edge.
     south edge: PCS0 PCS1 | refclk, PLL bump, fclk_out | PCS2 PCS3
     west edge: AHB-Lite, resets, scan
 
-Table 7 gives the first region sizes. Utilization counts standard cells, taps and
-macros over the core area, as OpenROAD reports it.
+Table 7 gives the regions of layout T12 with its partitions of runs L10 and L7.
+Utilization counts standard cells, taps and macros over the core area, as
+OpenROAD reports it.
 
 .. table:: Table 7. Regions
 
-   ============ ========== ============ ====================================================
-   Region       Size (um)  Utilization  Content
-   ============ ========== ============ ====================================================
-   link_slice   80 x 220   52%          SRAM column along one side, pins facing the logic,
-                                        64x28 in the south part
-   counter_bank 60 x 180   54%          register files in two columns on the west and east
-                                        edges, pins facing a central spine
-   PLL site     60 x 35                 PLL with its halo at the south edge, clock switch
-                                        and scan muxes beside it
-   Channels     12 wide at most         TM stations in the north channel, routers and AHB
-                                        registers beside the bank, PCS port buffers and
-                                        slice-to-router wires in the south channel
-   ============ ========== ============ ====================================================
+   ============ =============== ============ ====================================================
+   Region       Size (um)       Utilization  Content
+   ============ =============== ============ ====================================================
+   link_slice   83.592 x 219.78 52%          SRAM column along the west edge (mirrored in the
+                                             east slices), pins facing the logic, 64x28 in the
+                                             south part
+   counter_bank 62.046 x 187.92 54%          register files in two columns on the west and east
+                                             edges, pins facing a central spine
+   PLL site     62.0 x 42.4                  PLL with its halo at the south edge under the bank,
+                                             clock switch and scan muxes beside it
+   Channels     10 wide (12 at               TM stations in the north channel, routers and AHB
+                most)                        registers beside the bank, PCS port buffers and
+                                             slice-to-router wires in the south channel
+   ============ =============== ============ ====================================================
+
+5.1 Partition outlines
+----------------------
+
+A partition's height is fixed so that all five stand in one row of the top, and
+its width follows from its area at its utilization. The floorplan takes the area
+of the synthesized cells with every flop counted as its scan flop (A), adds the
+allowance r for the buffers of placement repair, the macros (M) and the taps,
+and solves for the core width W at core height H:
+
+::
+
+    W = (A (1 + r) + M + 2 n t) / (H u - n t / d)
+
+Here n is the number of rows (H / 0.27 um), t the area of one tap cell
+(0.02916 um2), d the tap distance (25 um) and u the utilization. Each row holds
+an endcap at either end and one tap per tap distance. W is rounded up to the
+0.054 um site. The partitions have no margin between core and die. Table 7a gives
+both partitions.
+
+.. table:: Table 7a. Partition outlines
+
+   ========================= ============== ===============
+   Figure                    link_slice     counter_bank
+   ========================= ============== ===============
+   Core height H             219.78 um      187.92 um
+   Rows n                    814            696
+   Cells with scan flops A   3,052.1 um2    3,838.8 um2
+   Repair allowance r        2%             3%
+   Macros M                  6,312.2 um2    2,247.2 um2
+   Taps and endcaps 2 n t    47.5 um2       40.6 um2
+   Utilization u             52%            54%
+   Width W                   83.592 um      62.046 um
+   Outline                   18,372 um2     11,660 um2
+   Limit                     18,700 um2     11,800 um2
+   ========================= ============== ===============
+
+The slice keeps the plan's 220 um, rounded down to whole rows. The bank's height
+grows from the plan's 180 um to 188 um, so that the channel between the bank and
+the PLL's keep-out below it stays within 12 um (section 5.2). The macros are four
+33.25 x 46.8 um and one 14.63 x 6.0 um SRAM in the slice and eight 8.36 x 33.6 um
+register files in the bank. The limits leave 1.8% of area to the slice and 1.2%
+to the bank. At its height the slice's 18,700 um2 allow a width of 85.09 um, room
+for 5.5% more cell area, and the bank's 11,800 um2 allow 62.79 um, room for 2.0%
+more.
+
+5.2 Top outline
+---------------
+
+The top places its partitions in one row, west to east u_slice0, u_slice1, u_bank,
+u_slice2 and u_slice3, with their north edges aligned. The east slices are
+mirrored (MY) so that every slice faces the bank with its logic column and router
+pins. A channel of 10 um lies west of, between and east of the partitions, and
+north and south of the row. The core is then
+
+::
+
+    width  = 4 x 83.592 + 62.046 + 6 x 10 = 456.414 um, on the site grid 456.462 um
+    height = 219.78 + 2 x 10              = 239.78 um, in whole rows 240.03 um
+
+and two rows of margin (0.54 um) on every side give the die of 457.542 x
+241.110 um, 110,318 um2 (layout T12, signed off in run L9). The limit of
+116,600 um2 is the same row with each partition at its own limit and channels of
+12 um, 476.2 x 244.9 um.
+
+The PLL (22 x 22 um) stands at the south centre under the bank, its lower left
+corner at (217.728, 4.86) um, centred on the bank within 0.01 um. Its 4 um halo
+is a placement blockage and a routing blockage on M1 to M7, except on M5 in the
+strip north of the PLL, which carries the wires to its pins. On the south side
+the halo is taken to the core edge. Between the halo (up to y = 30.86 um) and the
+bank's south edge (y = 42.43 um) lie 11.6 um for the clock switch, the scan muxes,
+the reset synchronizers and the PLL controller. The south channel under each
+slice holds the PCS port buffers, and the north channel over each slice its TM
+station.
 
 The partitions route on M1 to M6. The top routes signals on M1 to M7, and only M7
 crosses a partition. M8 and M9 carry power.
