@@ -30,18 +30,302 @@ into its GDS. Table 1 lists the views that make builds for chip integration.
 The PLL's LEF, Liberty and model are abstract views written for this block. They
 stand for the analog team's black box until its own views are delivered.
 
-2 Clocking
+2 Port timing
+=============
+
+Every port of ifi_top and of its partitions is registered inside its level,
+behind one port buffer, so each budget is the time that the outside may take
+of one cycle between two registers. All input and output delays count from the
+mode's clock at the level's register nearest the mean clock arrival (the
+at_mean_arrival reference of the SDC), and every minimum delay is 0 ps. The same
+values hold in func (fclk, 1204.7 ps), bypass (refclk, 6400 ps) and shift
+(scan_clk, 10000 ps), except at the scan ports. The limits of each level are the
+port tables of its sign-off configuration.
+
+2.1 Top ports
+-------------
+
+Table 2 gives the budgets at the ports of ifi_top. The internal time is what the
+block keeps of the period less 36 ps of setup uncertainty, at fclk's 1204.7 ps
+except in the shift row.
+
+.. table:: Table 2. Port budgets of ifi_top
+
+   ================= ================================================= ========== ======== ===========
+   Group             Ports                                             Max delay  Modes    Internal
+   ================= ================================================= ========== ======== ===========
+   PCS               pcs*_rx_ctrl*, pcs*_tx_*                          480 ps     all      688.7 ps
+   TM cells          tm*_cell_data, tm*_cell_tag, tm*_cell_valid,      600 ps     all      568.7 ps
+                     tm*_cell_ready
+   TM queues         tm_enq_*, tm_deq_*                                600 ps     all      568.7 ps
+   AHB-Lite          ahb_*                                             600 ps     all      568.7 ps
+   Scan              scan_in*, scan_out*                               400 ps     func,    768.7 ps
+                                                                                  bypass
+   Scan              scan_in*, scan_out*                               2000 ps    shift    7964 ps
+   Resets            rst_n, ref_rst_n                                  1204.7 ps  func,    (max delay)
+                                                                                  bypass
+   ================= ================================================= ========== ======== ===========
+
+The resets are asynchronous. Each is bounded by a maximum delay of one fclk
+period to its synchronizer, without a hold check, and both are held high by case
+analysis in shift. The drivers are BUFx2_ASAP7_75t_R
+on every input. The loads are 4 fF on the PCS TX and scan outputs and 10 fF on
+the TM, AHB and fclk_out outputs.
+
+2.2 Partition ports
+-------------------
+
+Table 3 gives the budgets at the partitions' ports, against the mean clock
+arrival at the partition's own registers. A partition keeps 318.7 ps of the
+1168.7 ps left after uncertainty for its boundary register and port buffer, and
+the top keeps 531.3 ps for the wire between two boundary registers, so the
+outside of a partition takes 531.3 + 318.7 = 850 ps. At the slice's PCS ports
+the outside is the top's 480 ps PCS budget plus 60 ps for the south channel
+between the slice's pin and the top's port.
+
+.. table:: Table 3. Port budgets of the partitions
+
+   ============ ====================================================== ========= =========
+   Partition    Ports                                                  Max delay Modes
+   ============ ====================================================== ========= =========
+   link_slice   rx_ctrl*, tx_ctrl*, tx_data*, tx_valid, tx_sop         540 ps    all
+   link_slice   cell_data*, cell_tag*, cell_valid, cell_ready          850 ps    all
+   link_slice   req_*, accept_enable, void_*, epoch, acc_*, ev_*       850 ps    all
+   counter_bank enq_*, clear_busy, grant_*, grant_done_*, req_*,       850 ps    all
+                sched_enable, outstanding_limit*, cnt_rd_*
+   both         rst_n (synchronous at the partition, input only)       500 ps    all
+   both         scan_in*, scan_enable, scan_out*                       850 ps    func,
+                                                                                 bypass
+   both         scan_in*, scan_enable, scan_out*                       3000 ps   shift
+   ============ ====================================================== ========= =========
+
+In shift the scan ports' 3000 ps are the tester's 2000 ps plus 1000 ps of top
+wire to the west edge. rst_n leaves 669 ps inside the partition for its fan-out
+tree. Each partition's clk is driven by BUFx4_ASAP7_75t_R in its own sign-off,
+every other input by BUFx2_ASAP7_75t_R, and every output sees 4 fF.
+
+The minimum of 0 ps means that the block expects no input to change before the
+mean clock arrival and that no outside register holds an output after it. The
+hold checks against that reference cost 8,116 hold buffers on the top's TM cell
+inputs (specification 2.6).
+
+3 Clocking
 ==========
 
 refclk (156.25 MHz) enters on the south edge next to the PLL. The core clock
-leaves on fclk_out, also on the south edge, to the chip spine that clocks the PCS
-and the TM. The spine must reach the PCS and TM registers at the same insertion
-delay as the block's own registers, because every port budget counts from the
-mean clock arrival at the block's registers. The insertion delay from u_pll/clk_out
-to every flop and SRAM clock pin is at most 590 ps, with at most 100 ps of skew.
+leaves on fclk_out, also on the south edge, to the chip spine that clocks the
+PCS and the TM. The PLL output drives the clock switch, the scan clock mux and
+the core clock root, which feeds the top's trunk, the partitions' clk pins and
+fclk_out.
 
-3 Start-up
-==========
+3.1 Insertion delay and skew
+----------------------------
+
+The insertion delay from u_pll/clk_out to every flop and SRAM clock pin is at
+most 590 ps, with at most 100 ps of skew, and the same limit is held from refclk
+in bypass and from scan_clk in shift. Table 4 splits it as measured on layout
+T12 at SS, with the SDC's derates (late arrivals), flat across both levels. The
+bypass and shift clocks reach the core clock root through the refclk input and
+the scan clock wire from the west edge, 79.8 and 90.3 ps later than the PLL's
+output does.
+
+.. table:: Table 4. Insertion delay split, SS, layout T12
+
+   ============================================== ====================== ======= ======
+   Part                                           Measured               Budget  Margin
+   ============================================== ====================== ======= ======
+   refclk or scan_clk to the root, beyond the     79.8 (bypass),         92 ps   1.7 ps
+   PLL output's path                              90.3 (shift)
+   Top trunk, u_pll/clk_out to the partitions'    263.2 to 304.1         306 ps  1.9 ps
+   clk pins
+   Partition, clk pin to its flops and SRAMs      176.3 to 188.6         192 ps  3.4 ps
+   Total (limit)                                  490.6 (func),          590 ps  99.4 ps func,
+                                                  570.3 (bypass),                9.1 ps shift
+                                                  580.9 (shift)
+   ============================================== ====================== ======= ======
+
+The latest trunk branch (u_slice0, 304.1 ps) does not end in the latest
+partition tree (u_slice3, 188.6 ps), so the totals stay 2.1 ps below the sum of
+the worst parts. In func the first row does not apply and 99.4 ps remain. In
+shift only 9.1 ps remain, so any change to the scan clock wire, the trunk or a
+partition's tree must be measured against the total.
+
+Table 5 gives the partitions' trees and the trunk's arrival at each partition
+(layout T12, SS and FF, func).
+
+.. table:: Table 5. Partition trees and trunk arrivals, func
+
+   ========= ====== ============ ============ ============ ============
+   Instance  Sinks  Tree SS      Skew SS      Trunk SS     Trunk FF
+   ========= ====== ============ ============ ============ ============
+   u_slice0  3,993  186.5 ps     26.0 ps      304.1 ps     185.0 ps
+   u_slice1  3,993  182.8 ps     26.1 ps      270.4 ps     151.0 ps
+   u_slice2  3,993  187.5 ps     26.0 ps      263.2 ps     149.3 ps
+   u_slice3  3,993  188.6 ps     26.0 ps      285.6 ps     167.3 ps
+   u_bank    3,624  176.3 ps     26.0 ps      268.1 ps     155.0 ps
+   ========= ====== ============ ============ ============ ============
+
+Each partition keeps its own skew within 30 ps (26.1 ps at SS, 28.1 ps at FF),
+which leaves 70 ps of the 100 ps to the trunk's spread between the partitions
+and the top's own registers. The flat skew is 72.2 ps at SS and 64.3 to 75.1 ps
+at FF over the three modes.
+
+3.2 fclk_out and the spine
+--------------------------
+
+The port budgets assume that the spine clocks the PCS and TM registers at the
+mean arrival of fclk at the top's registers. Table 6 gives that mean (run L9)
+and the arrival of fclk at the port fclk_out (layout T12, early and late with
+the SDC's derates, on the base build's extracted top). The spine must be built
+to the mean arrival as its target.
+
+.. table:: Table 6. fclk at the registers and at fclk_out, func
+
+   ====== ====================== =========================== ===================
+   Corner Mean at the registers  fclk_out, early to late     fclk_out, midpoint
+   ====== ====================== =========================== ===================
+   SS     417.6 ps               418.2 to 483.0 ps           450.6 ps
+   TT     308.2 ps               299.4 to 344.8 ps           322.1 ps
+   FF     245.7 ps               231.7 to 265.8 ps           248.8 ps
+   ====== ====================== =========================== ===================
+
+fclk_out leaves 33.0 ps after the mean at SS (13.9 ps at TT, 3.1 ps at FF), so
+a spine of any delay clocks the PCS and TM registers later than the block's
+budgets assume. The difference plus the spine's own delay must be taken from
+the outside's share: the PCS and TM inputs have that much less than 480 and
+600 ps, and their registers must hold the block's outputs for that much longer
+after their clock.
+
+4 Power
+=======
+
+4.1 Supplies and power
+----------------------
+
+The block has three supplies: VDD and VSS at 0.7 V on the M8 and M9 straps, and
+VDDA_PLL at 0.7 V for the PLL alone. Table 7 gives the power of the sustained
+workload (the top bench's workload at TT in func mode, with each partition at its
+own bench's workload), by level and rail.
+
+.. table:: Table 7. Power of the sustained workload, TT
+
+   ============= ====== ============= ========= ================= ======
+   Level         Copies Each          In SRAMs  Rail              Run
+   ============= ====== ============= ========= ================= ======
+   link_slice    4      27.59 mW      13.4 mW   VDD               L10
+   counter_bank  1      17.74 mW      12.0 mW   VDD               L7
+   ifi_top cells 1      10.44 mW                VDD               L9
+   fabric_pll    1      3.5 mW                  VDDA_PLL          L9
+   All           6      142.06 mW     65.6 mW   VDD 138.56 mW,    L9
+                                                VDDA_PLL 3.5 mW
+   ============= ====== ============= ========= ================= ======
+
+At 0.7 V VDD carries 198 mA and VDDA_PLL 5 mA, and VSS returns both. The top's
+own 10.44 mW are 6.44 mW internal, 4.00 mW switching and 0.006 mW leakage, of
+which 1.45 mW is in the clock tree. The SRAM figures are the specification's
+fixed values per macro (3 mW per 64x256, 1.5 mW per 128x64, 0.8 mW per 64x28),
+and the PLL's is its 5 mA. The activity comes from runs without cell delays, so
+glitch power is left out.
+
+4.2 IR drop
+-----------
+
+The static IR drop is held to 2% per rail (14 mV) over the levels, because their
+drops add. Table 8 gives each level's share and the drop measured on it.
+
+.. table:: Table 8. Static IR drop by level and rail
+
+   ============ ========== ============= ============= ============= ======
+   Level        Share      VDD           VSS           VDDA_PLL      Run
+   ============ ========== ============= ============= ============= ======
+   ifi_top      1.6%       1.33% 9.31 mV 1.19% 8.35 mV 0.98% 6.86 mV L9
+   link_slice   0.4%       0.24%         0.24%                       L10
+   counter_bank 0.4%       0.16%         not recorded                L7
+   Summed       2%         1.57%         1.43%         0.98%         ir_sum
+   ============ ========== ============= ============= ============= ======
+
+The worst VDD drop is at the clock leaf buffer over u_station0 in the north-west
+corner, the worst VSS drop beside the PLL and the VDDA_PLL drop at the PLL's
+pins. The sum adds each rail's worst partition drop to the top's worst drop
+(scripts/ir_sum.py), which bounds the drop at every cell of a partition.
+
+4.3 Bumps
+---------
+
+Bumps stand on a 50 um grid per rail, where the rail's M8 and M9 straps cross,
+and each is modelled as three source points on the M9 strap under its 16 um pad
+(its centre and 5 um to either side). Table 9 gives the map in the block's
+coordinates. A bump map with other positions moves the drop, and Table 8 holds
+only for this one.
+
+.. table:: Table 9. Bump map
+
+   ======== ============================================ ======
+   Rail     Position (um)                                Bumps
+   ======== ============================================ ======
+   VDD      x = 52.928 + 50i (i = 0..8),                 45
+            y = 34.36 + 50j (j = 0..4)
+   VSS      25 um west and 12.5 um south of each VDD     44
+            bump, where inside the die
+   VSS      (227.928, 21.86), over the PLL, on the PLL   1
+            grid's own VSS strap
+   VDDA_PLL south of the PLL at the die edge, over both  1
+            VDDA_PLL straps (x = 219.728 and 236.128,
+            y = 2.4)
+   ======== ============================================ ======
+
+5 Floorplan
+===========
+
+Table 10 gives the outline and the placement of every partition in ifi_top
+(layout T12). The derivation is in the specification's floorplan section.
+
+.. table:: Table 10. Outline and partitions
+
+   ============ ============================ =================== ===========
+   Object       Size (um)                    Lower left (um)     Orientation
+   ============ ============================ =================== ===========
+   ifi_top die  457.542 x 241.110            (0, 0)
+   ifi_top core 456.462 x 240.030            (0.54, 0.54)
+   u_slice0     83.592 x 219.780             (10.56, 10.56)      R0
+   u_slice1     83.592 x 219.780             (104.112, 10.56)    R0
+   u_bank       62.046 x 187.920             (197.712, 42.432)   R0
+   u_slice2     83.592 x 219.780             (269.76, 10.56)     MY
+   u_slice3     83.592 x 219.780             (363.312, 10.56)    MY
+   u_pll        22.000 x 22.000              (217.728, 4.86)     R0
+   ============ ============================ =================== ===========
+
+The PLL keeps a 4 um halo free of cells, taken to the core edge on its south
+side. M1 to M7 are blocked over the PLL and its halo, except M5 in the strip
+north of the PLL that carries the wires to its pins. The chip must route no
+signal over the block's PLL area below M8. Table 11 gives the pin sides and
+layers.
+
+.. table:: Table 11. Pins of ifi_top
+
+   ======================================== ======================================= =========
+   Ports                                    Side                                    Layer
+   ======================================== ======================================= =========
+   pcs0_* to pcs3_*                         south, under u_slice0 to u_slice3       M5
+   refclk, fclk_out                         south, under u_bank                     M5
+   tm0_* to tm3_*                           north, over u_slice0 to u_slice3        M5
+   tm_enq_*, tm_deq_*                       north, over u_bank                      M5
+   scan_clk                                 west, southmost 5% of the edge          M4, M6
+   ahb_*, rst_n, ref_rst_n                  west, 5% to 50% of the edge from south  M4, M6
+   scan_in*, scan_out*, scan_mode,          west, north half                        M4, M6
+   scan_enable
+   VDD, VSS                                 M9 straps under the bumps               M9
+   VDDA_PLL                                 south edge, under the PLL               M9
+   ======================================== ======================================= =========
+
+The top routes signals on M2 to M7, and only M7 crosses a partition. The partitions route on M2 to M6. M8 and M9 carry the
+top's grid, M9 at a 50 um pitch per rail under the bump columns and M8 at 25 um.
+
+6 Start-up and resets
+=====================
+
+6.1 Start-up
+------------
 
 At power-on both resets are asserted together, which also clears the epoch and
 the clock switch. The core clock then runs on refclk. Software brings the PLL up
@@ -55,18 +339,74 @@ as follows.
 PLL_DIV can be changed only while PLL_CTRL = 0 and the switch is on refclk. Every
 accepted write restarts the PLL, which must lock again before it is selected.
 
-4 Power
-=======
+6.2 Reset registers
+-------------------
 
-The block has three supplies: VDD and VSS at 0.7 V on the M8 and M9 straps, and
-VDDA_PLL at 0.7 V, 5 mA, from a dedicated bump south of the PLL. Bumps are
-expected on a 50 um grid per rail, where the rail's M8 and M9 straps cross: VDD
-at x = 52.928 + 50i um and y = 34.36 + 50j um from the block's origin, VSS 25 um
-west and 12.5 um south of each VDD bump, one VSS bump over the PLL. The static IR
-drop is held to 2% per rail in all, of which the block's top level takes 1.6%
-and each partition 0.4%. A bump map with other positions moves the drop.
+Each reset input passes a synchronizer before it reaches any logic. Table 12
+gives the registers in order, with the core clock edge, counted from the first
+edge that samples the input's new level, at which each changes.
 
-5 Test
+.. table:: Table 12. Reset registers
+
+   =============================================== =========== ======== ======== ==========================================
+   Register (u_reset_control unless named)         Clock       Assert   Release  Drives
+   =============================================== =========== ======== ======== ==========================================
+   u_core_reset, two stages                        core        2        2        the port flags' input and core_delay_q
+   core_delay_q                                    core        3        3        core_rst_n, the fclk domain's reset
+   pcs_open_q, cell_open_q, queue_open_q,          core        3        4        the ready and valid outputs of each port
+   ahb_open_q (ifi_top)                                                          group
+   fclk domain logic                               core        4        4        reset state, then operation
+   epoch_q, core_running_q                         core                 4        epoch toggles on the first cycle out of
+                                                                                 reset
+   u_ref_reset, two stages                         refclk dom. 2        2        ref_domain_rst_n, the PLL controller
+   u_por_reset                                     core        async    2        clears the clock switch's gate flops
+   u_por_core, two stages                          core        2        4        por_n: epoch, AHB address phase, PLL
+                                                                                 interface
+   =============================================== =========== ======== ======== ==========================================
+
+The power-on reset is taken as both inputs low at once, and its release as
+either input rising. The refclk domain counts in edges of its own clock, which is refclk in func and bypass and
+scan_clk in shift.
+
+Table 13 states what each reset does alone and what the ports show.
+
+.. table:: Table 13. A reset of one domain alone
+
+   ========== ============================================================ ==========================================
+   Reset      Effect                                                       Ports
+   ========== ============================================================ ==========================================
+   rst_n      The fclk domain resets from edge 4. At release the epoch     Every ready and valid output and
+              toggles, the bank clears its counters over 128 cycles, and   ahb_hreadyout are low from edge 3 of the
+              each slice clears its timeslot table over 64 cycles and      assertion to edge 4 of the release, and
+              learns the current timeslot from the next grant word. Cells  the ports accept from edge 5. A transfer
+              dequeued before the reset are discarded on arrival. The      completed at edges 1 to 3 is taken and
+              PLL, the switch, the PLL registers and the core clock are    then lost to the reset. Data outputs are
+              untouched.                                                   not gated and may change.
+   ref_rst_n  The controller moves the switch to refclk by its handshake,  Traffic continues at the reference rate.
+              then holds the PLL in reset. PLL_SEL reads 0 afterwards.     The core clock and fclk_out never stop or
+                                                                           glitch.
+   both       Power-on: the switch's gate flops clear at once, the epoch,  Undefined from power-on to the third core
+              the AHB address phase and the PLL interface two edges        clock edge (refclk, 19.2 ns), then as for
+              later, and the rest as for each reset alone.                 rst_n.
+   ========== ============================================================ ==========================================
+
+Table 14 gives the port groups and their flags.
+
+.. table:: Table 14. Port groups closed during rst_n
+
+   ========= ============ =========================================================
+   Group     Flag         Outputs held low
+   ========= ============ =========================================================
+   PCS       pcs_open_q   pcs*_tx_valid, pcs*_tx_ctrl_valid
+   TM cells  cell_open_q  tm*_cell_ready
+   TM queues queue_open_q tm_enq_ready, tm_deq_valid
+   AHB-Lite  ahb_open_q   ahb_hreadyout
+   ========= ============ =========================================================
+
+rst_n must be held low for at least three core clock cycles. The TM and PCS must
+not act on the block's outputs while their own resets are asserted.
+
+7 Test
 ======
 
 scan_mode = 1 and scan_enable = 1 put every flop but the clock switch's on
@@ -76,9 +416,28 @@ to 23 in the top. The chains invert where they hold an odd number of scan flops,
 since ASAP7's scan flop has only an inverting output. Both reset inputs must be
 held high in the shift mode, as its SDC states by case analysis.
 
-6 Limits of the views
+8 Limits of the views
 =====================
 
-The SRAM macros have typical-only timing views, so every timing figure through an
-SRAM is an estimate, derated by 10%. The PLL's views are abstracts. The partition
-views are written from the routed partitions, one corner per session.
+The SRAM macros have typical-only timing views, so every timing figure through
+an SRAM is an estimate, derated by 10% (twice the 5% of the cells). The PLL's
+views are abstracts, with its power taken as its 5 mA. The partition views are
+written from the routed partitions, one corner per session. Table 15 marks the
+figures of this document that rest on these views.
+
+.. table:: Table 15. Figures that rest on estimated views
+
+   ============================================= =================================================
+   Figure                                        Rests on
+   ============================================= =================================================
+   Power of the slice and the bank (Table 7)     SRAM power fixed per macro, not from its view
+   Power of the PLL and VDDA_PLL (Tables 7, 8)   the PLL's 5 mA, no view of its own
+   IR drop of every rail (Table 8)               the power above
+   Partition trees and flat insertion delay      SRAM clock pins with typical-only input
+   (Tables 4 and 5)                              capacitance
+   Slack through the SRAMs at every level        typical-only SRAM timing, derated by 10%
+   ============================================= =================================================
+
+The views leave out glitch power, dynamic IR drop and crosstalk, none of which
+was analysed, and electromigration was not judged. The abstracts carry no antenna data,
+because the kit has no antenna rules.
