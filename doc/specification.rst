@@ -57,22 +57,29 @@ L7 (bank) and L10 (slice), counted per copy by scripts/cell_groups.py from each
 level's final netlist. Taps, endcaps, fill, the SRAM macros and the PLL are not
 counted. Section 2.6 gives the cause of each group.
 
-.. table:: Table 1. Levels and placed cells
+.. table:: Table 1. Levels and placed cells (layouts T12, L7, L10)
 
-   ============ ======= ======= =========== ====== ========= ===== ===== ====== ====== =======
-   Level        Copies  Planned Synthesized Logic  Registers Port  Clock Hold   Repair Placed
-                                                             buf.  tree  buf.   buf.
-   ============ ======= ======= =========== ====== ========= ===== ===== ====== ====== =======
-   ifi_top      1       11,000  11,668       7,867     3,806 4,780   198  8,652  6,936  32,239
-   counter_bank 1       23,000  29,807      26,672     3,608   185   102    883    790  32,240
-   link_slice   4       19,000  18,563      14,587     3,988 1,210   102    892  1,107  21,886
-   All levels   6       110,000 115,727     92,887    23,366 9,805   708 13,103 12,154 152,023
-   ============ ======= ======= =========== ====== ========= ===== ===== ====== ====== =======
+   ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
+   Level        Copies Planned Synthesized Logic  Registers Port buffers Clock tree Hold buffers Repair buffers Placed
+   ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
+   ifi_top           1  11,000      11,668  7,867     3,806        4,780        198        8,652          6,936  32,239
+   link_slice        4  19,000      18,563 14,587     3,988        1,210        102          892          1,107  21,886
+   counter_bank      1  23,000      29,807 26,672     3,608          185        102          883            790  32,240
+   All levels        6 110,000     115,727 92,887    23,366        9,805        708       13,103         12,154 152,023
+   ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
 
-The synthesized counts are those of the sign-off runs L9, L7 and L10. The planned
-size of the subsystem is therefore 152,023 cells as placed, with the 28 SRAM
-macros. One copy of each level places 86,365 cells, of which 60,038 come from
-synthesis.
+The synthesized counts are those of the sign-off runs L9, L7 and L10, the layouts'
+synthesis. The table is the output of
+
+::
+
+    scripts/cell_groups.py --number 1 --run "layouts T12, L7, L10" \
+        --synthesized build/{ifi_top,link_slice,counter_bank}/synth.v -- \
+        build/{ifi_top,link_slice,counter_bank}/final.v
+
+The planned size of the subsystem is therefore 152,023 cells as placed, with the
+28 SRAM macros. One copy of each level places 86,365 cells, of which 60,038 come
+from synthesis.
 
 Every partition port is registered inside the partition at its boundary, so the
 top carries only flop-to-flop wires of at most one cycle.

@@ -17,6 +17,9 @@ BUFFERS = re.compile(r"^(BUF|HB)")
 PHYSICAL = {"TAPCELL", "FILLER", "DECAP"}
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
+# The specification's planned cells per copy
+PLANNED = {"ifi_top": 11000, "counter_bank": 23000, "link_slice": 19000}
+
 GROUPS = ["logic", "registers", "port buffers", "clock tree", "hold buffers", "repair buffers",
           "unclassified"]
 
@@ -37,6 +40,9 @@ SYNTHESIS_NAME = re.compile(r"^_\d+_$|[.$\[]")
 parser = argparse.ArgumentParser(description="Cells of a top and its partitions by level and group")
 parser.add_argument("netlists", nargs="+", help="the top's final netlist and each partition's, in any order")
 parser.add_argument("--run", default="", help="run or build named in the tables' captions")
+parser.add_argument("--synthesized", nargs="*", default=[], metavar="NETLIST",
+                    help="each level's synthesized netlist, for the synthesized column")
+parser.add_argument("--number", type=int, help="number of the first table")
 parser.add_argument("--unclassified-limit", type=int, default=0,
                     help="cells of no known group allowed in any level (default 0)")
 arguments = parser.parse_args()
@@ -215,9 +221,34 @@ for name in sorted(modules, key=lambda name: name != top):
 
 
 # ---------------------------------------------------------------------------
+# Synthesized netlists
+# ---------------------------------------------------------------------------
+synthesized = {}
+for path in arguments.synthesized:
+    try:
+        text = open(path).read()
+    except OSError as error:
+        stop(f"cannot read {path}: {error}")
+    for name, body in re.findall(r"^\s*module\s+(\w+)(.*?)^\s*endmodule", text, re.M | re.S):
+        cells = re.findall(r"^\s*(\w+_ASAP7_75t_(?:R|L|SL))\s+\S+\s*\(", body, re.M)
+        if name in levels:
+            synthesized[name] = len(cells)
+missing = [name for name in levels if arguments.synthesized and name not in synthesized]
+if missing:
+    stop(f"no synthesized netlist of {', '.join(missing)}")
+
+
+# ---------------------------------------------------------------------------
 # Tables
 # ---------------------------------------------------------------------------
+number = arguments.number
+
+
 def table(header, rows, caption):
+    global number
+    if number is not None:
+        caption = f"Table {number}. {caption}"
+        number += 1
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = " ".join("=" * width for width in widths)
 
@@ -236,14 +267,21 @@ shown = [group for group in GROUPS if group != "unclassified" or any(
     level["counts"]["unclassified"] for level in levels.values())]
 chip = Counter()
 rows = []
+planned, synthesis = 0, 0
 for name, level in levels.items():
-    counts = level["counts"]
-    rows.append([f"{name} x{level['copies']}", *(f"{counts[group]:,}" for group in shown),
+    counts, copies = level["counts"], level["copies"]
+    sizes = [f"{PLANNED[name]:,}" if name in PLANNED else "", f"{synthesized[name]:,}" if synthesized else ""]
+    rows.append([name, str(copies), *sizes, *(f"{counts[group]:,}" for group in shown),
                  f"{sum(counts.values()):,}"])
     for group in shown:
-        chip[group] += level["copies"] * counts[group]
-rows.append(["all levels", *(f"{chip[group]:,}" for group in shown), f"{sum(chip.values()):,}"])
-table(["Level", *shown, "Cells"], rows, f"Placed cells by level and group{source}")
+        chip[group] += copies * counts[group]
+    planned += copies * PLANNED.get(name, 0)
+    synthesis += copies * synthesized.get(name, 0)
+rows.append(["All levels", str(sum(level["copies"] for level in levels.values())),
+             f"{planned:,}", f"{synthesis:,}" if synthesized else "",
+             *(f"{chip[group]:,}" for group in shown), f"{sum(chip.values()):,}"])
+header = ["Level", "Copies", "Planned", "Synthesized", *(group.capitalize() for group in shown), "Placed"]
+table(header, rows, f"Levels and placed cells{source}")
 
 rows = []
 for name, level in levels.items():
