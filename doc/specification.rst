@@ -300,13 +300,13 @@ growth of the slice from synthesis to placement in the first placed run. That
 holds for the function but not for the cells that the layout inserts, most of
 which stand at the top.
 
-Synthesis gives 115,727 cells over all levels, 5% above the plan. Only the bank
-exceeds its estimate, by 6,807 cells, because VOQ_COUNT is 1,024. Its per-VOQ
-eligibility, headroom counts and the eight 128-way pickers scale with the VOQ
-count, and 512 VOQs gave 22,453 cells at the first synthesis. The slice is 437
+Synthesis gives 115,727 cells over all levels, 5% above the plan. Most of the
+excess is in the bank, 6,807 cells over its estimate, because VOQ_COUNT is
+1,024. Its per-VOQ eligibility, headroom counts and the eight 128-way pickers
+scale with the VOQ count, and 512 VOQs gave 22,453 cells at the first synthesis. The slice is 437
 cells below its estimate and the top 668 above it. The placed logic and
-registers (116,253) differ from the synthesized count only by the cones that
-timing repair rebuilds.
+registers (116,253) differ from the synthesized count by 526 cells, from the
+cones that timing repair rebuilt and the buffers that it removed.
 
 The layout inserts 35,770 cells, which the plan left out:
 
@@ -317,8 +317,8 @@ The layout inserts 35,770 cells, which the plan left out:
   slices. In the bank 804 of 883 pad the register files' inputs. In each slice
   354 pad the SRAM inputs and 436 the cell data register behind the TM port.
 - Repair buffers (12,154), mostly for slew. At the top, 6,483 of 6,936 are slew
-  repair on channel wires. 2,320 of these stand one per bit on the PCS TX
-  outputs, where each slice output pin, driven by the slice's smallest port
+  repair on channel wires. 2,320 of these stand on the PCS TX outputs, about one
+  per bit, where each slice output pin, driven by the slice's smallest port
   buffer (HB1xp67), crosses the south channel to the top's port buffer.
 - Clock tree buffers (708), including the memory clock buffers and the scan clock
   buffers of the top.
@@ -341,9 +341,9 @@ violation on tm1_cell_data[373] after the tree was built in layout T12), two to
 four hold buffers a bit.
 
 The first hold repair after the tree inserted 4,204 hold buffers on the TM data
-inputs. The later rounds (after global routing, and on extracted wires in the
-three modes) added 3,801 more, because the repair also pads endpoints that meet
-hold by only a few ps. In layout T12 the 2,048 data paths keep a hold slack of
+inputs. The later rounds (in shift mode after the tree, after global routing,
+and on extracted wires in the three modes) added 3,801 more, because the repair
+also pads endpoints that meet hold by only a few ps. In layout T12 the 2,048 data paths keep a hold slack of
 20.1 ps at worst and 45.6 ps at the median at FF, and 74.8 ps at worst at SS, so
 about half of these buffers are beyond need. Each data bit carries two to seven
 of them (3.9 on average).
