@@ -303,10 +303,10 @@ which stand at the top.
 Synthesis gives 115,727 cells over all levels, 5% above the plan. Most of the
 excess is in the bank, 6,807 cells over its estimate, because VOQ_COUNT is
 1,024. Its per-VOQ eligibility, headroom counts and the eight 128-way pickers
-scale with the VOQ count, and 512 VOQs gave 22,453 cells at the first synthesis. The slice is 437
-cells below its estimate and the top 668 above it. The placed logic and
-registers (116,253) differ from the synthesized count by 526 cells, from the
-cones that timing repair rebuilt and the buffers that it removed.
+scale with the VOQ count, and 512 VOQs gave 22,453 cells at the first synthesis.
+The slice is 437 cells below its estimate and the top 668 above it. The placed
+logic and registers (116,253) differ from the synthesized count by 526 cells,
+from the cones that timing repair rebuilt and the buffers that it removed.
 
 The layout inserts 35,770 cells, which the plan left out:
 
@@ -343,10 +343,10 @@ four hold buffers a bit.
 The first hold repair after the tree inserted 4,204 hold buffers on the TM data
 inputs. The later rounds (in shift mode after the tree, after global routing,
 and on extracted wires in the three modes) added 3,801 more, because the repair
-also pads endpoints that meet hold by only a few ps. In layout T12 the 2,048 data paths keep a hold slack of
-20.1 ps at worst and 45.6 ps at the median at FF, and 74.8 ps at worst at SS, so
-about half of these buffers are beyond need. Each data bit carries two to seven
-of them (3.9 on average).
+also pads endpoints that meet hold by only a few ps. In layout T12 the 2,048
+data paths keep a hold slack of 20.1 ps at worst and 45.6 ps at the median at
+FF, and 74.8 ps at worst at SS, so about half of these buffers are beyond need.
+Each data bit carries two to seven of them (3.9 on average).
 
 3 Clocks, resets and modes
 ==========================
