@@ -91,8 +91,9 @@ between the slice's pin and the top's port.
    link_slice   rx_ctrl*, tx_ctrl*, tx_data*, tx_valid, tx_sop         540 ps    all
    link_slice   cell_data*, cell_tag*, cell_valid, cell_ready          850 ps    all
    link_slice   req_*, accept_enable, void_*, epoch, acc_*, ev_*       850 ps    all
-   counter_bank enq_*, clear_busy, grant_*, grant_done_*, req_*,       850 ps    all
-                sched_enable, outstanding_limit*, cnt_rd_*
+   counter_bank enq_*, clear_busy, grant_*, req_ready, req_valid*,     850 ps    all
+                req0_*, req1_*, sched_enable, outstanding_limit*,
+                cnt_rd_*
    both         rst_n (synchronous at the partition, input only)       500 ps    all
    both         scan_in*, scan_enable, scan_out*                       850 ps    func,
                                                                                  bypass
