@@ -127,7 +127,7 @@ most 590 ps, with at most 100 ps of skew, and the same limit is held from refclk
 in bypass and from scan_clk in shift. Table 4 splits it as measured on layout
 T12 at SS, with the SDC's derates (late arrivals), flat across both levels. The
 bypass and shift clocks reach the core clock root through the refclk input and
-the scan clock wire from the west edge, 79.8 and 90.3 ps later than the PLL's
+the scan clock wire from the west edge, about 80 and 90 ps later than the PLL's
 output does.
 
 .. table:: Table 4. Insertion delay split, SS, layout T12
@@ -166,10 +166,11 @@ Table 5 gives the partitions' trees and the trunk's arrival at each partition
    u_bank    3,624  176.3 ps     26.0 ps      268.1 ps     155.0 ps
    ========= ====== ============ ============ ============ ============
 
-Each partition keeps its own skew within 30 ps (26.1 ps at SS, 28.1 ps at FF),
-which leaves 70 ps of the 100 ps to the trunk's spread between the partitions
-and the top's own registers. The flat skew is 72.2 ps at SS and 64.3 to 75.1 ps
-at FF over the three modes.
+Each partition keeps its own skew within 40 ps (26.1 ps at SS and 28.1 ps at FF
+measured), which leaves 60 ps of the 100 ps to the spread of the trunk's
+arrivals at the partitions and the top's own registers. The flat skew is
+72.2 ps at SS and 64.3 to 75.1 ps at FF over the three modes, 24.9 ps within
+the limit.
 
 3.2 fclk_out and the spine
 --------------------------
