@@ -68,9 +68,9 @@ except in the shift row.
 
 The resets are asynchronous. Each is bounded by a maximum delay of one fclk
 period to its synchronizer, without a hold check, and both are held high by case
-analysis in shift. The drivers are BUFx2_ASAP7_75t_R
-on every input. The loads are 4 fF on the PCS TX and scan outputs and 10 fF on
-the TM, AHB and fclk_out outputs.
+analysis in shift. Every input is driven by BUFx2_ASAP7_75t_R. The loads are
+4 fF on the PCS TX and scan outputs and 10 fF on the TM, AHB and fclk_out
+outputs.
 
 2.2 Partition ports
 -------------------
@@ -105,10 +105,11 @@ wire to the west edge. rst_n leaves 669 ps inside the partition for its fan-out
 tree. Each partition's clk is driven by BUFx4_ASAP7_75t_R in its own sign-off,
 every other input by BUFx2_ASAP7_75t_R, and every output sees 4 fF.
 
-The minimum of 0 ps means that the block expects no input to change before the
-mean clock arrival and that no outside register holds an output after it. The
-hold checks against that reference cost 8,116 hold buffers on the top's TM cell
-inputs (specification 2.6).
+The minimum of 0 ps means that no input may change before the mean clock
+arrival, and that the outside's registers may need no hold time after it,
+because the block's outputs can change right after it. The hold checks against
+that reference cost 8,116 hold buffers on the top's TM cell inputs
+(specification 2.6).
 
 3 Clocking
 ==========
@@ -214,11 +215,11 @@ own bench's workload), by level and rail.
    ============= ====== ============= ========= ================= ======
    Level         Copies Each          In SRAMs  Rail              Run
    ============= ====== ============= ========= ================= ======
-   link_slice    4      27.59 mW      13.4 mW   VDD               L10
+   link_slice    4      27.59 mW      12.8 mW   VDD               L10
    counter_bank  1      17.74 mW      12.0 mW   VDD               L7
    ifi_top cells 1      10.44 mW                VDD               L9
    fabric_pll    1      3.5 mW                  VDDA_PLL          L9
-   All           6      142.06 mW     65.6 mW   VDD 138.56 mW,    L9
+   All           6      142.06 mW     63.2 mW   VDD 138.56 mW,    L9
                                                 VDDA_PLL 3.5 mW
    ============= ====== ============= ========= ================= ======
 
@@ -267,10 +268,9 @@ only for this one.
    ======== ============================================ ======
    VDD      x = 52.928 + 50i (i = 0..8),                 45
             y = 34.36 + 50j (j = 0..4)
-   VSS      25 um west and 12.5 um south of each VDD     44
-            bump, where inside the die
-   VSS      (227.928, 21.86), over the PLL, on the PLL   1
-            grid's own VSS strap
+   VSS      25 um west and 12.5 um south of each VDD     45
+            bump. The one at (227.928, 21.86) lies over
+            the PLL, on the PLL grid's own VSS strap.
    VDDA_PLL south of the PLL at the die edge, over both  1
             VDDA_PLL straps (x = 219.728 and 236.128,
             y = 2.4)
@@ -320,8 +320,9 @@ layers.
    VDDA_PLL                                 south edge, under the PLL               M9
    ======================================== ======================================= =========
 
-The top routes signals on M2 to M7, and only M7 crosses a partition. The partitions route on M2 to M6. M8 and M9 carry the
-top's grid, M9 at a 50 um pitch per rail under the bump columns and M8 at 25 um.
+The top routes signals on M2 to M7, and only M7 crosses a partition. The
+partitions route on M2 to M6. M8 and M9 carry the top's grid, M9 at a 50 um
+pitch per rail under the bump columns and M8 at 25 um.
 
 6 Start-up and resets
 =====================
