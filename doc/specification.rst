@@ -341,7 +341,8 @@ violation on tm1_cell_data[373] after the tree was built in layout T12), two to
 four hold buffers a bit.
 
 The first hold repair after the tree inserted 4,204 hold buffers on the TM data
-inputs. The later rounds (in shift mode after the tree, after global routing,
+inputs, as the stage databases of layout T12 show (scripts/cell_groups.py
+--stages). The later rounds (in shift mode after the tree, after global routing,
 and on extracted wires in the three modes) added 3,801 more, because the repair
 also pads endpoints that meet hold by only a few ps. In layout T12 the 2,048
 data paths keep a hold slack of 20.1 ps at worst and 45.6 ps at the median at

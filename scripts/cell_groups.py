@@ -43,6 +43,8 @@ parser.add_argument("--run", default="", help="run or build named in the tables'
 parser.add_argument("--synthesized", nargs="*", default=[], metavar="NETLIST",
                     help="each level's synthesized netlist, for the synthesized column")
 parser.add_argument("--number", type=int, help="number of the first table")
+parser.add_argument("--stages", nargs="*", default=[], metavar="DEF",
+                    help="a level's stage databases as DEF, in flow order, to date its hold buffers")
 parser.add_argument("--unclassified-limit", type=int, default=0,
                     help="cells of no known group allowed in any level (default 0)")
 arguments = parser.parse_args()
@@ -176,11 +178,17 @@ def hold_sources(instances, inputs):
         return kind if re.match(r"^_\d+_$", scope) else f"{kind} {re.sub(r'[0-9]+', '*', scope)}"
 
     pins_of = {instance: pins for _, instance, pins in instances}
-    paths = Counter()
+    paths = {}
     for master, instance, pins in instances:
         if group_of(instance, "") == "hold buffers":
-            paths[(start(pins["A"]), end(pins["Y"]))] += 1
+            paths[instance] = (start(pins["A"]), end(pins["Y"]))
     return paths
+
+
+def shown_paths(holds):
+    counts = Counter(holds.values())
+    total = sum(counts.values())
+    return [path for path, number in counts.most_common() if number * 100 >= total or number >= 50]
 
 
 levels = {}
@@ -294,14 +302,51 @@ table(["Level", "Taps and endcaps", "Fill", "Macros"], rows, f"Cells left out of
 
 rows = []
 for name, level in levels.items():
-    for (start, end), number in level["holds"].most_common():
-        if number * 100 >= sum(level["holds"].values()) or number >= 50:
-            rows.append([name, start, end, f"{number:,}"])
-    rest = sum(number for (start, end), number in level["holds"].items()
-               if not (number * 100 >= sum(level["holds"].values()) or number >= 50))
+    counts = Counter(level["holds"].values())
+    shown = shown_paths(level["holds"])
+    for start, end in shown:
+        rows.append([name, start, end, f"{counts[(start, end)]:,}"])
+    rest = sum(number for path, number in counts.items() if path not in shown)
     if rest:
         rows.append([name, "other starts", "", f"{rest:,}"])
 table(["Level", "Launched by", "Captured by", "Hold buffers"], rows, f"Hold buffers by path{source}")
+
+
+# ---------------------------------------------------------------------------
+# Hold buffers by stage
+# ---------------------------------------------------------------------------
+# A hold buffer dates from the first stage database that holds it
+stages = defaultdict(list)
+for path in arguments.stages:
+    try:
+        text = open(path).read()
+    except OSError as error:
+        stop(f"cannot read {path}: {error}")
+    design = re.search(r"^DESIGN\s+(\S+)\s*;", text, re.M)
+    if not design or design.group(1) not in levels:
+        stop(f"{path} names no level of the netlists given")
+    label = re.sub(r"\.def$", "", path.split("/")[-1])
+    stages[design.group(1)].append((label, set(re.findall(r"^\s*-\s+(hold\d+)\s", text, re.M))))
+
+for name, dated in stages.items():
+    holds = levels[name]["holds"]
+    first = {}
+    for label, found in dated:
+        for instance in found:
+            first.setdefault(instance, label)
+    undated = [instance for instance in holds if instance not in first]
+    if undated:
+        stop(f"{name}: {len(undated)} hold buffers in no stage given, such as {undated[0]}")
+    labels = [label for label, _ in dated]
+    counts = Counter((holds[instance], first[instance]) for instance in holds)
+    shown = shown_paths(holds)
+    rows = []
+    others = set(holds.values()) - set(shown)
+    for keys, title in [([path], " ".join(path[0].split()[1:])) for path in shown] + [(others, "other starts")]:
+        numbers = [sum(counts[(key, label)] for key in keys) for label in labels]
+        if sum(numbers):
+            rows.append([title, *(f"{number:,}" for number in numbers)])
+    table(["Launched by", *labels], rows, f"Hold buffers of {name} by stage{source}")
 
 print(f"cell_groups: PASS {sum(chip.values()):,} cells in all levels, "
       f"{sum(level['counts']['unclassified'] for level in levels.values())} of no known group")
