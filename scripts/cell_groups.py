@@ -125,10 +125,8 @@ def port_group(net):
 
 
 def hold_sources(instances, inputs):
-    # Each hold buffer is traced back through buffers to the port or cell
-    # that launches its path, and forward to the cell that captures it
     # Pins of macros and partitions have no direction here, so such a pin
-    # drives a net that no kit cell drives
+    # is taken to drive any net that no kit cell drives
     drivers, loads, blocks = {}, defaultdict(list), {}
     for master, instance, pins in instances:
         for pin, net in pins.items():
@@ -162,8 +160,7 @@ def hold_sources(instances, inputs):
             sinks = loads.get(net, [])
             if len(sinks) != 1 or not is_buffer(sinks[0][0]):
                 if not sinks:
-                    base = re.sub(r"\[\d+\]$", "", net)
-                    return f"port {port_group(base)}"
+                    return f"port {port_group(net)}"
                 return describe(*sinks[0]) + (f" and {len(sinks) - 1} more" if len(sinks) > 1 else "")
             net = pins_of[sinks[0][1]]["Y"]
         stop(f"buffer chain to {net} does not end")
@@ -177,6 +174,8 @@ def hold_sources(instances, inputs):
         scope = re.split(r"[.\[$]", instance)[0]
         return kind if re.match(r"^_\d+_$", scope) else f"{kind} {re.sub(r'[0-9]+', '*', scope)}"
 
+    # Each hold buffer is traced back through buffers to the port or cell
+    # that launches its path, and forward to the cell that captures it
     pins_of = {instance: pins for _, instance, pins in instances}
     paths = {}
     for master, instance, pins in instances:
@@ -209,7 +208,7 @@ for name in sorted(modules, key=lambda name: name != top):
             continue
         function = match.group(1)
         if function in PHYSICAL:
-            physical["taps and endcaps" if function == "TAPCELL" else "fill"] += 1
+            physical["taps and endcaps" if function == "TAPCELL" else "fill and decaps"] += 1
             continue
         counts[group_of(instance, function)] += 1
     copies = 1 if name == top else sum(1 for master, _, _ in modules[top][0] if master == name)
@@ -297,8 +296,8 @@ for name, level in levels.items():
     if level["plls"]:
         memories = ", ".join(filter(None, [memories, f"{level['plls']} x PLL"]))
     rows.append([f"{name} x{level['copies']}", f"{level['physical']['taps and endcaps']:,}",
-                 f"{level['physical']['fill']:,}", memories or "none"])
-table(["Level", "Taps and endcaps", "Fill", "Macros"], rows, f"Cells left out of the count{source}")
+                 f"{level['physical']['fill and decaps']:,}", memories or "none"])
+table(["Level", "Taps and endcaps", "Fill and decaps", "Macros"], rows, f"Cells left out of the count{source}")
 
 rows = []
 for name, level in levels.items():
