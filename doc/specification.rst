@@ -596,19 +596,25 @@ crosses a partition. M8 and M9 carry power.
 ----------------------------
 
 The PLL output must reach every flop and SRAM clock pin within 590 ps, with at
-most 100 ps of skew, in all five partitions and the top. Table 8 derives the split.
+most 100 ps of skew, in all five partitions and the top. The same limit holds
+from refclk in bypass and from scan_clk in shift, whose paths reach the core
+clock root later than the PLL output does. Table 8 gives the split, set from the
+tree measured on the layouts (integration notes, Table 4). The first planned
+split, 260 ps on the trunk and 280 ps in a partition, did not match the trees
+that were built: the partitions need less and the trunk across the die more.
 
 .. table:: Table 8. Insertion delay split
 
    ========================================================= =========
    Part                                                      Budget
    ========================================================= =========
-   Top, from u_pll/clk_out to the partitions' clk pins       260 ps
-   Partition, from its clk pin to its flops and SRAMs        280 ps
-   Margin                                                    50 ps
+   refclk or scan_clk to the core clock root, beyond the PLL 92 ps
+   Top trunk, from u_pll/clk_out to the partitions' clk pins 306 ps
+   Partition, from its clk pin to its flops and SRAMs        192 ps
    Total (limit)                                             590 ps
    ========================================================= =========
 
+In func the first row does not apply, which leaves 92 ps of the total as margin.
 Each partition keeps its own skew within 40 ps. The top balances its trunk to the
 partitions' measured latencies.
 
