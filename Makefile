@@ -285,10 +285,13 @@ ir-sum:
 # Full sign-off
 # ---------------------------------------------------------------------------
 # Every level to GDS from a clean build, partitions first, then the whole
-# sign-off of each level. SIGNOFF_FLAGS takes --release and --record.
+# sign-off of each level. SIGNOFF_FLAGS takes --release and --record, and
+# SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads.
+SIGNOFF_JOBS ?= $(THREADS)
+
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) macro-views
 	for level in $(PARTITIONS) ifi_top; do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $${status:-0}
