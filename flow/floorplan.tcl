@@ -89,6 +89,29 @@ if {$level eq "ifi_top"} {
     set core_width  [expr {($cell_area + $macro_area + 2 * $rows * $tap_area) \
                            / ($core_height * $utilization - $rows * $tap_area / $tap_distance)}]
     set core_width  [expr {ceil($core_width / $site_width) * $site_width}]
+
+    # An east column flush with the core edge has its pins on its west edge,
+    # which must fall on a track of the layer that reaches them
+    if {[info exists east_column_track]} {
+        lassign $east_column_track track_offset track_pitch
+        foreach {side patterns orientation} $macro_columns {
+            if {$side eq "right"} {
+                set east_width [lindex [macro_size [find_macro [lindex $patterns 0]]] 0]
+            }
+        }
+        set site_count [expr {round($core_width / $site_width)}]
+        for {set step 0} {$step < 64} {incr step} {
+            set east_x [expr {floor(($site_count * $site_width - $east_width) / $site_width + 1e-6) * $site_width}]
+            if {round(($east_x - $track_offset) * $dbu) % round($track_pitch * $dbu) == 0} {
+                break
+            }
+            incr site_count
+        }
+        if {$step == 64} {
+            error "floorplan: no core width puts the east column on a track"
+        }
+        set core_width [expr {$site_count * $site_width}]
+    }
     set die_width   [expr {$core_width + 2 * $core_margin}]
     set die_height  [expr {$core_height + 2 * $core_margin}]
 }

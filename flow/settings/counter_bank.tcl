@@ -25,6 +25,12 @@ set macro_columns {
     right  {u_bank4* u_bank5* u_bank6* u_bank7*}  R0
 }
 
+# The east column's pins are reached from M5 tracks (offset 0.012 um, pitch
+# 0.048 um), so the core widens by whole sites until its west edge lies on
+# one. At a core 62.37 um wide it fell between two, and 1,372 routing
+# violations lined that edge.
+set east_column_track {0.012 0.048}
+
 # Pin sides: enqueue and dequeue results north toward the TM ports, the
 # routers and the AHB counter access west, on the side of the AHB ports,
 # clock and scan south
