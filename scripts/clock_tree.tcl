@@ -111,13 +111,17 @@ set sinks [lsort -unique $sinks]
 
 # Latency is the late rise arrival with the SDC's derates, and the clock
 # edge leaves its source at time zero
-# The clock switch's own flops sit ahead of the core clock root, on the PLL
-# output and refclk directly, so they are listed apart and not judged
-set switch_patterns {u_clock_switch.*}
+# The clock switch's own flops sit ahead of the core clock root, on
+# u_pll/clk_out and port refclk directly, so they are judged apart below
+set switch_pattern u_clock_switch.*
 set table  [list]
 set switch [list]
 set others 0
 foreach pin $sinks {
+    if {[string match $switch_pattern [get_full_name $pin]]} {
+        lappend switch $pin
+        continue
+    }
     set names [lmap clock [get_property $pin clocks] {get_name $clock}]
     if {[lsearch -exact $names $main_clock] < 0} {
         incr others
@@ -126,18 +130,7 @@ foreach pin $sinks {
     if {[llength $names] > 1} {
         stop "[get_full_name $pin] carries the clocks $names"
     }
-    set entry [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
-    set in_switch 0
-    foreach pattern $switch_patterns {
-        if {[string match $pattern [lindex $entry 0]]} {
-            set in_switch 1
-        }
-    }
-    if {$in_switch} {
-        lappend switch $entry
-    } else {
-        lappend table $entry
-    }
+    lappend table [list [get_full_name $pin] [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
 }
 if {[llength $table] == 0} {
     stop "no flop or memory clock pin is reached by $main_clock"
@@ -167,9 +160,6 @@ puts [format "  %-12s %9s %9s %9s %9s" level pins "max ps" "skew ps" "limit ps"]
 puts [format "  %-12s %9d %9.1f %9.1f %4.0f/%-4.0f" chip [llength $table] $maximum $skew $latency_limit $skew_limit]
 puts [format "  latest   %s %.1f" {*}$last]
 puts [format "  earliest %s %.1f" {*}$first]
-foreach entry $switch {
-    puts [format "  switch   %s %.1f (not judged)" {*}[lrange $entry 0 1]]
-}
 
 # ---------------------------------------------------------------------------
 # Partitions, from each one's clk pin
@@ -206,8 +196,73 @@ dict for {instance partition} $instances {
              $inner_max $inner_skew $partition_latency_limit $partition_skew_limit $entry_ps $verdict]
 }
 
+# ---------------------------------------------------------------------------
+# Clock switch, from each clock's source
+# ---------------------------------------------------------------------------
+# Each flop is timed at the edge that clocks it. The PLL side's gate and
+# report flops take the falling edge through an inverter, and the refclk
+# side's take it on falling-edge cells, so the source edge's own time (half
+# a period) is taken off the arrival.
+# Skew counts among the switch's flops on one source. They are not balanced
+# with the core tree, and sign-off times their paths to it (the power-on
+# clear, the switch state into the PLL controller) with the real latencies.
+proc active_edge {pin} {
+    with_output_to_variable arcs [list report_edges -from $pin]
+    if {![regexp {Reg Clk to Q\n(?:\s*Condition:[^\n]*\n)*\s*([\^v]) ->} $arcs -> mark]} {
+        stop "no clock-to-output arc from [get_full_name $pin]"
+    }
+    return [expr {$mark eq "^" ? "rise" : "fall"}]
+}
+
+if {[llength $switch] == 0} {
+    stop "no clock pin matches $switch_pattern"
+}
+set switch_table {}
+foreach pin $switch {
+    set edge [active_edge $pin]
+    with_output_to_variable arrivals [list report_arrival -digits 3 $pin]
+    set found 0
+    foreach {line clock mark rise_early rise_late fall_early fall_late} \
+            [regexp -all -inline {\((\S+) ([\^v])\) r (\S+):(\S+) f (\S+):(\S+)} $arrivals] {
+        set early [set ${edge}_early]
+        set late  [set ${edge}_late]
+        if {$late eq "---"} {
+            continue
+        }
+        set waveform [[lindex [get_clocks $clock] 0] waveform]
+        set edge_ps [sta::time_sta_ui [lindex $waveform [expr {$mark eq "^" ? 0 : 1}]]]
+        lappend switch_table [list [get_full_name $pin] $clock [expr {$mark eq "^" ? "rise" : "fall"}] \
+                                  [expr {$late - $edge_ps}] [expr {$early - $edge_ps}]]
+        set found 1
+    }
+    if {!$found} {
+        stop "no clock reaches the $edge edge of [get_full_name $pin]"
+    }
+}
+
+set verdicts {}
+puts [format "  %-12s %9s %9s %9s %9s  source" "switch" pins "max ps" "skew ps" "limit ps"]
+foreach clock [lsort -unique [lmap entry $switch_table {lindex $entry 1}]] {
+    set own [lsort -real -index 3 [lsearch -all -inline -index 1 $switch_table $clock]]
+    set source [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
+    set switch_max  [lindex $own end 3]
+    set switch_skew [expr {$switch_max - [lindex $own 0 3]}]
+    set verdict [expr {$switch_max <= $latency_limit && $switch_skew <= $skew_limit ? "" : "over"}]
+    if {$verdict ne ""} {
+        lappend verdicts [format "clock switch on %s: latency %.1f ps, skew %.1f ps" $clock $switch_max $switch_skew]
+    }
+    puts [format "  %-12s %9d %9.1f %9.1f %4.0f/%-4.0f  %s %s" $clock [llength $own] $switch_max $switch_skew \
+             $latency_limit $skew_limit $source $verdict]
+    foreach entry $own {
+        puts [format "    %-40s %-4s edge %7.1f late %7.1f early" {*}[lreplace $entry 1 1]]
+    }
+}
+
 if {$maximum > $latency_limit || $skew > $skew_limit} {
-    stop [format "%s %s: latency %.1f ps (limit %.0f), skew %.1f ps (limit %.0f)" \
-              $mode $corner $maximum $latency_limit $skew $skew_limit]
+    lappend verdicts [format "latency %.1f ps, skew %.1f ps" $maximum $skew]
+}
+if {[llength $verdicts]} {
+    stop [format "%s %s over %.0f ps latency or %.0f ps skew: %s" $mode $corner $latency_limit $skew_limit \
+              [join $verdicts "; "]]
 }
 puts "clock_tree: PASS $mode $corner"
