@@ -454,6 +454,15 @@ most 100 ps of skew, in all five partitions and the top. Table 8 derives the spl
 Each partition keeps its own skew within 40 ps. The top balances its trunk to the
 partitions' measured latencies.
 
+The clock switch's flops are clocked ahead of the core clock root in every mode,
+the six on the PLL side from u_pll/clk_out and the four on the refclk side from
+port refclk. The insertion delay of each is measured from its own source to the
+edge that clocks it, which is the falling edge for the two gate and the two report
+flops, and is held to the same 590 ps. Their skew is held to 100 ps among the
+flops of one source. They are not balanced with the core tree, and their paths to
+it (the power-on clear and the switch state into the PLL controller) are timed at
+sign-off with the actual latencies.
+
 6.2 Power and IR drop
 ---------------------
 
