@@ -86,8 +86,13 @@ if {[llength $missing]} {
 # ---------------------------------------------------------------------------
 # Constraints
 # ---------------------------------------------------------------------------
-# The trees are built, so the port budgets count from the mean clock
-# arrival at the registers, as sign-off reads them
+# The trees are built, so the port budgets count from the register nearest
+# the mean clock arrival of every register in both levels. At an output this
+# timer takes that register's early arrival for setup and its late arrival
+# for hold, less the common clock path, as for a capturing register.
+# Sign-off's timer takes the opposite edges with no common path credit and
+# averages the top's own registers only, so its output slacks read about
+# 40 ps better at SS. Judge output ports by this check.
 set ::clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
