@@ -460,8 +460,8 @@ port refclk. The insertion delay of each is measured from its own source to the
 edge that clocks it, which is the falling edge for the two gate and the two report
 flops, and is held to the same 590 ps. Their skew is held to 100 ps among the
 flops of one source. They are not balanced with the core tree, and their paths to
-it (the power-on clear and the switch state into the PLL controller) are timed at
-sign-off with the actual latencies.
+other flops (the power-on clear from the core domain and the switch state into the
+PLL controller) are timed at sign-off with the actual latencies.
 
 6.2 Power and IR drop
 ---------------------

@@ -204,8 +204,9 @@ dict for {instance partition} $instances {
 # side's take it on falling-edge cells, so the source edge's own time (half
 # a period) is taken off the arrival.
 # Skew counts among the switch's flops on one source. They are not balanced
-# with the core tree, and sign-off times their paths to it (the power-on
-# clear, the switch state into the PLL controller) with the real latencies.
+# with the core tree, and sign-off times their paths to other flops (the
+# power-on clear, the switch state into the PLL controller) with the real
+# latencies.
 proc active_edge {pin} {
     with_output_to_variable arcs [list report_edges -from $pin]
     if {![regexp {Reg Clk to Q\n(?:\s*Condition:[^\n]*\n)*\s*([\^v]) ->} $arcs -> mark]} {
