@@ -17,13 +17,18 @@ foreach entry $partition_row {
 # ---------------------------------------------------------------------------
 # PLL
 # ---------------------------------------------------------------------------
-# Centred under the bank, whose clock spine and the switch beside the PLL
-# are then equally far from every partition
+# Under the bank's centre, so that its clock spine and the switch beside the
+# PLL are equally far from every partition. The top's M9 straps and the bump
+# map follow the PLL, so it stands at a fixed place, within a micron of the
+# bank's centre.
 set pll [$block findInst $pll_instance]
 lassign [macro_size $pll] pll_width pll_height
 set bank_box [[$block findInst $pll_under] getBBox]
 set bank_centre [expr {([$bank_box xMin] + [$bank_box xMax]) / 2.0 / $dbu}]
-put_macro $pll [expr {$bank_centre - $pll_width / 2.0}] $pll_bottom R0
+if {abs($pll_left + $pll_width / 2.0 - $bank_centre) > 1.0} {
+    error "top_macros: the PLL's centre is [format %.3f [expr {$pll_left + $pll_width / 2.0 - $bank_centre}]] um off the bank's"
+}
+put_macro $pll $pll_left $pll_bottom R0
 
 set pll_box [$pll getBBox]
 set pll_llx [expr {[$pll_box xMin] / double($dbu)}]

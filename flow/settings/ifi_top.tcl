@@ -29,6 +29,7 @@ set macro_halo       2.0
 set pll_instance     u_pll
 set pll_under        u_bank
 set pll_halo         4.0
+set pll_left         217.728
 set pll_bottom       5.0
 
 # Pin sides: PCS south under each slice, TM north over each slice, clock
