@@ -18,7 +18,7 @@ module ifi_tb;
   // Eligibility update to the request at a TX port: pick 1, bank output 3,
   // request router 2, slice queue to the next TX control word up to 6
   localparam int PICK_TO_TX_MAX    = 12;
-  localparam int SYNC_EDGES        = 2;    // reset synchronizer release
+  localparam int CLOSE_EDGES       = 3;    // edges after rst_n falls that still take transfers
   localparam int HOLDOFF_WORDS     = 49;   // grant words refused after the first one after rst_n
   localparam int OPEN_EDGES        = 4;    // gated outputs open after this many edges
 
@@ -26,6 +26,7 @@ module ifi_tb;
   // so a port cycle is one behind the bench's cycle count for driven words.
   localparam int DRIVE_SKEW        = 1;
 
+  localparam real SCAN_HALF_NS     = 5.0;  // scan_clk at 100 MHz
   localparam int MAX_CELLS         = 1 << 16;
   localparam int VOQ_COUNT_MIN     = 512;  // the smallest accepted VOQ_COUNT
   localparam int LATE_PLANES [2]   = '{0, 2};  // followed cell by cell in late_all
@@ -354,13 +355,25 @@ module ifi_tb;
   // Reset tracking
   // ---------------------------------------------------------------------------
   int unsigned edges_since_release;
+  int unsigned edges_since_assert;           // edges that sampled rst_n low
   int          generation;                   // rst_n assertions so far
   int unsigned reset_assert_cycle;
   int unsigned reset_release_cycle;
   bit          setup_done;
 
-  function automatic bit core_in_reset();
-    return !rst_n || (edges_since_release <= SYNC_EDGES);
+  // The port flags fall at the third edge after rst_n falls and rise at the
+  // fourth after it rises. The logic resets one edge after the flags fall
+  // and leaves reset one edge before they rise.
+  function automatic bit ports_closed();
+    if (!rst_n)
+      return edges_since_assert > CLOSE_EDGES;
+    return edges_since_release <= OPEN_EDGES;
+  endfunction
+
+  function automatic bit logic_in_reset();
+    if (!rst_n)
+      return edges_since_assert > CLOSE_EDGES;
+    return edges_since_release < OPEN_EDGES;
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -465,6 +478,33 @@ module ifi_tb;
   accept_arbiter arbiter [PLANES];
   slice_timeslots slice_model [PLANES];
   int           rr_checks;
+
+  // Accepts, idle accepted timeslots and dequeues by plane and VOQ
+  int           accept_count  [PLANES][VOQS];
+  int           idle_count    [PLANES][VOQS];
+  int           dequeue_count [PLANES][VOQS];
+
+  // Accepts while tm_deq_ready is held low
+  int           stall_accepts;
+  int unsigned  stall_last_accept;
+  int unsigned  stall_resume;
+  bit           stall_released;
+
+  // Grant to eligibility. The bank writes a VOQ's eligibility 3 cycles
+  // after its grant_valid, reports grant_done a cycle later and the
+  // dequeue leaves a cycle after that, so the register holds the grant
+  // from the cycle before tm_deq_valid. A sample counts only where no
+  // other slice accepted in the grant router's window and the dequeue
+  // queue was empty.
+  localparam int ELIGIBILITY_LATENCY = 8;
+  bit           eligibility_probe;
+  int unsigned  probe_word     [PLANES*VOQS][$];
+  int unsigned  probe_accept   [PLANES*VOQS][$];
+  int unsigned  accept_history [PLANES][$];
+  int           eligibility_samples;
+  int           eligibility_worst;
+  int unsigned  deq_shown;                   // cycle the dequeue at the port first showed
+  bit           deq_queue_empty;             // and the queue held nothing ahead of it
 
   // Hold-off after rst_n
   bit           holdoff_on;
@@ -652,22 +692,80 @@ module ifi_tb;
   // ---------------------------------------------------------------------------
   // Reset checks on every port
   // ---------------------------------------------------------------------------
+  function automatic string reset_edge_text();
+    if (!rst_n)
+      return $sformatf("edge %0d after rst_n fell", edges_since_assert);
+    return $sformatf("edge %0d after rst_n rose", edges_since_release);
+  endfunction
+
   function automatic void check_reset_gating();
-    if (!core_in_reset())
+    if (!ports_closed())
       return;
     if (tm_enq_ready)
-      fail("tm_enq_ready high while the core domain is in reset");
+      fail({"tm_enq_ready high at the ", reset_edge_text()});
     if (cell_ready != 4'b0)
-      fail($sformatf("tm cell ready %b while the core domain is in reset", cell_ready));
+      fail($sformatf("tm cell ready %b at the %s", cell_ready, reset_edge_text()));
     if (tm_deq_valid)
-      fail("tm_deq_valid high while the core domain is in reset");
+      fail({"tm_deq_valid high at the ", reset_edge_text()});
     if (tx_valid != 4'b0)
-      fail($sformatf("pcs tx_valid %b while the core domain is in reset", tx_valid));
+      fail($sformatf("pcs tx_valid %b at the %s", tx_valid, reset_edge_text()));
     if (tx_ctrl_valid != 4'b0)
-      fail($sformatf("pcs tx_ctrl_valid %b while the core domain is in reset", tx_ctrl_valid));
+      fail($sformatf("pcs tx_ctrl_valid %b at the %s", tx_ctrl_valid, reset_edge_text()));
     if (ahb_hreadyout)
-      fail("ahb_hreadyout high while the core domain is in reset");
+      fail({"ahb_hreadyout high at the ", reset_edge_text()});
   endfunction
+
+  // Transfers at an edge, by port
+  int reset_window_transfers;                // at the edges that still take them
+
+  function automatic string port_transfers();
+    string text;
+    text = "";
+    if (tm_enq_valid_pin && tm_enq_ready)
+      text = {text, " tm_enq"};
+    if (tm_deq_valid && tm_deq_ready_pin)
+      text = {text, " tm_deq"};
+    for (int p = 0; p < PLANES; p++) begin
+      if (cell_valid_pin[p] && cell_ready[p])
+        text = {text, $sformatf(" tm%0d_cell", p)};
+      if (tx_valid[p])
+        text = {text, $sformatf(" pcs%0d_tx", p)};
+      if (tx_ctrl_valid[p])
+        text = {text, $sformatf(" pcs%0d_tx_ctrl", p)};
+    end
+    if (ahb_hreadyout && ahb_hsel_pin && ahb_htrans_pin[1])
+      text = {text, " ahb"};
+    return text;
+  endfunction
+
+  function automatic void check_reset_transfers();
+    string text;
+    if (!setup_done)
+      return;
+    text = port_transfers();
+    if (text == "")
+      return;
+    if (logic_in_reset())
+      fail({"transfer on", text, " while the logic behind it is in reset, at the ", reset_edge_text()});
+    else if (!rst_n)
+      foreach (text[i])
+        if (text[i] == " ")
+          reset_window_transfers++;
+  endfunction
+
+  // Port outputs change only at a rising core clock edge, so a reset asserted
+  // within a cycle reaches them at an edge
+  real port_edge_ns;
+  bit  port_timing_on;
+
+  always @(posedge fclk_out)
+    port_edge_ns = $realtime;
+
+  always @(tm_enq_ready or tm_deq_valid or cell_ready or tx_valid or tx_ctrl_valid or ahb_hreadyout)
+    if (port_timing_on && !(fclk_out && $realtime == port_edge_ns))
+      fail($sformatf("port outputs changed %.3f ns after the last core clock edge (rst_n %b): tm_enq_ready %b tm_deq_valid %b tm_cell_ready %b pcs_tx_valid %b pcs_tx_ctrl_valid %b ahb_hreadyout %b",
+                     $realtime - port_edge_ns, rst_n, tm_enq_ready, tm_deq_valid, cell_ready, tx_valid,
+                     tx_ctrl_valid, ahb_hreadyout));
 
   // A station that has taken no beat since the release is empty, and an
   // empty station is ready whatever the slice behind it does
@@ -769,6 +867,38 @@ module ifi_tb;
   // ---------------------------------------------------------------------------
   logic        deq_held;
   logic [17:0] deq_held_fields;
+  bit          deq_shown_valid;
+
+  function automatic void eligibility_sample(int p, int v);
+    int unsigned word;
+    int unsigned accept;
+    int          latency;
+    bit          contended;
+    if (probe_word[p * VOQS + v].size() == 0) begin
+      fail($sformatf("plane %0d: dequeue of VOQ %0d without an accept waiting for it", p, v));
+      return;
+    end
+    word   = probe_word[p * VOQS + v].pop_front();
+    accept = probe_accept[p * VOQS + v].pop_front();
+    contended = !deq_queue_empty;
+    for (int q = 0; q < PLANES; q++)
+      if (q != p)
+        foreach (accept_history[q][i])
+          if (accept_history[q][i] + 3 >= accept && accept_history[q][i] <= accept)
+            contended = 1;
+    if (contended)
+      return;
+    latency = deq_shown - 1 - word;
+    eligibility_samples++;
+    if (latency > eligibility_worst)
+      eligibility_worst = latency;
+    if (latency > ELIGIBILITY_LIMIT)
+      fail($sformatf("plane %0d: grant of VOQ %0d from the word in cycle %0d reached the bank's eligibility after %0d cycles, limit %0d",
+                     p, v, word, latency, ELIGIBILITY_LIMIT));
+    else if (latency != ELIGIBILITY_LATENCY)
+      fail($sformatf("plane %0d: grant of VOQ %0d from the word in cycle %0d reached the bank's eligibility after %0d cycles without contention, the port latencies give %0d",
+                     p, v, word, latency, ELIGIBILITY_LATENCY));
+  endfunction
 
   function automatic void dequeue_step();
     int v;
@@ -781,12 +911,20 @@ module ifi_tb;
       fail("tm_deq_valid fell before tm_deq_ready took the dequeue");
     if (deq_held && tm_deq_valid && deq_held_fields != {tm_deq_voq, tm_deq_plane, tm_deq_tag})
       fail("dequeue fields changed while tm_deq_valid waited for ready");
+    if (tm_deq_valid && !deq_held) begin
+      deq_queue_empty = !deq_shown_valid;
+      deq_shown = cyc;
+    end
+    deq_shown_valid = tm_deq_valid;
     deq_held = tm_deq_valid && !tm_deq_ready;
     deq_held_fields = {tm_deq_voq, tm_deq_plane, tm_deq_tag};
 
     if (tm_deq_valid && tm_deq_ready) begin
       v = tm_deq_voq;
       p = tm_deq_plane;
+      dequeue_count[p][v]++;
+      if (eligibility_probe)
+        eligibility_sample(p, v);
       if (epoch_known && !cell_tag_current(tm_deq_tag, epoch_expected))
         fail($sformatf("dequeue tag %02h carries epoch %0d, expected %0d", tm_deq_tag,
                        tm_deq_tag[5], epoch_expected));
@@ -1285,6 +1423,18 @@ module ifi_tb;
     ts_voq[p][t]      = v;
     ts_cell[p][t]     = -1;
     ts_void[p][t]     = group_extra[p][t];
+    accept_count[p][v]++;
+    if (deq_ready_force_low) begin
+      stall_accepts++;
+      stall_last_accept = cyc;
+    end else if (stall_released && stall_resume == 0) begin
+      stall_resume = cyc;
+    end
+    if (eligibility_probe) begin
+      accept_history[p].push_back(cyc);
+      if (accept_history[p].size() > 4)
+        void'(accept_history[p].pop_front());
+    end
 
     // The bank refuses an extra grant, so its slot is freed and its timeslot
     // goes out idle without a late count
@@ -1297,6 +1447,10 @@ module ifi_tb;
         bound = slice_model[p].accept(a, v);
       if (strict_pairing && !bound)
         pair_queue[p * VOQS + v].push_back(a);
+      if (eligibility_probe && !bound) begin
+        probe_word[p * VOQS + v].push_back(cyc - latency);
+        probe_accept[p * VOQS + v].push_back(cyc);
+      end
     end
 
     seen_time[p].push_back(cyc + accept_delay);
@@ -1451,12 +1605,12 @@ module ifi_tb;
       win_abs[p]     = a;
       win_beat[p]    = 0;
       win_cell[p]    = tx_valid[p];
-      win_lenient[p] = core_in_reset();
+      win_lenient[p] = ports_closed();
       win_data[p]    = '0;
       if (tx_valid[p] && !tx_sop[p] && !win_lenient[p])
         fail($sformatf("plane %0d timeslot %0d: first beat without tx_sop", p, a));
     end else begin
-      if (core_in_reset() || !rst_n)
+      if (ports_closed() || !rst_n)
         win_lenient[p] = 1;
       if (tx_valid[p] != win_cell[p] && !win_lenient[p])
         fail($sformatf("plane %0d timeslot %0d: tx_valid %0d in beat %0d of the timeslot", p,
@@ -1479,6 +1633,7 @@ module ifi_tb;
           fail($sformatf("plane %0d: timeslot %0d of a refused extra grant carried a cell", p, a));
         else
           void_idle[p]++;
+        idle_count[p][ts_voq[p][t]]++;
       end else if (!win_lenient[p]) begin
         if (win_cell[p]) begin
           cell_check(p, a, win_data[p]);
@@ -1491,6 +1646,7 @@ module ifi_tb;
           outcome = slice_model[p].read(a, 1);
         end else if (expect_cell) begin
           idle_accepted[p]++;
+          idle_count[p][ts_voq[p][t]]++;
           if (!tracked[p])
             idle_seen[ts_voq[p][t]]++;
           outcome = slice_model[p].read(a, 0);
@@ -1528,12 +1684,18 @@ module ifi_tb;
     seen_enq_ready  = tm_enq_ready;
     seen_cell_ready = cell_ready;
     cyc++;
-    if (!rst_n)
+    if (!rst_n) begin
       edges_since_release = 0;
-    else if (edges_since_release < 1000)
-      edges_since_release++;
+      if (edges_since_assert < 1000)
+        edges_since_assert++;
+    end else begin
+      edges_since_assert = 0;
+      if (edges_since_release < 1000)
+        edges_since_release++;
+    end
 
     check_reset_gating();
+    check_reset_transfers();
     check_station_ready();
     if (setup_done)
       check_known();
@@ -1914,6 +2076,35 @@ module ifi_tb;
                    what, late[0], late[1], late[2], late[3], grant_errors, idle_total));
   endtask
 
+  // A late cell's timeslot goes idle and the bind that later sends it has
+  // no dequeue, and a deferral is idle without one. Once every cell is
+  // sent, the dequeues of each plane and VOQ are its accepts less its idle
+  // accepted timeslots, so each accept of a new slot reached the TM once.
+  function automatic void check_dequeue_pairing(string what);
+    int wrong;
+    int dequeues;
+    int accepts;
+    int idle;
+    wrong = 0;
+    dequeues = 0;
+    accepts = 0;
+    idle = 0;
+    for (int p = 0; p < PLANES; p++)
+      for (int v = 0; v < VOQS; v++) begin
+        dequeues += dequeue_count[p][v];
+        accepts  += accept_count[p][v];
+        idle     += idle_count[p][v];
+        if (dequeue_count[p][v] != accept_count[p][v] - idle_count[p][v]) begin
+          if (wrong == 0)
+            fail($sformatf("%s: plane %0d VOQ %0d has %0d dequeues for %0d accepts and %0d idle timeslots",
+                           what, p, v, dequeue_count[p][v], accept_count[p][v], idle_count[p][v]));
+          wrong++;
+        end
+      end
+    note($sformatf("%s: %0d accepts, %0d idle accepted timeslots, %0d dequeues; %0d planes and VOQs out of step",
+                   what, accepts, idle, dequeues, wrong));
+  endfunction
+
   // Line-rate run: backlog first, then the window
   task automatic line_rate_run(string what, int prefill, int warm_cells, int window_cells, bit figure);
     real worst;
@@ -1968,12 +2159,19 @@ module ifi_tb;
     half_load = 1;
     beat_gaps = 1;
     deq_ready_random = 25;
+    eligibility_probe = 1;
     traffic_on = 1;
     set_req_en(1);
     wait_cycles(4 * 900);
     traffic_on = 0;
     wait_drain(8000, "half load");
     counters_against_bench("half load");
+    check_dequeue_pairing("half load");
+    note($sformatf("half load: %0d grants without contention measured from grant word to eligibility",
+                   eligibility_samples));
+    if (eligibility_samples < 20)
+      fail($sformatf("half load: only %0d grants met no contention", eligibility_samples));
+    $display("FIGURE grant_to_eligibility_cycles %0d", eligibility_worst);
     for (int p = 0; p < PLANES; p++) begin
       reg_read(REG_LATE_CELLS + 12'(16 * p), data);
       if (data != 0)
@@ -1981,17 +2179,33 @@ module ifi_tb;
     end
   endtask
 
+  // The slices fill the 16 entries below the dequeue queue's stop within
+  // some 20 cycles at line rate, so each stall of 600 cycles holds them
+  // stopped for most of its length.
   task automatic run_deq_stall();
+    int unsigned stall_start;
     strict_pairing = 0;
     traffic_on = 1;
     set_req_en(1);
     wait_cycles(4 * 200);
     for (int i = 0; i < 2; i++) begin
+      stall_accepts  = 0;
+      stall_released = 0;
+      stall_resume   = 0;
+      stall_start    = cyc;
       deq_ready_force_low = 1;
-      note("tm_deq_ready held low for 600 cycles");
       wait_cycles(600);
       deq_ready_force_low = 0;
+      stall_released = 1;
       wait_cycles(4 * 150);
+      note($sformatf("tm_deq_ready held low for 600 cycles: %0d accepts, the last %0d cycles into the stall; accepts resumed %0d cycles after it",
+                     stall_accepts, stall_last_accept - stall_start, stall_resume - stall_start - 600));
+      if (stall_accepts == 0 || stall_accepts > 32)
+        fail($sformatf("dequeue stall: %0d accepts while tm_deq_ready was low, the dequeue queue holds 32", stall_accepts));
+      if (stall_last_accept - stall_start > 100)
+        fail($sformatf("dequeue stall: accepts went on until %0d cycles into the stall", stall_last_accept - stall_start));
+      if (stall_resume == 0 || stall_resume - stall_start - 600 > 64)
+        fail("dequeue stall: accepts did not resume within 64 cycles of tm_deq_ready rising");
     end
     deq_ready_random = 30;
     wait_cycles(4 * 150);
@@ -1999,6 +2213,7 @@ module ifi_tb;
     traffic_on = 0;
     wait_drain(12000, "dequeue stall");
     counters_against_bench("dequeue stall");
+    check_dequeue_pairing("dequeue stall");
     if (idle_accepted[0] + idle_accepted[1] + idle_accepted[2] + idle_accepted[3] == 0)
       fail("dequeue stall: no timeslot went late, so the run did not reach its case");
   endtask
@@ -2107,13 +2322,14 @@ module ifi_tb;
       fail("reissue: no grant was reissued after its accept, so the run did not reach its case");
   endtask
 
-  // Two pulses, the second long after every cell dequeued before it has
+  // Each pulse comes long after every cell dequeued before the last one has
   // reached the slices, since the one-bit epoch cannot tell closer ones apart
   task automatic run_core_reset();
     strict_pairing = 0;
     lead_new       = 40;
-    core_reset_pulse("core reset");
-    core_reset_pulse("second core reset");
+    // One call site, since the simulator expands a timed task at each call
+    for (int pulse = 0; pulse < 3; pulse++)
+      core_reset_pulse($sformatf("core reset %0d", pulse + 1));
   endtask
 
   task automatic core_reset_pulse(string what);
@@ -2125,6 +2341,7 @@ module ifi_tb;
     int          grant_errors;
     int          reopened;
     real         period_before;
+    real         assert_offset;
     bit          ready_before_reset;
 
     traffic_on = 1;
@@ -2135,7 +2352,8 @@ module ifi_tb;
     if (data == 0)
       fail("core reset: no cell sent before the reset");
 
-    // Assert 200 ps before an edge that follows one with every ready high
+    // Assert at a random point of a cycle that follows an edge with every
+    // ready high, away from both edges
     ready_before_reset = 0;
     for (int i = 0; i < 200 && !ready_before_reset; i++) begin
       @(edge_sampled);
@@ -2143,9 +2361,19 @@ module ifi_tb;
     end
     if (!ready_before_reset)
       fail("core reset: no edge with tm_enq_valid and every ready high before the reset");
-    #(core_period - 0.2);
+    assert_offset = core_period * (0.15 + 0.7 * real'(rng.below(1000)) / 1000.0);
+    #(assert_offset);
     rst_n = 1'b0;
     reset_assert_cycle = cyc;
+    reset_window_transfers = 0;
+    note($sformatf("rst_n asserted %.3f ns after a core clock edge of period %.3f ns", assert_offset, core_period));
+
+    // Transfers at the first edges are taken by the logic and then lost
+    repeat (CLOSE_EDGES) @(edge_sampled);
+    note($sformatf("%s: %0d port transfers at the %0d edges after rst_n fell, none later", what,
+                   reset_window_transfers, CLOSE_EDGES));
+    if (reset_window_transfers == 0)
+      fail($sformatf("%s: no transfer at the edges after rst_n fell, so the reset did not meet traffic", what));
     generation++;
     epoch_before = epoch_expected;
     reopened = reopen_accepted();
@@ -2320,6 +2548,11 @@ module ifi_tb;
       req_seen[v]  = 0;
       acc_seen[v]  = 0;
       idle_seen[v] = 0;
+      for (int p = 0; p < PLANES; p++) begin
+        accept_count[p][v]  = 0;
+        idle_count[p][v]    = 0;
+        dequeue_count[p][v] = 0;
+      end
     end
     bank_model.clear();
     for (int p = 0; p < PLANES; p++) begin
@@ -2651,6 +2884,15 @@ module ifi_tb;
     cell_valid    = '0;
   endfunction
 
+  // scan_clk runs through the PLL switch run with scan_mode low, where it
+  // must leave the core clock alone
+  bit scan_clock_on;
+
+  initial begin
+    wait (scan_clock_on);
+    forever #(SCAN_HALF_NS) scan_clk = ~scan_clk;
+  end
+
   int unsigned watchdog_ns;
 
   initial begin
@@ -2663,6 +2905,7 @@ module ifi_tb;
     ref_half = period_ns / 2.0;
     rng = new(seed * 32'h2545_F491 + test_name.len());
     planes_aligned = (test_name == "single_dest" || test_name == "half_load");
+    scan_clock_on  = (test_name == "pll_switch");
     defaults();
     clock_limits(period_ns * 16.0 / 85.0);
     self_test();
@@ -2670,6 +2913,7 @@ module ifi_tb;
 
     power_on();
     clock_check_on = 1;
+    port_timing_on = 1;
     software_start();
 
     case (test_name)
