@@ -506,6 +506,12 @@ module ifi_tb;
   int unsigned  deq_shown;                   // cycle the dequeue at the port first showed
   bit           deq_queue_empty;             // and the queue held nothing ahead of it
 
+  // Other VOQs of one memory bank beside a line-rate VOQ
+  int           side_voqs [$];
+  int unsigned  side_inject_cycle;
+  int unsigned  side_enqueued [$];
+  int unsigned  side_requested [$];
+
   // Hold-off after rst_n
   bit           holdoff_on;
   int           holdoff_base   [PLANES];   // port cycle of the first word after the release
@@ -848,7 +854,14 @@ module ifi_tb;
         fail("enqueue bookkeeping out of step");
       enq_seen[v]++;
       bank_model.enqueue(v);
+      foreach (side_voqs[i])
+        if (side_voqs[i] == v && side_enqueued[i] == 0)
+          side_enqueued[i] = cyc;
     end
+
+    if (side_voqs.size() > 0 && cyc == side_inject_cycle)
+      foreach (side_voqs[i])
+        void'(make_cell(side_voqs[i]));
 
     if (traffic_on && cells_in_system() < backlog_limit && announce_queue.size() < 4)
       void'(make_cell(next_voq()));
@@ -1331,6 +1344,9 @@ module ifi_tb;
   // TX control monitor
   // ---------------------------------------------------------------------------
   function automatic void request_seen(int p, int v, int depth);
+    foreach (side_voqs[i])
+      if (side_voqs[i] == v && side_requested[i] == 0)
+        side_requested[i] = cyc;
     req_seen[v]++;
     requests_total++;
     req_pool[p][v]++;
@@ -2146,10 +2162,40 @@ module ifi_tb;
     counters_against_bench("workload");
   endtask
 
+  // After the window the single VOQ run enqueues one cell on each of four
+  // other VOQs of its memory bank while the line-rate VOQ holds that bank
+  // with a grant and an enqueue in every cycle. Each must be requested
+  // within the picker's round-robin, and the line-rate VOQ keeps its rate.
+  localparam int SIDE_PICK_LIMIT = 64;
+
   task automatic run_single(pattern_t pattern, int value, string what);
+    int dest;
+    int class_of;
+    int other_class;
     voq_pattern = pattern;
     pattern_voq = value;
     line_rate_run(what, 200, 200, 500, 1);
+    if (pattern == PATTERN_SINGLE_VOQ) begin
+      dest     = voq_dest(value);
+      class_of = value % CLASSES;
+      for (int k = 1; k <= 4; k++) begin
+        other_class = (class_of + k) % CLASSES;
+        side_voqs.push_back(CLASSES * (((dest % 8) ^ class_of ^ other_class) + 8 * k) + other_class);
+        side_enqueued.push_back(0);
+        side_requested.push_back(0);
+      end
+      side_inject_cycle = cyc + 8;
+      line_rate_run({what, " beside other VOQs of its memory bank"}, 0, 0, 300, 0);
+      foreach (side_voqs[i]) begin
+        note($sformatf("%s: VOQ %0d of memory bank %0d enqueued in cycle %0d, first requested %0d cycles later",
+                       what, side_voqs[i], (voq_dest(side_voqs[i]) % 8) ^ (side_voqs[i] % CLASSES),
+                       side_enqueued[i], side_requested[i] - side_enqueued[i]));
+        if (side_enqueued[i] == 0 || side_requested[i] == 0 ||
+            side_requested[i] - side_enqueued[i] > SIDE_PICK_LIMIT)
+          fail($sformatf("%s: VOQ %0d, in the memory bank of line-rate VOQ %0d, was not requested within %0d cycles of its enqueue",
+                         what, side_voqs[i], value, SIDE_PICK_LIMIT));
+      end
+    end
     wait_drain(8000, what);
     counters_against_bench(what);
   endtask
