@@ -362,8 +362,8 @@ module ifi_tb;
   bit          setup_done;
 
   // The port flags fall at the third edge after rst_n falls and rise at the
-  // fourth after it rises. The logic resets one edge after the flags fall
-  // and leaves reset one edge before they rise.
+  // fourth after it rises. The logic is reset at the edges from the fourth
+  // after the fall to the third after the rise.
   function automatic bit ports_closed();
     if (!rst_n)
       return edges_since_assert > CLOSE_EDGES;
