@@ -2946,6 +2946,7 @@ module ifi_tb;
       test_name = "workload";
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
+    void'($value$plusargs("error_limit=%d", error_limit));
     if (!$value$plusargs("period_ns=%f", period_ns))
       period_ns = 6.4;
     ref_half = period_ns / 2.0;
