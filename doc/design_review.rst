@@ -11,7 +11,7 @@ Kaersutite-IFI design review
 
 The plan was reviewed before any design work by reviews that took only the
 requirements and the plan, and worked concrete cases through it. A second review
-of the plan added three cases on the link slice (S1 to S3). Each finding below
+of the plan added six cases (S1 to S6). Each finding below
 was checked against the plan, which now carries its fix. Table 1 gives the
 failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. Bench runs are named by their plusargs. A run marked open has
@@ -69,7 +69,7 @@ not passed yet, and signoff/pending or the README lists it.
    * - R9
      - serious
      - A handshake completes at the edge after reset assertion while the logic behind it is reset.
-     - Every ready, valid and ahb_hreadyout output is gated by the asynchronously asserted reset of its domain.
+     - Every ready, valid and ahb_hreadyout output is gated by a flag of its port group, which closes one edge before the logic resets (S5).
      - Bench assertion on every port in all ifi_tb runs, and an access in the first cycle after each reset ends.
    * - R10
      - serious
@@ -121,6 +121,21 @@ not passed yet, and signoff/pending or the README lists it.
      - After rst_n alone the slice knows neither the fabric's timeslot nor a clean table, so old entries send new cells in slots they were not granted.
      - The grant word carries the current timeslot, and the slice clears all 64 table entries and the taken map before it accepts.
      - link_slice_tb test=reset and ifi_tb test=core_reset pulse rst_n at a timeslot other than 0.
+   * - S4
+     - serious
+     - Enqueues on one VOQ at line rate hold its memory bank in every cycle. The selector skips a bank that the enqueue holds for a candidate on another VOQ, so once another VOQ is the bank's candidate the bank makes no pick at all. Its other VOQs were first requested 729 cycles after their enqueue, and the line-rate VOQ fell to 10.456 cycles per cell.
+     - A candidate on another VOQ that the enqueue has held off for seven cycles in a row is taken next, while the enqueue waits in the buffer (specification 2.2).
+     - ifi_tb test=single_voq holds VOQ 291 at line rate through enqueue, request and grant in memory bank 7 and prints cycles_per_cell 4.000, then requires four other VOQs of that bank to be requested within 64 cycles while VOQ 291 keeps 4.0 cycles per cell. counter_bank_tb test=shared_bank requires every other eligible VOQ of the bank to be picked during 200 line-rate enqueues on one VOQ.
+   * - S5
+     - serious
+     - Every ready, valid and ahb_hreadyout output was cut combinationally by the raw rst_n, so an assertion changed it at any point of the cycle while the TM and PCS kept running on fclk_out, and their flops could sample the change within their setup window.
+     - Each port group is closed by a flag on the core clock, fed by the reset's synchronizer, one edge before the logic resets, and opens one edge after the logic has left reset. No port output has a path from a reset input (specification 3.2).
+     - ifi_tb test=core_reset asserts rst_n three times mid-traffic at random points within the cycle. Every such output must change only at an fclk_out edge, and no port may transfer while its logic is in reset. It failed on the RTL before the fix (outputs changed 0.827 ns after the edge) and passes after. The four-state reset run on RTL and final netlists.
+   * - S6
+     - serious
+     - The TM holds tm_deq_ready low while the slices keep accepting grants, so dequeues beyond the queue's room would be lost.
+     - A 32-entry dequeue queue, with the slices' accepts stopped at 16 entries and resumed as it drains.
+     - ifi_tb test=deq_stall holds tm_deq_ready low for 600 cycles twice, while the slices fill the queue to its stop in about 21 cycles. Accepts stay within the queue's 32 and resume within 64 cycles of ready, and every accepted grant reaches the TM exactly once.
 
 2 Review of the changes
 =======================
@@ -154,7 +169,7 @@ that the review showed and what followed.
    * - F3
      - minor
      - With rst_n asserted less than about 750 ps before an edge, the logic resets at that edge while the port cut may not yet have reached the output, so a transfer completes on a port whose logic has reset.
-     - The fclk domain's synchronous reset passes one more flop, so the logic resets an edge later than the cut reaches the ports, and each port opens after its logic.
+     - The fclk domain's synchronous reset passes one more flop, so the logic resets an edge later than the cut reaches the ports, and each port opens after its logic. Since S5 the cut is a flag on the synchronizer's output, one edge ahead of the logic's reset.
      - ifi_tb assertion that no handshake completes while its logic is in reset.
    * - F4
      - minor
@@ -233,7 +248,7 @@ fault, and each has the run or test that covers it.
    * - C1
      - serious
      - The reset synchronizers cleared asynchronously and fed the logic's synchronous resets, so an assertion of rst_n or ref_rst_n entered the data paths of about 700 flops unsynchronized. The scan_mode bypass behind each synchronizer, which synthesis merged into the reset logic, gave the raw inputs a second path.
-     - The ports keep their cut by the raw inputs. Behind them each reset is sampled by a plain two-stage synchronizer, and the fclk domain's by one more flop, so the ports open on the same edge as before. Power-on reset still clears the clock switch asynchronously and reaches the other logic two stages later. The bypass is removed.
+     - The ports keep their cut by the raw inputs (replaced by flags under S5). Behind them each reset is sampled by a plain two-stage synchronizer, and the fclk domain's by one more flop, so the ports open on the same edge as before. Power-on reset still clears the clock switch asynchronously and reaches the other logic two stages later. The bypass is removed.
      - Crossings check (reset item); ifi_tb test=core_reset, test=ref_reset and test=ahb; the four-state reset run on RTL and final netlists.
    * - C2
      - minor

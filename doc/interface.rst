@@ -68,12 +68,13 @@ north edge, and AHB-Lite, the resets and scan on the west edge.
 
 A transfer takes place on a valid/ready port in every cycle in which both are
 high at the clock edge. Valid, once high, holds its data until the transfer.
-Every ready and valid output and ahb_hreadyout is cut by the rst_n port itself,
-so no transfer completes while rst_n is asserted. The cut reaches the port within
-the reset's bound in the SDC, so a reset asserted at least one cycle before an
-edge also blocks the transfer at that edge. Each output opens again one cycle
-after the synchronized reset has released the logic behind it. After the release of rst_n
-the ports open in this order.
+Every ready and valid output and ahb_hreadyout is gated by a flag of its port
+group, a flop on the core clock, so each changes only at a core clock edge. After
+rst_n falls the flags close the ports at the third edge and the logic resets at
+the fourth, so no transfer completes while the logic behind a port is in reset.
+Transfers at the first three edges complete and are then lost to the reset.
+Each output opens again one edge after the logic behind it has left reset.
+After the release of rst_n the ports open in this order.
 
 .. table:: Table 2. Ports after the release of rst_n
 
