@@ -265,3 +265,18 @@ fault, and each has the run or test that covers it.
      - In shift the refclk domain's flops took scan_clk 260 ps ahead of the core's, and the scan_clk wire from the west edge took 220 ps through seven buffers, so the shift insertion was 695 ps with 276 ps of skew.
      - scan_clk enters at the south-west corner, runs on the clock layers through three buffers, and a chain of buffers holds the refclk domain within 20 ps of the core registers' mean in shift.
      - Insertion and skew flat across the levels in every mode at SS and FF.
+   * - C5
+     - serious
+     - The bypass round of hold repair timed refclk at 6.4 ns, so it put 1 ns of delay cells behind the gate that also carries por_n into the PLL interface's synchronizer, and func setup there fell to -63.1 ps.
+     - The bypass and shift rounds of hold repair time every clock at fclk's period, so they never spend setup slack that the functional mode needs.
+     - Setup slack of every mode at SS in the top's sign-off and in the flat timing.
+   * - C6
+     - minor
+     - The selector's counters for S4 widened the bank's core to 62.37 um, which put the east register files' pin edge between two M5 tracks: 1,372 routing violations along it.
+     - The bank's core widens by whole sites until that edge lies on an M5 track (62.478 um).
+     - Routing, DRC and LVS of the bank; the outline goal (11,800 um2).
+   * - C7
+     - minor
+     - With the wider bank the PLL followed the bank's centre by 0.24 um, which moved the top's M9 straps off the bump map and cut two via stacks off their M7 strap.
+     - The PLL stands at x = 217.728 um, where the bump map puts it, and the floorplan fails if that lies over a micron off the bank's centre.
+     - Grid and ir checks of the top.
