@@ -210,9 +210,9 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
    Operations on different VOQs in one memory bank       The grant wins, then the requests, then the enqueue, then the
                                                          counter read. The scheduler skips the grant's and the
                                                          enqueue's memory bank, except for a candidate that the enqueue
-                                                         has held off for seven cycles in a row. A losing or yielding
-                                                         enqueue waits in an eight-entry buffer, and a losing counter
-                                                         read waits.
+                                                         has held off for seven cycles in a row, which the enqueue then
+                                                         yields to. A losing or yielding enqueue waits in an eight-entry
+                                                         buffer, and a losing counter read waits.
    Four slices accepting in one cycle                    The grant router passes them to the bank in slice order, one per
                                                          cycle, the last after three cycles of wait.
    Grant for a VOQ with requested = 0                    Neither count changes, GRANT_ERRORS counts it, no dequeue is

@@ -65,9 +65,11 @@ module bank_pick_selector (
 
             // Enqueues on one VOQ at line rate would keep every other VOQ of
             // their bank from being picked. After seven held-off cycles in a
-            // row the enqueue yields the bank until the candidate is taken.
-            assign held_off[bank]  = enable & candidate_valid[bank] & enqueue_meets & !taken[bank];
-            assign yield_now[bank] = &held_off_q[bank];
+            // row the enqueue no longer blocks the candidate, and it yields
+            // the bank only in the cycle in which the candidate is taken.
+            assign held_off[bank]      = enable & candidate_valid[bank] & enqueue_meets & !taken[bank];
+            assign yield_now[bank]     = &held_off_q[bank];
+            assign enqueue_yield[bank] = yield_now[bank] & enqueue_meets & taken[bank];
         end
     endgenerate
 
@@ -130,6 +132,5 @@ module bank_pick_selector (
         end
     end
 
-    assign enqueue_yield = yield_now;
 
 endmodule
