@@ -125,12 +125,13 @@ order, skipping the memory banks that the cycle's grant and enqueue hold. A
 candidate on the same VOQ as that grant or enqueue is still taken, and merges into
 its RMW, because a single VOQ at line rate would otherwise never be picked. A
 candidate on another VOQ that the enqueue has held off for seven cycles in a row
-is no longer held off by it. In the cycle in which that candidate is taken, the
-enqueue gives up the memory bank and waits in the buffer. Enqueues on one VOQ at
-line rate therefore never keep the other VOQs of their memory bank from being
-picked, though a grant on the line-rate VOQ still holds the bank in its own
-cycle. Each such pick costs the enqueue one cycle, and enq_ready can fall while
-those VOQs are eligible. A
+is no longer held off by it, and the selector takes it next, ahead of the
+round-robin order. In that cycle the enqueue gives up the memory bank and waits
+in the buffer. Enqueues on one VOQ at line rate therefore never keep the other
+VOQs of their memory bank from being picked, though a grant on another VOQ still
+holds the bank in its own cycle. Each such pick costs the enqueue one cycle, so
+with the enqueues held in one memory bank whose other VOQs are eligible the bank
+makes about 3.9 updates per cycle, and enq_ready can fall. A
 small headroom count per VOQ, together with a count of the scheduler's own picks
 in flight, lets one VOQ be picked in consecutive cycles but never beyond its
 counts.

@@ -76,15 +76,18 @@ module bank_pick_selector (
     // ---------------------------------------------------------------------------
     // First two in round-robin order
     // ---------------------------------------------------------------------------
-    // Banks at or after the pointer come first, then the others, each in bank
-    // order.
-    wire [15:0] ordered = {available & ~upper_q, available & upper_q};
-    wire [15:0] first_ordered;
-    wire [15:0] second_ordered;
+    // A bank that the enqueue yields to comes first, so that it is taken in
+    // the cycle in which it becomes available. Then come the banks at or after
+    // the pointer, then the others, each in bank order.
+    wire [7:0]  yielding = available & yield_now;
+    wire [7:0]  ordinary = available & ~yield_now;
+    wire [23:0] ordered  = {ordinary & ~upper_q, ordinary & upper_q, yielding};
+    wire [23:0] first_ordered;
+    wire [23:0] second_ordered;
 
     genvar place;
     generate
-        for (place = 0; place < 16; place = place + 1) begin : order
+        for (place = 0; place < 24; place = place + 1) begin : order
             if (place == 0) begin : lowest
                 assign first_ordered[place]  = ordered[place];
                 assign second_ordered[place] = 1'b0;
@@ -98,8 +101,8 @@ module bank_pick_selector (
         end
     endgenerate
 
-    wire [7:0] first_hot  = first_ordered[7:0] | first_ordered[15:8];
-    wire [7:0] second_hot = second_ordered[7:0] | second_ordered[15:8];
+    wire [7:0] first_hot  = first_ordered[7:0] | first_ordered[15:8] | first_ordered[23:16];
+    wire [7:0] second_hot = second_ordered[7:0] | second_ordered[15:8] | second_ordered[23:16];
 
     assign taken        = first_hot | second_hot;
     assign first_valid  = |first_hot;
