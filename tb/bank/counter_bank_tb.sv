@@ -186,6 +186,9 @@ module counter_bank_tb;
   int unsigned log_requested    [VOQS][$];
   int          recent_enq_cycle [$];
   int          recent_enq_voq   [$];
+  int          enq_backlog      = 0;
+  int          backlog_history  [16];
+  int          held_off_streak  [8];
   int          pick_fifo_voq    [8][$];
   int          pick_fifo_cycle  [8][$];
   int          expect_voq       [$];
@@ -223,6 +226,11 @@ module counter_bank_tb;
     end
     recent_enq_cycle.delete();
     recent_enq_voq.delete();
+    enq_backlog = 0;
+    foreach (backlog_history[k])
+      backlog_history[k] = 0;
+    foreach (held_off_streak[b])
+      held_off_streak[b] = 0;
     for (int b = 0; b < 8; b++) begin
       pick_fifo_voq[b].delete();
       pick_fifo_cycle[b].delete();
@@ -256,7 +264,7 @@ module counter_bank_tb;
   int         enq_dest      = 0;
   int         enq_fixed     = 0;
   bit         enq_distinct  = 1'b1;
-  int         enq_slack     = 0;
+  bit         enq_holds     = 1'b0;
   int         grant_mode    = OFF;
   logic [7:0] grant_banks   = 8'hff;
   int         grant_min_age = 8;
@@ -287,6 +295,7 @@ module counter_bank_tb;
   int watch_picks      [$];
   int order_bank       = -1;
   int order_picks      [$];
+  int order_cycles     [$];
 
   // ---------------------------------------------------------------------------
   // Reset and clear tracking
@@ -355,7 +364,11 @@ module counter_bank_tb;
     int  best_bank;
     int  best_cycle;
     int  latency;
+    int  waiting;
+    int  head_count;
+    logic [7:0] head_banks;
     bit  enq_done;
+    bit  enq_held;
     bit  window_ready;
     bit  window_sched;
     bit  ok;
@@ -430,13 +443,21 @@ module counter_bank_tb;
       for (int lane = 0; lane < 2; lane++) begin
         if (req_valid[lane]) begin
           voq = lane_voq[lane];
-          // enqueues that waited in the buffer reach the depth later, within enq_slack
+          // Enqueues of the last four cycles are not yet counted, and neither are those still in
+          // the buffer four cycles ago, which are among the last enq_backlog accepted by then.
           not_seen_min = 0;
           not_seen_max = 0;
-          for (int k = 0; k < recent_enq_voq.size(); k++) begin
-            if (recent_enq_voq[k] == voq) begin
-              if (cycle - recent_enq_cycle[k] < ENQ_TO_DEPTH) not_seen_min++;
-              if (cycle - recent_enq_cycle[k] < ENQ_TO_DEPTH + enq_slack) not_seen_max++;
+          waiting      = backlog_history[(cycle - ENQ_TO_DEPTH) % 16];
+          for (int k = recent_enq_voq.size() - 1; k >= 0; k--) begin
+            if (cycle - recent_enq_cycle[k] < ENQ_TO_DEPTH) begin
+              if (recent_enq_voq[k] == voq) begin
+                not_seen_min++;
+                not_seen_max++;
+              end
+            end else if (waiting > 0) begin
+              waiting--;
+              if (recent_enq_voq[k] == voq)
+                not_seen_max++;
             end
           end
           difference = int'(queued[voq]) - int'(requested[voq]);
@@ -463,8 +484,10 @@ module counter_bank_tb;
           last_pick_cycle = cycle;
           if (voq == watch_voq)
             watch_picks.push_back(cycle);
-          if (bank_of(voq) == order_bank)
+          if (bank_of(voq) == order_bank) begin
             order_picks.push_back(voq >> 3);
+            order_cycles.push_back(cycle);
+          end
         end
       end
     end
@@ -502,7 +525,32 @@ module counter_bank_tb;
       enqueues_total++;
       ops++;
     end
-    while (recent_enq_cycle.size() > 0 && cycle - recent_enq_cycle[0] > 80) begin
+
+    // Buffer bound: the head is among the waiting entries and this cycle's enqueue. A bank
+    // candidate that the head may have held off for seven cycles in a row may make it yield, and a
+    // grant may hold a waiting head. Otherwise at least one entry issues.
+    waiting    = rst_n ? enq_backlog + int'(enq_done) : 0;
+    head_count = waiting;
+    head_banks = '0;
+    for (int k = recent_enq_voq.size() - 1; k >= 0 && head_count > 0; k--) begin
+      head_banks[bank_of(recent_enq_voq[k])] = 1'b1;
+      head_count--;
+    end
+    enq_held = enq_holds;
+    if (rst_n && grant_valid && (enq_backlog > 0 ||
+        (enq_done && bank_of(grant_voq) == bank_of(enq_voq) && grant_voq != enq_voq)))
+      enq_held = 1'b1;
+    for (int b = 0; b < 8; b++) begin
+      if (head_banks[b] && held_off_streak[b] >= 7)
+        enq_held = 1'b1;
+      held_off_streak[b] = head_banks[b] ? held_off_streak[b] + 1 : 0;
+    end
+    if (!enq_held && waiting > 0)
+      waiting--;
+    enq_backlog = waiting > 8 ? 8 : waiting;
+    backlog_history[cycle % 16] = enq_backlog;
+
+    while (recent_enq_cycle.size() > 9 && cycle - recent_enq_cycle[0] > 80) begin
       void'(recent_enq_cycle.pop_front());
       void'(recent_enq_voq.pop_front());
     end
@@ -881,12 +929,24 @@ module counter_bank_tb;
     grant_min_age = 1;
     sched_enable  = 1'b1;
     cycles(50);
+    order_picks.delete();
+    order_bank = 0;
     measure_window(1000, per_cycle);
+    order_bank = -1;
     print_figure("updates_per_cycle_fixed_banks", per_cycle);
-    if (per_cycle < 4.0)
-      fail($sformatf("updates_per_cycle %0.3f below 4.0 with grant and enqueue in fixed banks", per_cycle));
-    if (measure_enq_low > 0)
-      fail("enq_ready fell with grant and enqueue in fixed distinct banks");
+    $display("INFO window %0d cycles, %0d operations, enq_ready low in %0d cycles, %0d picks in memory bank 0",
+             measure_cycles, measure_ops, measure_enq_low, order_picks.size());
+
+    // The enqueues hold off the candidates of memory bank 0, and each yield lasts until the
+    // selector takes that bank, which its round-robin order does within four cycles. Only those
+    // cycles may cost an enqueue, and grants and picks keep their full rate. The picks lag the
+    // yields by the pick latency, which can move one yield out of the window.
+    if (measure_enq_low > 4 * (order_picks.size() + 1))
+      fail($sformatf("enq_ready low in %0d cycles with grant and enqueue in fixed distinct banks, %0d at most",
+                     measure_enq_low, 4 * (order_picks.size() + 1)));
+    if (measure_ops != 4 * measure_cycles - measure_enq_low)
+      fail($sformatf("%0d operations in %0d cycles with enq_ready low in %0d, expected %0d", measure_ops,
+                     measure_cycles, measure_enq_low, 4 * measure_cycles - measure_enq_low));
     grant_banks = 8'hff;
   endtask
 
@@ -1245,7 +1305,7 @@ module counter_bank_tb;
 
   task automatic run_conflict();
     int enq_before;
-    enq_slack = 64;
+    enq_holds = 1'b1;
     set_limit(16'hffff);
     sched_enable = 1'b1;
     enq_mode   = BANKS;
@@ -1294,7 +1354,7 @@ module counter_bank_tb;
 
   task automatic run_reset();
     int stale [$];
-    enq_slack = 64;
+    enq_holds = 1'b1;
     set_limit(16'hffff);
     sched_enable  = 1'b1;
     enq_mode      = ANY;
@@ -1393,7 +1453,7 @@ module counter_bank_tb;
   endtask
 
   task automatic run_reads();
-    enq_slack = 64;
+    enq_holds = 1'b1;
     set_limit(16'hffff);
     enq_mode   = ANY;
     enq_budget = 1024;
@@ -1486,7 +1546,7 @@ module counter_bank_tb;
     watch_voq = -1;
 
     // limit changes while enqueues of one memory bank arrive, which wait behind the refresh sweep
-    enq_slack = 64;
+    enq_holds = 1'b1;
     enq_mode  = BANKS;
     for (int bank = 0; bank < 8; bank++) begin
       enq_banks  = 8'd1 << bank;
@@ -1505,12 +1565,19 @@ module counter_bank_tb;
   endtask
 
   // Line-rate enqueues, picks and grants on one voq of memory bank 6 while three other voqs of that
-  // bank wait with three cells each: those are still picked
+  // bank wait with six cells each. The enqueue holds off each of their candidates for seven cycles
+  // and then yields, so the bank is picked at least once in every eight cycles, and each voq
+  // there, the line-rate one included, within one such turn per voq.
   task automatic run_shared_bank();
     int voq;
+    int start;
     int own_picks;
+    int other_picks;
+    int bank_gap;
+    int turn_gap;
     int neighbours      [3];
     int neighbour_picks [3];
+    int last_pick       [4];
     voq           = make_voq(5, 3);
     neighbours[0] = bank_voq(20, 6);
     neighbours[1] = bank_voq(40, 6);
@@ -1519,39 +1586,72 @@ module counter_bank_tb;
     enq_mode = ONE_VOQ;
     foreach (neighbours[k]) begin
       enq_fixed  = neighbours[k];
-      enq_budget = 3;
+      enq_budget = 6;
       wait_budget();
     end
     cycles(10);
 
+    // the enqueue stream reaches the bank before the scheduler starts
     order_picks.delete();
+    order_cycles.delete();
     order_bank    = 6;
     enq_fixed     = voq;
     enq_budget    = 200;
-    sched_enable  = 1'b1;
     grant_mode    = BANKS;
     grant_banks   = 8'hff;
     grant_min_age = 1;
+    cycles(20);
+    sched_enable = 1'b1;
+    start        = cycle;
     wait_budget();
     order_bank = -1;
 
-    own_picks = 0;
+    own_picks   = 0;
+    other_picks = 0;
+    bank_gap    = 0;
+    turn_gap    = 0;
     foreach (neighbour_picks[k])
       neighbour_picks[k] = 0;
+    foreach (last_pick[k])
+      last_pick[k] = -1;
     foreach (order_picks[n]) begin
-      if (order_picks[n] == (voq >> 3))
-        own_picks++;
-      foreach (neighbours[k])
-        if (order_picks[n] == (neighbours[k] >> 3))
-          neighbour_picks[k]++;
+      if (other_picks < 3 * 6) begin
+        if (n == 0 && order_cycles[n] - start > 8 + READY_TO_PICK)
+          fail($sformatf("first pick in memory bank 6 %0d cycles after the scheduler started", order_cycles[n] - start));
+        if (n > 0 && order_cycles[n] - order_cycles[n-1] > bank_gap)
+          bank_gap = order_cycles[n] - order_cycles[n-1];
+      end
+      for (int k = 0; k < 4; k++) begin
+        if (order_picks[n] == ((k < 3 ? neighbours[k] : voq) >> 3)) begin
+          if (last_pick[k] >= 0 && other_picks < 3 * 6 && order_cycles[n] - last_pick[k] > turn_gap)
+            turn_gap = order_cycles[n] - last_pick[k];
+          last_pick[k] = order_cycles[n];
+          if (k < 3) begin
+            neighbour_picks[k]++;
+            other_picks++;
+          end else begin
+            own_picks++;
+          end
+        end
+      end
     end
     $display("INFO 200 line-rate enqueues on voq %0d: %0d picks of it, %0d %0d %0d picks of voqs %0d %0d %0d",
              voq, own_picks, neighbour_picks[0], neighbour_picks[1], neighbour_picks[2], neighbours[0],
              neighbours[1], neighbours[2]);
+    $display("INFO memory bank 6 while other voqs wait: picks at most %0d cycles apart, each voq's at most %0d",
+             bank_gap, turn_gap);
     foreach (neighbours[k])
-      if (neighbour_picks[k] != 3)
-        fail($sformatf("voq %0d of memory bank 6 picked %0d times for 3 cells during line-rate enqueues on voq %0d",
+      if (neighbour_picks[k] != 6)
+        fail($sformatf("voq %0d of memory bank 6 picked %0d times for 6 cells during line-rate enqueues on voq %0d",
                        neighbours[k], neighbour_picks[k], voq));
+    if (bank_gap > 8)
+      fail($sformatf("memory bank 6 went %0d cycles without a pick while other voqs waited", bank_gap));
+    if (turn_gap > 3 * 8 + 1)
+      fail($sformatf("a voq of memory bank 6 went %0d cycles between picks, expected at most %0d", turn_gap,
+                     3 * 8 + 1));
+    if (own_picks == 0 || cycle - last_pick[3] > 2)
+      fail($sformatf("line-rate voq %0d picked %0d times, last %0d cycles before the stream ended", voq, own_picks,
+                     cycle - last_pick[3]));
     stop_enqueues();
     wait_quiet(30);
     grant_mode = OFF;
