@@ -41,6 +41,12 @@ const
   LAST_PLAN:       (PROGRESS_RUN ? SPREAD : PAIRED);
   CELLS_TWO:       (PROGRESS_RUN ? 1 : CELLS);
 
+-- Cycles for which the head enqueue holds off a bank's candidate on another
+-- VOQ before it yields, seven in the RTL. With so few cells the head never
+-- holds off one candidate for two cycles in a row, so the model yields
+-- after one.
+  YIELD_AFTER:     1;
+
 -- Writes that a read cannot see. The read misses the write stage's own
 -- write because the register file returns old data, so three are needed.
   FORWARD_SOURCES: 3;
@@ -99,6 +105,7 @@ var
   headroom:     array [voq_t] of requested_t;
   in_flight:    array [voq_t] of requested_t;
   pointer:      array [bank_t] of entry_t;
+  held_off:     array [bank_t] of 0..YIELD_AFTER;
 
   grant_in:     port_t;
   enq_in:       port_t;
@@ -278,6 +285,7 @@ begin
     clear_written(written_1[b]);
     clear_written(written_2[b]);
     pointer[b] := 0;
+    held_off[b] := 0;
   end;
   for v: voq_t do
     headroom[v] := 0;
@@ -368,6 +376,9 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
       split:      boolean;
       allowed:    boolean;
       picked:     boolean;
+      yielding:   boolean;
+      meets:      boolean;
+      taken:      array [bank_t] of boolean;
       b:          bank_t;
       e:          entry_t;
       v:          voq_t;
@@ -390,13 +401,18 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
       issue[b].pick := false;
     end;
 
-    -- Head enqueue
+    -- Head enqueue, which waits while it yields its bank to a candidate that
+    -- it has held off
     waiting := waiting_count();
     issued := 0;
+    yielding := false;
     if waiting >= 1 then
       v := waiting_at(0);
       head_bank := bank_of(v);
-      if !issue[head_bank].valid then
+      yielding := held_off[head_bank] = YIELD_AFTER;
+      if yielding then
+        cover "enqueue yields to a held-off candidate" true;
+      elsif !issue[head_bank].valid then
         issue[head_bank].valid := true;
         issue[head_bank].voq := v;
         issue[head_bank].grant := false;
@@ -454,6 +470,7 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
     -- in which it does not issue.
     picked := false;
     for i: bank_t do
+      taken[i] := false;
       found := false;
       for k: 0..ENTRIES-1 do
         e := (pointer[i] + k) % ENTRIES;
@@ -469,7 +486,7 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
           if bank_of(grant_in.voq) = i & grant_in.voq != v then allowed := false; end;
         end;
         if waiting >= 1 then
-          if head_bank = i & waiting_at(0) != v then allowed := false; end;
+          if head_bank = i & waiting_at(0) != v & !yielding then allowed := false; end;
         end;
         if split then
           if next_bank = i & waiting_at(1) != v then
@@ -482,6 +499,7 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
 
         if allowed then
           picked := true;
+          taken[i] := true;
           pointer[i] := (entry_of(v) + 1) % ENTRIES;
           if in_flight[v] > 0 then
             cover "VOQ picked again before its update is written" true;
@@ -504,6 +522,25 @@ ruleset grant_voq: 0..VOQS; enq_voq: 0..VOQS do
           end;
           issue[i].pick := true;
         end;
+      end;
+
+      -- Hold-off count: cycles in a row in which the head met a candidate on
+      -- another VOQ that was not taken. Only a grant can keep a yielded
+      -- candidate from being taken.
+      meets := false;
+      if found & waiting >= 1 then
+        meets := head_bank = i & waiting_at(0) != v;
+      end;
+      if meets & yielding then
+        cover "held-off candidate taken" taken[i];
+        assert taken[i] | issue[i].valid "held-off candidate not taken";
+      end;
+      if meets & !taken[i] then
+        if held_off[i] < YIELD_AFTER then
+          held_off[i] := held_off[i] + 1;
+        end;
+      else
+        held_off[i] := 0;
       end;
     end;
 
