@@ -937,13 +937,13 @@ module counter_bank_tb;
     $display("INFO window %0d cycles, %0d operations, enq_ready low in %0d cycles, %0d picks in memory bank 0",
              measure_cycles, measure_ops, measure_enq_low, order_picks.size());
 
-    // The enqueues hold off the candidates of memory bank 0, and each yield lasts until the
-    // selector takes that bank, which its round-robin order does within four cycles. Only those
-    // cycles may cost an enqueue, and grants and picks keep their full rate. The picks lag the
-    // yields by the pick latency, which can move one yield out of the window.
-    if (measure_enq_low > 4 * (order_picks.size() + 1))
+    // The enqueues hold off the candidates of memory bank 0, and each held-off candidate is taken
+    // in the cycle that the enqueue yields. Only those cycles may cost an enqueue, and grants and
+    // picks keep their full rate. The picks lag the yields by the pick latency, which can move one
+    // yield out of the window.
+    if (measure_enq_low > order_picks.size() + 1)
       fail($sformatf("enq_ready low in %0d cycles with grant and enqueue in fixed distinct banks, %0d at most",
-                     measure_enq_low, 4 * (order_picks.size() + 1)));
+                     measure_enq_low, order_picks.size() + 1));
     if (measure_ops != 4 * measure_cycles - measure_enq_low)
       fail($sformatf("%0d operations in %0d cycles with enq_ready low in %0d, expected %0d", measure_ops,
                      measure_cycles, measure_enq_low, 4 * measure_cycles - measure_enq_low));
@@ -1564,12 +1564,21 @@ module counter_bank_tb;
         fail($sformatf("voq %0d requested %0d under limit 12", voqs[k], requested[voqs[k]]));
   endtask
 
-  // Line-rate enqueues, picks and grants on one voq of memory bank 6 while three other voqs of that
-  // bank wait with six cells each. The enqueue holds off each of their candidates for seven cycles
-  // and then yields, so the bank is picked at least once in every eight cycles, and each voq
-  // there, the line-rate one included, within one such turn per voq.
   task automatic run_shared_bank();
+    set_limit(16'hffff);
+    line_rate_in_bank(20, 1'b0);
+    line_rate_in_bank(30, 1'b1);
+  endtask
+
+  // Line-rate enqueues, picks and grants on one voq of memory bank 6 while three other voqs of that
+  // bank wait with six cells each, and optionally one voq of every other memory bank with sixty.
+  // The enqueue holds off each candidate of bank 6 for seven cycles and then yields, and the
+  // candidate is taken next, so the bank is picked at least once in every eight cycles. Each voq
+  // there is picked within one such turn per other voq and the line-rate voq's own turn, which
+  // waits up to four cycles for the selector's round robin when other banks are busy.
+  task automatic line_rate_in_bank(input int first_dest, input bit others_busy);
     int voq;
+    int turn_limit;
     int start;
     int own_picks;
     int other_picks;
@@ -1579,15 +1588,23 @@ module counter_bank_tb;
     int neighbour_picks [3];
     int last_pick       [4];
     voq           = make_voq(5, 3);
-    neighbours[0] = bank_voq(20, 6);
-    neighbours[1] = bank_voq(40, 6);
-    neighbours[2] = bank_voq(100, 6);
-    set_limit(16'hffff);
+    neighbours[0] = bank_voq(first_dest, 6);
+    neighbours[1] = bank_voq(first_dest + 20, 6);
+    neighbours[2] = bank_voq(first_dest + 80, 6);
+    sched_enable = 1'b0;
+    cycles(PICK_WINDOW + 4);
     enq_mode = ONE_VOQ;
     foreach (neighbours[k]) begin
       enq_fixed  = neighbours[k];
       enq_budget = 6;
       wait_budget();
+    end
+    for (int bank = 0; bank < 8 && others_busy; bank++) begin
+      if (bank != 6) begin
+        enq_fixed  = bank_voq(60, bank);
+        enq_budget = 60;
+        wait_budget();
+      end
     end
     cycles(10);
 
@@ -1638,17 +1655,18 @@ module counter_bank_tb;
     $display("INFO 200 line-rate enqueues on voq %0d: %0d picks of it, %0d %0d %0d picks of voqs %0d %0d %0d",
              voq, own_picks, neighbour_picks[0], neighbour_picks[1], neighbour_picks[2], neighbours[0],
              neighbours[1], neighbours[2]);
-    $display("INFO memory bank 6 while other voqs wait: picks at most %0d cycles apart, each voq's at most %0d",
-             bank_gap, turn_gap);
+    $display("INFO memory bank 6 while other voqs wait, %0s: picks at most %0d cycles apart, each voq's at most %0d",
+             others_busy ? "other banks busy" : "other banks idle", bank_gap, turn_gap);
     foreach (neighbours[k])
       if (neighbour_picks[k] != 6)
         fail($sformatf("voq %0d of memory bank 6 picked %0d times for 6 cells during line-rate enqueues on voq %0d",
                        neighbours[k], neighbour_picks[k], voq));
     if (bank_gap > 8)
       fail($sformatf("memory bank 6 went %0d cycles without a pick while other voqs waited", bank_gap));
-    if (turn_gap > 3 * 8 + 1)
+    turn_limit = 3 * 8 + (others_busy ? 4 : 1);
+    if (turn_gap > turn_limit)
       fail($sformatf("a voq of memory bank 6 went %0d cycles between picks, expected at most %0d", turn_gap,
-                     3 * 8 + 1));
+                     turn_limit));
     if (own_picks == 0 || cycle - last_pick[3] > 2)
       fail($sformatf("line-rate voq %0d picked %0d times, last %0d cycles before the stream ended", voq, own_picks,
                      cycle - last_pick[3]));
