@@ -1566,31 +1566,35 @@ module counter_bank_tb;
 
   task automatic run_shared_bank();
     set_limit(16'hffff);
-    line_rate_in_bank(20, 1'b0);
-    line_rate_in_bank(30, 1'b1);
+    for (int bank = 0; bank < 8; bank++)
+      line_rate_in_bank(bank, 20, 1'b0);
+    line_rate_in_bank(6, 30, 1'b1);
   endtask
 
-  // Line-rate enqueues, picks and grants on one voq of memory bank 6 while three other voqs of that
+  // Line-rate enqueues, picks and grants on one voq of a memory bank while three other voqs of that
   // bank wait with six cells each, and optionally one voq of every other memory bank with sixty.
-  // The enqueue holds off each candidate of bank 6 for seven cycles and then yields, and the
-  // candidate is taken next, so the bank is picked at least once in every eight cycles. Each voq
-  // there is picked within one such turn per other voq and the line-rate voq's own turn, which
-  // waits up to four cycles for the selector's round robin when other banks are busy.
-  task automatic line_rate_in_bank(input int first_dest, input bit others_busy);
+  // The enqueue holds off each candidate on another voq for seven cycles in a row and then yields,
+  // and the candidate is taken next, so those picks come exactly eight cycles after the bank's
+  // previous pick. Each voq there is picked within one such turn per other voq and the line-rate
+  // voq's own turn, which waits up to three cycles more for the selector's round robin when other
+  // banks are busy.
+  task automatic line_rate_in_bank(input int bank, input int first_dest, input bit others_busy);
     int voq;
     int turn_limit;
     int start;
     int own_picks;
     int other_picks;
+    int gap;
     int bank_gap;
+    int early_gap;
     int turn_gap;
     int neighbours      [3];
     int neighbour_picks [3];
     int last_pick       [4];
-    voq           = make_voq(5, 3);
-    neighbours[0] = bank_voq(first_dest, 6);
-    neighbours[1] = bank_voq(first_dest + 20, 6);
-    neighbours[2] = bank_voq(first_dest + 80, 6);
+    voq           = bank_voq(5, bank);
+    neighbours[0] = bank_voq(first_dest, bank);
+    neighbours[1] = bank_voq(first_dest + 20, bank);
+    neighbours[2] = bank_voq(first_dest + 80, bank);
     sched_enable = 1'b0;
     cycles(PICK_WINDOW + 4);
     enq_mode = ONE_VOQ;
@@ -1599,9 +1603,9 @@ module counter_bank_tb;
       enq_budget = 6;
       wait_budget();
     end
-    for (int bank = 0; bank < 8 && others_busy; bank++) begin
-      if (bank != 6) begin
-        enq_fixed  = bank_voq(60, bank);
+    for (int other = 0; other < 8 && others_busy; other++) begin
+      if (other != bank) begin
+        enq_fixed  = bank_voq(60, other);
         enq_budget = 60;
         wait_budget();
       end
@@ -1611,7 +1615,7 @@ module counter_bank_tb;
     // the enqueue stream reaches the bank before the scheduler starts
     order_picks.delete();
     order_cycles.delete();
-    order_bank    = 6;
+    order_bank    = bank;
     enq_fixed     = voq;
     enq_budget    = 200;
     grant_mode    = BANKS;
@@ -1626,6 +1630,7 @@ module counter_bank_tb;
     own_picks   = 0;
     other_picks = 0;
     bank_gap    = 0;
+    early_gap   = 1 << 30;
     turn_gap    = 0;
     foreach (neighbour_picks[k])
       neighbour_picks[k] = 0;
@@ -1634,9 +1639,13 @@ module counter_bank_tb;
     foreach (order_picks[n]) begin
       if (other_picks < 3 * 6) begin
         if (n == 0 && order_cycles[n] - start > 8 + READY_TO_PICK)
-          fail($sformatf("first pick in memory bank 6 %0d cycles after the scheduler started", order_cycles[n] - start));
-        if (n > 0 && order_cycles[n] - order_cycles[n-1] > bank_gap)
-          bank_gap = order_cycles[n] - order_cycles[n-1];
+          fail($sformatf("first pick in memory bank %0d %0d cycles after the scheduler started", bank,
+                         order_cycles[n] - start));
+        gap = n > 0 ? order_cycles[n] - order_cycles[n-1] : 0;
+        if (gap > bank_gap)
+          bank_gap = gap;
+        if (n > 0 && order_picks[n] != (voq >> 3) && gap < early_gap)
+          early_gap = gap;
       end
       for (int k = 0; k < 4; k++) begin
         if (order_picks[n] == ((k < 3 ? neighbours[k] : voq) >> 3)) begin
@@ -1655,19 +1664,22 @@ module counter_bank_tb;
     $display("INFO 200 line-rate enqueues on voq %0d: %0d picks of it, %0d %0d %0d picks of voqs %0d %0d %0d",
              voq, own_picks, neighbour_picks[0], neighbour_picks[1], neighbour_picks[2], neighbours[0],
              neighbours[1], neighbours[2]);
-    $display("INFO memory bank 6 while other voqs wait, %0s: picks at most %0d cycles apart, each voq's at most %0d",
-             others_busy ? "other banks busy" : "other banks idle", bank_gap, turn_gap);
+    $display("INFO memory bank %0d while other voqs wait, %0s: picks %0d to %0d cycles apart, each voq's at most %0d",
+             bank, others_busy ? "other banks busy" : "other banks idle", early_gap, bank_gap, turn_gap);
     foreach (neighbours[k])
       if (neighbour_picks[k] != 6)
-        fail($sformatf("voq %0d of memory bank 6 picked %0d times for 6 cells during line-rate enqueues on voq %0d",
-                       neighbours[k], neighbour_picks[k], voq));
+        fail($sformatf("voq %0d of memory bank %0d picked %0d times for 6 cells during line-rate enqueues on voq %0d",
+                       neighbours[k], bank, neighbour_picks[k], voq));
     if (bank_gap > 8)
-      fail($sformatf("memory bank 6 went %0d cycles without a pick while other voqs waited", bank_gap));
+      fail($sformatf("memory bank %0d went %0d cycles without a pick while other voqs waited", bank, bank_gap));
+    if (early_gap < 8)
+      fail($sformatf("a voq of memory bank %0d picked %0d cycles after the bank's last pick, under line-rate enqueues on voq %0d",
+                     bank, early_gap, voq));
     turn_limit = 3 * 8 + (others_busy ? 4 : 1);
     if (turn_gap > turn_limit)
-      fail($sformatf("a voq of memory bank 6 went %0d cycles between picks, expected at most %0d", turn_gap,
+      fail($sformatf("a voq of memory bank %0d went %0d cycles between picks, expected at most %0d", bank, turn_gap,
                      turn_limit));
-    if (own_picks == 0 || cycle - last_pick[3] > 2)
+    if (own_picks == 0 || cycle - last_pick[3] > (others_busy ? 5 : 2))
       fail($sformatf("line-rate voq %0d picked %0d times, last %0d cycles before the stream ended", voq, own_picks,
                      cycle - last_pick[3]));
     stop_enqueues();
