@@ -128,8 +128,13 @@ candidate on another VOQ that the enqueue has held off for seven cycles in a row
 is no longer held off by it, and the selector takes it next, ahead of the
 round-robin order. In that cycle the enqueue gives up the memory bank and waits
 in the buffer. Enqueues on one VOQ at line rate therefore never keep the other
-VOQs of their memory bank from being picked, though a grant on another VOQ still
-holds the bank in its own cycle. Each such pick costs the enqueue one cycle, so
+VOQs of their memory bank from being picked. Grants are never stalled, though, and
+a grant on the line-rate VOQ holds the bank in its own cycle. While the bank's
+candidate waits for a cycle that no such grant holds, the line-rate VOQ is not
+picked either, so its requests stop until the grants already in flight for it
+have arrived, about one request-to-grant round trip. The waiting VOQs are then
+picked and the line-rate VOQ's requests resume, which costs it about one round
+trip of timeslots on every plane. Each pick after a yield costs the enqueue one cycle, so
 with the enqueues held in one memory bank whose other VOQs are eligible the bank
 makes about 3.9 updates per cycle, and enq_ready can fall. A
 small headroom count per VOQ, together with a count of the scheduler's own picks
