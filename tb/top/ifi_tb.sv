@@ -2122,7 +2122,8 @@ module ifi_tb;
   endfunction
 
   // Line-rate run: backlog first, then the window
-  task automatic line_rate_run(string what, int prefill, int warm_cells, int window_cells, bit figure);
+  task automatic line_rate_run(string what, int prefill, int warm_cells, int window_cells, bit figure,
+                                real limit);
     real worst;
     real window_start_ns;
     real window_end_ns;
@@ -2148,8 +2149,8 @@ module ifi_tb;
     end
     else
       note($sformatf("%s: worst slice %.3f cycles per cell", what, worst));
-    if (worst > 4.0)
-      fail($sformatf("%s: worst slice needs %.3f cycles per cell, limit 4.0", what, worst));
+    if (worst > limit)
+      fail($sformatf("%s: worst slice needs %.3f cycles per cell, limit %.3f", what, worst, limit));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2157,7 +2158,7 @@ module ifi_tb;
   // ---------------------------------------------------------------------------
   task automatic run_workload();
     grants_per_word = 4;
-    line_rate_run("workload", 200, 300, 1000, 1);
+    line_rate_run("workload", 200, 300, 1000, 1, 4.0);
     wait_drain(8000, "workload");
     counters_against_bench("workload");
   endtask
@@ -2165,16 +2166,32 @@ module ifi_tb;
   // After the window the single VOQ run enqueues one cell on each of four
   // other VOQs of its memory bank while the line-rate VOQ holds that bank
   // with a grant and an enqueue in every cycle. Each must be requested
-  // within the picker's round-robin, and the line-rate VOQ keeps its rate.
+  // within the picker's round-robin.
   localparam int SIDE_PICK_LIMIT = 64;
+
+  // Side phase budget of the line-rate VOQ. The enqueue of each side VOQ,
+  // its pick and its grant take the memory bank from the line-rate enqueue
+  // for one cycle each, and no catch-up issue is possible within one bank,
+  // so the TM is held back at most 12 times (fewer where the buffer still
+  // has room). The line-rate VOQ cannot be picked while a side enqueue or
+  // grant holds the bank, and the side cells fill the timeslots of their own
+  // picks, so at most 8 timeslots of the window go without a request. The
+  // rate limit puts all 8 on one slice.
+  localparam int SIDE_WINDOW_CELLS    = 300;
+  localparam int SIDE_HELD_BACK_LIMIT = 12;
+  localparam int SIDE_EMPTY_LIMIT     = 8;
 
   task automatic run_single(pattern_t pattern, int value, string what);
     int dest;
     int class_of;
     int other_class;
+    int held_before;
+    int empty_before;
+    int empty_words;
+    real side_limit;
     voq_pattern = pattern;
     pattern_voq = value;
-    line_rate_run(what, 200, 200, 500, 1);
+    line_rate_run(what, 200, 200, 500, 1, 4.0);
     if (pattern == PATTERN_SINGLE_VOQ) begin
       dest     = voq_dest(value);
       class_of = value % CLASSES;
@@ -2184,8 +2201,26 @@ module ifi_tb;
         side_enqueued.push_back(0);
         side_requested.push_back(0);
       end
+      held_before  = enq_stalls;
+      empty_before = 0;
+      for (int p = 0; p < PLANES; p++)
+        empty_before += words_empty[p];
       side_inject_cycle = cyc + 8;
-      line_rate_run({what, " beside other VOQs of its memory bank"}, 0, 0, 300, 0);
+      side_limit = 4.0 * (SIDE_WINDOW_CELLS - 1) / (SIDE_WINDOW_CELLS - 1 - SIDE_EMPTY_LIMIT);
+      line_rate_run({what, " beside other VOQs of its memory bank"}, 0, 0, SIDE_WINDOW_CELLS, 0, side_limit);
+
+      empty_words = -empty_before;
+      for (int p = 0; p < PLANES; p++)
+        empty_words += words_empty[p];
+      note($sformatf("%s: beside the side VOQs %0d enqueues held back (limit %0d), %0d timeslots without a request (limit %0d)",
+                     what, enq_stalls - held_before, SIDE_HELD_BACK_LIMIT, empty_words, SIDE_EMPTY_LIMIT));
+      if (enq_stalls - held_before > SIDE_HELD_BACK_LIMIT)
+        fail($sformatf("%s: tm_enq_ready held back %0d enqueues beside the side VOQs, limit %0d",
+                       what, enq_stalls - held_before, SIDE_HELD_BACK_LIMIT));
+      if (empty_words > SIDE_EMPTY_LIMIT)
+        fail($sformatf("%s: %0d timeslots went without a request beside the side VOQs, limit %0d",
+                       what, empty_words, SIDE_EMPTY_LIMIT));
+
       foreach (side_voqs[i]) begin
         note($sformatf("%s: VOQ %0d of memory bank %0d enqueued in cycle %0d, first requested %0d cycles later",
                        what, side_voqs[i], (voq_dest(side_voqs[i]) % 8) ^ (side_voqs[i] % CLASSES),
