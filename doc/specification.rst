@@ -684,8 +684,10 @@ re-requests, deferrals, voids and rst_n with the epoch and the accept hold-off.
 Any message that a state does not expect is an error. The pipeline model holds
 two memory banks cycle by cycle with the counter memory, eligibility, headroom,
 picks in flight, the merge of one cycle's operations, forwarding, the enqueue
-buffer with its second issue, the selector and the clear, against plain
-reference counters. Table 11 gives the rules that the models fixed, each shown
+buffer with its second issue, the selector with the enqueue's yield and the
+clear, against plain reference counters. The model yields after one held-off
+cycle instead of seven, which reaches the same states in fewer steps, and it
+leaves out the selector's round-robin order. Table 11 gives the rules that the models fixed, each shown
 by a counterexample on the rule's absence.
 
 .. table:: Table 11. Rules fixed by the models
@@ -709,6 +711,9 @@ by a counterexample on the rule's absence.
         Without it an output that reissues such a grant for ever holds the slice.
    M11  The selector skips the memory bank of the second enqueue, unless its
         candidate is on that VOQ, or a pick meets another VOQ on that bank.
+   M12  An enqueue that yields its memory bank waits in the buffer. If it issued
+        in the cycle in which the yielded candidate is taken, a pick would meet
+        another VOQ on that bank, and only a grant may keep the candidate out.
    ==== ==============================================================================
 
 Each model runs in two copies, the full one and a progress copy without reset in
