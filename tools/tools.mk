@@ -154,7 +154,8 @@ $(BUILD)/%/7_eco_bypass.odb: ECO_STAGE := 7_eco_bypass
 ECO_RESULT_ifi_top := 7_eco_bypass
 
 # Abstract, Liberty and SPEF of a level, one corner a session, because with
-# several corners loaded the fast view took the slow corner's delays
+# several corners loaded the fast view took the slow corner's delays. The
+# stamp holds the views' checksums, so that the top's stages see a change.
 $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl flow/libraries.tcl flow/settings/%.tcl
 	@mkdir -p $(BUILD)/$*/logs
 	for corner in ss tt ff; do \
@@ -162,7 +163,7 @@ $(BUILD)/%/views.stamp: $(BUILD)/%/final.odb flow/abstract.tcl flow/libraries.tc
 	        -log $(BUILD)/$*/logs/abstract_$$corner.log flow/abstract.tcl > /dev/null 2>&1 \
 	        || { tail -20 $(BUILD)/$*/logs/abstract_$$corner.log; exit 1; }; \
 	done
-	@touch $@
+	cd $(BUILD)/$* && sha256sum $*.lef $*_ss.lib $*_tt.lib $*_ff.lib > views.stamp
 
 # ---------------------------------------------------------------------------
 # Own checks
