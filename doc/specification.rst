@@ -132,9 +132,12 @@ VOQs of their memory bank from being picked. Grants are never stalled, though, a
 a grant on the line-rate VOQ holds the bank in its own cycle. While the bank's
 candidate waits for a cycle that no such grant holds, the line-rate VOQ is not
 picked either, so its requests stop until the grants already in flight for it
-have arrived, about one request-to-grant round trip. The waiting VOQs are then
-picked and the line-rate VOQ's requests resume, which costs it about one round
-trip of timeslots on every plane. Each pick after a yield costs the enqueue one cycle, so
+have arrived, about one request-to-grant round trip. The line-rate enqueues
+then hold the bank again, so the waiting VOQs are picked one at a time through
+the yield, eight cycles apart, and the line-rate VOQ takes about one pick in
+eight meanwhile. Its requests then resume. The line-rate VOQ thus loses about
+one round trip plus eight cycles for each waiting VOQ, in timeslots on every
+plane. Each pick after a yield costs the enqueue one cycle, so
 with the enqueues held in one memory bank whose other VOQs are eligible the bank
 makes about 3.9 updates per cycle, and enq_ready can fall. A
 small headroom count per VOQ, together with a count of the scheduler's own picks
