@@ -418,6 +418,8 @@ module ifi_tb;
   bit          probe_waiting;
   int unsigned probe_grant_cycle;
   int          probe_samples [$];
+  int          fabric_leg_from [PLANES][$];  // request cycles of the single VOQ, oldest first
+  int          fabric_leg_worst;             // request to grant word at the RX port, in the window
   int unsigned req_stop_cycle;
 
   // ---------------------------------------------------------------------------
@@ -1238,6 +1240,13 @@ module ifi_tb;
           group_issues[p][chosen] = 1;
           grants_sent[p] += $countones(valid);
           word = grant_word(valid, voqs, 6'(chosen), 6'(cur));
+          for (int g = 0; g < 4; g++)
+            if (valid[g] && voqs[10 * g +: 10] == pattern_voq && fabric_leg_from[p].size() > 0) begin
+              if (cyc >= measure_from && cyc < measure_to &&
+                  cyc + DRIVE_SKEW - fabric_leg_from[p][0] > fabric_leg_worst)
+                fabric_leg_worst = cyc + DRIVE_SKEW - fabric_leg_from[p][0];
+              void'(fabric_leg_from[p].pop_front());
+            end
           group_stale[p][chosen] = 0;
           group_extra[p][chosen] = 0;
           if (extra_left > 0 && group_has(p, chosen, extra_voq) >= 0) begin
@@ -1347,6 +1356,8 @@ module ifi_tb;
     foreach (side_voqs[i])
       if (side_voqs[i] == v && side_requested[i] == 0)
         side_requested[i] = cyc;
+    if (voq_pattern == PATTERN_SINGLE_VOQ && v == pattern_voq)
+      fabric_leg_from[p].push_back(cyc);
     req_seen[v]++;
     requests_total++;
     req_pool[p][v]++;
@@ -2169,17 +2180,24 @@ module ifi_tb;
   // within the picker's round-robin.
   localparam int SIDE_PICK_LIMIT = 64;
 
-  // Side phase budget of the line-rate VOQ. The enqueue of each side VOQ,
-  // its pick and its grant take the memory bank from the line-rate enqueue
-  // for one cycle each, and no catch-up issue is possible within one bank,
-  // so the TM is held back at most 12 times (fewer where the buffer still
-  // has room). The line-rate VOQ cannot be picked while a side enqueue or
-  // grant holds the bank, and the side cells fill the timeslots of their own
-  // picks, so at most 8 timeslots of the window go without a request. The
-  // rate limit puts all 8 on one slice.
-  localparam int SIDE_WINDOW_CELLS    = 300;
-  localparam int SIDE_HELD_BACK_LIMIT = 12;
-  localparam int SIDE_EMPTY_LIMIT     = 8;
+  // Side phase budget of the line-rate VOQ, from its round trip R: the
+  // fabric's worst request to grant word in the first window, 4 + 3 cycles
+  // from the grant word to grant_valid at the bank, 2 from the bank's
+  // request to the slice's, and up to 3 to the slice's next TX control word.
+  // Grants are never stalled, so a side enqueue at the buffer's head and
+  // later a side VOQ's pick each wait until the line-rate VOQ's requests stop
+  // and its grants in flight have arrived. In the worst case the picks miss
+  // the enqueues' gap, so the line-rate VOQ stops twice and each plane loses
+  // 2 * ceil(R / 4) timeslots, all of them in every slice's window. The head
+  // waits up to R cycles after the line-rate VOQ's last pick, which comes at
+  // most 4 cycles after its last enqueue, and the buffer takes 7 of these
+  // before enq_ready falls. Each side VOQ's enqueue, its pick after a yield
+  // and its grant then take one more cycle from the line-rate enqueue, so at
+  // most R + 4 - 7 + 12 enqueues are held back.
+  localparam int SIDE_WINDOW_CELLS   = 300;
+  localparam int SIDE_STOPS          = 2;
+  localparam int GRANT_TO_BANK       = 4 + 3;
+  localparam int REQUEST_TO_TX_WORD  = 2 + 3;
 
   task automatic run_single(pattern_t pattern, int value, string what);
     int dest;
@@ -2189,10 +2207,23 @@ module ifi_tb;
     int empty_before;
     int empty_words;
     real side_limit;
+    int round_trip;
+    int lost_per_plane;
+    int empty_limit;
+    int held_limit;
     voq_pattern = pattern;
     pattern_voq = value;
+    fabric_leg_worst = 0;
     line_rate_run(what, 200, 200, 500, 1, 4.0);
     if (pattern == PATTERN_SINGLE_VOQ) begin
+      round_trip     = fabric_leg_worst + GRANT_TO_BANK + REQUEST_TO_TX_WORD;
+      lost_per_plane = SIDE_STOPS * ((round_trip + 3) / 4);
+      empty_limit    = PLANES * lost_per_plane;
+      held_limit     = round_trip + 4 - 7 + 3 * 4;
+      note($sformatf("%s: request to grant word at most %0d cycles at the fabric, round trip %0d cycles",
+                     what, fabric_leg_worst, round_trip));
+      if (fabric_leg_worst == 0)
+        fail($sformatf("%s: no request of VOQ %0d was granted in the window", what, value));
       dest     = voq_dest(value);
       class_of = value % CLASSES;
       for (int k = 1; k <= 4; k++) begin
@@ -2206,20 +2237,20 @@ module ifi_tb;
       for (int p = 0; p < PLANES; p++)
         empty_before += words_empty[p];
       side_inject_cycle = cyc + 8;
-      side_limit = 4.0 * (SIDE_WINDOW_CELLS - 1) / (SIDE_WINDOW_CELLS - 1 - SIDE_EMPTY_LIMIT);
+      side_limit = 4.0 * (SIDE_WINDOW_CELLS - 1) / (SIDE_WINDOW_CELLS - 1 - lost_per_plane);
       line_rate_run({what, " beside other VOQs of its memory bank"}, 0, 0, SIDE_WINDOW_CELLS, 0, side_limit);
 
       empty_words = -empty_before;
       for (int p = 0; p < PLANES; p++)
         empty_words += words_empty[p];
-      note($sformatf("%s: beside the side VOQs %0d enqueues held back (limit %0d), %0d timeslots without a request (limit %0d)",
-                     what, enq_stalls - held_before, SIDE_HELD_BACK_LIMIT, empty_words, SIDE_EMPTY_LIMIT));
-      if (enq_stalls - held_before > SIDE_HELD_BACK_LIMIT)
+      note($sformatf("%s: beside the side VOQs %0d enqueues held back (limit %0d), %0d timeslots without a request (limit %0d, %0d per plane)",
+                     what, enq_stalls - held_before, held_limit, empty_words, empty_limit, lost_per_plane));
+      if (enq_stalls - held_before > held_limit)
         fail($sformatf("%s: tm_enq_ready held back %0d enqueues beside the side VOQs, limit %0d",
-                       what, enq_stalls - held_before, SIDE_HELD_BACK_LIMIT));
-      if (empty_words > SIDE_EMPTY_LIMIT)
+                       what, enq_stalls - held_before, held_limit));
+      if (empty_words > empty_limit)
         fail($sformatf("%s: %0d timeslots went without a request beside the side VOQs, limit %0d",
-                       what, empty_words, SIDE_EMPTY_LIMIT));
+                       what, empty_words, empty_limit));
 
       foreach (side_voqs[i]) begin
         note($sformatf("%s: VOQ %0d of memory bank %0d enqueued in cycle %0d, first requested %0d cycles later",
