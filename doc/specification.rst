@@ -135,9 +135,9 @@ picked either, so its requests stop until the grants already in flight for it
 have arrived, about one request-to-grant round trip. The line-rate enqueues
 then hold the bank again, so the waiting VOQs are picked one at a time through
 the yield, eight cycles apart, and the line-rate VOQ takes about one pick in
-eight meanwhile. Its requests then resume. The line-rate VOQ thus loses about
-one round trip plus eight cycles for each waiting VOQ, in timeslots on every
-plane. Each pick after a yield costs the enqueue one cycle, so
+eight meanwhile. Its requests then resume. The line-rate VOQ thus loses one
+round trip, plus the four cycles from a waiting VOQ's enqueue to its count in the
+bank, plus eight cycles for each waiting VOQ, in timeslots on every plane. Each pick after a yield costs the enqueue one cycle, so
 with the enqueues held in one memory bank whose other VOQs are eligible the bank
 makes about 3.9 updates per cycle, and enq_ready can fall. A
 small headroom count per VOQ, together with a count of the scheduler's own picks
