@@ -2184,18 +2184,21 @@ module ifi_tb;
   // fabric's worst request to grant word in the first window, 4 + 3 cycles
   // from the grant word to grant_valid at the bank, 2 from the bank's
   // request to the slice's, and up to 3 to the slice's next TX control word.
-  // Grants are never stalled, so a side enqueue at the buffer's head and
-  // later a side VOQ's pick each wait until the line-rate VOQ's requests stop
-  // and its grants in flight have arrived. In the worst case the picks miss
-  // the enqueues' gap, so the line-rate VOQ stops twice and each plane loses
-  // 2 * ceil(R / 4) timeslots, all of them in every slice's window. The head
-  // waits up to R cycles after the line-rate VOQ's last pick, which comes at
-  // most 4 cycles after its last enqueue, and the buffer takes 7 of these
-  // before enq_ready falls. Each side VOQ's enqueue, its pick after a yield
-  // and its grant then take one more cycle from the line-rate enqueue, so at
-  // most R + 4 - 7 + 12 enqueues are held back.
+  // Grants are never stalled, so the bank's waiting candidate stops the
+  // line-rate VOQ's requests until its grants in flight have arrived. The
+  // four side VOQs are then picked one at a time through the enqueue's
+  // yield, 8 cycles apart, before its requests resume. The stop is taken as
+  // R + 4 * 8 cycles with no credit for the line-rate VOQ's occasional pick
+  // between the yields, and rounded up to whole 4-cycle timeslots, which
+  // every plane loses and the rate limit can put on one slice's window. The
+  // head waits up to R cycles after the line-rate VOQ's last pick, which
+  // comes at most 4 cycles after its last enqueue, and the buffer takes 7 of
+  // these before enq_ready falls. Each side VOQ's enqueue, its pick after a
+  // yield and its grant then take one more cycle from the line-rate enqueue,
+  // so at most R + 4 - 7 + 12 enqueues are held back.
   localparam int SIDE_WINDOW_CELLS   = 300;
-  localparam int SIDE_STOPS          = 2;
+  localparam int SIDE_VOQS           = 4;
+  localparam int YIELD_PICK_GAP      = 8;
   localparam int GRANT_TO_BANK       = 4 + 3;
   localparam int REQUEST_TO_TX_WORD  = 2 + 3;
 
@@ -2217,7 +2220,7 @@ module ifi_tb;
     line_rate_run(what, 200, 200, 500, 1, 4.0);
     if (pattern == PATTERN_SINGLE_VOQ) begin
       round_trip     = fabric_leg_worst + GRANT_TO_BANK + REQUEST_TO_TX_WORD;
-      lost_per_plane = SIDE_STOPS * ((round_trip + 3) / 4);
+      lost_per_plane = (round_trip + SIDE_VOQS * YIELD_PICK_GAP + 3) / 4;
       empty_limit    = PLANES * lost_per_plane;
       held_limit     = round_trip + 4 - 7 + 3 * 4;
       note($sformatf("%s: request to grant word at most %0d cycles at the fabric, round trip %0d cycles",
@@ -2226,7 +2229,7 @@ module ifi_tb;
         fail($sformatf("%s: no request of VOQ %0d was granted in the window", what, value));
       dest     = voq_dest(value);
       class_of = value % CLASSES;
-      for (int k = 1; k <= 4; k++) begin
+      for (int k = 1; k <= SIDE_VOQS; k++) begin
         other_class = (class_of + k) % CLASSES;
         side_voqs.push_back(CLASSES * (((dest % 8) ^ class_of ^ other_class) + 8 * k) + other_class);
         side_enqueued.push_back(0);
