@@ -108,7 +108,7 @@ sim: $(BUILD)/$(LEVEL)/bench.f
 PNR_ENV = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=constraints/$(1)_func.sdc \
           CTS_OPTIONS='$(CTS_OPTIONS)' LAYOUT_HOOKS=tools/layout_hooks.tcl \
-          ECO_STAGE=$(ECO_STAGE) ECO_RESULT=$(ECO_RESULT_$(1))
+          ECO_RESULT=$(ECO_RESULT_$(1))
 
 # The tree builder trades skew for slack unless it is bounded; the bound
 # leaves room under the 40 ps that a partition may spend
@@ -121,7 +121,8 @@ $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) flow/$(3).tcl flow/libraries.tcl flow/set
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
 	@mkdir -p $(BUILD)/$$*/logs
-	$$(call PNR_ENV,$$*) $(PNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$$*/logs/$(1).log \
+	$$(call PNR_ENV,$$*) ECO_STAGE=$(filter 7_eco_shift 7_eco_bypass,$(1)) \
+	    $(PNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$$*/logs/$(1).log \
 	    flow/$(3).tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$$*/logs/$(1).log; exit 1; }
 endef
 
@@ -149,8 +150,9 @@ $(BUILD)/ifi_top/2_pdn.stamp: flow/top_grid.tcl
 # antenna check
 $(BUILD)/ifi_top/6_groute.stamp: $(BUILD)/ifi_top/5_shift.odb
 $(BUILD)/ifi_top/8_antenna.stamp: $(BUILD)/ifi_top/7_eco_bypass.odb
-$(BUILD)/%/7_eco_shift.odb: ECO_STAGE := 7_eco_shift
-$(BUILD)/%/7_eco_bypass.odb: ECO_STAGE := 7_eco_bypass
+# Each round's mode goes with its own recipe: a target-specific variable
+# reached the func round too when make built it for the shift round, which
+# then wrote the shift round's database from a stale input
 ECO_RESULT_ifi_top := 7_eco_bypass
 
 # Abstract, Liberty and SPEF of a level, one corner a session, because with
