@@ -2188,7 +2188,8 @@ module ifi_tb;
   // line-rate VOQ's requests until its grants in flight have arrived. The
   // four side VOQs are then picked one at a time through the enqueue's
   // yield, 8 cycles apart, before its requests resume. The stop is taken as
-  // R + 4 * 8 cycles with no credit for the line-rate VOQ's occasional pick
+  // R + 4 + 4 * 8 cycles, the 4 being a waiting VOQ's enqueue to its count
+  // in the bank, with no credit for the line-rate VOQ's occasional pick
   // between the yields, and rounded up to whole 4-cycle timeslots, which
   // every plane loses and the rate limit can put on one slice's window. The
   // head waits up to R cycles after the line-rate VOQ's last pick, which
@@ -2199,6 +2200,7 @@ module ifi_tb;
   localparam int SIDE_WINDOW_CELLS   = 300;
   localparam int SIDE_VOQS           = 4;
   localparam int YIELD_PICK_GAP      = 8;
+  localparam int ENQUEUE_TO_COUNT    = 4;
   localparam int GRANT_TO_BANK       = 4 + 3;
   localparam int REQUEST_TO_TX_WORD  = 2 + 3;
 
@@ -2220,7 +2222,7 @@ module ifi_tb;
     line_rate_run(what, 200, 200, 500, 1, 4.0);
     if (pattern == PATTERN_SINGLE_VOQ) begin
       round_trip     = fabric_leg_worst + GRANT_TO_BANK + REQUEST_TO_TX_WORD;
-      lost_per_plane = (round_trip + SIDE_VOQS * YIELD_PICK_GAP + 3) / 4;
+      lost_per_plane = (round_trip + ENQUEUE_TO_COUNT + SIDE_VOQS * YIELD_PICK_GAP + 3) / 4;
       empty_limit    = PLANES * lost_per_plane;
       held_limit     = round_trip + 4 - 7 + 3 * 4;
       note($sformatf("%s: request to grant word at most %0d cycles at the fabric, round trip %0d cycles",
