@@ -49,6 +49,14 @@ if {$mode eq "func"} {
     }
     close $output
     read_sdc $results/${level}_${stage}.sdc
+
+    # Flops clocked ahead of the core tree (the clock switch's) feed the core
+    # logic through crossings that func bounds to one fclk period. In bypass
+    # they are timed with their clock, and their large hold need put 1 ns of
+    # delay cells on such a crossing, over its func bound by 17 ps.
+    if {[info exists eco_crossing_cells]} {
+        set_max_delay $fclk_period -ignore_clock_latency -from [get_cells $eco_crossing_cells]
+    }
 }
 set_propagated_clock [all_clocks]
 set_wire_models

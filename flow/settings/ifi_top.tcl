@@ -142,6 +142,9 @@ set hold_margin        10
 # hold up to 10 ps below the flow's own figure on the partitions
 set eco_hold_margin    12
 
+# Crossings from the clock switch keep their func bound in the other rounds
+set eco_crossing_cells {u_clock_switch.*}
+
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
