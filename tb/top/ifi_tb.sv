@@ -2159,9 +2159,9 @@ module ifi_tb;
       $display("FIGURE window_end_ns %.1f", window_end_ns);
     end
     else
-      note($sformatf("%s: worst slice %.3f cycles per cell", what, worst));
+      note($sformatf("%s: worst slice %.5f cycles per cell, limit %.5f", what, worst, limit));
     if (worst > limit)
-      fail($sformatf("%s: worst slice needs %.3f cycles per cell, limit %.3f", what, worst, limit));
+      fail($sformatf("%s: worst slice needs %.5f cycles per cell, limit %.5f", what, worst, limit));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -2191,7 +2191,11 @@ module ifi_tb;
   // R + 4 + 4 * 8 cycles, the 4 being a waiting VOQ's enqueue to its count
   // in the bank, with no credit for the line-rate VOQ's occasional pick
   // between the yields, and rounded up to whole 4-cycle timeslots, which
-  // every plane loses and the rate limit can put on one slice's window. The
+  // every plane loses and the rate limit can put on one slice's window.
+  // Either edge of a window can also cut one cell off a plane, which leaves
+  // the lost timeslots inside a span one timeslot shorter, so the bound is
+  // taken over W - 2 intervals for a window of W cells. With no lost
+  // timeslots this stays at exactly 4 cycles per cell. The
   // head waits up to R cycles after the line-rate VOQ's last pick, which
   // comes at most 4 cycles after its last enqueue, and the buffer takes 7 of
   // these before enq_ready falls. Each side VOQ's enqueue, its pick after a
@@ -2203,6 +2207,10 @@ module ifi_tb;
   localparam int ENQUEUE_TO_COUNT    = 4;
   localparam int GRANT_TO_BANK       = 4 + 3;
   localparam int REQUEST_TO_TX_WORD  = 2 + 3;
+
+  function automatic real slice_limit(int window_cells, int lost_per_plane);
+    return 4.0 * (window_cells - 2) / (window_cells - 2 - lost_per_plane);
+  endfunction
 
   task automatic run_single(pattern_t pattern, int value, string what);
     int dest;
@@ -2219,7 +2227,7 @@ module ifi_tb;
     voq_pattern = pattern;
     pattern_voq = value;
     fabric_leg_worst = 0;
-    line_rate_run(what, 200, 200, 500, 1, 4.0);
+    line_rate_run(what, 200, 200, 500, 1, slice_limit(500, 0));
     if (pattern == PATTERN_SINGLE_VOQ) begin
       round_trip     = fabric_leg_worst + GRANT_TO_BANK + REQUEST_TO_TX_WORD;
       lost_per_plane = (round_trip + ENQUEUE_TO_COUNT + SIDE_VOQS * YIELD_PICK_GAP + 3) / 4;
@@ -2242,7 +2250,7 @@ module ifi_tb;
       for (int p = 0; p < PLANES; p++)
         empty_before += words_empty[p];
       side_inject_cycle = cyc + 8;
-      side_limit = 4.0 * (SIDE_WINDOW_CELLS - 1) / (SIDE_WINDOW_CELLS - 1 - lost_per_plane);
+      side_limit = slice_limit(SIDE_WINDOW_CELLS, lost_per_plane);
       line_rate_run({what, " beside other VOQs of its memory bank"}, 0, 0, SIDE_WINDOW_CELLS, 0, side_limit);
 
       empty_words = -empty_before;
