@@ -540,7 +540,10 @@ and solves for the core width W at core height H:
 Here n is the number of rows (H / 0.27 um), t the area of one tap cell
 (0.02916 um2), d the tap distance (25 um) and u the utilization. Each row holds
 an endcap at either end and one tap per tap distance. W is rounded up to the
-0.054 um site. The partitions have no margin between core and die. Table 7a gives
+0.054 um site. The bank's east column of register files stands flush with the
+core's east edge and has its pins on its west edge, which must lie on an M5 track
+(0.012 um plus a multiple of 0.048 um), so the bank's W then grows by whole sites
+until it does. The partitions have no margin between core and die. Table 7a gives
 both partitions.
 
 .. table:: Table 7a. Partition outlines
@@ -550,13 +553,14 @@ both partitions.
    ========================= ============== ===============
    Core height H             219.78 um      187.92 um
    Rows n                    814            696
-   Cells with scan flops A   3,052.1 um2    3,838.8 um2
+   Cells with scan flops A   3,052.1 um2    3,872.0 um2
    Repair allowance r        2%             3%
    Macros M                  6,312.2 um2    2,247.2 um2
    Taps and endcaps 2 n t    47.5 um2       40.6 um2
    Utilization u             52%            54%
-   Width W                   83.592 um      62.046 um
-   Outline                   18,372 um2     11,660 um2
+   Width W, on the site      83.592 um      62.37 um
+   Width W, on an M5 track   n/a            62.478 um
+   Outline                   18,372 um2     11,741 um2
    Limit                     18,700 um2     11,800 um2
    ========================= ============== ===============
 
@@ -566,8 +570,9 @@ the PLL's keep-out below it stays within 12 um (section 5.2). The macros are fou
 33.25 x 46.8 um and one 14.63 x 6.0 um SRAM in the slice and eight 8.36 x 33.6 um
 register files in the bank. The limits leave 1.8% of area to the slice and 1.2%
 to the bank. At its height the slice's 18,700 um2 allow a width of 85.09 um, room
-for 5.5% more cell area, and the bank's 11,800 um2 allow 62.79 um, room for 2.0%
-more.
+for 5.5% more cell area, and the bank's 11,800 um2 allow 62.79 um, room for 1.1%
+more. The bank's figures are those of the release build, after the selector's
+yield counters of review case S4.
 
 5.2 Top outline
 ---------------
@@ -580,16 +585,18 @@ north and south of the row. The core is then
 
 ::
 
-    width  = 4 x 83.592 + 62.046 + 6 x 10 = 456.414 um, on the site grid 456.462 um
+    width  = 4 x 83.592 + 62.478 + 6 x 10 = 456.846 um, on the site grid 456.894 um
     height = 219.78 + 2 x 10              = 239.78 um, in whole rows 240.03 um
 
-and two rows of margin (0.54 um) on every side give the die of 457.542 x
-241.110 um, 110,318 um2 (layout T12, signed off in run L9). The limit of
+and two rows of margin (0.54 um) on every side give the die of 457.974 x
+241.110 um, 110,422 um2 (release build). The limit of
 116,600 um2 is the same row with each partition at its own limit and channels of
 12 um, 476.2 x 244.9 um.
 
 The PLL (22 x 22 um) stands at the south centre under the bank, its lower left
-corner at (217.728, 4.86) um, centred on the bank within 0.01 um. Its 4 um halo
+corner at (217.728, 4.86) um, 0.216 um west of the bank's centre. The top's M9
+straps and the bump map follow the PLL, so its place is fixed, and the floorplan
+fails if it lies over a micron off the bank's centre. Its 4 um halo
 is a placement blockage and a routing blockage on M1 to M7, except on M5 in the
 strip north of the PLL, which carries the wires to its pins. On the south side
 the halo is taken to the core edge. Between the halo (up to y = 30.86 um) and the
