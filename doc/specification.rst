@@ -594,7 +594,7 @@ and two rows of margin (0.54 um) on every side give the die of 457.974 x
 12 um, 476.2 x 244.9 um.
 
 The PLL (22 x 22 um) stands at the south centre under the bank, its lower left
-corner at (217.728, 4.86) um, 0.216 um west of the bank's centre. The top's M9
+corner at (217.728, 4.86) um, 0.223 um west of the bank's centre. The top's M9
 straps and the bump map follow the PLL, so its place is fixed, and the floorplan
 fails if it lies over a micron off the bank's centre. Its 4 um halo
 is a placement blockage and a routing blockage on M1 to M7, except on M5 in the
