@@ -280,3 +280,73 @@ holds the report lines, the diagnosis and what followed.
      - pass
      - 18,372 (die)
      - r10_top_closure.rst
+   * - T13
+     - ifi_top
+     - GDS, S5 RTL (flow's report at SS)
+     - -63.1
+     - -63.1
+     - +41.7
+     - 0
+     - 0
+     - 110,318 (die)
+     - r11_closure_release.rst
+   * - T14
+     - ifi_top
+     - hold rounds at fclk's period; --only timing
+     - +10.0
+     - 0
+     - +27.8
+     - 0
+     - 0
+     - 110,318 (die)
+     - r11_closure_release.rst
+   * - T15
+     - counter_bank
+     - detailed route with the first yield RTL: extraction stopped
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 1,372
+     - 11,721 (die)
+     - r11_closure_release.rst
+   * - L11
+     - counter_bank
+     - whole sign-off on the widened bank, benches not yet updated
+     - +32.1
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 11,741 (die)
+     - r11_closure_release.rst
+   * - T16
+     - ifi_top
+     - top on a stale func database; extraction found 121 bank nets off their pins
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - 110,422 (die)
+     - r11_closure_release.rst
+   * - T17
+     - ifi_top
+     - first top on its own func database (flow's report at SS)
+     - -17.4
+     - -17.4
+     - +47.1
+     - 0
+     - 0
+     - 110,422 (die)
+     - r11_closure_release.rst
+   * - T18
+     - all
+     - release layouts, crossing bound in the bypass and shift rounds (flow's report)
+     - +7.5
+     - 0
+     - +14.7
+     - 0
+     - 0
+     - 110,422 (die)
+     - r11_closure_release.rst
