@@ -52,34 +52,34 @@ synthesis (512 to 1,024 is accepted), and the partitions are instantiated with n
 parameter override.
 
 Table 1 gives each level's size as planned, as synthesized and as placed, with
-the placed cells by group. The placed figures are those of the layouts T12 (top),
-L7 (bank) and L10 (slice), counted per copy by scripts/cell_groups.py from each
+the placed cells by group. The placed figures are those of the release layouts
+T18, built again by run R1, counted per copy by scripts/cell_groups.py from each
 level's final netlist. Taps, endcaps, fill, the SRAM macros and the PLL are not
 counted. Section 2.6 gives the cause of each group.
 
-.. table:: Table 1. Levels and placed cells (layouts T12, L7, L10)
+.. table:: Table 1. Levels and placed cells (layouts T18, the release build of run R1)
 
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
    Level        Copies Planned Synthesized Logic  Registers Port buffers Clock tree Hold buffers Repair buffers Placed
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
-   ifi_top           1  11,000      11,668  7,867     3,806        4,780        198        8,652          6,936  32,239
+   ifi_top           1  11,000      11,699  7,876     3,806        4,777        213        8,247          6,584  31,503
    link_slice        4  19,000      18,563 14,587     3,988        1,210        102          892          1,107  21,886
-   counter_bank      1  23,000      29,807 26,672     3,608          185        102          883            790  32,240
-   All levels        6 110,000     115,727 92,887    23,366        9,805        708       13,103         12,154 152,023
+   counter_bank      1  23,000      30,265 27,537     3,632          185        136          626            774  32,890
+   All levels        6 110,000     116,216 93,761    23,390        9,802        757       12,441         11,786 151,937
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
 
-The synthesized counts are those of the sign-off runs L9, L7 and L10, the layouts'
-synthesis. The table is the output of
+The synthesized counts are those of the same build. The table is the output of
 
 ::
 
-    scripts/cell_groups.py --number 1 --run "layouts T12, L7, L10" \
+    scripts/cell_groups.py --number 1 --run "layouts T18, the release build of run R1" \
         --synthesized build/{ifi_top,link_slice,counter_bank}/synth.v -- \
         build/{ifi_top,link_slice,counter_bank}/final.v
 
-The planned size of the subsystem is therefore 152,023 cells as placed, with the
-28 SRAM macros. One copy of each level places 86,365 cells, of which 60,038 come
-from synthesis.
+The planned size of the subsystem is therefore 151,937 cells as placed, with the
+28 SRAM macros. One copy of each level places 86,279 cells, of which 60,527 come
+from synthesis. Section 2.6 traces the groups on the earlier layout T12 (152,023
+cells), whose totals by group differ from these by under 7%.
 
 Every partition port is registered inside the partition at its boundary, so the
 top carries only flop-to-flop wires of at most one cycle.

@@ -61,7 +61,7 @@ partitions' builds), signed off in runs L7, L9 and L10.
 | Skew, flat, SS and FF | 100 ps | 64.3 to 75.1 ps | T12 |
 | Flat timing across both levels, SS, TT, FF | 0 ps min | setup +9.2 ps (func SS), hold +10.6 ps (FF) | T12 |
 | SLVT share | 32% max | 0% | T12 |
-| Cells, as placed | about 110,000 | 152,023 (top 32,239, bank 32,240, 4 x slice 21,886), of which 13,103 hold, 12,154 repair, 9,805 port and 708 clock buffers; 115,727 as synthesized (specification 2.6, scripts/cell_groups.py) | T12, L7, L10 |
+| Cells, as placed | about 110,000 | 151,937 (top 31,503, bank 32,890, 4 x slice 21,886), of which 12,441 hold, 11,786 repair, 9,802 port and 757 clock buffers; 116,216 as synthesized (specification 2.6, scripts/cell_groups.py) | T18 (R1) |
 
 ## Use
 
