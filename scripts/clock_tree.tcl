@@ -11,7 +11,7 @@ set sdc_file   [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$scrip
 
 set latency_limit            590.0
 set skew_limit               100.0
-set partition_latency_limit  280.0
+set partition_latency_limit  192.0
 set partition_skew_limit      40.0
 set main_clock [dict get {func fclk bypass refclk shift scan_clk} $mode]
 
