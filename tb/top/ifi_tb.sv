@@ -360,6 +360,7 @@ module ifi_tb;
   int unsigned reset_assert_cycle;
   int unsigned reset_release_cycle;
   bit          setup_done;
+  bit          ports_defined;                // set once the flags have fallen after power-on
 
   // The port flags fall at the third edge after rst_n falls and rise at the
   // fourth after it rises. The logic is reset at the edges from the fourth
@@ -1721,6 +1722,17 @@ module ifi_tb;
         edges_since_release++;
     end
 
+    // The synchronizers and flags hold their power-up state up to the third
+    // edge, so the outputs are judged only from the sample that follows it.
+    // From there check_reset_gating requires every port closed until release.
+    if (!ports_defined && !rst_n && edges_since_assert > CLOSE_EDGES)
+      ports_defined = 1;
+    if (ports_defined)
+      monitor_ports();
+    -> edge_sampled;
+  end
+
+  function automatic void monitor_ports();
     check_reset_gating();
     check_reset_transfers();
     check_station_ready();
@@ -1738,8 +1750,7 @@ module ifi_tb;
       delivery_step(p);
       fabric_step(p);
     end
-    -> edge_sampled;
-  end
+  endfunction
 
   // ---------------------------------------------------------------------------
   // AHB-Lite master
