@@ -728,17 +728,17 @@ by a counterexample on the rule's absence.
 
 Each model runs in two copies, the full one and a progress copy without reset in
 which liveness is checked, because a reset can flush a stuck cell. Table 12 gives
-the last runs (make model, two threads, 6 min 44 s in all).
+the runs of the release build R1 (make model, two threads, 7 min 31 s in all).
 
 .. table:: Table 12. Model runs
 
    ======================== ========== ======== =====================
    Run                      States     Time     Result
    ======================== ========== ======== =====================
-   ifi_protocol             1,125,996  169 s    no error
-   ifi_protocol progress    95,584     15 s     liveness holds
-   bank_pipeline            4,372,241  163 s    no error
-   bank_pipeline progress   299,227    20 s     liveness holds
+   ifi_protocol             1,125,996  185 s    no error
+   ifi_protocol progress    95,584     18 s     liveness holds
+   bank_pipeline            4,398,153  220 s    no error
+   bank_pipeline progress   299,227    28 s     liveness holds
    ======================== ========== ======== =====================
 
 The protocol model uses two timeslots, two staging slots, three VOQs (one a
