@@ -125,7 +125,7 @@ not passed yet, and signoff/pending or the README lists it.
      - serious
      - Enqueues on one VOQ at line rate hold its memory bank in every cycle. The selector skips a bank that the enqueue holds for a candidate on another VOQ, so once another VOQ is the bank's candidate the bank makes no pick at all. Its other VOQs were first requested 729 cycles after their enqueue, and the line-rate VOQ fell to 10.456 cycles per cell.
      - A candidate on another VOQ that the enqueue has held off for seven cycles in a row is taken next, while the enqueue waits in the buffer (specification 2.2).
-     - ifi_tb test=single_voq holds VOQ 291 at line rate through enqueue, request and grant in memory bank 7 and prints cycles_per_cell 4.000, then requires four other VOQs of that bank to be requested within 64 cycles while VOQ 291 keeps 4.0 cycles per cell. counter_bank_tb test=shared_bank requires every other eligible VOQ of the bank to be picked during 200 line-rate enqueues on one VOQ.
+     - ifi_tb test=single_voq holds VOQ 291 at line rate through enqueue, request and grant in memory bank 7 and prints cycles_per_cell 4.000, then requires four other VOQs of that bank to be requested within 64 cycles, and VOQ 291's loss to stay within the bound of specification 2.1 (one round trip plus eight cycles for each waiting VOQ). counter_bank_tb test=shared_bank requires every other eligible VOQ of the bank to be picked during 200 line-rate enqueues on one VOQ.
    * - S5
      - serious
      - Every ready, valid and ahb_hreadyout output was cut combinationally by the raw rst_n, so an assertion changed it at any point of the cycle while the TM and PCS kept running on fclk_out, and their flops could sample the change within their setup window.

@@ -184,6 +184,12 @@ output does.
                                                   580.9 (shift)
    ============================================== ====================== ======= ======
 
+On the release layouts T18 (run R1) the trunk reaches the partitions in 311.0 to
+333.2 ps at SS, over its 306 ps share, while the partitions' trees take 173.7 to
+188.0 ps. The totals there are 521.2 ps in func, 601.0 ps in bypass and 614.8 ps
+in shift, so bypass and shift miss the 590 ps limit at SS (runs/r11_closure_release.rst).
+The rest of this section gives layout T12's figures.
+
 The latest trunk branch (u_slice0, 304.1 ps) does not end in the latest
 partition tree (u_slice3, 188.6 ps), so the totals stay 2.1 ps below the sum of
 the worst parts. In func the first row does not apply and 99.4 ps remain. In
