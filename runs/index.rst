@@ -350,3 +350,33 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (die)
      - r11_closure_release.rst
+   * - R0
+     - all
+     - make signoff, --release with --record: refused at every level
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r11_closure_release.rst
+   * - R1
+     - all
+     - clean make signoff of 5fa92e4, --release: slice and bank SIGNOFF PASS, top gatesim failed (bench)
+     - +1.2 (top, flat)
+     - 0
+     - +10.7 (flat)
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r11_closure_release.rst
+   * - R2
+     - ifi_top
+     - whole sign-off of 0342c4e with --release on R1's build
+     - +1.2
+     - 0
+     - +14.4
+     - 0
+     - 0
+     - 110,422 (die)
+     - r11_closure_release.rst
