@@ -34,7 +34,8 @@ bars on R1's build, beside R1's partition runs
 build miss and are open: the insertion delay in bypass and shift at SS (601.0
 and 614.8 ps against 590), and the four-state reset run on the final netlists
 (scan_out[1:0] unknown after reset). CI (.ci/run, a clean clone and an empty
-HOME) passed at commit 5fa92e4 in 19 minutes 44 seconds.
+HOME) passed at commit 6969356 in 15 minutes 23 seconds, and at 5fa92e4 in 19
+minutes 44 seconds beside the release run.
 
 Closed: full-size RTL of every unit, frozen at commit bc4bceb and changed since
 only for reasons from reports and review cases (doc/design_review.rst, Tables 1
