@@ -150,3 +150,72 @@ proc cleared_by_reset {inst} {
     set net [[$inst findITerm D] getNet]
     expr {$net ne "NULL" && [dict exists $::reset_constant $net]}
 }
+
+# Nets that may be unknown once the reset is released with the inputs idle.
+# Unknown values start at the outputs of every macro (memories, and at the
+# top the partitions and the PLL) and at flops whose D the reset leaves
+# unknown. They are carried forward through every cell with an
+# unknown input, whatever the other inputs, and through a flop's D to its
+# outputs, so a flop outside this set keeps a known value after reset.
+proc unknown_after_reset {} {
+    set unknown {}
+    set queue {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        set name   [$master getName]
+        set source 0
+        if {[$master isBlock]} {
+            set source 1
+        } elseif {[regexp {^(DFF|SDF)} $name] && ![cleared_by_reset $inst]} {
+            set source 1
+        }
+        if {!$source} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ![dict exists $unknown $net]} {
+                dict set unknown $net 1
+                lappend queue $net
+            }
+        }
+    }
+    while {[llength $queue] > 0} {
+        set net   [lindex $queue end]
+        set queue [lreplace $queue end end]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
+            }
+            set inst   [$load getInst]
+            set master [$inst getMaster]
+            set name   [$master getName]
+            set pin    [[$load getMTerm] getName]
+            # Clock pins and the scan path carry no data with scan_enable low
+            if {[$master isBlock] || [regexp {^ICG} $name] || $pin in {CLK SE SI}} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set output [$iterm getNet]
+                if {[$iterm isOutputSignal] && $output ne "NULL" && ![dict exists $unknown $output]} {
+                    dict set unknown $output 1
+                    lappend queue $output
+                }
+            }
+        }
+    }
+    return $unknown
+}
+
+proc known_after_reset {inst} {
+    if {![cleared_by_reset $inst]} {
+        return 0
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$iterm isOutputSignal] && [dict exists $::reset_unknown $net]} {
+            return 0
+        }
+    }
+    return 1
+}

@@ -219,9 +219,13 @@ proc remove_idle_tie {net} {
 # Flops that the reset clears
 # ---------------------------------------------------------------------------
 # The four-state reset check reads scan_out after reset, so every chain must
-# end on a flop whose D is constant while rst_n is asserted
+# end on a flop whose D is constant while rst_n is asserted, and which takes
+# no unknown value once the reset is released: a data flop cleared by the
+# reset loads a memory's unread output at the next edge (counter_bank run
+# R1, scan_out[1:0] unknown after reset on last_queued_q)
 source [file join [file dirname [info script]] reset_analysis.tcl]
 set reset_constant [reset_constants $scan_reset_values]
+set reset_unknown  [unknown_after_reset]
 
 proc chain_end_allowed {inst} {
     foreach pattern $::sync_first_stages {
@@ -229,14 +233,19 @@ proc chain_end_allowed {inst} {
             return 0
         }
     }
+    if {$::scan_end_known_after_reset} {
+        return [known_after_reset $inst]
+    }
     cleared_by_reset $inst
 }
 
 set cleared 0
+set known   0
 foreach flop $flops {
     incr cleared [cleared_by_reset [lindex $flop 3]]
+    incr known   [known_after_reset [lindex $flop 3]]
 }
-puts "scan: $cleared of $flop_count flops are cleared by the reset"
+puts "scan: $cleared of $flop_count flops are cleared by the reset, $known of them stay known after it"
 
 # ---------------------------------------------------------------------------
 # Chains

@@ -79,6 +79,10 @@ set sync_first_stages {}
 # Port levels under which the last flop of every chain must be cleared
 set scan_reset_values {rst_n 0 scan_enable 0}
 
+# Every flop here is cleared by the reset, so the memories' outputs are the
+# only unknown values after it. A chain ends on a flop outside their cone.
+set scan_end_known_after_reset 1
+
 # ---------------------------------------------------------------------------
 # Placement
 # ---------------------------------------------------------------------------
