@@ -128,6 +128,29 @@ if {[info exists switch_combine]} {
         }
     }
 
+    # The tree builder gives the reference clock two buffers in series ahead
+    # of the combine gate (68 ps at SS on release layout T18), although the
+    # first can drive its loads too. A buffer that the chain's first buffer
+    # feeds is bypassed, so the core root in bypass mode comes one buffer
+    # earlier; the pruning below removes it.
+    set bypassed 0
+    foreach root_pin {A1 B1} {
+        set root  [[$combine findITerm $root_pin] getNet]
+        set chain [buffer_chain $root]
+        if {[llength $chain] <= 2} {
+            continue
+        }
+        set first [lindex $chain end-1]
+        foreach iterm [$root getITerms] {
+            if {[$iterm isInputSignal]} {
+                $iterm disconnect
+                $iterm connect $first
+                incr bypassed
+            }
+        }
+    }
+    puts "cts: $bypassed clock pins at the combine inputs moved to the first buffer of their chain"
+
     set removed 0
     set pruning 1
     while {$pruning} {

@@ -51,6 +51,9 @@ if {[info exists clock_mux_cells]} {
     set step 0
     foreach name $clock_mux_cells {
         set inst [$block findInst $name]
+        if {[info exists clock_mux_master]} {
+            $inst swapMaster [[ord::get_db] findMaster $clock_mux_master]
+        }
         $inst setOrient [$row getOrient]
         $inst setLocation [expr {$row_x + (($x + $step - $row_x) / $site) * $site}] $row_y
         $inst setPlacementStatus FIRM

@@ -102,10 +102,12 @@ set min_route_layer  M2
 set max_route_layer  M7
 set place_density    0.60
 
-# One clock buffer every 90 um on the scan_clk wire from the west edge. The
-# wire runs on the clock layers, where each buffer costs more than the wire
-# it drives: at 50 um the seven buffers took 220 ps to the scan mux at SS.
-set scan_clock_spacing 90.0
+# One clock buffer every 150 um at most on the scan_clk wire from the west
+# edge. The wire runs on the clock layers, where each buffer costs more than
+# the wire it drives: at 50 um the seven buffers took 220 ps to the scan mux
+# at SS, and at 90 um the port buffer and three more took 148 ps (release
+# layout T18), 25 ps of the 615 ps that shift reached against 590.
+set scan_clock_spacing 150.0
 
 # The refclk domain's scan mux, and the chain that holds its flops within
 # the core tree's window in shift mode
@@ -119,8 +121,13 @@ set scan_balance_limit  40
 set switch_combine u_clock_switch.u_combine
 set switch_cells   *u_clock_switch*
 
-# Core clock root cells, fixed above the PLL before global placement
-set clock_mux_cells {u_clock_switch.u_combine u_core_scan_mux.u_mux u_ref_scan_mux.u_mux}
+# Core clock root cells, fixed above the PLL before global placement. The
+# RTL gives them as AO22x1 RVT, which the simulators model; in the layout
+# they take the LVT cell of twice the drive, like the tree's buffers. On
+# release layout T18 the two in series took 73 ps at SS, of the 601 and 615
+# ps that bypass and shift reached against the 590 ps limit.
+set clock_mux_cells  {u_clock_switch.u_combine u_core_scan_mux.u_mux u_ref_scan_mux.u_mux}
+set clock_mux_master AO22x2_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
