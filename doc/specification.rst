@@ -618,24 +618,33 @@ The PLL output must reach every flop and SRAM clock pin within 590 ps, with at
 most 100 ps of skew, in all five partitions and the top. The same limit holds
 from refclk in bypass and from scan_clk in shift, whose paths reach the core
 clock root later than the PLL output does. Table 8 gives the split, set from the
-tree measured on the layouts (integration notes, Table 4). The first planned
+trees measured on the layouts (integration notes, Table 4). The first planned
 split, 260 ps on the trunk and 280 ps in a partition, did not match the trees
-that were built: the partitions need less and the trunk across the die more.
+that were built: the partitions need less and the trunk across the die more. A
+second split, 306 ps on the trunk and 192 ps in a partition, was set from layout
+T12, where the partitions' trees took 176 to 189 ps; on layouts T19 a slice's
+tree took 209 ps with one more buffer level, so the partition's share is now
+215 ps.
 
 .. table:: Table 8. Insertion delay split
 
-   ========================================================= =========
+   ========================================================= ==================
    Part                                                      Budget
-   ========================================================= =========
+   ========================================================= ==================
    refclk or scan_clk to the core clock root, beyond the PLL 92 ps
-   Top trunk, from u_pll/clk_out to the partitions' clk pins 306 ps
-   Partition, from its clk pin to its flops and SRAMs        192 ps
+   Partition, from its clk pin to its flops and SRAMs        215 ps
+   Top trunk, from u_pll/clk_out to a partition's clk pin    283 ps, and what
+                                                             that partition's
+                                                             tree leaves of
+                                                             its 215 ps
    Total (limit)                                             590 ps
-   ========================================================= =========
+   ========================================================= ==================
 
+The top balances its trunk to the partitions' measured latencies, so the trunk
+to a partition whose tree is shorter than its share arrives later: what is
+bounded is the trunk and the tree of each partition together, at most 498 ps.
 In func the first row does not apply, which leaves 92 ps of the total as margin.
-Each partition keeps its own skew within 40 ps. The top balances its trunk to the
-partitions' measured latencies.
+Each partition keeps its own skew within 40 ps.
 
 The clock switch's flops are clocked ahead of the core clock root in every mode,
 the six on the PLL side from u_pll/clk_out and the four on the refclk side from

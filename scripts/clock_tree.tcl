@@ -11,7 +11,7 @@ set sdc_file   [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$scrip
 
 set latency_limit            590.0
 set skew_limit               100.0
-set partition_latency_limit  192.0
+set partition_latency_limit  215.0
 set partition_skew_limit      40.0
 set main_clock [dict get {func fclk bypass refclk shift scan_clk} $mode]
 
@@ -160,6 +160,23 @@ puts [format "  %-12s %9s %9s %9s %9s" level pins "max ps" "skew ps" "limit ps"]
 puts [format "  %-12s %9d %9.1f %9.1f %4.0f/%-4.0f" chip [llength $table] $maximum $skew $latency_limit $skew_limit]
 puts [format "  latest   %s %.1f" {*}$last]
 puts [format "  earliest %s %.1f" {*}$first]
+
+# The spine clocks the PCS and TM registers from fclk_out and is built to
+# the mean arrival at the registers (integration notes, 3.2)
+set total 0.0
+foreach entry $table {
+    set total [expr {$total + [lindex $entry 1]}]
+}
+set port [get_ports -quiet fclk_out]
+if {[llength $port]} {
+    set port_late  [get_property $port arrival_max_rise]
+    set port_early [get_property $port arrival_min_rise]
+    if {![string is double -strict $port_late] || ![string is double -strict $port_early]} {
+        stop "no arrival of $main_clock at fclk_out"
+    }
+    puts [format "  mean     %.1f at the clock pins, fclk_out %.1f early to %.1f late" \
+             [expr {$total / [llength $table]}] $port_early $port_late]
+}
 
 # ---------------------------------------------------------------------------
 # Partitions, from each one's clk pin
