@@ -380,3 +380,33 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (die)
      - r11_closure_release.rst
+   * - T19
+     - all
+     - release layouts: chain ends known after reset, faster clock root (flow's report at SS)
+     - +18.7
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r12_release_closure.rst
+   * - L12
+     - all
+     - whole sign-off of each level on T19 with --record: SIGNOFF PASS at every level
+     - +15.1 (top)
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r12_release_closure.rst
+   * - R3
+     - all
+     - clean make signoff of cfbe165, --release: SIGNOFF PASS at every level (29, 29 and 30 checks), every own check passing, in 101 minutes
+     - +14.9 (top, flat)
+     - 0
+     - +2.9 (flat)
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r12_release_closure.rst
