@@ -147,7 +147,12 @@ The minimum of 0 ps means that no input may change before the mean clock
 arrival, and that the outside's registers may need no hold time after it,
 because the block's outputs can change right after it. The hold checks against
 that reference cost 8,116 hold buffers on the top's TM cell inputs
-(specification 2.6).
+(specification 2.6). The reference is the register whose clock arrival lies
+nearest the mean: flat across both levels it is a partition's flop, 8.4 ps
+earlier at FF in shift than the top's register that the top's own sign-off
+takes. Flat timing (run R3) leaves +2.9 ps of hold at tm0_cell_data[217] in
+shift at FF and +10.1 ps in func at FF, so an input that changes before the
+mean arrival by more than that breaks hold inside the block.
 
 3 Clocking
 ==========
@@ -163,85 +168,92 @@ fclk_out.
 
 The insertion delay from u_pll/clk_out to every flop and SRAM clock pin is at
 most 590 ps, with at most 100 ps of skew, and the same limit is held from refclk
-in bypass and from scan_clk in shift. Table 4 splits it as measured on layout
-T12 at SS, with the SDC's derates (late arrivals), flat across both levels. The
-bypass and shift clocks reach the core clock root through the refclk input and
-the scan clock wire from the west edge, about 80 and 90 ps later than the PLL's
-output does.
+in bypass and from scan_clk in shift. Table 4 splits it as measured on the
+release layouts T19 at SS, with the SDC's derates (late arrivals), flat across
+both levels (scripts/clock_tree.tcl in run R3). The bypass and shift clocks
+reach the core clock root through the refclk input and the scan clock wire from
+the west edge, 59.4 and 85.3 ps later than the PLL's output does.
 
-.. table:: Table 4. Insertion delay split, SS, layout T12
+.. table:: Table 4. Insertion delay split, SS, layouts T19 (run R3)
 
    ============================================== ====================== ======= ======
    Part                                           Measured               Budget  Margin
    ============================================== ====================== ======= ======
-   refclk or scan_clk to the root, beyond the     79.8 (bypass),         92 ps   1.7 ps
-   PLL output's path                              90.3 (shift)
-   Top trunk, u_pll/clk_out to the partitions'    263.2 to 304.1         306 ps  1.9 ps
-   clk pins
-   Partition, clk pin to its flops and SRAMs      176.3 to 188.6         192 ps  3.4 ps
-   Total (limit)                                  490.6 (func),          590 ps  99.4 ps func,
-                                                  570.3 (bypass),                9.1 ps shift
-                                                  580.9 (shift)
+   refclk or scan_clk to the root, beyond the     59.4 (bypass),         92 ps   6.7 ps
+   PLL output's path                              85.3 (shift)
+   Partition, clk pin to its flops and SRAMs      177.5 (bank) to        215 ps  2.2 ps
+                                                  212.8 (slices)
+   Top trunk, u_pll/clk_out to the partitions'    239.6 to 312.0         283 ps  8.5 ps
+   clk pins, plus what the partition's tree
+   leaves of its share
+   Trunk and tree of one partition                452.4 (u_slice1) to    498 ps  8.5 ps
+                                                  489.5 (u_bank)
+   Total (limit)                                  489.4 (func),          590 ps  100.6 ps func,
+                                                  548.8 (bypass),                41.2 ps bypass,
+                                                  574.7 (shift)                  15.3 ps shift
    ============================================== ====================== ======= ======
 
-On the release layouts T18 (run R1) the trunk reaches the partitions in 311.0 to
-333.2 ps at SS, over its 306 ps share, while the partitions' trees take 173.7 to
-188.0 ps. The totals there are 521.2 ps in func, 601.0 ps in bypass and 614.8 ps
-in shift, so bypass and shift miss the 590 ps limit at SS (runs/r11_closure_release.rst).
-The rest of this section gives layout T12's figures.
-
-The latest trunk branch (u_slice0, 304.1 ps) does not end in the latest
-partition tree (u_slice3, 188.6 ps), so the totals stay 2.1 ps below the sum of
-the worst parts. In func the first row does not apply and 99.4 ps remain. In
-shift only 9.1 ps remain, so any change to the scan clock wire, the trunk or a
-partition's tree must be measured against the total.
+The top's tree balances its trunk to the partitions' trees, so the bank, whose
+tree takes 37.5 ps less than the share, is reached 312.0 ps after the PLL
+output, within 283 + 37.5 ps by 8.5 ps; that is the 498 ps bound on the trunk
+and tree of one partition together. The latest sink is the
+bank's register file u_bank0 (489.4 ps in func). The partitions' share keeps
+only 2.2 ps: the slice's tree took one more buffer level on T19 than on the
+earlier layouts (specification 6.1), so a partition rebuilt with a different
+tree must be measured against the 498 ps.
 
 Table 5 gives the partitions' trees and the trunk's arrival at each partition
-(layout T12, SS and FF, func).
+(layouts T19, run R3, SS and FF, func).
 
 .. table:: Table 5. Partition trees and trunk arrivals, func
 
    ========= ====== ============ ============ ============ ============
    Instance  Sinks  Tree SS      Skew SS      Trunk SS     Trunk FF
    ========= ====== ============ ============ ============ ============
-   u_slice0  3,993  186.5 ps     26.0 ps      304.1 ps     185.0 ps
-   u_slice1  3,993  182.8 ps     26.1 ps      270.4 ps     151.0 ps
-   u_slice2  3,993  187.5 ps     26.0 ps      263.2 ps     149.3 ps
-   u_slice3  3,993  188.6 ps     26.0 ps      285.6 ps     167.3 ps
-   u_bank    3,624  176.3 ps     26.0 ps      268.1 ps     155.0 ps
+   u_slice0  3,993  212.8 ps     26.3 ps      265.1 ps     159.9 ps
+   u_slice1  3,993  212.8 ps     26.3 ps      239.6 ps     136.9 ps
+   u_slice2  3,993  212.8 ps     26.3 ps      259.7 ps     156.2 ps
+   u_slice3  3,993  212.8 ps     26.3 ps      255.2 ps     150.8 ps
+   u_bank    3,648  177.5 ps     26.3 ps      312.0 ps     191.0 ps
    ========= ====== ============ ============ ============ ============
 
-Each partition keeps its own skew within 40 ps (26.1 ps at SS and 28.1 ps at FF
-measured), which leaves 60 ps of the 100 ps to the spread of the trunk's
-arrivals at the partitions and the top's own registers. The flat skew is
-72.2 ps at SS and 64.3 to 75.1 ps at FF over the three modes, 24.9 ps within
-the limit.
+The four slices are copies of one layout, so their trees are equal. At FF the
+trees take 135.0 ps (slices) and 105.7 ps (bank). Each partition keeps its own
+skew within 40 ps (26.3 ps at SS and 25.7 ps at FF measured), which leaves 60 ps
+of the 100 ps to the spread of the trunk's arrivals at the partitions and the
+top's own registers. The flat skew is 63.3 to 65.6 ps at SS and 50.5 ps at FF
+over the three modes, 34.4 ps within the limit.
+
+The clock switch's flops are clocked ahead of the core clock root, from
+u_pll/clk_out and from port refclk, and are judged from their own sources
+(specification 6.1). On T19 the root's three gates are AO22x2 LVT cells in the
+layout, where the RTL instantiates AO22x1 RVT cells that the simulators model;
+the netlist is proved equal to the RTL at sign-off.
 
 3.2 fclk_out and the spine
 --------------------------
 
 The port budgets assume that the spine clocks the PCS and TM registers at the
-mean arrival of fclk at the top's registers. Table 6 gives that mean (run L9)
-and the arrival of fclk at the port fclk_out (layout T12, early and late with
-the SDC's derates, on the base build's extracted top). The spine must be built
-to the mean arrival as its target.
+mean arrival of fclk at the top's registers. Table 6 gives that mean over every
+flop and SRAM clock pin, and the arrival of fclk at the port fclk_out (layouts
+T19, run R3, early and late with the SDC's derates, flat across both levels).
+The spine must be built to the mean arrival as its target. The check runs at SS
+and FF only; TT was not measured on T19.
 
 .. table:: Table 6. fclk at the registers and at fclk_out, func
 
    ====== ====================== =========================== ===================
    Corner Mean at the registers  fclk_out, early to late     fclk_out, midpoint
    ====== ====================== =========================== ===================
-   SS     417.6 ps               418.2 to 483.0 ps           450.6 ps
-   TT     308.2 ps               299.4 to 344.8 ps           322.1 ps
-   FF     245.7 ps               231.7 to 265.8 ps           248.8 ps
+   SS     458.4 ps               459.3 to 525.2 ps           492.3 ps
+   FF     275.6 ps               269.3 to 305.5 ps           287.4 ps
    ====== ====================== =========================== ===================
 
-fclk_out leaves 33.0 ps after the mean at SS (13.9 ps at TT, 3.1 ps at FF), so
-a spine of any delay clocks the PCS and TM registers later than the block's
-budgets assume. The difference plus the spine's own delay must be taken from
-the outside's share: the PCS and TM inputs have that much less than 480 and
-600 ps, and their registers must hold the block's outputs for that much longer
-after their clock.
+fclk_out leaves 33.9 ps after the mean at SS (11.8 ps at FF), so a spine of any
+delay clocks the PCS and TM registers later than the block's budgets assume.
+The difference plus the spine's own delay must be taken from the outside's
+share: the PCS and TM inputs have that much less than 480 and 600 ps, and their
+registers must hold the block's outputs for that much longer after their clock.
 
 4 Power
 =======
@@ -254,25 +266,26 @@ VDDA_PLL at 0.7 V for the PLL alone. Table 7 gives the power of the sustained
 workload (the top bench's workload at TT in func mode, with each partition at its
 own bench's workload), by level and rail.
 
-.. table:: Table 7. Power of the sustained workload, TT
+.. table:: Table 7. Power of the sustained workload, TT (layouts T19)
 
    ============= ====== ============= ========= ================= ======
    Level         Copies Each          In SRAMs  Rail              Run
    ============= ====== ============= ========= ================= ======
-   link_slice    4      27.59 mW      12.8 mW   VDD               L10
-   counter_bank  1      17.74 mW      12.0 mW   VDD               L7
-   ifi_top cells 1      10.44 mW                VDD               L9
-   fabric_pll    1      3.5 mW                  VDDA_PLL          L9
-   All           6      142.06 mW     63.2 mW   VDD 138.56 mW,    L9
+   link_slice    4      27.62 mW      12.8 mW   VDD               L12
+   counter_bank  1      17.75 mW      12.0 mW   VDD               L12
+   ifi_top cells 1      10.27 mW                VDD               L12
+   fabric_pll    1      3.5 mW                  VDDA_PLL          L12
+   All           6      142.01 mW     63.2 mW   VDD 138.51 mW,    L12
                                                 VDDA_PLL 3.5 mW
    ============= ====== ============= ========= ================= ======
 
 At 0.7 V VDD carries 198 mA and VDDA_PLL 5 mA, and VSS returns both. The top's
-own 10.44 mW are 6.44 mW internal, 4.00 mW switching and 0.006 mW leakage, of
-which 1.45 mW is in the clock tree. The SRAM figures are the specification's
+own 10.27 mW are 6.45 mW internal, 3.82 mW switching and 0.006 mW leakage, of
+which 1.54 mW is in the clock tree. The SRAM figures are the specification's
 fixed values per macro (3 mW per 64x256, 1.5 mW per 128x64, 0.8 mW per 64x28),
 and the PLL's is its 5 mA. The activity comes from runs without cell delays, so
-glitch power is left out.
+glitch power is left out. Runs L12 are the whole sign-off of each level on the
+layouts that run R3 rebuilt.
 
 4.2 IR drop
 -----------
@@ -280,21 +293,21 @@ glitch power is left out.
 The static IR drop is held to 2% per rail (14 mV) over the levels, because their
 drops add. Table 8 gives each level's share and the drop measured on it.
 
-.. table:: Table 8. Static IR drop by level and rail
+.. table:: Table 8. Static IR drop by level and rail (layouts T19)
 
    ============ ========== ============= ============= ============= ======
    Level        Share      VDD           VSS           VDDA_PLL      Run
    ============ ========== ============= ============= ============= ======
-   ifi_top      1.6%       1.33% 9.31 mV 1.19% 8.35 mV 0.98% 6.86 mV L9
-   link_slice   0.4%       0.24%         0.24%                       L10
-   counter_bank 0.4%       0.16%         not recorded                L7
-   Summed       2%         1.57%         1.43%         0.98%         ir_sum
+   ifi_top      1.6%       1.26% 8.80 mV 1.10% 7.71 mV 0.98% 6.86 mV L12
+   link_slice   0.4%       0.30%         0.29%                       L12
+   counter_bank 0.4%       0.18%         0.20%                       L12
+   Summed       2%         1.56%         1.40%         0.98%         ir_sum
    ============ ========== ============= ============= ============= ======
 
-The worst VDD drop is at the clock leaf buffer over u_station0 in the north-west
-corner, the worst VSS drop beside the PLL and the VDDA_PLL drop at the PLL's
-pins. The sum adds each rail's worst partition drop to the top's worst drop
-(scripts/ir_sum.py), which bounds the drop at every cell of a partition.
+The worst VDD drop is at a clock leaf buffer in the north-west corner, the
+worst VSS drop at a trunk buffer beside the PLL and the VDDA_PLL drop at the
+PLL's pins. The sum adds each rail's worst partition drop to the top's worst
+drop (scripts/ir_sum.py), which bounds the drop at every cell of a partition.
 
 4.3 Bumps
 ---------

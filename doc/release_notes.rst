@@ -9,48 +9,50 @@ Kaersutite-IFI release notes
 1 Release 1.0
 =============
 
-Release 1.0 is commit 0342c4e. From a clean clone of commit 5fa92e4 with an
-empty build folder, make signoff rebuilt every level to GDS and ran the whole
-sign-off of each level with the release bars (signoff run --release) and the own
-checks, as run R1. The top's bench judged the ports before reset had acted, so
-its gate-level check failed; commit 0342c4e changes that bench alone, and run R2
-repeated the top's whole sign-off on R1's build. The partitions' sources are the
-same in both commits. Table 1 gives the verdicts (runs/r11_closure_release.rst).
+Release 1.0 is commit cfbe165. From a clean clone of that commit with an empty
+build folder, make signoff rebuilt every level to GDS (layouts T19), ran the
+whole sign-off of each level with the release bars (signoff run --release) and
+then the own checks, as run R3. Table 1 gives the verdicts
+(runs/r12_release_closure.rst). The figures in runs/signoff.csv, which the
+release bars compare, were written by the whole sign-off of each level on the
+same layouts with --record (runs L12).
 
-.. table:: Table 1. Release verdicts, run R1
+.. table:: Table 1. Release verdicts, run R3
 
    ============ ===== ======== ======================================================
    Level        Run   Commit   Verdict
    ============ ===== ======== ======================================================
-   link_slice   R1    5fa92e4  SIGNOFF PASS, 29 checks
-   counter_bank R1    5fa92e4  SIGNOFF PASS, 29 checks
-   ifi_top      R1    5fa92e4  gatesim failed (bench), stopped during drc
-   ifi_top      R2    0342c4e  SIGNOFF PASS, 30 checks, --release
+   link_slice   R3    cfbe165  SIGNOFF PASS link_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   counter_bank R3    cfbe165  SIGNOFF PASS counter_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ifi_top      R3    cfbe165  SIGNOFF PASS ifi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    ============ ===== ======== ======================================================
 
-make model ran the Murphi models on commit 5fa92e4 beside R1 (Table 12 of the
-specification), and make handoff built the views of section 3 from R1's build.
+make model ran the Murphi models on commit cfbe165 beside R3 (Table 12 of the
+specification), and make handoff built the views of section 3 from R3's build.
 
 2 What is signed off and what stays listed
 ==========================================
 
 Signed off: every level with the release bars (Table 1), signoff/pending holding
-no row. The own checks of the release build pass for flat timing in every mode
-at SS, TT and FF (worst setup +1.2 ps, worst hold +10.7 ps), scan shift through
-every chain, the four-state reset run on the RTL, the SLVT share (0%), the
-floorplan checks of every level and the IR drop summed over the levels.
+no row. The own checks of the release build pass: insertion delay and skew flat
+in every mode at SS and FF (func 489.4 ps, bypass 548.8 ps, shift 574.7 ps at
+SS, skew at most 65.6 ps), flat timing in every mode at SS, TT and FF (worst
+setup +14.9 ps, worst hold +2.9 ps), scan shift through every chain, the
+four-state reset run on the RTL and on the final netlists, the SLVT share (0%),
+the floorplan checks of every level and the IR drop summed over the levels.
 
-Listed, each with its figure and cause in runs/r11_closure_release.rst:
+Listed, each with its figure and cause in runs/r12_release_closure.rst:
 
-- The insertion delay exceeds 590 ps at SS in bypass (601.0 ps) and shift
-  (614.8 ps), since the top's trunk reaches the partitions in 311 to 333 ps on
-  these layouts. Func keeps 521.2 ps and the skew stays within 63.2 ps.
-- The four-state reset run on the final netlists reads scan_out[1:0] as
-  unknown after reset in func mode.
-- The power-on clear's release into the clock switch keeps +1.2 ps at SS.
-- Eight mutants survive the benches, with the reasons given in the record.
+- The thinnest margins: the power-on clear's release into the clock switch
+  (+14.9 ps flat at SS), hold at the TM cell inputs in shift at FF (+2.9 ps
+  flat), the slice's clock tree against its share (212.8 of 215 ps) and the
+  insertion delay in shift (574.7 of 590 ps).
+- Eight mutants survive the benches, with the reasons given in
+  runs/r11_closure_release.rst.
 - The cost of review case S4's fix on a line-rate VOQ and on fixed_banks
   (3.878 updates per cycle), as specification 2.1 states it.
+- The top's scan chains end on flops that the reset clears; only the
+  four-state run on the final netlists shows that they stay known after it.
 
 3 Deliverables
 ==============

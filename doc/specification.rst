@@ -53,33 +53,33 @@ parameter override.
 
 Table 1 gives each level's size as planned, as synthesized and as placed, with
 the placed cells by group. The placed figures are those of the release layouts
-T18, built again by run R1, counted per copy by scripts/cell_groups.py from each
+T19, built again by run R3, counted per copy by scripts/cell_groups.py from each
 level's final netlist. Taps, endcaps, fill, the SRAM macros and the PLL are not
 counted. Section 2.6 gives the cause of each group.
 
-.. table:: Table 1. Levels and placed cells (layouts T18, the release build of run R1)
+.. table:: Table 1. Levels and placed cells (layouts T19, the release build of run R3)
 
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
    Level        Copies Planned Synthesized Logic  Registers Port buffers Clock tree Hold buffers Repair buffers Placed
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
-   ifi_top           1  11,000      11,699  7,876     3,806        4,777        213        8,247          6,584  31,503
-   link_slice        4  19,000      18,563 14,587     3,988        1,210        102          892          1,107  21,886
-   counter_bank      1  23,000      30,265 27,537     3,632          185        136          626            774  32,890
-   All levels        6 110,000     116,216 93,761    23,390        9,802        757       12,441         11,786 151,937
+   ifi_top           1  11,000      11,699  7,879     3,806        4,802        190        7,948          6,718  31,343
+   link_slice        4  19,000      18,563 14,593     3,988        1,210        103        1,108          1,151  22,153
+   counter_bank      1  23,000      30,265 27,025     3,632          185         93          524            974  32,433
+   All levels        6 110,000     116,216 93,276    23,390        9,827        695       12,904         12,296 152,388
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
 
 The synthesized counts are those of the same build. The table is the output of
 
 ::
 
-    scripts/cell_groups.py --number 1 --run "layouts T18, the release build of run R1" \
+    scripts/cell_groups.py --number 1 --run "layouts T19, the release build of run R3" \
         --synthesized build/{ifi_top,link_slice,counter_bank}/synth.v -- \
         build/{ifi_top,link_slice,counter_bank}/final.v
 
-The planned size of the subsystem is therefore 151,937 cells as placed, with the
-28 SRAM macros. One copy of each level places 86,279 cells, of which 60,527 come
+The planned size of the subsystem is therefore 152,388 cells as placed, with the
+28 SRAM macros. One copy of each level places 85,929 cells, of which 60,527 come
 from synthesis. Section 2.6 traces the groups on the earlier layout T12 (152,023
-cells), whose totals by group differ from these by under 7%.
+cells), whose totals by group differ from these by under 2%.
 
 Every partition port is registered inside the partition at its boundary, so the
 top carries only flop-to-flop wires of at most one cycle.
@@ -737,17 +737,18 @@ by a counterexample on the rule's absence.
 
 Each model runs in two copies, the full one and a progress copy without reset in
 which liveness is checked, because a reset can flush a stuck cell. Table 12 gives
-the runs of the release build R1 (make model, two threads, 7 min 31 s in all).
+the runs of the release build R3 (make model on commit cfbe165, beside the
+sign-off; the checkers' own times are given).
 
 .. table:: Table 12. Model runs
 
    ======================== ========== ======== =====================
    Run                      States     Time     Result
    ======================== ========== ======== =====================
-   ifi_protocol             1,125,996  185 s    no error
-   ifi_protocol progress    95,584     18 s     liveness holds
-   bank_pipeline            4,398,153  220 s    no error
-   bank_pipeline progress   299,227    28 s     liveness holds
+   ifi_protocol             1,125,996  204 s    no error
+   ifi_protocol progress    95,584     21 s     liveness holds
+   bank_pipeline            4,398,153  235 s    no error
+   bank_pipeline progress   299,227    38 s     liveness holds
    ======================== ========== ======== =====================
 
 The protocol model uses two timeslots, two staging slots, three VOQs (one a
