@@ -111,7 +111,8 @@ run R3, a clean make signoff of that commit, with the own checks of the same
 run, the Murphi models run beside it and the hand-off views of make handoff on
 its build. [doc/release_notes.rst](doc/release_notes.rst) lists the deliverables
 by path and what stays listed. The targets table above holds the release run's
-figures. The commits after cfbe165 change the documents and run records only.
+figures. The commits after cfbe165 change the documents, the run records and
+scripts/run_excerpts.py, which cuts the records' excerpts from a run's log.
 
 ## Use
 
