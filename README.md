@@ -30,7 +30,8 @@ check ([runs/r12_release_closure.rst](runs/r12_release_closure.rst)):
 runs/signoff.csv were written by the whole sign-off of each level on the same
 layouts with --record (runs L12), since sign-off refuses --record with the
 release bars. CI (.ci/run, a clean clone and an empty HOME) passed at commit
-cfbe165 in 22 minutes 22 seconds, beside the release run.
+cfbe165 in 22 minutes 22 seconds, beside the release run, and at cd53120, which
+changes documents and records only, in 16 minutes 9 seconds.
 
 Closed: full-size RTL of every unit, frozen at commit bc4bceb and changed since
 only for reasons from reports and review cases (doc/design_review.rst, Tables 1
