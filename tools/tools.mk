@@ -107,17 +107,23 @@ sim: $(BUILD)/$(LEVEL)/bench.f
 # OpenROAD's commands.
 PNR_ENV = LEVEL=$(1) BUILD_ROOT=$(BUILD) THREADS=$(THREADS) \
           PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SDC_FILE=constraints/$(1)_func.sdc \
-          CTS_OPTIONS='$(CTS_OPTIONS)' LAYOUT_HOOKS=tools/layout_hooks.tcl \
+          CTS_OPTIONS='$(CTS_OPTIONS)' HOLD_OPTIONS='$(HOLD_OPTIONS)' LAYOUT_HOOKS=tools/layout_hooks.tcl \
           ECO_RESULT=$(ECO_RESULT_$(1))
 
 # The tree builder trades skew for slack unless it is bounded; the bound
 # leaves room under the 40 ps that a partition may spend
 CTS_OPTIONS := -max_skew 25
 
+# Hold repair pads the ends that miss the margin and no others. Left alone
+# it also pads ends that meet the margin, for crosstalk that no limit reads:
+# on release layouts T19 it added 861 buffers at the top in a round that
+# found one end under the margin.
+HOLD_OPTIONS := -hold_missed_only
+
 define pnr_stage
 $(BUILD)/%/$(1).stamp: $(BUILD)/%/$(2) flow/$(3).tcl flow/libraries.tcl flow/settings/%.tcl $(4) \
                        tools/layout_hooks.tcl FORCE
-	$$(call content_stamp,$$(filter-out FORCE,$$^) constraints/$$*_func.sdc,$(PNR) $(THREADS) $(CTS_OPTIONS))
+	$$(call content_stamp,$$(filter-out FORCE,$$^) constraints/$$*_func.sdc,$(PNR) $(THREADS) $(CTS_OPTIONS) $(HOLD_OPTIONS))
 
 $(BUILD)/%/$(1).odb: $(BUILD)/%/$(1).stamp
 	@mkdir -p $(BUILD)/$$*/logs
@@ -135,8 +141,8 @@ $(eval $(call pnr_stage,5_shift,5_cts.odb,shift_hold,flow/reports.tcl constraint
 $(eval $(call pnr_stage,6_groute,5_cts.odb,groute,flow/reports.tcl))
 $(eval $(call pnr_stage,7_droute,6_groute.odb,droute))
 $(eval $(call pnr_stage,7_eco,7_droute.odb,eco,flow/reports.tcl))
-$(eval $(call pnr_stage,7_eco_shift,7_eco.odb,eco,flow/reports.tcl constraints/%_shift.sdc))
-$(eval $(call pnr_stage,7_eco_bypass,7_eco_shift.odb,eco,flow/reports.tcl constraints/%_bypass.sdc))
+$(eval $(call pnr_stage,7_eco_shift,7_droute.odb,eco,flow/reports.tcl constraints/%_shift.sdc))
+$(eval $(call pnr_stage,7_eco_bypass,7_eco.odb,eco,flow/reports.tcl constraints/%_bypass.sdc))
 $(eval $(call pnr_stage,8_antenna,7_eco.odb,antenna))
 $(eval $(call pnr_stage,9_fill,8_antenna.odb,fill))
 $(eval $(call pnr_stage,final,9_fill.odb,final,flow/reports.tcl))
@@ -145,10 +151,11 @@ $(eval $(call pnr_stage,final,9_fill.odb,final,flow/reports.tcl))
 $(BUILD)/ifi_top/1_floorplan.stamp: flow/top_outline.tcl flow/top_macros.tcl
 $(BUILD)/ifi_top/2_pdn.stamp: flow/top_grid.tcl
 
-# The top's global route starts from the shift-mode hold repair, and its
-# routed database gets hold repair in shift and bypass mode before the
-# antenna check
+# The top's global route starts from the refclk scan branch. Its routed
+# database is repaired in shift mode first, which binds the TM inputs' hold,
+# then in func and bypass mode, before the antenna check.
 $(BUILD)/ifi_top/6_groute.stamp: $(BUILD)/ifi_top/5_shift.odb
+$(BUILD)/ifi_top/7_eco.stamp: $(BUILD)/ifi_top/7_eco_shift.odb
 $(BUILD)/ifi_top/8_antenna.stamp: $(BUILD)/ifi_top/7_eco_bypass.odb
 # Each round's mode goes with its own recipe: a target-specific variable
 # reached the func round too when make built it for the shift round, which
