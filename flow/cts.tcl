@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl    Clock tree, then setup and hold repair
+# cts.tcl    Clock tree, then setup repair
 # ============================================================================
 
 set level $::env(LEVEL)
@@ -258,7 +258,6 @@ report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digit
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

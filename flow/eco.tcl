@@ -16,11 +16,16 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 # ---------------------------------------------------------------------------
 # The functional round repairs setup and hold. At the top, two more rounds
 # repair hold in shift and bypass mode on the extracted wires, one mode a
-# session because constraints can't be unloaded.
+# session because constraints can't be unloaded. The shift round comes
+# first there, since shift binds the hold of the TM inputs, and a func round
+# ahead of it had padded each of their ends twice.
 set stage_inputs {
+    7_eco_shift   {7_droute     shift}
     7_eco         {7_droute     func}
-    7_eco_shift   {7_eco        shift}
-    7_eco_bypass  {7_eco_shift  bypass}
+    7_eco_bypass  {7_eco        bypass}
+}
+if {$eco_shift_first} {
+    dict set stage_inputs 7_eco {7_eco_shift func}
 }
 set stage [expr {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne "" ? $::env(ECO_STAGE) : "7_eco"}]
 lassign [dict get $stage_inputs $stage] input mode
@@ -40,10 +45,23 @@ if {$mode eq "func"} {
     set text [read $source]
     close $source
     regexp {create_clock -name fclk -period ([0-9.]+)} $text -> fclk_period
+    set periods [dict create]
+    foreach {all name period} [regexp -all -inline {create_clock -name (\S+) -period ([0-9.]+)} $text] {
+        dict set periods $name $period
+    }
+
+    # Port budgets shrink with their clock's period. At 1204.7 ps a shift
+    # budget of 2000 ps left scan_in paths with no setup slack, so that hold
+    # repair could not pad them.
+    set port_clock ""
     set output [open $results/${level}_${stage}.sdc w]
     foreach line [split $text \n] {
+        regexp {at_mean_arrival (\S+)\]} $line -> port_clock
         if {[string match "create_clock *" $line]} {
             regsub -- {-period [0-9.]+} $line "-period $fclk_period" line
+        } elseif {[regexp {^set_(input|output)_delay .*-max ([0-9.]+)} $line -> kind budget] && $port_clock ne ""} {
+            set scaled [format %.1f [expr {$budget * $fclk_period / [dict get $periods $port_clock]}]]
+            regsub -- "-max $budget" $line "-max $scaled" line
         }
         puts $output $line
     }
@@ -109,7 +127,7 @@ global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_OPTIONS)
 
 foreach inst [$block getInsts] {
     set name [$inst getName]

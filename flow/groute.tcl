@@ -36,7 +36,6 @@ report_corners
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt
 check_placement -verbose

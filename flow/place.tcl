@@ -13,7 +13,7 @@ set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 read_views 0
 read_db $results/3_scan.odb
 read_sdc $::env(SDC_FILE)
-source $platform_dir/setRC.tcl
+set_wire_models
 
 # ---------------------------------------------------------------------------
 # Layers and cells
@@ -72,6 +72,37 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # Every port gets its own buffer, so a boundary register never drives or
 # loads a port pin directly and the abstract's pin timing stays stable.
 buffer_ports -inputs -outputs
+
+# Port buffers named in the settings take a fixed cell and keep it. Repair
+# had turned the outputs into HB1xp67 delay cells, whose slow edges then
+# needed a second buffer on every wire across the channels.
+set block [ord::get_db_block]
+set fixed_buffers {}
+foreach {direction pattern master_name} $port_buffers {
+    set master [[ord::get_db] findMaster $master_name]
+    foreach port [get_ports -quiet $pattern] {
+        if {[get_property $port direction] ne $direction} {
+            continue
+        }
+        set bterm [$block findBTerm [get_full_name $port]]
+        set buffer ""
+        foreach iterm [[$bterm getNet] getITerms] {
+            if {[string match {input[0-9]*} [[$iterm getInst] getName]] ||
+                [string match {output[0-9]*} [[$iterm getInst] getName]]} {
+                set buffer [$iterm getInst]
+            }
+        }
+        if {$buffer eq "" || [lsearch -exact $fixed_buffers [$buffer getName]] >= 0} {
+            continue
+        }
+        $buffer swapMaster $master
+        lappend fixed_buffers [$buffer getName]
+    }
+}
+if {[llength $fixed_buffers] > 0} {
+    set_dont_touch [get_cells $fixed_buffers]
+}
+puts "place: [llength $fixed_buffers] port buffers fixed by the settings"
 
 # ---------------------------------------------------------------------------
 # Scan clock wire

@@ -1,5 +1,5 @@
 # ============================================================================
-# shift_hold.tcl    Hold repair in scan shift mode
+# shift_hold.tcl    Refclk scan branch in scan shift mode
 # ============================================================================
 
 set level $::env(LEVEL)
@@ -128,8 +128,6 @@ if {[info exists scan_balance_mux]} {
     }
 }
 
-report_corners
-repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -102,6 +102,15 @@ set min_route_layer  M2
 set max_route_layer  M7
 set place_density    0.60
 
+# These port buffers keep their cell through every repair. Outputs drive
+# the channel wires to the next level. The TM data and tag inputs take the
+# largest delay cell, which carries part of the hold that these ports need
+# in shift mode at FF (48 ps before repair on layout T20).
+set port_buffers {
+    output  {pcs*_tx_* tm*_cell_ready tm_enq_ready tm_deq_* ahb_* scan_out*}  BUFx2_ASAP7_75t_R
+    input   {tm*_cell_data* tm*_cell_tag*}  HB4xp67_ASAP7_75t_R
+}
+
 # One clock buffer every 150 um at most on the scan_clk wire from the west
 # edge. The wire runs on the clock layers, where each buffer costs more than
 # the wire it drives: at 50 um the seven buffers took 220 ps to the scan mux
@@ -142,18 +151,17 @@ set memory_masters     {}
 set memory_clock_pins  {}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
 
-# The refclk domain's step into the core domain in the chains is timed only
-# in shift mode, so the tree's database gets a shift-mode hold repair
+# The refclk domain's scan branch is balanced in shift mode before routing
 set clock_tree_result  5_shift
 
-# Hold is padded 10 ps beyond the 8 ps uncertainty, for the gap between
-# placement estimates and extraction
 set setup_margin       0
-set hold_margin        10
 
-# Repair on extracted wires keeps 12 ps of hold, because sign-off read FF
-# hold up to 10 ps below the flow's own figure on the partitions
+# Hold is repaired on extracted wires, to 12 ps beyond the 8 ps uncertainty
+# in every mode. The margin is derived in the specification, section 2.6.
 set eco_hold_margin    12
+
+# The shift round repairs hold ahead of the func round
+set eco_shift_first  1
 
 # Crossings from the clock switch keep their func bound in the other rounds
 set eco_crossing_cells {u_clock_switch.*}

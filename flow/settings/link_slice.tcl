@@ -90,6 +90,12 @@ set min_route_layer  M2
 set max_route_layer  M6
 set place_density    0.62
 
+# Output port buffers drive the channel wires to the next level, so they
+# keep a buffer of their own size through every repair
+set port_buffers {
+    output  *  BUFx2_ASAP7_75t_R
+}
+
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
@@ -106,13 +112,14 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 # Shift runs on the one clock, so the functional repair covers its hold
 set clock_tree_result  5_cts
 
-# Hold is padded 10 ps beyond the 8 ps uncertainty, for the gap between
-# placement estimates and extraction
 set setup_margin       0
-set hold_margin        10
 
-# On extracted wires the repair after routing aims closer to the limit
-set eco_hold_margin    4
+# Hold is repaired once, on extracted wires, to 12 ps beyond the 8 ps
+# uncertainty. The margin is derived in the specification, section 2.6.
+set eco_hold_margin    12
+
+# One round on extracted wires, in func mode
+set eco_shift_first  0
 
 # ---------------------------------------------------------------------------
 # Routing
