@@ -71,6 +71,14 @@ $(foreach level,$(LEVELS),$(eval route-$(level): $(BUILD)/$(level)/final.gds))
 $(foreach level,$(LEVELS),$(eval views-$(level): $(BUILD)/$(level)/views.stamp))
 
 $(BUILD)/ifi_top/1_floorplan.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
+
+# Every later stage of the top times the partitions by their views, so each
+# stamp takes in their checksums. Only the floorplan did before, and a top
+# built on changed views kept stages that timed the old ones.
+TOP_STAGES := 2_pdn 3_scan 4_place 5_cts 5_shift 6_groute 7_droute 7_eco_shift 7_eco 7_eco_bypass \
+              8_antenna 9_fill final
+$(foreach stage,$(TOP_STAGES),$(eval $(BUILD)/ifi_top/$(stage).stamp: \
+    $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)))
 $(BUILD)/ifi_top/views.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
 
 PLATFORM    := $(FLOW_HOME)/platforms/asap7

@@ -33,6 +33,25 @@ lassign [dict get $stage_inputs $stage] input mode
 read_corner_views {ss ff}
 read_db $results/$input.odb
 set block [ord::get_db_block]
+set_wire_models
+bar_cells
+
+# The timer takes extracted wires only as SPEF, and repair keeps them for
+# every net that it leaves as it is. Each corner reads the file: read once,
+# FF hold in the slice came out 1.8 ps better than at its sign-off (T23).
+proc annotate {name} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $::results/$name.spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $::results/$name.spef
+    }
+}
+
+# Port budgets count from the register nearest the mean clock arrival, which
+# is picked as the constraints are read, so they are read on the extracted
+# wires, as sign-off reads them. Read on estimates, the slice's hold came out
+# 2.6 ps better than at its sign-off (layout T22).
+annotate $input
 set ::clock_tree_built 1
 if {$mode eq "func"} {
     read_sdc $results/${level}_flow.sdc
@@ -77,18 +96,6 @@ if {$mode eq "func"} {
     }
 }
 set_propagated_clock [all_clocks]
-set_wire_models
-bar_cells
-
-# The timer takes extracted wires only as SPEF, and repair keeps them for
-# every net that it leaves as it is
-proc annotate {name} {
-    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-    write_spef $::results/$name.spef
-    read_spef $::results/$name.spef
-}
-
-annotate $input
 puts "eco: $mode before repair"
 report_corners
 

@@ -47,5 +47,7 @@ if {$grid_top_layer eq "M9"} {
 # The timer takes extracted wires only as SPEF
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $results/final.spef
-read_spef $results/final.spef
+foreach corner {ss ff} {
+    read_spef -corner $corner $results/final.spef
+}
 report_stage final

@@ -156,9 +156,11 @@ set clock_tree_result  5_shift
 
 set setup_margin       0
 
-# Hold is repaired on extracted wires, to 12 ps beyond the 8 ps uncertainty
-# in every mode. The margin is derived in the specification, section 2.6.
-set eco_hold_margin    12
+# Hold is repaired on extracted wires, to 15 ps beyond the 8 ps uncertainty
+# in every mode: the partitions' 14 ps and 1 ps that the shift round's new
+# wires took once routed (layout T23). The margin is derived in the
+# specification, section 2.6.
+set eco_hold_margin    15
 
 # The shift round repairs hold ahead of the func round
 set eco_shift_first  1

@@ -114,9 +114,10 @@ set clock_tree_result  5_cts
 
 set setup_margin       0
 
-# Hold is repaired once, on extracted wires, to 12 ps beyond the 8 ps
-# uncertainty. The margin is derived in the specification, section 2.6.
-set eco_hold_margin    12
+# Hold is repaired once, on extracted wires, to 14 ps beyond the 8 ps
+# uncertainty as the flow reads it, which sign-off reads about 2 ps lower.
+# The margin is derived in the specification, section 2.6.
+set eco_hold_margin    14
 
 # One round on extracted wires, in func mode
 set eco_shift_first  0
