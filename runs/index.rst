@@ -410,3 +410,83 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r12_release_closure.rst
+   * - T20
+     - all
+     - hold once after routing, output port buffers fixed, no crosstalk cures: 140,042 cells, top hold buffers 5,541 (flow's report, worst of the levels)
+     - +26.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
+   * - T21
+     - all
+     - shift round first at the top, delay cells at the TM inputs: 136,599 cells, top hold buffers 2,170; one scan_in end left at +4.3 in shift
+     - +26.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
+   * - T22
+     - all
+     - port budgets scaled in the bypass and shift rounds, every level padded to 12 ps: 137,083 cells, top hold buffers 2,406, repair 606 (flow's report, worst of the levels)
+     - +26.2
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
+   * - L13
+     - link_slice
+     - sign-off of T22 with --record, stopped after the slice: SIGNOFF PASS link_slice, hold +9.6 ps where the flow read +12.2 ps
+     - +82.7
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 18,372 (slice)
+     - r13_inserted_cells.rst
+   * - T23
+     - all
+     - constraints of the rounds after routing read on extracted wires: 137,100 cells (flow's report, worst of the levels); a slack-only sign-off of the slice read hold +10.4 ps
+     - +26.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
+   * - T24
+     - ifi_top
+     - top padded to 13 ps: 137,071 cells, top hold buffers 2,355
+     - +26.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
+   * - T25
+     - all
+     - each corner reads the SPEF in the rounds after routing: same counts as T24
+     - +26.2
+     - 0
+     - +11.8
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
+   * - T26
+     - all
+     - partitions padded to 14 ps, top to 15 ps: 137,299 cells, top hold buffers 2,287, repair 591, all hold 4,221 (flow's report, worst of the levels)
+     - +19.0
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst
