@@ -53,33 +53,33 @@ parameter override.
 
 Table 1 gives each level's size as planned, as synthesized and as placed, with
 the placed cells by group. The placed figures are those of the release layouts
-T19, built again by run R3, counted per copy by scripts/cell_groups.py from each
-level's final netlist. Taps, endcaps, fill, the SRAM macros and the PLL are not
+T26 of release 1.1, built again by run R4, counted per copy by
+scripts/cell_groups.py from each level's final netlist. Taps, endcaps, fill, the SRAM macros and the PLL are not
 counted. Section 2.6 gives the cause of each group.
 
-.. table:: Table 1. Levels and placed cells (layouts T19, the release build of run R3)
+.. table:: Table 1. Levels and placed cells (layouts T26, the release build of run R4)
 
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
    Level        Copies Planned Synthesized Logic  Registers Port buffers Clock tree Hold buffers Repair buffers Placed
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
-   ifi_top           1  11,000      11,699  7,879     3,806        4,802        190        7,948          6,718  31,343
-   link_slice        4  19,000      18,563 14,593     3,988        1,210        103        1,108          1,151  22,153
-   counter_bank      1  23,000      30,265 27,025     3,632          185         93          524            974  32,433
-   All levels        6 110,000     116,216 93,276    23,390        9,827        695       12,904         12,296 152,388
+   ifi_top           1  11,000      11,699  7,876     3,806        4,803        194        2,287            591  19,557
+   link_slice        4  19,000      18,563 14,587     3,988        1,210        137          420          1,081  21,423
+   counter_bank      1  23,000      30,265 26,996     3,632          185         95          254            888  32,050
+   All levels        6 110,000     116,216 93,220    23,390        9,828        837        4,221          5,803 137,299
    ============ ====== ======= =========== ====== ========= ============ ========== ============ ============== =======
 
 The synthesized counts are those of the same build. The table is the output of
 
 ::
 
-    scripts/cell_groups.py --number 1 --run "layouts T19, the release build of run R3" \
+    scripts/cell_groups.py --number 1 --run "layouts T26, the release build of run R4" \
         --synthesized build/{ifi_top,link_slice,counter_bank}/synth.v -- \
         build/{ifi_top,link_slice,counter_bank}/final.v
 
-The planned size of the subsystem is therefore 152,388 cells as placed, with the
-28 SRAM macros. One copy of each level places 85,929 cells, of which 60,527 come
-from synthesis. Section 2.6 traces the groups on the earlier layout T12 (152,023
-cells), whose totals by group differ from these by under 2%.
+The planned size of the subsystem is therefore 137,299 cells as placed, with the
+28 SRAM macros (152,388 in release 1.0). One copy of each level places 73,030
+cells, of which 60,527 come from synthesis. Section 2.6 gives the causes of
+the groups.
 
 Every partition port is registered inside the partition at its boundary, so the
 top carries only flop-to-flop wires of at most one cycle.
@@ -315,57 +315,76 @@ re-request in request field 0 ahead of the router's requests.
 
 The plan's 110,000 cells were the estimated synthesized size grown by 7.4%, the
 growth of the slice from synthesis to placement in the first placed run. That
-holds for the function but not for the cells that the layout inserts, most of
-which stand at the top.
+holds for the function but not for the cells that the layout inserts.
 
-Synthesis gives 115,727 cells over all levels, 5% above the plan. Most of the
-excess is in the bank, 6,807 cells over its estimate, because VOQ_COUNT is
+Synthesis gives 116,216 cells over all levels, 5.6% above the plan. Most of the
+excess is in the bank, 7,265 cells over its estimate, because VOQ_COUNT is
 1,024. Its per-VOQ eligibility, headroom counts and the eight 128-way pickers
 scale with the VOQ count, and 512 VOQs gave 22,453 cells at the first synthesis.
-The slice is 437 cells below its estimate and the top 668 above it. The placed
-logic and registers (116,253) differ from the synthesized count by 526 cells,
+The slice is 437 cells below its estimate and the top 699 above it. The placed
+logic and registers (116,610) differ from the synthesized count by under 1%,
 from the cones that timing repair rebuilt and the buffers that it removed.
 
-The layout inserts 35,770 cells, which the plan left out:
+The layout inserts 20,689 cells, which the plan left out:
 
-- Port buffers (9,805). Every port bit of every level has its own buffer. The top
-  has 4,780 port bits, the bank 185 and each slice 1,210.
-- Hold buffers (13,103). The top's 8,652 include 8,116 on the TM cell data and
-  tag inputs, described below, and 309 on the PCS RX control inputs into the
-  slices. In the bank 804 of 883 pad the register files' inputs. In each slice
-  354 pad the SRAM inputs and 436 the cell data register behind the TM port.
-- Repair buffers (12,154), mostly for slew. At the top, 6,483 of 6,936 are slew
-  repair on channel wires. 2,320 of these stand on the PCS TX outputs, about one
-  per bit, where each slice output pin, driven by the slice's smallest port
-  buffer (HB1xp67), crosses the south channel to the top's port buffer.
-- Clock tree buffers (708), including the memory clock buffers and the scan clock
+- Port buffers (9,828). Every port bit of every level has its own buffer, 4,803
+  at the top, 185 in the bank and 1,210 in each slice. Output port buffers are
+  BUFx2, fixed through every repair, since they drive the channel wires to the
+  next level. The TM cell data and tag inputs take HB4xp67, the largest delay
+  cell, which carries part of their hold padding.
+- Hold buffers (4,221). The top's 2,287 include 2,187 on the TM cell data and 25
+  on the tag inputs, described below, and 37 on the PCS RX control inputs into
+  the slices. In each slice 334 pad the cell data register behind the TM port,
+  and in the bank 168 pad the register files' inputs.
+- Repair buffers (5,803), for slew and load on long wires. At the top, 591 stand
+  on the scan_enable and scan_mode trees, the scan chains and AHB ports that
+  cross slice 0 from the west edge, and the wires between the top and the
+  partitions. Each slice has 1,081 and the bank 888.
+- Clock tree buffers (837), including the memory clock buffers and the scan clock
   buffers of the top.
 
 Taps and endcaps (10,658 at the top, 1,818 in the bank and 2,119 in each slice)
 and fill cells are placed as well but are not counted.
 
+Hold is repaired once, on the extracted wires of the routed layout, and only at
+ends whose slack is under the margin. At the top the repair runs in shift mode
+first, since shift, with the longest tree, binds the TM inputs, then in func
+and bypass mode. The margin is 14 ps beyond the 8 ps of hold uncertainty in the
+partitions and 15 ps at the top. It is made of the following parts.
+
+- 12 ps at each level's own sign-off, about what release 1.0 left (10.7 ps in
+  the bank, 12.2 ps in the slice and 11.1 ps at the top).
+- 2 ps, by which sign-off reads a partition's FF hold below the flow's own
+  timer on the same layout (+10.4 against +12.2 ps on the slice of layout T23).
+- At the top, 1 ps more, which the shift round's new wires took once they were
+  routed (layout T23).
+
 The TM cell buses (4 x 512 data and 4 x 6 tag bits) enter on the north edge and
 pass one port buffer to the station registers in the north channel. Both ends of
-each path are on fclk. Their input delay counts from the fclk arrival at the
-top's register nearest the mean arrival (417.6 ps at SS and 245.7 ps at FF in
-run L9), with a minimum of 0 ps, so a bit reaches the station one port buffer
-after the mean clock arrival. The station's word registers are clocked behind
-the station's clock gate and a leaf buffer of their own, about 25 ps later than
-the mean. In the hold check the launch clock is derated early and the capture
-clock late by 5% each, which on about 400 ps of tree at SS opens about 40 ps
-more. With 8 ps of uncertainty, 13 to 15 ps of hold time and the repair's 10 ps
-of margin, a port buffer of 27 ps leaves about 70 ps to pad at SS (61.1 ps of
-violation on tm1_cell_data[373] after the tree was built in layout T12), two to
-four hold buffers a bit.
+each path are on fclk. Their input delay counts from the clock arrival at the
+register nearest the mean arrival, with a minimum of 0 ps, so a bit reaches the
+station one port buffer after the mean clock arrival. The station's word
+registers are clocked behind the station's clock gate and a leaf buffer of
+their own, 17 ps later than that register at FF in shift. In the hold check the
+launch clock is derated early and the capture clock late by 5% each, which on
+about 300 ps of tree at FF opens about 30 ps more. With 8 ps of uncertainty and
+7 to 9 ps of hold time, an HB4xp67 port buffer leaves -17.8 ps of slack at worst
+and -6.6 ps at the median (layout T26), so that one hold buffer of 20 to 35 ps
+closes each bit to the margin (2,181 buffers on 2,048 bits). The binding corner
+is FF, where a delay cell is about half as slow as at SS. Flat timing across
+both levels takes the register nearest the mean over every level's registers,
+which at FF in shift is a partition's flop 8.4 ps earlier than the top's own
+(run R3), so 12 ps at the top's sign-off leaves about 3.6 ps flat.
 
-The first hold repair after the tree inserted 4,204 hold buffers on the TM data
-inputs, as the stage databases of layout T12 show (scripts/cell_groups.py
---stages). The later rounds (in shift mode after the tree, after global routing,
-and on extracted wires in the three modes) added 3,801 more, because the repair
-also pads endpoints that meet hold by only a few ps. In layout T12 the 2,048
-data paths keep a hold slack of 20.1 ps at worst and 45.6 ps at the median at
-FF, and 74.8 ps at worst at SS, so about half of these buffers are beyond need.
-Each data bit carries two to seven of them (3.9 on average).
+Release 1.0 placed 152,388 cells. It repaired hold after the tree, in shift mode
+before routing, at global route and three times after routing, each round to
+10 or 12 ps on its own estimate of the wires, and each round also padded ends
+that met the margin, against crosstalk that no limit reads. Its TM inputs took
+7,015 buffers, 3.4 a bit, and kept a median slack of 35 ps at FF. The router
+also buffered 5,832 nets into or over the partitions at the top's global route
+for sharper edges, where five pins broke a limit: 2,327 of those buffers stood
+behind the top's PCS TX port buffers, which repair had turned into HB1xp67
+delay cells. runs/r13_inserted_cells.rst gives the groups and the runs.
 
 3 Clocks, resets and modes
 ==========================
