@@ -490,3 +490,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r13_inserted_cells.rst
+   * - L14
+     - all
+     - whole sign-off of each level on T26 with --record: SIGNOFF PASS at every level (slice and bank 28 checks, top 29, record not applicable)
+     - +16.3 (top)
+     - 0
+     - +11.3 (slice)
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst

@@ -5,46 +5,46 @@ counter_bank,bench_updates_per_cycle,4
 counter_bank,bench_updates_per_cycle_fixed_banks,3.878
 counter_bank,bench_updates_per_cycle_single_class,4
 counter_bank,bench_updates_per_cycle_single_destination,4
-counter_bank,cell_area_um2,4079.63
+counter_bank,cell_area_um2,4046.68
 counter_bank,core_area_um2,11740.9
 counter_bank,die_area_um2,11740.9
 counter_bank,excepted_endpoints,0
 counter_bank,exceptions,3
-counter_bank,hold_slack_ns,0.010692
+counter_bank,hold_slack_ns,0.011976
 counter_bank,period_ns,1.2047
-counter_bank,power_mw,17.7466
-counter_bank,setup_slack_ns,0.04067
+counter_bank,power_mw,17.7146
+counter_bank,setup_slack_ns,0.034584
 counter_bank,synth_cells,30265
 counter_bank,timed_endpoints,24075
-counter_bank,wire_length_um,187202
+counter_bank,wire_length_um,186931
 ifi_top,bench_cycles_per_cell,4
 ifi_top,bench_grant_to_eligibility_cycles,8
 ifi_top,bench_window_end_ns,7782.2
 ifi_top,bench_window_start_ns,2966.2
-ifi_top,cell_area_um2,3463.55
+ifi_top,cell_area_um2,2766.48
 ifi_top,core_area_um2,109668
 ifi_top,die_area_um2,110422
 ifi_top,excepted_endpoints,174
 ifi_top,exceptions,40
-ifi_top,hold_slack_ns,0.011126
+ifi_top,hold_slack_ns,0.012028
 ifi_top,max_delays_ns,7.6047
 ifi_top,period_ns,6.4
-ifi_top,power_mw,142.006
-ifi_top,setup_slack_ns,0.015138
+ifi_top,power_mw,140.597
+ifi_top,setup_slack_ns,0.016256
 ifi_top,synth_cells,11699
 ifi_top,timed_endpoints,37436
-ifi_top,wire_length_um,201599
+ifi_top,wire_length_um,185211
 link_slice,bench_accept_latency_cycles,4
 link_slice,bench_cycles_per_cell,4
-link_slice,cell_area_um2,3353.55
+link_slice,cell_area_um2,3324.25
 link_slice,core_area_um2,18371.8
 link_slice,die_area_um2,18371.8
 link_slice,excepted_endpoints,0
 link_slice,exceptions,3
-link_slice,hold_slack_ns,0.012216
+link_slice,hold_slack_ns,0.011265
 link_slice,period_ns,1.2047
-link_slice,power_mw,27.6214
-link_slice,setup_slack_ns,0.03159
+link_slice,power_mw,27.601
+link_slice,setup_slack_ns,0.084165
 link_slice,synth_cells,18563
 link_slice,timed_endpoints,28935
-link_slice,wire_length_um,344672
+link_slice,wire_length_um,341261
