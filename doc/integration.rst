@@ -146,13 +146,15 @@ every other input by BUFx2_ASAP7_75t_R, and every output sees 4 fF.
 The minimum of 0 ps means that no input may change before the mean clock
 arrival, and that the outside's registers may need no hold time after it,
 because the block's outputs can change right after it. The hold checks against
-that reference cost 8,116 hold buffers on the top's TM cell inputs
-(specification 2.6). The reference is the register whose clock arrival lies
-nearest the mean: flat across both levels it is a partition's flop, 8.4 ps
-earlier at FF in shift than the top's register that the top's own sign-off
-takes. Flat timing (run R3) leaves +2.9 ps of hold at tm0_cell_data[217] in
-shift at FF and +10.1 ps in func at FF, so an input that changes before the
-mean arrival by more than that breaks hold inside the block.
+that reference cost the top's TM cell inputs an HB4xp67 delay cell as their
+port buffer and 2,187 hold buffers, about one a bit (specification 2.6). The
+reference is the register whose clock arrival lies nearest the mean: flat
+across both levels it is a partition's flop, earlier at FF in shift than the
+top's register that the top's own sign-off takes (8.4 ps on release 1.0). Flat
+timing (run R4) reads no hold path below +8.7 ps (pcs0_rx_ctrl_valid into
+u_slice0 in shift at FF), and +11.9 ps at worst in func at FF, so an input that
+changes before the mean arrival by more than that can break hold inside the
+block.
 
 3 Clocking
 ==========
@@ -169,64 +171,62 @@ fclk_out.
 The insertion delay from u_pll/clk_out to every flop and SRAM clock pin is at
 most 590 ps, with at most 100 ps of skew, and the same limit is held from refclk
 in bypass and from scan_clk in shift. Table 4 splits it as measured on the
-release layouts T19 at SS, with the SDC's derates (late arrivals), flat across
-both levels (scripts/clock_tree.tcl in run R3). The bypass and shift clocks
+release layouts T26 at SS, with the SDC's derates (late arrivals), flat across
+both levels (scripts/clock_tree.tcl in run R4). The bypass and shift clocks
 reach the core clock root through the refclk input and the scan clock wire from
-the west edge, 59.4 and 85.3 ps later than the PLL's output does.
+the west edge, 56.7 and 85.9 ps later than the PLL's output does.
 
-.. table:: Table 4. Insertion delay split, SS, layouts T19 (run R3)
+.. table:: Table 4. Insertion delay split, SS, layouts T26 (run R4)
 
    ============================================== ====================== ======= ======
    Part                                           Measured               Budget  Margin
    ============================================== ====================== ======= ======
-   refclk or scan_clk to the root, beyond the     59.4 (bypass),         92 ps   6.7 ps
-   PLL output's path                              85.3 (shift)
-   Partition, clk pin to its flops and SRAMs      177.5 (bank) to        215 ps  2.2 ps
-                                                  212.8 (slices)
-   Top trunk, u_pll/clk_out to the partitions'    239.6 to 312.0         283 ps  8.5 ps
+   refclk or scan_clk to the root, beyond the     56.7 (bypass),         92 ps   6.1 ps
+   PLL output's path                              85.9 (shift)
+   Partition, clk pin to its flops and SRAMs      176.9 (bank) to        215 ps  13.1 ps
+                                                  201.9 (slices)
+   Top trunk, u_pll/clk_out to the partitions'    242.3 to 287.7         283 ps  17.5 ps
    clk pins, plus what the partition's tree
    leaves of its share
-   Trunk and tree of one partition                452.4 (u_slice1) to    498 ps  8.5 ps
-                                                  489.5 (u_bank)
-   Total (limit)                                  489.4 (func),          590 ps  100.6 ps func,
-                                                  548.8 (bypass),                41.2 ps bypass,
-                                                  574.7 (shift)                  15.3 ps shift
+   Trunk and tree of one partition                444.1 (u_slice2) to    498 ps  17.5 ps
+                                                  480.5 (u_slice1)
+   Total (limit)                                  480.4 (func),          590 ps  109.6 ps func,
+                                                  537.1 (bypass),                52.9 ps bypass,
+                                                  566.3 (shift)                  23.7 ps shift
    ============================================== ====================== ======= ======
 
 The top's tree balances its trunk to the partitions' trees, so the bank, whose
-tree takes 37.5 ps less than the share, is reached 312.0 ps after the PLL
-output, within 283 + 37.5 ps by 8.5 ps; that is the 498 ps bound on the trunk
-and tree of one partition together. The latest sink is the
-bank's register file u_bank0 (489.4 ps in func). The partitions' share keeps
-only 2.2 ps: the slice's tree took one more buffer level on T19 than on the
-earlier layouts (specification 6.1), so a partition rebuilt with a different
-tree must be measured against the 498 ps.
+tree takes 38.1 ps less than the share, is reached 287.7 ps after the PLL
+output. The trunk and tree of u_slice1 together take 480.5 ps, the most of any
+partition, 17.5 ps within the 498 ps bound. The latest sink is
+u_slice1/u_writer.held_data[322] (480.4 ps in func). A partition rebuilt with a
+different tree must be measured against the 498 ps.
 
 Table 5 gives the partitions' trees and the trunk's arrival at each partition
-(layouts T19, run R3, SS and FF, func).
+(layouts T26, run R4, SS and FF, func).
 
 .. table:: Table 5. Partition trees and trunk arrivals, func
 
    ========= ====== ============ ============ ============ ============
    Instance  Sinks  Tree SS      Skew SS      Trunk SS     Trunk FF
    ========= ====== ============ ============ ============ ============
-   u_slice0  3,993  212.8 ps     26.3 ps      265.1 ps     159.9 ps
-   u_slice1  3,993  212.8 ps     26.3 ps      239.6 ps     136.9 ps
-   u_slice2  3,993  212.8 ps     26.3 ps      259.7 ps     156.2 ps
-   u_slice3  3,993  212.8 ps     26.3 ps      255.2 ps     150.8 ps
-   u_bank    3,648  177.5 ps     26.3 ps      312.0 ps     191.0 ps
+   u_slice0  3,993  201.9 ps     23.2 ps      265.3 ps     159.5 ps
+   u_slice1  3,993  201.9 ps     23.2 ps      278.6 ps     163.5 ps
+   u_slice2  3,993  201.8 ps     23.2 ps      242.3 ps     140.4 ps
+   u_slice3  3,993  201.9 ps     23.2 ps      262.4 ps     155.8 ps
+   u_bank    3,648  176.9 ps     24.7 ps      287.7 ps     173.7 ps
    ========= ====== ============ ============ ============ ============
 
 The four slices are copies of one layout, so their trees are equal. At FF the
-trees take 135.0 ps (slices) and 105.7 ps (bank). Each partition keeps its own
-skew within 40 ps (26.3 ps at SS and 25.7 ps at FF measured), which leaves 60 ps
+trees take 128.0 ps (slices) and 105.9 ps (bank). Each partition keeps its own
+skew within 40 ps (24.7 ps at SS and 24.8 ps at FF measured), which leaves 60 ps
 of the 100 ps to the spread of the trunk's arrivals at the partitions and the
-top's own registers. The flat skew is 63.3 to 65.6 ps at SS and 50.5 ps at FF
-over the three modes, 34.4 ps within the limit.
+top's own registers. The flat skew is 59.5 ps at SS and 47.8 to 48.2 ps at FF
+over the three modes, 40.5 ps within the limit.
 
 The clock switch's flops are clocked ahead of the core clock root, from
 u_pll/clk_out and from port refclk, and are judged from their own sources
-(specification 6.1). On T19 the root's three gates are AO22x2 LVT cells in the
+(specification 6.1). On T26 the root's three gates are AO22x2 LVT cells in the
 layout, where the RTL instantiates AO22x1 RVT cells that the simulators model;
 the netlist is proved equal to the RTL at sign-off.
 
@@ -236,20 +236,20 @@ the netlist is proved equal to the RTL at sign-off.
 The port budgets assume that the spine clocks the PCS and TM registers at the
 mean arrival of fclk at the top's registers. Table 6 gives that mean over every
 flop and SRAM clock pin, and the arrival of fclk at the port fclk_out (layouts
-T19, run R3, early and late with the SDC's derates, flat across both levels).
+T26, run R4, early and late with the SDC's derates, flat across both levels).
 The spine must be built to the mean arrival as its target. The check runs at SS
-and FF only; TT was not measured on T19.
+and FF only; TT was not measured on T26.
 
 .. table:: Table 6. fclk at the registers and at fclk_out, func
 
    ====== ====================== =========================== ===================
    Corner Mean at the registers  fclk_out, early to late     fclk_out, midpoint
    ====== ====================== =========================== ===================
-   SS     458.4 ps               459.3 to 525.2 ps           492.3 ps
-   FF     275.6 ps               269.3 to 305.5 ps           287.4 ps
+   SS     448.9 ps               438.0 to 501.4 ps           469.7 ps
+   FF     267.6 ps               258.4 to 293.1 ps           275.8 ps
    ====== ====================== =========================== ===================
 
-fclk_out leaves 33.9 ps after the mean at SS (11.8 ps at FF), so a spine of any
+fclk_out leaves 20.8 ps after the mean at SS (8.2 ps at FF), so a spine of any
 delay clocks the PCS and TM registers later than the block's budgets assume.
 The difference plus the spine's own delay must be taken from the outside's
 share: the PCS and TM inputs have that much less than 480 and 600 ps, and their
@@ -266,26 +266,26 @@ VDDA_PLL at 0.7 V for the PLL alone. Table 7 gives the power of the sustained
 workload (the top bench's workload at TT in func mode, with each partition at its
 own bench's workload), by level and rail.
 
-.. table:: Table 7. Power of the sustained workload, TT (layouts T19)
+.. table:: Table 7. Power of the sustained workload, TT (layouts T26)
 
    ============= ====== ============= ========= ================= ======
    Level         Copies Each          In SRAMs  Rail              Run
    ============= ====== ============= ========= ================= ======
-   link_slice    4      27.62 mW      12.8 mW   VDD               L12
-   counter_bank  1      17.75 mW      12.0 mW   VDD               L12
-   ifi_top cells 1      10.27 mW                VDD               L12
-   fabric_pll    1      3.5 mW                  VDDA_PLL          L12
-   All           6      142.01 mW     63.2 mW   VDD 138.51 mW,    L12
+   link_slice    4      27.60 mW      12.8 mW   VDD               R4
+   counter_bank  1      17.71 mW      12.0 mW   VDD               R4
+   ifi_top cells 1      8.98 mW                 VDD               R4
+   fabric_pll    1      3.5 mW                  VDDA_PLL          R4
+   All           6      140.60 mW     63.2 mW   VDD 137.10 mW,    R4
                                                 VDDA_PLL 3.5 mW
    ============= ====== ============= ========= ================= ======
 
-At 0.7 V VDD carries 198 mA and VDDA_PLL 5 mA, and VSS returns both. The top's
-own 10.27 mW are 6.45 mW internal, 3.82 mW switching and 0.006 mW leakage, of
-which 1.54 mW is in the clock tree. The SRAM figures are the specification's
+At 0.7 V VDD carries 196 mA and VDDA_PLL 5 mA, and VSS returns both. The top's
+own 8.98 mW are 5.75 mW internal, 3.23 mW switching and 0.003 mW leakage, of
+which 1.56 mW is in the clock tree. Release 1.0 drew 142.01 mW, with 10.27 mW
+in the top's own cells. The SRAM figures are the specification's
 fixed values per macro (3 mW per 64x256, 1.5 mW per 128x64, 0.8 mW per 64x28),
 and the PLL's is its 5 mA. The activity comes from runs without cell delays, so
-glitch power is left out. Runs L12 are the whole sign-off of each level on the
-layouts that run R3 rebuilt.
+glitch power is left out.
 
 4.2 IR drop
 -----------
@@ -293,20 +293,21 @@ layouts that run R3 rebuilt.
 The static IR drop is held to 2% per rail (14 mV) over the levels, because their
 drops add. Table 8 gives each level's share and the drop measured on it.
 
-.. table:: Table 8. Static IR drop by level and rail (layouts T19)
+.. table:: Table 8. Static IR drop by level and rail (layouts T26)
 
    ============ ========== ============= ============= ============= ======
    Level        Share      VDD           VSS           VDDA_PLL      Run
    ============ ========== ============= ============= ============= ======
-   ifi_top      1.6%       1.26% 8.80 mV 1.10% 7.71 mV 0.98% 6.86 mV L12
-   link_slice   0.4%       0.30%         0.29%                       L12
-   counter_bank 0.4%       0.18%         0.20%                       L12
-   Summed       2%         1.56%         1.40%         0.98%         ir_sum
+   ifi_top      1.6%       1.24% 8.65 mV 1.36% 9.51 mV 0.98% 6.86 mV R4
+   link_slice   0.4%       0.29%         0.34%                       R4
+   counter_bank 0.4%       0.18%         0.18%                       R4
+   Summed       2%         1.53%         1.69%         0.98%         ir_sum
    ============ ========== ============= ============= ============= ======
 
-The worst VDD drop is at a clock leaf buffer in the north-west corner, the
-worst VSS drop at a trunk buffer beside the PLL and the VDDA_PLL drop at the
-PLL's pins. The sum adds each rail's worst partition drop to the top's worst
+The worst VDD drop is at the PCS TX port buffers at the south edge under slice
+0, the worst VSS drop among the AHB registers beside the bank's south-west
+corner and the VDDA_PLL drop at the PLL's pins. Release 1.0 summed 1.56% on VDD
+and 1.40% on VSS. The sum adds each rail's worst partition drop to the top's worst
 drop (scripts/ir_sum.py), which bounds the drop at every cell of a partition.
 
 4.3 Bumps
@@ -499,5 +500,8 @@ figures of this document that rest on these views.
    ============================================= =================================================
 
 The views leave out glitch power, dynamic IR drop and crosstalk, none of which
-was analysed, and electromigration was not judged. The abstracts carry no antenna data,
+was analysed, and electromigration was not judged. Since release 1.1 the layout
+also puts no buffers against crosstalk on the wires into and over the
+partitions, where release 1.0 had about 5,500 at the top; no limit of the
+specification asks for them. The abstracts carry no antenna data,
 because the kit has no antenna rules.

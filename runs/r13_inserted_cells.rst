@@ -231,3 +231,94 @@ At the top, 591 repair buffers remain, nearly all from placement and the tree
 108 on the scan chains over slice 0, 101 on the AHB ports from the west edge,
 and 230 on the wires between the top and the partitions. Without them about
 230 nets break a slew limit, as on T22 (232).
+
+Both scripts were seen to stop with FAIL on bad inputs: hold_groups.tcl on a
+missing SPEF, on a level's groups that match nothing and on a database without
+hold cells, and repair_nets.tcl on a missing database, on one without repair
+buffers, and once on T22, where it could not join a chain past the fixed port
+buffers until it took their fixed mark off in its own session.
+
+4 Sign-off runs
+===============
+
+**L13.** The whole sign-off of T22 with --record was stopped after the slice,
+which gave SIGNOFF PASS with hold +9.6 ps at cell_data[280] (section 3). Its
+figures were not committed.
+
+**L14.** The whole sign-off of each level on T26 with --record, one level at a
+time on 12 cores (slice 16 min, bank 16 min, top 45 min): SIGNOFF PASS at every
+level (slice and bank 28 checks, top 29, record not applicable). Its figures
+are committed in runs/signoff.csv (commit b3a5b75).
+
+**R4.** make signoff from a clean clone of commit b3a5b75 with an empty build
+folder and the release bars. Section 6 gives its verdicts and figures.
+
+5 Release 1.0 against 1.1
+=========================
+
+Table 5 gives the targets of this release, and Table 6 the margins of 1.0 with
+their figures on 1.1. The 1.1 figures are those of run R4 (layouts T26); the
+1.0 figures those of run R3 (layouts T19).
+
+.. table:: Table 5. Cells by level and group, per copy (scripts/cell_groups.py)
+
+   ============ ============== ========== ========== ============ ============ ========== ==========
+   Level        Group          1.0 (T19)  1.1 (T26)  Level        Group        1.0 (T19)  1.1 (T26)
+   ============ ============== ========== ========== ============ ============ ========== ==========
+   ifi_top      Hold buffers   7,948      2,287      link_slice   Hold buffers 1,108      420
+   ifi_top      Repair buffers 6,718      591        link_slice   Repair       1,151      1,081
+   ifi_top      Port buffers   4,802      4,803      link_slice   Placed       22,153     21,423
+   ifi_top      Placed         31,343     19,557     counter_bank Hold buffers 524        254
+   All levels   Hold buffers   12,904     4,221      counter_bank Repair       974        888
+   All levels   Placed         152,388    137,299    counter_bank Placed       32,433     32,050
+   ============ ============== ========== ========== ============ ============ ========== ==========
+
+Every target of the release is met: 137,299 cells as placed (at most 144,000),
+2,287 hold buffers at the top (at most 4,000) and 4,221 over every level (at
+most 8,000), 591 repair buffers at the top (at most 4,000), and 140.60 mW of
+total power on the sustained workload at TT against 142.01 mW. The power by
+level is 27.60 mW a slice (27.62), 17.71 mW in the bank (17.75) and 8.98 mW in
+the top's own cells (10.27), with 3.5 mW in the PLL in both.
+
+.. table:: Table 6. Margins of release 1.0 and their figures on 1.1
+
+   ======================================= ===================== ===================== ==========
+   Figure                                  1.0 (R3)              1.1 (R4)              Moved
+   ======================================= ===================== ===================== ==========
+   Flat worst setup, every mode and corner +14.9 ps              +17.6 ps              no
+   Flat worst hold, every mode and corner  +2.9 ps               +8.7 ps               no
+   Insertion delay at SS, func             489.4 ps              480.4 ps              no
+   Insertion delay at SS, bypass           548.8 ps              537.1 ps              no
+   Insertion delay at SS, shift            574.7 ps              566.3 ps              no
+   Skew, worst                             65.6 ps               59.5 ps               no
+   IR drop summed over the levels, VDD     1.56%                 1.53%                 no
+   IR drop summed over the levels, VSS     1.40%                 1.69%                 +0.29
+   IR drop, VDDA_PLL                       0.98%                 0.98%                 no
+   Setup at SS, bank                       +40.7 ps              +34.6 ps              -6.1 ps
+   Setup at SS, slice                      +31.6 ps              +84.2 ps              no
+   Setup at SS, top                        +15.1 ps              +16.3 ps              no
+   Hold, bank                              +10.7 ps              +12.0 ps              no
+   Hold, slice                             +12.2 ps              +11.3 ps              -0.9 ps
+   Hold, top                               +11.1 ps              +12.0 ps              no
+   ======================================= ===================== ===================== ==========
+
+Three figures moved, and each keeps its limit:
+
+- The bank's setup. Its worst path is now a register file read into the
+  read-modify-write stage, u_bank7.u_macro to slice[7].u_rmw.modify_room_q[0],
+  at +34.6 ps. The logic is unchanged;
+  the layout is not, since repair no longer sizes cells for hold before routing.
+  The path runs through a register file with typical-only timing, so its slack
+  is an estimate either way. 34.6 ps is 2.9% of the period, and the flat worst
+  setup of the subsystem, the power-on clear, gained 2.7 ps.
+- The slice's hold, +11.3 ps at cell_data[417] into cell_data_q[417] against
+  its budget (the TM port's input delay of 0 ps from the reference register).
+  Sign-off reads it 2.3 ps below the flow's timer, where the margin allowed 2 ps.
+  The bar is 0 ps after 8 ps of hold uncertainty, and flat timing, where the
+  station's register launches that bit, reads no hold path below +8.7 ps.
+- The summed VSS drop, 1.69% against 2%. The top's VSS drop rose from 1.10% to
+  1.36% (9.51 mV at u_registers.u_enq_drops.count_q[10], among the AHB
+  registers beside the bank's south-west corner, where 1.0's worst was at a
+  trunk buffer beside the PLL), and the slice's from 0.29% to 0.34%, while
+  each level's power fell. The cause of the move was not traced. The sum keeps
+  0.31 points of the limit.
