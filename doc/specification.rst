@@ -373,8 +373,10 @@ and -6.6 ps at the median (layout T26), so that one hold buffer of 20 to 35 ps
 closes each bit to the margin (2,181 buffers on 2,048 bits). The binding corner
 is FF, where a delay cell is about half as slow as at SS. Flat timing across
 both levels takes the register nearest the mean over every level's registers,
-which at FF in shift is a partition's flop 8.4 ps earlier than the top's own
-(run R3), so 12 ps at the top's sign-off leaves about 3.6 ps flat.
+which at FF in shift came 8.4 ps earlier than the top's own on release 1.0
+(run R3). On release 1.1 (run R4) the TM inputs read +10.7 ps flat against
++12.4 ps at the top's sign-off, and the PCS RX control inputs into slice 0,
+the worst hold of the flat run, +8.7 ps against +12.0 ps.
 
 Release 1.0 placed 152,388 cells. It repaired hold after the tree, in shift mode
 before routing, at global route and three times after routing, each round to
@@ -756,7 +758,7 @@ by a counterexample on the rule's absence.
 
 Each model runs in two copies, the full one and a progress copy without reset in
 which liveness is checked, because a reset can flush a stuck cell. Table 12 gives
-the runs of the release build R3 (make model on commit cfbe165, beside the
+the runs of the release build R4 (make model on commit b3a5b75, beside the
 sign-off; the checkers' own times are given).
 
 .. table:: Table 12. Model runs
@@ -764,10 +766,10 @@ sign-off; the checkers' own times are given).
    ======================== ========== ======== =====================
    Run                      States     Time     Result
    ======================== ========== ======== =====================
-   ifi_protocol             1,125,996  204 s    no error
-   ifi_protocol progress    95,584     21 s     liveness holds
-   bank_pipeline            4,398,153  235 s    no error
-   bank_pipeline progress   299,227    38 s     liveness holds
+   ifi_protocol             1,125,996  191 s    no error
+   ifi_protocol progress    95,584     17 s     liveness holds
+   bank_pipeline            4,398,153  204 s    no error
+   bank_pipeline progress   299,227    28 s     liveness holds
    ======================== ========== ======== =====================
 
 The protocol model uses two timeslots, two staging slots, three VOQs (one a

@@ -500,3 +500,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r13_inserted_cells.rst
+   * - R4
+     - all
+     - clean make signoff of b3a5b75, --release: SIGNOFF PASS at every level (29, 29 and 30 checks), every own check passing, in 82 minutes; final DEFs equal to T26
+     - +17.6 (top, flat)
+     - 0
+     - +8.7 (flat)
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r13_inserted_cells.rst

@@ -322,3 +322,34 @@ Three figures moved, and each keeps its limit:
   trunk buffer beside the PLL), and the slice's from 0.29% to 0.34%, while
   each level's power fell. The cause of the move was not traced. The sum keeps
   0.31 points of the limit.
+
+6 Release run R4
+================
+
+make signoff from a clean clone of commit b3a5b75 (empty build folder, 4 layout
+threads, sign-off on 12 cores, --release) rebuilt every level to the same final
+DEF as T26 (checksums equal), ran the whole sign-off of each level and then the
+own checks, in 82 minutes. Table 7 gives the verdict lines
+(runs/excerpts/LEVEL_signoff_R4.txt hold them in full, and
+flat_timing_R4.txt and clock_tree_R4.txt the own checks). make model passed
+beside it, and make handoff built every view on its build.
+
+.. table:: Table 7. Verdicts of run R4
+
+   ============ ===== ======== ==========================================================
+   Level        Run   Commit   Verdict line
+   ============ ===== ======== ==========================================================
+   link_slice   R4    b3a5b75  SIGNOFF PASS link_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   counter_bank R4    b3a5b75  SIGNOFF PASS counter_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   ifi_top      R4    b3a5b75  SIGNOFF PASS ifi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   ============ ===== ======== ==========================================================
+
+Under make -j the own checks run two at a time and their lines interleave in
+the log. scripts/run_excerpts.py now gives an indented line to flat timing when
+it holds a slack in ps and to the clock tree otherwise; clock_tree_R3.txt was
+cut again from R3's log with it, since it had lost the lines of the trees that
+ran beside flat timing (flat_timing_R3.txt came out the same).
+
+Not checked: the cause of the 2.3 ps between sign-off's and the flow's reading
+of a partition's FF hold, and the cause of the top's VSS drop rising; the
+crosstalk that the router no longer cures.

@@ -44,6 +44,11 @@ def main():
             f.write(f'# signoff run signoff/{level}.toml (run {run}, {desc}): verdict lines, {made}\n')
             f.write('\n'.join(lines) + '\n')
 
+    # The two checks may run side by side under make -j, so their lines
+    # interleave. An indented line goes to the check that its shape names:
+    # a slack and a clock for flat timing, anything else for the clock tree.
+    flat_path = re.compile(r'^\s+-?[\d.]+ ps\s')
+
     def segment(prefix):
         found, on = [], False
         for line in log:
@@ -51,9 +56,8 @@ def main():
                 on = True
                 found.append(line)
             elif on and line.startswith(' '):
-                found.append(line)
-            else:
-                on = False
+                if bool(flat_path.match(line)) == (prefix == 'flat_timing'):
+                    found.append(line)
         return found
 
     for prefix, what in (('flat_timing', 'the worst paths of each check, every mode and corner'),
