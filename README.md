@@ -129,8 +129,9 @@ cfbe165, layouts T19) where it differs.
 Release 1.1 is commit b3a5b75: every level signed off with the release bars in
 run R4, a clean make signoff of that commit, with the own checks of the same
 run, the Murphi models run beside it and the hand-off views of make handoff on
-its build. The commits after b3a5b75 change the documents, the pictures and
-the run records only. Release 1.0 is commit cfbe165 (run R3), which make still
+its build. The commits after b3a5b75 change the documents, the pictures, the
+run records and scripts/run_excerpts.py, which cuts the records' excerpts from
+a run's log. Release 1.0 is commit cfbe165 (run R3), which make still
 builds from its own checkout. [doc/release_notes.rst](doc/release_notes.rst)
 gives both releases, the deliverables by path and what stays listed.
 
