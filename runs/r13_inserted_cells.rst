@@ -38,9 +38,9 @@ wires. The margin is 0 in this table.
    ifi_top      TM cell tag                     24     FF        -45.1    +39.1    -49.5    +34.4    -54.1    +31.7    94
    ifi_top      PCS RX control into the slices  228    FF        +35.7    +34.6    +31.4    +30.0    +26.8    +27.3    53
    ifi_top      Slices to the PCS TX ports      2,316  FF        +17.0    +58.1    +17.6    +59.5    +17.6    +58.6    578
-   link_slice   Cell data register (TM port)    1,024  FF        -12.8    +14.2                                       690
-   link_slice   SRAM inputs                     1,080  FF        +7.4     +16.3                                       314
-   counter_bank Register file inputs            640    FF        -2.4     +19.8                                       461
+   link_slice   Cell data register (TM port)    1,024  FF        -12.8    +14.2                                        690
+   link_slice   SRAM inputs                     1,080  FF        +7.4     +16.3                                        314
+   counter_bank Register file inputs            640    FF        -2.4     +19.8                                        461
    ============ =============================== ====== ========= ======== ======== ======== ======== ======== ======== ============
 
 The TM cell data and tag inputs bind in shift mode, where the tree is longest.
@@ -103,7 +103,7 @@ slews at SS.
    Scan chains                     268     144          48    over slice various  356          588        5
    AHB ports                       260     160          64    west       BUFx3    262          750        10
    Others                          370     304          266   various    various  n/a          n/a        0
-   Total                           6,718   5,472        4,408                                            20
+   Total                           6,718   5,472        4,408                                             20
    =============================== ======= ============ ===== ========== ======== ============ ========== =======
 
 5,472 of the 6,718 buffers came at global route, where the repair's log reads
@@ -173,15 +173,15 @@ the top's final report (func, SS setup and FF hold).
                                                                                 buffers  repair   buffers
    ====== ============================================================= ======= ======== ======== ======== ===================================
    T19    release 1.0                                                   152,388 7,948    6,718    12,904   +18.7, +14.8
-   T20    hold once after routing (func round first), missed ends only,  140,042 5,541    590      6,966    +37.7, +13.0
+   T20    hold once after routing (func first), missed ends only,       140,042 5,541    590      6,966    +37.7, +13.0
           output port buffers fixed, no crosstalk cures
-   T21    T20 with the shift round first and HB4xp67 at the TM inputs    136,599 2,170    575      3,595    +43.0, +12.9 (shift: +4.3 at one end)
-   T22    T21 with port budgets scaled in the other modes, partitions    137,083 2,406    606      4,010    +32.9, +13.4
+   T21    T20 with the shift round first and HB4xp67 at the TM inputs   136,599 2,170    575      3,595    +43.0, +12.9 (shift: +4.3 at one end)
+   T22    T21 with port budgets scaled in the other modes, partitions   137,083 2,406    606      4,010    +32.9, +13.4
           padded to 12 ps
-   T23    T22 with the constraints read on extracted wires               137,100 2,384    583      4,031    +40.7, +12.2
-   T24    T23 with the top padded to 13 ps                               137,071 2,355    583      4,002    +40.7, +13.1
-   T25    T24 with each corner reading the SPEF                          137,071 2,355    583      4,002    +40.7, +13.1
-   T26    T25 with the partitions padded to 14 ps and the top to 15 ps   137,299 2,287    591      4,221    +19.0, +15.1
+   T23    T22 with the constraints read on extracted wires              137,100 2,384    583      4,031    +40.7, +12.2
+   T24    T23 with the top padded to 13 ps                              137,071 2,355    583      4,002    +40.7, +13.1
+   T25    T24 with each corner reading the SPEF                         137,071 2,355    583      4,002    +40.7, +13.1
+   T26    T25 with the partitions padded to 14 ps and the top to 15 ps  137,299 2,287    591      4,221    +19.0, +15.1
    ====== ============================================================= ======= ======== ======== ======== ===================================
 
 On T20 the func round padded the TM bits to 12 ps in func (4,304 buffers on
@@ -221,9 +221,9 @@ scripts/hold_groups.tcl with the constraints read on the extracted wires.
    ifi_top      TM cell tag                     24     -8.6     +26.3    -12.0    +22.9    -15.7    +19.2    25
    ifi_top      PCS RX control into the slices  228    +12.8    +22.4    +9.4     +19.0    +5.7     +15.2    37
    ifi_top      Slices to the PCS TX ports      2,316  +34.6    +34.5    +34.6    +34.5    +34.6    +34.5    0
-   link_slice   Cell data register (TM port)    1,024  -13.3    +13.6                                       334
-   link_slice   SRAM inputs                     1,080  +11.2    +14.2                                       25
-   counter_bank Register file inputs            640    -6.0     +14.1                                       168
+   link_slice   Cell data register (TM port)    1,024  -13.3    +13.6                                        334
+   link_slice   SRAM inputs                     1,080  +11.2    +14.2                                        25
+   counter_bank Register file inputs            640    -6.0     +14.1                                        168
    ============ =============================== ====== ======== ======== ======== ======== ======== ======== ============
 
 At the top, 591 repair buffers remain, nearly all from placement and the tree
