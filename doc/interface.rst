@@ -179,6 +179,7 @@ value. Table 5 gives the register map.
    0x010  PLL_CTRL          RW       0               [0] PLL_SEL: 1 selects the PLL as the core clock
    0x014  PLL_DIV           RW       0x0000_5510     [4:0] REF_DIV, [15:8] FB_DIV
    0x018  PLL_STATUS        RO       0               [0] LOCK, [1] SWITCH_ON_PLL, [2] HANDSHAKE_BUSY
+   0x01C  PLANE_EN          RW       0xF             [3:0] PLANE_EN: bit n enables slice n's plane (release 1.2)
    0x020  CNT_SEL           RW       0               [9:0] VOQ of the counter read
    0x024  CNT_STATUS        RO       0               [0] DONE
    0x028  CNT_QUEUED        RO       0               queued count of the selected VOQ
@@ -191,8 +192,10 @@ value. Table 5 gives the register map.
    0x050  CELLS_SENT1 ...   RW       0               as slice 0, at 0x050, 0x060 and 0x070 for slices 1 to 3
    ====== ================= ======== =============== =====================================================
 
-The counters are 32 bits and saturate. The registers at 0x000 to 0x00C, 0x020 to
-0x07C and the counters are reset by rst_n. PLL_CTRL and PLL_DIV live in the
+The counters are 32 bits and saturate. The registers at 0x000 to 0x00C, 0x01C,
+0x020 to 0x07C and the counters are reset by rst_n. PLANE_EN is present from
+release 1.2 (before it, 0x01C was unmapped); the specification's section 2.3 gives
+its behaviour and the cycle from which a cleared bit holds. PLL_CTRL and PLL_DIV live in the
 refclk domain and are reset by ref_rst_n.
 
 7 Where requests meet

@@ -237,6 +237,43 @@ two requests per cycle to the slices in round-robin order, one per slice, skippi
 slices with no request credit. Each slice has four credits, returned as its
 requests leave in TX control words.
 
+From release 1.2 the register PLANE_EN (0x01C, in the register map of
+doc/interface.rst, Table 5) takes a fabric plane out of the router's choice, so
+that a line card can keep spraying over the other planes while one plane's link
+is down or retrained:
+
+- PLANE_EN is in fclk, reset to 0xF by rst_n, bit n enabling slice n's plane;
+  bits 31 to 4 read 0. With all four bits set the subsystem behaves exactly as
+  release 1.1.
+- Let cycle D be the data phase of the AHB write that clears bit n. The router
+  may still give a pick to slice n in cycle D, which reaches the slice's req_valid
+  input in cycle D+1. From cycle D+2 on, for as long as the bit stays clear, slice
+  n's req_valid input stays low: no new pick goes to it. A write that sets the
+  bit lets the router choose the slice from cycle D+1, so its first new pick can
+  reach the slice in cycle D+2.
+- Picks are shared round robin over the enabled slices with a free request slot,
+  two per cycle at most, one per slice, as before.
+- A clear bit touches nothing else. The requests that slice n already holds go
+  out in its TX control words, its returned credits are counted, and grants from
+  its plane, their accepts, dequeues and cells go on as before.
+- With all four bits clear no pick leaves the router. Picks wait in its 16-entry
+  queue, req_ready falls as the queue fills (Table 3), and the bank stops picking.
+  No pick is lost or duplicated, and setting any bit resumes the picks in order.
+- Every pick still reaches exactly one slice, so the bank's requested counts stay
+  right. The bank has no port that withdraws a request: the requests and late
+  cells that a disabled plane's slice holds are served by that plane's grants when
+  it returns, or cleared by rst_n. The fabric is therefore asked to keep a plane's
+  requests across a retraining (doc/integration.rst).
+- With three planes enabled under the sustained workload, each enabled slice still
+  sends a cell every cell time, so the top bench's figure for that run,
+  three_plane_cycles_per_cell (the worst enabled slice's mean cycles between
+  cells), is expected at 4.000, and the subsystem carries three quarters of its
+  line rate, 1.275 Tb/s. With four planes the figures of section 7.2 are
+  unchanged.
+
+The register's path into the router's choice is a single-cycle path in fclk, with
+no multicycle or false path.
+
 The grant router takes up to four accepts in one cycle and passes one per cycle
 to the bank in arrival order. Every slice accepts at most once per cell time, so
 no accept waits more than three cycles. The bank's result goes to a 32-entry
@@ -797,3 +834,70 @@ slice's mean cycles between cells (4.0 at line rate). Each partition has its own
 bench. The slice bench prints the same figure, and the bank bench prints FIGURE
 updates_per_cycle (4.0 at one enqueue, one grant and two requests per cycle to
 distinct memory banks).
+
+8 Release 1.2: the PLANE_EN ECO
+===============================
+
+Release 1.2 adds PLANE_EN (section 2.3) to the signed-off top of release 1.1 as
+a functional ECO. The partitions are not touched: their final DEF and GDS are
+release 1.1's.
+
+8.1 How the ECO is made
+-----------------------
+
+- The frozen design (rtl/, constraints/, flow/, views/, design.json, the
+  synthesis script and the release 1.1 sign-off configurations) stays as it is,
+  and make rebuilds release 1.1's layouts from it. The change is a patch of the
+  RTL (eco/rtl.patch) and of the top bench and reference model (eco/bench.patch).
+  make applies both to a copy of the sources under build/eco/src and synthesizes
+  the patched top there with the same script and settings (eco/eco.mk).
+- eco/cones.py finds what changed. The routed top's connectivity and the new
+  netlist are simulated on the same random words (1,024 bits in 16 lanes, each
+  lane with its own probability of a one), with every register, macro, partition
+  and input port taking a word drawn from its name. Where the words of a register
+  input or an output port differ, it has changed. Where they agree, an SMT solver
+  proves the two functions equal, or the input counts as changed.
+- The cone of each changed input is taken from the new netlist, down to nets that
+  the routed top already computes (or their complement, behind one inverter).
+  Each such cut is proved equal by the solver before it is taken. Of several
+  equal nets, the one whose driver stands nearest to the registers that the new
+  logic feeds is tapped, so that a buffer tree is joined at a leaf, and a port's
+  own net is never tapped, only its port buffer's output. Cells of the routed top
+  that then drive nothing are removed.
+- eco/eco_patch.tcl carries the cones into release 1.1's final database: it
+  removes the fill, adds the cells and the new registers as scan flops (SDFH,
+  with the clock and scan enable of a register beside them, entering chain 20
+  ahead of it), rewires the changed inputs and removes the dead cells. Only the
+  new cells are placed: every start cell is locked while the legalizer runs.
+  Slew, load and setup are repaired on the global route with every start cell and
+  net set dont_touch, except the nets that the new logic reads, and then the
+  changed nets are routed.
+- The flow's own repair rounds (shift, func, bypass), antenna check, fill and
+  final stage follow on that database, with the same dont_touch set, so that
+  repair acts only on the ECO's cells and nets.
+- The ECO has its own sign-off configuration, signoff/ifi_top_eco.toml, with the
+  top's limits unchanged and a [frozen] table whose start is release 1.1's final
+  top as make rebuilds it.
+
+8.2 Targets of the ECO
+----------------------
+
+The cones of the patch, as eco/cones.py finds them on the patched netlist of
+release 1.2, hold 403 cells (five registers and 13 inverters on complements among
+them), and replace 284 cells of the routed top. The ECO's configuration holds
+these goals on its [frozen] figures:
+
+.. table:: Table 9. Goals of the ECO
+
+   ============== ======== ==================================================================
+   Figure         Goal     Derivation
+   ============== ======== ==================================================================
+   cells_added    553 max  the cones' 403 cells and 150 for repair and hold buffers (at most
+                           1,000 at the top)
+   cells_removed  284 max  the cells that the cones replace, none besides
+   cells_moved    20 max   start cells that the legalizer shifts by a site or two beside the
+                           new cells, though every start cell is locked
+   ============== ======== ==================================================================
+
+Cells resized and nets rerouted are reported, not bounded, since repair and the
+router decide them.
