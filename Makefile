@@ -47,6 +47,7 @@ BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(call design
 
 include tools/tools.mk
 -include model/murphi/model.mk
+include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis, equivalence and placement
@@ -209,6 +210,12 @@ floorplan-check-%: $(BUILD)/%/4_place.odb
 	$(call PNR_ENV,$*) $(PNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$*/logs/floorplan_check.log \
 	    $(FLOORPLAN_CHECK) > /dev/null 2>&1 || { tail -20 $(BUILD)/$*/logs/floorplan_check.log; exit 1; }
 
+# The delivered top is the ECO's, checked on its final DEF
+floorplan-check-ifi_top: $(ECO_RESULTS)/final.odb
+	$(call PNR_ENV,ifi_top) CHECK_DEF=$(ECO_RESULTS)/final.def $(PNR) -exit -no_init -threads $(THREADS) \
+	    -log $(ECO_RESULTS)/logs/floorplan_check.log $(FLOORPLAN_CHECK) > /dev/null 2>&1 \
+	    || { tail -20 $(ECO_RESULTS)/logs/floorplan_check.log; exit 1; }
+
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -241,19 +248,33 @@ endif
 # What the sign-off command does not measure: no unknown control output after
 # reset, scan shift through every chain, insertion delay and skew and timing
 # flat across both levels, the SLVT share, and the IR drop summed per rail.
-OWN_SIGNOFF := $(BUILD)/signoff
+# They judge the delivered design: the partitions of release 1.1 and the top
+# of release 1.2 with its ECO, whose sign-off outputs the links of
+# build/signoff/delivered name by level
+OWN_SIGNOFF := $(BUILD)/signoff/delivered
 FLAT_ENV     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIGNOFF_ROOT=$(OWN_SIGNOFF) \
                FLAT_OUT=$(BUILD)/flat/$(1)/$(2) FLAT_MODE=$(1) CORNER=$(2)
 FINAL_NETLISTS = $(foreach level,ifi_top link_slice counter_bank,$(OWN_SIGNOFF)/$(level)/layout/final.v)
 OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top \
                 clock-tree flat-timing vt-share ir-sum $(addprefix floorplan-check-,$(LEVELS))
 
-.PHONY: own-checks xcheck xcheck-gates xcheck-final clock-tree flat-timing vt-share ir-sum
+.PHONY: own-checks xcheck xcheck-rtl xcheck-gates xcheck-final clock-tree flat-timing vt-share ir-sum
 
-own-checks:
+own-checks: $(OWN_SIGNOFF)/links
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
-xcheck:
+$(OWN_SIGNOFF)/links: FORCE
+	@mkdir -p $(@D)
+	ln -sfn ../ifi_top_eco $(@D)/ifi_top
+	ln -sfn ../link_slice $(@D)/link_slice
+	ln -sfn ../counter_bank $(@D)/counter_bank
+	@ls -l $(@D) > $@
+
+# The RTL run takes the patched RTL of the copy under build/eco/src
+xcheck: $(ECO_SRC)/applied
+	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck-rtl
+
+xcheck-rtl:
 	XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck.sh
 
 xcheck-gates: $(foreach level,$(LEVELS),$(BUILD)/$(level)/synth.v)
@@ -268,7 +289,7 @@ scan-shift-link_slice scan-shift-counter_bank: scan-shift-%:
 
 # The partitions sit on scan_in[3:0] (u_bank) and [7:4] to [19:16] (u_slice0 to u_slice3)
 scan-shift-ifi_top:
-	SCAN_SIM='$(SCAN_SIM)' scripts/scan_shift.sh -l ifi_top -c $(BUILD)/ifi_top/scan_chains.txt \
+	SCAN_SIM='$(SCAN_SIM)' scripts/scan_shift.sh -l ifi_top -c $(ECO_RESULTS)/scan_chains.txt \
 	    -c $(BUILD)/counter_bank/scan_chains.txt@0 -c $(BUILD)/link_slice/scan_chains.txt@4 \
 	    -c $(BUILD)/link_slice/scan_chains.txt@8 -c $(BUILD)/link_slice/scan_chains.txt@12 \
 	    -c $(BUILD)/link_slice/scan_chains.txt@16 $(FINAL_NETLISTS)
@@ -297,8 +318,10 @@ ir-sum:
 # SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads.
 SIGNOFF_JOBS ?= $(THREADS)
 
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) macro-views
-	for level in $(PARTITIONS) ifi_top; do \
+# The frozen top of release 1.1 is signed off beside the ECO's top of
+# release 1.2, which is the delivered one.
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(ECO_RESULTS)/final.gds macro-views
+	for level in $(PARTITIONS) ifi_top ifi_top_eco; do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
