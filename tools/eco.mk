@@ -80,3 +80,10 @@ $(ECO_EQUIV)/pass: $(ECO_RESULTS)/final.v $(ECO_BUILD)/ifi_top/synth.v tools/eqc
 	cd $(@D)/work && $(EQUIV) --config job.yml > ../equiv.log 2>&1 || { tail -5 ../equiv.log; exit 1; }
 	@grep -h "Verdict" $(@D)/equiv.log
 	@touch $@
+
+# Connectivity of the ECO's final database, for the proof of eco/cones.py
+$(ECO_RESULTS)/final.txt: $(ECO_RESULTS)/final.odb eco/dump_db.tcl
+	ECO_START=$< ECO_DUMP=$@.next $(PNR) -exit -no_init -threads $(THREADS) \
+	    -log $(ECO_RESULTS)/logs/final_dump.log eco/dump_db.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(ECO_RESULTS)/logs/final_dump.log; exit 1; }
+	@mv $@.next $@
