@@ -87,3 +87,10 @@ $(ECO_RESULTS)/final.txt: $(ECO_RESULTS)/final.odb eco/dump_db.tcl
 	    -log $(ECO_RESULTS)/logs/final_dump.log eco/dump_db.tcl > /dev/null 2>&1 \
 	    || { tail -5 $(ECO_RESULTS)/logs/final_dump.log; exit 1; }
 	@mv $@.next $@
+
+# Worst paths through the ECO's cells, for its record
+$(ECO_RESULTS)/paths.txt: $(ECO_RESULTS)/final.odb eco/paths.tcl
+	$(call PNR_ENV,ifi_top) BUILD_ROOT=$(ECO_LAYOUT) DB=$< SPEF=$(ECO_RESULTS)/final.spef \
+	    $(PNR) -exit -no_init -threads $(THREADS) -log $@.log eco/paths.tcl > /dev/null 2>&1 \
+	    || { tail -5 $@.log; exit 1; }
+	grep "^paths:" $@.log > $@
