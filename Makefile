@@ -139,6 +139,20 @@ $(HANDOFF)/%/files.txt: $(BUILD)/%/final.gds $(BUILD)/%/gds_check.log $(BUILD)/%
 	cp $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) $(@D)/
 	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
 
+# The delivered top is release 1.2's, with the ECO
+$(HANDOFF)/ifi_top/files.txt: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/gds_check.log $(ECO_RESULTS)/views.stamp \
+                              $(foreach mode,$(MODES),constraints/ifi_top_$(mode).sdc)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	cp $(ECO_RESULTS)/final.gds $(@D)/ifi_top.gds
+	cp $(ECO_RESULTS)/gds_check.log $(ECO_RESULTS)/ifi_top.lef $(@D)/
+	cp $(ECO_RESULTS)/final.v $(@D)/ifi_top.v
+	for corner in $(CORNERS); do \
+	    cp $(ECO_RESULTS)/ifi_top_$$corner.lib $(@D)/ifi_top_$$corner.lib && \
+	    cp $(ECO_RESULTS)/ifi_top_view_$$corner.spef $(@D)/ifi_top_$$corner.spef || exit 1; \
+	done
+	cp $(foreach mode,$(MODES),constraints/ifi_top_$(mode).sdc) $(@D)/
+	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
+
 PLL_VIEWS := $(addprefix views/pll/,fabric_pll.lef fabric_pll_ss.lib fabric_pll_tt.lib fabric_pll_ff.lib \
                  fabric_pll_model.v)
 
@@ -182,17 +196,23 @@ macro-views: $(MACRO_VIEWS)
 # ---------------------------------------------------------------------------
 # Quick checks of sources and benches on every level, with coverage since
 # the RTL freeze and mutants since each bench first passed.
+# The frozen top's RTL and bench are held by the lock, so its configuration
+# runs the lock alone; the ECO's configuration runs them all on the patched
+# copy of the sources.
 CHECKS_link_slice   := lock,design,bench,coverage,mutants
 CHECKS_counter_bank := lock,design,bench,coverage,mutants
-CHECKS_ifi_top      := lock,design,bench,coverage,mutants
+CHECKS_ifi_top      := lock
+CHECKS_ifi_top_eco  := lock,design,bench,coverage,mutants
 
 # Early runs: the placed DEF where CI places the level, else the netlist
 EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
 EARLY_INPUT             = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
 
-# The top's quick checks are the longest step of CI, so they keep four
+# The ECO top's quick checks are the longest step of CI, so they keep four
 # threads when the others get fewer
-CHECK_THREADS_ifi_top := 4
+CHECK_THREADS_ifi_top_eco := 4
+
+check-ifi_top_eco: $(ECO_SRC)/applied
 
 check-%: FORCE macro-views
 	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(or $(CHECK_THREADS_$*),$(THREADS)) \
@@ -223,7 +243,7 @@ floorplan-check-ifi_top: $(ECO_RESULTS)/final.odb
 # any did. Three steps run side by side on two threads each, the top's
 # quick checks on four, so that CI takes at most eight cores. The longest
 # steps are listed first, because make starts them in this order.
-CI_STEPS   := check-ifi_top $(addprefix check-,$(PARTITIONS)) early-ifi_top synth place equiv \
+CI_STEPS   := check-ifi_top_eco $(addprefix check-,$(PARTITIONS)) early-ifi_top check-ifi_top synth place equiv \
               early-link_slice early-counter_bank floorplan-check-link_slice
 CI_JOBS    := 3
 CI_THREADS := 2
@@ -255,7 +275,7 @@ OWN_SIGNOFF := $(BUILD)/signoff/delivered
 FLAT_ENV     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIGNOFF_ROOT=$(OWN_SIGNOFF) \
                FLAT_OUT=$(BUILD)/flat/$(1)/$(2) FLAT_MODE=$(1) CORNER=$(2)
 FINAL_NETLISTS = $(foreach level,ifi_top link_slice counter_bank,$(OWN_SIGNOFF)/$(level)/layout/final.v)
-OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top \
+OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top eco-verify \
                 clock-tree flat-timing vt-share ir-sum $(addprefix floorplan-check-,$(LEVELS))
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-gates xcheck-final clock-tree flat-timing vt-share ir-sum

@@ -256,9 +256,14 @@ is down or retrained:
 - A clear bit touches nothing else. The requests that slice n already holds go
   out in its TX control words, its returned credits are counted, and grants from
   its plane, their accepts, dequeues and cells go on as before.
-- With all four bits clear no pick leaves the router. Picks wait in its 16-entry
-  queue, req_ready falls as the queue fills (Table 3), and the bank stops picking.
-  No pick is lost or duplicated, and setting any bit resumes the picks in order.
+- With all four bits clear no pick leaves the router, and picks collect in its
+  16-entry queue. req_ready keeps the rule that the router has had since release
+  1.0: it is registered, and high while the queue holds at most two picks. Picks
+  reach the queue up to six cycles after a cycle with req_ready high, two a cycle,
+  so two picks held and fourteen arriving fill the 16 entries exactly. The bank
+  therefore stops picking once three picks wait, and resumes when two or fewer
+  are left. No pick is lost or duplicated, and setting any bit resumes the picks
+  in order.
 - Every pick still reaches exactly one slice, so the bank's requested counts stay
   right. The bank has no port that withdraws a request: the requests and late
   cells that a disabled plane's slice holds are served by that plane's grants when
@@ -885,9 +890,9 @@ release 1.1's.
 The cones of the patch, as eco/cones.py finds them on the patched netlist of
 release 1.2, hold 403 cells (five registers and 13 inverters on complements among
 them), and replace 284 cells of the routed top. The ECO's configuration holds
-these goals on its [frozen] figures:
+these goals on its [frozen] figures (Table 13):
 
-.. table:: Table 9. Goals of the ECO
+.. table:: Table 13. Goals of the ECO
 
    ============== ======== ==================================================================
    Figure         Goal     Derivation

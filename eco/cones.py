@@ -530,6 +530,8 @@ def main():
     parser.add_argument("--inserted-ports", default="scan_out",
                         help="outputs that layout rewires (scan chains), left out of the comparison")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--verify", action="store_true",
+                        help="pass only if every register input and output port of --old is proved equal to --new's")
     arguments = parser.parse_args()
 
     old = read_dump(arguments.old)
@@ -828,6 +830,24 @@ def main():
                 entry["clock_like"] = old_by_name[canonical(twin)]
             else:
                 entry["pins"][pin] = reference(net)
+
+    # Verification of a finished ECO: nothing may differ and nothing be missing
+    if arguments.verify:
+        print(f"cones: {prover.proved} equalities proved, {prover.refuted} candidates refuted by the solver")
+        for cell, pin, _ in changed:
+            print(f"cones:   differs {cell}/{pin}")
+        for name in added_registers:
+            print(f"cones:   missing register {name}")
+        for name in removed_registers:
+            print(f"cones:   extra register {name}")
+        if changed or added_registers or removed_registers:
+            stop(f"{len(changed)} inputs differ, {len(added_registers)} registers missing, "
+                 f"{len(removed_registers)} extra")
+        compared = sum(1 for name, (master, pins) in new.cells.items()
+                       if master != "<assign>" and sequential(master))
+        print(f"cones: PASS the inputs of {compared} registers and boxes and every output port are proved equal")
+        Path(arguments.out).write_text("pass\n")
+        return
 
     for name in added_registers:
         carry_register(name)

@@ -11,7 +11,7 @@ ECO_BUILD := $(abspath $(ECO)/build)
 ECO_COPY  := Makefile eco design.json designs rtl tb model tests constraints tools scripts views flow signoff
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/bench.patch)
 
-.PHONY: eco eco-src eco-synth eco-equiv eco-check
+.PHONY: eco eco-src eco-synth eco-equiv
 
 eco-src: $(ECO_SRC)/applied
 eco-synth: $(ECO_BUILD)/ifi_top/synth.v
@@ -48,6 +48,18 @@ $(ECO_RESULTS)/cones.tcl: $(ECO_RESULTS)/start.txt $(ECO_BUILD)/ifi_top/synth.v 
 	    --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --box-liberty $(ECO_BOX_LIBS) \
 	    --out $(ECO_RESULTS)/cones.json > $(ECO_RESULTS)/cones.log 2>&1 || { tail -20 $(ECO_RESULTS)/cones.log; exit 1; }
 	@tail -2 $(ECO_RESULTS)/cones.log
+
+# The finished top against the patched netlist: every register input and
+# output port proved equal by the same simulation and solver
+.PHONY: eco-verify
+eco-verify: $(ECO_RESULTS)/final.txt $(ECO_BUILD)/ifi_top/synth.v eco/cones.py
+	python3 eco/cones.py --verify --old $(ECO_RESULTS)/final.txt --new $(ECO_BUILD)/ifi_top/synth.v \
+	    --top ifi_top --liberty-dir $(FLOW_HOME)/platforms/asap7/lib/NLDM --box-liberty $(ECO_BOX_LIBS) \
+	    --out $(ECO_RESULTS)/verify.txt > $(ECO_RESULTS)/verify.log 2>&1 || { tail -8 $(ECO_RESULTS)/verify.log; exit 1; }
+	@tail -1 $(ECO_RESULTS)/verify.log
+
+# The same proof by the equivalence checker, against the patched RTL
+eco-equiv: $(ECO_BUILD)/ifi_top/equiv_eco/pass
 
 # ---------------------------------------------------------------------------
 # GDS of the ECO's top

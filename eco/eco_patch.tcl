@@ -323,7 +323,7 @@ write_def $results/7_droute.def
 # Chain list
 # ---------------------------------------------------------------------------
 # Each chain is traced from its scan input through buffers and inverters
-# to the next SI pin and on to its scan output, as the scan stage lists it
+# to the next SI pin and on to its scan output
 proc next_stage {net} {
     set found {}
     set nets [list [list $net 0]]
@@ -379,6 +379,9 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         incr flops
         set net [[$object findITerm QN] getNet]
     }
-    puts $chain_list [format "%-8d %-6d %d" $port $flops [expr {$inversions % 2}]]
+    # Each scan flop passes on its QN, so a chain inverts when its flops and
+    # inverters together are odd. Every chain of release 1.1 holds an even
+    # number of flops; chain 20 now holds an odd one.
+    puts $chain_list [format "%-8d %-6d %d" $port $flops [expr {($inversions + $flops) % 2}]]
 }
 close $chain_list
