@@ -280,3 +280,53 @@ fault, and each has the run or test that covers it.
      - With the wider bank the PLL followed the bank's centre by 0.24 um, which moved the top's M9 straps off the bump map and cut two via stacks off their M7 strap.
      - The PLL stands at x = 217.728 um, where the bump map puts it, and the floorplan fails if that lies over a micron off the bank's centre.
      - Grid and ir checks of the top.
+
+5 Release 1.2 change
+====================
+
+Release 1.2 adds PLANE_EN (specification 2.3 and 8) as an ECO on the signed-off
+top. Table 5 gives the change, the cases that it could break and the test that
+covers each. The top bench's tests of it were written from the specification by
+an author other than the patch's, and all of them run in the existing runs: the
+register in test=ahb, test=core_reset and test=ref_reset, and the plane phases in
+test=workload after its unchanged window, figure and end checks.
+
+.. list-table:: Table 5. The release 1.2 change
+   :header-rows: 1
+   :widths: 5 9 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - E1
+     - serious
+     - A line card can't take a fabric plane out of service: the request router gives each pick to any slice with credit, so picks keep going to a plane that will never grant them, and their VOQs wait.
+     - PLANE_EN at 0x01C, reset 0xF by rst_n; a clear bit takes its slice out of the router's round robin from the cycle after the write's data phase. Nothing else changes.
+     - ifi_tb test=ahb (reset value, read-back, bits 31 to 4 read 0, other registers unchanged), test=core_reset and test=ref_reset (reset by rst_n, kept over ref_rst_n), test=workload (planes), and the cases E1a to E1e.
+   * - E1a
+     - serious
+     - A pick in the cycle of the write that clears a bit reaches the slice one cycle later and must not be lost, and no later pick may reach it.
+     - The router chooses from the register's value, so the pick of cycle D goes out and none after.
+     - test=workload: the monitor in every run ("plane N: request K of VOQ V came C cycles after the write that cleared PLANE_EN bit N; the slice held at most L"), and the two-cycle pulses ("plane pulse: plane N carried K requests, but the router could choose it in 2 cycles only").
+   * - E1b
+     - minor
+     - A slice whose credit returns while its plane is disabled could be chosen again, or the returned credit lost.
+     - Credits are counted as before; only the choice is masked.
+     - test=workload: "plane alone: plane N, whose slice returned R credits while disabled, carried K requests, reference plane 1 carried M", with its reach check.
+   * - E1c
+     - serious
+     - All planes disabled with the router's queue full: a pick could be lost or duplicated, or the queue overflow.
+     - req_ready keeps its rule (high while two or fewer picks wait), so the queue fills to at most 16 and the bank stops.
+     - test=workload: "planes off: N picks wait for a slice, the router holds 16", "planes off: VOQ V had A picks waiting, B a hundred cycles later", "planes off: N requests left the slices from 40 cycles after every PLANE_EN bit was cleared", and the end checks (counters, dequeue pairing, queued = requested = 0).
+   * - E1d
+     - serious
+     - A grant from a disabled plane must still be accepted, dequeued and sent, or its cell and count are lost.
+     - Only the router's choice is masked; the slice, grant router and bank are untouched.
+     - test=workload: "plane off: no grant of disabled plane 2 was accepted" (reach), the accept, cell and pairing checks, and the end checks labelled "plane enable:".
+   * - E1e
+     - minor
+     - Setting a bit again while picks wait: the waiting picks must go out first, in order, and soon.
+     - The router takes the queue in order, over the enabled slices.
+     - test=workload: "plane N's first request came C cycles after the setting write, limit 8", "request I on plane N is for VOQ V, which had no pick left waiting", "planes on: plane N's first request came ... limit 9".

@@ -319,7 +319,7 @@ except = [
     "u_registers.read_select_q[7]$_DFFE_PP_",
 ]
 
-# Goals of the ECO (specification, Table 9): the cones' 403 cells and 150 for
+# Goals of the ECO (specification, Table 13): the cones' 403 cells and 150 for
 # repair and hold buffers; the 284 cells that the cones replace; start cells
 # that the legalizer shifts beside the new cells
 [[goal]]
@@ -333,6 +333,11 @@ max    = 284
 [[goal]]
 figure = "cells_moved"
 max    = 20
+
+# Each enabled slice keeps line rate with one plane out (specification 2.3)
+[[goal]]
+figure = "bench_three_plane_cycles_per_cell"
+max    = 4.0
 
 # ---------------------------------------------------------------------------
 # Modes
