@@ -286,8 +286,8 @@ fault, and each has the run or test that covers it.
 
 Release 1.2 adds PLANE_EN (specification 2.3 and 8) as an ECO on the signed-off
 top. Table 5 gives the change, the cases that it could break and the test that
-covers each. The top bench's tests of it were written from the specification by
-an author other than the patch's, and all of them run in the existing runs: the
+covers each. The top bench's tests of it were written from the specification
+apart from the RTL patch, and all of them run in the existing runs: the
 register in test=ahb, test=core_reset and test=ref_reset, and the plane phases in
 test=workload after its unchanged window, figure and end checks.
 

@@ -77,3 +77,18 @@ $(ECO_RESULTS)/gds_check.log: $(ECO_RESULTS)/final.gds flow/gds_check.py
 	@mv $@.next $@ && tail -1 $@
 
 eco: $(ECO_RESULTS)/final.gds
+
+# ---------------------------------------------------------------------------
+# Picture of the delivered top, with the ECO's cells ringed
+# ---------------------------------------------------------------------------
+$(ECO_RESULTS)/ifi_top_final.png: $(ECO_RESULTS)/final.odb flow/picture.tcl
+	LEVEL=ifi_top BUILD_ROOT=$(ECO_LAYOUT) PLATFORM_DIR=$(PLATFORM) STAGE=final QT_QPA_PLATFORM=offscreen \
+	    openroad -exit flow/picture.tcl > $(ECO_RESULTS)/logs/picture.log 2>&1 \
+	    || { tail -5 $(ECO_RESULTS)/logs/picture.log; exit 1; }
+
+$(ECO_RESULTS)/ifi_top_eco.png: $(ECO_RESULTS)/ifi_top_final.png eco/mark_picture.py
+	python3 eco/mark_picture.py --picture $< --def $(ECO_RESULTS)/final.def \
+	    --cones $(ECO_RESULTS)/cones.json --out $@
+
+doc/images/ifi_top.png: $(ECO_RESULTS)/ifi_top_eco.png
+	convert $< -resize $(call DOC_IMAGE_WIDTH,ifi_top)x -colors 64 $@

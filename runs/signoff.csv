@@ -34,6 +34,24 @@ ifi_top,setup_slack_ns,0.016256
 ifi_top,synth_cells,11699
 ifi_top,timed_endpoints,37436
 ifi_top,wire_length_um,185211
+ifi_top_eco,bench_cycles_per_cell,4
+ifi_top_eco,bench_grant_to_eligibility_cycles,8
+ifi_top_eco,bench_three_plane_cycles_per_cell,4
+ifi_top_eco,bench_window_end_ns,7782.2
+ifi_top_eco,bench_window_start_ns,2966.2
+ifi_top_eco,cell_area_um2,2776.34
+ifi_top_eco,core_area_um2,109668
+ifi_top_eco,die_area_um2,110422
+ifi_top_eco,excepted_endpoints,174
+ifi_top_eco,exceptions,40
+ifi_top_eco,hold_slack_ns,0.011911
+ifi_top_eco,max_delays_ns,7.6047
+ifi_top_eco,period_ns,6.4
+ifi_top_eco,power_mw,140.977
+ifi_top_eco,setup_slack_ns,0.012621
+ifi_top_eco,synth_cells,12213
+ifi_top_eco,timed_endpoints,37466
+ifi_top_eco,wire_length_um,190329
 link_slice,bench_accept_latency_cycles,4
 link_slice,bench_cycles_per_cell,4
 link_slice,cell_area_um2,3324.25

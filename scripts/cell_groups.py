@@ -34,6 +34,9 @@ INSERTED = [
      "repair buffers"),
     # Timing repair rebuilds some cones of logic, which keep their function
     (re.compile(r"^remap\d+$"), "logic"),
+    # Cells that release 1.2's ECO carries from the patched netlist, and its
+    # inverters on complements (eco/cones.py)
+    (re.compile(r"^eco12_(\d+|inv\d+|[A-Za-z0-9_]+)$"), "logic"),
 ]
 SYNTHESIS_NAME = re.compile(r"^_\d+_$|[.$\[]")
 
