@@ -197,11 +197,13 @@ macro-views: $(MACRO_VIEWS)
 # Quick checks of sources and benches on every level, with coverage since
 # the RTL freeze and mutants since each bench first passed.
 # The frozen top's RTL and bench are held by the lock, so its configuration
-# runs the lock alone; the ECO's configuration runs them all on the patched
-# copy of the sources.
+# runs the lock and the design group, which still judges the sources where
+# no lock folder stands beside the checkout and the lock has nothing to
+# compare; the ECO's configuration runs them all on the patched copy of the
+# sources.
 CHECKS_link_slice   := lock,design,bench,coverage,mutants
 CHECKS_counter_bank := lock,design,bench,coverage,mutants
-CHECKS_ifi_top      := lock
+CHECKS_ifi_top      := lock,design
 CHECKS_ifi_top_eco  := lock,design,bench,coverage,mutants
 
 # Early runs: the placed DEF where CI places the level, else the netlist
