@@ -319,7 +319,7 @@ test=workload after its unchanged window, figure and end checks.
      - serious
      - All planes disabled with the router's queue full: a pick could be lost or duplicated, or the queue overflow.
      - req_ready keeps its rule (high while two or fewer picks wait), so the queue fills to at most 16 and the bank stops.
-     - test=workload: "planes off: N picks wait for a slice, the router holds 16", "planes off: VOQ V had A picks waiting, B a hundred cycles later", "planes off: N requests left the slices from 40 cycles after every PLANE_EN bit was cleared", and the end checks (counters, dequeue pairing, queued = requested = 0).
+     - test=workload: "N picks wait for a slice, the router holds 16", "the bank stopped picking with N picks waiting and M VOQs eligible; req_ready stays high while the router holds 2 or fewer, so it stops at 3 or more", "N picks wait where the last enable left L; the bank picks again only when 2 or fewer are left", "planes off: VOQ V had A picks waiting, B a hundred cycles later", "planes off: N requests left the slices from 40 cycles after every PLANE_EN bit was cleared", and the end checks (counters, dequeue pairing, queued = requested = 0).
    * - E1d
      - serious
      - A grant from a disabled plane must still be accepted, dequeued and sent, or its cell and count are lost.
@@ -329,4 +329,4 @@ test=workload after its unchanged window, figure and end checks.
      - minor
      - Setting a bit again while picks wait: the waiting picks must go out first, in order, and soon.
      - The router takes the queue in order, over the enabled slices.
-     - test=workload: "plane N's first request came C cycles after the setting write, limit 8", "request I on plane N is for VOQ V, which had no pick left waiting", "planes on: plane N's first request came ... limit 9".
+     - test=workload: "plane N's first request came C cycles after the setting write, limit 8", "request I on plane N is for VOQ V, which had no pick left waiting", "plane N enabled for C cycles carried K requests, no more than the W picks that waited", "planes on: plane N's first request came ... limit 9".

@@ -505,3 +505,66 @@ also puts no buffers against crosstalk on the wires into and over the
 partitions, where release 1.0 had about 5,500 at the top; no limit of the
 specification asks for them. The abstracts carry no antenna data,
 because the kit has no antenna rules.
+
+9 Release 1.2
+=============
+
+Release 1.2 adds the register PLANE_EN (0x01C, interface Table 5; specification
+2.3) as an ECO on release 1.1's routed top (specification 8). Table 16 gives
+what changes for the chip, view by view, between release 1.1 (run R4) and
+release 1.2 (run R5).
+
+.. table:: Table 16. Views of release 1.2 against release 1.1
+
+   ============== ================================================================================
+   View           Release 1.2
+   ============== ================================================================================
+   Partitions     link_slice and counter_bank unchanged: the same final DEF, GDS, abstracts,
+                  Liberty and SPEF as release 1.1
+   Top ports      unchanged: the same ports, pin shapes, pin order and outline (sign-off's frozen
+                  check: ports, pins, pin_order, outline)
+   Top LEF        unchanged, byte for byte
+   Top GDS        changed inside the core only: 407 cells added and 284 removed beside the AHB
+                  registers and the request router; every other cell at its place
+   Top Liberty    rewritten from the ECO's database; it still times refclk alone; its times move
+                  by at most 4.0 ps at SS, 2.4 at TT and 1.7 at FF, and its area grows by
+                  9.9 um2
+   Top netlist,   rewritten; the five new flops sit on scan chain 20, which holds 953 flops and now
+   SPEF           carries the complement of what it shifts in (scan_chains.txt of the ECO)
+   SDC            unchanged
+   ============== ================================================================================
+
+Software sees one new register. After rst_n it reads 0xF, and the subsystem
+behaves as release 1.1. A cleared bit takes its plane out of the request
+router's choice from the second cycle after the write's data phase; the
+requests and late cells that the plane's slice already holds are served by that
+plane's grants when it returns, or cleared by rst_n, since the counter bank has
+no port that withdraws a request. The fabric is therefore asked to keep a
+plane's requests across a retraining of its link. With one plane disabled, each
+enabled slice keeps line rate (FIGURE three_plane_cycles_per_cell 4.000 in the
+top bench), and the subsystem carries 1.275 Tb/s.
+
+Table 17 gives the figures of the integration notes that release 1.2 moves;
+every other figure of sections 3 to 5 stands as release 1.1 gave it.
+
+.. table:: Table 17. Figures that release 1.2 moves (layouts E4, run R5, against T26, run R4)
+
+   ============================================== ===================== =====================
+   Figure                                         Release 1.1           Release 1.2
+   ============================================== ===================== =====================
+   Insertion delay at SS, func, bypass, shift     480.4, 537.1,         480.9, 539.8,
+                                                  566.3 ps              568.8 ps
+   Skew, worst (SS)                               59.5 ps               59.7 ps
+   fclk at the registers, mean, SS and FF         448.9, 267.6 ps       449.5, 267.8 ps
+   fclk_out, early to late, SS                    438.0 to 501.4 ps     439.5 to 503.0 ps
+   fclk_out after the mean, SS and FF             20.8, 8.2 ps          21.8, 8.8 ps
+   Power of the top's cells, workload, TT         8.98 mW               9.36 mW
+   Power, all levels, workload, TT                140.60 mW             140.98 mW
+   IR drop of the top, VDD, VSS, VDDA_PLL         1.24, 1.36, 0.98%     1.28, 1.40, 0.98%
+   IR drop summed, VDD, VSS, VDDA_PLL             1.53, 1.69, 0.98%     1.57, 1.74, 0.98%
+   ============================================== ===================== =====================
+
+The power and IR figures rise mostly with the top bench's workload run, which
+now carries the plane phases after its window: on the ECO's layout with release
+1.1's bench, sign-off read 140.63 mW and the top's drop as release 1.1's
+(runs/r14_plane_enable_eco.rst 6).

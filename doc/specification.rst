@@ -77,7 +77,9 @@ The synthesized counts are those of the same build. The table is the output of
         build/{ifi_top,link_slice,counter_bank}/final.v
 
 The planned size of the subsystem is therefore 137,299 cells as placed, with the
-28 SRAM macros (152,388 in release 1.0). One copy of each level places 73,030
+28 SRAM macros (152,388 in release 1.0). Release 1.2's ECO (section 8) adds 407
+cells at the top and removes 284, so the delivered top places 19,680 cells and
+all levels 137,422 (scripts/cell_groups.py on layouts E4, rebuilt by run R5). One copy of each level places 73,030
 cells, of which 60,527 come from synthesis. Section 2.6 gives the causes of
 the groups.
 
@@ -906,3 +908,14 @@ these goals on its [frozen] figures (Table 13):
 
 Cells resized and nets rerouted are reported, not bounded, since repair and the
 router decide them.
+
+8.3 Result
+----------
+
+Run R5, a clean make signoff of commit b61bdd8 with the release bars, signed
+off the partitions, the frozen top of release 1.1 and the ECO's top, and every
+own check passed on the delivered design. The ECO's goals were met: 407 cells
+added, 284 removed, no start cell moved or resized, 1,265 nets rerouted, and
+4.000 cycles per cell with three planes enabled. runs/r14_plane_enable_eco.rst
+gives the runs, the worst paths through the new logic and the figures that
+moved against release 1.1.

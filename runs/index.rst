@@ -510,3 +510,83 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r13_inserted_cells.rst
+   * - E1
+     - ifi_top (ECO)
+     - release 1.2 ECO to GDS on T26's top: cones by random words alone, 352 cells carried, 247 removed; a port's own net tapped (ahb_hwdata, 452 ps slew)
+     - -121.4
+     - n/a
+     - +15.1
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - E2
+     - ifi_top (ECO)
+     - E1 with slew, load and setup repaired on the global route before routing: the reset's root net tapped (u_slice2/rst_n -76.1 ps)
+     - -76.1
+     - n/a
+     - +15.1
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - E3
+     - ifi_top (ECO)
+     - taps at the buffer tree's leaf nearest to the new logic, tapped nets open to repair: 352 carried, 245 removed
+     - +13.4
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - L15
+     - ifi_top (ECO)
+     - sign-off of E3: equiv fails on 9 registers (PLANE_EN, read_select_q[7], read_data_q[3:0]); a word match took a rare decode for another net
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - n/a
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - E4
+     - ifi_top (ECO)
+     - every match proved by the SMT solver, words in 16 biased lanes: 88 changed inputs, 403 cells carried, 284 removed, 407 added in all
+     - +14.1
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - L16
+     - ifi_top (ECO)
+     - whole sign-off of E4, with release 1.1's bench (no bench patch yet): every check passes but record (no row for the new configuration yet)
+     - +12.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - L17
+     - ifi_top (ECO)
+     - whole sign-off of E4 with the bench patch and --record: SIGNOFF PASS ifi_top_eco, 30 passed; goals met (407 added, 284 removed, 0 moved, three planes 4.000)
+     - +12.6
+     - 0
+     - +11.9
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
+   * - R5
+     - all
+     - clean make signoff of b61bdd8, --release: SIGNOFF PASS link_slice (29), counter_bank (29), ifi_top (30) and ifi_top_eco (31), every own check passing, in 109 minutes; final DEFs equal to T26 and E4
+     - +14.0 (top, flat)
+     - 0
+     - +9.2 (flat)
+     - 0
+     - 0
+     - 110,422 (top die)
+     - r14_plane_enable_eco.rst
