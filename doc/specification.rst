@@ -907,7 +907,9 @@ these goals on its [frozen] figures (Table 13):
    ============== ======== ==================================================================
 
 Cells resized and nets rerouted are reported, not bounded, since repair and the
-router decide them.
+router decide them. These goals were written once the cones were known, after
+three trial runs of the ECO (runs/r14_plane_enable_eco.rst 3), not before the
+first.
 
 8.3 Result
 ----------

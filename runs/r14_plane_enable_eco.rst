@@ -130,6 +130,10 @@ hold the flow's at FF.
    E4    every match proved by z3, biased words                403     284     +14.1   +15.1       the ECO of the release
    ===== ===================================================== ======= ======= ======= =========== ==================================================
 
+The goals of specification Table 13 were written after the trials E1 to E3 and
+after eco/cones.py had given E4's cones (403 cells carried, 284 removed), and
+before E4's layout ran; they were not set before the first ECO run.
+
 On E4 the legalizer moved 208 new cells more than 12 rows from their mean
 place, at most 32.3 um (eco12_inv0), since the rows around the router, beside
 the PLL, are full; repair on the global route then met setup with +16.5 ps on
