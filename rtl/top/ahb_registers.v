@@ -25,6 +25,7 @@ module ahb_registers #(
     // Control and status
     output        sched_enable,
     output [15:0] outstanding_limit,
+    output [3:0]  plane_enable,
     input         clear_busy,
     input         epoch,
 
@@ -65,6 +66,7 @@ module ahb_registers #(
     localparam [9:0] ADDR_PLL_CTRL      = 10'h004;
     localparam [9:0] ADDR_PLL_DIV       = 10'h005;
     localparam [9:0] ADDR_PLL_STATUS    = 10'h006;
+    localparam [9:0] ADDR_PLANE_EN      = 10'h007;
     localparam [9:0] ADDR_CNT_SEL       = 10'h008;
     localparam [9:0] ADDR_CNT_STATUS    = 10'h009;
     localparam [9:0] ADDR_CNT_QUEUED    = 10'h00A;
@@ -118,6 +120,7 @@ module ahb_registers #(
     wire write_ctrl;
     wire write_limit;
     wire write_status;
+    wire write_plane_en;
     wire write_cnt_sel;
     wire write_grant_errors;
     wire write_enq_drops;
@@ -125,6 +128,7 @@ module ahb_registers #(
     assign write_ctrl         = write_done & (address_q == ADDR_CTRL);
     assign write_limit        = write_done & (address_q == ADDR_LIMIT);
     assign write_status       = write_done & (address_q == ADDR_STATUS);
+    assign write_plane_en     = write_done & (address_q == ADDR_PLANE_EN);
     assign write_cnt_sel      = write_done & (address_q == ADDR_CNT_SEL);
     assign write_grant_errors = write_done & (address_q == ADDR_GRANT_ERRORS);
     assign write_enq_drops    = write_done & (address_q == ADDR_ENQ_DROPS);
@@ -166,6 +170,23 @@ module ahb_registers #(
 
     assign sched_enable      = request_enable_q;
     assign outstanding_limit = limit_q;
+
+    // ---------------------------------------------------------------------------
+    // Plane enables
+    // ---------------------------------------------------------------------------
+    // Bit n enables slice n's plane in the request router. It takes effect at
+    // the edge that ends the write's data phase, like every other register.
+    reg [3:0] plane_enable_q;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            plane_enable_q <= 4'hF;
+        end else if (write_plane_en) begin
+            plane_enable_q <= ahb_hwdata[3:0];
+        end
+    end
+
+    assign plane_enable = plane_enable_q;
 
     // ---------------------------------------------------------------------------
     // Counter read
@@ -308,7 +329,7 @@ module ahb_registers #(
     assign register_word[ADDR_PLL_CTRL[4:0]]        = {31'd0, pll_select_request};
     assign register_word[ADDR_PLL_DIV[4:0]]         = {16'd0, pll_fb_div, 3'd0, pll_ref_div};
     assign register_word[ADDR_PLL_STATUS[4:0]]      = {29'd0, pll_status_busy, pll_status_on_pll, pll_status_lock};
-    assign register_word[7]                         = 32'd0;
+    assign register_word[ADDR_PLANE_EN[4:0]]        = {28'd0, plane_enable_q};
     assign register_word[ADDR_CNT_SEL[4:0]]         = {22'd0, select_q};
     assign register_word[ADDR_CNT_STATUS[4:0]]      = {31'd0, done_q};
     assign register_word[ADDR_CNT_QUEUED[4:0]]      = queued_q;

@@ -346,6 +346,7 @@ module ifi_top (
     wire [39:0] slice_req_voq;
     wire [15:0] slice_req_depth;
     wire [7:0]  slice_req_release;
+    wire [3:0]  plane_enable;
     wire [3:0]  slice_acc_valid;
     wire [39:0] slice_acc_voq;
     wire [23:0] slice_acc_tag;
@@ -359,6 +360,7 @@ module ifi_top (
         .req0_depth        (req0_depth),
         .req1_voq          (req1_voq),
         .req1_depth        (req1_depth),
+        .plane_enable      (plane_enable),
         .slice_req_valid   (slice_req_valid),
         .slice_req_voq     (slice_req_voq),
         .slice_req_depth   (slice_req_depth),
@@ -638,6 +640,7 @@ module ifi_top (
         .port_open          (ahb_open_q),
         .sched_enable       (sched_enable),
         .outstanding_limit  (outstanding_limit),
+        .plane_enable       (plane_enable),
         .clear_busy         (clear_busy),
         .epoch              (epoch),
         .pll_ctrl_write     (pll_ctrl_write),

@@ -13,6 +13,9 @@ module request_router (
     input  [9:0]  req1_voq,
     input  [3:0]  req1_depth,
 
+    // PLANE_EN: a slice whose bit is clear gets no new pick
+    input  [3:0]  plane_enable,
+
     // Slices
     output [3:0]  slice_req_valid,
     output [39:0] slice_req_voq,
@@ -81,10 +84,13 @@ module request_router (
     integer   offset;
     integer   index;
 
-    // Round robin from the pointer over slices with a free request slot
+    // Round robin from the pointer over enabled slices with a free request
+    // slot. A cleared PLANE_EN bit takes its slice out of the choice from
+    // the cycle after the register's write; requests the slice holds and
+    // its returned credits are not touched.
     always @(*) begin
         for (index = 0; index < 4; index = index + 1) begin
-            has_credit[index] = credit_q[index] != 3'd0;
+            has_credit[index] = (credit_q[index] != 3'd0) & plane_enable[index];
         end
         first_slice  = 2'd0;
         second_slice = 2'd0;
