@@ -921,3 +921,159 @@ added, 284 removed, no start cell moved or resized, 1,265 nets rerouted, and
 4.000 cycles per cell with three planes enabled. runs/r14_plane_enable_eco.rst
 gives the runs, the worst paths through the new logic and the figures that
 moved against release 1.1.
+
+9 Release 1.3: spare cells and clock nets
+=========================================
+
+Release 1.3 is a new layout of every level from release 1.2's RTL (rtl/ and
+tb/ now hold it; the patches of section 8 are folded in), with the same outlines
+and pins, spare cells designed in for later metal-only changes, and clock nets
+that a later wire beside them can't move. This section is the plan, written
+before the first run of the flow that places spares; 9.6 will give the result.
+
+9.1 Spare groups
+----------------
+
+One spare group is 14 RVT cells in two rows of 70 sites (3.78 um), named
+spare_gNN_KIND by group number and kind:
+
+.. table:: Table 14. One spare group
+
+   ============ ===================== ======= ==================================
+   Kind         Cell                  Count   Use in a metal-only change
+   ============ ===================== ======= ==================================
+   inv0, inv1   INVx1                 2       inversion, a second polarity
+   nand0, nand1 NAND2x1               2       AND, OR with inverters
+   nor0, nor1   NOR2x1                2       OR, AND with inverters
+   aoi22        AOI22x1               1       a two-way select, inverted
+   oai22        OAI22x1               1       the dual
+   xor2         XOR2x1                1       compare, parity, polarity
+   buf          BUFx2                 1       drive, a split load
+   delay        HB1xp67               1       hold padding (hold repair's cell)
+   flop         SDFHx1                1       a register (the design's scan flop)
+   tiehi        TIEHIx1               1       a constant one
+   tielo        TIELOx1               1       the group's tie net
+   ============ ===================== ======= ==================================
+
+- Ties: every input of the group's gates and the flop's D, SE and SI are on the
+  net spare_gNN_lo of the group's own TIELOx1. The TIEHIx1 drives spare_gNN_hi
+  with no load, ready for a change that needs a one. Gate outputs and the flop's
+  QN are left open. A change takes an input off the tie net by cutting its wire.
+- Places: the layout flow (flow/spares.tcl, run in the placement stage) makes a
+  first global placement, then chooses the sites: a greedy cover that puts every
+  register within the cover radius (Manhattan, centre to centre) of a site,
+  then sites beside the logic most likely to change, within a closer radius,
+  then more to reach the level's minimum. Each site's box is reserved by a
+  placement blockage, so the logic is placed round it; the placement is made
+  again, the blockages are removed and each box takes its group at legal,
+  fixed places. The sites stand clear of macros, partitions, their halos and
+  fixed cells, on a 1.08 um grid, so the channels between partitions take them.
+- Plan per level, and the counts that the plan gives on release 1.2's
+  placement (prototype on the T26 and E4 layouts):
+
+.. table:: Table 15. Spare plan by level
+
+   ============ ====== ====== ============================================ ======= ======= ========= ========
+   Level        Cover  Closer Logic most likely to change                  Minimum Maximum Expected  Share of
+                radius radius                                              groups  groups  groups    cells
+   ============ ====== ====== ============================================ ======= ======= ========= ========
+   link_slice   20 um  10 um  request, grant and accept: u_decoder,        24      30      24 to 27  1.5 to
+                              u_arbiter, req_*, acc_*, void_*                                        1.7%
+   counter_bank 20 um  10 um  scheduler: u_selector, u_arbiter, grant_*,   24      40      29 to 31  1.2 to
+                              req0_*, req1_*                                                         1.3%
+   ifi_top      22 um  16 um  AHB registers (u_registers), request router, 20      28      28        1.9%
+                              PLL controller, clock switch
+   ============ ====== ====== ============================================ ======= ======= ========= ========
+
+  The radii leave room for the placement that follows the plan: the bar of
+  the check is 30 um from every register to a whole group. The rows round the
+  request router were full in release 1.2; the blockages reserve the groups'
+  rows there before placement.
+- Check (make spare-check-LEVEL, run by make signoff on every level): every
+  spare's master, place, orientation and pin nets against the list that the
+  flow wrote when it inserted them (build/LEVEL/spares.tsv); counts by cell;
+  share of placed cells (bar: 1.0 to 2.0%) and of core area; the largest
+  distance from a register to a whole group (bar: 30 um); at least the plan's
+  minimum of whole groups. It fails on a layout without spares.
+- Repair: the spare gates, tie cells and tie nets are set dont_touch when they
+  are inserted, so that no repair resizes, buffers or removes them, and they
+  are fixed, so that no legalization moves them and no fill covers them. The
+  layout's floorplan check counts the spare flops apart from the chains and
+  fails if a chain takes one.
+
+9.2 Spare flops and the clock tree
+----------------------------------
+
+Each spare flop joins, at insertion and so before the tree is built, the clock
+net of the nearest register that the root clocks directly (no clock gate
+between), leaving out the clock switch's own flops. In the partitions that is
+clk; at the top it is the core clock behind the scan mux, and for the groups
+beside the PLL controller the reference clock behind its scan mux, since the
+controller's registers are the nearest there. The tree builder takes the spare
+flops as sinks like any register, so they are balanced, counted in insertion
+delay and skew, and no register pin stands unclocked. A flop left free to the
+tree builder can't be dont_touch (the builder stops on such a sink), so the
+flops are set dont_touch in the clock tree stage, once the tree is built.
+
+The spare flops add about 24 to 30 clock pins to a level of 3,600 to 4,000,
+under 1%: about one more leaf buffer a level and no new level of the tree. The
+insertion delay is expected to move by a few ps at most; the clock arrival that
+the spine is built to (9.4) is held within 5 ps of release 1.2's in any case.
+Skew is bounded as before by the tree's 25 ps aim.
+
+9.3 Clock nets
+--------------
+
+- Rule: CLOCK_2S, twice each layer's spacing at the layer's own width, created
+  and assigned by script (flow/libraries.tcl, assign_clock_rule) once the tree is
+  built, at the end of the clock tree stage, again after the top's shift branch
+  balancing, and checked before global routing. It covers every clock net that
+  the timer traces (the PLL output, refclk and scan_clk sources, the clock
+  switch's nets, the scan muxes, every trunk and branch of every level and the
+  leaf nets) and every net of clock type besides (the hand-built scan clock
+  chain, the memories' clock buffers). Where routing can't carry it on some
+  nets, those nets go without and the record says which and why.
+- With and without: the record gives, per level and mode, insertion delay,
+  skew, the clock nets' coupling capacitance and the routing overflow, for the
+  layout with the rule and for the same flow with only the tree builder's own
+  rule (CTS_NDR_0 on its upper levels, release 1.2's state). Coupling is read
+  from the sign-off extraction at both ends (scripts/clock_nets.py summary): the
+  flow's own extraction reads about a quarter to a third of it, so the two are
+  never mixed.
+- A metal-only change: the router of a change still moves neighbours and clock
+  trunks, and a FIXED wire status does not stop it. The change is therefore
+  routed in a scratch session read from the final DEF, in which every clock net
+  is made special with its routed shapes as special wires, so that the router
+  routes round them and can't rip them up; only the changed nets are routed,
+  and their wiring is spliced into the final DEF. Its record compares each clock
+  net's extracted load with the start's on the sign-off extraction of both
+  layouts (scripts/clock_nets.py compare, 2% relative), and lists every net that
+  moved.
+
+9.4 Same interface
+------------------
+
+- Each level's sign-off configuration has a [frozen] table whose start is
+  release 1.2's final layout of that level (the partitions' layouts T26, the
+  top's layout E4), committed as an interface DEF in signoff/start/ (die area,
+  rows, tracks and pins, no cells or wires), written by
+  scripts/interface_def.py. It keeps ports, pins, pin_order and outline, so the
+  new base drops into the chip in place of release 1.2.
+- Clock arrival: the chip's spine is built to the block's clock arrival
+  (integration notes 3.2). The mean arrival of fclk at the registers at SS and
+  FF, and fclk_out's offset from it, stay within 5 ps of release 1.2's (run R5:
+  449.5 ps and 267.8 ps; fclk_out's midpoint 21.8 ps and 8.8 ps after the
+  mean), as scripts/clock_tree.tcl measures them, flat across both levels on
+  the sign-off netlists and extraction. The tree is built to that target,
+  whatever the clock rule and the spare flops do to its delay.
+
+9.5 Cost
+--------
+
+One group is 5.508 um of row, 1.487 um2 of cells, and about 0.75 nW of leakage
+at TT (the RVT cells' Liberty leakage averaged over their input states; about
+seven times that at SS). At the plan's counts the spares take about 0.2% of
+each level's core area and 1.2 to 2% of its cells, and their leakage, under
+0.1 uW in all, is below the power report's resolution. The spare flops' clock
+pins cost switching and internal power on every edge; the record gives the
+power with spares against release 1.2's.
