@@ -928,8 +928,10 @@ moved against release 1.1.
 Release 1.3 is a new layout of every level from release 1.2's RTL (rtl/ and
 tb/ now hold it; the patches of section 8 are folded in), with the same outlines
 and pins, spare cells designed in for later metal-only changes, and clock nets
-that a later wire beside them can't move. This section is the plan, written
-before the first run of the flow that places spares; 9.6 will give the result.
+that a later wire beside them can't move. This section is the plan. It was
+written before the first recorded run with spares, after one trial of the
+insertion script from the working tree, whose figures set the counts of
+Table 15 (runs/r15_spare_base.rst); 9.6 will give the result.
 
 9.1 Spare groups
 ----------------
