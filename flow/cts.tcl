@@ -262,6 +262,13 @@ detailed_placement
 check_placement -verbose
 
 # ---------------------------------------------------------------------------
+# Spare flops and clock rule
+# ---------------------------------------------------------------------------
+source [file join [file dirname [info script]] spares.tcl]
+spare_protect_flops $block
+assign_clock_rule
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 estimate_parasitics -placement

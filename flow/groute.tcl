@@ -24,6 +24,7 @@ bar_cells
 # ---------------------------------------------------------------------------
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $clock_route_layers
 set_global_routing_layer_adjustment $min_route_layer-$max_route_layer $route_adjustment
+assign_clock_rule
 global_route -congestion_report_file $reports/6_congestion.rpt -verbose
 
 estimate_parasitics -global_routing

@@ -128,3 +128,40 @@ proc bar_cells {} {
     set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFH*_ASAP7* DFFL*_ASAP7* *_ASAP7_75t_SL}
     unset_dont_use {HB*xp67_ASAP7_75t_R HB*xp67_ASAP7_75t_L}
 }
+
+# Clock nets get the rule of double spacing once the tree is built: every
+# net of the timer's clock network and every net of clock type, from the
+# sources through the switch, the scan clock chain and the trees to the
+# leaves. An empty clock_rule leaves the tree builder's rule alone.
+proc assign_clock_rule {} {
+    if {![info exists ::clock_rule] || $::clock_rule eq ""} {
+        puts "clock rule: none"
+        return
+    }
+    set block [ord::get_db_block]
+    if {[$block findNonDefaultRule $::clock_rule] eq "NULL"} {
+        create_ndr -name $::clock_rule -spacing *$::clock_rule_spacing
+    }
+    assign_ndr -ndr $::clock_rule -all_clocks
+    set count 0
+    set added 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set rule [$net getNonDefaultRule]
+        if {$rule eq "NULL" || [$rule getName] ne $::clock_rule} {
+            assign_ndr -ndr $::clock_rule -net [$net getName]
+            incr added
+        }
+        incr count
+    }
+    set ruled 0
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL" && [$rule getName] eq $::clock_rule} {
+            incr ruled
+        }
+    }
+    puts "clock rule: $::clock_rule on $ruled nets, $count of clock type, $added of these outside the timer's clock network"
+}

@@ -62,9 +62,27 @@ if {[info exists clock_mux_cells]} {
 }
 
 # ---------------------------------------------------------------------------
+# Spare sites
+# ---------------------------------------------------------------------------
+# Sites are planned on the registers of a first global placement and
+# reserved, and the placement is made again round them. The scan stage's
+# placement, without timing, left registers up to 43 um from the sites that
+# it gave.
+source [file join [file dirname [info script]] spares.tcl]
+global_placement -timing_driven -routability_driven -density $place_density -skip_io
+set spare_sites     [spare_plan_sites [ord::get_db_block]]
+set spare_blockages [spare_reserve [ord::get_db_block] $spare_sites]
+
+# ---------------------------------------------------------------------------
 # Global placement
 # ---------------------------------------------------------------------------
 global_placement -timing_driven -routability_driven -density $place_density -skip_io
+
+# ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+spare_insert [ord::get_db_block] $spare_sites $spare_blockages $results/spares.tsv
+spare_report_cover [ord::get_db_block] $spare_cover_radius
 
 # ---------------------------------------------------------------------------
 # Port buffers

@@ -130,6 +130,7 @@ if {[info exists scan_balance_mux]} {
 
 detailed_placement
 check_placement -verbose
+assign_clock_rule
 
 estimate_parasitics -placement
 report_corners

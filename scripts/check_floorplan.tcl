@@ -491,10 +491,16 @@ proc scan_loads {net} {
     list $flops $ports
 }
 
+# Spare flops are scan flops that no chain takes, by the spare plan
 set scan_flops 0
+set spare_flops 0
 foreach inst $cells {
     if {[string match SDF* [[$inst getMaster] getName]]} {
-        incr scan_flops
+        if {[string match spare_g*_flop [$inst getName]]} {
+            incr spare_flops
+        } else {
+            incr scan_flops
+        }
     }
 }
 # A chain's last flop must hold a known value while the reset is asserted
@@ -561,7 +567,12 @@ if {$scan_flops == 0} {
 } elseif {$unchained > 0} {
     miss "$unchained scan flops outside the chains"
 } else {
-    pass "all $scan_flops scan flops chained"
+    pass "all $scan_flops scan flops chained; $spare_flops spare flops stay outside the chains, as planned"
+}
+foreach inst $cells {
+    if {[string match spare_g*_flop [$inst getName]] && [dict exists $chained $inst]} {
+        miss "spare flop [$inst getName] is in chain [dict get $chained $inst]"
+    }
 }
 set plain 0
 foreach inst $cells {

@@ -139,6 +139,20 @@ set clock_mux_cells  {u_clock_switch.u_combine u_core_scan_mux.u_mux u_ref_scan_
 set clock_mux_master AO22x2_ASAP7_75t_L
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The plan of specification section 9: every register of the first
+# placement within the cover radius of a group, more groups beside the
+# AHB registers, request router, PLL controller and clock switch
+# within the closer radius, and at least the plan's count
+set spare_cover_radius  22.0
+set spare_hot_radius    16.0
+set spare_hot_cells     {u_registers.* u_request_router.* u_pll_controller.* u_clock_switch.*}
+set spare_min_groups    20
+set spare_max_groups    28
+set spare_clock_exclude {u_clock_switch.*}
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # Clock wires are estimated as M5 and routed on M4 to M7, where the
@@ -171,6 +185,11 @@ set eco_crossing_cells {u_clock_switch.*}
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# Every clock net keeps twice the layer's spacing, assigned once the tree
+# is built, so that a later wire beside it can't change its delay
+set clock_rule         CLOCK_2S
+set clock_rule_spacing 2
+
 # Global routing sees a quarter less capacity on every layer, which leaves
 # the detailed router room for pin access and vias
 set route_adjustment   0.25

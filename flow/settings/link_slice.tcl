@@ -97,6 +97,20 @@ set port_buffers {
 }
 
 # ---------------------------------------------------------------------------
+# Spare cells
+# ---------------------------------------------------------------------------
+# The plan of specification section 9: every register of the first
+# placement within the cover radius of a group, more groups beside the
+# request, grant and accept logic
+# within the closer radius, and at least the plan's count
+set spare_cover_radius  20.0
+set spare_hot_radius    10.0
+set spare_hot_cells     {u_decoder.* u_arbiter.* req_* acc_* void_*}
+set spare_min_groups    24
+set spare_max_groups    30
+set spare_clock_exclude {}
+
+# ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # Clock wires are estimated as M5 and routed on M4 to M6, where the
@@ -125,6 +139,11 @@ set eco_shift_first  0
 # ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
+# Every clock net keeps twice the layer's spacing, assigned once the tree
+# is built, so that a later wire beside it can't change its delay
+set clock_rule         CLOCK_2S
+set clock_rule_spacing 2
+
 # Global routing sees a quarter less capacity on every layer, which leaves
 # the detailed router room for pin access and vias
 set route_adjustment   0.25
