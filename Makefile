@@ -47,7 +47,6 @@ BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("$(call design
 
 include tools/tools.mk
 -include model/murphi/model.mk
-include eco/eco.mk
 
 # ---------------------------------------------------------------------------
 # Synthesis, equivalence and placement
@@ -139,20 +138,6 @@ $(HANDOFF)/%/files.txt: $(BUILD)/%/final.gds $(BUILD)/%/gds_check.log $(BUILD)/%
 	cp $(foreach mode,$(MODES),constraints/$*_$(mode).sdc) $(@D)/
 	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
 
-# The delivered top is release 1.2's, with the ECO
-$(HANDOFF)/ifi_top/files.txt: $(ECO_RESULTS)/final.gds $(ECO_RESULTS)/gds_check.log $(ECO_RESULTS)/views.stamp \
-                              $(foreach mode,$(MODES),constraints/ifi_top_$(mode).sdc)
-	@rm -rf $(@D) && mkdir -p $(@D)
-	cp $(ECO_RESULTS)/final.gds $(@D)/ifi_top.gds
-	cp $(ECO_RESULTS)/gds_check.log $(ECO_RESULTS)/ifi_top.lef $(@D)/
-	cp $(ECO_RESULTS)/final.v $(@D)/ifi_top.v
-	for corner in $(CORNERS); do \
-	    cp $(ECO_RESULTS)/ifi_top_$$corner.lib $(@D)/ifi_top_$$corner.lib && \
-	    cp $(ECO_RESULTS)/ifi_top_view_$$corner.spef $(@D)/ifi_top_$$corner.spef || exit 1; \
-	done
-	cp $(foreach mode,$(MODES),constraints/ifi_top_$(mode).sdc) $(@D)/
-	cd $(@D) && find . -type f ! -name files.txt -printf '%-12s %f\n' | sort -k 2 > files.txt
-
 PLL_VIEWS := $(addprefix views/pll/,fabric_pll.lef fabric_pll_ss.lib fabric_pll_tt.lib fabric_pll_ff.lib \
                  fabric_pll_model.v)
 
@@ -196,25 +181,17 @@ macro-views: $(MACRO_VIEWS)
 # ---------------------------------------------------------------------------
 # Quick checks of sources and benches on every level, with coverage since
 # the RTL freeze and mutants since each bench first passed.
-# The frozen top's RTL and bench are held by the lock, so its configuration
-# runs the lock and the design group, which still judges the sources where
-# no lock folder stands beside the checkout and the lock has nothing to
-# compare; the ECO's configuration runs them all on the patched copy of the
-# sources.
 CHECKS_link_slice   := lock,design,bench,coverage,mutants
 CHECKS_counter_bank := lock,design,bench,coverage,mutants
-CHECKS_ifi_top      := lock,design
-CHECKS_ifi_top_eco  := lock,design,bench,coverage,mutants
+CHECKS_ifi_top      := lock,design,bench,coverage,mutants
 
 # Early runs: the placed DEF where CI places the level, else the netlist
 EARLY_INPUT_link_slice := $(BUILD)/link_slice/4_place.def
 EARLY_INPUT             = $(or $(EARLY_INPUT_$(1)),$(BUILD)/$(1)/synth.v)
 
-# The ECO top's quick checks are the longest step of CI, so they keep four
+# The top's quick checks are the longest step of CI, so they keep four
 # threads when the others get fewer
-CHECK_THREADS_ifi_top_eco := 4
-
-check-ifi_top_eco: $(ECO_SRC)/applied
+CHECK_THREADS_ifi_top := 4
 
 check-%: FORCE macro-views
 	$(SIGNOFF) run signoff/$*.toml --only $(CHECKS_$*) -j $(or $(CHECK_THREADS_$*),$(THREADS)) \
@@ -232,12 +209,6 @@ floorplan-check-%: $(BUILD)/%/4_place.odb
 	$(call PNR_ENV,$*) $(PNR) -exit -no_init -threads $(THREADS) -log $(BUILD)/$*/logs/floorplan_check.log \
 	    $(FLOORPLAN_CHECK) > /dev/null 2>&1 || { tail -20 $(BUILD)/$*/logs/floorplan_check.log; exit 1; }
 
-# The delivered top is the ECO's, checked on its final DEF
-floorplan-check-ifi_top: $(ECO_RESULTS)/final.odb
-	$(call PNR_ENV,ifi_top) CHECK_DEF=$(ECO_RESULTS)/final.def $(PNR) -exit -no_init -threads $(THREADS) \
-	    -log $(ECO_RESULTS)/logs/floorplan_check.log $(FLOORPLAN_CHECK) > /dev/null 2>&1 \
-	    || { tail -20 $(ECO_RESULTS)/logs/floorplan_check.log; exit 1; }
-
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
@@ -245,7 +216,7 @@ floorplan-check-ifi_top: $(ECO_RESULTS)/final.odb
 # any did. Three steps run side by side on two threads each, the top's
 # quick checks on four, so that CI takes at most eight cores. The longest
 # steps are listed first, because make starts them in this order.
-CI_STEPS   := check-ifi_top_eco $(addprefix check-,$(PARTITIONS)) early-ifi_top check-ifi_top synth place equiv \
+CI_STEPS   := check-ifi_top $(addprefix check-,$(PARTITIONS)) early-ifi_top synth place equiv \
               early-link_slice early-counter_bank floorplan-check-link_slice
 CI_JOBS    := 3
 CI_THREADS := 2
@@ -268,33 +239,24 @@ endif
 # Own checks
 # ---------------------------------------------------------------------------
 # What the sign-off command does not measure: no unknown control output after
-# reset, scan shift through every chain, insertion delay and skew and timing
-# flat across both levels, the SLVT share, and the IR drop summed per rail.
-# They judge the delivered design: the partitions of release 1.1 and the top
-# of release 1.2 with its ECO, whose sign-off outputs the links of
-# build/signoff/delivered name by level
-OWN_SIGNOFF := $(BUILD)/signoff/delivered
+# reset, scan shift through every chain, insertion delay, skew and the clock
+# arrival that the spine is built to, timing flat across both levels, the
+# SLVT share, the IR drop summed per rail, and the spare cells of each level.
+# They judge the sign-off outputs in build/signoff by level.
+OWN_SIGNOFF := $(BUILD)/signoff
 FLAT_ENV     = PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SIGNOFF_ROOT=$(OWN_SIGNOFF) \
                FLAT_OUT=$(BUILD)/flat/$(1)/$(2) FLAT_MODE=$(1) CORNER=$(2)
 FINAL_NETLISTS = $(foreach level,ifi_top link_slice counter_bank,$(OWN_SIGNOFF)/$(level)/layout/final.v)
-OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top eco-verify \
-                clock-tree flat-timing vt-share ir-sum $(addprefix floorplan-check-,$(LEVELS))
+OWN_CHECKS   := xcheck xcheck-final scan-shift-link_slice scan-shift-counter_bank scan-shift-ifi_top \
+                clock-tree flat-timing vt-share ir-sum $(addprefix floorplan-check-,$(LEVELS)) \
+                $(addprefix spare-check-,$(LEVELS))
 
 .PHONY: own-checks xcheck xcheck-rtl xcheck-gates xcheck-final clock-tree flat-timing vt-share ir-sum
 
-own-checks: $(OWN_SIGNOFF)/links
+own-checks:
 	$(MAKE) --no-print-directory -k $(OWN_CHECKS)
 
-$(OWN_SIGNOFF)/links: FORCE
-	@mkdir -p $(@D)
-	ln -sfn ../ifi_top_eco $(@D)/ifi_top
-	ln -sfn ../link_slice $(@D)/link_slice
-	ln -sfn ../counter_bank $(@D)/counter_bank
-	@ls -l $(@D) > $@
-
-# The RTL run takes the patched RTL of the copy under build/eco/src
-xcheck: $(ECO_SRC)/applied
-	$(MAKE) --no-print-directory -C $(ECO_SRC) xcheck-rtl
+xcheck: xcheck-rtl
 
 xcheck-rtl:
 	XCHECK_SIM='$(XCHECK_SIM)' scripts/xcheck.sh
@@ -311,7 +273,7 @@ scan-shift-link_slice scan-shift-counter_bank: scan-shift-%:
 
 # The partitions sit on scan_in[3:0] (u_bank) and [7:4] to [19:16] (u_slice0 to u_slice3)
 scan-shift-ifi_top:
-	SCAN_SIM='$(SCAN_SIM)' scripts/scan_shift.sh -l ifi_top -c $(ECO_RESULTS)/scan_chains.txt \
+	SCAN_SIM='$(SCAN_SIM)' scripts/scan_shift.sh -l ifi_top -c $(BUILD)/ifi_top/scan_chains.txt \
 	    -c $(BUILD)/counter_bank/scan_chains.txt@0 -c $(BUILD)/link_slice/scan_chains.txt@4 \
 	    -c $(BUILD)/link_slice/scan_chains.txt@8 -c $(BUILD)/link_slice/scan_chains.txt@12 \
 	    -c $(BUILD)/link_slice/scan_chains.txt@16 $(FINAL_NETLISTS)
@@ -332,6 +294,18 @@ vt-share:
 ir-sum:
 	python3 scripts/ir_sum.py --root $(OWN_SIGNOFF)
 
+# Spare cells against the plan of specification section 9: every spare as
+# inserted, by master, place and pin nets, their share of cells and area,
+# and the largest distance from a register to a whole group
+SPARE_GROUPS_link_slice   := 24
+SPARE_GROUPS_counter_bank := 24
+SPARE_GROUPS_ifi_top      := 24
+SPARE_BARS = --radius 30 --min-share 1.0 --max-share 2.0 --min-groups $(SPARE_GROUPS_$(1))
+
+$(addprefix spare-check-,$(LEVELS)): spare-check-%:
+	python3 scripts/spare_check.py --def $(BUILD)/$*/final.def --list $(BUILD)/$*/spares.tsv \
+	    $(call SPARE_BARS,$*) --out $(BUILD)/$*/spare_check.txt
+
 # ---------------------------------------------------------------------------
 # Full sign-off
 # ---------------------------------------------------------------------------
@@ -340,10 +314,8 @@ ir-sum:
 # SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads.
 SIGNOFF_JOBS ?= $(THREADS)
 
-# The frozen top of release 1.1 is signed off beside the ECO's top of
-# release 1.2, which is the delivered one.
-signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) $(ECO_RESULTS)/final.gds macro-views
-	for level in $(PARTITIONS) ifi_top ifi_top_eco; do \
+signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) macro-views
+	for level in $(LEVELS); do \
 	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

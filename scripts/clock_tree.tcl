@@ -15,6 +15,11 @@ set partition_latency_limit  215.0
 set partition_skew_limit      40.0
 set main_clock [dict get {func fclk bypass refclk shift scan_clk} $mode]
 
+# Release 1.2's arrival of fclk (run R5, integration notes 3.2): mean at the
+# clock pins and fclk_out's midpoint after it, in ps
+set arrival_target    {func {ss {449.5 21.8} ff {267.8 8.8}}}
+set arrival_tolerance 5.0
+
 proc stop {text} {
     puts "clock_tree: FAIL $text"
     exit 1
@@ -168,14 +173,34 @@ foreach entry $table {
     set total [expr {$total + [lindex $entry 1]}]
 }
 set port [get_ports -quiet fclk_out]
+set arrival_verdicts {}
 if {[llength $port]} {
     set port_late  [get_property $port arrival_max_rise]
     set port_early [get_property $port arrival_min_rise]
     if {![string is double -strict $port_late] || ![string is double -strict $port_early]} {
         stop "no arrival of $main_clock at fclk_out"
     }
-    puts [format "  mean     %.1f at the clock pins, fclk_out %.1f early to %.1f late" \
-             [expr {$total / [llength $table]}] $port_early $port_late]
+    set mean   [expr {$total / [llength $table]}]
+    set offset [expr {($port_early + $port_late) / 2 - $mean}]
+    puts [format "  mean     %.1f at the clock pins, fclk_out %.1f early to %.1f late, midpoint %.1f after the mean" \
+             $mean $port_early $port_late $offset]
+
+    # The spine is built to release 1.2's arrival (run R5, func): the mean
+    # and fclk_out's offset must stay within the tolerance of it
+    if {[dict exists $arrival_target $mode $corner]} {
+        lassign [dict get $arrival_target $mode $corner] target_mean target_offset
+        set mean_move   [expr {$mean - $target_mean}]
+        set offset_move [expr {$offset - $target_offset}]
+        puts [format "  target   mean %.1f (%+.1f), offset %.1f (%+.1f), within %.0f ps" \
+                 $target_mean $mean_move $target_offset $offset_move $arrival_tolerance]
+        if {abs($mean_move) > $arrival_tolerance} {
+            lappend arrival_verdicts [format "mean arrival %.1f ps, %+.1f ps from the spine's target" $mean $mean_move]
+        }
+        if {abs($offset_move) > $arrival_tolerance} {
+            lappend arrival_verdicts [format "fclk_out %.1f ps after the mean, %+.1f ps from the spine's target" \
+                                          $offset $offset_move]
+        }
+    }
 }
 
 # ---------------------------------------------------------------------------
@@ -281,6 +306,9 @@ if {$maximum > $latency_limit || $skew > $skew_limit} {
 }
 if {[llength $verdicts]} {
     stop [format "%s %s over %.0f ps latency or %.0f ps skew: %s" $mode $corner $latency_limit $skew_limit \
-              [join $verdicts "; "]]
+              [join [concat $verdicts $arrival_verdicts] "; "]]
+}
+if {[llength $arrival_verdicts]} {
+    stop [format "%s %s: %s" $mode $corner [join $arrival_verdicts "; "]]
 }
 puts "clock_tree: PASS $mode $corner"
