@@ -10,6 +10,19 @@ def   = "build/counter_bank/final.def"
 gds   = "build/counter_bank/final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen start
+# ---------------------------------------------------------------------------
+# The start is release 1.2's final layout of the counter bank as an interface
+# (die area, rows, tracks, pins and its fixed register files) written by
+# scripts/interface_def.py. The new layout keeps its ports, pins, pin order
+# and outline. The register files stand in the start because the check reads it as
+# a netlist and stops on one without cells.
+[frozen]
+start  = "signoff/start/counter_bank.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 lays the partition out again for spare cells and the clock nets' rule, and the top still places it by release 1.2's outline and pins"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]

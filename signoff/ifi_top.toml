@@ -11,6 +11,19 @@ def   = "build/ifi_top/final.def"
 gds   = "build/ifi_top/final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen start
+# ---------------------------------------------------------------------------
+# The start is release 1.2's final layout of the top as an interface
+# (die area, rows, tracks, pins and its fixed partitions and PLL) written by
+# scripts/interface_def.py. The new layout keeps its ports, pins, pin order
+# and outline. The partitions and PLL stand in the start because the check
+# reads it as a netlist and stops on one without cells.
+[frozen]
+start  = "signoff/start/ifi_top.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 lays the top out again for spare cells and the clock nets' rule, and chip integration still takes release 1.2's outline and pins"
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 [[mode]]
