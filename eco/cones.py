@@ -13,7 +13,7 @@ routed database already computes (or their complement, behind one inverter),
 and the cells of the database that then drive nothing are removed.
 
 The random words only propose the cut points. The equivalence check of the
-finished netlist against the patched RTL is the proof.
+finished netlist against the changed RTL is the proof.
 """
 
 import argparse
@@ -521,21 +521,27 @@ def to_tcl(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--old", required=True, help="connectivity of the routed database (dump_db.tcl)")
-    parser.add_argument("--new", required=True, help="netlist of the patched RTL")
-    parser.add_argument("--top", required=True)
-    parser.add_argument("--liberty-dir", required=True)
-    parser.add_argument("--boxes", default="link_slice,counter_bank,fabric_pll")
-    parser.add_argument("--box-liberty", nargs="*", default=[])
-    parser.add_argument("--prefix", default="eco12_")
+    parser.add_argument("--new", required=True, help="netlist synthesized from the changed RTL")
+    parser.add_argument("--top", required=True, help="module of the level")
+    parser.add_argument("--liberty-dir", required=True, help="folder of the cell libraries")
+    parser.add_argument("--boxes", required=True, help="masters timed as boxes (partitions, macros), by commas")
+    parser.add_argument("--box-liberty", nargs="*", default=[], help="Liberty views of the boxes")
+    parser.add_argument("--prefix", required=True, help="name prefix of the carried cells and new nets")
     parser.add_argument("--inserted-ports", default="scan_out",
                         help="outputs that layout rewires (scan chains), left out of the comparison")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out", required=True,
+                        help="cones.json, with its Tcl copy beside it, or the proof's pass file")
     parser.add_argument("--verify", action="store_true",
                         help="pass only if every register input and output port of --old is proved equal to --new's")
     arguments = parser.parse_args()
+    if not arguments.prefix:
+        stop("the prefix is empty")
+    for path in [arguments.old, arguments.new] + arguments.box_liberty:
+        if not Path(path).is_file():
+            stop(f"no file {path}")
 
     old = read_dump(arguments.old)
-    boxes = set(arguments.boxes.split(","))
+    boxes = {box for box in arguments.boxes.split(",") if box}
 
     # Pin directions of the boxes come from their Liberty views
     masters = {m for m, _ in old.cells.values()}

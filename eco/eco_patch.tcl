@@ -1,11 +1,11 @@
 # ============================================================================
-# eco_patch.tcl    Carried cones placed and routed on the routed top
+# eco_patch.tcl    Carried cones placed and routed on a routed database
 # ============================================================================
-# Reads the 1.1 top's final database and the cones that eco/cones.py found,
-# removes the fill, adds the cones' cells and the new scan flops, rewires
-# the changed sinks, removes the cells left without a load, places only the
-# new cells and routes the changed nets. The result stands in the ECO's
-# results as 7_droute.odb, so the flow's repair rounds take it from there.
+# Reads the start database and the cones that eco/cones.py found, removes
+# the fill, adds the cones' cells and the new scan flops, rewires the
+# changed sinks, removes the cells left without a load, places only the new
+# cells and routes the changed nets. The result stands in the ECO's results
+# as 7_droute.odb, so the flow's repair rounds take it from there.
 
 set level $::env(LEVEL)
 set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
@@ -159,16 +159,19 @@ foreach net [$block getNets] {
 # Scan
 # ---------------------------------------------------------------------------
 # The new flops enter the chain of a register beside them, ahead of it
-set before [find_inst [dict get [dict get [dict get $cones cells] [lindex [dict get $cones added_registers] 0]] clock_like]]
-set scan_in_net [[$before findITerm SI] getNet]
-[$before findITerm SI] disconnect
-set net $scan_in_net
-foreach inst $registers {
-    [$inst findITerm SI] connect $net
-    set net [[$inst findITerm QN] getNet]
+if {[llength $registers] > 0} {
+    set first [lindex [dict get $cones added_registers] 0]
+    set before [find_inst [dict get [dict get [dict get $cones cells] $first] clock_like]]
+    set scan_in_net [[$before findITerm SI] getNet]
+    [$before findITerm SI] disconnect
+    set net $scan_in_net
+    foreach inst $registers {
+        [$inst findITerm SI] connect $net
+        set net [[$inst findITerm QN] getNet]
+    }
+    [$before findITerm SI] connect $net
+    puts "eco_patch: [llength $registers] scan flops enter the chain ahead of [$before getName]"
 }
-[$before findITerm SI] connect $net
-puts "eco_patch: [llength $registers] scan flops enter the chain ahead of [$before getName]"
 
 # ---------------------------------------------------------------------------
 # Places of the new cells
@@ -380,8 +383,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set net [[$object findITerm QN] getNet]
     }
     # Each scan flop passes on its QN, so a chain inverts when its flops and
-    # inverters together are odd. Every chain of release 1.1 holds an even
-    # number of flops; chain 20 now holds an odd one.
+    # inverters together are odd. New flops can change a chain's parity.
     puts $chain_list [format "%-8d %-6d %d" $port $flops [expr {($inversions + $flops) % 2}]]
 }
 close $chain_list

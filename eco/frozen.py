@@ -17,9 +17,18 @@ import re
 import sys
 from pathlib import Path
 
-REASON = ("the cells listed replace the logic of the changed registers' cones (eco/cones.py), "
-          "are the five new scan flops (new sinks of the clock tree), or are start cells that the "
-          "ECO's placement moved")
+NUMBER_WORDS = ("no", "one", "two", "three", "four", "five", "six", "seven", "eight", "nine", "ten",
+                "eleven", "twelve")
+
+
+def reason(registers):
+    parts = ["replace the logic of the changed registers' cones (eco/cones.py)"]
+    if registers:
+        count = NUMBER_WORDS[registers] if registers < len(NUMBER_WORDS) else f"{registers:,}"
+        flops = "flop (a new sink" if registers == 1 else "flops (new sinks"
+        parts.append(f"are the {count} new scan {flops} of the clock tree)")
+    parts.append("are start cells that the ECO's placement moved")
+    return "the cells listed " + ", ".join(parts[:-1]) + ", or " + parts[-1]
 
 
 def stop(text):
@@ -45,12 +54,15 @@ def components(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--start", required=True)
-    parser.add_argument("--final", required=True)
-    parser.add_argument("--cones", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--start", required=True, help="DEF of the start database")
+    parser.add_argument("--final", required=True, help="DEF of the ECO's final database")
+    parser.add_argument("--cones", required=True, help="cones.json written by eco/cones.py")
+    parser.add_argument("--config", required=True, help="sign-off configuration with a [frozen] table")
+    parser.add_argument("--check", action="store_true", help="compare only, and fail on a difference")
     arguments = parser.parse_args()
+    for path in (arguments.start, arguments.final, arguments.cones, arguments.config):
+        if not Path(path).is_file():
+            stop(f"no file {path}")
 
     start = components(arguments.start)
     final = components(arguments.final)
@@ -107,7 +119,7 @@ def main():
     pattern = re.compile(r"(\[frozen\].*?\nreason = )\"[^\"]*\"(\nexcept = \[\n).*?(\n\])", re.S)
     if not pattern.search(config):
         stop(f"no [frozen] table with reason and except in {arguments.config}")
-    written = pattern.sub(lambda m: m.group(1) + json.dumps(REASON) + m.group(2)
+    written = pattern.sub(lambda m: m.group(1) + json.dumps(reason(len(groups["registers"]))) + m.group(2)
                           + "# Written by eco/frozen.py\n" + block + m.group(3), config, count=1)
     if arguments.check:
         if written != config:

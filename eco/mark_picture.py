@@ -1,13 +1,13 @@
 #!/usr/bin/env python3
 # ============================================================================
-# mark_picture.py    ECO cells marked on the routed top's picture
+# mark_picture.py    ECO cells marked on a routed layout's picture
 # ============================================================================
-"""Draw a ring round each cell of the ECO on the picture of the routed top.
+"""Draw a ring round each cell of the ECO on the picture of the routed layout.
 
 The picture is the flow's (flow/picture.tcl on the ECO's final DEF), which
-draws the die with an equal margin on every side. Each
-cell named eco12_* and each new register of the cones gets a ring at its
-place in the DEF, scaled onto that area.
+draws the die with an equal margin on every side. Each cell whose name
+starts with the ECO's prefix and each new register of the cones gets a ring
+at its place in the DEF, scaled onto that area.
 """
 
 import argparse
@@ -25,11 +25,17 @@ def stop(text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--picture", required=True)
-    parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--cones", required=True)
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--picture", required=True, help="picture of the ECO's final database")
+    parser.add_argument("--def", dest="def_file", required=True, help="DEF of the ECO's final database")
+    parser.add_argument("--cones", required=True, help="cones.json written by eco/cones.py")
+    parser.add_argument("--prefix", required=True, help="name prefix of the carried cells")
+    parser.add_argument("--out", required=True, help="marked picture")
     arguments = parser.parse_args()
+    if not arguments.prefix:
+        stop("the prefix is empty")
+    for path in (arguments.picture, arguments.def_file, arguments.cones):
+        if not Path(path).is_file():
+            stop(f"no file {path}")
 
     text = Path(arguments.def_file).read_text()
     units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
@@ -42,7 +48,7 @@ def main():
     places = []
     for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:SOURCE \S+ \+\s+)?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", text):
         name = match.group(1).replace("\\", "")
-        if name.startswith("eco12_") or name in registers:
+        if name.startswith(arguments.prefix) or name in registers:
             places.append((int(match.group(3)), int(match.group(4))))
     if not places:
         stop(f"no cell of the ECO in {arguments.def_file}")
