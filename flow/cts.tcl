@@ -52,6 +52,9 @@ puts "cts: clock pins of [expr {[llength $memory_pins] / 2}] memories held off t
 # Tree
 # ---------------------------------------------------------------------------
 set cts_options [expr {[info exists ::env(CTS_OPTIONS)] ? $::env(CTS_OPTIONS) : ""}]
+if {[info exists clock_cluster_size]} {
+    lappend cts_options -sink_clustering_size $clock_cluster_size
+}
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
@@ -255,6 +258,14 @@ estimate_parasitics -placement
 report_corners
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -digits 1 \
     > $reports/5_cts_hold_built.rpt
+
+# The spine's target
+if {[info exists clock_target_mean]} {
+    source [file join [file dirname [info script]] clock_target.tcl]
+    hold_clock_target
+    detailed_placement
+    set_propagated_clock [all_clocks]
+}
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin

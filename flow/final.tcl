@@ -51,3 +51,6 @@ foreach corner {ss ff} {
     read_spef -corner $corner $results/final.spef
 }
 report_stage final
+if {[llength $partitions] == 0} {
+    write_insertion $results/clock_insertion.txt
+}

@@ -58,3 +58,24 @@ proc report_stage {stage} {
     report_clock_latency -digits 1 > $::reports/${stage}_latency.rpt
     report_insertion $::level
 }
+
+# Mean insertion at the level's own register and memory clock pins, for the
+# top's clock target
+proc write_insertion {file} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival]} {
+            continue
+        }
+        set sum [expr {$sum + $arrival}]
+        incr count
+    }
+    if {$count == 0} {
+        error "write_insertion: no clocked register pin"
+    }
+    set stream [open $file w]
+    puts $stream [format "registers %d mean %.1f" $count [expr {$sum / $count}]]
+    close $stream
+}

@@ -339,11 +339,12 @@ proc spare_reserve {block sites} {
 
 # Registers that the root clocks directly, outside the clock switch, with
 # their clock nets: a spare flop takes the net of the nearest one
-proc spare_clocked_registers {block exclude} {
+proc spare_clocked_registers {block exclude {only {}}} {
     set registers {}
     foreach inst [$block getInsts] {
         if {![spare_is_register [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] ||
-            [spare_matches [$inst getName] $exclude]} {
+            [spare_matches [$inst getName] $exclude] ||
+            ([llength $only] > 0 && ![spare_matches [$inst getName] $only])} {
             continue
         }
         set clock [$inst findITerm CLK]
@@ -361,18 +362,18 @@ proc spare_clocked_registers {block exclude} {
         }
     }
     if {[llength $registers] == 0} {
-        error "spares: no directly clocked register for the spare flops"
+        error "spares: no directly clocked register for the spare flops among [expr {[llength $only] ? $only : {all}}]"
     }
     return $registers
 }
 
-proc spare_clock_net {registers x y} {
+proc spare_clock_net {registers x y {within -1}} {
     set best ""
     set best_distance 0
     foreach register $registers {
         lassign $register rx ry net
         set distance [expr {abs($rx - $x) + abs($ry - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {($within < 0 || $distance <= $within) && ($best eq "" || $distance < $best_distance)} {
             set best $net
             set best_distance $distance
         }
@@ -381,7 +382,7 @@ proc spare_clock_net {registers x y} {
 }
 
 proc spare_insert {block sites blockages list_file} {
-    global spare_group spare_inputs spare_clock_exclude level
+    global spare_group spare_inputs spare_clock_exclude spare_reference_cells spare_hot_radius level
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
     }
@@ -396,6 +397,11 @@ proc spare_insert {block sites blockages list_file} {
     }
 
     set clocked [spare_clocked_registers $block $spare_clock_exclude]
+    set dbu [$block getDbUnitsPerMicron]
+    set reference {}
+    if {[llength $spare_reference_cells] > 0} {
+        set reference [spare_clocked_registers $block $spare_clock_exclude $spare_reference_cells]
+    }
     set stream [open $list_file w]
     puts $stream "# spares.tsv    Spare cells of $level as inserted by flow/spares.tcl"
     puts $stream "# Written at insertion; make spare-check-$level compares the final layout with it."
@@ -411,7 +417,14 @@ proc spare_insert {block sites blockages list_file} {
         set low  [odb::dbNet_create $block spare_${group}_lo]
         set high [odb::dbNet_create $block spare_${group}_hi]
         lappend kept_nets [$low getName] [$high getName]
-        set clock [spare_clock_net $clocked $cx $cy]
+        # Groups beside the reference clock's logic take its net
+        set clock ""
+        if {[llength $reference] > 0} {
+            set clock [spare_clock_net $reference $cx $cy [expr {round($spare_hot_radius * $dbu)}]]
+        }
+        if {$clock eq ""} {
+            set clock [spare_clock_net $clocked $cx $cy]
+        }
         dict incr clocks [$clock getName]
         set height [expr {($y1 - $y0) / 2}]
         set next [list $x0 $x0]

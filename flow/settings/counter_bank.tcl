@@ -106,6 +106,9 @@ set spare_hot_cells     {u_selector.* u_arbiter.* grant_* req0_* req1_*}
 set spare_min_groups    24
 set spare_max_groups    40
 set spare_clock_exclude {}
+# Groups within the closer radius of these registers clock their flop on
+# the net of the nearest one
+set spare_reference_cells {}
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair

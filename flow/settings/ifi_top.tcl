@@ -145,12 +145,15 @@ set clock_mux_master AO22x2_ASAP7_75t_L
 # placement within the cover radius of a group, more groups beside the
 # AHB registers, request router, PLL controller and clock switch
 # within the closer radius, and at least the plan's count
-set spare_cover_radius  22.0
+set spare_cover_radius  20.0
 set spare_hot_radius    16.0
 set spare_hot_cells     {u_registers.* u_request_router.* u_pll_controller.* u_clock_switch.*}
 set spare_min_groups    20
 set spare_max_groups    28
 set spare_clock_exclude {u_clock_switch.*}
+# Groups within the closer radius of these registers clock their flop on
+# the net of the nearest one
+set spare_reference_cells {u_pll_controller.*}
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
@@ -164,6 +167,23 @@ set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_masters     {}
 set memory_clock_pins  {}
 set memory_clock_buffer BUFx12_ASAP7_75t_L
+
+# The spine is built to fclk's mean arrival at the registers of both levels
+# and to fclk_out's offset from it, release 1.2's (run R5, SS: mean 449.5 ps,
+# fclk_out 439.5 early to 503.0 late). The stage has both corners loaded, so
+# fclk_out is held by its late arrival after the mean. Delay cells go after
+# the core scan mux and ahead of fclk_out's port buffer. The corrections are
+# what the routed and extracted layout adds to this stage's estimate (trial
+# layouts of release 1.3).
+set clock_target_clock     fclk
+set clock_target_mean      449.5
+set clock_target_port_late 53.5
+set clock_target_correction        -3.7
+set clock_target_offset_correction 14.6
+set clock_target_root_cell u_core_scan_mux.u_mux
+set clock_target_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                            BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
+set clock_target_step      2.0
 
 # The refclk domain's scan branch is balanced in shift mode before routing
 set clock_tree_result  5_shift

@@ -109,6 +109,9 @@ set spare_hot_cells     {u_decoder.* u_arbiter.* req_* acc_* void_*}
 set spare_min_groups    24
 set spare_max_groups    30
 set spare_clock_exclude {}
+# Groups within the closer radius of these registers clock their flop on
+# the net of the nearest one
+set spare_reference_cells {}
 
 # ---------------------------------------------------------------------------
 # Clock tree and repair
@@ -118,6 +121,12 @@ set spare_clock_exclude {}
 set clock_wire_layer   M5
 set clock_route_layers M4-M6
 set clock_root_buffer  BUFx12_ASAP7_75t_L
+
+# Sinks a leaf buffer drives. Left to its own choice with the 28 spare flops
+# among the registers, the tree builder made 136 leaf buffers, not 88, and
+# the tree 18 ps slower (trial layouts); 50 brings it back to release 1.2's
+# insertion delay.
+set clock_cluster_size 50
 set clock_buffers      {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set memory_masters     {fakeram7_64x256 fakeram7_64x28}
 set memory_clock_pins  {clk}
