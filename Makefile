@@ -12,7 +12,7 @@ FLOW_HOME   ?= /opt/orfs/flow
 
 design_json = $(if $(filter ifi_top,$(1)),design.json,designs/$(1).json)
 
-.PHONY: handoff macro-views all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
+.PHONY: pictures handoff macro-views all synth equiv place ci ci-steps model signoff clean tools-present sim FORCE
 .DELETE_ON_ERROR:
 .SECONDARY:
 
@@ -80,6 +80,14 @@ TOP_STAGES := 2_pdn 3_scan 4_place 5_cts 5_shift 6_groute 7_droute 7_eco_shift 7
 $(foreach stage,$(TOP_STAGES),$(eval $(BUILD)/ifi_top/$(stage).stamp: \
     $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)))
 $(BUILD)/ifi_top/views.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/views.stamp)
+
+# The top's tree is built to the spine's clock arrival, for which it reads
+# each partition's own insertion, written by the partition's final stage
+$(BUILD)/%/clock_insertion.txt: $(BUILD)/%/final.odb
+	@test -s $@ || { echo "$@ was not written by the final stage"; exit 1; }
+
+$(BUILD)/ifi_top/5_cts.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/clock_insertion.txt) \
+                              flow/clock_target.tcl
 
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -152,13 +160,28 @@ picture-%: $(BUILD)/%/final.odb
 	    openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture.log 2>&1 \
 	    || { tail -5 $(BUILD)/$*/logs/picture.log; exit 1; }
 
-# Small pictures for the documents, reduced to 64 colours
-DOC_IMAGE_WIDTH_ifi_top := 378
-DOC_IMAGE_WIDTH          = $(or $(DOC_IMAGE_WIDTH_$(1)),297)
+# Pictures for the documents: each level whole with its spare groups
+# ringed, and a close view of one group. SPARE_GROUP_level picks the group.
+DOC_IMAGES     ?= doc/images
+CELL_LEF_RVT   := $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef
+SPARE_PICTURE   = python3 scripts/mark_spares.py $(1) --def $(BUILD)/$(2)/final.def \
+                      --spares $(BUILD)/$(2)/spares.tsv --lef $(CELL_LEF_RVT)
+SPARE_GROUP     = $(if $(SPARE_GROUP_$(1)),--group $(SPARE_GROUP_$(1)))
 
-doc/images/%.png: FORCE
+$(LEVELS:%=$(DOC_IMAGES)/%.png): $(DOC_IMAGES)/%.png: FORCE
 	$(MAKE) --no-print-directory picture-$*
-	convert $(BUILD)/$*/$*_final.png -resize $(call DOC_IMAGE_WIDTH,$*)x -colors 64 $@
+	$(call SPARE_PICTURE,whole,$*) --picture $(BUILD)/$*/$*_final.png --level $* --out $@
+
+$(LEVELS:%=$(DOC_IMAGES)/%_spare_group.png): $(DOC_IMAGES)/%_spare_group.png: $(BUILD)/%/final.odb FORCE
+	AREA="$$($(call SPARE_PICTURE,area,$*) $(call SPARE_GROUP,$*))" && \
+	LEVEL=$* BUILD_ROOT=$(BUILD) PLATFORM_DIR=$(PLATFORM) STAGE=final QT_QPA_PLATFORM=offscreen \
+	    AREA="$$AREA" PIXELS=1600 OUT=$(BUILD)/$*/$*_spare_group.png \
+	    openroad -exit flow/picture.tcl > $(BUILD)/$*/logs/picture_group.log 2>&1 \
+	    || { tail -5 $(BUILD)/$*/logs/picture_group.log; exit 1; }
+	$(call SPARE_PICTURE,group,$*) $(call SPARE_GROUP,$*) --picture $(BUILD)/$*/$*_spare_group.png \
+	    --level $* --out $@
+
+pictures: $(foreach level,$(LEVELS),$(DOC_IMAGES)/$(level).png $(DOC_IMAGES)/$(level)_spare_group.png)
 
 # ---------------------------------------------------------------------------
 # Macro power views
