@@ -30,6 +30,7 @@ INSERTED = [
     (re.compile(r"^(clkbuf_|clkload\d|clone_\d+_|clkbuf_memory_|scan_clock_buffer_|scan_balance_buffer_)"),
      "clock tree"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
+    (re.compile(r"^spare_g\d+_[a-z0-9]+$"), "spares"),
     (re.compile(r"^(load_slew|max_length|max_cap|fanout|rebuffer|split|wire|gate_clone|sizeup)\d+$"),
      "repair buffers"),
     # Timing repair rebuilds some cones of logic, which keep their function
