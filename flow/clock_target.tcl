@@ -6,8 +6,8 @@
 # mean over every register and memory clock pin of both levels is estimated
 # at SS: the top's pins directly, each partition's as its clock pin's
 # arrival plus the mean insertion that its own final stage measured. Delay
-# cells at the core tree's root then move every sink together, and delay
-# cells ahead of fclk_out's port buffer move its offset.
+# cells at the core tree's root move every sink together. After routing,
+# fclk_out's port buffer and a delay cell ahead of it set its offset.
 
 proc target_partition_insertion {partition} {
     set file $::build_root/$partition/clock_insertion.txt
@@ -17,20 +17,23 @@ proc target_partition_insertion {partition} {
     set stream [open $file]
     set text [read $stream]
     close $stream
-    if {![regexp {registers (\d+) mean ([0-9.]+)} $text -> count mean]} {
+    if {![regexp {registers (\d+) mean ([0-9.]+) early ([0-9.]+)} $text -> count mean early]} {
         error "clock target: cannot read $file"
     }
-    list $count $mean
+    list $count $mean $early
 }
 
 # Mean late arrival of the clock at SS over both levels, and fclk_out's
 # midpoint after it
-proc target_estimate {clock} {
+proc target_estimate {clock {extracted 0}} {
     # New cells on the clock network are seen once the clocks are
     # propagated again
-    estimate_parasitics -placement
+    if {!$extracted} {
+        estimate_parasitics -placement
+    }
     set_propagated_clock [all_clocks]
     set sum 0.0
+    set early_sum 0.0
     set count 0
     foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
         set name [get_full_name $pin]
@@ -38,19 +41,23 @@ proc target_estimate {clock} {
             continue
         }
         set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} {
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $arrival] || ![string is double -strict $early]} {
             error "clock target: no arrival at $name"
         }
         set cell [get_property [get_property $pin instance] ref_name]
         if {$cell in $::partitions} {
-            lassign [target_partition_insertion $cell] inner_count inner_mean
+            lassign [target_partition_insertion $cell] inner_count inner_mean inner_early
             set sum [expr {$sum + $inner_count * ($arrival + $inner_mean)}]
+            set early_sum [expr {$early_sum + $inner_count * ($early + $inner_early)}]
             incr count $inner_count
         } else {
             set sum [expr {$sum + $arrival}]
+            set early_sum [expr {$early_sum + $early}]
             incr count
         }
     }
+    set ::clock_target_early_mean [expr {$early_sum / $count}]
     if {$count == 0} {
         error "clock target: no register clocked by $clock"
     }
@@ -98,7 +105,9 @@ proc target_insert_cell {net master_name name {only ""}} {
     }
     [$cell findITerm A] connect $net
     [$cell findITerm Y] connect $output
-    lassign [[$driver getInst] getLocation] x y
+    # Beside the one load, else beside the driver
+    set anchor [expr {$only ne "" ? [[lindex $loads 0] getInst] : [$driver getInst]}]
+    lassign [$anchor getLocation] x y
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
     global_connect
@@ -151,6 +160,42 @@ proc target_pad {what net_name clock target index {only ""}} {
     return $added
 }
 
+# The clock net nearest a cell whose driver is a tree buffer that clocks
+# registers
+proc target_nearest_leaf {cell} {
+    lassign [$cell getLocation] x y
+    set best ""
+    set best_distance 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match clkbuf_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} {
+            continue
+        }
+        set registers 0
+        foreach iterm [$output getITerms] {
+            if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                incr registers
+            }
+        }
+        if {$registers == 0} {
+            continue
+        }
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $output
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "clock target: no leaf of the tree near [$cell getName]"
+    }
+    return $best
+}
+
 proc hold_clock_target {} {
     global clock_target_clock clock_target_mean clock_target_port_late clock_target_correction
     global clock_target_offset_correction clock_target_root_cell
@@ -165,7 +210,44 @@ proc hold_clock_target {} {
     set roots [target_pad root [$root getName] $clock_target_clock \
                    [expr {$clock_target_mean - $clock_target_correction}] 0]
 
-    # fclk_out: the port buffer's input alone
+    # No repair may change them
+    if {[llength $::clock_target_added] > 0} {
+        set_dont_touch [get_cells $::clock_target_added]
+    }
+    lassign [target_estimate $clock_target_clock] mean offset count
+    puts [format "clock target: mean %.1f ps (target %.1f less %.1f), fclk_out late %.1f ps after it, %d root cells" \
+              $mean $clock_target_mean $clock_target_correction $offset $roots]
+}
+
+# fclk_out, on the extracted wires of the routed top. The port buffer takes
+# the cell, and a delay cell ahead of it the cell or none, that bring the
+# offsets at both corners nearest the spine's. The bias is what the flat
+# check on sign-off's extraction reads over this estimate (trial layouts).
+# With both corners loaded the timer gives SS's late and FF's early
+# arrivals. The check's midpoints at SS and late arrivals at FF follow from
+# them by the ratios that it read on release 1.2 (clock_target_ratios).
+proc port_offsets {late early mean early_mean} {
+    lassign $::clock_target_ratios ss_midpoint ff_late
+    lassign $::clock_target_port_bias ss_bias ff_bias
+    list [expr {$ss_midpoint * $late - $mean + $ss_bias}] \
+         [expr {$ff_late * ((1.0 + 1.0 / $ff_late) / 2.0 * $early - $early_mean) + $ff_bias}]
+}
+
+proc remove_pad {cell net} {
+    set output [[$cell findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $cell} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+}
+
+proc hold_clock_port {} {
+    global clock_target_clock clock_target_port_offsets clock_target_port_buffers clock_target_port_pads
+    set block [ord::get_db_block]
     set port_buffer ""
     foreach iterm [[[$block findBTerm fclk_out] getNet] getITerms] {
         if {[$iterm isOutputSignal]} {
@@ -176,15 +258,41 @@ proc hold_clock_target {} {
         error "clock target: no buffer drives fclk_out"
     }
     set leaf [[$port_buffer findITerm A] getNet]
-    set ports [target_pad port [$leaf getName] $clock_target_clock \
-                   [expr {$clock_target_port_late - $clock_target_offset_correction}] 1 [$port_buffer getName]]
+    lassign [target_estimate $clock_target_clock 1] mean offset count
+    set early_mean $::clock_target_early_mean
+    set port [get_ports fclk_out]
+    lassign $clock_target_port_offsets target_ss target_ff
 
-    # No repair may change them
-    if {[llength $::clock_target_added] > 0} {
-        set_dont_touch [get_cells $::clock_target_added]
+    set best ""
+    set best_error 0
+    foreach buffer_master $clock_target_port_buffers {
+        $port_buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+        foreach pad $clock_target_port_pads {
+            if {$pad ne "none"} {
+                set cell [target_insert_cell $leaf $pad clock_target_port [$port_buffer getName]]
+            }
+            set_propagated_clock [all_clocks]
+            set pair [port_offsets [get_property $port arrival_max_rise] [get_property $port arrival_min_rise] \
+                          $mean $early_mean]
+            lassign $pair offset_ss offset_ff
+            set error [expr {max(abs($offset_ss - $target_ss), abs($offset_ff - $target_ff))}]
+            if {$best eq "" || $error < $best_error} {
+                set best [list $buffer_master $pad $offset_ss $offset_ff]
+                set best_error $error
+            }
+            if {$pad ne "none"} {
+                remove_pad $cell $leaf
+            }
+        }
     }
-    lassign [target_estimate $clock_target_clock] mean offset count
-    puts [format "clock target: mean %.1f ps (target %.1f less %.1f), fclk_out late %.1f ps after it (target %.1f less %.1f), %d root and %d port cells" \
-              $mean $clock_target_mean $clock_target_correction $offset $clock_target_port_late \
-              $clock_target_offset_correction $roots $ports]
+    lassign $best buffer_master pad offset_ss offset_ff
+    $port_buffer swapMaster [[ord::get_db] findMaster $buffer_master]
+    if {$pad ne "none"} {
+        set cell [target_insert_cell $leaf $pad clock_target_port [$port_buffer getName]]
+        set_dont_touch [get_cells [$cell getName]]
+    }
+    set_dont_touch [get_cells [$port_buffer getName]]
+    set_propagated_clock [all_clocks]
+    puts [format "clock target: fclk_out's port buffer %s, ahead of it %s: expected %.1f ps after the mean at SS and %.1f at FF, targets %.1f and %.1f" \
+              $buffer_master $pad $offset_ss $offset_ff $target_ss $target_ff]
 }

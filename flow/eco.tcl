@@ -136,6 +136,12 @@ if {$mode eq "func"} {
 }
 repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_OPTIONS)
 
+# The spine's target for fclk_out, on the extracted wires
+if {$mode eq "func" && [info exists clock_target_port_offsets]} {
+    source [file join [file dirname [info script]] clock_target.tcl]
+    hold_clock_port
+}
+
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before_cells $name]} {

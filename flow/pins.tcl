@@ -112,9 +112,62 @@ if {[llength $loose_ports] > 0} {
     error "pins: ports with no side: [lrange $loose_ports 0 9]"
 }
 
-set exclude_args {}
-foreach edge $blocked_edges {
-    lappend exclude_args -exclude $edge
+# A level whose pins are fixed by an earlier release takes every signal pin
+# from that release's interface DEF, shape for shape. Placed again by the
+# rules above, 1,473 of the top's 4,839 pins moved with the new netlist.
+proc pins_from_def {block file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {![regexp {\nPINS \d+ ;\n(.*?)\nEND PINS} $text -> section]} {
+        error "pins: no PINS section in $file"
+    }
+    set tech [[ord::get_db] getTech]
+    set placed 0
+    foreach statement [split [string map {";\n" "\x01"} $section\n] \x01] {
+        if {![regexp {^\s*- (\S+) } $statement -> name]} {
+            continue
+        }
+        set bterm [$block findBTerm $name]
+        if {$bterm eq "NULL"} {
+            error "pins: $file names a pin $name that the design does not have"
+        }
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set ports [regexp -all -inline {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $statement]
+        if {[llength $ports] != 8} {
+            error "pins: cannot read the one port of $name in $file"
+        }
+        lassign $ports all layer_name x1 y1 x2 y2 x y
+        set layer [$tech findLayer $layer_name]
+        foreach bpin [$bterm getBPins] {
+            odb::dbBPin_destroy $bpin
+        }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
+        $bpin setPlacementStatus FIRM
+        incr placed
+    }
+    set missing 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+            incr missing
+        }
+    }
+    if {$missing > 0} {
+        error "pins: $missing signal pins are not in $file"
+    }
+    puts "pins: $placed signal pins placed as $file gives them"
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -min_distance $pin_min_tracks -min_distance_in_tracks {*}$exclude_args
+
+if {[info exists pin_start_def]} {
+    pins_from_def $block $pin_start_def
+} else {
+    set exclude_args {}
+    foreach edge $blocked_edges {
+        lappend exclude_args -exclude $edge
+    }
+    place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+        -min_distance $pin_min_tracks -min_distance_in_tracks {*}$exclude_args
+}

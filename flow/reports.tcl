@@ -63,19 +63,22 @@ proc report_stage {stage} {
 # top's clock target
 proc write_insertion {file} {
     set sum 0.0
+    set early_sum 0.0
     set count 0
     foreach pin [all_registers -clock_pins] {
         set arrival [get_property $pin arrival_max_rise]
-        if {![string is double -strict $arrival]} {
+        set early [get_property $pin arrival_min_rise]
+        if {![string is double -strict $arrival] || ![string is double -strict $early]} {
             continue
         }
         set sum [expr {$sum + $arrival}]
+        set early_sum [expr {$early_sum + $early}]
         incr count
     }
     if {$count == 0} {
         error "write_insertion: no clocked register pin"
     }
     set stream [open $file w]
-    puts $stream [format "registers %d mean %.1f" $count [expr {$sum / $count}]]
+    puts $stream [format "registers %d mean %.1f early %.1f" $count [expr {$sum / $count}] [expr {$early_sum / $count}]]
     close $stream
 }

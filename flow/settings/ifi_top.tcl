@@ -60,6 +60,10 @@ set pin_spans {
 # and on the same track grid, so that each bus bit runs straight across its
 # channel. With M7 ports as well, the first detailed route left 18,304
 # violations, nearly all V6 and M6 at the partitions' north and south edges.
+# Release 1.3 keeps release 1.2's pins, which the rules above placed for
+# release 1.1's netlist: every signal pin is taken from the interface DEF
+set pin_start_def signoff/start/ifi_top.def
+
 set pin_layers_horizontal  {M4 M6}
 set pin_layers_vertical    {M5}
 set pin_min_tracks         2
@@ -170,20 +174,32 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 
 # The spine is built to fclk's mean arrival at the registers of both levels
 # and to fclk_out's offset from it, release 1.2's (run R5, SS: mean 449.5 ps,
-# fclk_out 439.5 early to 503.0 late). The stage has both corners loaded, so
-# fclk_out is held by its late arrival after the mean. Delay cells go after
-# the core scan mux and ahead of fclk_out's port buffer. The corrections are
-# what the routed and extracted layout adds to this stage's estimate (trial
-# layouts of release 1.3).
+# fclk_out 439.5 early to 503.0 late). Delay cells after the core scan mux
+# set the mean after the tree, on estimated wires; the correction is what the
+# routed layout at sign-off adds to that estimate (trial layouts). fclk_out's
+# port buffer and a delay cell ahead of it are chosen on the extracted wires
+# of the func repair round to bring its offsets at SS and FF nearest release
+# 1.2's (21.8 and 8.8 ps). The top's leaves reach FF relatively earlier than
+# the partitions' registers, so the choice includes SLVT cells, whose delay
+# moves less between corners. The ratios turn the timer's SS late and FF
+# early arrivals into the check's SS midpoint and FF late arrival (release
+# 1.2's fclk_out: 0.937 = (439.5 + 503.0) / 2 / 503.0, 1.134 = 294.0 /
+# 259.2); the bias is what the flat check on sign-off's extraction reads over
+# this estimate (trial layouts).
 set clock_target_clock     fclk
 set clock_target_mean      449.5
-set clock_target_port_late 53.5
 set clock_target_correction        -3.7
-set clock_target_offset_correction 14.6
 set clock_target_root_cell u_core_scan_mux.u_mux
 set clock_target_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                             BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set clock_target_step      2.0
+set clock_target_port_offsets {21.8 8.8}
+set clock_target_ratios    {0.9369 1.1343}
+set clock_target_port_bias {16.1 5.3}
+set clock_target_port_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+                               BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+set clock_target_port_pads {none BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
+                            BUFx4_ASAP7_75t_SL}
 
 # The refclk domain's scan branch is balanced in shift mode before routing
 set clock_tree_result  5_shift
