@@ -89,6 +89,9 @@ $(BUILD)/%/clock_insertion.txt: $(BUILD)/%/final.odb
 $(BUILD)/ifi_top/5_cts.stamp: $(foreach level,$(PARTITIONS),$(BUILD)/$(level)/clock_insertion.txt) \
                               flow/clock_target.tcl
 
+# The top's pins are release 1.2's, read from the interface DEF
+$(BUILD)/ifi_top/2_pdn.stamp: signoff/start/ifi_top.def
+
 PLATFORM    := $(FLOW_HOME)/platforms/asap7
 GDS_LEFS     = $(PLATFORM)/lef/asap7_tech_1x_201209.lef \
                $(addprefix $(PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
