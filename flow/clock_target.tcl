@@ -6,7 +6,8 @@
 # mean over every register and memory clock pin of both levels is estimated
 # at SS: the top's pins directly, each partition's as its clock pin's
 # arrival plus the mean insertion that its own final stage measured. Delay
-# cells at the core tree's root move every sink together. After routing,
+# cells at the core tree's root, or faster cells in its place, move every
+# sink together. After routing,
 # fclk_out's port buffer and a delay cell ahead of it set its offset.
 
 proc target_partition_insertion {partition} {
@@ -205,10 +206,34 @@ proc hold_clock_target {} {
     puts [format "clock target: %d pins, mean %.1f ps, fclk_out late %.1f ps after it, as built (estimate at SS)" \
               $count $mean $offset]
 
+    # A tree built later than the target: the root's cells take faster ones
+    # in turn, each moving every sink together
+    set target [expr {$clock_target_mean - $clock_target_correction}]
+    foreach {name master_name} $::clock_target_fast_cells {
+        if {$mean <= $target + $::clock_target_step / 2.0} {
+            break
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            set root_net [[[$block findInst $clock_target_root_cell] findITerm Y] getNet]
+            foreach iterm [$root_net getITerms] {
+                if {[string match $name [[$iterm getInst] getName]]} {
+                    set inst [$iterm getInst]
+                }
+            }
+        }
+        if {$inst eq "NULL"} {
+            error "clock target: no root cell $name"
+        }
+        set before [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+        lassign [target_estimate $clock_target_clock] mean offset count
+        puts [format "clock target: %s from %s to %s, mean %.1f ps" [$inst getName] $before $master_name $mean]
+    }
+
     # Root: every sink moves together
     set root [[[$block findInst $clock_target_root_cell] findITerm Y] getNet]
-    set roots [target_pad root [$root getName] $clock_target_clock \
-                   [expr {$clock_target_mean - $clock_target_correction}] 0]
+    set roots [target_pad root [$root getName] $clock_target_clock $target 0]
 
     # No repair may change them
     if {[llength $::clock_target_added] > 0} {

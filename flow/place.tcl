@@ -81,7 +81,8 @@ global_placement -timing_driven -routability_driven -density $place_density -ski
 # ---------------------------------------------------------------------------
 # Spare cells
 # ---------------------------------------------------------------------------
-spare_insert [ord::get_db_block] $spare_sites $spare_blockages $results/spares.tsv
+set spare_count [spare_insert [ord::get_db_block] $spare_sites $spare_blockages $results/spares.tsv]
+spare_top_up [ord::get_db_block] $results/spares.tsv $spare_count
 spare_report_cover [ord::get_db_block] $spare_cover_radius
 
 # ---------------------------------------------------------------------------

@@ -381,7 +381,7 @@ proc spare_clock_net {registers x y {within -1}} {
     return $best
 }
 
-proc spare_insert {block sites blockages list_file} {
+proc spare_insert {block sites blockages list_file {first 0}} {
     global spare_group spare_inputs spare_clock_exclude spare_reference_cells spare_hot_radius level
     foreach blockage $blockages {
         odb::dbBlockage_destroy $blockage
@@ -402,11 +402,15 @@ proc spare_insert {block sites blockages list_file} {
     if {[llength $spare_reference_cells] > 0} {
         set reference [spare_clocked_registers $block $spare_clock_exclude $spare_reference_cells]
     }
-    set stream [open $list_file w]
-    puts $stream "# spares.tsv    Spare cells of $level as inserted by flow/spares.tcl"
-    puts $stream "# Written at insertion; make spare-check-$level compares the final layout with it."
-    puts $stream "group\tinstance\tmaster\tx\ty\torient\tpins"
-    set index 0
+    if {$first == 0} {
+        set stream [open $list_file w]
+        puts $stream "# spares.tsv    Spare cells of $level as inserted by flow/spares.tcl"
+        puts $stream "# Written at insertion; make spare-check-$level compares the final layout with it."
+        puts $stream "group\tinstance\tmaster\tx\ty\torient\tpins"
+    } else {
+        set stream [open $list_file a]
+    }
+    set index $first
     set clocks {}
     set kept_cells {}
     set kept_nets {}
@@ -503,7 +507,8 @@ proc spare_insert {block sites blockages list_file} {
     dict for {net count} $clocks {
         puts "spares: $count flops on clock net $net"
     }
-    puts "spares: [expr {$index * [llength $spare_group] / 3}] cells in $index groups written to $list_file"
+    puts "spares: [expr {($index - $first) * [llength $spare_group] / 3}] cells in [expr {$index - $first}] groups written to $list_file"
+    return $index
 }
 
 # The flops join the cells that no repair may change once the tree is built
@@ -555,4 +560,70 @@ proc spare_report_cover {block radius} {
     }
     puts [format "spares: as globally placed, the farthest register %s lies %.1f um from a group's flop, %d beyond %.0f um" \
               $worst_name [expr {$worst / double($dbu)}] $beyond $radius]
+}
+
+# Registers that the second placement left beyond the cover radius of every
+# group get groups of their own, placed among the placed logic, which
+# legalization then moves aside. At the top one register moved 220 um from
+# where the first placement had it.
+proc spare_top_up {block list_file count} {
+    global spare_cover_radius spare_top_up_radius macro_halo spare_candidate_pitch
+    if {![info exists spare_top_up_radius]} {
+        return $count
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    set radius [expr {round($spare_top_up_radius * $dbu)}]
+    set centres {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_g*_flop [$inst getName]]} {
+            lappend centres [spare_centre $inst]
+        }
+    }
+    set far {}
+    foreach inst [$block getInsts] {
+        if {![spare_is_register [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
+            continue
+        }
+        lassign [spare_centre $inst] x y
+        set near 0
+        foreach centre $centres {
+            if {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y) <= $radius} {
+                set near 1
+                break
+            }
+        }
+        if {!$near} {
+            lappend far [list [$inst getName] $x $y]
+        }
+    }
+    if {[llength $far] == 0} {
+        puts "spares: every register lies within $spare_top_up_radius um of a group as placed"
+        return $count
+    }
+    set rows [spare_rows $block]
+    set obstacles [spare_obstacles $block [expr {round($macro_halo * $dbu)}]]
+    set pitch [expr {round($spare_candidate_pitch * $dbu)}]
+    set candidates {}
+    foreach register $far {
+        lassign $register name x y
+        for {set dx -$radius} {$dx <= $radius} {incr dx $pitch} {
+            for {set dy -$radius} {$dy <= $radius} {incr dy $pitch} {
+                if {abs($dx) + abs($dy) > $radius} {
+                    continue
+                }
+                set box [spare_box $rows $obstacles [expr {$x + $dx}] [expr {$y + $dy}] $dbu]
+                if {$box ne ""} {
+                    lassign $box x0 y0 x1 y1
+                    lappend candidates [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] $box]
+                }
+            }
+        }
+    }
+    lassign [spare_cover [lsort -unique $candidates] [spare_bins $far $dbu] \
+                 [expr {round($spare_cover_radius * $dbu)}] {} -1] sites left
+    if {$left > 0} {
+        error "spares: $left registers as placed lie beyond $spare_top_up_radius um of every free site"
+    }
+    puts "spares: [llength $far] registers as placed lie beyond $spare_top_up_radius um of a group, [llength $sites] groups added"
+    spare_insert $block $sites {} $list_file $count
 }

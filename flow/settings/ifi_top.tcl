@@ -155,6 +155,10 @@ set spare_hot_cells     {u_registers.* u_request_router.* u_pll_controller.* u_c
 set spare_min_groups    20
 set spare_max_groups    28
 set spare_clock_exclude {u_clock_switch.*}
+
+# A register that the second placement leaves farther than this from every
+# group gets a group of its own, among the placed logic
+set spare_top_up_radius 25.0
 # Groups within the closer radius of these registers clock their flop on
 # the net of the nearest one
 set spare_reference_cells {u_pll_controller.*}
@@ -193,6 +197,13 @@ set clock_target_root_cell u_core_scan_mux.u_mux
 set clock_target_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                             BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
 set clock_target_step      2.0
+
+# Faster cells for the root, taken in turn when the tree comes out later
+# than the target: the root gates and the tree's first buffer in SLVT. At
+# SS each takes 5 to 8 ps off every sink, at FF 1.5 to 2.5 (trial layouts).
+set clock_target_fast_cells {u_core_scan_mux.u_mux    AO22x2_ASAP7_75t_SL
+                             u_clock_switch.u_combine AO22x2_ASAP7_75t_SL
+                             clkbuf_0_*               BUFx12_ASAP7_75t_SL}
 set clock_target_port_offsets {21.8 8.8}
 set clock_target_ratios    {0.9369 1.1343}
 set clock_target_port_bias {16.1 5.3}
