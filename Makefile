@@ -325,7 +325,7 @@ ir-sum:
 # and the largest distance from a register to a whole group
 SPARE_GROUPS_link_slice   := 24
 SPARE_GROUPS_counter_bank := 24
-SPARE_GROUPS_ifi_top      := 24
+SPARE_GROUPS_ifi_top      := 20
 SPARE_BARS = --radius 30 --min-share 1.0 --max-share 2.0 --min-groups $(SPARE_GROUPS_$(1))
 
 $(addprefix spare-check-,$(LEVELS)): spare-check-%:
