@@ -990,7 +990,11 @@ spare_gNN_KIND by group number and kind:
   The radii leave room for the placement that follows the plan: the bar of
   the check is 30 um from every register to a whole group. The rows round the
   request router were full in release 1.2; the blockages reserve the groups'
-  rows there before placement.
+  rows there before placement. At the top, a register that the second
+  placement leaves more than 25 um from every group gets a group of its own
+  among the placed logic, which legalization moves aside (one register of
+  station 0 moved from the north edge to the south channel on the trial
+  layouts).
 - Check (make spare-check-LEVEL, run by make signoff on every level): every
   spare's master, place, orientation and pin nets against the list that the
   flow wrote when it inserted them (build/LEVEL/spares.tsv); counts by cell;
@@ -1019,9 +1023,14 @@ flops are set dont_touch in the clock tree stage, once the tree is built.
 
 The spare flops add about 24 to 30 clock pins to a level of 3,600 to 4,000,
 under 1%: about one more leaf buffer a level and no new level of the tree. The
-insertion delay is expected to move by a few ps at most; the clock arrival that
-the spine is built to (9.4) is held within 5 ps of release 1.2's in any case.
-Skew is bounded as before by the tree's 25 ps aim.
+insertion delay was expected to move by a few ps at most. On the trial layouts
+the slice's tree builder answered the 28 spare flops with smaller clusters
+(136 leaf buffers where 88 served without them) and an 18 ps slower tree;
+the slice's leaf clusters are therefore set to 50 sinks, which brings its
+insertion back within 4 ps of release 1.2's. The bank's tree stays as the
+builder makes it. The clock arrival that the spine is built to (9.4) is held
+within 5 ps of release 1.2's in any case. Skew is bounded as before by the
+tree's 25 ps aim.
 
 9.3 Clock nets
 --------------
@@ -1061,13 +1070,35 @@ Skew is bounded as before by the tree's 25 ps aim.
   rows, tracks and pins, no cells or wires), written by
   scripts/interface_def.py. It keeps ports, pins, pin_order and outline, so the
   new base drops into the chip in place of release 1.2.
+- Pins: the top's pins were placed by rules for release 1.1's netlist. Placed
+  again by the same rules for release 1.2's netlist, 1,473 of its 4,839 pins
+  moved (trial layouts), so the top takes every signal pin from the interface
+  DEF, shape for shape (flow/pins.tcl). The partitions' netlists are those of
+  release 1.2, and their rules place the pins as before.
 - Clock arrival: the chip's spine is built to the block's clock arrival
   (integration notes 3.2). The mean arrival of fclk at the registers at SS and
   FF, and fclk_out's offset from it, stay within 5 ps of release 1.2's (run R5:
   449.5 ps and 267.8 ps; fclk_out's midpoint 21.8 ps and 8.8 ps after the
   mean), as scripts/clock_tree.tcl measures them, flat across both levels on
   the sign-off netlists and extraction. The tree is built to that target,
-  whatever the clock rule and the spare flops do to its delay.
+  whatever the clock rule and the spare flops do to its delay
+  (flow/clock_target.tcl). After the top's tree, the mean at SS is estimated
+  over every register and memory clock pin of both levels (a partition's as
+  its clock pin's arrival plus the mean insertion that its own final stage
+  measured); delay cells after the core scan mux, or SLVT cells in place of
+  the root gates and the tree's first buffer, bring it near the target. On
+  the trial layouts routing moved that estimate by -2.4 to +6.7 ps, so the
+  mean is set again after routing, on the extracted wires of the func repair
+  round: the root gates and first buffer take the LVT or SLVT cell of their
+  kind, in the combination that brings the estimate nearest the target (a
+  swap between flavours keeps footprint and pins, so no wire changes). That
+  estimate read 9.3 ps over the flat check on sign-off's extraction on the
+  trial layouts, and the target is raised by as much. Then fclk_out's port
+  buffer and a delay cell ahead of it are chosen among LVT and SLVT buffers
+  to bring the offsets at SS and FF nearest the targets. The top's leaves
+  reach FF relatively earlier than the partitions' registers, so a delay cell
+  alone could not meet both corners: one that met SS left FF 5 to 10 ps short
+  (trial layouts).
 
 9.5 Cost
 --------

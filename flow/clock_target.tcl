@@ -321,3 +321,57 @@ proc hold_clock_port {} {
     puts [format "clock target: fclk_out's port buffer %s, ahead of it %s: expected %.1f ps after the mean at SS and %.1f at FF, targets %.1f and %.1f" \
               $buffer_master $pad $offset_ss $offset_ff $target_ss $target_ff]
 }
+
+# The mean, on the extracted wires of the routed top: each root cell of the
+# list takes the LVT or SLVT cell of its kind, in the combination whose
+# estimate, less the bias that the flat check on sign-off's extraction reads
+# under it (trial layouts), comes nearest the target. A swap between
+# flavours keeps the cell's footprint and pins, so no wire changes.
+proc hold_clock_mean_routed {} {
+    global clock_target_clock clock_target_mean clock_target_routed_bias clock_target_fast_cells
+    set block [ord::get_db_block]
+    set cells {}
+    foreach {name master_name} $clock_target_fast_cells {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            foreach candidate [$block getInsts] {
+                if {[string match $name [$candidate getName]] && [string match BUF* [[$candidate getMaster] getName]]} {
+                    set root_buffer $candidate
+                }
+            }
+            if {![info exists root_buffer]} {
+                error "clock target: no root cell $name"
+            }
+            set inst $root_buffer
+        }
+        regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] "" kind
+        lappend cells $inst $kind
+    }
+    set target [expr {$clock_target_mean + $clock_target_routed_bias}]
+    set count [expr {[llength $cells] / 2}]
+    set best ""
+    set best_error 0
+    for {set choice 0} {$choice < (1 << $count)} {incr choice} {
+        set masters {}
+        for {set index 0} {$index < $count} {incr index} {
+            set flavour [expr {($choice >> $index) & 1 ? "SL" : "L"}]
+            set inst [lindex $cells [expr {2 * $index}]]
+            set master_name [lindex $cells [expr {2 * $index + 1}]]_ASAP7_75t_$flavour
+            $inst swapMaster [[ord::get_db] findMaster $master_name]
+            lappend masters $master_name
+        }
+        set mean [lindex [target_estimate $clock_target_clock 1] 0]
+        set error [expr {abs($mean - $target)}]
+        if {$best eq "" || $error < $best_error} {
+            set best [list $masters $mean]
+            set best_error $error
+        }
+    }
+    lassign $best masters mean
+    foreach {inst kind} $cells master_name $masters {
+        $inst swapMaster [[ord::get_db] findMaster $master_name]
+    }
+    set_propagated_clock [all_clocks]
+    puts [format "clock target: root cells %s, routed mean %.1f ps (target %.1f and the bias %.1f)" \
+              [join $masters ", "] $mean $clock_target_mean $clock_target_routed_bias]
+}

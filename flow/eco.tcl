@@ -139,6 +139,7 @@ repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_OPTIONS)
 # The spine's target for fclk_out, on the extracted wires
 if {$mode eq "func" && [info exists clock_target_port_offsets]} {
     source [file join [file dirname [info script]] clock_target.tcl]
+    hold_clock_mean_routed
     hold_clock_port
 }
 

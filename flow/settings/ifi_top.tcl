@@ -204,6 +204,11 @@ set clock_target_step      2.0
 set clock_target_fast_cells {u_core_scan_mux.u_mux    AO22x2_ASAP7_75t_SL
                              u_clock_switch.u_combine AO22x2_ASAP7_75t_SL
                              clkbuf_0_*               BUFx12_ASAP7_75t_SL}
+# After routing the root cells' flavours are chosen again on the extracted
+# wires. This stage's estimate reads 12.0 to 12.7 ps over the flat check on
+# the flow's extraction and sign-off's extraction 2.6 to 3.8 ps over that
+# (trial layouts), so the target is raised by the difference.
+set clock_target_routed_bias 9.3
 set clock_target_port_offsets {21.8 8.8}
 set clock_target_ratios    {0.9369 1.1343}
 set clock_target_port_bias {16.1 5.3}
