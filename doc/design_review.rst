@@ -330,3 +330,72 @@ test=workload after its unchanged window, figure and end checks.
      - Setting a bit again while picks wait: the waiting picks must go out first, in order, and soon.
      - The router takes the queue in order, over the enabled slices.
      - test=workload: "plane N's first request came C cycles after the setting write, limit 8", "request I on plane N is for VOQ V, which had no pick left waiting", "plane N enabled for C cycles carried K requests, no more than the W picks that waited", "planes on: plane N's first request came ... limit 9".
+
+6 Release 1.3 base
+==================
+
+Release 1.3 lays every level out again from release 1.2's RTL with spare
+cells and a clock rule (specification 9). Table 6 gives the cases that the new
+base could break and the check or test that covers each.
+
+The benches need no change for the spares. A spare's inputs are on its group's
+tie net and its outputs are open, so no spare is in the fan-in of a register,
+port or macro and none changes what a bench sees: the sign-off equiv and rtl
+checks prove each final netlist equal to the RTL, and gatesim runs the
+benches on the final netlists with the spares in them. A spare flop holds its
+own constant on each clock edge and drives nothing.
+
+.. list-table:: Table 6. The release 1.3 base
+   :header-rows: 1
+   :widths: 5 9 30 30 30
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Cover
+   * - B1
+     - serious
+     - A spare input left floating: it draws crowbar current and can oscillate, and a later change cannot rely on its level.
+     - Every input of a group is on the group's own tie-low net when the group is inserted; the tie nets are dont_touch.
+     - make spare-check-LEVEL (every pin's net against the list written at insertion); sign-off's structure check (no undriven net).
+   * - B2
+     - serious
+     - A spare flop in a scan chain: the chain's length and order change, and the tester's patterns no longer fit.
+     - Spares are inserted after the scan stage's stitching, with SI and SE on the tie net.
+     - The layout's floorplan check (fails if a chain takes a spare flop, and counts the spare flops apart); make spare-check-LEVEL (SI and SE on the tie net); make scan-shift-LEVEL through every chain.
+   * - B3
+     - serious
+     - A spare flop unclocked: its state is unknown, and a later change that uses it has no clock to reach.
+     - Each spare flop joins the clock net of the nearest directly clocked register before the tree is built.
+     - make spare-check-LEVEL (CLK on a clock net); sign-off's clocks check (every register reached by a built tree).
+   * - B4
+     - minor
+     - A spare flop left out of the tree's balance: insertion delay and skew read without it, and a change that uses it meets a late clock.
+     - The tree builder takes the spare flops as sinks.
+     - make clock-tree (every flop and memory clock pin of both levels, the spare flops among them, in every mode at SS and FF).
+   * - B5
+     - serious
+     - A repair stage resizes, buffers or removes a spare, or a legalization moves it, or fill covers it: the list of spares no longer matches the layout.
+     - Spare gates, ties and nets are dont_touch from insertion, the flops from the end of the tree stage, and every spare is fixed.
+     - make spare-check-LEVEL (master, place, orientation and pin nets of every spare against the list).
+   * - B6
+     - minor
+     - A register farther than the plan's 30 um from a whole group: a change there needs a long wire or has no spare in reach.
+     - Sites are planned on a first global placement with a cover radius of 20 um and reserved before the placement is made again.
+     - make spare-check-LEVEL (largest distance from a register to a whole group, bar 30 um; shares 1 to 2% of cells).
+   * - B7
+     - serious
+     - The clock rule or the spare flops change the insertion delay or skew: the partitions' share (215 ps, 40 ps) or the chip's limits (590 ps, 100 ps) break.
+     - The slice's leaf clusters are set to 50 sinks, since the spare flops made the builder's tree 18 ps slower; the record gives the figures with and without the rule.
+     - make clock-tree in every mode at SS and FF; runs/r15_spare_base.rst (the rule's before-and-after table).
+   * - B8
+     - serious
+     - The clock arrival that the chip's spine is built to moves: the PCS and TM registers outside are clocked off the block's budgets.
+     - The top's tree is built to release 1.2's mean arrival and fclk_out offset by delay cells at the core root and ahead of fclk_out's port buffer.
+     - make clock-tree (func at SS and FF: mean and fclk_out offset within 5 ps of release 1.2's, run R5).
+   * - B9
+     - serious
+     - A pin or the outline moves: the new base does not drop into the chip in release 1.2's place.
+     - The floorplan, pin and outline scripts are release 1.2's.
+     - Sign-off's frozen check on every level (ports, pins, pin order and outline against release 1.2's interface DEF in signoff/start/).

@@ -568,3 +568,195 @@ The power and IR figures rise mostly with the top bench's workload run, which
 now carries the plane phases after its window: on the ECO's layout with release
 1.1's bench, sign-off read 140.63 mW and the top's drop as release 1.1's
 (runs/r14_plane_enable_eco.rst 6).
+
+10 Release 1.3
+==============
+
+Release 1.3 lays out every level again from release 1.2's RTL, with spare cells
+for later metal-only changes and a clock routing rule on every clock net
+(specification 9). The function, the register map, the ports and the SDC of
+every mode are those of release 1.2. The chip sees the change in its views,
+while the clock arrival at fclk_out is held to release 1.2's.
+
+10.1 Views
+----------
+
+Every level has a new layout, with spare cells and the rule CLOCK_2S (twice
+each layer's spacing) on every clock net. ``make handoff`` rebuilds the GDS,
+the LEF abstract, the Liberty and SPEF of each corner and the netlist of every
+level from it. The outline, pins, pin order and ports of every level are
+release 1.2's. Each level's sign-off compares them in its frozen check with
+signoff/start/LEVEL.def, which scripts/interface_def.py wrote from release
+1.2's final layouts (T26 for the partitions, E4 for the top). The check fails
+on any change, so no pin has moved. Each start holds the die area, rows, tracks
+and pins, and also the level's fixed macros or partitions, because the check
+stops on a start without cells. Table 18 gives what changes for the chip, view
+by view.
+
+.. table:: Table 18. Views of release 1.3 against release 1.2
+
+   ============== ================================================================================
+   View           Release 1.3
+   ============== ================================================================================
+   Outline, pins  Unchanged at every level (die, ports, pin shapes and pin order).
+   GDS            New at every level, with spare groups in the rows and every clock net routed
+                  at twice the spacing.
+   LEF abstracts  Rewritten from the new layouts, with the same outline and pins.
+   Liberty        Rewritten for every corner. The pins and the kinds of arcs are release 1.2's,
+                  and the values move with the new layouts and clock trees.
+   Netlists       Rewritten. They hold the spare cells, named spare_gNN_KIND (10.3).
+   SPEF           Rewritten for every corner from the new layouts.
+   SDC            Unchanged.
+   PLL views      Unchanged.
+   ============== ================================================================================
+
+The spare cells have their inputs tied to their group's tie-low net and their
+outputs open. No path from or to a port passes through a spare cell, so each
+Liberty view holds the same pins and the same arcs in kind (pin, related pin
+and timing type) as release 1.2's. The spare flops are sinks of the clock
+trees, so the load of each partition's clk pin, its clock tree paths and the
+arcs from clk move with the new trees. The record runs/r15_spare_base.rst
+gives the figures of the release layouts.
+
+Table 19 compares a few figures of the partitions' SS Liberty views. Release
+1.2's come from its hand-off views (handoff/LEVEL/LEVEL_ss.lib, run R5).
+Release 1.3's come from build/LEVEL/LEVEL_ss.lib on the layouts of the working
+tree, not the release run. The arcs are the late ones, read at a transition of
+40 ps on clk and a load of 4 fF, the partitions' output load in sign-off. Each
+clock to output figure is the worse of rise and fall, and the table gives the
+least and the most over the outputs (606 in the slice, 121 in the bank). On the
+same layouts the partitions' LEF abstracts came out byte for byte as release
+1.2's.
+
+.. table:: Table 19. Partition Liberty at SS, layouts of the working tree, not the release run
+
+   ============================= ============ ============ ============ ============
+   Figure                        link_slice   link_slice   counter_bank counter_bank
+                                 1.2          1.3          1.2          1.3
+   ============================= ============ ============ ============ ============
+   clk pin capacitance           2.12 fF      4.30 fF      11.49 fF     11.43 fF
+   Clock tree path, late, rise   199.0 ps     197.6 ps     179.9 ps     183.4 ps
+   clk to output, least          330.2 ps     330.3 ps     317.0 ps     330.1 ps
+   clk to output, most           500.4 ps     499.2 ps     413.2 ps     407.6 ps
+   ============================= ============ ============ ============ ============
+
+10.2 Clock arrival at fclk_out
+------------------------------
+
+The chip's spine stays built to the target of 3.2, with release 1.2's figures
+(Table 17, run R5). Release 1.3 holds the mean arrival of fclk at the registers
+within 5 ps of 449.5 ps at SS and 267.8 ps at FF, and fclk_out's midpoint within
+5 ps of 21.8 ps and 8.8 ps after that mean. A spine built for release 1.2
+therefore serves release 1.3 unchanged.
+
+The spare flops and the clock rule change the delay of the new trees, so the
+top's tree is built to the target (flow/clock_target.tcl). Once the tree is
+built, the mean arrival at SS is estimated over every register and memory
+clock pin of both levels, each partition's pins as the arrival at its clk pin
+plus the mean insertion that the partition's own layout measured. Delay cells
+are then added after the core scan mux, one at a time, until no cell brings the
+estimate nearer the target. These cells move every sink of the core clock
+together. After routing, in the func repair round, fclk_out's port buffer is
+moved to the leaf of the core tree, within 60 um of it, that brings fclk_out's
+offsets at SS and FF nearest 21.8 and 8.8 ps on the extracted wires. fclk_out
+thus stays a branch of the core tree.
+
+``make clock-tree`` measures the arrivals flat across both levels on the
+sign-off netlists and extraction (scripts/clock_tree.tcl), in every mode at SS
+and FF. It fails when the mean or fclk_out's midpoint in func moves more than
+5 ps from release 1.2's, and ``make signoff`` runs it. The record
+runs/r15_spare_base.rst gives the arrivals of the release layouts.
+
+10.3 Spare cells
+----------------
+
+Every level holds spare groups for later metal-only changes. A group is 14 RVT
+cells in two rows, which the layout flow places and fixes in the placement
+stage (flow/spares.tcl). Table 20 gives one group.
+
+.. table:: Table 20. One spare group
+
+   ============ =================== ===== ==============================
+   Kind         Cell                Count Inputs and output
+   ============ =================== ===== ==============================
+   inv0, inv1   INVx1_ASAP7_75t_R   2     A to Y
+   nand0, nand1 NAND2x1_ASAP7_75t_R 2     A, B to Y
+   nor0, nor1   NOR2x1_ASAP7_75t_R  2     A, B to Y
+   aoi22        AOI22x1_ASAP7_75t_R 1     A1, A2, B1, B2 to Y
+   oai22        OAI22x1_ASAP7_75t_R 1     A1, A2, B1, B2 to Y
+   xor2         XOR2x1_ASAP7_75t_R  1     A, B to Y
+   buf          BUFx2_ASAP7_75t_R   1     A to Y
+   delay        HB1xp67_ASAP7_75t_R 1     A to Y
+   flop         SDFHx1_ASAP7_75t_R  1     CLK, D, SE, SI to QN
+   tiehi        TIEHIx1_ASAP7_75t_R 1     H
+   tielo        TIELOx1_ASAP7_75t_R 1     L
+   ============ =================== ===== ==============================
+
+Each cell is named spare_gNN_KIND, where NN is the group's number (two digits
+or more, from 00, south to north and then west to east) and KIND is its kind
+(spare_g07_nand1, for example). The group's TIELOx1 drives the net
+spare_gNN_lo, which ties every input of the group's gates and the flop's D, SE
+and SI. The TIEHIx1 drives spare_gNN_hi, which has no load, for a change that
+needs a constant one. The gates' outputs and the flop's QN have no net. The
+flop's CLK is on a clock net of the level, and the tree builder balanced it as
+a sink like any register. At the top, the groups beside the PLL controller
+clock their flop on refclk, and the others on the core clock. The spare flops
+are on no scan chain, and the flop's only output is inverting.
+
+build/LEVEL/spares.tsv, written when the spares are inserted, lists every spare
+with its group, master, place and orientation (DEF units) and the net of each
+pin. ``make spare-check-LEVEL`` compares the final layout with that list and
+checks the counts, the spares' share of the cells and the distance from every
+register to a whole group. The plan of each level (the radii, the logic most
+likely to change and the number of groups) is the specification's, section
+9.1. The record runs/r15_spare_base.rst gives the counts of the release
+layouts.
+
+10.4 A metal-only change with the spares
+----------------------------------------
+
+No metal-only change has been made on release 1.3 yet, so the procedure below
+is untried. It keeps every cell at its place and every base layer, so that only
+the metal and via masks are new. A team that makes such a change follows these
+steps.
+
+1. Write the change as a patch of the RTL in eco/, as for a functional ECO, and
+   map it onto spares listed in build/LEVEL/spares.tsv that stand near the nets
+   it changes.
+2. Read a copy of the level's final DEF in a scratch session. Make every clock
+   net special, with its routed shapes as special wires, so that the router
+   routes round them and can neither rip them up nor move them. A FIXED wire
+   status alone does not stop the router.
+3. Disconnect the chosen spares' inputs from their group's tie net, and connect
+   their inputs and outputs to the changed nets.
+4. Route only the changed nets, and splice their wiring into the final DEF.
+5. Extract the start and the changed layout with the sign-off extraction, and
+   compare each clock net's load with the start's (scripts/clock_nets.py
+   compare --tolerance 0.02). The change's record lists every clock net that
+   moved.
+6. Sign the change off with its own configuration.
+
+The change may alter the wires and vias from M1 up to the level's top routing
+layer, which is M6 in the partitions and M7 at the top. It never changes a
+cell, the place of a cell or a base layer. The base layers are the wells,
+diffusion, gate, local interconnect and the contacts under M1.
+
+The change's sign-off configuration takes the level's limits and has a
+[frozen] table. Its start is the level's final layout of release 1.3, which
+make rebuilds from the frozen sources, and it keeps the base layers and the
+clock tree as well as the level's interface, as in this example for the slice::
+
+   [frozen]
+   start  = "build/link_slice/final.def"
+   keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+   reason = "a metal-only change keeps every cell at its place and the clock tree"
+
+base_layers holds the same cells at the same places, fill included, and
+clock_tree holds the tree's cells, places and sinks (``signoff help logic``,
+section frozen). eco/eco.mk serves the rest of the change as it serves a
+functional ECO. It finds the changed cones of the new netlist against the start
+and proves the final database equal to the new netlist (eco-cones and
+eco-verify), writes the frozen exceptions into the configuration (eco-frozen)
+and lists the worst paths through the changed cells (eco-paths). Its own layout
+target (eco-layout) places and repairs cells, so it does not serve a metal-only
+change, and the spliced layout must take the place of its final database.
