@@ -20,7 +20,7 @@ OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 # The specification's planned cells per copy
 PLANNED = {"ifi_top": 11000, "counter_bank": 23000, "link_slice": 19000}
 
-GROUPS = ["logic", "registers", "port buffers", "clock tree", "hold buffers", "repair buffers",
+GROUPS = ["logic", "registers", "port buffers", "clock tree", "hold buffers", "repair buffers", "spares",
           "unclassified"]
 
 # Names that the layout steps give the cells they insert. Synthesis names its
