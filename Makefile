@@ -340,10 +340,19 @@ $(addprefix spare-check-,$(LEVELS)): spare-check-%:
 # SIGNOFF_JOBS sets the sign-off's cores apart from the layout's threads.
 SIGNOFF_JOBS ?= $(THREADS)
 
+# The partitions' runs go side by side on half the cores each, and their
+# logs follow in turn; the top's run needs theirs to judge its levels.
+SIGNOFF_PARTITION_JOBS = $(shell echo $$(( ($(SIGNOFF_JOBS) + 1) / 2 )))
+
 signoff: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.gds) macro-views
-	for level in $(LEVELS); do \
-	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	@mkdir -p $(BUILD)/signoff
+	pids=""; for level in $(PARTITIONS); do \
+	    $(SIGNOFF) run signoff/$$level.toml -j $(SIGNOFF_PARTITION_JOBS) $(SIGNOFF_FLAGS) \
+	        > $(BUILD)/signoff/$$level.out 2>&1 & pids="$$pids $$!"; \
 	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	cat $(foreach level,$(PARTITIONS),$(BUILD)/signoff/$(level).out); \
+	$(SIGNOFF) run signoff/ifi_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $${status:-0}
 
