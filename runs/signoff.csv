@@ -30,7 +30,7 @@ ifi_top,exceptions,40
 ifi_top,hold_slack_ns,0.011618
 ifi_top,max_delays_ns,7.6047
 ifi_top,period_ns,6.4
-ifi_top,power_mw,12.9857
+ifi_top,power_mw,140.743
 ifi_top,setup_slack_ns,0.025813
 ifi_top,synth_cells,12213
 ifi_top,timed_endpoints,37466
