@@ -620,15 +620,14 @@ gives the figures of the release layouts.
 
 Table 19 compares a few figures of the partitions' SS Liberty views. Release
 1.2's come from its hand-off views (handoff/LEVEL/LEVEL_ss.lib, run R5).
-Release 1.3's come from build/LEVEL/LEVEL_ss.lib on the layouts of the working
-tree, not the release run. The arcs are the late ones, read at a transition of
+Release 1.3's come from build/LEVEL/LEVEL_ss.lib of run R9 (the release
+build). The arcs are the late ones, read at a transition of
 40 ps on clk and a load of 4 fF, the partitions' output load in sign-off. Each
 clock to output figure is the worse of rise and fall, and the table gives the
-least and the most over the outputs (606 in the slice, 121 in the bank). On the
-same layouts the partitions' LEF abstracts came out byte for byte as release
-1.2's.
+least and the most over the outputs (606 in the slice, 121 in the bank). The partitions'
+LEF abstracts of run R9 are byte for byte release 1.2's.
 
-.. table:: Table 19. Partition Liberty at SS, layouts of the working tree, not the release run
+.. table:: Table 19. Partition Liberty at SS, release 1.2 (run R5) and release 1.3 (run R9)
 
    ============================= ============ ============ ============ ============
    Figure                        link_slice   link_slice   counter_bank counter_bank
@@ -654,12 +653,17 @@ top's tree is built to the target (flow/clock_target.tcl). Once the tree is
 built, the mean arrival at SS is estimated over every register and memory
 clock pin of both levels, each partition's pins as the arrival at its clk pin
 plus the mean insertion that the partition's own layout measured. Delay cells
-are then added after the core scan mux, one at a time, until no cell brings the
-estimate nearer the target. These cells move every sink of the core clock
-together. After routing, in the func repair round, fclk_out's port buffer is
-moved to the leaf of the core tree, within 60 um of it, that brings fclk_out's
-offsets at SS and FF nearest 21.8 and 8.8 ps on the extracted wires. fclk_out
-thus stays a branch of the core tree.
+after the core scan mux, or SLVT cells in place of the root gates and the
+tree's first buffer, bring the estimate near the target. After routing, in
+the func repair round, the root gates and first buffer take the LVT or SLVT
+cell of their kind in the combination that brings the estimate on the
+extracted wires nearest the target; such a swap keeps footprint and pins, so
+no wire changes. These cells move every sink of the core clock together.
+Then fclk_out's port buffer and a delay cell ahead of it are chosen among LVT
+and SLVT buffers to bring fclk_out's offsets at SS and FF nearest 21.8 and
+8.8 ps. fclk_out stays a leaf of the core tree. On the release layouts the
+port buffer is a BUFx8 with no cell ahead of it, and the root's scan mux and
+combine gate are SLVT cells, the only two of the block.
 
 ``make clock-tree`` measures the arrivals flat across both levels on the
 sign-off netlists and extraction (scripts/clock_tree.tcl), in every mode at SS
@@ -694,7 +698,8 @@ stage (flow/spares.tcl). Table 20 gives one group.
 
 Each cell is named spare_gNN_KIND, where NN is the group's number (two digits
 or more, from 00, south to north and then west to east) and KIND is its kind
-(spare_g07_nand1, for example). The group's TIELOx1 drives the net
+(spare_g07_nand1, for example); a group added after placement takes the next
+number. The group's TIELOx1 drives the net
 spare_gNN_lo, which ties every input of the group's gates and the flop's D, SE
 and SI. The TIEHIx1 drives spare_gNN_hi, which has no load, for a change that
 needs a constant one. The gates' outputs and the flop's QN have no net. The

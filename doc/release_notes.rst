@@ -6,7 +6,87 @@
 Kaersutite-IFI release notes
 =============================
 
-1 Release 1.2
+1 Release 1.3
+=============
+
+Release 1.3 is commit 13283fa. It is a new layout of every level from release
+1.2's RTL and function (rtl/ and tb/ now hold the PLANE_EN change, which
+release 1.2 applied as patches), with release 1.2's outlines and pins. Every
+level holds spare cell groups for later metal-only changes (14 cells a group:
+inverters, NAND2, NOR2, AOI22, OAI22, XOR2, a buffer, a hold delay cell, a scan
+flop and its own tie cells), every clock net is routed at twice each layer's
+spacing (the rule CLOCK_2S), and the top's clock tree is built to the clock
+arrival that the chip's spine is built to (specification 9,
+runs/r15_spare_base.rst).
+
+From a clean clone of commit 13283fa with an empty build folder, make signoff
+rebuilt every level to GDS, ran the whole sign-off of each level with the
+release bars, and then the own checks, as run R9. Table 1 gives the
+verdicts. The figures that R9 compared with were written by run L20, the
+whole sign-off of each level with --record on a clean build of commit
+0983a2d; R9's record check read each of its figures equal to the recorded
+one. A first release run there
+(R6) asked for --record with the release bars, which the sign-off command
+refuses, since a release compares its figures with the record.
+
+.. table:: Table 1. Verdicts of run R9 (release 1.3)
+
+   ============ ============================================================
+   Level        Verdict
+   ============ ============================================================
+   link_slice   SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                levels, faults
+   counter_bank SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                levels, faults
+   ifi_top      SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt,
+                faults
+   own checks   all passing: four-state reset runs, scan shift, clock tree,
+                flat timing, SLVT share, IR summed, floorplan and spare
+                checks
+   ============ ============================================================
+
+R9 took 35 minutes to the end of the own checks; make handoff and make model
+passed on its build.
+
+Table 2 gives the figures of release 1.3 that differ from release 1.2;
+runs/r15_spare_base.rst section 6 gives why each moved.
+
+.. table:: Table 2. Figures of release 1.3 against 1.2
+
+   ======================================== ================ ================
+   Figure                                   1.2 (run R5)     1.3 (run R9)
+   ======================================== ================ ================
+   Setup at SS, bank, slice, top            +34.6, +84.2,    +41.6, +68.5,
+                                            +12.6 ps         +25.8 ps
+   Hold, bank, slice, top                   +12.0, +11.3,    +10.9, +9.7,
+                                            +11.9 ps         +11.6 ps
+   Flat worst setup and hold                +14.0, +9.2 ps   +20.1, +8.5 ps
+   Insertion delay at SS, func, bypass,     480.9, 539.8,    486.3, 558.0,
+   shift                                    568.8 ps         578.1 ps
+   Skew, worst                              59.7 ps          71.3 ps
+   fclk mean at SS and FF                   449.5, 267.8 ps  452.5, 268.9 ps
+   fclk_out after the mean, SS and FF       21.8, 8.8 ps     20.1, 4.7 ps
+   IR drop summed, VDD, VSS, VDDA_PLL       1.57, 1.74,      1.62, 1.41,
+                                            0.98%            0.98%
+   Power, sustained workload, TT            140.98 mW        140.74 mW
+   Cells as placed, all levels              137,422          140,215
+   Spare cells, all levels                  none             2,338
+   ======================================== ================ ================
+
+What changed for chip integration (doc/integration.rst 10): the views are
+rebuilt from the new layouts and their netlists hold the spares
+(spare_gNN_KIND); no pin, port or outline moved (sign-off's frozen check
+against release 1.2's interface DEFs in signoff/start/); fclk's mean arrival
+and fclk_out's offset stay within 5 ps of release 1.2's at SS and FF.
+
+The release 1.2 ECO machinery (the patched copy of the sources and the ECO's
+own configuration) leaves make signoff and CI. eco/eco.mk is an optional
+include for the next change, with the cone search and proof, the frozen
+exceptions and the worst paths through new cells, made general. Releases 1.2
+(b61bdd8), 1.1 (b3a5b75) and 1.0 (cfbe165) stay buildable from their own
+commits.
+
+2 Release 1.2
 =============
 
 Release 1.2 is commit b61bdd8. It adds the register PLANE_EN (0x01C, reset
@@ -23,11 +103,11 @@ that they replace. The partitions are release 1.1's.
 From a clean clone of commit b61bdd8 with an empty build folder, make signoff
 rebuilt every level to GDS (layouts T26) and the ECO's top (layouts E4), ran
 the whole sign-off of each configuration with the release bars and then the
-own checks on the delivered design, as run R5. Table 1 gives the verdicts.
+own checks on the delivered design, as run R5. Table 3 gives the verdicts.
 The figures in runs/signoff.csv were written with --record by run L14 (the
 partitions and the frozen top) and run L17 (the ECO's top).
 
-.. table:: Table 1. Release verdicts, run R5
+.. table:: Table 3. Release verdicts, run R5
 
    ============== ===== ======== ======================================================
    Configuration  Run   Commit   Verdict
@@ -38,14 +118,14 @@ partitions and the frozen top) and run L17 (the ECO's top).
    ifi_top_eco    R5    b61bdd8  SIGNOFF PASS ifi_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
    ============== ===== ======== ======================================================
 
-The ECO's goals (specification Table 13) are met: 407 cells added (at most
+The ECO's goals (specification Table 15) are met: 407 cells added (at most
 553), 284 removed (284), no start cell moved (20); no start cell was resized
 and 1,265 nets were rerouted. With three planes enabled, each enabled slice
-keeps line rate (4.000 cycles per cell). Table 2 gives the figures of 1.2
+keeps line rate (4.000 cycles per cell). Table 4 gives the figures of 1.2
 that differ from 1.1; runs/r14_plane_enable_eco.rst section 6 gives why each
 moved, each within its limit.
 
-.. table:: Table 2. Figures of release 1.2 against 1.1
+.. table:: Table 4. Figures of release 1.2 against 1.1
 
    ======================================== ================ ================
    Figure                                   1.1 (run R4)     1.2 (run R5)
@@ -71,7 +151,7 @@ sign-off's equiv and rtl checks stand in, and the item stays listed.
 make model ran the Murphi models on commit b61bdd8 beside R5, and make handoff
 built the views of section 5, the top's from the ECO, from R5's build.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 is commit b3a5b75. It changes no RTL and no testbench. It removes
@@ -86,12 +166,12 @@ runs, and specification 2.6 the margin.
 
 From a clean clone of commit b3a5b75 with an empty build folder, make signoff
 rebuilt every level to GDS (layouts T26), ran the whole sign-off of each level
-with the release bars and then the own checks, as run R4. Table 3 gives the
+with the release bars and then the own checks, as run R4. Table 5 gives the
 verdicts. The figures in runs/signoff.csv, which the release bars compare, were
 written by the whole sign-off of each level on the same layouts with --record
 (run L14).
 
-.. table:: Table 3. Release verdicts, run R4
+.. table:: Table 5. Release verdicts, run R4
 
    ============ ===== ======== ======================================================
    Level        Run   Commit   Verdict
@@ -101,10 +181,10 @@ written by the whole sign-off of each level on the same layouts with --record
    ifi_top      R4    b3a5b75  SIGNOFF PASS ifi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    ============ ===== ======== ======================================================
 
-Table 4 gives the figures of 1.1 that differ from 1.0. The power, IR drop and
+Table 6 gives the figures of 1.1 that differ from 1.0. The power, IR drop and
 clock figures of the views are in the integration notes (Tables 4 to 8).
 
-.. table:: Table 4. Figures of release 1.1 against 1.0
+.. table:: Table 6. Figures of release 1.1 against 1.0
 
    ======================================== ================ ================
    Figure                                   1.0 (run R3)     1.1 (run R4)
@@ -134,18 +214,18 @@ AHB registers beside the bank, rose to 1.36%).
 make model ran the Murphi models on commit b3a5b75 beside R4, and make handoff
 built the views of section 5 from R4's build.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 is commit cfbe165. From a clean clone of that commit with an empty
 build folder, make signoff rebuilt every level to GDS (layouts T19), ran the
 whole sign-off of each level with the release bars (signoff run --release) and
-then the own checks, as run R3. Table 5 gives the verdicts
+then the own checks, as run R3. Table 7 gives the verdicts
 (runs/r12_release_closure.rst). The figures in runs/signoff.csv, which the
 release bars compare, were written by the whole sign-off of each level on the
 same layouts with --record (runs L12).
 
-.. table:: Table 5. Release verdicts, run R3
+.. table:: Table 7. Release verdicts, run R3
 
    ============ ===== ======== ======================================================
    Level        Run   Commit   Verdict
@@ -155,80 +235,76 @@ same layouts with --record (runs L12).
    ifi_top      R3    cfbe165  SIGNOFF PASS ifi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    ============ ===== ======== ======================================================
 
-make model ran the Murphi models on commit cfbe165 beside R3 (Table 12 of the
+make model ran the Murphi models on commit cfbe165 beside R3 (Table 14 of the
 specification), and make handoff built the views of section 5 from R3's build.
 Release 1.0 stays buildable from its commit.
 
-4 What is signed off and what stays listed
+5 What is signed off and what stays listed
 ==========================================
 
-Signed off in release 1.2: the partitions, the frozen top of release 1.1 and
-the ECO's top, each with the release bars (Table 1), signoff/pending holding
-no row. The own checks of the release build pass on the delivered design
-(the partitions of 1.1 and the ECO's top): the ECO's top proved against the
-patched netlist (make eco-verify), insertion delay and skew flat in every
-mode at SS and FF (func 480.9 ps, bypass 539.8 ps, shift 568.8 ps at SS, skew
-at most 59.7 ps), flat timing in every mode at SS, TT and FF (worst setup
-+14.0 ps, worst hold +9.2 ps), scan shift through every chain, the four-state
-reset run on the patched RTL and on the final netlists, the SLVT share (0%),
-the floorplan checks of every level and the IR drop summed over the levels.
+Signed off in release 1.3: every level with the release bars (Table 1),
+signoff/pending holding no row, and every own check of the release build:
+insertion delay and skew flat in every mode at SS and FF (func 486.3 ps,
+bypass 558.0 ps, shift 578.1 ps at SS, skew at most 71.3 ps), fclk's mean
+arrival and fclk_out's offset within 5 ps of release 1.2's at SS and FF, flat
+timing in every mode at SS, TT and FF (worst setup +20.1 ps, worst hold
++8.5 ps), scan shift through every chain, the four-state reset run on the RTL
+and the final netlists, the SLVT share, the floorplan checks, the IR drop
+summed over the levels and the spare check of every level.
 
-Listed, each with its figure and cause in runs/r14_plane_enable_eco.rst,
-runs/r13_inserted_cells.rst or the earlier records named:
+Listed, each with its figure and cause in runs/r15_spare_base.rst or the
+earlier records named:
 
-- The equivalence checker gives no verdict on the ECO's top against the
-  patched RTL (exit 2): it takes the power-on reset synchronizer, clocked
-  through the clock switch's gate that its output presets, as a loop.
-- The figures that the ECO moved (Table 2): the top's setup, on the power-on
-  clear's recovery into the clock switch, whose launching clock arrives
-  4.1 ps later; insertion delay and skew by up to 2.7 ps; the summed IR drop
-  and power, mostly from the workload run's plane phases.
-- The top bench's first check of the router's queue with every plane off
-  failed on a bound that the specification had not stated; the specification
-  now states the router's rule, unchanged since 1.0, and the check holds to it.
-- A disabled plane's held requests and late cells wait for its grants or for
-  rst_n; the fabric must keep a plane's requests across a retraining.
-- The thinnest margins: the power-on clear's recovery (+14.0 ps flat at SS),
-  hold at the PCS RX control inputs of slice 0 in shift at FF (+9.2 ps flat),
-  and the insertion delay in shift (568.8 of 590 ps).
-- The three figures of 1.1 lower than in 1.0 (section 2), and the 2.3 ps by
-  which sign-off reads a partition's FF hold below the flow's timer on the
-  same layout, whose cause was not found.
+- The figures that moved against release 1.2 (Table 2): the slice's setup on
+  a TM data input whose port wire is longer in the new placement; hold by 0.3
+  to 1.6 ps; the insertion delay in bypass and shift and the bypass skew, from
+  the refclk domain's own tree on the rule's spacing; fclk_out's offset at FF,
+  0.9 ps inside its window; the summed IR drop on VDD.
+- The clock target rests on estimator biases measured on trial layouts.
+- No metal-only change has been made on the spares; the procedure of
+  integration notes 10.4 is untried.
+- The frozen check's start holds each level's fixed macros besides the
+  interface, since the check stops on a start without cells.
+- The equivalence checker was not run on the top of release 1.3; sign-off's
+  equiv and rtl checks prove every level.
+- The 2.3 ps by which sign-off reads a partition's FF hold below the flow's
+  timer on the same layout, whose cause was not found.
 - Crosstalk is not analysed, and the layout puts no buffers against it.
-- Four mutants survive the top's benches (none in the changed logic) and
-  eight over the three levels, with the reasons given in
-  runs/r11_closure_release.rst.
+- Four mutants survive the top's benches and eight over the three levels,
+  with the reasons given in runs/r11_closure_release.rst.
 - The cost of review case S4's fix on a line-rate VOQ and on fixed_banks
   (3.878 updates per cycle), as specification 2.1 states it.
-- The top's scan chains end on flops that the reset clears; only the
-  four-state run on the final netlists shows that they stay known after it.
+- A disabled plane's held requests and late cells wait for its grants or for
+  rst_n.
 
-5 Deliverables
+6 Deliverables
 ==============
 
-Table 6 lists what integration receives. The sources are committed; the views
+Table 8 lists what integration receives. The sources are committed; the views
 are built by make handoff from them and are not committed.
 
-.. table:: Table 6. Deliverables
+.. table:: Table 8. Deliverables
 
    ================================== ==================================================
    Path                               Content
    ================================== ==================================================
    rtl/                               RTL of every level (top, link slice, counter bank)
-   eco/                               Release 1.2: RTL and bench patches, the ECO's scripts
+   eco/                               Scripts of a later ECO: cone search and proof, frozen
+                                      exceptions, worst paths; an optional make include
    tb/, tests/                        Testbenches of every level and their vectors
    model/                             Reference model and the Murphi models
    constraints/                       SDC of every level in func, bypass and shift
    flow/                              Layout scripts and settings by level and stage
    tools/                             Tool layer: make include, synthesis script, hooks
    scripts/                           Own checks: flat timing, clock tree, IR sum and others
-   signoff/                           Sign-off configurations (ifi_top_eco.toml for the
-                                      ECO's top) and the specification's limits
+   signoff/                           Sign-off configurations, the specification's limits,
+                                      and release 1.2's interface DEFs (signoff/start/)
    views/                             PLL views and SRAM models given to the flow
    doc/                               Specification, interface, integration notes, review
    runs/                              Run table, run records and report excerpts
    build/handoff/LEVEL/               GDS, LEF, Liberty by corner, netlist, SPEF, SDC by
-                                      mode; the top's from the ECO
+                                      mode
    build/handoff/pll/                 PLL LEF, Liberty by corner and behavioral model
-   doc/images/                        Layout pictures of every level, from this build
+   doc/images/                        Layout pictures of every level with its spare groups,
+                                      and a close view of one group, from the release build
    ================================== ==================================================

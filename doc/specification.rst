@@ -973,19 +973,42 @@ spare_gNN_KIND by group number and kind:
 - Plan per level, and the counts that the plan gives on release 1.2's
   placement (prototype on the T26 and E4 layouts):
 
-.. table:: Table 15. Spare plan by level
+  .. list-table:: Table 15. Spare plan by level
+     :header-rows: 1
+     :widths: 12 8 8 36 8 8 10 10
 
-   ============ ====== ====== ============================================ ======= ======= ========= ========
-   Level        Cover  Closer Logic most likely to change                  Minimum Maximum Expected  Share of
-                radius radius                                              groups  groups  groups    cells
-   ============ ====== ====== ============================================ ======= ======= ========= ========
-   link_slice   20 um  10 um  request, grant and accept: u_decoder,        24      30      24 to 27  1.5 to
-                              u_arbiter, req_*, acc_*, void_*                                        1.7%
-   counter_bank 20 um  10 um  scheduler: u_selector, u_arbiter, grant_*,   24      40      29 to 31  1.2 to
-                              req0_*, req1_*                                                         1.3%
-   ifi_top      22 um  16 um  AHB registers (u_registers), request router, 20      28      28        1.9%
-                              PLL controller, clock switch
-   ============ ====== ====== ============================================ ======= ======= ========= ========
+     * - Level
+       - Cover radius
+       - Closer radius
+       - Logic most likely to change
+       - Minimum groups
+       - Maximum groups
+       - Expected groups
+       - Share of cells
+     * - link_slice
+       - 20 um
+       - 10 um
+       - request, grant and accept: u_decoder, u_arbiter, req_*, acc_*, void_*
+       - 24
+       - 30
+       - 24 to 27
+       - 1.5 to 1.7%
+     * - counter_bank
+       - 20 um
+       - 10 um
+       - scheduler: u_selector, u_arbiter, grant_*, req0_*, req1_*
+       - 24
+       - 40
+       - 29 to 31
+       - 1.2 to 1.3%
+     * - ifi_top
+       - 20 um (22 um in the plan as first written)
+       - 16 um
+       - AHB registers (u_registers), request router, PLL controller, clock switch
+       - 20
+       - 28
+       - 28
+       - 1.9%
 
   The radii leave room for the placement that follows the plan: the bar of
   the check is 30 um from every register to a whole group. The rows round the
@@ -1110,3 +1133,28 @@ each level's core area and 1.2 to 2% of its cells, and their leakage, under
 0.1 uW in all, is below the power report's resolution. The spare flops' clock
 pins cost switching and internal power on every edge; the record gives the
 power with spares against release 1.2's.
+
+9.6 Result
+----------
+
+Release 1.3's run R9, a clean make signoff of commit 13283fa with the release
+bars, signed off every level, and every own check passed, the spare check of
+each level among them. Table 16 gives the spare groups as built; the record
+runs/r15_spare_base.rst gives the rule's before-and-after table, the clock
+arrival and every target figure against release 1.2.
+
+.. table:: Table 16. Spare groups as built (run R9)
+
+   ============ ====== =========== ============= ======================
+   Level        Groups Spare cells Share of      Farthest register from
+                                   cells         a whole group
+   ============ ====== =========== ============= ======================
+   link_slice   28     392         1.80%         21.0 um
+   counter_bank 26     364         1.13%         21.7 um
+   ifi_top      29     406         1.96%         22.0 um
+   ============ ====== =========== ============= ======================
+
+The plan's expected counts (Table 15) came from release 1.2's placement; the
+layouts of release 1.3 took 28 groups in the slice (24 to 27 expected), 26 in
+the bank (29 to 31 expected) and 29 at the top, one of them added where the
+second placement left a register beyond 25 um.

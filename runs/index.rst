@@ -590,3 +590,153 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r14_plane_enable_eco.rst
+   * - T27
+     - all
+     - spare groups planned on the scan stage's placement; spare check fails in the slice (41.5 um)
+     - n/a
+     - 0
+     - n/a
+     - n/a
+     - 0
+     - 18,372 (slice die)
+     - r15_spare_base.rst
+   * - T28
+     - all
+     - sites from a first global placement, placed again round them; slice tree 18 ps slower with the spare flops
+     - n/a
+     - 0
+     - n/a
+     - 278 (slice)
+     - 0
+     - 18,372 (slice die)
+     - r15_spare_base.rst
+   * - C1 to C9
+     - link_slice
+     - tree stage alone: spare flops off and on, cluster sizes 40 to 64; 50 sinks a cluster chosen
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 18,372
+     - r15_spare_base.rst
+   * - T29
+     - all
+     - slice clusters of 50; flat mean 21 ps early against the spine's target
+     - +51.6 (slice, flow)
+     - 0
+     - +38.9 (slice, flow)
+     - 156 (slice)
+     - 0
+     - 18,372 (slice die)
+     - r15_spare_base.rst
+   * - T30, T31
+     - ifi_top
+     - clock target after the tree; T31's sign-off extraction: fclk_out 10.2 ps late at SS
+     - +39.2 (flow)
+     - 0
+     - +37.0 (flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - L18
+     - link_slice, counter_bank
+     - whole sign-off of T29's partitions with --record: SIGNOFF PASS (29 each)
+     - +68.5 / +41.6
+     - 0
+     - +9.7 / +10.9
+     - n/a
+     - 0
+     - 18,372 / 11,741
+     - r15_spare_base.rst
+   * - T32 to T35
+     - ifi_top
+     - pins from release 1.2's interface DEF; fclk_out set after routing; spare top-up; SLVT root cells; T35's mean 8.4 ps late
+     - +23.9 (T35, flow)
+     - 0
+     - +42.4 (T35, flow)
+     - 6
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - T36
+     - ifi_top
+     - root cells chosen again after routing: mean +3.0 / +1.1 ps, fclk_out -1.7 / -4.1 ps at SS / FF; every own check passes
+     - +20.1 (flat)
+     - 0
+     - +8.5 (flat)
+     - 6
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - L19
+     - ifi_top
+     - whole sign-off of T36 with --record: 29 passed, levels failed on the partitions' rewritten GDS
+     - +25.8
+     - 0
+     - +11.6
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - N1
+     - all
+     - the release's flow without CLOCK_2S, for the rule's before-and-after table
+     - n/a
+     - 0
+     - n/a
+     - 141 (slice)
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - R6
+     - all
+     - clean make signoff of 0983a2d with --release and --record: layouts equal to L18's partitions and T36; sign-off refused the pair (a release compares with the record, which a run of its own must write); make model passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - L20
+     - all
+     - whole sign-off of each level of R6's build with --record: SIGNOFF PASS link_slice (29), counter_bank (29), ifi_top (30, its partitions' levels judged)
+     - +68.5 / +41.6 / +25.8
+     - 0
+     - +9.7 / +10.9 / +11.6
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - R7
+     - all
+     - clean make signoff of 13283fa with --release on the former build machine: the command ended with status 0; the machine was replaced before its logs were kept, so no figure is taken from it
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - R8
+     - all
+     - clean make signoff of 13283fa with --release on this build machine: SIGNOFF PASS link_slice (29), counter_bank (29), ifi_top (30), lock not applicable (no locked set beside that clone); every own check passed; make handoff and make model passed
+     - +68.5 / +41.6 / +25.8
+     - 0
+     - +9.7 / +10.9 / +11.6
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst
+   * - R9
+     - all
+     - release 1.3: clean make signoff of 13283fa with --release beside the locked set: SIGNOFF PASS link_slice (30), counter_bank (30), ifi_top (31); every own check passed; make handoff and make model passed
+     - +68.5 / +41.6 / +25.8
+     - 0
+     - +9.7 / +10.9 / +11.6
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r15_spare_base.rst

@@ -6,201 +6,173 @@ traffic manager and sprays them over four fabric planes, one 425 Gb/s link
 slice per plane, 1.7 Tb/s in all. Four link slices and one counter bank are
 hardened partitions under the top level, ifi_top, with 28 SRAM macros.
 
-![ifi_top routed, partitions drawn as their abstracts, the ECO's cells ringed](doc/images/ifi_top.png)
+<img src="doc/images/ifi_top.png" width="640" alt="ifi_top routed, partitions drawn as their abstracts, spare groups ringed">
 
-The picture is the routed top level of release 1.2 (layouts E4, which run R5
-rebuilt), with the partitions drawn as their abstracts and the cells of the
-release 1.2 ECO ringed in magenta round the PLL (make doc/images/ifi_top.png);
-[doc/images/](doc/images/) holds each partition's own picture.
+The picture is the routed top level of release 1.3 (drawn from run R6's
+build, whose sign-off figures R9 equals; drawn again on R9's build on this
+machine the files differ, and the two were not compared as images), with the
+partitions drawn as their abstracts and the spare cell groups ringed in white
+and numbered (make pictures); [doc/images/](doc/images/) holds each level's
+picture at 1,800 pixels and a close view of one spare group of each level.
 
 ## Status
 
-Release 1.2 is commit b61bdd8. It adds the register PLANE_EN (0x01C), with
-which a line card takes one fabric plane out of the request router's choice
-while traffic runs (specification 2.3, doc/interface.rst Table 5). The change
-is an ECO on release 1.1's signed-off top (specification 8,
-[runs/r14_plane_enable_eco.rst](runs/r14_plane_enable_eco.rst)): the frozen
-design's sources are untouched and make rebuilds release 1.1's layouts from
-them; eco/ holds the RTL and bench patches, which make applies to a copy under
-build/eco/src, the scripts that find the changed cones in the resynthesized
-top and carry them into the routed 1.1 top, and the ECO's sign-off
-configuration, signoff/ifi_top_eco.toml, with a [frozen] start of the 1.1 top.
-The partitions are release 1.1's. A clean clone of that commit with an empty
-build folder ran `make signoff` with the release bars (run R5): it rebuilt
-every level to GDS and the ECO's top, ran the whole sign-off of the
-partitions, of the frozen 1.1 top and of the ECO's top, and then every own
-check on the delivered design:
+Release 1.3 is commit 13283fa: a new layout of every level from release 1.2's
+RTL and function, with the same outlines and pins, spare cell groups in every
+level for later metal-only changes, every clock net on a rule of double
+spacing (CLOCK_2S), and the top's clock tree built to the clock arrival that
+the chip's spine is built to (specification 9, integration notes 10,
+[runs/r15_spare_base.rst](runs/r15_spare_base.rst)). A clean clone of that
+commit with an empty build folder ran `make signoff` with the release bars
+(run R9): it rebuilt every level to GDS, ran the whole sign-off of each level
+and then every own check:
 
-| Level | Run | Commit | Verdict |
-|---|---|---|---|
-| link_slice | R5 (clean make signoff) | b61bdd8 | SIGNOFF PASS link_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| counter_bank | R5 (clean make signoff) | b61bdd8 | SIGNOFF PASS counter_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults |
-| ifi_top, release 1.1 (frozen) | R5 (clean make signoff) | b61bdd8 | SIGNOFF PASS ifi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults |
-| ifi_top, release 1.2 (the ECO's) | R5 (clean make signoff) | b61bdd8 | SIGNOFF PASS ifi_top_eco: 31 passed; not applicable: antenna, rebuilt, faults |
-| own checks, delivered design | R5 | b61bdd8 | PASS: all 14 own checks of make own-checks |
+- SIGNOFF PASS link_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- SIGNOFF PASS counter_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- SIGNOFF PASS ifi_top: 31 passed; not applicable: antenna, rebuilt, faults
+- every own check passing (35 minutes from 14:10 to 14:45 UTC on
+  2026-12-22, 4 layout threads, 12 sign-off cores); make handoff built every
+  view on its build and make model passed beside it
 
-[signoff/pending](signoff/pending) holds no row. The figures in
-runs/signoff.csv were written by the whole sign-off of each level with
---record: run L14 for the partitions and the frozen top (layouts T26), run L17
-for the ECO's top (layouts E4). CI (.ci/run, a clean clone and an empty HOME)
-failed at b61bdd8 on one step: the frozen top's quick check ran the lock
-alone, and where no lock folder stands beside the checkout the lock has
-nothing to compare, so the run judged nothing. Commit b159809 adds the design
-group to that check, and otherwise only scripts/gds_digest.py, which no make
-target runs; CI passed there in 26 minutes 28 seconds, beside run R5, above
-the 20 minutes that it aims at.
+[signoff/pending](signoff/pending) holds no row. The figures of
+runs/signoff.csv that R9 compared with were written with --record by run
+L20, the whole sign-off of each level on a clean build of commit 0983a2d; R9's
+record check found its figures equal to them. A first release run there (R6)
+asked for --record with the release bars, which the sign-off command refuses.
+A first run of the release commit (R7) ended with status 0 on the former build
+machine, which was replaced before its logs were kept; R8 repeated it on this
+machine from a clone with no locked set beside it, so its lock check was not
+applicable, and R9 is the release run. The commits after 13283fa add the
+records, the documents and the excerpts of R9. CI (.ci/run, a clean clone and
+an empty HOME) passed at 13283fa in 10 minutes 11 seconds on this machine, and at ba59e84,
+the flow of the release, in 17 minutes 33 seconds on the former one.
 
-Release 1.1 is commit b3a5b75 (run R4, layouts T26) and release 1.0 is commit
-cfbe165 (run R3, layouts T19); both stay buildable from their commits.
-[doc/release_notes.rst](doc/release_notes.rst) gives the three releases.
+Release 1.2 is commit b61bdd8 (run R5), release 1.1 commit b3a5b75 (run R4)
+and release 1.0 commit cfbe165 (run R3); each stays buildable from its own
+commit. [doc/release_notes.rst](doc/release_notes.rst) gives the releases.
 
 Closed: full-size RTL of every unit, frozen at commit bc4bceb and changed since
 only for reasons from reports and review cases (doc/design_review.rst, Tables 1
-and 4), and in release 1.2 by the PLANE_EN patch (Table 5 there); the Murphi
-models of the protocol and the bank pipeline; the benches of every level with
-coverage and mutants, the top's with the PLANE_EN tests; synthesis, placement,
-clock trees, routing, GDS and the hand-off views of every level (make handoff,
-doc/integration.rst, section 9 for release 1.2); the whole sign-off of every
-level with the release bars; the ECO's goals (cells added 407 of at most 553,
-removed 284 of 284, start cells moved 0 of 20, the three-plane rate 4.000
-cycles per cell); the own checks on the delivered design: the ECO's netlist
-proved against the patched netlist (make eco-verify), insertion delay and skew
-flat across both levels in every mode, flat timing in every mode at SS, TT and
-FF, scan shift through all 24 chains with the five new flops on chain 20, the
-four-state reset run on the patched RTL and on the final netlists, the SLVT
-share, the floorplan checks of every level and the IR drop summed over the
-levels.
+and 4) and by PLANE_EN in release 1.2 (Table 5), now folded into rtl/ and tb/;
+the Murphi models of the protocol and the bank pipeline; the benches of every
+level with coverage and mutants; synthesis, placement, clock trees, routing,
+GDS and the hand-off views of every level (make handoff); the whole sign-off of
+every level with the release bars, the frozen check of each against release
+1.2's interface; spare groups in every level (2,338 cells, 1.1 to 2.0% of each
+level's cells, every register within 22 um of a whole group), checked by
+make spare-check-LEVEL on every level; CLOCK_2S on every clock net (316 at
+the top, 129 in the slice, 97 in the bank);
+fclk's mean arrival and fclk_out's offset within 5 ps of release 1.2's at SS
+and FF; the own checks: insertion delay and skew flat across both levels in
+every mode, flat timing in every mode at SS, TT and FF, scan shift through all
+24 chains, the four-state reset run on the RTL and the final netlists, the
+SLVT share, the floorplan checks, the IR drop summed over the levels and the
+spare check of every level.
 
 Open and weak:
-- The equivalence checker gives no verdict on the ECO's top against the
-  patched RTL (make eco-equiv, exit 2): it takes the power-on reset
-  synchronizer, which the clock switch's gated clock drives and whose output
-  presets that gate, as a combinational loop. The release 1.1 top was never
-  proved by it either. make eco-verify (an SMT proof of every register input
-  and output port against the patched netlist) and sign-off's equiv and rtl
-  checks stand in ([tools/README.rst](tools/README.rst)).
-- Figures that the ECO moved, each within its limit
-  (runs/r14_plane_enable_eco.rst 6): the top's setup, +12.6 ps against +16.3 ps
-  (flat +14.0 against +17.6), the power-on clear's recovery into the clock
-  switch, whose launching clock arrives 4.1 ps later with the ECO's new wires
-  beside its branch; insertion delay 480.9, 539.8 and 568.8 ps against 480.4,
-  537.1 and 566.3; skew 59.7 ps against 59.5; the summed IR drop 1.57 and
-  1.74% against 1.53 and 1.69% and power 140.98 mW against 140.60, both
-  mostly from the workload run's new plane phases.
-- The top bench's first check of the router's queue with every plane off
-  failed: its bound came from a sentence of the specification that did not
-  state the router's req_ready rule. The specification now states the rule
-  (unchanged since release 1.0) and the check holds the bank to it
-  (runs/r14_plane_enable_eco.rst 7).
-- With a plane disabled, the requests and late cells that its slice holds
-  wait for that plane's grants or for rst_n, since the bank has no port that
-  withdraws a request; the fabric must keep a plane's requests across a
-  retraining (doc/integration.rst 9).
-- The thinnest margins of the release build: the power-on clear's recovery
-  above; hold at the PCS RX control inputs of slice 0 in shift at FF, +9.2 ps
-  flat; the insertion delay in shift, 568.8 ps against 590 ps.
-- Three figures of release 1.1 stay lower than in release 1.0, each within
-  its limit: the bank's setup (+34.6 ps against +40.7 ps), the slice's hold
-  (+11.3 ps against +12.2 ps) and the IR drop summed on VSS
-  (runs/r13_inserted_cells.rst 5).
+- Figures that moved against release 1.2, each within its limit
+  (runs/r15_spare_base.rst 6): the slice's setup +68.5 ps against +84.2 ps
+  (a TM data input whose port wire is longer in the new placement; the same
+  kind of path bound release 1.2); hold at the slice +9.7 ps (+11.3), at the bank
+  +10.9 ps (+12.0) and at the top +11.6 ps (+11.9); insertion delay in bypass
+  558.0 ps (539.8) and shift 578.1 ps (568.8), 11.9 ps under the 590 ps
+  limit: in bypass the refclk domain's own tree (the PLL controller, the reset
+  synchronizer and the two spare flops beside them) is the latest, 19 ps
+  later than without the clock rule (layouts N1: 538.8 ps); skew in bypass
+  71.3 ps (59.7); flat hold +8.5 ps (+9.2) at a TM data input of station 3 in
+  shift at FF; fclk_out's offset at FF 4.7 ps against 8.8, 0.9 ps inside the
+  5 ps tolerance.
+- The summed IR drop on VDD is 1.62% against 1.57% (the top's own 1.39%
+  against 1.28%, at a clock buffer of the north-west stations); VSS fell to
+  1.41% from 1.74%. Power is 140.74 mW against 140.98 mW.
+- The clock target is set by estimates whose biases were measured on the
+  trial layouts (specification 9.4); a layout that moves far from them can
+  miss it, and make clock-tree then fails.
+- No metal-only change has been made on the spares yet; the procedure of
+  integration notes 10.4 is untried.
+- The frozen check reads its start as a netlist and stops on a start without
+  cells, so each interface DEF in signoff/start/ keeps the level's fixed
+  macros besides die area, rows, tracks and pins.
+- The equivalence checker was run on release 1.3 only in CI, on the placed
+  link slice; the top's own job gave no verdict on release 1.2
+  ([tools/README.rst](tools/README.rst)). Sign-off's equiv and rtl checks
+  prove every level.
 - Sign-off reads a partition's FF hold about 2.3 ps below the flow's own timer
-  on the same layout, with the same reference register; the cause was not
-  found, and the margins allow 2 ps for it.
+  on the same layout; the margins allow 2 ps for it.
 - Crosstalk is not analysed, and the router's cures against it are off
   ([tools/README.rst](tools/README.rst)); no limit of the specification reads
   it.
 - Sign-off reads setup at every output port about 39 ps better than flat timing
-  does (it takes the reference register's late arrival with no common-path
-  credit), so outputs are judged by the flat check.
+  does, so outputs are judged by the flat check.
 - Review case S4 is fixed at a cost stated in specification 2.1: fixed_banks
-  makes 3.878 updates per cycle where it made 4.0, and a line-rate VOQ loses one
-  round trip plus eight cycles per waiting VOQ when other VOQs of its memory bank
-  become eligible. The top bench's single_voq run meets that bound with no
-  margin.
+  makes 3.878 updates per cycle where it made 4.0.
 - Four mutants survive the top's benches and eight over the three levels, each
   listed with its reason in runs/r11_closure_release.rst; none has a proof.
-- fclk_out leaves the top 21.8 ps after the registers' mean arrival at SS
-  (release 1.1: 20.8 ps), which the spine must allow for (doc/integration.rst
-  3.2 and 9).
+- With a plane disabled, the requests and late cells that its slice holds
+  wait for that plane's grants or for rst_n (doc/integration.rst 9).
 - The top's Liberty view holds only refclk arcs, since the core clock starts at
   the PLL inside the block (doc/integration.rst 1).
-- The top's chains end on flops that the reset clears, and only the four-state
-  run shows them known after it.
 
 ## Targets
 
 Each figure names its run; the runs, their records and report excerpts are in
 [runs/](runs/index.rst). Figures through an SRAM rest on typical-only views and
-are estimates. Every figure of release 1.2 comes from run R5 (commit b61bdd8;
-layouts T26 for the partitions, E4 for the ECO's top); the last column keeps
-release 1.1's figure (run R4, commit b3a5b75, layouts T26) where it differs.
+are estimates. Every figure of release 1.3 comes from run R9 (commit 13283fa);
+the last column keeps release 1.2's figure (run R5, commit b61bdd8) where it
+differs.
 
-| Target | Limit | Measured, 1.2 | Run | 1.1 (R4), where it differs |
+| Target | Limit | Measured, 1.3 | Run | 1.2 (R5), where it differs |
 |---|---|---|---|---|
-| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | R5 | |
-| Three planes enabled, top bench (release 1.2) | 4.0 cycles per cell max, worst enabled slice | 4.000 | R5 | (no register) |
-| Grant to updated eligibility, top bench | 11 cycles | 8 | R5 | |
-| Grant to accept at the TX port, slice bench | 9 cycles | 4 | R5 | |
-| Bank updates, bank bench | 4.0 per cycle min | 4.000 (fixed_banks 3.878, specification 2.1) | R5 | |
-| Setup, SS, every mode | 0 ps min | bank +34.6, slice +84.2, top +12.6 | R5 | top +16.3 |
-| Hold, every mode and corner | 0 ps min | bank +12.0, slice +11.3, top +11.9 | R5 | top +12.0 |
-| Static IR drop, partitions | 0.4% per rail | bank 0.18% VDD, 0.18% VSS; slice 0.29% VDD, 0.34% VSS | R5 | |
-| Static IR drop, top | 1.6% per rail | VDD 1.28%, VSS 1.40%, VDDA_PLL 0.98% | R5 | VDD 1.24%, VSS 1.36% |
-| Static IR drop, summed over levels | 2% per rail | VDD 1.57%, VSS 1.74%, VDDA_PLL 0.98% | R5 (ir_sum) | VDD 1.53%, VSS 1.69% |
-| Power, sustained workload, TT | no limit (reported) | 140.98 mW (top cells 9.36, bank 17.71, 4 x slice 27.60, PLL 3.5) | R5 | 140.60 mW (top cells 8.98) |
-| Outline | 18,700 / 11,800 / 116,600 um2 | slice 18,372, bank 11,741, top 110,422 um2 | R5 | |
-| Utilization, slice / bank | 52% / 54% | 52.5% / 53.8% (floorplan checks) | R5 | |
-| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 480.9, bypass 539.8, shift 568.8 | R5 | func 480.4, bypass 537.1, shift 566.3 |
-| Skew, flat, SS and FF | 100 ps | 47.9 to 59.7 ps | R5 | 47.8 to 59.5 ps |
-| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +14.0 ps (func SS, the power-on clear into the clock switch), hold +9.2 ps (shift FF, PCS RX control into slice 0) | R5 | setup +17.6 ps, hold +8.7 ps |
-| Four-state reset run | no unknown control output | patched RTL and final netlists: pass (826 samples each) | R5 | |
-| Scan shift through every chain | all chains | 24 of 24 at the top (chain 20: 953 flops), 4 of 4 in each partition | R5 | chain 20: 948 flops |
-| SLVT share | 32% max | 0% | R5 | |
-| ECO: cells added at the top | 553 max (the cones' 403 and 150; specification Table 13) | 407 | R5 | |
-| ECO: cells removed | 284 max (the cones' own) | 284 | R5 | |
-| ECO: start cells moved | 20 max | 0 | R5 | |
-| ECO: start cells resized, nets rerouted | reported | 0 resized, 1,265 nets rerouted | R5 | |
-| ECO: equivalence of the routed top with the patched RTL | proved | own proof against the patched netlist (make eco-verify) and sign-off's equiv and rtl pass; the equivalence checker: no verdict (exit 2) | R5 | |
-| Cells, as placed | about 110,000; release 1.1 at most 144,000 | 137,422 (top 19,680, bank 32,050, 4 x slice 21,423); 116,730 as synthesized (scripts/cell_groups.py) | R5 | 137,299 (top 19,557) |
-| Hold buffers, top / all levels | at most 4,000 / 8,000 | 2,288 / 4,222 | R5 | 2,287 / 4,221 |
-| Repair buffers, top | at most 4,000 | 594 (all levels 5,806) | R5 | 591 (all levels 5,803) |
-| Port and clock tree buffers, all levels | no limit | 9,828 port, 837 clock | R5 | |
-
-## Releases
-
-Release 1.2 is commit b61bdd8: the partitions, the frozen top of release 1.1
-and the ECO's top signed off with the release bars in run R5, a clean make
-signoff of that commit, with the own checks on the delivered design, the
-Murphi models run beside it and the hand-off views of make handoff on its
-build. The commits after b61bdd8 change the documents, the run records, the
-tools' README, CI's check list of the frozen top (b159809, above) and add
-scripts/gds_digest.py.
-Release 1.1 is commit b3a5b75 (run R4) and release 1.0 commit cfbe165 (run
-R3), which make still builds from their own checkouts.
-[doc/release_notes.rst](doc/release_notes.rst) gives the three releases, the
-deliverables by path and what stays listed.
+| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | R9 | |
+| Three planes enabled, top bench | 4.0 cycles per cell max, worst enabled slice | 4.000 | R9 | |
+| Grant to updated eligibility, top bench | 11 cycles | 8 | R9 | |
+| Grant to accept at the TX port, slice bench | 9 cycles | 4 | R9 | |
+| Bank updates, bank bench | 4.0 per cycle min | 4.000 (fixed_banks 3.878, specification 2.1) | R9 | |
+| Setup, SS, every mode | 0 ps min | bank +41.6, slice +68.5, top +25.8 | R9 | bank +34.6, slice +84.2, top +12.6 |
+| Hold, every mode and corner | 0 ps min | bank +10.9, slice +9.7, top +11.6 | R9 | bank +12.0, slice +11.3, top +11.9 |
+| Static IR drop, partitions | 0.4% per rail | bank 0.15% VDD, 0.15% VSS; slice 0.23% VDD, 0.24% VSS | R9 | bank 0.18% VDD, 0.18% VSS; slice 0.29% VDD, 0.34% VSS |
+| Static IR drop, top | 1.6% per rail | VDD 1.39%, VSS 1.17%, VDDA_PLL 0.98% | R9 | VDD 1.28%, VSS 1.40%, VDDA_PLL 0.98% |
+| Static IR drop, summed over levels | 2% per rail | VDD 1.62%, VSS 1.41%, VDDA_PLL 0.98% | R9 (ir_sum) | VDD 1.57%, VSS 1.74%, VDDA_PLL 0.98% |
+| Power, sustained workload, TT | no limit (reported) | 140.74 mW (top cells and PLL 12.98, bank 17.74, 4 x slice 27.50) | R9 | 140.98 mW |
+| Outline | 18,700 / 11,800 / 116,600 um2 | slice 18,372, bank 11,741, top 110,422 um2 (release 1.2's, frozen check) | R9 | |
+| Pins, pin order, ports | release 1.2's | unchanged at every level (frozen check against signoff/start/) | R9 | |
+| Utilization, slice / bank | 52% / 54% | 52.7% / 54.1% with spares, 52.5% / 53.8% without (floorplan checks) | R9 | 52.5% / 53.8% |
+| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 486.3, bypass 558.0, shift 578.1 | R9 | func 480.9, bypass 539.8, shift 568.8 |
+| Skew, flat, SS and FF | 100 ps | 43.8 to 71.3 ps | R9 | 47.9 to 59.7 ps |
+| fclk mean arrival, flat, SS / FF | release 1.2's within 5 ps | 452.5 / 268.9 ps | R9 | 449.5 / 267.8 ps |
+| fclk_out after the mean, SS / FF | release 1.2's within 5 ps | 20.1 / 4.7 ps | R9 | 21.8 / 8.8 ps |
+| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +20.1 ps (func SS, inside the bank), hold +8.5 ps (shift FF, TM data into station 3) | R9 | setup +14.0 ps, hold +9.2 ps |
+| Four-state reset run | no unknown control output | RTL and final netlists: pass (826 samples each) | R9 | |
+| Scan shift through every chain | all chains | 24 of 24 at the top, 4 of 4 in each partition | R9 | |
+| SLVT share | 32% max | 0.00% (2 cells, the top's root gates) | R9 | 0% |
+| Spare groups, whole | at least 24 / 24 / 20 (slice / bank / top) | 28 / 26 / 29 | R9 (spare check) | none |
+| Spare share of cells | 1 to 2% | slice 1.80%, bank 1.13%, top 1.96% | R9 | |
+| Register to the nearest whole group | 30 um max | slice 21.0, bank 21.7, top 22.0 um | R9 | |
+| Clock nets on CLOCK_2S | every clock net | slice 129 of 129, bank 97 of 97, top 316 of 316; coupling 11 to 13% lower than without the rule (N1) | R9 | tree builder's rule on 5, 2 and 82 nets |
+| Cells, as placed | each level under its ceiling | 140,215 (top 20,686, bank 32,321, 4 x slice 21,802), spares 2,338 of them (scripts/cell_groups.py) | R9 | 137,422 |
+| Hold buffers, top / all levels | at most 4,000 / 8,000 | 2,341 / 4,279 | R9 | 2,288 / 4,222 |
+| Repair buffers, top | at most 4,000 | 657 (all levels 5,767) | R9 | 594 (all levels 5,806) |
 
 ## Use
 
     make ci        # the test command: quick sign-off checks with coverage and
-                   # mutants of the partitions and of the ECO's top (on the
-                   # patched copy), the frozen top's lock, synthesis,
-                   # placement of the link slice, equivalence, early checks,
-                   # floorplan check
+                   # mutants of every level, synthesis, placement of the link
+                   # slice, equivalence, early checks, floorplan check
     make model     # Murphi models of the protocol and the bank pipeline
     make handoff   # GDS, abstracts, timing views, netlists and SPEF of every
-                   # level, the top's from the release 1.2 ECO
-    make signoff   # every level to GDS and the ECO, the whole sign-off of
-                   # each configuration, the own checks
-    make eco       # the release 1.2 ECO alone, on the rebuilt 1.1 top
+                   # level
+    make signoff   # every level to GDS, the whole sign-off of each level,
+                   # the own checks
+    make pictures  # every level's picture with its spare groups, and a close
+                   # view of one group
 
 The project needs the machine's `signoff` command, which is its sign-off, and
 the synthesis, layout, simulation and equivalence tools that
 [tools/README.rst](tools/README.rst) lists with their versions and steps.
-make model needs rumur, the Murphi model checker (the Debian package rumur),
-and the ECO needs patch and the z3 solver.
-build/ may be a link to a cache folder; make rebuilds every result from the
-committed files.
+make model needs rumur, the Murphi model checker (the Debian package rumur).
+A functional ECO (eco/eco.mk, outside make signoff) needs patch and the z3
+solver. build/ may be a link to a cache folder; make rebuilds every result
+from the committed files.
 
 ## Documents
 
