@@ -330,7 +330,7 @@ RTL and on the final netlists (826 samples each), scan shift through 4, 4 and
 24 chains, the clock tree in every mode at SS and FF, flat timing in every
 mode at SS, TT and FF, the SLVT share, the IR drop summed over the levels, the
 floorplan checks and the spare check of every level. make handoff built every
-view on R9's build and make model passed. runs/excerpts/*_R9.txt hold the
+view on R9's build and make model passed. ``runs/excerpts/*_R9.txt`` hold the
 excerpts of its log (scripts/run_excerpts.py).
 
 Each figure that R9's record check compared with runs/signoff.csv (run L20)
