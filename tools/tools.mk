@@ -95,8 +95,13 @@ $(BUILD)/%/equiv/pass: $(BUILD)/%/equiv/ref.v tools/eqcheck_job.yml tools/drop_o
 # Four-state runs of a level's bench: make sim LEVEL=name RUN=+test=workload
 SIM_SEED := 1
 
+# The clock switch of the top instantiates kit cells, so their models come
+# with every level; a time unit is set for the files that give none.
+SIM_CELLS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_*.v) \
+            $(FLOW_HOME)/platforms/asap7/verilog/stdcell/empty.v
+
 sim: $(BUILD)/$(LEVEL)/bench.f
-	$(SIM) sim -f $< --top $(BENCH_TOP) --seed $(SIM_SEED) $(RUN)
+	$(SIM) sim --timescale 1ns/1ps -f $< $(SIM_CELLS) --top $(BENCH_TOP) --seed $(SIM_SEED) $(RUN)
 
 # ---------------------------------------------------------------------------
 # Layout stages
