@@ -165,6 +165,10 @@ proc spare_cover {candidates bins radius sites limit} {
         set best ""
         set best_count 0
         foreach candidate $candidates {
+            # Two groups in one box would not fit it
+            if {[spare_overlaps [lindex $candidate 2] [concat $sites $added]]} {
+                continue
+            }
             lassign $candidate cx cy
             set count 0
             dict for {key bin} $uncovered {
@@ -191,6 +195,17 @@ proc spare_cover {candidates bins radius sites limit} {
         }
     }
     list $added [dict size $uncovered]
+}
+
+proc spare_overlaps {box sites} {
+    lassign $box x0 y0 x1 y1
+    foreach site $sites {
+        lassign [lindex $site 2] sx0 sy0 sx1 sy1
+        if {$x0 < $sx1 && $sx0 < $x1 && $y0 < $sy1 && $sy0 < $y1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc spare_bins {registers dbu} {
