@@ -29,16 +29,14 @@ module slice_stage_writer (
     // ------------------------------------------------------------------------
 
     reg [1:0] beat;
-    reg       keep_cell;
-    reg [1:0] stale_beat;
+    reg [1:0] discard_beat;
 
-    // Wrong-epoch beats are left out of the beat count, because the TM may
-    // resume a cell that was cut by a reset and new cells follow it whole.
-    wire current    = cell_valid & (cell_tag[5] == epoch);
-    wire stale      = cell_valid & (cell_tag[5] != epoch);
-    wire first_beat = current & (beat == 2'd0);
-    wire keep       = first_beat ? cell_expected : keep_cell;
-    wire store      = current & keep;
+    // A beat is counted only if its slot waits for a cell, because the TM may
+    // resume a cell that a reset cut, in either epoch, and the cells after it
+    // come whole. Discarded beats have their own count, one event per four.
+    wire current = cell_valid & (cell_tag[5] == epoch);
+    wire store   = current & cell_expected;
+    wire discard = cell_valid & ~store;
 
     // ------------------------------------------------------------------------
     // Realignment
@@ -60,24 +58,22 @@ module slice_stage_writer (
     always @(posedge clk) begin
         if (!rst_n) begin
             beat          <= 2'd0;
-            keep_cell     <= 1'b0;
-            stale_beat    <= 2'd0;
+            discard_beat  <= 2'd0;
             held          <= 1'b0;
             held_address  <= 6'd0;
             held_data     <= 512'd0;
             discard_event <= 1'b0;
         end else begin
-            if (current) begin
-                beat      <= beat + 2'd1;
-                keep_cell <= keep;
+            if (store) begin
+                beat <= beat + 2'd1;
             end
-            if (stale) begin
-                stale_beat <= stale_beat + 2'd1;
+            if (discard) begin
+                discard_beat <= discard_beat + 2'd1;
             end
             held          <= store & ~aligned;
             held_address  <= {cell_tag[4:0], beat[1]};
             held_data     <= cell_data;
-            discard_event <= (first_beat & ~cell_expected) | (stale & (stale_beat == 2'd0));
+            discard_event <= discard & (discard_beat == 2'd0);
         end
     end
 
