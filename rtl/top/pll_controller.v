@@ -89,12 +89,13 @@ module pll_controller (
             count_q   <= 4'd0;
             ready_q   <= 1'b0;
             seen_q    <= 1'b0;
-            ref_div_q <= REF_DIV_RESET;
-            fb_div_q  <= FB_DIV_RESET;
 
-            // The PLL enters reset only once the core clock has left it
+            // The PLL keeps its dividers and runs on until the core clock
+            // has left it, so the switch never passes a divider change
             if (on_ref) begin
                 pll_reset_q <= 1'b1;
+                ref_div_q   <= REF_DIV_RESET;
+                fb_div_q    <= FB_DIV_RESET;
             end
         end else begin
             if (settled) begin
@@ -121,6 +122,10 @@ module pll_controller (
             // over they are only acknowledged, since that side is held in reset.
             if (!ready_q) begin
                 seen_q <= toggle_synced;
+                if (parked) begin
+                    ref_div_q <= REF_DIV_RESET;
+                    fb_div_q  <= FB_DIV_RESET;
+                end
             end else if (new_transfer && state_q == RUN) begin
                 request_q <= transfer_data[13];
                 if (relock) begin
