@@ -90,8 +90,9 @@ set_false_path -hold -from [get_clocks refclk] -to [get_clocks fclk]
 # ---------------------------------------------------------------------------
 # Asynchronous inputs
 # ---------------------------------------------------------------------------
-# Both resets assert asynchronously through their synchronizers and the
-# output gating, and release through two synchronizer stages
+# Neither reset reaches a port, since the ports close from flags on the
+# core clock. Each path ends at a synchronizer's first stage or at the
+# asynchronous clear of u_ref_catch and u_por_reset.
 set_max_delay 1204.7 -ignore_clock_latency -from [get_ports {rst_n ref_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ref_rst_n}]
 

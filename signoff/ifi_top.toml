@@ -167,13 +167,13 @@ reason = "no register has a writable bit above bit 15, and a write to a counter 
 scheme = "reset"
 from   = ["rst_n", "ref_rst_n"]
 modes  = ["func", "bypass"]
-reason = "the raw inputs cut the ports at once; the logic behind them resets synchronously, each input through its own two-stage synchronizer and, in the fclk domain, one more flop; power-on reset reaches the synchronous logic through two stages after u_por_reset; in shift both resets are held released by case analysis"
+reason = "the raw inputs reach no port: the ports close from flags on the core clock fed by u_core_reset; rst_n reaches the fclk logic through that two-stage synchronizer and one more flop; ref_rst_n clears u_ref_catch asynchronously, so a pulse between refclk edges is kept, and reaches the controller through two more stages; both low at once clear u_por_reset, which reaches the synchronous logic through two more stages; in shift both resets are held released by case analysis"
 
 [[crossing]]
 scheme = "other"
 from   = ["u_pll.lock", "u_reset_control.u_por_reset.stage2_q*"]
 to     = ["u_clock_switch.u_pll_gate", "u_clock_switch.u_pll_report", "u_clock_switch.u_select_stage*", "u_clock_switch.u_ref_on_stage*"]
-reason = "por and an unlocked PLL clear the switch's PLL-side flops; the PLL output is held low while unlocked, so the clear cannot cut a pulse, and por releases before software may select the PLL"
+reason = "por and an unlocked PLL clear the switch's PLL-side flops; an unlocked PLL holds its output low, so the clear cannot cut a pulse; por can be asserted while a locked PLL is selected, and then the gate is not cleared but closes on the PLL's own low phase through the cleared select stages; por releases only on core clock edges, which return once the controller, reset through u_ref_catch, has moved the switch to refclk, so the stages leave reset with select low"
 
 [[crossing]]
 scheme = "synchroniser"

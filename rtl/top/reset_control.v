@@ -17,10 +17,11 @@ module reset_control (
     // ---------------------------------------------------------------------------
     // Synchronizers
     // ---------------------------------------------------------------------------
-    // Every flop resets synchronously, so each input is sampled by a plain
-    // two-stage synchronizer and reaches no logic ahead of it.
+    // Every flop behind these resets synchronously, so each input is sampled
+    // by a plain two-stage synchronizer and reaches no logic ahead of it.
     wire por_port_n;
     wire core_sync_n;
+    wire ref_caught_n;
 
     sync_2ff u_core_reset (
         .clk   (core_clock),
@@ -29,17 +30,27 @@ module reset_control (
         .q     (core_sync_n)
     );
 
+    // ref_rst_n is caught asynchronously first, because a pulse between two
+    // refclk edges must still reset the controller. Without that a short
+    // power-on reset on the PLL closes both legs of the switch for good.
+    reset_sync u_ref_catch (
+        .clk    (ref_domain_clock),
+        .arst_n (ref_rst_n),
+        .rst_n  (ref_caught_n)
+    );
+
     sync_2ff u_ref_reset (
         .clk   (ref_domain_clock),
         .rst_n (1'b1),
-        .d     (ref_rst_n),
+        .d     (ref_caught_n),
         .q     (ref_domain_rst_n)
     );
 
     // Power-on reset is asserted only while both reset inputs are low. It
-    // clears the clock switch asynchronously, since the core clock may stand
-    // still until the switch is cleared, and reaches the synchronous logic
-    // through two more stages.
+    // clears the switch's PLL side asynchronously, since the core clock may
+    // stand still until then, and reaches the synchronous logic through two
+    // more stages. Only core clock edges release it, and these come from
+    // refclk once the controller has moved the switch there.
     assign por_port_n = rst_n | ref_rst_n;
 
     reset_sync u_por_reset (
