@@ -191,6 +191,11 @@ from   = ["u_pll_interface.toggle_q*", "u_pll_controller.seen_q*", "u_pll_contro
 reason = "the register handshake toggles and the controller's ready and switch state cross through two-stage synchronizers"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_reset_control.u_ref_catch.stage2_q*"]
+reason = "the caught ref_rst_n enters the core clock through its own two stages, and the PLL registers' copies clear once, on the first low sample"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_pll_interface.transfer_q*"]
 reason = "the transfer word is held from its toggle until the acknowledge returns, and the controller loads it only on a synchronized toggle change"

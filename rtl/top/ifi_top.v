@@ -174,6 +174,7 @@ module ifi_top (
     wire core_rst_n;
     wire port_open;
     wire ref_domain_rst_n;
+    wire ref_core_rst_n;
     wire epoch;
 
     reset_control u_reset_control (
@@ -184,6 +185,7 @@ module ifi_top (
         .core_rst_n       (core_rst_n),
         .port_open        (port_open),
         .ref_domain_rst_n (ref_domain_rst_n),
+        .ref_core_rst_n   (ref_core_rst_n),
         .por_clear_n      (por_clear_n),
         .por_n            (por_n),
         .epoch            (epoch)
@@ -240,6 +242,7 @@ module ifi_top (
     pll_interface u_pll_interface (
         .clk                (core_clock),
         .por_n              (por_n),
+        .ref_rst_n          (ref_core_rst_n),
         .ctrl_write         (pll_ctrl_write),
         .divider_write      (pll_div_write),
         .write_data         (register_write_data),

@@ -118,8 +118,8 @@ module pll_controller (
                 end
             end
 
-            // Transfers from the core clock side. Until the first restart is
-            // over they are only acknowledged, since that side is held in reset.
+            // Transfers from the core clock side. During a restart they are
+            // only acknowledged, and that side sends its copies again after it.
             if (!ready_q) begin
                 seen_q <= toggle_synced;
                 if (parked) begin

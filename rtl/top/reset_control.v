@@ -9,6 +9,7 @@ module reset_control (
     output core_rst_n,
     output port_open,
     output ref_domain_rst_n,
+    output ref_core_rst_n,
     output por_clear_n,
     output por_n,
     output epoch
@@ -44,6 +45,14 @@ module reset_control (
         .rst_n (1'b1),
         .d     (ref_caught_n),
         .q     (ref_domain_rst_n)
+    );
+
+    // The PLL registers' core-side copies see the same caught pulse
+    sync_2ff u_ref_core (
+        .clk   (core_clock),
+        .rst_n (1'b1),
+        .d     (ref_caught_n),
+        .q     (ref_core_rst_n)
     );
 
     // Power-on reset is asserted only while both reset inputs are low. It
