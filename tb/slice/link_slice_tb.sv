@@ -293,6 +293,15 @@ module link_slice_tb;
   int          sent_ts     [$];
   logic [43:0] sent_grants [$];
   bit          sent_probe  [$];
+  // scripted words, each a lead and its grants, sent ahead of the plane model
+  int          script_lead   [$];
+  logic [43:0] script_grants [$];
+  int          script_sent   [$];
+  // TX accepts, logged for the scripted checks
+  bit          accept_log    = 1'b0;
+  int          logged_cycle  [$];
+  int          logged_voq    [$];
+  int          logged_ts     [$];
 
   function automatic void return_grants(input logic [43:0] grants, input bit to_back);
     for (int g = 3; g >= 0; g--) begin
@@ -402,6 +411,9 @@ module link_slice_tb;
   bit  enable_history [128];
   int  prereset_start [64];
   int  resets         = 0;
+  // the word after an accept with a lead of 16 or less refuses that accept's voq
+  int  guard_word     = -1000;
+  int  guard_voq      = -1;
 
   // per voq: requests and accepts on the fabric link, router requests and new accepts at the bank side
   int  link_requests  [VOQS];
@@ -434,7 +446,8 @@ module link_slice_tb;
     end
     late_cells.delete();
     owed.delete();
-    pointer = 0;
+    pointer    = 0;
+    guard_word = -1000;
   endfunction
 
   // 2: surely has a staged late cell at word w, 1: perhaps, 0: no
@@ -550,6 +563,7 @@ module link_slice_tb;
   int refused_taken    = 0;
   int refused_disabled = 0;
   int refused_full     = 0;
+  int refused_guard    = 0;
   int bound_full       = 0;
   int bound_owing      = 0;
   int deferrals        = 0;
@@ -625,6 +639,8 @@ module link_slice_tb;
     bit  taken;
     bit  any_sure;
     bit  new_slot;
+    bit  guarded [4];
+    bit  all_guarded;
     int  gvoq;
     string text;
 
@@ -634,24 +650,37 @@ module link_slice_tb;
     all_late = all_late_status(w);
     taken  = entry_valid[timeslot] && entry_start[timeslot] > w;
     any_sure = 1'b0;
+    all_guarded = grants != 0;
     chosen = -1;
     for (int g = 0; g < 4; g++) begin
-      sure[g]  = 0;
-      maybe[g] = 0;
-      key[g]   = 0;
+      sure[g]    = 0;
+      maybe[g]   = 0;
+      key[g]     = 0;
+      guarded[g] = 1'b0;
       if (grants[11*g+10]) begin
         gvoq = grants[11*g +: 10];
         late = late_status(gvoq, w);
+        guarded[g] = guard_word == w && gvoq == guard_voq;
+        if (!guarded[g])
+          all_guarded = 1'b0;
         // with every slot held by a late cell, any other grant is taken as a deferral
-        sure[g]  = !taken && enable == 2 && clear == 2 &&
+        sure[g]  = !taken && !guarded[g] && enable == 2 && clear == 2 &&
                    (late == 2 || free == 2 || all_late == 2 && owed.size() < OWED_SURE);
-        maybe[g] = !taken && enable >= 1 && clear >= 1 && (late >= 1 || free >= 1 || all_late >= 1);
+        maybe[g] = !taken && !guarded[g] && enable >= 1 && clear >= 1 &&
+                   (late >= 1 || free >= 1 || all_late >= 1);
         key[g]   = pointer < 0 ? 0 : (dest_of(gvoq) - pointer + 128) % 128;
         if (sure[g])
           any_sure = 1'b1;
         if (accepted && gvoq == voq)
           chosen = g;
       end
+    end
+
+    // The next word left the fabric before this accept reached it. If the accepted timeslot was at
+    // most LEAD_MIN ahead, that word may carry the grant again on a moved timeslot that is not taken.
+    if (accepted && lead_of(acc_ts, w) <= LEAD_MIN) begin
+      guard_word = w + 4;
+      guard_voq  = voq;
     end
 
     if (!accepted) begin
@@ -663,6 +692,8 @@ module link_slice_tb;
           refused_disabled++;
         else if (free == 0 && clear == 2)
           refused_full++;
+        else if (all_guarded)
+          refused_guard++;
       end
       if (any_sure) begin
         text = "";
@@ -1063,6 +1094,11 @@ module link_slice_tb;
           voq      = tx_ctrl[41:32];
           timeslot = tx_ctrl[47:42];
           link_accepts[voq]++;
+          if (accept_log) begin
+            logged_cycle.push_back(cycle);
+            logged_voq.push_back(voq);
+            logged_ts.push_back(timeslot);
+          end
           if (prereset_start[timeslot] > cycle)
             fail($sformatf("second accept for timeslot %0d, which was accepted before the reset and starts in cycle %0d",
                            timeslot, prereset_start[timeslot]));
@@ -1216,6 +1252,13 @@ module link_slice_tb;
       timeslot = (current + LEAD_MIN) % 64;
       found    = 1'b0;
       probe    = 1'b0;
+
+      if (script_grants.size() > 0) begin
+        timeslot = (current + script_lead.pop_front()) % 64;
+        grants   = script_grants.pop_front();
+        found    = 1'b1;
+        script_sent.push_back(w);
+      end
 
       // after rst_n, a word on a timeslot that the slice accepted before the reset
       if (!found && prereset_rate > 0 && random_below(100) < prereset_rate && request_pool.size() > 0) begin
@@ -1547,6 +1590,78 @@ module link_slice_tb;
                      refused_taken, refused_disabled, refused_full, words_reissued));
   endtask
 
+  // Word A grants voq for the timeslot LEAD_MIN ahead. Word B, sent as A's accept leaves the slice,
+  // carries the same grant moved one timeslot on, with a grant of other (if not -1) behind it.
+  task automatic moved_reissue(input int voq, input int other);
+    int saved_load;
+    int found;
+    int word_a;
+    int word_b;
+    int first_ts;
+    bit accepted_a;
+    bit accepted_other;
+    logic [43:0] grants;
+
+    router_on = 1'b0;
+    wait_idle();
+    saved_load = grant_load;
+    grant_load = 0;
+    router_script.push_back(voq);
+    if (other >= 0)
+      router_script.push_back(other);
+    found = 0;
+    while (found < (other >= 0 ? 2 : 1)) begin
+      cycles(1);
+      found = 0;
+      foreach (request_pool[k])
+        if (request_pool[k] == voq || request_pool[k] == other)
+          found++;
+    end
+    request_pool.delete();
+
+    logged_cycle.delete();
+    logged_voq.delete();
+    logged_ts.delete();
+    script_sent.delete();
+    accept_log = 1'b1;
+    grants = '0;
+    grants[10:0] = {1'b1, 10'(voq)};
+    script_lead.push_back(LEAD_MIN);
+    script_grants.push_back(grants);
+    if (other >= 0)
+      grants[21:11] = {1'b1, 10'(other)};
+    script_lead.push_back(LEAD_MIN);
+    script_grants.push_back(grants);
+    while (script_sent.size() < 2 || cycle <= script_sent[1] + ACCEPT_LIMIT)
+      cycles(1);
+    accept_log = 1'b0;
+    word_a   = script_sent[0];
+    word_b   = script_sent[1];
+    first_ts = (ts_at(word_a) + LEAD_MIN) % 64;
+
+    accepted_a     = 1'b0;
+    accepted_other = 1'b0;
+    foreach (logged_cycle[k]) begin
+      if (logged_cycle[k] == word_a + ACCEPT_LATENCY && logged_voq[k] == voq && logged_ts[k] == first_ts)
+        accepted_a = 1'b1;
+      if (logged_cycle[k] == word_b + ACCEPT_LATENCY && logged_voq[k] == voq)
+        fail($sformatf("voq %0d accepted for timeslot %0d and again for timeslot %0d in the next word, which left the fabric before the first accept reached it",
+                       voq, first_ts, logged_ts[k]));
+      if (logged_cycle[k] == word_b + ACCEPT_LATENCY && logged_voq[k] == other)
+        accepted_other = 1'b1;
+    end
+    if (!accepted_a) begin
+      fail($sformatf("grant of voq %0d for timeslot %0d, %0d ahead, not accepted", voq, first_ts, LEAD_MIN));
+      request_pool.push_back(voq);
+    end
+    if (other >= 0 && !accepted_other) begin
+      fail($sformatf("grant of voq %0d not accepted beside the moved grant of voq %0d", other, voq));
+      request_pool.push_back(other);
+    end
+    grant_load = saved_load;
+    wait_idle();
+  endtask
+
   task automatic run_reissue();
     blind_reissue = 1'b1;
     visibility  = 24;
@@ -1558,6 +1673,12 @@ module link_slice_tb;
     cycles(2500);
     if (refused_taken == 0)
       fail("no reissue reached the slice before the fabric saw its accept");
+
+    // a moved reissue alone, then one in grant 0 beside another voq of its destination in grant 1
+    blind_reissue = 1'b0;
+    visibility    = 2;
+    moved_reissue(498, -1);
+    moved_reissue(498, 501);
   endtask
 
   // two cells of one voq made late, the higher slot staged first; the lower slot is staged offset cycles
@@ -1788,8 +1909,8 @@ module link_slice_tb;
              rerequests);
     $display("INFO fabric: %0d new words, %0d reissued, %0d moved to a new timeslot, %0d probes of taken timeslots",
              words_new, words_reissued, words_moved, words_probe);
-    $display("INFO refused: %0d taken timeslot, %0d accept_enable low, %0d no free slot; %0d binds with every slot held; %0d round-robin choices, %0d words with one destination twice",
-             refused_taken, refused_disabled, refused_full, bound_full, choices, same_dest_words);
+    $display("INFO refused: %0d taken timeslot, %0d accept_enable low, %0d no free slot, %0d accepted voq of the word before; %0d binds with every slot held; %0d round-robin choices, %0d words with one destination twice",
+             refused_taken, refused_disabled, refused_full, refused_guard, bound_full, choices, same_dest_words);
     $display("INFO %0d voids after the timeslot", late_voids);
     $display("INFO %0d binds before the cell's request again left, %0d deferrals (%0d idle timeslots), %0d words and %0d reissues on timeslots accepted before rst_n",
              bound_owing, deferrals, deferred_idle, words_prereset, reissues_prereset);
