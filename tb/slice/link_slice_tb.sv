@@ -392,7 +392,7 @@ module link_slice_tb;
   int  cell_slot      [MAX_CELLS];
   int  cell_beats     [MAX_CELLS];
   int  cell_last_beat [MAX_CELLS];
-  int  cell_state     [MAX_CELLS];   // 0 unused, 1 waiting, 2 sent, 3 void, 4 lost, 5 wrong epoch, 6 copy, 7 deferred grant
+  int  cell_state     [MAX_CELLS];   // 0 unused, 1 waiting, 2 sent, 3 void, 4 lost, 5 wrong epoch, 6 copy, 7 deferred grant, 8 cut
   bit  cell_late      [MAX_CELLS];
   int  cell_late_cycle [MAX_CELLS];
   int  cell_rerequest [MAX_CELLS];   // 0 none, 1 due, 2 seen, 3 optional
@@ -584,8 +584,7 @@ module link_slice_tb;
   int last_tx_ctrl     = -100;
   int capture_cell     = -1;
   int capture_beat     = 0;
-  int partial_cell     = -1;
-  bit discard_exact    = 1'b1;
+  int discard_beats    = 0;
   int discard_due [$];
   bit cell_was_late [MAX_CELLS];
 
@@ -876,13 +875,10 @@ module link_slice_tb;
       end
       if (reset_cycles == 1) begin
         slice_reset();
-        // the rest of a cut cell counts as one discarded cell, and shifts the pulses of the later ones
-        discard_exact = tm_beat == 0;
+        // pulses still due are lost to the reset, and the discard count starts again
+        discard_expected -= discard_due.size();
         discard_due.delete();
-        if (tm_beat > 0) begin
-          partial_cell = tm_cell[0];
-          discard_expected++;
-        end
+        discard_beats = 0;
         credits = 4;
         router_voq.delete();
         router_depth.delete();
@@ -1169,17 +1165,15 @@ module link_slice_tb;
         fail($sformatf("ev_sent %b, last beat of a cell %b", ev_sent, sent_now));
       if (ev_late !== late_now)
         fail($sformatf("ev_late %b, late timeslot %b", ev_late, late_now));
-      if (discard_exact) begin
-        if (ev_discard === 1'b1) begin
-          if (discard_due.size() == 0 || discard_due[0] != cycle)
-            fail("ev_discard without a discarded cell two cycles before");
-          if (discard_due.size() > 0 && discard_due[0] <= cycle)
-            void'(discard_due.pop_front());
-        end
-        if (discard_due.size() > 0 && discard_due[0] < cycle) begin
-          fail("no ev_discard two cycles after the first beat of a discarded cell");
+      if (ev_discard === 1'b1) begin
+        if (discard_due.size() == 0 || discard_due[0] != cycle)
+          fail("ev_discard without a first of four discarded beats two cycles before");
+        if (discard_due.size() > 0 && discard_due[0] <= cycle)
           void'(discard_due.pop_front());
-        end
+      end
+      if (discard_due.size() > 0 && discard_due[0] < cycle) begin
+        fail("no ev_discard two cycles after the first of four discarded beats");
+        void'(discard_due.pop_front());
       end
 
       // owed requests again leave one per TX control word
@@ -1200,18 +1194,20 @@ module link_slice_tb;
     if (handshake) begin
       id = tm_cell[0];
       duplicate = 1'b0;
+      // every fourth discarded beat since rst_n pulses ev_discard, whatever cells the beats belong to
       if (cell_state[id] >= 5 || tm_epoch[0] != epoch) begin
-        if (tm_beat == 0 && discard_exact)
+        if (discard_beats % 4 == 0) begin
           discard_due.push_back(cycle + DISCARD_DELAY);
-        if (tm_beat == 3 && id != partial_cell)
           discard_expected++;
+        end
+        discard_beats++;
       end else begin
         cell_beats[id]++;
         cell_last_beat[id] = cycle;
         duplicate = tm_beat == 3 && random_below(100) < duplicate_rate;
       end
       tm_beat++;
-      if (tm_beat == 4) begin
+      if (tm_beat == 4 || cell_state[id] == 8 && tm_beat == 2) begin
         tm_beat = 0;
         slot = tm_slot[0];
         void'(tm_cell.pop_front());
@@ -1505,7 +1501,8 @@ module link_slice_tb;
     if (late_events != late_seen)
       fail($sformatf("%0d ev_late pulses for %0d late timeslots", late_events, late_seen));
     if (discard_events != discard_expected)
-      fail($sformatf("%0d ev_discard pulses for %0d discarded cells", discard_events, discard_expected));
+      fail($sformatf("%0d ev_discard pulses, %0d expected for %0d discarded beats since the last reset",
+                     discard_events, discard_expected, discard_beats));
     spare = 0;
     foreach (late_cells[k])
       if (cell_late[late_cells[k]])
@@ -1818,12 +1815,51 @@ module link_slice_tb;
       fail("no void after its timeslot had passed");
   endtask
 
+  // Two current-epoch beats of a slot that waits for no cell, as a cell cut by a reset that left the
+  // epoch unchanged resumes, then the whole cell of an accepted voq
+  task automatic cut_cell(input int voq);
+    int id;
+    int cut;
+    int slot;
+    int limit;
+
+    router_on = 1'b0;
+    wait_idle();
+    tm_hold       = 1'b1;
+    tm_delay_low  = 8;
+    tm_delay_high = 8;
+    router_script.push_back(voq);
+    while (tm_cell.size() == 0)
+      cycles(1);
+    id   = tm_cell[0];
+    slot = (tm_slot[0] + 1) % SLOTS;
+    if (slot_cell[slot] >= 0)
+      fail($sformatf("slot %0d for the cut cell is not free", slot));
+    cut = new_cell();
+    cell_state[cut] = 8;
+    cell_voq[cut]   = 0;
+    tm_cell.push_front(cut);
+    tm_slot.push_front(slot);
+    tm_epoch.push_front(epoch);
+    tm_ready.push_front(cycle);
+    tm_hold = 1'b0;
+
+    limit = cycle + 4 * 64;
+    while (cell_state[id] == 1 && !cell_was_late[id] && cycle < limit)
+      cycles(1);
+    if (cell_state[id] != 2 || cell_was_late[id])
+      fail($sformatf("cell of voq %0d after two beats of a cut cell not sent whole in its timeslot", voq));
+    wait_idle();
+  endtask
+
   task automatic run_epoch();
     wrong_epoch_rate = 60;
     duplicate_rate   = 5;
     router_on = 1'b1;
     cycles(2500);
     wrong_epoch_rate = 0;
+    duplicate_rate   = 0;
+    cut_cell(395);
   endtask
 
   task automatic run_half_load();
