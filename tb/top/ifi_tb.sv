@@ -433,7 +433,8 @@ module ifi_tb;
   // ---------------------------------------------------------------------------
   // Fabric model per plane
   // ---------------------------------------------------------------------------
-  typedef enum byte { GROUP_FREE, GROUP_PENDING, GROUP_ACCEPTED, GROUP_EXPIRED } group_state_t;
+  typedef enum byte { GROUP_FREE, GROUP_PENDING, GROUP_ACCEPTED, GROUP_EXPIRED,
+                       GROUP_RETIMED } group_state_t;
 
   int unsigned  fabric_start [PLANES];       // cycle of word 0
   int unsigned  fabric_base  [PLANES];       // absolute timeslot of word 0
@@ -451,6 +452,19 @@ module ifi_tb;
   int           extra_plane = -1;
   int           extra_errors;
   bit           group_extra  [PLANES][TIMESLOTS];
+
+  // Grants given a new timeslot once theirs is under 16 ahead, keyed by plane
+  // and absolute timeslot. The copies of one grant share a chain number.
+  int           retime_percent;              // chance per word that such a grant is moved at once
+  bit           retime_spread;               // the new timeslot anywhere in the window
+  int           retime_chain [int];
+  int           retime_next  [int];          // absolute timeslot of the copy
+  int           retime_word_cycle [int];     // port cycle of the copy's word
+  int           chain_accept [int];          // timeslot of the chain's accept at the TX port
+  int           retime_chains;
+  int           retimes_sent      [PLANES];
+  int           retimes_at_accept [PLANES];  // copies sent in the cycle of the accept they race
+  int           retimes_withdrawn [PLANES];
 
   group_state_t group_state  [PLANES][TIMESLOTS];
   int           group_abs    [PLANES][TIMESLOTS];
@@ -1218,6 +1232,13 @@ module ifi_tb;
         group_state[p][t] = GROUP_FREE;
     end
 
+    if (grant_enable[p] && retime_percent > 0 && retime_word(p, cur, word)) begin
+      rx_ctrl[p]       <= word;
+      rx_ctrl_valid[p] <= 1'b1;
+      words_sent[p]++;
+      return;
+    end
+
     chosen = -1;
     found = 0;
     word = '0;
@@ -1340,6 +1361,121 @@ module ifi_tb;
     words_sent[p]++;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Fabric: new timeslots for grants under 16 ahead
+  // ---------------------------------------------------------------------------
+  // Only single grants are moved, since an accept of one grant of a word
+  // hands the others back to the pool while a copy of the word could still
+  // be accepted for them.
+  function automatic int retime_key(int p, int a);
+    return p * (1 << 24) + a;
+  endfunction
+
+  function automatic bit retime_word(int p, int cur, output logic [63:0] word);
+    int old;
+    int old_key;
+    int t;
+    int a;
+    int chain;
+    int choices [$];
+
+    word = '0;
+    old = -1;
+    for (int s = 0; s < TIMESLOTS; s++)
+      if (group_state[p][s] == GROUP_PENDING && group_abs[p][s] - cur < LEAD_MIN &&
+          $countones(group_valid[p][s]) == 1 && !group_extra[p][s] && !group_stale[p][s] &&
+          (old < 0 || group_abs[p][s] < group_abs[p][old]))
+        old = s;
+    if (old < 0 || rng.below(100) >= retime_percent)
+      return 0;
+    for (a = cur + LEAD_MIN; a <= cur + LEAD_MAX; a++) begin
+      t = a % TIMESLOTS;
+      if (group_state[p][t] == GROUP_FREE && timeslot_open(p, a) &&
+          !(ts_accepted[p][t] && ts_abs[p][t] > a - TIMESLOTS))
+        choices.push_back(a);
+    end
+    if (choices.size() == 0)
+      return 0;
+    a = retime_spread ? choices[rng.below(choices.size())] : choices[0];
+    t = a % TIMESLOTS;
+
+    // The first copy opens a chain. An accept of the old timeslot may
+    // already have left the TX port without the fabric having seen it.
+    old_key = retime_key(p, group_abs[p][old]);
+    if (!retime_chain.exists(old_key)) begin
+      retime_chain[old_key] = retime_chains;
+      if (ts_accepted[p][old] && ts_abs[p][old] == group_abs[p][old])
+        chain_accept[retime_chains] = group_abs[p][old];
+      retime_chains++;
+    end
+    chain = retime_chain[old_key];
+
+    group_state[p][t]  = GROUP_PENDING;
+    group_abs[p][t]    = a;
+    group_valid[p][t]  = group_valid[p][old];
+    group_voqs[p][t]   = group_voqs[p][old];
+    group_last[p][t]   = cyc;
+    group_prev[p][t]   = cyc;
+    group_issues[p][t] = 1;
+    group_stale[p][t]  = 0;
+    group_extra[p][t]  = 0;
+    group_state[p][old] = GROUP_RETIMED;
+    retime_chain[retime_key(p, a)]      = chain;
+    retime_next[old_key]                = a;
+    retime_word_cycle[retime_key(p, a)] = cyc + DRIVE_SKEW;
+    retimes_sent[p]++;
+    word = grant_word(group_valid[p][t], group_voqs[p][t], 6'(t), 6'(cur));
+    return 1;
+  endfunction
+
+  // The accept of an old timeslot ends the grant, so its live copy is
+  // withdrawn and the request is consumed
+  function automatic void retimed_accept_seen(int p, int t, int v);
+    int g;
+    int a;
+    int s;
+    g = group_has(p, t, v);
+    if (g < 0)
+      return;
+    group_state[p][t] = GROUP_ACCEPTED;
+    a = group_abs[p][t];
+    while (retime_next.exists(retime_key(p, a))) begin
+      a = retime_next[retime_key(p, a)];
+      s = a % TIMESLOTS;
+      if (group_abs[p][s] != a)
+        break;
+      if (group_state[p][s] == GROUP_PENDING) begin
+        group_state[p][s] = GROUP_ACCEPTED;
+        group_release(p, s, g);
+        req_pool[p][v]--;
+        retimes_withdrawn[p]++;
+        return;
+      end
+      if (group_state[p][s] != GROUP_RETIMED)
+        break;
+      group_state[p][s] = GROUP_ACCEPTED;
+    end
+    req_pool[p][v]--;
+  endfunction
+
+  // One accept per grant, whichever of its timeslots it names
+  function automatic void retime_accept_check(int p, int a, int v);
+    int key;
+    int chain;
+    key = retime_key(p, a);
+    if (!retime_chain.exists(key))
+      return;
+    chain = retime_chain[key];
+    if (chain_accept.exists(chain)) begin
+      fail($sformatf("plane %0d: VOQ %0d accepted again for timeslot %0d, a new timeslot of the grant that the slice accepted for timeslot %0d before the fabric could see it; one grant takes one accept",
+                     p, v, a % TIMESLOTS, chain_accept[chain] % TIMESLOTS));
+      return;
+    end
+    chain_accept[chain] = a;
+    if (retime_next.exists(key) && retime_word_cycle[retime_key(p, retime_next[key])] == cyc)
+      retimes_at_accept[p]++;
+  endfunction
+
   // The fabric learns of an accept after the visibility delay
   function automatic void fabric_accept_seen(int p, logic [15:0] accept);
     int v;
@@ -1347,6 +1483,10 @@ module ifi_tb;
     int g;
     v = accept[9:0];
     t = accept[15:10];
+    if (group_state[p][t] == GROUP_RETIMED) begin
+      retimed_accept_seen(p, t, v);
+      return;
+    end
     if (group_state[p][t] != GROUP_PENDING)
       return;
     g = group_has(p, t, v);
@@ -1452,6 +1592,7 @@ module ifi_tb;
       return;
     end
     a = group_abs[p][t];
+    retime_accept_check(p, a, v);
     if (holdoff_on) begin
       if (cyc - ACCEPT_LATENCY < holdoff_base[p] + 4 * HOLDOFF_WORDS)
         fail($sformatf("plane %0d: accept of VOQ %0d from word %0d after the first word after rst_n, within the hold-off",
@@ -2831,6 +2972,73 @@ module ifi_tb;
     if (reissues_after_accept[0] + reissues_after_accept[1] + reissues_after_accept[2] +
         reissues_after_accept[3] == 0)
       fail("reissue: no grant was reissued after its accept, so the run did not reach its case");
+
+    // One call site, since the simulator expands a timed task at each call
+    for (int phase = 0; phase < 2; phase++)
+      retime_phase(phase == 1);
+  endtask
+
+  // Grants at 16 ahead, each moved to a new timeslot in the next word, which
+  // leaves in the cycle of the accept of the old one. Then the same at
+  // random: moved or not, at once or later, anywhere in the window.
+  task automatic retime_phase(bit spread);
+    string what;
+    int    sent;
+    int    at_accept;
+    int    withdrawn;
+    int    wrong;
+
+    what = spread ? "new timeslots at random" : "new timeslot at the accept";
+
+    // Every accept must have reached the fabric before its delay changes
+    wait_requests_granted(4000, what);
+    wait_cycles(accept_delay + 8);
+    sent      = 0;
+    at_accept = 0;
+    withdrawn = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      sent      -= retimes_sent[p];
+      at_accept -= retimes_at_accept[p];
+      withdrawn -= retimes_withdrawn[p];
+    end
+
+    lead_new        = LEAD_MIN;
+    backlog_limit   = 300;
+    retime_spread   = spread;
+    retime_percent  = spread ? 50 : 100;
+    accept_delay    = spread ? 4 + rng.below(24) : 2;
+    grants_per_word = spread ? 2 : 1;
+    beat_gaps       = 0;
+    traffic_on = 1;
+    wait_cycles(4 * 400);
+    traffic_on = 0;
+    wait_drain(8000, what);
+    wait_requests_granted(4000, what);
+    retime_percent = 0;
+    wait_cycles(accept_delay + 64);
+
+    for (int p = 0; p < PLANES; p++) begin
+      sent      += retimes_sent[p];
+      at_accept += retimes_at_accept[p];
+      withdrawn += retimes_withdrawn[p];
+    end
+    note($sformatf("%s: accept delay %0d cycles, %0d grants moved to a new timeslot, %0d of them in the cycle of the accept of the old one, %0d withdrawn once the fabric saw that accept",
+                   what, accept_delay, sent, at_accept, withdrawn));
+    if (at_accept == 0)
+      fail($sformatf("%s: no grant got its new timeslot in the cycle of its accept, so the run did not reach its case", what));
+
+    // One accept per request
+    wrong = 0;
+    for (int v = 0; v < VOQS; v++)
+      if (acc_seen[v] != req_seen[v]) begin
+        if (wrong == 0)
+          fail($sformatf("%s: VOQ %0d has %0d accepts for %0d requests", what, v, acc_seen[v], req_seen[v]));
+        wrong++;
+      end
+    if (wrong > 1)
+      note($sformatf("%s: %0d VOQs with accepts and requests out of step", what, wrong));
+    counters_against_bench(what);
+    check_dequeue_pairing(what);
   endtask
 
   // Each pulse comes long after every cell dequeued before the last one has
@@ -3376,6 +3584,8 @@ module ifi_tb;
     lead_new          = 20;
     accept_delay      = 0;
     reissue_interval  = 12;
+    retime_percent    = 0;
+    retime_spread     = 0;
     half_load         = 0;
     strict_pairing    = 1;
     delivery_jitter   = 4;
