@@ -3046,10 +3046,233 @@ module ifi_tb;
   task automatic run_core_reset();
     strict_pairing = 0;
     lead_new       = 40;
+    power_on_pulse("power-on reset");
     // One call site, since the simulator expands a timed task at each call
     for (int pulse = 0; pulse < 3; pulse++)
       core_reset_pulse($sformatf("core reset %0d", pulse + 1));
   endtask
+
+  // An old cell that the TM holds back and sends just ahead of the first new
+  // cell of the plane with the same staging slot, whatever its epoch
+  int held_cell = -1;
+  int held_plane;
+
+  function automatic void held_cell_release();
+    int id;
+    bit waiting;
+    if (held_cell < 0)
+      return;
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      id = slot_cell[held_plane][{epoch[0], cell_tag_of[held_cell][4:0]}];
+      if (id < 0 || cell_gen[id] != generation)
+        continue;
+      waiting = 0;
+      foreach (deliver_queue[held_plane][i])
+        if (deliver_queue[held_plane][i] == id)
+          waiting = 1;
+      if (!waiting)
+        continue;
+      note($sformatf("cell %0d dequeued to plane %0d with tag %02h; the TM sends old cell %0d (tag %02h) first",
+                     id, held_plane, cell_tag_of[id], held_cell, cell_tag_of[held_cell]));
+      cell_due[held_cell] = cyc;
+      held_cell = -1;
+      return;
+    end
+  endfunction
+
+  // Both resets low for 8 core clock edges in mid-traffic, with EPOCH at 1.
+  // A dequeue for plane 0 completes at edge 1 and the TM offers its cell at
+  // once, so two beats are taken at edges 2 and 3 and two wait at the closed
+  // port for the release. The TM also holds back one old cell of another
+  // plane until its slot is dequeued again after the release.
+  task automatic power_on_pulse(string what);
+    logic [31:0] data;
+    logic        epoch_before;
+    int          cut;
+    int          stale;
+    int          reopened;
+    int          grant_errors;
+    int          unsent;
+    int          first;
+    int unsigned start;
+    bit          armed;
+    bit          late_seen;
+
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 400);
+    reg_read(REG_STATUS, data);
+    epoch_before = data[2];
+    if (!epoch_before)
+      fail($sformatf("%s: STATUS.EPOCH reads 0 before the reset, the case needs 1", what));
+
+    // The TM hands plane 0 each cell as soon as it is dequeued, and the
+    // reset falls while the core clock is low
+    delivery_delay[0] = 0;
+    delivery_jitter   = 0;
+    armed = 0;
+    for (int i = 0; i < 4000 && !armed; i++) begin
+      @(edge_sampled);
+      @(negedge fclk_out);
+      armed = tm_deq_valid && tm_deq_plane == 2'd0 && tm_deq_ready_pin && deliver_queue[0].size() == 0 &&
+              (deliver_cell[0] < 0 ||
+               (deliver_beat[0] == CELL_BEATS - 1 && cell_valid_pin[0] && cell_ready[0]));
+    end
+    if (!armed)
+      fail($sformatf("%s: no plane 0 dequeue found with the plane's cell bus free", what));
+    #(0.05);
+    rst_n     = 1'b0;
+    ref_rst_n = 1'b0;
+    reset_assert_cycle = cyc;
+    reset_window_transfers = 0;
+    note($sformatf("%s: rst_n and ref_rst_n asserted with the core clock low", what));
+
+    @(edge_sampled);
+    cut = deliver_cell[0];
+    if (cut < 0 || cell_plane[cut] != 0 || cell_due[cut] != cyc)
+      fail($sformatf("%s: no plane 0 dequeue completed at edge 1", what));
+    repeat (CLOSE_EDGES - 1) @(edge_sampled);
+    if (cut >= 0 && (deliver_cell[0] != cut || deliver_beat[0] != 2))
+      fail($sformatf("%s: the cell dequeued at edge 1 had %0d beats taken by edge %0d, the case needs 2", what,
+                     (deliver_cell[0] == cut) ? deliver_beat[0] : CELL_BEATS, CLOSE_EDGES));
+    if (cut >= 0)
+      note($sformatf("%s: cell %0d of VOQ %0d dequeued at edge 1 with tag %02h, 2 beats taken before the ports closed",
+                     what, cut, cell_voq_of[cut], cell_tag_of[cut]));
+    delivery_delay[0] = 6;
+    delivery_jitter   = 4;
+
+    generation++;
+    reopened = reopen_accepted();
+    stale = 0;
+    for (int p = 0; p < PLANES; p++)
+      for (int v = 0; v < VOQS; v++)
+        stale += req_pool[p][v];
+    stale_requests = stale;
+    note($sformatf("%s: %0d requests open at the fabric, %0d accepted grants to be reissued", what, stale, reopened));
+    core_reset_bookkeeping();
+    epoch_known = 0;
+
+    // Cells are sent in order of due time, and the held one has none yet
+    delivery_reorder = 1;
+    for (int p = 1; p < PLANES && held_cell < 0; p++)
+      if (deliver_queue[p].size() > 0) begin
+        held_cell  = deliver_queue[p][deliver_queue[p].size() - 1];
+        held_plane = p;
+        cell_due[held_cell] = cyc + 1_000_000;
+        note($sformatf("%s: the TM holds old cell %0d of plane %0d (tag %02h)", what, held_cell, p,
+                       cell_tag_of[held_cell]));
+      end
+    if (held_cell < 0)
+      fail($sformatf("%s: no old cell waited on planes 1 to 3 at the reset", what));
+    repeat (8 - CLOSE_EDGES) @(edge_sampled);
+
+    // Release with the first open cycles taking the waiting beats
+    while ((cyc + 1 - fabric_start[0]) % 4 != 0)
+      @(edge_sampled);
+    rst_n     <= 1'b1;
+    ref_rst_n <= 1'b1;
+    @(edge_sampled);
+    reset_release_cycle = cyc;
+    holdoff_start();
+
+    reg_read(REG_STATUS, data);
+    epoch_expected = data[2];
+    epoch_known    = 1;
+    note($sformatf("%s: STATUS.EPOCH reads %0d before the reset and %0d after it", what, epoch_before, data[2]));
+    check_period(period_ns, "core clock on refclk after the power-on reset");
+    reg_expect(REG_PLL_CTRL, 32'h1, 32'h0, "PLL_SEL after the power-on reset");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after the power-on reset");
+    req_en_written = 0;
+    req_stop_cycle = reset_assert_cycle;
+    reg_poll(REG_STATUS, 32'h1, 32'h0, 200, "bank clear after the power-on reset");
+    select_pll("PLL after the power-on reset");
+    set_limit(LIMIT_RESET);
+    set_req_en(1);
+
+    // Every cell reaches its slice within a few cycles of its dequeue, so a
+    // late count means that a cell was staged wrongly
+    start = cyc;
+    late_seen = 0;
+    while (cyc < start + 4 * 400) begin
+      held_cell_release();
+      for (int p = 0; p < PLANES && !late_seen; p++) begin
+        reg_read(REG_LATE_CELLS + 12'(16 * p), data);
+        if (data != 0) begin
+          first = staged_unsent_cell(p);
+          fail($sformatf("%s: LATE_CELLS%0d reads %0d %0d cycles after the release, though every cell reached the slice in time; %s",
+                         what, p, data, cyc - reset_release_cycle,
+                         (first < 0) ? "no cell of the plane waits with all four beats taken" :
+                         $sformatf("cell %0d of VOQ %0d (tag %02h), dequeued by cycle %0d, had all four beats taken and was not sent",
+                                   first, cell_voq_of[first], cell_tag_of[first],
+                                   cell_due[first] - delivery_delay[p])));
+          late_seen = 1;
+        end
+      end
+      if (late_seen)
+        wait_cycles(4);
+    end
+    traffic_on = 0;
+    if (held_cell >= 0) begin
+      fail($sformatf("%s: slot %0d was not dequeued again on plane %0d", what, cell_tag_of[held_cell][4:0], held_plane));
+      for (int i = deliver_queue[held_plane].size() - 1; i >= 0; i--)
+        if (deliver_queue[held_plane][i] == held_cell)
+          deliver_queue[held_plane].delete(i);
+      held_cell = -1;
+    end
+    wait_drain(10000, what);
+    wait_requests_granted(4000, what);
+    wait_cycles(200);
+    delivery_reorder = 0;
+
+    // Every cell dequeued after the release is sent whole
+    unsent = 0;
+    for (int id = 0; id < cells_made; id++)
+      if (cell_gen[id] == generation && cell_state[id] != CELL_SENT) begin
+        if (unsent == 0)
+          fail($sformatf("%s: cell %0d of VOQ %0d (plane %0d, tag %02h), dequeued after the release, was never sent",
+                         what, id, cell_voq_of[id], cell_plane[id], cell_tag_of[id]));
+        unsent++;
+      end
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_LATE_CELLS + 12'(16 * p), data);
+      if (data != 0)
+        fail($sformatf("%s: LATE_CELLS%0d reads %0d, though every cell after the release reached the slice in time",
+                       what, p, data));
+    end
+
+    holdoff_check(what);
+    reg_read(REG_GRANT_ERRORS, data);
+    grant_errors = data;
+    if (grant_errors != stale)
+      fail($sformatf("%s: GRANT_ERRORS reads %0d, %0d stale requests were granted", what, grant_errors, stale));
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_DISCARDS + 12'(16 * p), data);
+      if (data != (stale_beats[p] + 3) / 4)
+        fail($sformatf("%s: DISCARDS%0d reads %0d, %0d beats of cells dequeued before the reset arrived after it",
+                       what, p, data, stale_beats[p]));
+    end
+    counters_against_bench(what);
+  endtask
+
+  // Oldest cell of this generation on plane p whose four beats were all
+  // taken and which was not sent
+  function automatic int staged_unsent_cell(int p);
+    int  found;
+    bit  waiting;
+    found = -1;
+    for (int id = 0; id < cells_made; id++) begin
+      if (cell_gen[id] != generation || cell_plane[id] != p || cell_state[id] != CELL_DEQUEUED ||
+          deliver_cell[p] == id)
+        continue;
+      waiting = 0;
+      foreach (deliver_queue[p][i])
+        if (deliver_queue[p][i] == id)
+          waiting = 1;
+      if (!waiting && (found < 0 || cell_due[id] < cell_due[found]))
+        found = id;
+    end
+    return found;
+  endfunction
 
   task automatic core_reset_pulse(string what);
     logic [31:0] data;
