@@ -2980,7 +2980,11 @@ module ifi_tb;
 
   // Grants at 16 ahead, each moved to a new timeslot in the next word, which
   // leaves in the cycle of the accept of the old one. Then the same at
-  // random: moved or not, at once or later, anywhere in the window.
+  // random: moved or not, at once or later, anywhere in the window. Interface
+  // 4 has the fabric see an accept before its next grant word, so the random
+  // phase takes delays of 0 to 3 cycles. With +late_accepts it takes 4 to 27,
+  // beyond that rule, where the slice cannot tell a moved reissue from a new
+  // grant and accepts some twice.
   task automatic retime_phase(bit spread);
     string what;
     int    sent;
@@ -3006,7 +3010,12 @@ module ifi_tb;
     backlog_limit   = 300;
     retime_spread   = spread;
     retime_percent  = spread ? 50 : 100;
-    accept_delay    = spread ? 4 + rng.below(24) : 2;
+    if (!spread)
+      accept_delay = 2;
+    else if ($test$plusargs("late_accepts"))
+      accept_delay = 4 + rng.below(24);
+    else
+      accept_delay = rng.below(4);
     grants_per_word = spread ? 2 : 1;
     beat_gaps       = 0;
     traffic_on = 1;
@@ -3152,18 +3161,23 @@ module ifi_tb;
     core_reset_bookkeeping();
     epoch_known = 0;
 
-    // Cells are sent in order of due time, and the held one has none yet
+    // Cells are sent in order of due time, and the held one has none yet. A
+    // held old cell breaks the TM's rule after a power-on reset (integration
+    // notes, Table 13), since the one-bit epoch repeats, so it is sent only
+    // with +held_old_cell, where the slice takes it for the new cell.
     delivery_reorder = 1;
-    for (int p = 1; p < PLANES && held_cell < 0; p++)
-      if (deliver_queue[p].size() > 0) begin
-        held_cell  = deliver_queue[p][deliver_queue[p].size() - 1];
-        held_plane = p;
-        cell_due[held_cell] = cyc + 1_000_000;
-        note($sformatf("%s: the TM holds old cell %0d of plane %0d (tag %02h)", what, held_cell, p,
-                       cell_tag_of[held_cell]));
-      end
-    if (held_cell < 0)
-      fail($sformatf("%s: no old cell waited on planes 1 to 3 at the reset", what));
+    if ($test$plusargs("held_old_cell")) begin
+      for (int p = 1; p < PLANES && held_cell < 0; p++)
+        if (deliver_queue[p].size() > 0) begin
+          held_cell  = deliver_queue[p][deliver_queue[p].size() - 1];
+          held_plane = p;
+          cell_due[held_cell] = cyc + 1_000_000;
+          note($sformatf("%s: the TM holds old cell %0d of plane %0d (tag %02h)", what, held_cell, p,
+                         cell_tag_of[held_cell]));
+        end
+      if (held_cell < 0)
+        fail($sformatf("%s: no old cell waited on planes 1 to 3 at the reset", what));
+    end
     repeat (8 - CLOSE_EDGES) @(edge_sampled);
 
     // Release with the first open cycles taking the waiting beats
