@@ -433,7 +433,8 @@ module ifi_tb;
   // ---------------------------------------------------------------------------
   // Fabric model per plane
   // ---------------------------------------------------------------------------
-  typedef enum byte { GROUP_FREE, GROUP_PENDING, GROUP_ACCEPTED, GROUP_EXPIRED } group_state_t;
+  typedef enum byte { GROUP_FREE, GROUP_PENDING, GROUP_ACCEPTED, GROUP_EXPIRED,
+                       GROUP_RETIMED } group_state_t;
 
   int unsigned  fabric_start [PLANES];       // cycle of word 0
   int unsigned  fabric_base  [PLANES];       // absolute timeslot of word 0
@@ -451,6 +452,19 @@ module ifi_tb;
   int           extra_plane = -1;
   int           extra_errors;
   bit           group_extra  [PLANES][TIMESLOTS];
+
+  // Grants given a new timeslot once theirs is under 16 ahead, keyed by plane
+  // and absolute timeslot. The copies of one grant share a chain number.
+  int           retime_percent;              // chance per word that such a grant is moved at once
+  bit           retime_spread;               // the new timeslot anywhere in the window
+  int           retime_chain [int];
+  int           retime_next  [int];          // absolute timeslot of the copy
+  int           retime_word_cycle [int];     // port cycle of the copy's word
+  int           chain_accept [int];          // timeslot of the chain's accept at the TX port
+  int           retime_chains;
+  int           retimes_sent      [PLANES];
+  int           retimes_at_accept [PLANES];  // copies sent in the cycle of the accept they race
+  int           retimes_withdrawn [PLANES];
 
   group_state_t group_state  [PLANES][TIMESLOTS];
   int           group_abs    [PLANES][TIMESLOTS];
@@ -1218,6 +1232,13 @@ module ifi_tb;
         group_state[p][t] = GROUP_FREE;
     end
 
+    if (grant_enable[p] && retime_percent > 0 && retime_word(p, cur, word)) begin
+      rx_ctrl[p]       <= word;
+      rx_ctrl_valid[p] <= 1'b1;
+      words_sent[p]++;
+      return;
+    end
+
     chosen = -1;
     found = 0;
     word = '0;
@@ -1340,6 +1361,121 @@ module ifi_tb;
     words_sent[p]++;
   endfunction
 
+  // ---------------------------------------------------------------------------
+  // Fabric: new timeslots for grants under 16 ahead
+  // ---------------------------------------------------------------------------
+  // Only single grants are moved, since an accept of one grant of a word
+  // hands the others back to the pool while a copy of the word could still
+  // be accepted for them.
+  function automatic int retime_key(int p, int a);
+    return p * (1 << 24) + a;
+  endfunction
+
+  function automatic bit retime_word(int p, int cur, output logic [63:0] word);
+    int old;
+    int old_key;
+    int t;
+    int a;
+    int chain;
+    int choices [$];
+
+    word = '0;
+    old = -1;
+    for (int s = 0; s < TIMESLOTS; s++)
+      if (group_state[p][s] == GROUP_PENDING && group_abs[p][s] - cur < LEAD_MIN &&
+          $countones(group_valid[p][s]) == 1 && !group_extra[p][s] && !group_stale[p][s] &&
+          (old < 0 || group_abs[p][s] < group_abs[p][old]))
+        old = s;
+    if (old < 0 || rng.below(100) >= retime_percent)
+      return 0;
+    for (a = cur + LEAD_MIN; a <= cur + LEAD_MAX; a++) begin
+      t = a % TIMESLOTS;
+      if (group_state[p][t] == GROUP_FREE && timeslot_open(p, a) &&
+          !(ts_accepted[p][t] && ts_abs[p][t] > a - TIMESLOTS))
+        choices.push_back(a);
+    end
+    if (choices.size() == 0)
+      return 0;
+    a = retime_spread ? choices[rng.below(choices.size())] : choices[0];
+    t = a % TIMESLOTS;
+
+    // The first copy opens a chain. An accept of the old timeslot may
+    // already have left the TX port without the fabric having seen it.
+    old_key = retime_key(p, group_abs[p][old]);
+    if (!retime_chain.exists(old_key)) begin
+      retime_chain[old_key] = retime_chains;
+      if (ts_accepted[p][old] && ts_abs[p][old] == group_abs[p][old])
+        chain_accept[retime_chains] = group_abs[p][old];
+      retime_chains++;
+    end
+    chain = retime_chain[old_key];
+
+    group_state[p][t]  = GROUP_PENDING;
+    group_abs[p][t]    = a;
+    group_valid[p][t]  = group_valid[p][old];
+    group_voqs[p][t]   = group_voqs[p][old];
+    group_last[p][t]   = cyc;
+    group_prev[p][t]   = cyc;
+    group_issues[p][t] = 1;
+    group_stale[p][t]  = 0;
+    group_extra[p][t]  = 0;
+    group_state[p][old] = GROUP_RETIMED;
+    retime_chain[retime_key(p, a)]      = chain;
+    retime_next[old_key]                = a;
+    retime_word_cycle[retime_key(p, a)] = cyc + DRIVE_SKEW;
+    retimes_sent[p]++;
+    word = grant_word(group_valid[p][t], group_voqs[p][t], 6'(t), 6'(cur));
+    return 1;
+  endfunction
+
+  // The accept of an old timeslot ends the grant, so its live copy is
+  // withdrawn and the request is consumed
+  function automatic void retimed_accept_seen(int p, int t, int v);
+    int g;
+    int a;
+    int s;
+    g = group_has(p, t, v);
+    if (g < 0)
+      return;
+    group_state[p][t] = GROUP_ACCEPTED;
+    a = group_abs[p][t];
+    while (retime_next.exists(retime_key(p, a))) begin
+      a = retime_next[retime_key(p, a)];
+      s = a % TIMESLOTS;
+      if (group_abs[p][s] != a)
+        break;
+      if (group_state[p][s] == GROUP_PENDING) begin
+        group_state[p][s] = GROUP_ACCEPTED;
+        group_release(p, s, g);
+        req_pool[p][v]--;
+        retimes_withdrawn[p]++;
+        return;
+      end
+      if (group_state[p][s] != GROUP_RETIMED)
+        break;
+      group_state[p][s] = GROUP_ACCEPTED;
+    end
+    req_pool[p][v]--;
+  endfunction
+
+  // One accept per grant, whichever of its timeslots it names
+  function automatic void retime_accept_check(int p, int a, int v);
+    int key;
+    int chain;
+    key = retime_key(p, a);
+    if (!retime_chain.exists(key))
+      return;
+    chain = retime_chain[key];
+    if (chain_accept.exists(chain)) begin
+      fail($sformatf("plane %0d: VOQ %0d accepted again for timeslot %0d, a new timeslot of the grant that the slice accepted for timeslot %0d before the fabric could see it; one grant takes one accept",
+                     p, v, a % TIMESLOTS, chain_accept[chain] % TIMESLOTS));
+      return;
+    end
+    chain_accept[chain] = a;
+    if (retime_next.exists(key) && retime_word_cycle[retime_key(p, retime_next[key])] == cyc)
+      retimes_at_accept[p]++;
+  endfunction
+
   // The fabric learns of an accept after the visibility delay
   function automatic void fabric_accept_seen(int p, logic [15:0] accept);
     int v;
@@ -1347,6 +1483,10 @@ module ifi_tb;
     int g;
     v = accept[9:0];
     t = accept[15:10];
+    if (group_state[p][t] == GROUP_RETIMED) begin
+      retimed_accept_seen(p, t, v);
+      return;
+    end
     if (group_state[p][t] != GROUP_PENDING)
       return;
     g = group_has(p, t, v);
@@ -1452,6 +1592,7 @@ module ifi_tb;
       return;
     end
     a = group_abs[p][t];
+    retime_accept_check(p, a, v);
     if (holdoff_on) begin
       if (cyc - ACCEPT_LATENCY < holdoff_base[p] + 4 * HOLDOFF_WORDS)
         fail($sformatf("plane %0d: accept of VOQ %0d from word %0d after the first word after rst_n, within the hold-off",
@@ -2831,6 +2972,82 @@ module ifi_tb;
     if (reissues_after_accept[0] + reissues_after_accept[1] + reissues_after_accept[2] +
         reissues_after_accept[3] == 0)
       fail("reissue: no grant was reissued after its accept, so the run did not reach its case");
+
+    // One call site, since the simulator expands a timed task at each call
+    for (int phase = 0; phase < 2; phase++)
+      retime_phase(phase == 1);
+  endtask
+
+  // Grants at 16 ahead, each moved to a new timeslot in the next word, which
+  // leaves in the cycle of the accept of the old one. Then the same at
+  // random: moved or not, at once or later, anywhere in the window. Interface
+  // 4 has the fabric see an accept before its next grant word, so the random
+  // phase takes delays of 0 to 3 cycles. With +late_accepts it takes 4 to 27,
+  // beyond that rule, where the slice cannot tell a moved reissue from a new
+  // grant and accepts some twice.
+  task automatic retime_phase(bit spread);
+    string what;
+    int    sent;
+    int    at_accept;
+    int    withdrawn;
+    int    wrong;
+
+    what = spread ? "new timeslots at random" : "new timeslot at the accept";
+
+    // Every accept must have reached the fabric before its delay changes
+    wait_requests_granted(4000, what);
+    wait_cycles(accept_delay + 8);
+    sent      = 0;
+    at_accept = 0;
+    withdrawn = 0;
+    for (int p = 0; p < PLANES; p++) begin
+      sent      -= retimes_sent[p];
+      at_accept -= retimes_at_accept[p];
+      withdrawn -= retimes_withdrawn[p];
+    end
+
+    lead_new        = LEAD_MIN;
+    backlog_limit   = 300;
+    retime_spread   = spread;
+    retime_percent  = spread ? 50 : 100;
+    if (!spread)
+      accept_delay = 2;
+    else if ($test$plusargs("late_accepts"))
+      accept_delay = 4 + rng.below(24);
+    else
+      accept_delay = rng.below(4);
+    grants_per_word = spread ? 2 : 1;
+    beat_gaps       = 0;
+    traffic_on = 1;
+    wait_cycles(4 * 400);
+    traffic_on = 0;
+    wait_drain(8000, what);
+    wait_requests_granted(4000, what);
+    retime_percent = 0;
+    wait_cycles(accept_delay + 64);
+
+    for (int p = 0; p < PLANES; p++) begin
+      sent      += retimes_sent[p];
+      at_accept += retimes_at_accept[p];
+      withdrawn += retimes_withdrawn[p];
+    end
+    note($sformatf("%s: accept delay %0d cycles, %0d grants moved to a new timeslot, %0d of them in the cycle of the accept of the old one, %0d withdrawn once the fabric saw that accept",
+                   what, accept_delay, sent, at_accept, withdrawn));
+    if (at_accept == 0)
+      fail($sformatf("%s: no grant got its new timeslot in the cycle of its accept, so the run did not reach its case", what));
+
+    // One accept per request
+    wrong = 0;
+    for (int v = 0; v < VOQS; v++)
+      if (acc_seen[v] != req_seen[v]) begin
+        if (wrong == 0)
+          fail($sformatf("%s: VOQ %0d has %0d accepts for %0d requests", what, v, acc_seen[v], req_seen[v]));
+        wrong++;
+      end
+    if (wrong > 1)
+      note($sformatf("%s: %0d VOQs with accepts and requests out of step", what, wrong));
+    counters_against_bench(what);
+    check_dequeue_pairing(what);
   endtask
 
   // Each pulse comes long after every cell dequeued before the last one has
@@ -2838,10 +3055,238 @@ module ifi_tb;
   task automatic run_core_reset();
     strict_pairing = 0;
     lead_new       = 40;
+    power_on_pulse("power-on reset");
     // One call site, since the simulator expands a timed task at each call
     for (int pulse = 0; pulse < 3; pulse++)
       core_reset_pulse($sformatf("core reset %0d", pulse + 1));
   endtask
+
+  // An old cell that the TM holds back and sends just ahead of the first new
+  // cell of the plane with the same staging slot, whatever its epoch
+  int held_cell = -1;
+  int held_plane;
+
+  function automatic void held_cell_release();
+    int id;
+    bit waiting;
+    if (held_cell < 0)
+      return;
+    for (int epoch = 0; epoch < 2; epoch++) begin
+      id = slot_cell[held_plane][{epoch[0], cell_tag_of[held_cell][4:0]}];
+      if (id < 0 || cell_gen[id] != generation)
+        continue;
+      waiting = 0;
+      foreach (deliver_queue[held_plane][i])
+        if (deliver_queue[held_plane][i] == id)
+          waiting = 1;
+      if (!waiting)
+        continue;
+      note($sformatf("cell %0d dequeued to plane %0d with tag %02h; the TM sends old cell %0d (tag %02h) first",
+                     id, held_plane, cell_tag_of[id], held_cell, cell_tag_of[held_cell]));
+      cell_due[held_cell] = cyc;
+      held_cell = -1;
+      return;
+    end
+  endfunction
+
+  // Both resets low for 8 core clock edges in mid-traffic, with EPOCH at 1.
+  // A dequeue for plane 0 completes at edge 1 and the TM offers its cell at
+  // once, so two beats are taken at edges 2 and 3 and two wait at the closed
+  // port for the release. The TM also holds back one old cell of another
+  // plane until its slot is dequeued again after the release.
+  task automatic power_on_pulse(string what);
+    logic [31:0] data;
+    logic        epoch_before;
+    int          cut;
+    int          stale;
+    int          reopened;
+    int          grant_errors;
+    int          unsent;
+    int          first;
+    int unsigned start;
+    bit          armed;
+    bit          late_seen;
+
+    traffic_on = 1;
+    set_req_en(1);
+    wait_cycles(4 * 400);
+    reg_read(REG_STATUS, data);
+    epoch_before = data[2];
+    if (!epoch_before)
+      fail($sformatf("%s: STATUS.EPOCH reads 0 before the reset, the case needs 1", what));
+
+    // The TM hands plane 0 each cell as soon as it is dequeued, and the
+    // reset falls while the core clock is low
+    delivery_delay[0] = 0;
+    delivery_jitter   = 0;
+    armed = 0;
+    for (int i = 0; i < 4000 && !armed; i++) begin
+      @(edge_sampled);
+      @(negedge fclk_out);
+      armed = tm_deq_valid && tm_deq_plane == 2'd0 && tm_deq_ready_pin && deliver_queue[0].size() == 0 &&
+              (deliver_cell[0] < 0 ||
+               (deliver_beat[0] == CELL_BEATS - 1 && cell_valid_pin[0] && cell_ready[0]));
+    end
+    if (!armed)
+      fail($sformatf("%s: no plane 0 dequeue found with the plane's cell bus free", what));
+    #(0.05);
+    rst_n     = 1'b0;
+    ref_rst_n = 1'b0;
+    reset_assert_cycle = cyc;
+    reset_window_transfers = 0;
+    note($sformatf("%s: rst_n and ref_rst_n asserted with the core clock low", what));
+
+    @(edge_sampled);
+    cut = deliver_cell[0];
+    if (cut < 0 || cell_plane[cut] != 0 || cell_due[cut] != cyc)
+      fail($sformatf("%s: no plane 0 dequeue completed at edge 1", what));
+    repeat (CLOSE_EDGES - 1) @(edge_sampled);
+    if (cut >= 0 && (deliver_cell[0] != cut || deliver_beat[0] != 2))
+      fail($sformatf("%s: the cell dequeued at edge 1 had %0d beats taken by edge %0d, the case needs 2", what,
+                     (deliver_cell[0] == cut) ? deliver_beat[0] : CELL_BEATS, CLOSE_EDGES));
+    if (cut >= 0)
+      note($sformatf("%s: cell %0d of VOQ %0d dequeued at edge 1 with tag %02h, 2 beats taken before the ports closed",
+                     what, cut, cell_voq_of[cut], cell_tag_of[cut]));
+    delivery_delay[0] = 6;
+    delivery_jitter   = 4;
+
+    generation++;
+    reopened = reopen_accepted();
+    stale = 0;
+    for (int p = 0; p < PLANES; p++)
+      for (int v = 0; v < VOQS; v++)
+        stale += req_pool[p][v];
+    stale_requests = stale;
+    note($sformatf("%s: %0d requests open at the fabric, %0d accepted grants to be reissued", what, stale, reopened));
+    core_reset_bookkeeping();
+    epoch_known = 0;
+
+    // Cells are sent in order of due time, and the held one has none yet. A
+    // held old cell breaks the TM's rule after a power-on reset (integration
+    // notes, Table 13), since the one-bit epoch repeats, so it is sent only
+    // with +held_old_cell, where the slice takes it for the new cell.
+    delivery_reorder = 1;
+    if ($test$plusargs("held_old_cell")) begin
+      for (int p = 1; p < PLANES && held_cell < 0; p++)
+        if (deliver_queue[p].size() > 0) begin
+          held_cell  = deliver_queue[p][deliver_queue[p].size() - 1];
+          held_plane = p;
+          cell_due[held_cell] = cyc + 1_000_000;
+          note($sformatf("%s: the TM holds old cell %0d of plane %0d (tag %02h)", what, held_cell, p,
+                         cell_tag_of[held_cell]));
+        end
+      if (held_cell < 0)
+        fail($sformatf("%s: no old cell waited on planes 1 to 3 at the reset", what));
+    end
+    repeat (8 - CLOSE_EDGES) @(edge_sampled);
+
+    // Release with the first open cycles taking the waiting beats
+    while ((cyc + 1 - fabric_start[0]) % 4 != 0)
+      @(edge_sampled);
+    rst_n     <= 1'b1;
+    ref_rst_n <= 1'b1;
+    @(edge_sampled);
+    reset_release_cycle = cyc;
+    holdoff_start();
+
+    reg_read(REG_STATUS, data);
+    epoch_expected = data[2];
+    epoch_known    = 1;
+    note($sformatf("%s: STATUS.EPOCH reads %0d before the reset and %0d after it", what, epoch_before, data[2]));
+    check_period(period_ns, "core clock on refclk after the power-on reset");
+    reg_expect(REG_PLL_CTRL, 32'h1, 32'h0, "PLL_SEL after the power-on reset");
+    reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, "CTRL after the power-on reset");
+    req_en_written = 0;
+    req_stop_cycle = reset_assert_cycle;
+    reg_poll(REG_STATUS, 32'h1, 32'h0, 200, "bank clear after the power-on reset");
+    select_pll("PLL after the power-on reset");
+    set_limit(LIMIT_RESET);
+    set_req_en(1);
+
+    // Every cell reaches its slice within a few cycles of its dequeue, so a
+    // late count means that a cell was staged wrongly
+    start = cyc;
+    late_seen = 0;
+    while (cyc < start + 4 * 400) begin
+      held_cell_release();
+      for (int p = 0; p < PLANES && !late_seen; p++) begin
+        reg_read(REG_LATE_CELLS + 12'(16 * p), data);
+        if (data != 0) begin
+          first = staged_unsent_cell(p);
+          fail($sformatf("%s: LATE_CELLS%0d reads %0d %0d cycles after the release, though every cell reached the slice in time; %s",
+                         what, p, data, cyc - reset_release_cycle,
+                         (first < 0) ? "no cell of the plane waits with all four beats taken" :
+                         $sformatf("cell %0d of VOQ %0d (tag %02h), dequeued by cycle %0d, had all four beats taken and was not sent",
+                                   first, cell_voq_of[first], cell_tag_of[first],
+                                   cell_due[first] - delivery_delay[p])));
+          late_seen = 1;
+        end
+      end
+      if (late_seen)
+        wait_cycles(4);
+    end
+    traffic_on = 0;
+    if (held_cell >= 0) begin
+      fail($sformatf("%s: slot %0d was not dequeued again on plane %0d", what, cell_tag_of[held_cell][4:0], held_plane));
+      for (int i = deliver_queue[held_plane].size() - 1; i >= 0; i--)
+        if (deliver_queue[held_plane][i] == held_cell)
+          deliver_queue[held_plane].delete(i);
+      held_cell = -1;
+    end
+    wait_drain(10000, what);
+    wait_requests_granted(4000, what);
+    wait_cycles(200);
+    delivery_reorder = 0;
+
+    // Every cell dequeued after the release is sent whole
+    unsent = 0;
+    for (int id = 0; id < cells_made; id++)
+      if (cell_gen[id] == generation && cell_state[id] != CELL_SENT) begin
+        if (unsent == 0)
+          fail($sformatf("%s: cell %0d of VOQ %0d (plane %0d, tag %02h), dequeued after the release, was never sent",
+                         what, id, cell_voq_of[id], cell_plane[id], cell_tag_of[id]));
+        unsent++;
+      end
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_LATE_CELLS + 12'(16 * p), data);
+      if (data != 0)
+        fail($sformatf("%s: LATE_CELLS%0d reads %0d, though every cell after the release reached the slice in time",
+                       what, p, data));
+    end
+
+    holdoff_check(what);
+    reg_read(REG_GRANT_ERRORS, data);
+    grant_errors = data;
+    if (grant_errors != stale)
+      fail($sformatf("%s: GRANT_ERRORS reads %0d, %0d stale requests were granted", what, grant_errors, stale));
+    for (int p = 0; p < PLANES; p++) begin
+      reg_read(REG_DISCARDS + 12'(16 * p), data);
+      if (data != (stale_beats[p] + 3) / 4)
+        fail($sformatf("%s: DISCARDS%0d reads %0d, %0d beats of cells dequeued before the reset arrived after it",
+                       what, p, data, stale_beats[p]));
+    end
+    counters_against_bench(what);
+  endtask
+
+  // Oldest cell of this generation on plane p whose four beats were all
+  // taken and which was not sent
+  function automatic int staged_unsent_cell(int p);
+    int  found;
+    bit  waiting;
+    found = -1;
+    for (int id = 0; id < cells_made; id++) begin
+      if (cell_gen[id] != generation || cell_plane[id] != p || cell_state[id] != CELL_DEQUEUED ||
+          deliver_cell[p] == id)
+        continue;
+      waiting = 0;
+      foreach (deliver_queue[p][i])
+        if (deliver_queue[p][i] == id)
+          waiting = 1;
+      if (!waiting && (found < 0 || cell_due[id] < cell_due[found]))
+        found = id;
+    end
+    return found;
+  endfunction
 
   task automatic core_reset_pulse(string what);
     logic [31:0] data;
@@ -3376,6 +3821,8 @@ module ifi_tb;
     lead_new          = 20;
     accept_delay      = 0;
     reissue_interval  = 12;
+    retime_percent    = 0;
+    retime_spread     = 0;
     half_load         = 0;
     strict_pairing    = 1;
     delivery_jitter   = 4;
