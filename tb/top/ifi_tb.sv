@@ -3127,8 +3127,6 @@ module ifi_tb;
     while (!seen_hready)
       @(edge_sampled);
 
-    // The controller is not ready yet, so the write is lost and busy shows it
-    reg_expect(REG_PLL_STATUS, 32'h4, 32'h4, "HANDSHAKE_BUSY right after ref_rst_n");
     sent_during = cells_sent_total - sent_before;
     note($sformatf("ref_rst_n: %0d cells sent from the assertion to the release", sent_during));
     if (sent_during == 0)
@@ -3139,18 +3137,86 @@ module ifi_tb;
     set_plane_enable(4'hF);
     reg_poll(REG_PLL_STATUS, 32'h4, 32'h0, 400, "controller ready after ref_rst_n");
     reg_expect(REG_PLL_STATUS, 32'h2, 32'h0, "switch on refclk after ref_rst_n");
-    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV after a write lost to ref_rst_n");
 
-    // Software writes the divider again once the controller is ready
-    reg_write(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
-    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
-    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, {16'd0, 8'd80, 3'd0, 5'd16}, "PLL_DIV after ref_rst_n");
+    // The write in the first cycle after the release is kept. Where it was
+    // lost, software writes it again so that the run goes on.
+    reg_read(REG_PLL_DIV, data);
+    if (data[15:0] !== 16'h5010) begin
+      fail($sformatf("PLL_DIV written in the first core clock cycle after ref_rst_n rose reads %08h, expected 00005010",
+                     data));
+      reg_write(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
+      reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
+    end
     select_pll("relock at 80/16 after ref_rst_n");
 
     wait_cycles(4 * 300);
     traffic_on = 0;
     wait_drain(8000, "ref reset");
     counters_against_bench("ref reset");
+    ref_reset_write_sweep(REG_PLL_CTRL, 32'h0000_0001);
+  endtask
+
+  // The core clock on refclk, the PLL not selected: ref_rst_n low for four
+  // refclk cycles, then a write of the register k cycles after the release
+  // and a read in the next address phase. A kept PLL_SEL moves the switch
+  // once the PLL has locked, which takes about 50 refclk cycles after the
+  // release; a kept divider sets the ratio of the next lock.
+  localparam int SWEEP_CYCLES [22] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18,
+                                       20, 21, 24};
+  localparam int SWITCH_REFCLK_CYCLES = 100;   // release to SWITCH_ON_PLL, twice the lock time
+
+  task automatic ref_reset_write_sweep(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] divider;
+    real         release_ns;
+    real         pll_period;
+    string       what;
+    bit          switched;
+
+    foreach (SWEEP_CYCLES[i]) begin
+      what = $sformatf("%s = %08h written k = %0d cycles after ref_rst_n rose",
+                       (address == REG_PLL_CTRL) ? "PLL_CTRL" : "PLL_DIV", value, SWEEP_CYCLES[i]);
+      reg_write(REG_PLL_CTRL, 32'h0);
+      reg_poll(REG_PLL_STATUS, 32'h6, 32'h0, 400, {what, ": switch on refclk before ref_rst_n"});
+
+      @(posedge refclk);
+      #(ref_half * 0.5);
+      ref_rst_n = 1'b0;
+      repeat (4) @(posedge refclk);
+      #(ref_half * 0.5);
+      ref_rst_n  = 1'b1;
+      release_ns = $realtime;
+      repeat (SWEEP_CYCLES[i]) @(edge_sampled);
+      reg_write_read(address, value, data);
+      if (address == REG_PLL_DIV && data[15:0] !== value[15:0] ||
+          address == REG_PLL_CTRL && data[0] !== value[0]) begin
+        fail($sformatf("%s: the read right after it gives %08h", what, data));
+        continue;
+      end
+
+      // Select the PLL and wait for the switch
+      reg_read(REG_PLL_DIV, divider);
+      pll_period = period_ns * real'(divider[4:0]) / real'(divider[15:8]);
+      clock_limits(pll_period);
+      if (address != REG_PLL_CTRL)
+        reg_write(REG_PLL_CTRL, 32'h1);
+      switched = 0;
+      while (!switched && $realtime - release_ns < SWITCH_REFCLK_CYCLES * period_ns) begin
+        reg_read(REG_PLL_STATUS, status);
+        if (status[1] && !status[0])
+          fail($sformatf("%s: PLL_STATUS reads %03b, the switch is on the PLL before lock", what, status[2:0]));
+        switched = status[1] && !status[2];
+      end
+      if (!switched) begin
+        reg_read(REG_PLL_CTRL, data);
+        fail($sformatf("%s: SWITCH_ON_PLL still 0 %.1f ns after the release (PLL_STATUS %03b, PLL_CTRL %08h)",
+                       what, $realtime - release_ns, status[2:0], data));
+        continue;
+      end
+      check_period(pll_period, what);
+    end
+    select_refclk("refclk after the write sweep");
   endtask
 
   task automatic run_pll_switch();
@@ -3347,6 +3413,8 @@ module ifi_tb;
     traffic_on = 0;
     wait_drain(8000, "AHB run");
     counters_against_bench("AHB run");
+    set_req_en(0);
+    ref_reset_write_sweep(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
   endtask
 
   // ---------------------------------------------------------------------------
