@@ -338,6 +338,15 @@ module ifi_tb;
     pll_half_ns     = pll_period_ns / 2.0;
     clock_min_phase = 0.98 * ((pll_half_ns < ref_half) ? pll_half_ns : ref_half);
     clock_max_phase = 8.0 * ref_half;
+
+    // A switch holds the clock low for up to one period of the clock that it
+    // leaves and three and a half of the one that it takes: the leaving
+    // leg's report flop, two synchronizer stages and the gate flop of the
+    // other, then that clock's next rising edge.
+    if (pll_period_ns + 7.0 * ref_half > clock_max_phase)
+      clock_max_phase = pll_period_ns + 7.0 * ref_half;
+    if (2.0 * ref_half + 3.5 * pll_period_ns > clock_max_phase)
+      clock_max_phase = 2.0 * ref_half + 3.5 * pll_period_ns;
   endfunction
 
   // Mean period over a number of cycles
@@ -357,6 +366,68 @@ module ifi_tb;
     else
       note($sformatf("%s: core clock period %.4f ns", what, mean));
   endtask
+
+  // Longest and shortest core clock phases while a watch is on
+  bit  phase_watch;
+  real phase_longest;
+  real phase_shortest;
+  real watch_last_edge;
+
+  always @(fclk_out) begin
+    real phase;
+    phase = $realtime - watch_last_edge;
+    if (phase_watch && watch_last_edge > 0.0) begin
+      if (phase > phase_longest)
+        phase_longest = phase;
+      if (phase < phase_shortest)
+        phase_shortest = phase;
+    end
+    watch_last_edge = $realtime;
+  end
+
+  function automatic void phase_watch_start();
+    phase_longest  = 0.0;
+    phase_shortest = 1.0e9;
+    phase_watch    = 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PLL divider pins
+  // ---------------------------------------------------------------------------
+  // The dividers are static under a running loop: between two core clock
+  // edges that come from the PLL, they change only if the PLL was reset.
+  real        pll_rise_ns;
+  bit         pll_reset_between;
+  bit         pll_edge_seen;
+  logic [7:0] pll_edge_feedback;
+  logic [4:0] pll_edge_reference;
+  bit         divider_fault_seen;
+
+  always @(posedge dut.u_pll.clk_out)
+    pll_rise_ns = $realtime;
+
+  always @(posedge dut.u_pll.reset)
+    pll_reset_between = 1;
+
+  // The check waits a picosecond, so that a PLL edge in the same time step
+  // is recorded whatever order the simulator runs the two blocks in
+  always @(posedge fclk_out) begin
+    real rise;
+    rise = $realtime;
+    #0.001;
+    if (clock_check_on && rise - pll_rise_ns < 0.0005) begin
+      if (pll_edge_seen && !pll_reset_between && !divider_fault_seen &&
+          {dut.u_pll.fb_div, dut.u_pll.ref_div} !== {pll_edge_feedback, pll_edge_reference}) begin
+        divider_fault_seen = 1;
+        fail($sformatf("the core clock runs on the PLL across a divider change from %0d/%0d to %0d/%0d with no PLL reset",
+                       pll_edge_feedback, pll_edge_reference, dut.u_pll.fb_div, dut.u_pll.ref_div));
+      end
+      pll_edge_feedback  = dut.u_pll.fb_div;
+      pll_edge_reference = dut.u_pll.ref_div;
+      pll_edge_seen      = 1;
+      pll_reset_between  = 0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Reset tracking
@@ -3150,10 +3221,40 @@ module ifi_tb;
     select_pll("relock at 80/16 after ref_rst_n");
 
     wait_cycles(4 * 300);
+    ref_reset_slow_pll();
+    wait_cycles(4 * 100);
     traffic_on = 0;
     wait_drain(8000, "ref reset");
     counters_against_bench("ref reset");
     ref_reset_write_sweep(REG_PLL_CTRL, 32'h0000_0001);
+  endtask
+
+  // ref_rst_n under traffic with the PLL at 12/16, far slower than its
+  // reset ratio. The PLL keeps its dividers until the switch is on refclk,
+  // so every core clock phase stays within the two clocks' limits.
+  task automatic ref_reset_slow_pll();
+    select_refclk("refclk before the 12/16 divider");
+    reg_write(REG_PLL_DIV, {16'd0, 8'd12, 3'd0, 5'd16});
+    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "12/16 divider handshake and PLL reset");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, {16'd0, 8'd12, 3'd0, 5'd16}, "PLL_DIV at 12/16");
+    select_pll("PLL at 12/16");
+    wait_cycles(4 * 50);
+    phase_watch_start();
+    @(posedge refclk);
+    #(ref_half * 0.61);
+    ref_rst_n = 1'b0;
+    note("ref_rst_n asserted with the PLL at 12/16");
+    repeat (8) @(posedge refclk);
+    #(ref_half * 0.5);
+    ref_rst_n = 1'b1;
+    reg_poll(REG_PLL_STATUS, 32'h6, 32'h0, 400, "switch on refclk after ref_rst_n at 12/16");
+    phase_watch = 0;
+    note($sformatf("ref_rst_n at 12/16: core clock phases from %.3f to %.3f ns, limits %.3f and %.3f ns",
+                   phase_shortest, phase_longest, clock_min_phase, clock_max_phase));
+    reg_expect(REG_PLL_CTRL, 32'h1, 32'h0, "PLL_SEL after ref_rst_n at 12/16");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV after ref_rst_n at 12/16");
+    check_period(period_ns, "core clock on refclk after ref_rst_n at 12/16");
+    select_pll("relock at 85/16 after ref_rst_n at 12/16");
   endtask
 
   // The core clock on refclk, the PLL not selected: ref_rst_n low for four
