@@ -1850,13 +1850,20 @@ module ifi_tb;
     -> edge_sampled;
   end
 
+  // Set from the start of a power-on window to its third core clock edge,
+  // or to the opening of the ports where rst_n was high again by then
+  bit ports_undefined;
+
   function automatic void monitor_ports();
-    check_reset_gating();
-    check_reset_transfers();
-    check_station_ready();
+    if (!ports_undefined) begin
+      check_reset_gating();
+      check_reset_transfers();
+      check_station_ready();
+    end
     if (setup_done)
       check_known();
-    ahb_wait_check();
+    if (!ports_undefined)
+      ahb_wait_check();
 
     for (int p = 0; p < PLANES; p++) begin
       control_monitor(p);
@@ -3345,6 +3352,135 @@ module ifi_tb;
     traffic_on = 0;
     wait_drain(8000, "PLL switch");
     counters_against_bench("PLL switch");
+    power_window_checks();
+  endtask
+
+  // Short power-on windows with the PLL selected and running. A window that
+  // no refclk rising edge samples leaves the reference domain alone, so
+  // PLL_SEL may still read 1 afterwards. Power-on brings the third core clock
+  // edge within three refclk periods, so the first edge after a window must
+  // come within that time of its end.
+  localparam real   RESTART_WAIT_NS  = 200.0;
+  localparam string WINDOW_NAMES [3] = '{"rst_n and ref_rst_n low for 3.6 ns across a refclk rising edge",
+                                         "rst_n and ref_rst_n low for 3.6 ns between refclk rising edges",
+                                         "ref_rst_n low for 1.2 ns between refclk rising edges inside 100 ns of rst_n"};
+
+  task automatic power_window_checks();
+    logic [31:0] control;
+    logic [31:0] divider;
+    real         core_fall;
+    real         window_end;
+    real         restart_limit;
+    real         pll_period;
+    string       what;
+    bit          restarted;
+
+    set_req_en(0);
+    wait_cycles(64);
+    restart_limit = 6.0 * ref_half;
+    for (int w = 0; w < 3; w++) begin
+      what = WINDOW_NAMES[w];
+      reg_expect(REG_PLL_STATUS, 32'h7, 32'h3, {what, ": PLL locked and selected before the window"});
+
+      // Each window opens just after a falling core clock edge, so that the
+      // power-on clear of the switch cuts no high phase
+      if (w == 2) begin
+        @(posedge refclk);
+        #(ref_half * 0.3);
+        rst_n = 1'b0;
+        core_fall = $realtime;
+        repeat (4) @(posedge refclk);
+      end
+      @(posedge refclk);
+      if (w == 0)
+        #(ref_half * 1.4);
+      @(negedge fclk_out);
+      #0.1;
+      ports_undefined = 1;
+      ref_rst_n = 1'b0;
+      if (w < 2)
+        rst_n = 1'b0;
+      #((w == 2) ? 1.2 : 3.6);
+      ref_rst_n = 1'b1;
+      if (w < 2)
+        rst_n = 1'b1;
+      window_end = $realtime;
+
+      // First core clock edge after the window. Past the limit the stop is
+      // reported once here, and the bench waits on to give its length.
+      restarted = 0;
+      fork
+        begin
+          @(posedge fclk_out);
+          restarted = 1;
+        end
+        #(restart_limit);
+      join_any
+      disable fork;
+      if (!restarted) begin
+        clock_check_on = 0;
+        fork
+          begin
+            @(posedge fclk_out);
+            restarted = 1;
+          end
+          #(RESTART_WAIT_NS);
+        join_any
+        disable fork;
+      end
+      if (!restarted) begin
+        fail($sformatf("%s: no core clock edge within %.1f ns of the window's end", what, RESTART_WAIT_NS));
+
+        // ref_rst_n alone across a refclk rising edge brings the clock back,
+        // so the run goes on
+        rst_n = 1'b1;
+        @(negedge refclk);
+        ref_rst_n = 1'b0;
+        @(posedge refclk);
+        #(ref_half);
+        ref_rst_n = 1'b1;
+        @(posedge fclk_out);
+      end else if ($realtime - window_end > restart_limit) begin
+        fail($sformatf("%s: first core clock edge %.3f ns after the window's end, limit %.1f ns", what,
+                       $realtime - window_end, restart_limit));
+      end else begin
+        note($sformatf("%s: first core clock edge %.3f ns after the window's end", what, $realtime - window_end));
+      end
+      clock_check_on = 1;
+
+      // Third edge of the power-on, then the rest of rst_n's 100 ns
+      repeat (2) @(edge_sampled);
+      if (w == 2) begin
+        ports_undefined = 0;
+        if ($realtime - core_fall < 100.0)
+          #(100.0 - ($realtime - core_fall));
+        rst_n = 1'b1;
+      end
+      repeat (OPEN_EDGES + 1) @(edge_sampled);
+      ports_undefined = 0;
+      repeat (2) @(edge_sampled);
+
+      // AHB reaches the block, and the PLL interface follows its controller
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+      reg_poll(REG_PLL_STATUS, 32'h4, 32'h0, 400, {what, ": controller ready"});
+      reg_read(REG_PLL_CTRL, control);
+      reg_read(REG_PLL_DIV, divider);
+      if (w == 0 && control[0] !== 1'b0)
+        fail($sformatf("%s: PLL_SEL reads %0d after the reference domain's reset", what, control[0]));
+      if (w == 0 && divider[15:0] !== PLL_DIV_RESET[15:0])
+        fail($sformatf("%s: PLL_DIV reads %08h after the reference domain's reset", what, divider));
+      reg_poll(REG_PLL_STATUS, 32'h6, {29'd0, 1'b0, control[0], 1'b0}, 400,
+               $sformatf("%s: switch following PLL_SEL = %0d", what, control[0]));
+      pll_period = period_ns * real'(divider[4:0]) / real'(divider[15:8]);
+      check_period(control[0] ? pll_period : period_ns, {what, ": core clock"});
+      if (w == 2) begin
+        reg_poll(REG_STATUS, 32'h1, 32'h0, 200, {what, ": bank clear"});
+        reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, {what, ": CTRL"});
+        reg_expect(REG_PLANE_EN, 32'hFFFF_FFFF, PLANE_EN_RESET, {what, ": PLANE_EN"});
+      end
+      if (!control[0])
+        select_pll({what, ": PLL selected again"});
+    end
   endtask
 
   // Depths of the picks that a VOQ with this many cells makes under the limit
