@@ -3355,11 +3355,10 @@ module ifi_tb;
     power_window_checks();
   endtask
 
-  // Short power-on windows with the PLL selected and running. A window that
-  // no refclk rising edge samples leaves the reference domain alone, so
-  // PLL_SEL may still read 1 afterwards. Power-on brings the third core clock
-  // edge within three refclk periods, so the first edge after a window must
-  // come within that time of its end.
+  // Short power-on windows with the PLL selected and running. The core clock
+  // may stay low for one PLL period plus four refclk periods from its last
+  // falling edge before the window, the time that the specification gives for
+  // a power-on reset on the PLL without metastability.
   localparam real   RESTART_WAIT_NS  = 200.0;
   localparam string WINDOW_NAMES [3] = '{"rst_n and ref_rst_n low for 3.6 ns across a refclk rising edge",
                                          "rst_n and ref_rst_n low for 3.6 ns between refclk rising edges",
@@ -3369,6 +3368,7 @@ module ifi_tb;
     logic [31:0] control;
     logic [31:0] divider;
     real         core_fall;
+    real         low_start;
     real         window_end;
     real         restart_limit;
     real         pll_period;
@@ -3377,7 +3377,6 @@ module ifi_tb;
 
     set_req_en(0);
     wait_cycles(64);
-    restart_limit = 6.0 * ref_half;
     for (int w = 0; w < 3; w++) begin
       what = WINDOW_NAMES[w];
       reg_expect(REG_PLL_STATUS, 32'h7, 32'h3, {what, ": PLL locked and selected before the window"});
@@ -3395,6 +3394,7 @@ module ifi_tb;
       if (w == 0)
         #(ref_half * 1.4);
       @(negedge fclk_out);
+      low_start = $realtime;
       #0.1;
       ports_undefined = 1;
       ref_rst_n = 1'b0;
@@ -3405,6 +3405,7 @@ module ifi_tb;
       if (w < 2)
         rst_n = 1'b1;
       window_end = $realtime;
+      restart_limit = 2.0 * pll_half_ns + 8.0 * ref_half - (window_end - low_start);
 
       // First core clock edge after the window. Past the limit the stop is
       // reported once here, and the bench waits on to give its length.
@@ -3441,10 +3442,11 @@ module ifi_tb;
         ref_rst_n = 1'b1;
         @(posedge fclk_out);
       end else if ($realtime - window_end > restart_limit) begin
-        fail($sformatf("%s: first core clock edge %.3f ns after the window's end, limit %.1f ns", what,
-                       $realtime - window_end, restart_limit));
+        fail($sformatf("%s: core clock low for %.3f ns, limit %.3f ns", what,
+                       $realtime - low_start, 2.0 * pll_half_ns + 8.0 * ref_half));
       end else begin
-        note($sformatf("%s: first core clock edge %.3f ns after the window's end", what, $realtime - window_end));
+        note($sformatf("%s: core clock low for %.3f ns, first edge %.3f ns after the window's end", what,
+                       $realtime - low_start, $realtime - window_end));
       end
       clock_check_on = 1;
 
