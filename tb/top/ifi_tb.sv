@@ -338,6 +338,15 @@ module ifi_tb;
     pll_half_ns     = pll_period_ns / 2.0;
     clock_min_phase = 0.98 * ((pll_half_ns < ref_half) ? pll_half_ns : ref_half);
     clock_max_phase = 8.0 * ref_half;
+
+    // A switch holds the clock low for up to one period of the clock that it
+    // leaves and three and a half of the one that it takes: the leaving
+    // leg's report flop, two synchronizer stages and the gate flop of the
+    // other, then that clock's next rising edge.
+    if (pll_period_ns + 7.0 * ref_half > clock_max_phase)
+      clock_max_phase = pll_period_ns + 7.0 * ref_half;
+    if (2.0 * ref_half + 3.5 * pll_period_ns > clock_max_phase)
+      clock_max_phase = 2.0 * ref_half + 3.5 * pll_period_ns;
   endfunction
 
   // Mean period over a number of cycles
@@ -357,6 +366,68 @@ module ifi_tb;
     else
       note($sformatf("%s: core clock period %.4f ns", what, mean));
   endtask
+
+  // Longest and shortest core clock phases while a watch is on
+  bit  phase_watch;
+  real phase_longest;
+  real phase_shortest;
+  real watch_last_edge;
+
+  always @(fclk_out) begin
+    real phase;
+    phase = $realtime - watch_last_edge;
+    if (phase_watch && watch_last_edge > 0.0) begin
+      if (phase > phase_longest)
+        phase_longest = phase;
+      if (phase < phase_shortest)
+        phase_shortest = phase;
+    end
+    watch_last_edge = $realtime;
+  end
+
+  function automatic void phase_watch_start();
+    phase_longest  = 0.0;
+    phase_shortest = 1.0e9;
+    phase_watch    = 1;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // PLL divider pins
+  // ---------------------------------------------------------------------------
+  // The dividers are static under a running loop: between two core clock
+  // edges that come from the PLL, they change only if the PLL was reset.
+  real        pll_rise_ns;
+  bit         pll_reset_between;
+  bit         pll_edge_seen;
+  logic [7:0] pll_edge_feedback;
+  logic [4:0] pll_edge_reference;
+  bit         divider_fault_seen;
+
+  always @(posedge dut.u_pll.clk_out)
+    pll_rise_ns = $realtime;
+
+  always @(posedge dut.u_pll.reset)
+    pll_reset_between = 1;
+
+  // The check waits a picosecond, so that a PLL edge in the same time step
+  // is recorded whatever order the simulator runs the two blocks in
+  always @(posedge fclk_out) begin
+    real rise;
+    rise = $realtime;
+    #0.001;
+    if (clock_check_on && rise - pll_rise_ns < 0.0005) begin
+      if (pll_edge_seen && !pll_reset_between && !divider_fault_seen &&
+          {dut.u_pll.fb_div, dut.u_pll.ref_div} !== {pll_edge_feedback, pll_edge_reference}) begin
+        divider_fault_seen = 1;
+        fail($sformatf("the core clock runs on the PLL across a divider change from %0d/%0d to %0d/%0d with no PLL reset",
+                       pll_edge_feedback, pll_edge_reference, dut.u_pll.fb_div, dut.u_pll.ref_div));
+      end
+      pll_edge_feedback  = dut.u_pll.fb_div;
+      pll_edge_reference = dut.u_pll.ref_div;
+      pll_edge_seen      = 1;
+      pll_reset_between  = 0;
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Reset tracking
@@ -1920,13 +1991,20 @@ module ifi_tb;
     -> edge_sampled;
   end
 
+  // Set from the start of a power-on window to its third core clock edge,
+  // or to the opening of the ports where rst_n was high again by then
+  bit ports_undefined;
+
   function automatic void monitor_ports();
-    check_reset_gating();
-    check_reset_transfers();
-    check_station_ready();
+    if (!ports_undefined) begin
+      check_reset_gating();
+      check_reset_transfers();
+      check_station_ready();
+    end
     if (setup_done)
       check_known();
-    ahb_wait_check();
+    if (!ports_undefined)
+      ahb_wait_check();
 
     for (int p = 0; p < PLANES; p++) begin
       control_monitor(p);
@@ -3572,8 +3650,6 @@ module ifi_tb;
     while (!seen_hready)
       @(edge_sampled);
 
-    // The controller is not ready yet, so the write is lost and busy shows it
-    reg_expect(REG_PLL_STATUS, 32'h4, 32'h4, "HANDSHAKE_BUSY right after ref_rst_n");
     sent_during = cells_sent_total - sent_before;
     note($sformatf("ref_rst_n: %0d cells sent from the assertion to the release", sent_during));
     if (sent_during == 0)
@@ -3584,18 +3660,116 @@ module ifi_tb;
     set_plane_enable(4'hF);
     reg_poll(REG_PLL_STATUS, 32'h4, 32'h0, 400, "controller ready after ref_rst_n");
     reg_expect(REG_PLL_STATUS, 32'h2, 32'h0, "switch on refclk after ref_rst_n");
-    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV after a write lost to ref_rst_n");
 
-    // Software writes the divider again once the controller is ready
-    reg_write(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
-    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
-    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, {16'd0, 8'd80, 3'd0, 5'd16}, "PLL_DIV after ref_rst_n");
+    // The write in the first cycle after the release is kept. Where it was
+    // lost, software writes it again so that the run goes on.
+    reg_read(REG_PLL_DIV, data);
+    if (data[15:0] !== 16'h5010) begin
+      fail($sformatf("PLL_DIV written in the first core clock cycle after ref_rst_n rose reads %08h, expected 00005010",
+                     data));
+      reg_write(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
+      reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "divider handshake and PLL reset");
+    end
     select_pll("relock at 80/16 after ref_rst_n");
 
     wait_cycles(4 * 300);
+    ref_reset_slow_pll();
+    wait_cycles(4 * 100);
     traffic_on = 0;
     wait_drain(8000, "ref reset");
     counters_against_bench("ref reset");
+    ref_reset_write_sweep(REG_PLL_CTRL, 32'h0000_0001);
+  endtask
+
+  // ref_rst_n under traffic with the PLL at 12/16, far slower than its
+  // reset ratio. The PLL keeps its dividers until the switch is on refclk,
+  // so every core clock phase stays within the two clocks' limits.
+  task automatic ref_reset_slow_pll();
+    select_refclk("refclk before the 12/16 divider");
+    reg_write(REG_PLL_DIV, {16'd0, 8'd12, 3'd0, 5'd16});
+    reg_poll(REG_PLL_STATUS, 32'h5, 32'h0, 400, "12/16 divider handshake and PLL reset");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, {16'd0, 8'd12, 3'd0, 5'd16}, "PLL_DIV at 12/16");
+    select_pll("PLL at 12/16");
+    wait_cycles(4 * 50);
+    phase_watch_start();
+    @(posedge refclk);
+    #(ref_half * 0.61);
+    ref_rst_n = 1'b0;
+    note("ref_rst_n asserted with the PLL at 12/16");
+    repeat (8) @(posedge refclk);
+    #(ref_half * 0.5);
+    ref_rst_n = 1'b1;
+    reg_poll(REG_PLL_STATUS, 32'h6, 32'h0, 400, "switch on refclk after ref_rst_n at 12/16");
+    phase_watch = 0;
+    note($sformatf("ref_rst_n at 12/16: core clock phases from %.3f to %.3f ns, limits %.3f and %.3f ns",
+                   phase_shortest, phase_longest, clock_min_phase, clock_max_phase));
+    reg_expect(REG_PLL_CTRL, 32'h1, 32'h0, "PLL_SEL after ref_rst_n at 12/16");
+    reg_expect(REG_PLL_DIV, 32'h0000_FF1F, PLL_DIV_RESET, "PLL_DIV after ref_rst_n at 12/16");
+    check_period(period_ns, "core clock on refclk after ref_rst_n at 12/16");
+    select_pll("relock at 85/16 after ref_rst_n at 12/16");
+  endtask
+
+  // The core clock on refclk, the PLL not selected: ref_rst_n low for four
+  // refclk cycles, then a write of the register k cycles after the release
+  // and a read in the next address phase. A kept PLL_SEL moves the switch
+  // once the PLL has locked, which takes about 50 refclk cycles after the
+  // release; a kept divider sets the ratio of the next lock.
+  localparam int SWEEP_CYCLES [22] = '{0, 1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15, 16, 17, 18,
+                                       20, 21, 24};
+  localparam int SWITCH_REFCLK_CYCLES = 100;   // release to SWITCH_ON_PLL, twice the lock time
+
+  task automatic ref_reset_write_sweep(logic [11:0] address, logic [31:0] value);
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] divider;
+    real         release_ns;
+    real         pll_period;
+    string       what;
+    bit          switched;
+
+    foreach (SWEEP_CYCLES[i]) begin
+      what = $sformatf("%s = %08h written k = %0d cycles after ref_rst_n rose",
+                       (address == REG_PLL_CTRL) ? "PLL_CTRL" : "PLL_DIV", value, SWEEP_CYCLES[i]);
+      reg_write(REG_PLL_CTRL, 32'h0);
+      reg_poll(REG_PLL_STATUS, 32'h6, 32'h0, 400, {what, ": switch on refclk before ref_rst_n"});
+
+      @(posedge refclk);
+      #(ref_half * 0.5);
+      ref_rst_n = 1'b0;
+      repeat (4) @(posedge refclk);
+      #(ref_half * 0.5);
+      ref_rst_n  = 1'b1;
+      release_ns = $realtime;
+      repeat (SWEEP_CYCLES[i]) @(edge_sampled);
+      reg_write_read(address, value, data);
+      if (address == REG_PLL_DIV && data[15:0] !== value[15:0] ||
+          address == REG_PLL_CTRL && data[0] !== value[0]) begin
+        fail($sformatf("%s: the read right after it gives %08h", what, data));
+        continue;
+      end
+
+      // Select the PLL and wait for the switch
+      reg_read(REG_PLL_DIV, divider);
+      pll_period = period_ns * real'(divider[4:0]) / real'(divider[15:8]);
+      clock_limits(pll_period);
+      if (address != REG_PLL_CTRL)
+        reg_write(REG_PLL_CTRL, 32'h1);
+      switched = 0;
+      while (!switched && $realtime - release_ns < SWITCH_REFCLK_CYCLES * period_ns) begin
+        reg_read(REG_PLL_STATUS, status);
+        if (status[1] && !status[0])
+          fail($sformatf("%s: PLL_STATUS reads %03b, the switch is on the PLL before lock", what, status[2:0]));
+        switched = status[1] && !status[2];
+      end
+      if (!switched) begin
+        reg_read(REG_PLL_CTRL, data);
+        fail($sformatf("%s: SWITCH_ON_PLL still 0 %.1f ns after the release (PLL_STATUS %03b, PLL_CTRL %08h)",
+                       what, $realtime - release_ns, status[2:0], data));
+        continue;
+      end
+      check_period(pll_period, what);
+    end
+    select_refclk("refclk after the write sweep");
   endtask
 
   task automatic run_pll_switch();
@@ -3623,6 +3797,137 @@ module ifi_tb;
     traffic_on = 0;
     wait_drain(8000, "PLL switch");
     counters_against_bench("PLL switch");
+    power_window_checks();
+  endtask
+
+  // Short power-on windows with the PLL selected and running. The core clock
+  // may stay low for one PLL period plus four refclk periods from its last
+  // falling edge before the window, the time that the specification gives for
+  // a power-on reset on the PLL without metastability.
+  localparam real   RESTART_WAIT_NS  = 200.0;
+  localparam string WINDOW_NAMES [3] = '{"rst_n and ref_rst_n low for 3.6 ns across a refclk rising edge",
+                                         "rst_n and ref_rst_n low for 3.6 ns between refclk rising edges",
+                                         "ref_rst_n low for 1.2 ns between refclk rising edges inside 100 ns of rst_n"};
+
+  task automatic power_window_checks();
+    logic [31:0] control;
+    logic [31:0] divider;
+    real         core_fall;
+    real         low_start;
+    real         window_end;
+    real         restart_limit;
+    real         pll_period;
+    string       what;
+    bit          restarted;
+
+    set_req_en(0);
+    wait_cycles(64);
+    for (int w = 0; w < 3; w++) begin
+      what = WINDOW_NAMES[w];
+      reg_expect(REG_PLL_STATUS, 32'h7, 32'h3, {what, ": PLL locked and selected before the window"});
+
+      // Each window opens just after a falling core clock edge, so that the
+      // power-on clear of the switch cuts no high phase
+      if (w == 2) begin
+        @(posedge refclk);
+        #(ref_half * 0.3);
+        rst_n = 1'b0;
+        core_fall = $realtime;
+        repeat (4) @(posedge refclk);
+      end
+      @(posedge refclk);
+      if (w == 0)
+        #(ref_half * 1.4);
+      @(negedge fclk_out);
+      low_start = $realtime;
+      #0.1;
+      ports_undefined = 1;
+      ref_rst_n = 1'b0;
+      if (w < 2)
+        rst_n = 1'b0;
+      #((w == 2) ? 1.2 : 3.6);
+      ref_rst_n = 1'b1;
+      if (w < 2)
+        rst_n = 1'b1;
+      window_end = $realtime;
+      restart_limit = 2.0 * pll_half_ns + 8.0 * ref_half - (window_end - low_start);
+
+      // First core clock edge after the window. Past the limit the stop is
+      // reported once here, and the bench waits on to give its length.
+      restarted = 0;
+      fork
+        begin
+          @(posedge fclk_out);
+          restarted = 1;
+        end
+        #(restart_limit);
+      join_any
+      disable fork;
+      if (!restarted) begin
+        clock_check_on = 0;
+        fork
+          begin
+            @(posedge fclk_out);
+            restarted = 1;
+          end
+          #(RESTART_WAIT_NS);
+        join_any
+        disable fork;
+      end
+      if (!restarted) begin
+        fail($sformatf("%s: no core clock edge within %.1f ns of the window's end", what, RESTART_WAIT_NS));
+
+        // ref_rst_n alone across a refclk rising edge brings the clock back,
+        // so the run goes on
+        rst_n = 1'b1;
+        @(negedge refclk);
+        ref_rst_n = 1'b0;
+        @(posedge refclk);
+        #(ref_half);
+        ref_rst_n = 1'b1;
+        @(posedge fclk_out);
+      end else if ($realtime - window_end > restart_limit) begin
+        fail($sformatf("%s: core clock low for %.3f ns, limit %.3f ns", what,
+                       $realtime - low_start, 2.0 * pll_half_ns + 8.0 * ref_half));
+      end else begin
+        note($sformatf("%s: core clock low for %.3f ns, first edge %.3f ns after the window's end", what,
+                       $realtime - low_start, $realtime - window_end));
+      end
+      clock_check_on = 1;
+
+      // Third edge of the power-on, then the rest of rst_n's 100 ns
+      repeat (2) @(edge_sampled);
+      if (w == 2) begin
+        ports_undefined = 0;
+        if ($realtime - core_fall < 100.0)
+          #(100.0 - ($realtime - core_fall));
+        rst_n = 1'b1;
+      end
+      repeat (OPEN_EDGES + 1) @(edge_sampled);
+      ports_undefined = 0;
+      repeat (2) @(edge_sampled);
+
+      // AHB reaches the block, and the PLL interface follows its controller
+      reg_expect(REG_ID, 32'hFFFF_FFFF, ID_VALUE, {what, ": ID"});
+      reg_poll(REG_PLL_STATUS, 32'h4, 32'h0, 400, {what, ": controller ready"});
+      reg_read(REG_PLL_CTRL, control);
+      reg_read(REG_PLL_DIV, divider);
+      if (w == 0 && control[0] !== 1'b0)
+        fail($sformatf("%s: PLL_SEL reads %0d after the reference domain's reset", what, control[0]));
+      if (w == 0 && divider[15:0] !== PLL_DIV_RESET[15:0])
+        fail($sformatf("%s: PLL_DIV reads %08h after the reference domain's reset", what, divider));
+      reg_poll(REG_PLL_STATUS, 32'h6, {29'd0, 1'b0, control[0], 1'b0}, 400,
+               $sformatf("%s: switch following PLL_SEL = %0d", what, control[0]));
+      pll_period = period_ns * real'(divider[4:0]) / real'(divider[15:8]);
+      check_period(control[0] ? pll_period : period_ns, {what, ": core clock"});
+      if (w == 2) begin
+        reg_poll(REG_STATUS, 32'h1, 32'h0, 200, {what, ": bank clear"});
+        reg_expect(REG_CTRL, 32'hFFFF_FFFF, 32'd0, {what, ": CTRL"});
+        reg_expect(REG_PLANE_EN, 32'hFFFF_FFFF, PLANE_EN_RESET, {what, ": PLANE_EN"});
+      end
+      if (!control[0])
+        select_pll({what, ": PLL selected again"});
+    end
   endtask
 
   // Depths of the picks that a VOQ with this many cells makes under the limit
@@ -3792,6 +4097,8 @@ module ifi_tb;
     traffic_on = 0;
     wait_drain(8000, "AHB run");
     counters_against_bench("AHB run");
+    set_req_en(0);
+    ref_reset_write_sweep(REG_PLL_DIV, {16'd0, 8'd80, 3'd0, 5'd16});
   endtask
 
   // ---------------------------------------------------------------------------
