@@ -59,8 +59,8 @@ not passed yet, and signoff/pending or the README lists it.
    * - R7
      - serious
      - A cell dequeued before rst_n arrives after it and goes out under a new grant for its slot.
-     - Tag epoch bit that toggles at each release of rst_n. Wrong-epoch cells are discarded and counted.
-     - ifi_tb test=core_reset checks no cell goes out under another VOQ's grant.
+     - Tag epoch bit that toggles at each release of rst_n. Wrong-epoch cells are discarded and counted, and a beat whose slot waits for no cell is discarded without counting toward a cell. A power-on reset clears the epoch, so the TM delivers the cells dequeued before it ahead of the first dequeue after it (integration notes, Table 13).
+     - ifi_tb test=core_reset checks no cell goes out under another VOQ's grant, after three rst_n pulses and a power-on reset that cuts a cell of plane 0. ifi_tb +held_old_cell, outside the TM's rule, is a listed miss.
    * - R8
      - serious
      - Counters start at random values, and stale grants after rst_n wrap requested.
@@ -114,8 +114,8 @@ not passed yet, and signoff/pending or the README lists it.
    * - S2
      - serious
      - A grant reissued before its accept reaches the fabric is accepted twice, overwriting a table entry or sending a second cell in an unintended timeslot.
-     - A reissue keeps its timeslot until the fabric has the accept. The slice keeps a 64-bit map of taken timeslots and refuses a grant for a taken one.
-     - link_slice_tb test=reissue and ifi_tb test=reissue delay the accept's arrival at the fabric.
+     - A reissue keeps its timeslot until the fabric has the accept. The slice keeps a 64-bit map of taken timeslots and refuses a grant for a taken one. A reissue that the fabric moves to a new timeslot in the word sent before the accept reached it is refused by a guard on the accepted VOQ in that one word, and interface 4 has the fabric see every accept before its next grant word (specification 2.2).
+     - link_slice_tb test=reissue and ifi_tb test=reissue delay the accept's arrival at the fabric, and move grants accepted 16 ahead to a new timeslot in the word of the accept, as a fixed sequence and at random. ifi_tb +late_accepts, outside interface 4, is a listed miss.
    * - S3
      - serious
      - After rst_n alone the slice knows neither the fabric's timeslot nor a clean table, so old entries send new cells in slots they were not granted.
@@ -129,7 +129,7 @@ not passed yet, and signoff/pending or the README lists it.
    * - S5
      - serious
      - Every ready, valid and ahb_hreadyout output was cut combinationally by the raw rst_n, so an assertion changed it at any point of the cycle while the TM and PCS kept running on fclk_out, and their flops could sample the change within their setup window.
-     - Each port group is closed by a flag on the core clock, fed by the reset's synchronizer, one edge before the logic resets, and opens one edge after the logic has left reset. No port output has a path from a reset input (specification 3.2).
+     - Each port group is closed by a flag on the core clock, fed by the reset's synchronizer, one edge before the logic resets, and opens at the edge at which the logic leaves reset, so the port accepts from the next edge. No port output has a path from a reset input (specification 3.2).
      - ifi_tb test=core_reset asserts rst_n three times mid-traffic at random points within the cycle. Every such output must change only at an fclk_out edge, and no port may transfer while its logic is in reset. It failed on the RTL before the fix (outputs changed 0.827 ns after the edge) and passes after. The four-state reset run on RTL and final netlists.
    * - S6
      - serious

@@ -393,7 +393,7 @@ the clock switch. The core clock then runs on refclk. Software brings the PLL up
 as follows.
 
 1. Release ref_rst_n, then rst_n.
-2. Wait for PLL_STATUS.LOCK (about 50 refclk cycles after ref_rst_n is released).
+2. Wait for PLL_STATUS.LOCK (about 52 refclk cycles after ref_rst_n is released).
 3. Write PLL_CTRL = 1 and wait for PLL_STATUS.SWITCH_ON_PLL.
 4. Set OUTSTANDING_LIMIT if the default of 64 does not suit, then write CTRL = 1.
 
@@ -419,14 +419,18 @@ edge that samples the input's new level, at which each changes.
    fclk domain logic                               core        4        4        reset state, then operation
    epoch_q, core_running_q                         core                 4        epoch toggles on the first cycle out of
                                                                                  reset
-   u_ref_reset, two stages                         refclk dom. 2        2        ref_domain_rst_n, the PLL controller
-   u_por_reset                                     core        async    2        clears the clock switch's gate flops
+   u_ref_catch, two stages                         refclk dom. async    2        u_ref_reset and u_ref_core
+   u_ref_reset, two stages                         refclk dom. 2        4        ref_domain_rst_n, the PLL controller
+   u_ref_core, two stages (after u_ref_catch)      core        2        2        clears the PLL register copies once
+   u_por_reset                                     core        async    2        clears the clock switch's PLL-side flops
    u_por_core, two stages                          core        2        4        por_n: epoch, AHB address phase, PLL
                                                                                  interface
    =============================================== =========== ======== ======== ==========================================
 
-The power-on reset is taken as both inputs low at once, and its release as
-either input rising. The refclk domain counts in edges of its own clock, which is refclk in func and bypass and
+The power-on reset is taken as both inputs low at once, for any length of time,
+and its release as either input rising. u_ref_catch clears at once on ref_rst_n,
+so the controller sees a pulse with no refclk edge inside it, and u_ref_core
+counts from u_ref_catch's output. The refclk domain counts in edges of its own clock, which is refclk in func and bypass and
 scan_clk in shift.
 
 Table 13 states what each reset does alone and what the ports show.
@@ -444,11 +448,17 @@ Table 13 states what each reset does alone and what the ports show.
               PLL, the switch, the PLL registers and the core clock are    then lost to the reset. Data outputs are
               untouched.                                                   not gated and may change.
    ref_rst_n  The controller moves the switch to refclk by its handshake,  Traffic continues at the reference rate.
-              then holds the PLL in reset. PLL_SEL reads 0 afterwards.     The core clock and fclk_out never stop or
-                                                                           glitch.
-   both       Power-on: the switch's gate flops clear at once, the epoch,  Undefined from power-on to the third core
-              the AHB address phase and the PLL interface two edges        clock edge (refclk, 19.2 ns), then as for
-              later, and the rest as for each reset alone.                 rst_n.
+              then holds the PLL in reset and returns its dividers to      The core clock and fclk_out never glitch,
+              85/16. PLL_SEL reads 0 afterwards. PLL_CTRL and PLL_DIV      and stop only for the switch's low time
+              writes from the third core clock edge after the fall are     (specification 3.1).
+              kept.
+   both       Power-on, however short: the switch's PLL side clears at     Undefined from power-on to the third core
+              once and the controller moves the switch to refclk, the      clock edge (refclk, 19.2 ns), then as for
+              epoch, the AHB address phase and the PLL interface clear     rst_n. With the PLL selected the core
+              two edges after u_por_reset releases, and the rest as for    clock stops for the time given in
+              each reset alone. EPOCH reads 1 after the release. The TM    specification 3.1.
+              must deliver or drop the cells dequeued before the reset
+              before it takes the first dequeue after it.
    ========== ============================================================ ==========================================
 
 Table 14 gives the port groups and their flags.
@@ -464,8 +474,11 @@ Table 14 gives the port groups and their flags.
    AHB-Lite  ahb_open_q   ahb_hreadyout
    ========= ============ =========================================================
 
-rst_n must be held low for at least three core clock cycles. The TM and PCS must
-not act on the block's outputs while their own resets are asserted.
+rst_n must be held low for at least three core clock cycles. ref_rst_n resets
+with a pulse of any length, but must be held low for at least three core clock
+cycles for a PLL_CTRL or PLL_DIV write in the first cycle after its release to
+be kept. The TM and PCS must not act on the block's outputs while their own
+resets are asserted.
 
 7 Test
 ======

@@ -51,8 +51,8 @@ interface and edge.
    ahb_hrdata           out   32
    ahb_hreadyout        out   1     low in the first data-phase cycle of a read, else high outside reset
    ahb_hresp            out   1     always OKAY (0)
-   rst_n                in    1     fclk domain reset, asynchronous assertion
-   ref_rst_n            in    1     refclk domain reset, asynchronous assertion
+   rst_n                in    1     fclk domain reset, sampled on the core clock, low for 3 core clock cycles min
+   ref_rst_n            in    1     refclk domain reset, caught asynchronously (specification 3.2)
    scan_clk             in    1     scan shift clock, asynchronous to the others
    scan_mode            in    1     1 in the shift mode
    scan_enable          in    1     shift enable
@@ -73,8 +73,9 @@ group, a flop on the core clock, so each changes only at a core clock edge. Afte
 rst_n falls the flags close the ports at the third edge and the logic resets at
 the fourth, so no transfer completes while the logic behind a port is in reset.
 Transfers at the first three edges complete and are then lost to the reset.
-Each output opens again one edge after the logic behind it has left reset.
-After the release of rst_n the ports open in this order.
+At the release the flags rise at the same edge at which the logic leaves reset,
+so a transfer can complete from the next edge (specification 3.2 gives the edge
+numbers). After the release of rst_n the ports open in this order.
 
 .. table:: Table 2. Ports after the release of rst_n
 
@@ -134,6 +135,9 @@ The fabric grants a timeslot 16 to 48 timeslots after the current one. A grant
 that has not been accepted is reissued in later words, with its VOQ and timeslot
 unchanged until the fabric has received the accept, or until the timeslot is
 less than 16 timeslots ahead, when the fabric gives the grant a new timeslot.
+The fabric must have received an accept before it sends the grant word after the
+one that is at the RX port while the accept leaves the TX port, and it keeps the
+timeslot that the accept names.
 
 5 TX control word
 =================
@@ -151,7 +155,7 @@ gives its fields. Unused fields are zero.
    15           request 0 valid
    25:16        request 1 VOQ
    29:26        request 1 depth
-   31           request 1 valid
+   31           request 1 valid, set only when request 0 is valid
    41:32        accept VOQ
    47:42        accept timeslot
    48           accept valid
@@ -163,9 +167,10 @@ gives its fields. Unused fields are zero.
 
 The AHB-Lite slave answers writes with zero wait states and reads with one, so
 that ahb_hrdata leaves from a register. Every response is OKAY. Registers are 32 bits
-at word addresses. A read of an unmapped address returns 0 and a write to it is
-ignored. A read right after a write to the same register returns the written
-value. Table 5 gives the register map.
+at word addresses. ahb_haddr[1:0] are ignored, so an access at any byte of a
+register's word reaches that register. A read of an unmapped address returns 0
+and a write to it is ignored. A read right after a write to the same register
+returns the written value. Table 5 gives the register map.
 
 .. table:: Table 5. Registers
 
@@ -175,9 +180,10 @@ value. Table 5 gives the register map.
    0x000  ID                RO       0x1F1A_0001     constant
    0x004  CTRL              RW       0               [0] REQ_EN: the scheduler makes requests
    0x008  OUTSTANDING_LIMIT RW       64              [15:0] requests a VOQ may have outstanding
-   0x00C  STATUS            RO, W1C  0               [0] CLEAR_BUSY, [1] LIMIT_WRITE_REFUSED (W1C), [2] EPOCH
+   0x00C  STATUS            RO, W1C  0x4 (note)      [0] CLEAR_BUSY: the bank's clear after rst_n (a limit sweep
+                                                     does not set it), [1] LIMIT_WRITE_REFUSED (W1C), [2] EPOCH
    0x010  PLL_CTRL          RW       0               [0] PLL_SEL: 1 selects the PLL as the core clock
-   0x014  PLL_DIV           RW       0x0000_5510     [4:0] REF_DIV, [15:8] FB_DIV
+   0x014  PLL_DIV           RW       0x0000_5510     [4:0] REF_DIV, [15:8] FB_DIV (see below)
    0x018  PLL_STATUS        RO       0               [0] LOCK, [1] SWITCH_ON_PLL, [2] HANDSHAKE_BUSY
    0x01C  PLANE_EN          RW       0xF             [3:0] PLANE_EN: bit n enables slice n's plane (release 1.2)
    0x020  CNT_SEL           RW       0               [9:0] VOQ of the counter read
@@ -188,15 +194,33 @@ value. Table 5 gives the register map.
    0x034  ENQ_DROPS         RW       0               enqueues with a VOQ at or above VOQ_COUNT; a write clears
    0x040  CELLS_SENT0       RW       0               cells sent by slice 0; a write clears
    0x044  LATE_CELLS0       RW       0               timeslots missed by late cells of slice 0
-   0x048  DISCARDS0         RW       0               cells discarded by slice 0 (wrong epoch or unexpected)
+   0x048  DISCARDS0         RW       0               cells discarded by slice 0 (see below)
    0x050  CELLS_SENT1 ...   RW       0               as slice 0, at 0x050, 0x060 and 0x070 for slices 1 to 3
    ====== ================= ======== =============== =====================================================
 
 The counters are 32 bits and saturate. The registers at 0x000 to 0x00C, 0x01C,
 0x020 to 0x07C and the counters are reset by rst_n. PLANE_EN is present from
-release 1.2 (before it, 0x01C was unmapped); the specification's section 2.3 gives
-its behaviour and the cycle from which a cleared bit holds. PLL_CTRL and PLL_DIV live in the
-refclk domain and are reset by ref_rst_n.
+release 1.2 (before it, 0x01C was unmapped), and the specification's section 2.3
+gives its behaviour and the cycle from which a cleared bit holds.
+
+STATUS.EPOCH is cleared by a power-on reset and toggles at every release of
+rst_n, so STATUS reads 0x4 after the power-on release.
+
+DISCARDSn counts the cells that slice n discards: cells of the wrong epoch, and
+unexpected cells, which carry the current epoch but whose slot waits for no cell
+(free, already staged, or answered with ok = 0). Each discarded cell counts once.
+The discarded beats are counted in fours, and the part of a cell cut by a reset
+counts as one cell, since each reset cuts at most one cell of a plane.
+
+PLL_CTRL and PLL_DIV are held on the core clock and copied to the refclk domain
+by a handshake. ref_rst_n clears them at the third core clock edge after it
+falls. A write from then on is kept and is sent to the controller once the
+controller has restarted, and PLL_STATUS.HANDSHAKE_BUSY reads 1 until it has
+been taken. Software must write PLL_DIV with REF_DIV and FB_DIV both non-zero and
+FB_DIV / REF_DIV at most 85/16, so that the core clock is at most 830.08 MHz, the
+frequency at which timing is signed off. The block does not check the values: a
+zero divider stops the PLL output, and a higher ratio runs the core clock faster
+than its timing allows.
 
 7 Where requests meet
 =====================
@@ -215,13 +239,18 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
                                                          enqueue's memory bank, except for a candidate that the enqueue
                                                          has held off for seven cycles in a row, which the enqueue then
                                                          yields to. A losing or yielding enqueue waits in an eight-entry
-                                                         buffer, and a losing counter read waits.
+                                                         buffer. A counter read that has lost its memory bank once is
+                                                         next after the grant, so it then waits only for grants on other
+                                                         VOQs of that memory bank.
    Four slices accepting in one cycle                    The grant router passes them to the bank in slice order, one per
                                                          cycle, the last after three cycles of wait.
    Grant for a VOQ with requested = 0                    Neither count changes, GRANT_ERRORS counts it, no dequeue is
                                                          made, and the slot is freed with its timeslot sent idle.
    Reissued grant                                        Refused, because its timeslot is already taken. A grant for a
-                                                         taken timeslot is never accepted.
+                                                         taken timeslot is never accepted. A reissue that the fabric
+                                                         has moved to a new timeslot in the word sent before the
+                                                         accept reached it is refused by the VOQ guard of
+                                                         specification 2.2.
    Grant while every staging slot holds a late cell      Accepted as a deferral if its VOQ has no staged late cell: the
                                                          timeslot is marked taken and sent idle and uncounted, and a
                                                          re-request of the VOQ (depth 1) is owed.
@@ -230,6 +259,9 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
                                                          its slot, the slice requests its VOQ again on its own plane, and
                                                          the next grant for that VOQ on that plane sends it.
    Wrong-epoch cell                                      Discarded and counted in DISCARDSn.
+   Beat whose slot waits for no cell                     Discarded without counting toward a cell, so the next cell of
+                                                         the plane is staged whole. Counted in DISCARDSn as part of an
+                                                         unexpected cell.
    AHB write to a counter that hardware increments       The write wins, and the increment of that cycle is lost.
    AHB address phase taken while the block is in reset   Recorded. Its data phase completes, with the write or read, when
                                                          ahb_hreadyout opens.

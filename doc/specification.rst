@@ -174,10 +174,17 @@ The accept arbiter takes the first eligible grant at or after its pointer in
 destination order, and the pointer moves one past the accepted destination only.
 
 A grant is eligible when accepts are enabled, the hold-off after reset has
-passed, its timeslot is not already taken, and a staging slot is free. A grant
+passed, its timeslot is not already taken, and a staging slot is free. In the
+grant word that is at the RX port while an accept leaves the TX port, a grant of
+the accepted VOQ is refused when that accept's timeslot was at most 16 ahead of
+the current timeslot of the word it answered. The fabric sent that word before
+the accept reached it and may have moved the accepted grant to a new timeslot,
+which the taken map does not hold. A new grant of the same VOQ in that word is
+refused with it and is accepted when the fabric reissues it. A grant
 whose VOQ has a staged late cell is eligible without a free slot and binds to
-that cell. A slice with no eligible grant accepts nothing, and the fabric
-reissues.
+that cell. Where the VOQ has several staged late cells, the grant binds to the
+one in the lowest-numbered slot. A slice with no eligible grant accepts nothing,
+and the fabric reissues.
 
 While every one of the 32 slots holds a late cell, a grant that passes every
 test but the free slot, and whose VOQ has no staged late cell, is accepted as a
@@ -185,7 +192,8 @@ deferral. Its accept goes out, so that the fabric's arbiter moves on, and its
 timeslot is marked taken, so that a reissue is refused. No slot is taken,
 nothing is dequeued, the bank is not updated, and the timeslot goes out idle
 without a late count. The slice then owes a re-request of that VOQ, with depth 1.
-A deferral waits while the FIFO of owed re-requests holds 31 or more. A late cell
+A deferral waits while the FIFO of owed re-requests holds 31 or more, counted in
+the cycle after the one in which the grant word is at the RX port. A late cell
 that a grant has bound is no longer late for this rule, so the first bind leaves
 a slot that is not late and ends the deferrals. Without this rule, FIRM arbiters that hold grants for other VOQs of the late
 cells' destinations would reissue them for good, and nothing would move until
@@ -207,6 +215,9 @@ write cycle without lowering the TM bus rate.
 
 At each timeslot the reader takes the table entry and sends that cell if all four
 beats are staged. Otherwise the timeslot is idle and the cell is counted as late.
+A timeslot whose grant the bank answered with ok = 0 goes out idle and is not
+counted in LATE_CELLSn. Its slot is freed at that timeslot's decision point, or
+at once if the point has already passed when the answer arrives.
 A slot is freed only after its own cell has been sent. A late cell keeps its slot,
 and once its beats have arrived the slice owes one re-request of its VOQ on its
 own plane, with no new dequeue and no bank update. The next grant for that VOQ on
@@ -214,15 +225,28 @@ that plane sends it. Owed re-requests carry depth 1, wait in a FIFO of their own
 and go first in the TX control word. A bind never cancels one, so the fabric's request count for
 the VOQ stays equal to the bank's.
 
+A late cell counts as staged from the third cycle after the cycle L in which its
+last beat is taken at tmN_cell at the ports of ifi_top. Its re-request enters the
+FIFO of owed re-requests at the end of cycle L+3 and can leave in the next TX
+control word, and a grant word at pcsN_rx_ctrl in cycle L+2 or later binds to
+it. A grant of its VOQ in an earlier word is judged as a new grant, and can take
+a free slot.
+
 After rst_n the slice clears its timeslot table over 64 cycles and learns the
-current timeslot from the first grant word. It then refuses every grant until 49
-grant words after that first word, because the fabric may still reissue grants,
-or hold accepts, for timeslots up to 48 ahead that the slice accepted before the
-reset.
+current timeslot from the first grant word. That first word after the slice
+leaves reset counts as word 0, also when it comes during the table clear. The
+slice then refuses every grant in words 0 to 48, so the first accept can answer
+word 49, the 50th grant word, because the fabric may still reissue grants, or hold accepts, for
+timeslots up to 48 ahead that the slice accepted before the reset.
 
 A TM cell tag is {epoch, slot}. The epoch toggles at each release of rst_n and is
 not cleared by rst_n, so a cell dequeued before a reset is discarded and counted
-when it arrives after it.
+when it arrives after it. A beat is staged only when its tag carries the current
+epoch and its slot waits for a cell (allocated, not yet staged and not answered
+with ok = 0). Every other beat is discarded and does not count toward a cell. A
+cell cut by a power-on reset, whose last beats can carry the epoch that the
+power-on release sets, is therefore discarded, and the cells after it are staged
+whole.
 
 The slice computes CRC-32 over the first 252 bytes of each cell and puts it in
 the last four, so that a cell stays four beats long. The TM leaves those four
@@ -349,6 +373,11 @@ it waited.
    Bank grant_done with ok = 1                           tm_deq_valid                    1
    ===================================================== =============================== ========
 
+At the ports of ifi_top the PCS paths add no register, so the rows that start or
+end at a slice's PCS port hold at the top's PCS ports. The TM cell station adds
+one cycle, so a cell's last beat is due at tmN_cell one cycle before the slice's
+4T+1, by cycle 4T.
+
 A cell is sent in timeslot T if its last beat was taken at the slice's cell port
 by cycle 4T+1. Otherwise timeslot T is idle and the cell is late. The slice sends
 at most one TX control word per cell time, in cycles 4k, with the late cell's
@@ -455,15 +484,32 @@ gives the clocks. The SDC names are fixed, and the SDC is written in ps.
 The PLL output drives a glitch-free clock switch between refclk and the PLL, then
 the scan clock mux, then the core clock root. The root feeds the top's trunk, the
 partitions' clk ports and the port fclk_out, which carries the core clock to the
-chip spine. The PCS and the TM are clocked from the spine at the same insertion
+chip spine.
+
+A switch between refclk and the PLL, by software or by ref_rst_n, holds the core
+clock low for one period of the clock being left plus two to three periods of
+the clock taken, and one period more of the clock taken where a synchronizer
+stage goes metastable. Without metastability this is at most three periods of
+refclk plus three of the PLL output, and at 85/16 at most 20.4 ns when moving to
+refclk. A power-on reset while the PLL is selected holds the core clock low for
+at most one PLL period plus four refclk periods, and one refclk period more
+where a synchronizer stage goes metastable (section 3.2). The core clock never
+glitches, and these are its only stops. The PCS and the TM are clocked from the spine at the same insertion
 delay, so port budgets count from the mean clock arrival at the registers. In the
 partitions every clock enters on port clk, under the name of the mode's clock.
 
 3.2 Resets
 ----------
 
-There are two reset inputs, both active low with asynchronous assertion and
-synchronous release, each through its own synchronizer.
+There are two reset inputs, both active low. rst_n is sampled by a two-stage
+synchronizer on the core clock, so a pulse that no core clock edge samples does
+nothing, and rst_n must be held low for at least three core clock cycles.
+ref_rst_n is caught by a flop with an asynchronous clear (u_ref_catch) on the
+refclk domain's clock and then passes two more stages, so a pulse of any length
+resets the refclk domain, which leaves reset at the fourth refclk edge after the
+release. ref_rst_n must be held low for at least three core clock cycles for a
+PLL_CTRL or PLL_DIV write in the first cycle after its release to be kept. A
+shorter pulse still resets both the controller and the register copies.
 
 - ref_rst_n resets the refclk domain, which holds the PLL controller with the PLL
   select and divider registers. AHB writes reach these registers through a
@@ -473,12 +519,17 @@ synchronous release, each through its own synchronizer.
 
 At power-on both resets are asserted together and the switch starts on refclk.
 Software selects the PLL once the synchronized lock status is set. A power-on
-reset, taken as both inputs asserted at once, clears the switch's gate flops
-asynchronously, since the core clock may stand still until the switch is
-cleared, and clears the epoch, the AHB address phase and the PLL interface two
-edges later through a second synchronizer. Every flop other than the power-on
-synchronizer and the switch's gate flops resets synchronously, because ASAP7's
-scan flops have no asynchronous reset.
+reset, taken as both inputs low at once for any length of time, clears the PLL
+side of the switch asynchronously (u_por_reset). A locked PLL's gate then closes
+on the PLL's own next low phase, and an unlocked PLL's gate closes at once,
+since its output is held low. The controller sees ref_rst_n through u_ref_catch
+and moves the select to refclk, and the refclk leg opens by the switch's
+handshake, so the core clock restarts on refclk however short the window.
+refclk edges then release u_por_reset, and two edges later the epoch, the AHB
+address phase and the PLL interface leave reset through a second synchronizer.
+Every flop other than the power-on synchronizer, u_ref_catch and the switch's
+PLL-side flops resets synchronously, because ASAP7's scan flops have no
+asynchronous reset.
 
 Every ready, valid and ahb_hreadyout output is gated by a flag of its port
 group, a flop on the core clock. Behind the ports each reset input is sampled by
@@ -488,9 +539,10 @@ reaches them, and the logic resets on the fourth. No port therefore accepts a
 transfer while the logic behind it is in reset, and every port output changes
 only at a core clock edge, since no port output has a path from a reset input.
 A transfer completed at any of the first three edges is taken by the logic and
-then lost to the reset. At release the logic leaves reset on the fourth edge at
-which the synchronizer sees rst_n high, and the flags rise one edge later. rst_n
-must be held low for at least three core clock cycles.
+then lost to the reset. At release, counting as edge 1 the first core clock edge
+that samples rst_n high, the logic leaves reset and the flags rise at edge 4, so
+the ports accept from edge 5. rst_n must be held low for at least three core
+clock cycles.
 
 Between power-on and the third core clock edge the synchronizers and the flags
 hold their power-up state, so the port outputs are undefined. The switch starts
@@ -511,9 +563,12 @@ Table 5 states what each reset does alone.
               slice clears its timeslot table over 64 cycles and learns the current timeslot
               from the next grant word. Cells dequeued before the reset are discarded on arrival.
    ref_rst_n  The controller first moves the switch to refclk by its handshake, then holds the
-              PLL in reset. PLL_SEL reads 0 afterwards. The core clock and fclk_out never stop
-              or glitch, and traffic continues at the reference rate until software selects
-              the PLL again after lock.
+              PLL in reset and returns its dividers to 85/16. Until the switch is on refclk
+              the PLL keeps its dividers. PLL_SEL reads 0 afterwards. A PLL_CTRL or PLL_DIV
+              write from the third core clock edge after the fall is kept, and reaches the
+              controller once it has restarted. The core clock and fclk_out never glitch and
+              stop only for the switch (section 3.1), and traffic continues at the reference
+              rate until software selects the PLL again after lock.
    ========== ==================================================================================
 
 3.3 Modes
