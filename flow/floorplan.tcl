@@ -82,6 +82,21 @@ puts [format "floorplan: %d macros %.1f um2, cells with scan %.1f um2" \
 # tap per tap distance and an endcap at each end.
 if {$level eq "ifi_top"} {
     source [file join [file dirname [info script]] top_outline.tcl]
+} elseif {[info exists outline_start_def]} {
+    # A frozen outline: the die of the interface DEF, whatever the new
+    # synthesized area
+    set stream [open $outline_start_def]
+    set text [read $stream]
+    close $stream
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> def_dbu] ||
+        ![regexp {DIEAREA \( (\d+) (\d+) \) \( (\d+) (\d+) \)} $text -> x0 y0 x1 y1] ||
+        $x0 != 0 || $y0 != 0 || $core_margin != 0.0} {
+        error "floorplan: no outline at the origin in $outline_start_def, or a core margin"
+    }
+    set core_width  [expr {$x1 / double($def_dbu)}]
+    set core_height [expr {$y1 / double($def_dbu)}]
+    set die_width   $core_width
+    set die_height  $core_height
 } else {
     set cell_area   [expr {$cell_area * (1.0 + $repair_allowance)}]
     set rows        [expr {int($core_height / $row_height)}]

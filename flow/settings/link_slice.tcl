@@ -8,11 +8,16 @@ set partitions {}
 # Floorplan
 # ---------------------------------------------------------------------------
 # Height stays at the plan's 220 um so that all partitions share one row in
-# the top. The width is set by the synthesized area and the utilization.
+# the top. The utilization set the width of the first outline.
 set core_height      220.0
 set core_margin      0.0
 set utilization      0.52
 set macro_halo       2.0
+
+# Outline and pins stay those of the interface that the top places (release
+# 1.2's), since a change of the RTL moves the width that the area gives
+set outline_start_def signoff/start/link_slice.def
+set pin_start_def     signoff/start/link_slice.def
 
 # Buffers from placement repair, as a share of the cell area with scan
 # flops (2.1% in the first placed run), so that utilization is met as placed
