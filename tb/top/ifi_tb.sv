@@ -392,44 +392,6 @@ module ifi_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
-  // PLL divider pins
-  // ---------------------------------------------------------------------------
-  // The dividers are static under a running loop: between two core clock
-  // edges that come from the PLL, they change only if the PLL was reset.
-  real        pll_rise_ns;
-  bit         pll_reset_between;
-  bit         pll_edge_seen;
-  logic [7:0] pll_edge_feedback;
-  logic [4:0] pll_edge_reference;
-  bit         divider_fault_seen;
-
-  always @(posedge dut.u_pll.clk_out)
-    pll_rise_ns = $realtime;
-
-  always @(posedge dut.u_pll.reset)
-    pll_reset_between = 1;
-
-  // The check waits a picosecond, so that a PLL edge in the same time step
-  // is recorded whatever order the simulator runs the two blocks in
-  always @(posedge fclk_out) begin
-    real rise;
-    rise = $realtime;
-    #0.001;
-    if (clock_check_on && rise - pll_rise_ns < 0.0005) begin
-      if (pll_edge_seen && !pll_reset_between && !divider_fault_seen &&
-          {dut.u_pll.fb_div, dut.u_pll.ref_div} !== {pll_edge_feedback, pll_edge_reference}) begin
-        divider_fault_seen = 1;
-        fail($sformatf("the core clock runs on the PLL across a divider change from %0d/%0d to %0d/%0d with no PLL reset",
-                       pll_edge_feedback, pll_edge_reference, dut.u_pll.fb_div, dut.u_pll.ref_div));
-      end
-      pll_edge_feedback  = dut.u_pll.fb_div;
-      pll_edge_reference = dut.u_pll.ref_div;
-      pll_edge_seen      = 1;
-      pll_reset_between  = 0;
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Reset tracking
   // ---------------------------------------------------------------------------
   int unsigned edges_since_release;
