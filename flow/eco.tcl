@@ -134,7 +134,11 @@ global_route -start_incremental
 if {$mode eq "func"} {
     repair_timing -setup -setup_margin 0
 }
-repair_timing -hold -hold_margin $eco_hold_margin {*}$::env(HOLD_OPTIONS)
+set hold_margin $eco_hold_margin
+if {[info exists eco_mode_hold_margin] && [dict exists $eco_mode_hold_margin $mode]} {
+    set hold_margin [dict get $eco_mode_hold_margin $mode]
+}
+repair_timing -hold -hold_margin $hold_margin {*}$::env(HOLD_OPTIONS)
 
 # The spine's target for fclk_out, on the extracted wires
 if {$mode eq "func" && [info exists clock_target_port_offsets]} {

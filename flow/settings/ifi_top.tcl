@@ -227,6 +227,11 @@ set setup_margin       0
 # specification, section 2.6.
 set eco_hold_margin    15
 
+# The flat check read the TM data inputs' hold in shift at FF 13 ps below the
+# shift round's own figure on the mended RTL's layout (run L23: -1.1 ps), so
+# that round pads to 20 ps
+set eco_mode_hold_margin {shift 20}
+
 # The shift round repairs hold ahead of the func round
 set eco_shift_first  1
 
