@@ -740,3 +740,93 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r15_spare_base.rst
+   * - T37
+     - link_slice
+     - placement of the mended slice: a spare group did not fit its box (two sites overlapped); the cover now passes over overlapping sites
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r16_functional_mends.rst
+   * - T38
+     - all
+     - every level from the mended RTL, flow's own figures at SS / FF
+     - +79.5 / +14.4 / +12.2 (flow)
+     - 0
+     - +11.4 / +14.1 / +15.8 (flow)
+     - n/a
+     - 0
+     - 18,396 (slice die)
+     - r16_functional_mends.rst
+   * - L21
+     - all
+     - whole sign-off with --record on a clean build of 3c1c23d: counter_bank PASS; link_slice failed frozen (outline two sites wider, pins moved); ifi_top failed frozen, design (bench reached inside), gatesim, power, drop and levels
+     - +84.9 / +41.6 / n/a
+     - 0
+     - +8.8 / +10.9 / n/a
+     - n/a
+     - 0
+     - 18,396 (slice die)
+     - r16_functional_mends.rst
+   * - T39
+     - link_slice
+     - the slice's outline and pins from its interface DEF: frozen, spare and floorplan checks passed
+     - +63.3 (flow)
+     - 0
+     - +13.2 (flow)
+     - n/a
+     - 0
+     - 18,372 (slice die)
+     - r16_functional_mends.rst
+   * - L22
+     - all
+     - whole sign-off with --record on a clean build of 60d26ba: SIGNOFF PASS at every level; own clock-tree check failed (fclk mean +8.7 ps at SS, fclk_out -6.9 ps at FF)
+     - +78.4 / +41.6 / +9.6
+     - 0
+     - +10.2 / +10.9 / +10.2
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r16_functional_mends.rst
+   * - T40
+     - ifi_top
+     - clock target biases measured on L22: flat mean 450.8 / 266.2 ps, fclk_out 21.1 / 5.2 ps after it
+     - +10.2 (flow)
+     - 0
+     - +12.1 (flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r16_functional_mends.rst
+   * - L23
+     - ifi_top
+     - whole sign-off of T40 with --record and L22's partitions: SIGNOFF PASS (30); own checks passed but flat hold in shift at FF (-1.1 ps)
+     - +2.4 (top)
+     - 0
+     - +9.7 (top)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r16_functional_mends.rst
+   * - T41
+     - ifi_top
+     - the top's shift round repairs hold to 20 ps: flat check passed in every mode and corner (worst hold +3.0 ps); not signed off
+     - +10.2 (flow)
+     - 0
+     - +13.6 (flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r16_functional_mends.rst
+   * - R10
+     - all
+     - release 1.4: clean make signoff of 3051e94 with --release beside the locked set: SIGNOFF PASS link_slice (30), counter_bank (30), ifi_top (31), record check equal to L22 and L23; every own check passed but flat timing (hold -1.1 ps in shift at FF)
+     - +78.4 / +41.6 / +2.4
+     - 0
+     - +10.2 / +10.9 / +9.7
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r16_functional_mends.rst
