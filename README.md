@@ -36,7 +36,10 @@ release bars (run R10):
 
 [signoff/pending](signoff/pending) holds no row. The figures of
 runs/signoff.csv that R10 compared with were written with --record by runs
-L22 (the partitions, a clean build of 60d26ba) and L23 (the top, layout T40).
+L22 (the partitions, a clean build of 60d26ba) and L23 (the top, layout T40). CI
+(.ci/run, a clean clone of 3051e94 and an empty HOME) was started at 04:32 UTC
+and was still in the top's mutant run at 05:03, so its result at this release
+is not recorded; it passed at 13283fa in 10 minutes 11 seconds.
 
 Open in release 1.4: the flat check reads the hold of the TM data inputs in
 shift mode at FF at -1.1 ps (tm3_cell_data[47] into station 3), so make
