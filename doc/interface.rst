@@ -132,12 +132,22 @@ Table 3 gives its fields.
    ============ ========================================================================
 
 The fabric grants a timeslot 16 to 48 timeslots after the current one. A grant
-that has not been accepted is reissued in later words, with its VOQ and timeslot
-unchanged until the fabric has received the accept, or until the timeslot is
-less than 16 timeslots ahead, when the fabric gives the grant a new timeslot.
-The fabric must have received an accept before it sends the grant word after the
-one that is at the RX port while the accept leaves the TX port, and it keeps the
+that has not been accepted is reissued in later words with its VOQ and timeslot
+unchanged, while the timeslot is at least 16 timeslots ahead and the fabric has
+not received the accept. Once the timeslot is less than 16 ahead, the fabric can
+give the grant a new timeslot, but only in a word that it sends at least one
+round trip after the last word that carried the grant. The round trip is the time
+from the fabric sending a grant word to its receiving the accept that answers it,
+that is the link's delay in both directions plus the slice's accept time of at
+most 9 cycles (specification 2.4). A fabric that has received an accept keeps the
 timeslot that the accept names.
+
+Under this rule every accept of a grant reaches the fabric before the grant can
+take a new timeslot, so a grant at a new timeslot is one that the slice has not
+accepted. The slice refuses a reissue because its timeslot is taken and judges a
+grant at any other timeslot as a new grant. It gives each grant at most one
+accept whatever the length of the round trip, and it sets no bound on that
+length.
 
 5 TX control word
 =================
@@ -247,10 +257,9 @@ Table 6 gives the outcome wherever requests can meet on one address or resource.
    Grant for a VOQ with requested = 0                    Neither count changes, GRANT_ERRORS counts it, no dequeue is
                                                          made, and the slot is freed with its timeslot sent idle.
    Reissued grant                                        Refused, because its timeslot is already taken. A grant for a
-                                                         taken timeslot is never accepted. A reissue that the fabric
-                                                         has moved to a new timeslot in the word sent before the
-                                                         accept reached it is refused by the VOQ guard of
-                                                         specification 2.2.
+                                                         taken timeslot is never accepted. A grant that the fabric
+                                                         has given a new timeslot (section 4) is judged as a new
+                                                         grant.
    Grant while every staging slot holds a late cell      Accepted as a deferral if its VOQ has no staged late cell: the
                                                          timeslot is marked taken and sent idle and uncounted, and a
                                                          re-request of the VOQ (depth 1) is owed.

@@ -174,13 +174,11 @@ The accept arbiter takes the first eligible grant at or after its pointer in
 destination order, and the pointer moves one past the accepted destination only.
 
 A grant is eligible when accepts are enabled, the hold-off after reset has
-passed, its timeslot is not already taken, and a staging slot is free. In the
-grant word that is at the RX port while an accept leaves the TX port, a grant of
-the accepted VOQ is refused when that accept's timeslot was at most 16 ahead of
-the current timeslot of the word it answered. The fabric sent that word before
-the accept reached it and may have moved the accepted grant to a new timeslot,
-which the taken map does not hold. A new grant of the same VOQ in that word is
-refused with it and is accepted when the fabric reissues it. A grant
+passed, its timeslot is not already taken, and a staging slot is free. A reissue
+keeps its timeslot until the fabric has received the accept, and a grant is given
+a new timeslot only a round trip after its last word (interface 4), so the taken
+map refuses every reissue of an accepted grant, and a grant of the VOQ just
+accepted at another timeslot, in the next word or later, is a new grant. A grant
 whose VOQ has a staged late cell is eligible without a free slot and binds to
 that cell. Where the VOQ has several staged late cells, the grant binds to the
 one in the lowest-numbered slot. A slice with no eligible grant accepts nothing,

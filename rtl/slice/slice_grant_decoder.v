@@ -15,9 +15,6 @@ module slice_grant_decoder (
     input      [31:0]  late_staged,
     input      [319:0] slot_voq,
     input      [6:0]   pointer,
-    input              accept_valid,
-    input      [9:0]   accept_voq,
-    input      [5:0]   accept_timeslot,
     output reg [5:0]   timeslot,
     output reg [1:0]   phase,
     output reg         timeslot_known,
@@ -101,7 +98,11 @@ module slice_grant_decoder (
     wire [5:0] granted_timeslot = word[49:44];
 
     // A grant for the current timeslot would be written after the reader has
-    // passed that entry, so it is refused along with taken timeslots.
+    // passed that entry, so it is refused along with taken timeslots. The
+    // fabric reissues a grant with its timeslot unchanged, and gives it a new
+    // timeslot only a round trip after its last word (interface 4), when any
+    // accept of it has reached the fabric, so the taken map refuses every
+    // reissue of an accepted grant and a grant at a new timeslot is a new one.
     wire accepting = word_valid
                    & timeslot_known
                    & settled
@@ -109,37 +110,6 @@ module slice_grant_decoder (
                    & accept_enable
                    & ~taken[granted_timeslot]
                    & (granted_timeslot != timeslot);
-
-    // ------------------------------------------------------------------------
-    // Moved reissue guard
-    // ------------------------------------------------------------------------
-
-    // The word that arrives as the accept leaves was sent without it, and a
-    // reissue there moves a timeslot that was 16 ahead to one that the taken
-    // map does not hold. Grants of the accepted VOQ are refused in that word.
-    wire [5:0] accept_lead = accept_timeslot - timeslot;
-
-    reg       guard_valid;
-    reg [9:0] guard_voq;
-
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            guard_valid <= 1'b0;
-            guard_voq   <= 10'd0;
-        end else if (phase == 2'd3) begin
-            guard_valid <= accept_valid & (accept_lead <= 6'd16);
-            guard_voq   <= accept_voq;
-        end
-    end
-
-    reg [3:0] guarded;
-    integer   r;
-
-    always @* begin
-        for (r = 0; r < 4; r = r + 1) begin
-            guarded[r] = guard_valid & (word[11*r +: 10] == guard_voq);
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Staged late cell match
@@ -191,7 +161,7 @@ module slice_grant_decoder (
             grant_timeslot  <= 6'd0;
         end else begin
             for (k = 0; k < 4; k = k + 1) begin
-                grant_eligible[k]     <= accepting & word[11*k + 10] & ~guarded[k] & (free_any | late_hit[k] | defer);
+                grant_eligible[k]     <= accepting & word[11*k + 10] & (free_any | late_hit[k] | defer);
                 grant_rank[7*k +: 7]  <= word[11*k + 3 +: 7] - pointer;
                 grant_voq[10*k +: 10] <= word[11*k +: 10];
             end
