@@ -622,9 +622,10 @@ end;
 -- Timeslot boundary
 -- ---------------------------------------------------------------------------
 
--- The fabric grants at least 16 timeslots ahead and an accept reaches it
--- within 9 cycles, so no grant word or accept for a timeslot is still on the
--- link when that timeslot begins.
+-- A grant word reaches the slice at least 16 timeslots before its timeslot,
+-- and its accept leaves within 9 cycles on the link that later carries the
+-- cell, so no grant word or accept for a timeslot is still on the link when
+-- that timeslot begins at the end that it reaches.
 rule "timeslot begins"
   forall p: plane_t do
     !(link[p].word.valid & link[p].word.timeslot = now) &
