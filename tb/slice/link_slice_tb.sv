@@ -34,6 +34,7 @@ module link_slice_tb;
   // a deferral is only required while the owed requests leave room in a 32-entry queue
   localparam int OWED_SURE       = 24;
   localparam int LEAD_MIN        = 16;
+  localparam int LEAD_MAX        = 48;
   localparam int MAX_CELLS       = 16384;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int VOQS            = 1024;
@@ -245,7 +246,12 @@ module link_slice_tb;
   bit  add_on_reissue   = 1'b1;
   bit  blind_reissue    = 1'b0;
   bit  lead_random      = 1'b0;
+  // accepts reach the fabric visibility cycles after they leave, or a random
+  // number of cycles from visibility_low up to it
   int  visibility       = 2;
+  int  visibility_low   = -1;
+  int  reissue_rate     = 0;
+  bit  regrant_accepted = 1'b0;
   int  probe_rate       = 0;
   bit  router_on        = 1'b0;
   int  router_rate      = 30;
@@ -274,12 +280,18 @@ module link_slice_tb;
   int          pending_ts     [$];
   logic [43:0] pending_grants [$];
   int          pending_last   [$];
+  int          pending_settle [$];
+  bit          pending_done   [$];
   int          seen_cycle     [$];
   int          seen_voq       [$];
   int          seen_ts        [$];
   int          words_new      = 0;
   int          words_reissued = 0;
   int          words_moved    = 0;
+  int          grants_moved   = 0;
+  int          words_regranted = 0;
+  int          words_next     = 0;
+  logic [43:0] last_grants    = '0;
   int          words_probe    = 0;
   int          words_prereset = 0;
   int          reissues_prereset = 0;
@@ -355,25 +367,79 @@ module link_slice_tb;
     return grants;
   endfunction
 
-  // the fabric has received an accept: its word is settled, the other grants go back
+  // The fabric has received an accept. The timeslot is kept, and the word's other grants go back
+  // once the last word that carried them has had its round trip.
   function automatic void fabric_sees(input int voq, input int timeslot);
-    logic [43:0] grants;
+    bit matched;
     ts_held[timeslot] = 1'b1;
     if (output_voq[dest_of(voq)] == voq)
       output_voq[dest_of(voq)] = -1;
-    for (int k = 0; k < pending_ts.size(); k++) begin
-      if (pending_ts[k] == timeslot) begin
-        grants = pending_grants[k];
-        for (int g = 0; g < 4; g++)
-          if (grants[11*g+10] && grants[11*g +: 10] == voq)
-            grants[11*g+10] = 1'b0;
-        return_grants(grants, 1'b0);
-        pending_ts.delete(k);
-        pending_grants.delete(k);
-        pending_last.delete(k);
-        break;
+    matched = 1'b0;
+    for (int k = 0; k < pending_ts.size() && !matched; k++) begin
+      if (pending_ts[k] == timeslot && !pending_done[k]) begin
+        for (int g = 0; g < 4; g++) begin
+          if (pending_grants[k][11*g+10] && pending_grants[k][11*g +: 10] == voq) begin
+            pending_grants[k][11*g+10] = 1'b0;
+            pending_done[k] = 1'b1;
+            matched = 1'b1;
+          end
+        end
       end
     end
+    if (!matched)
+      fail($sformatf("accept of voq %0d timeslot %0d reached the fabric, which holds no unaccepted grant of it there",
+                     voq, timeslot));
+  endfunction
+
+  function automatic bit ts_unsettled(input int timeslot);
+    foreach (pending_ts[k])
+      if (pending_ts[k] == timeslot && !pending_done[k])
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic bit accept_on_way(input int voq);
+    foreach (seen_voq[k])
+      if (seen_voq[k] == voq)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic void request_to_front(input int voq);
+    for (int j = 0; j < request_pool.size(); j++) begin
+      if (request_pool[j] == voq) begin
+        request_pool.delete(j);
+        request_pool.push_front(voq);
+        return;
+      end
+    end
+  endfunction
+
+  // Requests of the voqs whose accepts are on the way go to the front of the pool, newest first, and
+  // ahead of them those of the word before, whose accept leaves as the next word arrives.
+  function automatic void regrant_first();
+    for (int k = 0; k < seen_voq.size(); k++)
+      request_to_front(seen_voq[k]);
+    for (int g = 0; g < 4; g++)
+      if (last_grants[11*g+10])
+        request_to_front(last_grants[11*g +: 10]);
+  endfunction
+
+  function automatic void add_pending(input int timeslot, input logic [43:0] grants, input int w);
+    pending_ts.push_back(timeslot);
+    pending_grants.push_back(grants);
+    pending_last.push_back(w);
+    pending_settle.push_back(w + ACCEPT_LIMIT + visibility);
+    pending_done.push_back(1'b0);
+    ts_held[timeslot] = 1'b1;
+  endfunction
+
+  function automatic void drop_pending(input int k);
+    pending_ts.delete(k);
+    pending_grants.delete(k);
+    pending_last.delete(k);
+    pending_settle.delete(k);
+    pending_done.delete(k);
   endfunction
 
   function automatic logic [63:0] word_bits(input int timeslot, input int current, input logic [43:0] grants);
@@ -411,9 +477,6 @@ module link_slice_tb;
   bit  enable_history [128];
   int  prereset_start [64];
   int  resets         = 0;
-  // the word after an accept with a lead of 16 or less refuses that accept's voq
-  int  guard_word     = -1000;
-  int  guard_voq      = -1;
 
   // per voq: requests and accepts on the fabric link, router requests and new accepts at the bank side
   int  link_requests  [VOQS];
@@ -447,7 +510,6 @@ module link_slice_tb;
     late_cells.delete();
     owed.delete();
     pointer    = 0;
-    guard_word = -1000;
   endfunction
 
   // 2: surely has a staged late cell at word w, 1: perhaps, 0: no
@@ -563,7 +625,6 @@ module link_slice_tb;
   int refused_taken    = 0;
   int refused_disabled = 0;
   int refused_full     = 0;
-  int refused_guard    = 0;
   int bound_full       = 0;
   int bound_owing      = 0;
   int deferrals        = 0;
@@ -638,8 +699,6 @@ module link_slice_tb;
     bit  taken;
     bit  any_sure;
     bit  new_slot;
-    bit  guarded [4];
-    bit  all_guarded;
     int  gvoq;
     string text;
 
@@ -649,23 +708,18 @@ module link_slice_tb;
     all_late = all_late_status(w);
     taken  = entry_valid[timeslot] && entry_start[timeslot] > w;
     any_sure = 1'b0;
-    all_guarded = grants != 0;
     chosen = -1;
     for (int g = 0; g < 4; g++) begin
-      sure[g]    = 0;
-      maybe[g]   = 0;
-      key[g]     = 0;
-      guarded[g] = 1'b0;
+      sure[g]  = 0;
+      maybe[g] = 0;
+      key[g]   = 0;
       if (grants[11*g+10]) begin
         gvoq = grants[11*g +: 10];
         late = late_status(gvoq, w);
-        guarded[g] = guard_word == w && gvoq == guard_voq;
-        if (!guarded[g])
-          all_guarded = 1'b0;
         // with every slot held by a late cell, any other grant is taken as a deferral
-        sure[g]  = !taken && !guarded[g] && enable == 2 && clear == 2 &&
+        sure[g]  = !taken && enable == 2 && clear == 2 &&
                    (late == 2 || free == 2 || all_late == 2 && owed.size() < OWED_SURE);
-        maybe[g] = !taken && !guarded[g] && enable >= 1 && clear >= 1 &&
+        maybe[g] = !taken && enable >= 1 && clear >= 1 &&
                    (late >= 1 || free >= 1 || all_late >= 1);
         key[g]   = pointer < 0 ? 0 : (dest_of(gvoq) - pointer + 128) % 128;
         if (sure[g])
@@ -673,13 +727,6 @@ module link_slice_tb;
         if (accepted && gvoq == voq)
           chosen = g;
       end
-    end
-
-    // The next word left the fabric before this accept reached it. If the accepted timeslot was at
-    // most LEAD_MIN ahead, that word may carry the grant again on a moved timeslot that is not taken.
-    if (accepted && lead_of(acc_ts, w) <= LEAD_MIN) begin
-      guard_word = w + 4;
-      guard_voq  = voq;
     end
 
     if (!accepted) begin
@@ -691,8 +738,6 @@ module link_slice_tb;
           refused_disabled++;
         else if (free == 0 && clear == 2)
           refused_full++;
-        else if (all_guarded)
-          refused_guard++;
       end
       if (any_sure) begin
         text = "";
@@ -855,6 +900,8 @@ module link_slice_tb;
     bit          duplicate;
     bit          probe;
     bit          late_now;
+    bit          on_way;
+    bit          on_next;
     bit          sent_now;
     int          from_router;
     int          from_late;
@@ -1098,7 +1145,7 @@ module link_slice_tb;
           if (prereset_start[timeslot] > cycle)
             fail($sformatf("second accept for timeslot %0d, which was accepted before the reset and starts in cycle %0d",
                            timeslot, prereset_start[timeslot]));
-          seen_cycle.push_back(cycle + visibility);
+          seen_cycle.push_back(cycle + (visibility_low < 0 ? visibility : random_range(visibility_low, visibility)));
           seen_voq.push_back(voq);
           seen_ts.push_back(timeslot);
 
@@ -1233,14 +1280,23 @@ module link_slice_tb;
     // -------------------------------------------------------------------------
     w = cycle + 1;
 
+    // A longer accept delay holds for every word still at the fabric, so that an accept of a word
+    // sent before the delay grew still arrives before the word can be moved.
+    foreach (pending_settle[k])
+      if (pending_settle[k] < pending_last[k] + ACCEPT_LIMIT + visibility)
+        pending_settle[k] = pending_last[k] + ACCEPT_LIMIT + visibility;
+
     // fabric: one grant word per cell time
     rx_ctrl_valid <= 1'b0;
     if (is_word_cycle(w)) begin
-      while (seen_cycle.size() > 0 && seen_cycle[0] <= w) begin
-        fabric_sees(seen_voq[0], seen_ts[0]);
-        void'(seen_cycle.pop_front());
-        void'(seen_voq.pop_front());
-        void'(seen_ts.pop_front());
+      for (int k = 0; k < seen_cycle.size(); k++) begin
+        if (seen_cycle[k] <= w) begin
+          fabric_sees(seen_voq[k], seen_ts[k]);
+          seen_cycle.delete(k);
+          seen_voq.delete(k);
+          seen_ts.delete(k);
+          k--;
+        end
       end
       current = ts_at(w);
       ts_held[current] = 1'b0;
@@ -1254,6 +1310,7 @@ module link_slice_tb;
         grants   = script_grants.pop_front();
         found    = 1'b1;
         script_sent.push_back(w);
+        add_pending(timeslot, grants, w);
       end
 
       // after rst_n, a word on a timeslot that the slice accepted before the reset
@@ -1272,37 +1329,47 @@ module link_slice_tb;
         end
       end
 
-      // FIRM: reissue a refused word, or move it once its lead has run out
+      // FIRM: reissue a refused word while it is at least LEAD_MIN ahead, and move it once its lead
+      // has run out and the last word that carried it has had its round trip
       for (int k = 0; k < pending_ts.size() && !found; k++) begin
-        if (blind_reissue || w > pending_last[k] + ACCEPT_LIMIT + visibility) begin
-          lead = lead_of(pending_ts[k], w);
-          if (lead >= LEAD_MIN) begin
-            if (resets > 1 && prereset_start[pending_ts[k]] > w)
-              reissues_prereset++;
-            if (add_on_reissue)
-              pending_grants[k] = fill_grants(pending_grants[k], 4);
-            grants   = pending_grants[k];
-            timeslot = pending_ts[k];
-            pending_last[k] = w;
-            found = 1'b1;
-            words_reissued++;
-          end else if (w > pending_last[k] + ACCEPT_LIMIT + visibility) begin
-            ts_held[pending_ts[k]] = 1'b0;
-            // a refused grant goes to the back, so the other requests are offered too, unless the
-            // output holds it
-            return_grants(pending_grants[k], !firm_outputs);
-            pending_ts.delete(k);
-            pending_grants.delete(k);
-            pending_last.delete(k);
-            words_moved++;
+        lead = lead_of(pending_ts[k], w);
+        if (pending_done[k]) begin
+          if (w > pending_settle[k]) begin
+            return_grants(pending_grants[k], 1'b0);
+            drop_pending(k);
             k--;
-          end else begin
-            found = 1'b1;
           end
+        end else if (lead >= LEAD_MIN && lead <= LEAD_MAX &&
+                     (blind_reissue || w > pending_last[k] + ACCEPT_LIMIT + visibility ||
+                      reissue_rate > 0 && random_below(100) < reissue_rate)) begin
+          if (resets > 1 && prereset_start[pending_ts[k]] > w)
+            reissues_prereset++;
+          if (add_on_reissue)
+            pending_grants[k] = fill_grants(pending_grants[k], 4);
+          grants   = pending_grants[k];
+          timeslot = pending_ts[k];
+          pending_last[k] = w;
+          if (pending_settle[k] < w + ACCEPT_LIMIT + visibility)
+            pending_settle[k] = w + ACCEPT_LIMIT + visibility;
+          found = 1'b1;
+          words_reissued++;
+        end else if ((lead < LEAD_MIN || lead > LEAD_MAX) && w > pending_settle[k]) begin
+          ts_held[pending_ts[k]] = 1'b0;
+          // a refused grant goes to the back, so the other requests are offered too, unless the
+          // output holds it
+          for (int g = 0; g < 4; g++)
+            if (pending_grants[k][11*g+10])
+              grants_moved++;
+          return_grants(pending_grants[k], !firm_outputs);
+          drop_pending(k);
+          words_moved++;
+          k--;
         end
       end
-      if (blind_reissue && pending_ts.size() > 0)
-        found = 1'b1;
+      if (blind_reissue)
+        foreach (pending_done[k])
+          if (!pending_done[k])
+            found = 1'b1;
 
       // a grant for a timeslot that this slice has taken
       if (!found && probe_rate > 0 && random_below(100) < probe_rate) begin
@@ -1325,24 +1392,38 @@ module link_slice_tb;
       if (!found && random_below(100) < grant_load) begin
         lead = lead_random ? random_below(lead_high - lead_low + 1) : 0;
         for (int l = 0; l <= lead_high - lead_low && !found; l++) begin
-          if (!ts_held[(current + lead_low + (lead + l) % (lead_high - lead_low + 1)) % 64]) begin
+          if (!ts_held[(current + lead_low + (lead + l) % (lead_high - lead_low + 1)) % 64] &&
+              !ts_unsettled((current + lead_low + (lead + l) % (lead_high - lead_low + 1)) % 64)) begin
             timeslot = (current + lead_low + (lead + l) % (lead_high - lead_low + 1)) % 64;
             found    = 1'b1;
           end
         end
         if (found) begin
+          if (regrant_accepted)
+            regrant_first();
           grants = fill_grants('0, random_range(1, grants_max));
           if (grants != 0) begin
-            pending_ts.push_back(timeslot);
-            pending_grants.push_back(grants);
-            pending_last.push_back(w);
-            ts_held[timeslot] = 1'b1;
+            add_pending(timeslot, grants, w);
             words_new++;
+            on_way  = 1'b0;
+            on_next = 1'b0;
+            for (int g = 0; g < 4; g++) begin
+              if (grants[11*g+10] && accept_on_way(grants[11*g +: 10]))
+                on_way = 1'b1;
+              for (int h = 0; h < 4; h++)
+                if (grants[11*g+10] && last_grants[11*h+10] && grants[11*g +: 10] == last_grants[11*h +: 10])
+                  on_next = 1'b1;
+            end
+            if (on_way)
+              words_regranted++;
+            if (on_next)
+              words_next++;
           end
         end
       end
       rx_ctrl       <= word_bits(timeslot, current, grants);
       rx_ctrl_valid <= 1'b1;
+      last_grants    = grants;
       sent_cycle.push_back(w);
       sent_ts.push_back(timeslot);
       sent_grants.push_back(grants);
@@ -1587,27 +1668,34 @@ module link_slice_tb;
                      refused_taken, refused_disabled, refused_full, words_reissued));
   endtask
 
-  // Word A grants voq for the timeslot LEAD_MIN ahead. Word B, sent as A's accept leaves the slice,
-  // carries the same grant moved one timeslot on, with a grant of other (if not -1) behind it.
-  task automatic moved_reissue(input int voq, input int other);
+  // Word A grants voq for the timeslot LEAD_MIN ahead. Word B, the next word, leaves the fabric before
+  // A's accept reaches it and grants the second request of voq LEAD_MIN ahead, with a grant of other
+  // (if not -1) behind it. B is a new grant, so both words are accepted for voq.
+  task automatic next_word_grant(input int voq, input int other);
     int saved_load;
     int found;
     int word_a;
     int word_b;
     int first_ts;
-    bit accepted_a;
-    bit accepted_other;
+    int second_ts;
+    int voq_accepts;
+    int other_accepts;
+    int accepts_a;
+    int accepts_b;
     logic [43:0] grants;
 
     router_on = 1'b0;
     wait_idle();
     saved_load = grant_load;
     grant_load = 0;
+    voq_accepts   = link_accepts[voq];
+    other_accepts = other >= 0 ? link_accepts[other] : 0;
+    router_script.push_back(voq);
     router_script.push_back(voq);
     if (other >= 0)
       router_script.push_back(other);
     found = 0;
-    while (found < (other >= 0 ? 2 : 1)) begin
+    while (found < (other >= 0 ? 3 : 2)) begin
       cycles(1);
       found = 0;
       foreach (request_pool[k])
@@ -1616,6 +1704,7 @@ module link_slice_tb;
     end
     request_pool.delete();
 
+    // scripted words
     logged_cycle.delete();
     logged_voq.delete();
     logged_ts.delete();
@@ -1629,34 +1718,96 @@ module link_slice_tb;
       grants[21:11] = {1'b1, 10'(other)};
     script_lead.push_back(LEAD_MIN);
     script_grants.push_back(grants);
-    while (script_sent.size() < 2 || cycle <= script_sent[1] + ACCEPT_LIMIT)
+    while (script_sent.size() < 2 || cycle <= script_sent[1] + ACCEPT_LIMIT + visibility)
       cycles(1);
     accept_log = 1'b0;
-    word_a   = script_sent[0];
-    word_b   = script_sent[1];
-    first_ts = (ts_at(word_a) + LEAD_MIN) % 64;
+    word_a    = script_sent[0];
+    word_b    = script_sent[1];
+    first_ts  = (ts_at(word_a) + LEAD_MIN) % 64;
+    second_ts = (ts_at(word_b) + LEAD_MIN) % 64;
 
-    accepted_a     = 1'b0;
-    accepted_other = 1'b0;
+    // one accept per word
+    accepts_a = 0;
+    accepts_b = 0;
     foreach (logged_cycle[k]) begin
       if (logged_cycle[k] == word_a + ACCEPT_LATENCY && logged_voq[k] == voq && logged_ts[k] == first_ts)
-        accepted_a = 1'b1;
-      if (logged_cycle[k] == word_b + ACCEPT_LATENCY && logged_voq[k] == voq)
-        fail($sformatf("voq %0d accepted for timeslot %0d and again for timeslot %0d in the next word, which left the fabric before the first accept reached it",
-                       voq, first_ts, logged_ts[k]));
-      if (logged_cycle[k] == word_b + ACCEPT_LATENCY && logged_voq[k] == other)
-        accepted_other = 1'b1;
+        accepts_a++;
+      else if (logged_cycle[k] == word_b + ACCEPT_LATENCY && logged_voq[k] == voq && logged_ts[k] == second_ts)
+        accepts_b++;
+      else
+        fail($sformatf("accept of voq %0d for timeslot %0d in cycle %0d, where only voq %0d for timeslot %0d or %0d was due",
+                       logged_voq[k], logged_ts[k], logged_cycle[k], voq, first_ts, second_ts));
     end
-    if (!accepted_a) begin
-      fail($sformatf("grant of voq %0d for timeslot %0d, %0d ahead, not accepted", voq, first_ts, LEAD_MIN));
-      request_pool.push_back(voq);
-    end
-    if (other >= 0 && !accepted_other) begin
-      fail($sformatf("grant of voq %0d not accepted beside the moved grant of voq %0d", other, voq));
-      request_pool.push_back(other);
-    end
+    if (accepts_a != 1)
+      fail($sformatf("grant of voq %0d for timeslot %0d, %0d ahead, accepted %0d times", voq, first_ts, LEAD_MIN,
+                     accepts_a));
+    if (accepts_b != 1)
+      fail($sformatf("new grant of voq %0d for timeslot %0d%s, in the word after its accept for timeslot %0d, accepted %0d times",
+                     voq, second_ts, other >= 0 ? $sformatf(" beside voq %0d", other) : "", first_ts, accepts_b));
+
+    // one accept per request, the refused grant of other taken up later
     grant_load = saved_load;
     wait_idle();
+    if (link_accepts[voq] != voq_accepts + 2)
+      fail($sformatf("voq %0d accepted %0d times for its two requests", voq, link_accepts[voq] - voq_accepts));
+    if (other >= 0 && link_accepts[other] != other_accepts + 1)
+      fail($sformatf("voq %0d accepted %0d times for its one request", other, link_accepts[other] - other_accepts));
+  endtask
+
+  task automatic enable_gaps(input int count);
+    for (int k = 0; k < count; k++) begin
+      cycles(4 * random_range(20, 40));
+      accept_enable = 1'b0;
+      cycles(4 * random_range(1, 3) + random_below(4));
+      accept_enable = 1'b1;
+    end
+  endtask
+
+  // Grants 16 ahead, and accepts that reach the fabric up to 30 cycles after they leave. A voq just
+  // granted is granted again in the next word and while its accept is on the way. Words refused with
+  // accept_enable low are moved a round trip after their last word.
+  task automatic long_accepts();
+    int regranted;
+    int next;
+    int moved;
+    int refused;
+
+    regranted = words_regranted;
+    next      = words_next;
+    moved     = grants_moved;
+    refused   = refused_taken;
+    blind_reissue    = 1'b0;
+    grants_max       = 4;
+    router_rate      = 30;
+    router_dest_step = 32;
+    same_dest_rate   = 20;
+    regrant_accepted = 1'b1;
+    lead_random      = 1'b0;
+    lead_low         = LEAD_MIN;
+    lead_high        = LEAD_MIN;
+    visibility       = 30;
+    enable_gaps(8);
+
+    // random accept delays, leads up to 20, and reissues before the round trip
+    lead_random    = 1'b1;
+    lead_high      = LEAD_MIN + 4;
+    visibility_low = 4;
+    visibility     = 27;
+    reissue_rate   = 30;
+    enable_gaps(8);
+
+    router_on = 1'b0;
+    wait_idle();
+    regrant_accepted = 1'b0;
+    reissue_rate     = 0;
+    visibility_low   = -1;
+    router_dest_step = 1;
+    same_dest_rate   = 0;
+    $display("INFO long accepts: %0d new words granted a voq whose accept was on the way, %0d a voq of the word before, %0d grants moved, %0d words refused on a taken timeslot",
+             words_regranted - regranted, words_next - next, grants_moved - moved, refused_taken - refused);
+    if (words_regranted == regranted || words_next == next || grants_moved == moved)
+      fail($sformatf("long accepts: %0d words granted a voq whose accept was on the way, %0d a voq of the word before, %0d grants moved",
+                     words_regranted - regranted, words_next - next, grants_moved - moved));
   endtask
 
   task automatic run_reissue();
@@ -1671,11 +1822,12 @@ module link_slice_tb;
     if (refused_taken == 0)
       fail("no reissue reached the slice before the fabric saw its accept");
 
-    // a moved reissue alone, then one in grant 0 beside another voq of its destination in grant 1
-    blind_reissue = 1'b0;
-    visibility    = 2;
-    moved_reissue(498, -1);
-    moved_reissue(498, 501);
+    long_accepts();
+
+    // the voq just accepted granted again in the next word, alone and beside another voq of its destination
+    visibility = 2;
+    next_word_grant(498, -1);
+    next_word_grant(498, 501);
   endtask
 
   // two cells of one voq made late, the higher slot staged first; the lower slot is staged offset cycles
@@ -1943,10 +2095,10 @@ module link_slice_tb;
     $display("INFO run %s: %0d cycles, %0d accepts (%0d to late cells), %0d refused words, %0d cells sent, %0d void, %0d late, %0d discarded, %0d requests again",
              test, cycle, accepts, accepts_bound, refusals, cells_sent, cells_void, late_seen, discard_events,
              rerequests);
-    $display("INFO fabric: %0d new words, %0d reissued, %0d moved to a new timeslot, %0d probes of taken timeslots",
-             words_new, words_reissued, words_moved, words_probe);
-    $display("INFO refused: %0d taken timeslot, %0d accept_enable low, %0d no free slot, %0d accepted voq of the word before; %0d binds with every slot held; %0d round-robin choices, %0d words with one destination twice",
-             refused_taken, refused_disabled, refused_full, refused_guard, bound_full, choices, same_dest_words);
+    $display("INFO fabric: %0d new words (%0d granting a voq whose accept was on the way), %0d reissued, %0d moved to a new timeslot (%0d grants), %0d probes of taken timeslots",
+             words_new, words_regranted, words_reissued, words_moved, grants_moved, words_probe);
+    $display("INFO refused: %0d taken timeslot, %0d accept_enable low, %0d no free slot; %0d binds with every slot held; %0d round-robin choices, %0d words with one destination twice",
+             refused_taken, refused_disabled, refused_full, bound_full, choices, same_dest_words);
     $display("INFO %0d voids after the timeslot", late_voids);
     $display("INFO %0d binds before the cell's request again left, %0d deferrals (%0d idle timeslots), %0d words and %0d reissues on timeslots accepted before rst_n",
              bound_owing, deferrals, deferred_idle, words_prereset, reissues_prereset);
