@@ -488,15 +488,16 @@ module ifi_tb;
 
   // Grants given a new timeslot once theirs is under 16 ahead, keyed by plane
   // and absolute timeslot. The copies of one grant share a chain number.
-  int           retime_percent;              // chance per word that such a grant is moved at once
+  int           retime_percent;              // chance per word that such a grant is moved
   bit           retime_spread;               // the new timeslot anywhere in the window
+  bit           retime_early;                // moves without waiting for the round trip
   int           retime_chain [int];
   int           retime_next  [int];          // absolute timeslot of the copy
-  int           retime_word_cycle [int];     // port cycle of the copy's word
   int           chain_accept [int];          // timeslot of the chain's accept at the TX port
   int           retime_chains;
   int           retimes_sent      [PLANES];
-  int           retimes_at_accept [PLANES];  // copies sent in the cycle of the accept they race
+  int           retimes_prompt    [PLANES];  // in the first word after the round trip
+  int           retimes_early     [PLANES];  // before the round trip
   int           retimes_withdrawn [PLANES];
 
   group_state_t group_state  [PLANES][TIMESLOTS];
@@ -1133,6 +1134,22 @@ module ifi_tb;
     return -1;
   endfunction
 
+  // Grant word to its accept at the fabric: link both ways, accept limit
+  function automatic int round_trip_cycles();
+    return DRIVE_SKEW + ACCEPT_LIMIT + accept_delay + 1;
+  endfunction
+
+  // Every accept of the group's last word has reached the fabric by cycle at
+  function automatic bit round_trip_passed(int p, int t, int unsigned at);
+    return at > group_last[p][t] + round_trip_cycles();
+  endfunction
+
+  // Single grants under 16 ahead that retime_word may move
+  function automatic bit retime_candidate(int p, int t, int cur);
+    return group_state[p][t] == GROUP_PENDING && group_abs[p][t] - cur < LEAD_MIN &&
+           $countones(group_valid[p][t]) == 1 && !group_extra[p][t] && !group_stale[p][t];
+  endfunction
+
   function automatic bit choose_grants(int p, output logic [3:0] valid, output logic [39:0] voqs);
     int count;
     int wanted;
@@ -1252,10 +1269,11 @@ module ifi_tb;
       return;
     end
 
-    // Expire and free groups
+    // Expire and free groups. While grants are moved, the single grants are
+    // left to retime_word, which may move them from this same word on.
     for (t = 0; t < TIMESLOTS; t++) begin
       if (group_state[p][t] == GROUP_PENDING && group_abs[p][t] - cur < LEAD_MIN &&
-          cyc > group_last[p][t] + DRIVE_SKEW + ACCEPT_LIMIT + accept_delay + 1) begin
+          round_trip_passed(p, t, cyc) && !(retime_percent > 0 && retime_candidate(p, t, cur))) begin
         group_state[p][t] = GROUP_EXPIRED;
         group_release(p, t, -1);
         groups_expired[p]++;
@@ -1399,7 +1417,8 @@ module ifi_tb;
   // ---------------------------------------------------------------------------
   // Only single grants are moved, since an accept of one grant of a word
   // hands the others back to the pool while a copy of the word could still
-  // be accepted for them.
+  // be accepted for them. A grant is moved only a round trip after its last
+  // word (interface 4), unless retime_early is set.
   function automatic int retime_key(int p, int a);
     return p * (1 << 24) + a;
   endfunction
@@ -1415,8 +1434,7 @@ module ifi_tb;
     word = '0;
     old = -1;
     for (int s = 0; s < TIMESLOTS; s++)
-      if (group_state[p][s] == GROUP_PENDING && group_abs[p][s] - cur < LEAD_MIN &&
-          $countones(group_valid[p][s]) == 1 && !group_extra[p][s] && !group_stale[p][s] &&
+      if (retime_candidate(p, s, cur) && (retime_early || round_trip_passed(p, s, cyc)) &&
           (old < 0 || group_abs[p][s] < group_abs[p][old]))
         old = s;
     if (old < 0 || rng.below(100) >= retime_percent)
@@ -1432,8 +1450,8 @@ module ifi_tb;
     a = retime_spread ? choices[rng.below(choices.size())] : choices[0];
     t = a % TIMESLOTS;
 
-    // The first copy opens a chain. An accept of the old timeslot may
-    // already have left the TX port without the fabric having seen it.
+    // The first copy opens a chain. With early moves an accept of the old
+    // timeslot may already have left the TX port unseen by the fabric.
     old_key = retime_key(p, group_abs[p][old]);
     if (!retime_chain.exists(old_key)) begin
       retime_chain[old_key] = retime_chains;
@@ -1442,6 +1460,10 @@ module ifi_tb;
       retime_chains++;
     end
     chain = retime_chain[old_key];
+    if (!round_trip_passed(p, old, cyc))
+      retimes_early[p]++;
+    else if (!round_trip_passed(p, old, cyc - 4))
+      retimes_prompt[p]++;
 
     group_state[p][t]  = GROUP_PENDING;
     group_abs[p][t]    = a;
@@ -1455,7 +1477,6 @@ module ifi_tb;
     group_state[p][old] = GROUP_RETIMED;
     retime_chain[retime_key(p, a)]      = chain;
     retime_next[old_key]                = a;
-    retime_word_cycle[retime_key(p, a)] = cyc + DRIVE_SKEW;
     retimes_sent[p]++;
     word = grant_word(group_valid[p][t], group_voqs[p][t], 6'(t), 6'(cur));
     return 1;
@@ -1505,8 +1526,6 @@ module ifi_tb;
       return;
     end
     chain_accept[chain] = a;
-    if (retime_next.exists(key) && retime_word_cycle[retime_key(p, retime_next[key])] == cyc)
-      retimes_at_accept[p]++;
   endfunction
 
   // The fabric learns of an accept after the visibility delay
@@ -3016,65 +3035,83 @@ module ifi_tb;
     // One call site, since the simulator expands a timed task at each call
     for (int phase = 0; phase < 2; phase++)
       retime_phase(phase == 1);
+    rate_phase();
   endtask
 
-  // Grants at 16 ahead, each moved to a new timeslot in the next word, which
-  // leaves in the cycle of the accept of the old one. Then the same at
-  // random: moved or not, at once or later, anywhere in the window. Interface
-  // 4 has the fabric see an accept before its next grant word, so the random
-  // phase takes delays of 0 to 3 cycles. With +late_accepts it takes 4 to 27,
-  // beyond that rule, where the slice cannot tell a moved reissue from a new
-  // grant and accepts some twice.
+  // Percent of cycles with tm_deq_ready low in the retime phases
+  localparam int REFUSE_DEQ_PERCENT = 10;
+
+  // Single grants 16 ahead, where each grant that the slices refuse gets a
+  // new timeslot in the first word after the round trip. Then the same at
+  // random: moved or not, at once or later, anywhere in the window. The
+  // slices refuse while the dequeue queue holds 16 or more, so tm_deq_ready
+  // is dropped at random to make them refuse some grants.
+  //
+  // +early_moves has the random phase move a grant as soon as its timeslot is
+  // under 16 ahead, without waiting for the round trip. That is outside
+  // interface 4: no slice can tell such a move from a new grant, so the slice
+  // accepts some grants twice and the run fails. It is a listed miss, run
+  // only on request.
   task automatic retime_phase(bit spread);
     string what;
     int    sent;
-    int    at_accept;
+    int    prompt;
+    int    early;
     int    withdrawn;
     int    wrong;
+    bit    early_moves;
 
-    what = spread ? "new timeslots at random" : "new timeslot at the accept";
+    what = spread ? "new timeslots at random" : "new timeslots after the round trip";
 
     // Every accept must have reached the fabric before its delay changes
     wait_requests_granted(4000, what);
     wait_cycles(accept_delay + 8);
     sent      = 0;
-    at_accept = 0;
+    prompt    = 0;
+    early     = 0;
     withdrawn = 0;
     for (int p = 0; p < PLANES; p++) begin
       sent      -= retimes_sent[p];
-      at_accept -= retimes_at_accept[p];
+      prompt    -= retimes_prompt[p];
+      early     -= retimes_early[p];
       withdrawn -= retimes_withdrawn[p];
     end
 
-    lead_new        = LEAD_MIN;
-    backlog_limit   = 300;
-    retime_spread   = spread;
-    retime_percent  = spread ? 50 : 100;
-    if (!spread)
-      accept_delay = 2;
-    else if ($test$plusargs("late_accepts"))
-      accept_delay = 4 + rng.below(24);
-    else
-      accept_delay = rng.below(4);
-    grants_per_word = spread ? 2 : 1;
-    beat_gaps       = 0;
+    early_moves      = spread && $test$plusargs("early_moves");
+    lead_new         = LEAD_MIN;
+    backlog_limit    = 300;
+    retime_spread    = spread;
+    retime_percent   = spread ? 50 : 100;
+    retime_early     = early_moves;
+    accept_delay     = spread ? 4 + rng.below(24) : 30;
+    grants_per_word  = spread ? 2 : 1;
+    beat_gaps        = 0;
+    deq_ready_random = REFUSE_DEQ_PERCENT;
     traffic_on = 1;
     wait_cycles(4 * 400);
     traffic_on = 0;
+    deq_ready_random = 0;
     wait_drain(8000, what);
     wait_requests_granted(4000, what);
     retime_percent = 0;
+    retime_early   = 0;
     wait_cycles(accept_delay + 64);
 
     for (int p = 0; p < PLANES; p++) begin
       sent      += retimes_sent[p];
-      at_accept += retimes_at_accept[p];
+      prompt    += retimes_prompt[p];
+      early     += retimes_early[p];
       withdrawn += retimes_withdrawn[p];
     end
-    note($sformatf("%s: accept delay %0d cycles, %0d grants moved to a new timeslot, %0d of them in the cycle of the accept of the old one, %0d withdrawn once the fabric saw that accept",
-                   what, accept_delay, sent, at_accept, withdrawn));
-    if (at_accept == 0)
-      fail($sformatf("%s: no grant got its new timeslot in the cycle of its accept, so the run did not reach its case", what));
+    note($sformatf("%s: accept delay %0d cycles, round trip %0d cycles, %0d grants moved to a new timeslot, %0d of them in the first word after the round trip, %0d before it, %0d withdrawn once the fabric saw the accept of the old timeslot",
+                   what, accept_delay, round_trip_cycles(), sent, prompt, early, withdrawn));
+    if (sent == 0)
+      fail($sformatf("%s: no grant was moved to a new timeslot, so the run did not reach its case", what));
+    if (!spread && prompt != sent)
+      fail($sformatf("%s: %0d of %0d grants were moved later than the first word after the round trip",
+                     what, sent - prompt, sent));
+    if (!early_moves && withdrawn > 0)
+      fail($sformatf("%s: %0d accepts reached the fabric after their grant had been moved", what, withdrawn));
 
     // One accept per request
     wrong = 0;
@@ -3086,6 +3123,28 @@ module ifi_tb;
       end
     if (wrong > 1)
       note($sformatf("%s: %0d VOQs with accepts and requests out of step", what, wrong));
+    counters_against_bench(what);
+    check_dequeue_pairing(what);
+  endtask
+
+  // One VOQ on all four planes at line rate. Each plane's fabric grants it in
+  // every word at the earliest free timeslot, 16 ahead, and sees each accept
+  // in the cycle in which it leaves the TX port.
+  task automatic rate_phase();
+    string what;
+    what = "one VOQ granted 16 ahead";
+    wait_requests_granted(4000, what);
+    wait_cycles(accept_delay + 8);
+    for (int p = 0; p < PLANES; p++)
+      groups_expired[p] = 0;
+    voq_pattern     = PATTERN_SINGLE_VOQ;
+    pattern_voq     = 8 * 52 + 4;
+    lead_new        = LEAD_MIN;
+    grants_per_word = 1;
+    accept_delay    = 0;
+    backlog_limit   = 900;
+    line_rate_run(what, 200, 200, 500, 0, slice_limit(500, 0));
+    wait_drain(8000, what);
     counters_against_bench(what);
     check_dequeue_pairing(what);
   endtask
@@ -4092,6 +4151,7 @@ module ifi_tb;
     reissue_interval  = 12;
     retime_percent    = 0;
     retime_spread     = 0;
+    retime_early      = 0;
     half_load         = 0;
     strict_pairing    = 1;
     delivery_jitter   = 4;
