@@ -72,14 +72,31 @@ if {$mode eq "func"} {
     # Port budgets shrink with their clock's period. At 1204.7 ps a shift
     # budget of 2000 ps left scan_in paths with no setup slack, so that hold
     # repair could not pad them.
+    set func_budgets [dict create]
+    if {[info exists eco_port_budget_floor] && $eco_port_budget_floor} {
+        set source [open $::env(SDC_FILE)]
+        foreach line [split [read $source] \n] {
+            if {[regexp {^set_(input|output)_delay .*-max ([0-9.]+) (.+)$} $line -> kind budget target]} {
+                dict set func_budgets "$kind $target" $budget
+            }
+        }
+        close $source
+    }
+
     set port_clock ""
     set output [open $results/${level}_${stage}.sdc w]
     foreach line [split $text \n] {
         regexp {at_mean_arrival (\S+)\]} $line -> port_clock
         if {[string match "create_clock *" $line]} {
             regsub -- {-period [0-9.]+} $line "-period $fclk_period" line
-        } elseif {[regexp {^set_(input|output)_delay .*-max ([0-9.]+)} $line -> kind budget] && $port_clock ne ""} {
+        } elseif {[regexp {^set_(input|output)_delay .*-max ([0-9.]+) (.+)$} $line -> kind budget target] && $port_clock ne ""} {
             set scaled [format %.1f [expr {$budget * $fclk_period / [dict get $periods $port_clock]}]]
+
+            # A port keeps at least its func budget, so that hold repair here
+            # does not spend the setup slack that func needs at that port
+            if {[dict exists $func_budgets "$kind $target"]} {
+                set scaled [format %.1f [expr {max($scaled, [dict get $func_budgets "$kind $target"])}]]
+            }
             regsub -- "-max $budget" $line "-max $scaled" line
         }
         puts $output $line

@@ -189,7 +189,7 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 # early arrivals into the check's SS midpoint and FF late arrival (release
 # 1.2's fclk_out: 0.937 = (439.5 + 503.0) / 2 / 503.0, 1.134 = 294.0 /
 # 259.2); the bias is what the flat check on sign-off's extraction reads over
-# this estimate (run L22).
+# this estimate (layout T42, run L25).
 set clock_target_clock     fclk
 set clock_target_mean      449.5
 set clock_target_correction        0.6
@@ -205,12 +205,13 @@ set clock_target_fast_cells {u_core_scan_mux.u_mux    AO22x2_ASAP7_75t_SL
                              u_clock_switch.u_combine AO22x2_ASAP7_75t_SL
                              clkbuf_0_*               BUFx12_ASAP7_75t_SL}
 # After routing the root cells' flavours are chosen again on the extracted
-# wires. On the mended RTL this stage's estimate read 2.7 ps over the flat
-# check on sign-off's extraction (run L22), so the target is raised by that.
-set clock_target_routed_bias 2.7
+# wires. With the slice of release 1.5 this stage's estimate read 9.4 ps over
+# the flat check on sign-off's extraction (layout T42, run L25), so the target
+# is raised by that.
+set clock_target_routed_bias 9.4
 set clock_target_port_offsets {21.8 8.8}
 set clock_target_ratios    {0.9369 1.1343}
-set clock_target_port_bias {11.7 2.5}
+set clock_target_port_bias {16.5 4.7}
 set clock_target_port_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                                BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_target_port_pads {none BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
@@ -237,6 +238,11 @@ set eco_shift_first  1
 
 # Crossings from the clock switch keep their func bound in the other rounds
 set eco_crossing_cells {u_clock_switch.*}
+
+# Ports keep their func budgets in the other rounds. Scaled to fclk's period,
+# the shift round's TM input budget fell to 72 ps against func's 600, and its
+# hold buffers on tm_deq_ready's fanout cost func setup 71 ps (layout T42).
+set eco_port_budget_floor 1
 
 # ---------------------------------------------------------------------------
 # Routing
