@@ -27,7 +27,8 @@ GROUPS = ["logic", "registers", "port buffers", "clock tree", "hold buffers", "r
 # own cells _N_ or after the RTL's registers and hierarchy.
 INSERTED = [
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
-    (re.compile(r"^(clkbuf_|clkload\d|clone_\d+_|clkbuf_memory_|scan_clock_buffer_|scan_balance_buffer_)"),
+    (re.compile(r"^(clkbuf_|clkload\d|clone_\d+_|clkbuf_memory_|scan_clock_buffer_|scan_balance_buffer_|"
+                r"clock_target_)"),
      "clock tree"),
     (re.compile(r"^hold\d+$"), "hold buffers"),
     (re.compile(r"^spare_g\d+_[a-z0-9]+$"), "spares"),
