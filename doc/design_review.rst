@@ -114,8 +114,8 @@ not passed yet, and signoff/pending or the README lists it.
    * - S2
      - serious
      - A grant reissued before its accept reaches the fabric is accepted twice, overwriting a table entry or sending a second cell in an unintended timeslot.
-     - A reissue keeps its timeslot until the fabric has the accept. The slice keeps a 64-bit map of taken timeslots and refuses a grant for a taken one. A reissue that the fabric moves to a new timeslot in the word sent before the accept reached it is refused by a guard on the accepted VOQ in that one word, and interface 4 has the fabric see every accept before its next grant word (specification 2.2).
-     - link_slice_tb test=reissue and ifi_tb test=reissue delay the accept's arrival at the fabric, and move grants accepted 16 ahead to a new timeslot in the word of the accept, as a fixed sequence and at random. ifi_tb +late_accepts, outside interface 4, is a listed miss.
+     - A reissue keeps its timeslot until the fabric has the accept, and the fabric gives a grant a new timeslot only a round trip after its last word, when any accept of it has arrived (interface 4). The slice keeps a 64-bit map of taken timeslots and refuses a grant for a taken one, and it takes a grant at any other timeslot as a new grant.
+     - link_slice_tb test=reissue and ifi_tb test=reissue delay the accept's arrival at the fabric by 30 cycles and at random by 4 to 27, give grants that the slice refused at 16 ahead a new timeslot one round trip after their last word, and check one accept per grant and per request. link_slice_tb also grants a VOQ again 16 ahead in the word after its accept, and ifi_tb grants one VOQ 16 ahead in every word on all four planes, which must keep 4.000 cycles per cell. ifi_tb +early_moves moves grants before the round trip, outside interface 4, and is a listed miss.
    * - S3
      - serious
      - After rst_n alone the slice knows neither the fabric's timeslot nor a clean table, so old entries send new cells in slots they were not granted.

@@ -6,16 +6,91 @@
 Kaersutite-IFI release notes
 =============================
 
-1 Release 1.4
+1 Release 1.5
+=============
+
+Release 1.5 is this commit. It changes interface 4 on when the fabric can
+give an unaccepted grant a new timeslot, removes the slice's guard on moved
+reissues, which the rule makes unnecessary, and lays out the link slice and
+the top again (runs/r17_round_trip_rule.rst):
+
+- The fabric gives a grant a new timeslot only in a word sent at least one
+  round trip after the last word that carried it. Every accept of the grant
+  has then reached the fabric, so the slice refuses each reissue of an
+  accepted grant by its taken timeslot and gives each grant at most one
+  accept, whatever the length of the round trip (interface 4, specification
+  2.2).
+- A grant of a VOQ in the word after its accept is judged as a new grant, so
+  a VOQ that the fabric grants 16 ahead in every word keeps one cell per cell
+  time on each slice.
+- The top's shift and bypass repair rounds keep each port's func budget, and
+  the shift round repairs hold to 20 ps, so flat timing passes in every mode
+  and corner.
+
+The record runs L25 (the partitions, layout T42) and L26 (the top, layout
+T43, then the own checks) wrote the figures that the release run compares
+with. Table 1 gives their verdicts; the release run R11 of this commit is to
+follow.
+
+.. table:: Table 1. Verdicts of runs L25 and L26 (release 1.5)
+
+   ============ ============================================================
+   Level        Verdict
+   ============ ============================================================
+   link_slice   SIGNOFF PASS (L25): 29 passed; not applicable: antenna,
+                rebuilt, levels, faults, record
+   counter_bank SIGNOFF PASS (L25): 29 passed; not applicable: antenna,
+                rebuilt, levels, faults, record
+   ifi_top      SIGNOFF PASS (L26): 30 passed; not applicable: antenna,
+                rebuilt, faults, record
+   own checks   all passing (L26)
+   ============ ============================================================
+
+Table 2 gives the figures of release 1.5 that differ from release 1.4;
+runs/r17_round_trip_rule.rst section 5 gives why each moved. Release 1.4's
+rate for one VOQ granted 16 ahead was measured in the simulator on its slice
+RTL with the reworked top bench.
+
+.. table:: Table 2. Figures of release 1.5 against 1.4
+
+   ======================================== ================ ================
+   Figure                                   1.4 (run R10)    1.5 (L25, L26)
+   ======================================== ================ ================
+   Setup at SS, slice, top                  +78.4, +2.4 ps   +73.3, +6.0 ps
+   Hold, slice, top                         +10.2, +9.7 ps   +11.3, +4.5 ps
+   Flat worst setup and hold                +4.8, -1.1 ps    +9.3, +4.5 ps
+   Insertion delay at SS, func, bypass,     479.9, 535.5,    490.5, 543.7,
+   shift                                    563.1 ps         578.0 ps
+   Skew, worst                              50.1 ps          83.9 ps
+   fclk mean at SS and FF                   450.8, 266.2 ps  448.9, 265.8 ps
+   fclk_out after the mean, SS and FF       21.1, 5.2 ps     24.5, 5.7 ps
+   IR drop summed, VDD, VSS, VDDA_PLL       1.58, 1.41,      1.52, 1.44,
+                                            0.98%            0.98%
+   Power, sustained workload, TT            139.98 mW        139.62 mW
+   Cells as placed, all levels              139,763          139,892
+   Hold buffers, top and all levels         2,260, 4,294     2,479, 4,965
+   Spare cells, all levels                  2,268            2,156
+   Slice spare groups                       27               25
+   Clock nets, slice and top                129, 219         95, 181
+   Cycles per cell, one VOQ granted 16      8.000            4.000
+   ahead in every word
+   ======================================== ================ ================
+
+What changed for chip integration: the fabric gives an unaccepted grant a new
+timeslot only one round trip after the last word that carried it, a rule that
+it keeps by knowing its own round trip (interface 4). No pin, port or outline
+moved, and fclk's mean arrival and fclk_out's offset stay within 5 ps of
+release 1.2's.
+
+2 Release 1.4
 =============
 
 Release 1.4 is commit 3051e94. It mends five functional faults seen at the
 ports of ifi_top and lays out every level again from the mended RTL, with
 release 1.3's flow, outlines, pins and spare groups (runs/r16_functional_mends.rst):
 
-- A grant that the fabric moves to a new timeslot in the word sent while its
-  accept is on the way is refused, so each grant is accepted once
-  (specification 2.2, interface 4).
+- Moved reissues: a rule of the slice that release 1.5 replaces by the rule of
+  interface 4 on moved grants (section 1).
 - PLL_CTRL and PLL_DIV writes from the third core clock edge after ref_rst_n
   falls are kept, and reach the controller once it has restarted.
 - A beat is counted toward a cell only when its slot waits for one, so a cell
@@ -26,11 +101,11 @@ release 1.3's flow, outlines, pins and spare groups (runs/r16_functional_mends.r
 
 From a clean clone of commit 3051e94 with an empty build folder, make signoff
 rebuilt every level to GDS, ran the whole sign-off of each level with the
-release bars, and then the own checks, as run R10. Table 1 gives the
+release bars, and then the own checks, as run R10. Table 3 gives the
 verdicts. The figures that R10 compared with were written by runs L22 (the
 partitions) and L23 (the top) with --record.
 
-.. table:: Table 1. Verdicts of run R10 (release 1.4)
+.. table:: Table 3. Verdicts of run R10 (release 1.4)
 
    ============ ============================================================
    Level        Verdict
@@ -45,10 +120,10 @@ partitions) and L23 (the top) with --record.
                 reads -1.1 ps at TM data inputs of station 3
    ============ ============================================================
 
-Table 2 gives the figures of release 1.4 that differ from release 1.3;
+Table 4 gives the figures of release 1.4 that differ from release 1.3;
 runs/r16_functional_mends.rst section 4 gives why each moved.
 
-.. table:: Table 2. Figures of release 1.4 against 1.3
+.. table:: Table 4. Figures of release 1.4 against 1.3
 
    ======================================== ================ ================
    Figure                                   1.3 (run R9)     1.4 (run R10)
@@ -71,12 +146,11 @@ runs/r16_functional_mends.rst section 4 gives why each moved.
 What changed for chip integration: ref_rst_n now resets with a pulse of any
 length, and both reset inputs have the minimum low times of integration
 notes 6.2; after a power-on reset the TM delivers or drops the cells dequeued
-before it ahead of the first dequeue after it (Table 13); the fabric sees an
-accept before its next grant word (interface 4); PLL_DIV takes only the
-values of interface 6. No pin, port or outline moved, and fclk's mean arrival
+before it ahead of the first dequeue after it (integration notes Table 13);
+PLL_DIV takes only the values of interface 6. No pin, port or outline moved, and fclk's mean arrival
 and fclk_out's offset stay within 5 ps of release 1.2's.
 
-2 Release 1.3
+3 Release 1.3
 =============
 
 Release 1.3 is commit 13283fa. It is a new layout of every level from release
@@ -91,7 +165,7 @@ runs/r15_spare_base.rst).
 
 From a clean clone of commit 13283fa with an empty build folder, make signoff
 rebuilt every level to GDS, ran the whole sign-off of each level with the
-release bars, and then the own checks, as run R9. Table 3 gives the
+release bars, and then the own checks, as run R9. Table 5 gives the
 verdicts. The figures that R9 compared with were written by run L20, the
 whole sign-off of each level with --record on a clean build of commit
 0983a2d; R9's record check read each of its figures equal to the recorded
@@ -99,7 +173,7 @@ one. A first release run there
 (R6) asked for --record with the release bars, which the sign-off command
 refuses, since a release compares its figures with the record.
 
-.. table:: Table 3. Verdicts of run R9 (release 1.3)
+.. table:: Table 5. Verdicts of run R9 (release 1.3)
 
    ============ ============================================================
    Level        Verdict
@@ -118,10 +192,10 @@ refuses, since a release compares its figures with the record.
 R9 took 35 minutes to the end of the own checks; make handoff and make model
 passed on its build.
 
-Table 4 gives the figures of release 1.3 that differ from release 1.2;
+Table 6 gives the figures of release 1.3 that differ from release 1.2;
 runs/r15_spare_base.rst section 6 gives why each moved.
 
-.. table:: Table 4. Figures of release 1.3 against 1.2
+.. table:: Table 6. Figures of release 1.3 against 1.2
 
    ======================================== ================ ================
    Figure                                   1.2 (run R5)     1.3 (run R9)
@@ -156,7 +230,7 @@ exceptions and the worst paths through new cells, made general. Releases 1.2
 (b61bdd8), 1.1 (b3a5b75) and 1.0 (cfbe165) stay buildable from their own
 commits.
 
-3 Release 1.2
+4 Release 1.2
 =============
 
 Release 1.2 is commit b61bdd8. It adds the register PLANE_EN (0x01C, reset
@@ -173,11 +247,11 @@ that they replace. The partitions are release 1.1's.
 From a clean clone of commit b61bdd8 with an empty build folder, make signoff
 rebuilt every level to GDS (layouts T26) and the ECO's top (layouts E4), ran
 the whole sign-off of each configuration with the release bars and then the
-own checks on the delivered design, as run R5. Table 5 gives the verdicts.
+own checks on the delivered design, as run R5. Table 7 gives the verdicts.
 The figures in runs/signoff.csv were written with --record by run L14 (the
 partitions and the frozen top) and run L17 (the ECO's top).
 
-.. table:: Table 5. Release verdicts, run R5
+.. table:: Table 7. Release verdicts, run R5
 
    ============== ===== ======== ======================================================
    Configuration  Run   Commit   Verdict
@@ -191,11 +265,11 @@ partitions and the frozen top) and run L17 (the ECO's top).
 The ECO's goals (specification Table 15) are met: 407 cells added (at most
 553), 284 removed (284), no start cell moved (20); no start cell was resized
 and 1,265 nets were rerouted. With three planes enabled, each enabled slice
-keeps line rate (4.000 cycles per cell). Table 6 gives the figures of 1.2
+keeps line rate (4.000 cycles per cell). Table 8 gives the figures of 1.2
 that differ from 1.1; runs/r14_plane_enable_eco.rst section 6 gives why each
 moved, each within its limit.
 
-.. table:: Table 6. Figures of release 1.2 against 1.1
+.. table:: Table 8. Figures of release 1.2 against 1.1
 
    ======================================== ================ ================
    Figure                                   1.1 (run R4)     1.2 (run R5)
@@ -221,7 +295,7 @@ sign-off's equiv and rtl checks stand in, and the item stays listed.
 make model ran the Murphi models on commit b61bdd8 beside R5, and make handoff
 built the views of section 5, the top's from the ECO, from R5's build.
 
-4 Release 1.1
+5 Release 1.1
 =============
 
 Release 1.1 is commit b3a5b75. It changes no RTL and no testbench. It removes
@@ -236,12 +310,12 @@ runs, and specification 2.6 the margin.
 
 From a clean clone of commit b3a5b75 with an empty build folder, make signoff
 rebuilt every level to GDS (layouts T26), ran the whole sign-off of each level
-with the release bars and then the own checks, as run R4. Table 7 gives the
+with the release bars and then the own checks, as run R4. Table 9 gives the
 verdicts. The figures in runs/signoff.csv, which the release bars compare, were
 written by the whole sign-off of each level on the same layouts with --record
 (run L14).
 
-.. table:: Table 7. Release verdicts, run R4
+.. table:: Table 9. Release verdicts, run R4
 
    ============ ===== ======== ======================================================
    Level        Run   Commit   Verdict
@@ -251,10 +325,10 @@ written by the whole sign-off of each level on the same layouts with --record
    ifi_top      R4    b3a5b75  SIGNOFF PASS ifi_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
    ============ ===== ======== ======================================================
 
-Table 8 gives the figures of 1.1 that differ from 1.0. The power, IR drop and
+Table 10 gives the figures of 1.1 that differ from 1.0. The power, IR drop and
 clock figures of the views are in the integration notes (Tables 4 to 8).
 
-.. table:: Table 8. Figures of release 1.1 against 1.0
+.. table:: Table 10. Figures of release 1.1 against 1.0
 
    ======================================== ================ ================
    Figure                                   1.0 (run R3)     1.1 (run R4)
@@ -284,18 +358,18 @@ AHB registers beside the bank, rose to 1.36%).
 make model ran the Murphi models on commit b3a5b75 beside R4, and make handoff
 built the views of section 5 from R4's build.
 
-5 Release 1.0
+6 Release 1.0
 =============
 
 Release 1.0 is commit cfbe165. From a clean clone of that commit with an empty
 build folder, make signoff rebuilt every level to GDS (layouts T19), ran the
 whole sign-off of each level with the release bars (signoff run --release) and
-then the own checks, as run R3. Table 9 gives the verdicts
+then the own checks, as run R3. Table 11 gives the verdicts
 (runs/r12_release_closure.rst). The figures in runs/signoff.csv, which the
 release bars compare, were written by the whole sign-off of each level on the
 same layouts with --record (runs L12).
 
-.. table:: Table 9. Release verdicts, run R3
+.. table:: Table 11. Release verdicts, run R3
 
    ============ ===== ======== ======================================================
    Level        Run   Commit   Verdict
@@ -309,57 +383,58 @@ make model ran the Murphi models on commit cfbe165 beside R3 (Table 14 of the
 specification), and make handoff built the views of section 5 from R3's build.
 Release 1.0 stays buildable from its commit.
 
-6 What is signed off and what stays listed
+7 What is signed off and what stays listed
 ==========================================
 
-Signed off in release 1.4: every level with the release bars (Table 1),
-signoff/pending holding no row, and every own check of the release build but
-flat timing: insertion delay and skew flat in every mode at SS and FF (func
-479.9 ps, bypass 535.5 ps, shift 563.1 ps at SS, skew at most 50.1 ps), fclk's
-mean arrival and fclk_out's offset within 5 ps of release 1.2's at SS and FF,
-scan shift through every chain, the four-state reset run on the RTL and the
-final netlists, the SLVT share, the floorplan checks, the IR drop summed over
-the levels and the spare check of every level.
+Signed off in release 1.5: every level by the record runs (Table 1, the
+release run to follow), signoff/pending holding no row, and every own check:
+insertion delay and skew flat in every mode at SS and FF (func 490.5 ps,
+bypass 543.7 ps, shift 578.0 ps at SS, skew at most 83.9 ps), fclk's mean
+arrival and fclk_out's offset within 5 ps of release 1.2's at SS and FF, flat
+timing in every mode and corner, scan shift through every chain, the
+four-state reset run on the RTL and the final netlists, the SLVT share, the
+floorplan checks, the IR drop summed over the levels and the spare check of
+every level.
 
-Listed, each with its figure and cause in runs/r16_functional_mends.rst or the
+Listed, each with its figure and cause in runs/r17_round_trip_rule.rst or the
 earlier records named:
 
-- Flat timing misses by 1.1 ps: the hold of the TM data inputs into station 3
-  in shift at FF. Commit dcc3f08 repairs the top's shift round to 20 ps, and
-  its layout T41 passes the flat check (worst hold +3.0 ps), but it is not
-  signed off.
-- The top's worst sign-off setup figure, +2.4 ps, is the power-on release's
+- After rst_n, when the first grant word comes three cycles after the
+  release, the slice takes its timeslot table's read data in a timeslot in
+  which no read was made, and can send a cell in a timeslot that it did not
+  accept. It is not mended.
+- The top's worst sign-off setup figure, +6.0 ps, is the power-on release's
   recovery into the clock switch's PLL gate.
 - The cases that the benches run only on request, outside interface 4 and
-  integration notes Table 13 (+late_accepts, +held_old_cell), and the other
-  weaknesses of runs/r16_functional_mends.rst section 3.
-- The clock target rests on estimator biases, measured again on run L22.
+  integration notes Table 13 (+early_moves, +held_old_cell), and the other
+  weaknesses of runs/r17_round_trip_rule.rst section 4 and
+  runs/r16_functional_mends.rst section 3.
+- The clock target rests on estimator biases, measured again on layout T42.
 - No metal-only change has been made on the spares; the procedure of
   integration notes 10.4 is untried.
 - The frozen check's start holds each level's fixed macros besides the
   interface, since the check stops on a start without cells.
-- The equivalence checker was not run on the top of release 1.4; sign-off's
+- The equivalence checker was not run on the top of release 1.5; sign-off's
   equiv and rtl checks prove every level.
 - The 2.3 ps by which sign-off reads a partition's FF hold below the flow's
   timer on the same layout, whose cause was not found.
 - Crosstalk is not analysed, and the layout puts no buffers against it.
 - Mutants survive at every level (top 25, 90, 104, 106 and 109, slice 14 and
-  93, bank 92 and 97 in run R10); 104 and 106, drawn anew from the mended
-  RTL, have no better test yet, and the others' reasons are in
-  runs/r11_closure_release.rst.
+  93, bank 92 and 97); 104 and 106 have no better test yet, and the others'
+  reasons are in runs/r11_closure_release.rst.
 - The cost of review case S4's fix on a line-rate VOQ (4.18246 cycles per
   cell on the worst slice in the top bench's single_voq window) and on
   fixed_banks (3.878 updates per cycle), as specification 2.1 states it.
 - A disabled plane's held requests and late cells wait for its grants or for
   rst_n.
 
-7 Deliverables
+8 Deliverables
 ==============
 
-Table 10 lists what integration receives. The sources are committed; the views
+Table 12 lists what integration receives. The sources are committed; the views
 are built by make handoff from them and are not committed.
 
-.. table:: Table 10. Deliverables
+.. table:: Table 12. Deliverables
 
    ================================== ==================================================
    Path                               Content

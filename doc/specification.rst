@@ -1169,8 +1169,10 @@ tree's 25 ps aim.
   kind, in the combination that brings the estimate nearest the target (a
   swap between flavours keeps footprint and pins, so no wire changes). That
   estimate read 9.3 ps over the flat check on sign-off's extraction on the
-  trial layouts of release 1.3 and 2.7 ps on release 1.4's RTL (run L22), and
-  the target is raised by the figure of the release's RTL. Then fclk_out's port
+  trial layouts of release 1.3, 2.7 ps on release 1.4's RTL (run L22) and
+  9.4 ps with release 1.5's slice (layout T42, run L25), whose clock tree
+  came out 22 ps shorter at SS, and the target is raised by the figure of the
+  release's layout. Then fclk_out's port
   buffer and a delay cell ahead of it are chosen among LVT and SLVT buffers
   to bring the offsets at SS and FF nearest the targets. The top's leaves
   reach FF relatively earlier than the partitions' registers, so a delay cell

@@ -830,3 +830,53 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r16_functional_mends.rst
+   * - T42
+     - all
+     - the slice from the mended RTL (no guard on moved reissues), release 1.4's outline, pins and spare sites; the bank rebuilt byte for byte (L22's DEF); the top with the shift round's 20 ps hold margin
+     - +62.3 (slice, flow); -70.7 (top, flow)
+     - -157.6 (top)
+     - +14.2 (slice, flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r17_round_trip_rule.rst
+   * - L24
+     - all
+     - whole sign-off with --record started on T42 before the benches were reworked: the slice failed bench, coverage, mutants and gatesim (the benches of release 1.4 expect the guard); stopped in the top's run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r17_round_trip_rule.rst
+   * - L25
+     - all
+     - whole sign-off of T42 with --record and the reworked benches: SIGNOFF PASS link_slice and counter_bank; ifi_top failed slack (func SS -65.8 ps, tm_deq_ready into u_dequeue_queue behind the shift round's hold buffers); own checks failed clock tree (mean -6.1 ps, fclk_out +9.3 ps at SS) and flat timing (func SS setup -36.6 ps)
+     - +73.3 / +41.6 / -65.8
+     - -151.2 (top)
+     - +11.3 / +10.9 / n/a
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r17_round_trip_rule.rst
+   * - T43
+     - ifi_top
+     - ports keep their func budgets in the shift and bypass rounds; the clock target's biases measured on L25 (routed 9.4 ps, fclk_out 16.5 and 4.7 ps): func round setup +16.0 ps; on sign-off's extraction flat timing passed everywhere (+9.3 ps setup, +4.5 ps hold) and the clock tree passed
+     - +16.0 (flow)
+     - 0
+     - +19.5 (flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r17_round_trip_rule.rst
+   * - L26
+     - ifi_top
+     - whole sign-off of T43 with --record and L25's partitions: SIGNOFF PASS (30); every own check passed (flat +9.3 ps setup, +4.5 ps hold; clock tree within 3.1 ps of the target)
+     - +6.0 (top)
+     - 0
+     - +4.5 (top)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r17_round_trip_rule.rst
