@@ -9,7 +9,7 @@ Kaersutite-IFI release notes
 1 Release 1.5
 =============
 
-Release 1.5 is this commit. It changes interface 4 on when the fabric can
+Release 1.5 is commit d046447. It changes interface 4 on when the fabric can
 give an unaccepted grant a new timeslot, removes the slice's guard on moved
 reissues, which the rule makes unnecessary, and lays out the link slice and
 the top again (runs/r17_round_trip_rule.rst):
@@ -27,23 +27,25 @@ the top again (runs/r17_round_trip_rule.rst):
   the shift round repairs hold to 20 ps, so flat timing passes in every mode
   and corner.
 
-The record runs L25 (the partitions, layout T42) and L26 (the top, layout
-T43, then the own checks) wrote the figures that the release run compares
-with. Table 1 gives their verdicts; the release run R11 of this commit is to
-follow.
+From a clean clone of commit d046447 with an empty build folder, make signoff
+rebuilt every level to GDS, ran the whole sign-off of each level with the
+release bars, and then the own checks, as run R11. Table 1 gives the
+verdicts. The figures that R11 compared with were written by runs L25 (the
+partitions) and L26 (the top) with --record, and R11's final DEFs are byte
+for byte those of their layouts T42 and T43.
 
-.. table:: Table 1. Verdicts of runs L25 and L26 (release 1.5)
+.. table:: Table 1. Verdicts of run R11 (release 1.5)
 
    ============ ============================================================
    Level        Verdict
    ============ ============================================================
-   link_slice   SIGNOFF PASS (L25): 29 passed; not applicable: antenna,
-                rebuilt, levels, faults, record
-   counter_bank SIGNOFF PASS (L25): 29 passed; not applicable: antenna,
-                rebuilt, levels, faults, record
-   ifi_top      SIGNOFF PASS (L26): 30 passed; not applicable: antenna,
-                rebuilt, faults, record
-   own checks   all passing (L26)
+   link_slice   SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                levels, faults
+   counter_bank SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                levels, faults
+   ifi_top      SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt,
+                faults
+   own checks   all passing, flat timing included
    ============ ============================================================
 
 Table 2 gives the figures of release 1.5 that differ from release 1.4;
@@ -54,7 +56,7 @@ RTL with the reworked top bench.
 .. table:: Table 2. Figures of release 1.5 against 1.4
 
    ======================================== ================ ================
-   Figure                                   1.4 (run R10)    1.5 (L25, L26)
+   Figure                                   1.4 (run R10)    1.5 (run R11)
    ======================================== ================ ================
    Setup at SS, slice, top                  +78.4, +2.4 ps   +73.3, +6.0 ps
    Hold, slice, top                         +10.2, +9.7 ps   +11.3, +4.5 ps
@@ -386,8 +388,8 @@ Release 1.0 stays buildable from its commit.
 7 What is signed off and what stays listed
 ==========================================
 
-Signed off in release 1.5: every level by the record runs (Table 1, the
-release run to follow), signoff/pending holding no row, and every own check:
+Signed off in release 1.5: every level with the release bars (Table 1),
+signoff/pending holding no row, and every own check of the release build:
 insertion delay and skew flat in every mode at SS and FF (func 490.5 ps,
 bypass 543.7 ps, shift 578.0 ps at SS, skew at most 83.9 ps), fclk's mean
 arrival and fclk_out's offset within 5 ps of release 1.2's at SS and FF, flat

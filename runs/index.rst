@@ -880,3 +880,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r17_round_trip_rule.rst
+   * - R11
+     - all
+     - release 1.5: clean make signoff of d046447 with --release beside the locked set: SIGNOFF PASS link_slice (30), counter_bank (30), ifi_top (31), record check equal to L25 and L26; every own check passed
+     - +73.3 / +41.6 / +6.0
+     - 0
+     - +11.3 / +10.9 / +4.5
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r17_round_trip_rule.rst

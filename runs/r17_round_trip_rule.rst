@@ -135,8 +135,8 @@ the own checks about 15.
      - the top's whole sign-off of T43 with --record and L25's partitions, then every own check
      - SIGNOFF PASS ifi_top (30 passed); every own check passed: flat worst setup +9.3 ps (func SS), hold +4.5 ps (shift FF), insertion delay at most 578.0 ps, skew at most 83.9 ps
    * - R11
-     - release 1.5: clean make signoff with --release beside the locked set
-     - to follow this record
+     - release 1.5: clean make signoff of d046447 with --release beside the locked set
+     - SIGNOFF PASS link_slice (30), counter_bank (30), ifi_top (31); record checks equal to L25 and L26; final DEFs equal to T42's and T43's; every own check passed
 
 4 Weaknesses found
 ==================
@@ -189,3 +189,29 @@ Release notes Table 2 gives every figure that moved. Why each moved:
   The top's clock nets fell to 181 with the tree's new shape.
 - Power (139.98 to 139.62 mW) and IR drop moved with the slice's new layout
   and the top's cells.
+
+6 Release run
+=============
+
+Run R11 cloned commit d046447 beside the locked set into an empty build
+folder and ran make signoff with the release bars (SIGNOFF_FLAGS=--release, 4
+layout threads, 12 sign-off cores), from 08:55 to 09:57 UTC. Synthesis and
+layout rebuilt every level to final DEFs equal byte for byte to those of T42
+and T43. The verdicts, from runs/excerpts/:
+
+::
+
+   SIGNOFF PASS link_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS counter_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifi_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each record check read every figure equal to runs/signoff.csv (16 and 20 and
+20 items). The own checks all passed: the four-state reset run on the RTL
+and the final netlists (825 samples each), scan shift through 4, 4 and 24
+chains, the clock tree in every mode at SS and FF, flat timing in every mode
+and corner (worst setup +9.3 ps, func SS; worst hold +4.5 ps, shift FF), the
+SLVT share, the IR drop summed over the levels, the floorplan checks and the
+spare check of every level. make handoff and make model passed on its build
+(GDS read-back passing at every level, the four Murphi runs passing). CI
+(.ci/run, a clean clone of d046447 and an empty HOME) passed in 36 minutes
+50 seconds, from 10:02 to 10:39 UTC.

@@ -9,14 +9,15 @@ hardened partitions under the top level, ifi_top, with 28 SRAM macros.
 <img src="doc/images/ifi_top.png" width="640" alt="ifi_top routed, partitions drawn as their abstracts, spare groups ringed">
 
 The picture is the routed top level of release 1.5 (drawn by make pictures
-from the layouts of runs T42 and T43), with the partitions drawn as their abstracts and the
+from the layouts of runs T42 and T43, whose final DEFs the release run R11
+rebuilt byte for byte), with the partitions drawn as their abstracts and the
 spare cell groups ringed in white and numbered; [doc/images/](doc/images/)
 holds each level's picture at 1,800 pixels and a close view of one spare group
 of each level.
 
 ## Status
 
-Release 1.5 is this commit. Interface 4 now has the fabric give an
+Release 1.5 is commit d046447. Interface 4 now has the fabric give an
 unaccepted grant a new timeslot only one round trip after the last word that
 carried it, so every accept reaches the fabric first and the slice gives each
 grant at most one accept for any round trip; the slice's one-word guard on
@@ -27,21 +28,27 @@ repair rounds keeping the ports' func budgets
 clone of that commit with an empty build folder ran `make signoff` with the
 release bars (run R11):
 
-- SIGNOFF PASS link_slice and counter_bank (run L25, 29 passed each, record
-  not applicable as it was written), SIGNOFF PASS ifi_top (run L26, 30
-  passed), every own check passing (L26's own checks): the record runs on the
-  release's layouts. The release run R11 of this commit is to follow.
+- SIGNOFF PASS link_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- SIGNOFF PASS counter_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- SIGNOFF PASS ifi_top: 31 passed; not applicable: antenna, rebuilt, faults
+- every own check passing, flat timing included; 62 minutes from 08:55 to
+  09:57 UTC on 2026-12-23, 4 layout threads, 12 sign-off cores; make handoff
+  and make model on its build: both passed (GDS read-back passing at every
+  level)
 
 [signoff/pending](signoff/pending) holds no row. The figures of
 runs/signoff.csv that R11 compared with were written with --record by runs
-L25 (the partitions, layout T42) and L26 (the top, layout T43). CI (.ci/run, a clean clone and an empty HOME) has not yet run at this commit; it passed at 3051e94 in 35 minutes 52 seconds.
+L25 (the partitions, layout T42) and L26 (the top, layout T43); R11's
+record checks read every figure equal to them, and its final DEFs are byte
+for byte those of T42 and T43. CI (.ci/run, a clean clone of d046447 and an
+empty HOME) passed in 36 minutes 50 seconds, from 10:02 to 10:39 UTC.
 
 Release 1.4 is commit 3051e94 (run R10), release 1.3 commit 13283fa (run R9),
 release 1.2 commit b61bdd8 (run R5), release 1.1 commit b3a5b75 (run R4) and
 release 1.0 commit cfbe165 (run R3); each stays buildable from its own commit.
 [doc/release_notes.rst](doc/release_notes.rst) gives the releases.
 
-Closed in release 1.5 (runs L25 and L26): full-size RTL of every unit, frozen at
+Closed in release 1.5 (run R11): full-size RTL of every unit, frozen at
 commit bc4bceb and changed since only for reasons from reports, review cases
 and functional faults (doc/design_review.rst), with a test of a bench that
 failed before each change; the Murphi models of the protocol and the bank
@@ -106,7 +113,7 @@ Open and weak:
 - Review case S4 is fixed at a cost stated in specification 2.1: fixed_banks
   makes 3.878 updates per cycle where it made 4.0, and in the top bench's
   single_voq window the worst slice takes 4.18246 cycles per cell (Targets).
-- Mutants survive at every level, none with a proof: at the top 25 (all) and 90, 104, 106 and 109 (control), in the slice 14 and 93, in the bank 92 and 97 (runs L25 and L26).
+- Mutants survive at every level, none with a proof: at the top 25 (all) and 90, 104, 106 and 109 (control), in the slice 14 and 93, in the bank 92 and 97 (run R11).
   104 (the slice's timeslot table read, seen from the top) and 106 (the PLL
   controller's parked condition) have no better test yet; the others are
   listed with their reasons in runs/r11_closure_release.rst.
@@ -119,42 +126,42 @@ Open and weak:
 
 Each figure names its run; the runs, their records and report excerpts are in
 [runs/](runs/index.rst). Figures through an SRAM rest on typical-only views and
-are estimates. Every figure of release 1.5 comes from the record runs L25 (partitions) and L26 (top, with the own checks), on layouts T42 and T43; the last
+are estimates. Every figure of release 1.5 comes from run R11 (commit d046447); the last
 column keeps release 1.4's figure (run R10, commit 3051e94) where it differs.
 
 | Target | Limit | Measured, 1.5 | Run | 1.4 (R10), where it differs |
 |---|---|---|---|---|
-| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | L25, L26 | |
-| Three planes enabled, top bench | 4.0 cycles per cell max, worst enabled slice | 4.000 | L25, L26 | |
-| Single VOQ beside four others of its memory bank, top bench single_voq | 4.18246 cycles per cell max, worst slice (specification 2.1, the cost of review case S4) | 4.18246 | L25, L26 | |
-| One VOQ granted 16 ahead in every word on all four planes, top bench reissue | 4.0 cycles per cell max, worst slice | 4.000 | L25, L26 | 8.000 (simulator, release 1.4's slice RTL) |
-| Grant to updated eligibility, top bench | 11 cycles | 8 | L25, L26 | |
-| Grant to accept at the TX port, slice bench | 9 cycles | 4 | L25, L26 | |
-| Bank updates, bank bench | 4.0 per cycle min | 4.000 (fixed_banks 3.878, specification 2.1) | L25, L26 | |
-| Setup, SS, every mode | 0 ps min | bank +41.6, slice +73.3, top +6.0 (the power-on release's recovery into the switch) | L25, L26 | slice +78.4, top +2.4 |
-| Hold, every mode and corner | 0 ps min | bank +10.9, slice +11.3, top +4.5 (bypass FF, into the PLL interface's synchronizer) | L25, L26 | slice +10.2, top +9.7 |
-| Static IR drop, partitions | 0.4% per rail | bank 0.15% VDD, 0.15% VSS; slice 0.26% VDD, 0.24% VSS | L25, L26 | slice 0.25% VDD |
-| Static IR drop, top | 1.6% per rail | VDD 1.26%, VSS 1.20%, VDDA_PLL 0.98% | L25, L26 | VDD 1.33%, VSS 1.17% |
-| Static IR drop, summed over levels | 2% per rail | VDD 1.52%, VSS 1.44%, VDDA_PLL 0.98% | L26 (ir_sum) | VDD 1.58%, VSS 1.41% |
-| Power, sustained workload, TT | no limit (reported) | 139.62 mW (top cells and PLL 12.82, bank 17.74, 4 x slice 27.27) | L25, L26 | 139.98 mW |
-| Outline | 18,700 / 11,800 / 116,600 um2 | slice 18,372, bank 11,741, top 110,422 um2 (release 1.2's, frozen check) | L25, L26 | |
-| Pins, pin order, ports | release 1.2's | unchanged at every level (frozen check against signoff/start/) | L25, L26 | |
-| Utilization, slice / bank | 52% / 54% | 52.7% / 54.1% with spares (floorplan checks) | L25, L26 | |
-| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 490.5, bypass 543.7, shift 578.0 | L25, L26 | func 479.9, bypass 535.5, shift 563.1 |
-| Skew, flat, SS and FF | 100 ps | 69.3 to 83.9 ps | L25, L26 | 46.8 to 50.1 ps |
-| fclk mean arrival, flat, SS / FF | release 1.2's (449.5 / 267.8 ps) within 5 ps | 448.9 / 265.8 ps | L25, L26 | 450.8 / 266.2 ps |
-| fclk_out after the mean, SS / FF | release 1.2's (21.8 / 8.8 ps) within 5 ps | 24.5 / 5.7 ps | L25, L26 | 21.1 / 5.2 ps |
-| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +9.3 ps (func SS, the power-on release into the switch); hold +4.5 ps (shift FF, TM data into station 0) | L25, L26 | setup +4.8 ps, hold -1.1 ps (missed) |
-| Four-state reset run | no unknown control output | RTL and final netlists: pass (825 samples each) | L25, L26 | |
-| Scan shift through every chain | all chains | 24 of 24 at the top, 4 of 4 in each partition | L25, L26 | |
-| SLVT share | 32% max | 0.01% at the top (2 cells: a root gate and fclk_out's port buffer), 0.00% over all levels | L25, L26 | 1 cell |
-| Spare groups, whole | at least 24 / 24 / 20 (slice / bank / top) | 25 / 26 / 28 | L26 (spare check) | 27 / 26 / 28 |
-| Spare share of cells | 1 to 2% | slice 1.60%, bank 1.13%, top 1.94% | L25, L26 | slice 1.73%, top 1.95% |
-| Register to the nearest whole group | 30 um max | slice 22.5, bank 21.7, top 22.1 um | L25, L26 | slice 21.6 um |
-| Clock nets on CLOCK_2S | every clock net | slice 95 of 95, bank 97 of 97, top 181 of 181 | L25, L26 | slice 129, top 219 |
-| Cells, as placed | each level under its ceiling | 139,892 (top 20,219, bank 32,321, 4 x slice 21,838), spares 2,156 of them (scripts/cell_groups.py) | L25, L26 | 139,763 |
-| Hold buffers, top / all levels | at most 4,000 / 8,000 | 2,479 / 4,965 | L25, L26 | 2,260 / 4,294 |
-| Repair buffers, top | at most 4,000 | 632 (all levels 5,814) | L25, L26 | 656 (all levels 5,610) |
+| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | R11 | |
+| Three planes enabled, top bench | 4.0 cycles per cell max, worst enabled slice | 4.000 | R11 | |
+| Single VOQ beside four others of its memory bank, top bench single_voq | 4.18246 cycles per cell max, worst slice (specification 2.1, the cost of review case S4) | 4.18246 | R11 | |
+| One VOQ granted 16 ahead in every word on all four planes, top bench reissue | 4.0 cycles per cell max, worst slice | 4.000 | R11 | 8.000 (simulator, release 1.4's slice RTL) |
+| Grant to updated eligibility, top bench | 11 cycles | 8 | R11 | |
+| Grant to accept at the TX port, slice bench | 9 cycles | 4 | R11 | |
+| Bank updates, bank bench | 4.0 per cycle min | 4.000 (fixed_banks 3.878, specification 2.1) | R11 | |
+| Setup, SS, every mode | 0 ps min | bank +41.6, slice +73.3, top +6.0 (the power-on release's recovery into the switch) | R11 | slice +78.4, top +2.4 |
+| Hold, every mode and corner | 0 ps min | bank +10.9, slice +11.3, top +4.5 (bypass FF, into the PLL interface's synchronizer) | R11 | slice +10.2, top +9.7 |
+| Static IR drop, partitions | 0.4% per rail | bank 0.15% VDD, 0.15% VSS; slice 0.26% VDD, 0.24% VSS | R11 | slice 0.25% VDD |
+| Static IR drop, top | 1.6% per rail | VDD 1.26%, VSS 1.20%, VDDA_PLL 0.98% | R11 | VDD 1.33%, VSS 1.17% |
+| Static IR drop, summed over levels | 2% per rail | VDD 1.52%, VSS 1.44%, VDDA_PLL 0.98% | R11 (ir_sum) | VDD 1.58%, VSS 1.41% |
+| Power, sustained workload, TT | no limit (reported) | 139.62 mW (top cells and PLL 12.82, bank 17.74, 4 x slice 27.27) | R11 | 139.98 mW |
+| Outline | 18,700 / 11,800 / 116,600 um2 | slice 18,372, bank 11,741, top 110,422 um2 (release 1.2's, frozen check) | R11 | |
+| Pins, pin order, ports | release 1.2's | unchanged at every level (frozen check against signoff/start/) | R11 | |
+| Utilization, slice / bank | 52% / 54% | 52.7% / 54.1% with spares (floorplan checks) | R11 | |
+| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 490.5, bypass 543.7, shift 578.0 | R11 | func 479.9, bypass 535.5, shift 563.1 |
+| Skew, flat, SS and FF | 100 ps | 69.3 to 83.9 ps | R11 | 46.8 to 50.1 ps |
+| fclk mean arrival, flat, SS / FF | release 1.2's (449.5 / 267.8 ps) within 5 ps | 448.9 / 265.8 ps | R11 | 450.8 / 266.2 ps |
+| fclk_out after the mean, SS / FF | release 1.2's (21.8 / 8.8 ps) within 5 ps | 24.5 / 5.7 ps | R11 | 21.1 / 5.2 ps |
+| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +9.3 ps (func SS, the power-on release into the switch); hold +4.5 ps (shift FF, TM data into station 0) | R11 | setup +4.8 ps, hold -1.1 ps (missed) |
+| Four-state reset run | no unknown control output | RTL and final netlists: pass (825 samples each) | R11 | |
+| Scan shift through every chain | all chains | 24 of 24 at the top, 4 of 4 in each partition | R11 | |
+| SLVT share | 32% max | 0.01% at the top (2 cells: a root gate and fclk_out's port buffer), 0.00% over all levels | R11 | 1 cell |
+| Spare groups, whole | at least 24 / 24 / 20 (slice / bank / top) | 25 / 26 / 28 | R11 (spare check) | 27 / 26 / 28 |
+| Spare share of cells | 1 to 2% | slice 1.60%, bank 1.13%, top 1.94% | R11 | slice 1.73%, top 1.95% |
+| Register to the nearest whole group | 30 um max | slice 22.5, bank 21.7, top 22.1 um | R11 | slice 21.6 um |
+| Clock nets on CLOCK_2S | every clock net | slice 95 of 95, bank 97 of 97, top 181 of 181 | R11 | slice 129, top 219 |
+| Cells, as placed | each level under its ceiling | 139,892 (top 20,219, bank 32,321, 4 x slice 21,838), spares 2,156 of them (scripts/cell_groups.py) | R11 | 139,763 |
+| Hold buffers, top / all levels | at most 4,000 / 8,000 | 2,479 / 4,965 | R11 | 2,260 / 4,294 |
+| Repair buffers, top | at most 4,000 | 632 (all levels 5,814) | R11 | 656 (all levels 5,610) |
 
 ## Use
 
