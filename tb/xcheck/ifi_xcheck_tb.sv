@@ -7,9 +7,7 @@ module ifi_xcheck_tb;
 
   localparam real REF_HALF_NS   = 3.2;
   localparam int  RESET_CYCLES  = 20;     // refclk cycles with both resets asserted
-  localparam int  SYNC_EDGES    = 2;
-  localparam int  CLEAR_CYCLES  = 128;    // bank clear, the longer of the two clears
-  localparam int  SETTLE_CYCLES = 8;
+  localparam int  OPEN_EDGE     = 4;      // flags rise here, so the ports accept from edge 5
   localparam int  WINDOW_CYCLES = 256;    // core cycles checked on each clock
   localparam int  LOCK_LIMIT    = 400;    // refclk cycles allowed for the PLL to lock
   localparam int  SWITCH_CYCLES = 64;     // refclk cycles allowed for the clock switch
@@ -17,7 +15,7 @@ module ifi_xcheck_tb;
   localparam real WATCHDOG_NS   = 20000.0;
 
   // ---------------------------------------------------------------------------
-  // Inputs, all idle
+  // Inputs, idle but for the grant words
   // ---------------------------------------------------------------------------
   logic          refclk         = 1'b0;
   logic          rst_n          = 1'b0;
@@ -26,8 +24,8 @@ module ifi_xcheck_tb;
   logic          scan_mode      = 1'b0;
   logic          scan_enable    = 1'b0;
   logic [23:0]   scan_in        = '0;
-  logic [63:0]   pcs_rx_ctrl    = '0;
-  logic          pcs_rx_valid   = 1'b0;
+  logic [63:0]   pcs_rx_ctrl [4] = '{default: '0};
+  logic [3:0]    pcs_rx_valid   = '0;
   logic [511:0]  tm_cell_data   = '0;
   logic [5:0]    tm_cell_tag    = '0;
   logic          tm_cell_valid  = 1'b0;
@@ -66,29 +64,29 @@ module ifi_xcheck_tb;
     .pcs0_tx_sop        (pcs0_tx_sop),
     .pcs0_tx_ctrl       (pcs0_tx_ctrl),
     .pcs0_tx_ctrl_valid (pcs0_tx_ctrl_valid),
-    .pcs0_rx_ctrl       (pcs_rx_ctrl),
-    .pcs0_rx_ctrl_valid (pcs_rx_valid),
+    .pcs0_rx_ctrl       (pcs_rx_ctrl[0]),
+    .pcs0_rx_ctrl_valid (pcs_rx_valid[0]),
     .pcs1_tx_data       (pcs1_tx_data),
     .pcs1_tx_valid      (pcs1_tx_valid),
     .pcs1_tx_sop        (pcs1_tx_sop),
     .pcs1_tx_ctrl       (pcs1_tx_ctrl),
     .pcs1_tx_ctrl_valid (pcs1_tx_ctrl_valid),
-    .pcs1_rx_ctrl       (pcs_rx_ctrl),
-    .pcs1_rx_ctrl_valid (pcs_rx_valid),
+    .pcs1_rx_ctrl       (pcs_rx_ctrl[1]),
+    .pcs1_rx_ctrl_valid (pcs_rx_valid[1]),
     .pcs2_tx_data       (pcs2_tx_data),
     .pcs2_tx_valid      (pcs2_tx_valid),
     .pcs2_tx_sop        (pcs2_tx_sop),
     .pcs2_tx_ctrl       (pcs2_tx_ctrl),
     .pcs2_tx_ctrl_valid (pcs2_tx_ctrl_valid),
-    .pcs2_rx_ctrl       (pcs_rx_ctrl),
-    .pcs2_rx_ctrl_valid (pcs_rx_valid),
+    .pcs2_rx_ctrl       (pcs_rx_ctrl[2]),
+    .pcs2_rx_ctrl_valid (pcs_rx_valid[2]),
     .pcs3_tx_data       (pcs3_tx_data),
     .pcs3_tx_valid      (pcs3_tx_valid),
     .pcs3_tx_sop        (pcs3_tx_sop),
     .pcs3_tx_ctrl       (pcs3_tx_ctrl),
     .pcs3_tx_ctrl_valid (pcs3_tx_ctrl_valid),
-    .pcs3_rx_ctrl       (pcs_rx_ctrl),
-    .pcs3_rx_ctrl_valid (pcs_rx_valid),
+    .pcs3_rx_ctrl       (pcs_rx_ctrl[3]),
+    .pcs3_rx_ctrl_valid (pcs_rx_valid[3]),
     .refclk             (refclk),
     .fclk_out           (fclk_out),
     .tm0_cell_data      (tm_cell_data),
@@ -139,6 +137,36 @@ module ifi_xcheck_tb;
   always #(REF_HALF_NS) refclk = ~refclk;
 
   // ---------------------------------------------------------------------------
+  // Grant words
+  // ---------------------------------------------------------------------------
+  // Edge 1 is the first core clock edge that samples rst_n high. Plane p's
+  // words are sampled by edges p + 1, p + 5 and so on, so that the four
+  // slices see the four phases of the clear's end. A word grants nothing,
+  // counts its current timeslot up by one and names a timeslot 16 ahead.
+  int       core_edge;
+  bit [5:0] word_timeslot [4] = '{default: '0};
+
+  task automatic drive_words(int edge_number);
+    for (int p = 0; p < 4; p++) begin
+      pcs_rx_valid[p] <= (edge_number % 4 == p);
+      if (edge_number % 4 == p) begin
+        pcs_rx_ctrl[p] <= {8'd0, word_timeslot[p], word_timeslot[p] + 6'd16, 44'd0};
+        word_timeslot[p] = word_timeslot[p] + 6'd1;
+      end
+      else begin
+        pcs_rx_ctrl[p] <= '0;
+      end
+    end
+  endtask
+
+  always @(posedge fclk_out) begin
+    if (rst_n) begin
+      core_edge++;
+      drive_words(core_edge);
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Unknown outputs
   // ---------------------------------------------------------------------------
   // Each output is reported at its first unknown sample only
@@ -151,11 +179,12 @@ module ifi_xcheck_tb;
     if ($isunknown(value) && !seen.exists(name)) begin
       seen[name] = 1'b1;
       misses++;
-      $display("XCHECK MISS %s = %b at %0t ps", name, value, $time);
+      $display("XCHECK MISS %s = %b at %0t ps, after core clock edge %0d", name, value, $time, core_edge);
     end
   endtask
 
-  // Sampled on the falling edge, half a cycle after the outputs settle
+  // Sampled on the falling edge, half a cycle after the outputs settle, from
+  // the first open cycle
   always @(negedge fclk_out) begin
     if (checking) begin
       samples++;
@@ -223,10 +252,11 @@ module ifi_xcheck_tb;
     #(REF_HALF_NS / 2.0);
     rst_n     = 1'b1;
     ref_rst_n = 1'b1;
+    drive_words(0);
 
-    // Both clears done on refclk
-    repeat (SYNC_EDGES + CLEAR_CYCLES + SETTLE_CYCLES) @(posedge fclk_out);
-    $display("XCHECK checking on refclk from %0t ps", $time);
+    // Ports open on refclk
+    wait (core_edge == OPEN_EDGE);
+    $display("XCHECK checking on refclk from %0t ps, core clock edge %0d", $time, core_edge);
     checking = 1'b1;
     repeat (WINDOW_CYCLES) @(posedge fclk_out);
 
