@@ -100,12 +100,25 @@ module slice_timeslot_table (
     // Entry register
     // ------------------------------------------------------------------------
 
+    // The entry is taken only from a read of the phase before. Where the
+    // clear ends in phase 0, the first phase 1 has no read behind it, and
+    // the macro's output then holds old or unknown data.
+    reg entry_read;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            entry_read <= 1'b0;
+        end else begin
+            entry_read <= read_entry;
+        end
+    end
+
     always @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= 1'b0;
             entry_voq   <= 10'd0;
             entry_slot  <= 5'd0;
-        end else if (running && phase == 2'd1) begin
+        end else if (entry_read) begin
             entry_valid <= table_rdata[27];
             entry_voq   <= table_rdata[26:17];
             entry_slot  <= table_rdata[16:12];
