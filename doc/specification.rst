@@ -106,8 +106,11 @@ never stalled. To catch up, the next enqueue issues in the same cycle as the
 buffer's head when the two lie in different memory banks that no grant, waiting
 counter read or sweep holds, and the scheduler then skips that memory bank too.
 Two enqueues of one VOQ never issue together. enq_ready is registered, and is
-high while the waiting entries and enq_ready itself number at most seven, so it
-stays high at line rate.
+high while the waiting entries and enq_ready itself number at most seven. At line
+rate it therefore falls only for one or two cycles at a time, where grants and
+enqueues meet on memory banks in several cycles close together. With random VOQs
+that is about one cycle in 89,000 (run B2: 9 cycles in 200 seeds of the top
+bench's 4,000-cycle workload window).
 
 Each memory bank has a four-stage RMW pipeline: arbitrate and issue the read,
 read data, modify and forward, write. The register file returns old data when one

@@ -890,3 +890,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r17_round_trip_rule.rst
+   * - B2
+     - ifi_top
+     - RTL bench, workload test at seeds 1 to 200 on release 1.5's RTL: tm_enq_ready held back 9 enqueues in 800,000 window cycles (seven falls of one or two cycles), every run at 4.000 cycles per cell
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r18_table_read.rst
