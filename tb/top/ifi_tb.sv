@@ -35,6 +35,7 @@ module ifi_tb;
   localparam int MAX_CELLS         = 1 << 16;
   localparam int VOQ_COUNT_MIN     = 512;  // the smallest accepted VOQ_COUNT
   localparam int LATE_PLANES [2]   = '{0, 2};  // followed cell by cell in late_all
+  localparam int LATE_PASSES       = 4;
 
   // ---------------------------------------------------------------------------
   // Register map
@@ -2941,27 +2942,41 @@ module ifi_tb;
     int bind_ahead;
     strict_pairing   = 0;
     delivery_reorder = 1;
-    foreach (LATE_PLANES[i]) begin
-      tracked[LATE_PLANES[i]]         = 1;
-      delivery_delay[LATE_PLANES[i]]  = 700;
-      delivery_spread[LATE_PLANES[i]] = 60;
-    end
-    voq_pattern      = PATTERN_LIST;
-    pattern_list     = '{8 * 10 + 1, 8 * 23 + 2, 8 * 37 + 3, 8 * 52 + 4, 8 * 66 + 5, 8 * 81 + 6};
-    traffic_on = 1;
+    foreach (LATE_PLANES[i])
+      tracked[LATE_PLANES[i]] = 1;
     set_req_en(1);
-    wait_cycles(4 * 120);
-    foreach (LATE_PLANES[i]) begin
-      delivery_delay[LATE_PLANES[i]]  = 6;
-      delivery_spread[LATE_PLANES[i]] = 0;
+
+    // A bind ahead of its re-request needs a grant of the VOQ while the
+    // re-request waits, which the power-up state can leave out of a pass, so
+    // the pass is repeated from a drained state until one is seen
+    for (int pass = 1; pass <= LATE_PASSES; pass++) begin
+      foreach (LATE_PLANES[i]) begin
+        delivery_delay[LATE_PLANES[i]]  = 700;
+        delivery_spread[LATE_PLANES[i]] = 60;
+      end
+      voq_pattern  = PATTERN_LIST;
+      pattern_list = '{8 * 10 + 1, 8 * 23 + 2, 8 * 37 + 3, 8 * 52 + 4, 8 * 66 + 5, 8 * 81 + 6};
+      traffic_on   = 1;
+      wait_cycles(4 * 120);
+      foreach (LATE_PLANES[i]) begin
+        delivery_delay[LATE_PLANES[i]]  = 6;
+        delivery_spread[LATE_PLANES[i]] = 0;
+      end
+      voq_pattern = PATTERN_UNIFORM;
+      wait_cycles(4 * 300);
+      traffic_on = 0;
+      wait_drain(12000, "all slots late");
+      wait_requests_granted(4000, "all slots late");
+      wait_cycles(200);
+      counters_against_bench("all slots late");
+
+      bind_ahead = 0;
+      foreach (LATE_PLANES[i])
+        bind_ahead += staging[LATE_PLANES[i]].bind_ahead;
+      note($sformatf("all slots late: pass %0d ends with %0d binds ahead of their re-request", pass, bind_ahead));
+      if (bind_ahead > 0)
+        break;
     end
-    voq_pattern       = PATTERN_UNIFORM;
-    wait_cycles(4 * 300);
-    traffic_on = 0;
-    wait_drain(12000, "all slots late");
-    wait_requests_granted(4000, "all slots late");
-    wait_cycles(200);
-    counters_against_bench("all slots late");
 
     bind_ahead = 0;
     foreach (LATE_PLANES[i]) begin
