@@ -180,7 +180,10 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 # and to fclk_out's offset from it, release 1.2's (run R5, SS: mean 449.5 ps,
 # fclk_out 439.5 early to 503.0 late). Delay cells after the core scan mux
 # set the mean after the tree, on estimated wires; the correction is what the
-# routed layout at sign-off adds to that estimate (run L22). fclk_out's
+# routed layout at sign-off adds to that estimate (layout T45, run L27). The
+# SS mean is aimed 2.9 ps above release 1.2's, because on T45 the FF mean
+# fell 3.0 ps further below release 1.2's (267.8 ps) than the SS mean did, and
+# both must stay within 5 ps of it. fclk_out's
 # port buffer and a delay cell ahead of it are chosen on the extracted wires
 # of the func repair round to bring its offsets at SS and FF nearest release
 # 1.2's (21.8 and 8.8 ps). The top's leaves reach FF relatively earlier than
@@ -189,10 +192,10 @@ set memory_clock_buffer BUFx12_ASAP7_75t_L
 # early arrivals into the check's SS midpoint and FF late arrival (release
 # 1.2's fclk_out: 0.937 = (439.5 + 503.0) / 2 / 503.0, 1.134 = 294.0 /
 # 259.2); the bias is what the flat check on sign-off's extraction reads over
-# this estimate (layout T42, run L25).
+# this estimate (layout T45, run L27).
 set clock_target_clock     fclk
-set clock_target_mean      449.5
-set clock_target_correction        0.6
+set clock_target_mean      452.4
+set clock_target_correction        -2.9
 set clock_target_root_cell u_core_scan_mux.u_mux
 set clock_target_cells     {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                             BUFx2_ASAP7_75t_R BUFx4_ASAP7_75t_R HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L}
@@ -205,13 +208,13 @@ set clock_target_fast_cells {u_core_scan_mux.u_mux    AO22x2_ASAP7_75t_SL
                              u_clock_switch.u_combine AO22x2_ASAP7_75t_SL
                              clkbuf_0_*               BUFx12_ASAP7_75t_SL}
 # After routing the root cells' flavours are chosen again on the extracted
-# wires. With the slice of release 1.5 this stage's estimate read 9.4 ps over
-# the flat check on sign-off's extraction (layout T42, run L25), so the target
+# wires. With the slice of release 1.6 this stage's estimate read 8.7 ps over
+# the flat check on sign-off's extraction (layout T45, run L27), so the target
 # is raised by that.
-set clock_target_routed_bias 9.4
+set clock_target_routed_bias 8.7
 set clock_target_port_offsets {21.8 8.8}
 set clock_target_ratios    {0.9369 1.1343}
-set clock_target_port_bias {16.5 4.7}
+set clock_target_port_bias {12.0 3.8}
 set clock_target_port_buffers {BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
                                BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_target_port_pads {none BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_SL
