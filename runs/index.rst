@@ -900,3 +900,53 @@ holds the report lines, the diagnosis and what followed.
      - n/a
      - n/a
      - r18_table_read.rst
+   * - T44
+     - link_slice
+     - the slice from RTL whose entry register takes only a read of the phase before, release 1.5's flow, outline, pins and spare flow; the bank rebuilt byte for byte
+     - +65.3 (flow)
+     - 0
+     - +14.1 (flow)
+     - n/a
+     - 0
+     - 18,372 (slice die)
+     - r18_table_read.rst
+   * - T45
+     - ifi_top
+     - the top on T44's views with release 1.5's settings: func round setup +30.9 ps at SS
+     - +30.9 (flow)
+     - 0
+     - +19.6 (flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r18_table_read.rst
+   * - L27
+     - all
+     - whole sign-off of T44 and T45 with --record: SIGNOFF PASS link_slice and counter_bank (29 each); ifi_top failed gatesim only (late_all at power-up seed 1 bound no late cell ahead of its re-request); own checks failed the clock tree only (fclk's mean at FF -7.0 ps)
+     - +81.2 / +41.6 / +24.7
+     - 0
+     - +10.5 / +10.9 / +19.0
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r18_table_read.rst
+   * - T46
+     - ifi_top
+     - the clock target's correction and biases measured on T45 (-2.9, 8.7, fclk_out 12.0 and 3.8 ps), the SS mean aimed 2.9 ps high: on sign-off's extraction the clock tree passed (mean +2.6 ps at SS, -2.6 at FF)
+     - +43.3 (flow)
+     - 0
+     - +19.5 (flow)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r18_table_read.rst
+   * - L28
+     - ifi_top
+     - whole sign-off of T46 with --record and L27's partitions: SIGNOFF PASS (30); every own check passed (flat +20.1 ps setup, +12.3 ps hold; clock tree within 2.6 ps of the target; four-state reset run 826 samples on the RTL and the final netlists)
+     - +34.9 (top)
+     - 0
+     - +17.2 (top)
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r18_table_read.rst

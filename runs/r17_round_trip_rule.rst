@@ -141,14 +141,6 @@ the own checks about 15.
 4 Weaknesses found
 ==================
 
-- After rst_n, when the first grant word comes three cycles after the release,
-  the table clear ends in phase 0 of a timeslot, and slice_timeslot_table.v
-  takes the table's read data in phase 1 although no read was made in that
-  timeslot. The simulator shows the entry as unknown and an unknown cell sent
-  at cycle 75 ("control output unknown after reset"); in silicon the entry is
-  whatever the read port last held, so the slice can send a cell in a
-  timeslot that it did not accept. It was seen with a slice-bench stimulus of
-  another generator state, which is not part of the bench, and is not mended.
 - The slice answers a grant word in 4 cycles against the 9 that the rule
   counts in the round trip, so the top bench still passes with its round trip
   shortened by 6 or 7 cycles, and the tests catch only a fabric that moves
@@ -164,7 +156,7 @@ the own checks about 15.
 5 Release 1.5 against release 1.4
 =================================
 
-Release notes Table 2 gives every figure that moved. Why each moved:
+Release notes Table 4 gives every figure that moved. Why each moved:
 
 - The slice's setup (+78.4 to +73.3 ps) and hold (+10.2 to +11.3 ps), its
   clock tree (89 buffers and 95 clock nets against 123 and 129, insertion at

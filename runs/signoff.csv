@@ -22,19 +22,19 @@ ifi_top,bench_grant_to_eligibility_cycles,8
 ifi_top,bench_three_plane_cycles_per_cell,4
 ifi_top,bench_window_end_ns,7781.8
 ifi_top,bench_window_start_ns,2965.8
-ifi_top,cell_area_um2,2853.57
+ifi_top,cell_area_um2,2853.74
 ifi_top,core_area_um2,109668
 ifi_top,die_area_um2,110422
 ifi_top,excepted_endpoints,182
 ifi_top,exceptions,40
-ifi_top,hold_slack_ns,0.004515
+ifi_top,hold_slack_ns,0.017165
 ifi_top,max_delays_ns,7.6047
 ifi_top,period_ns,6.4
-ifi_top,power_mw,139.616
-ifi_top,setup_slack_ns,0.006026
+ifi_top,power_mw,139.384
+ifi_top,setup_slack_ns,0.034893
 ifi_top,synth_cells,11746
 ifi_top,timed_endpoints,37504
-ifi_top,wire_length_um,187844
+ifi_top,wire_length_um,188049
 ifi_top_eco,bench_cycles_per_cell,4
 ifi_top_eco,bench_grant_to_eligibility_cycles,8
 ifi_top_eco,bench_three_plane_cycles_per_cell,4
@@ -55,15 +55,15 @@ ifi_top_eco,timed_endpoints,37466
 ifi_top_eco,wire_length_um,190329
 link_slice,bench_accept_latency_cycles,4
 link_slice,bench_cycles_per_cell,4
-link_slice,cell_area_um2,3369.96
+link_slice,cell_area_um2,3382.75
 link_slice,core_area_um2,18371.8
 link_slice,die_area_um2,18371.8
 link_slice,excepted_endpoints,0
 link_slice,exceptions,3
-link_slice,hold_slack_ns,0.011264
+link_slice,hold_slack_ns,0.010455
 link_slice,period_ns,1.2047
-link_slice,power_mw,27.2652
-link_slice,setup_slack_ns,0.073288
-link_slice,synth_cells,18503
-link_slice,timed_endpoints,28929
-link_slice,wire_length_um,330757
+link_slice,power_mw,27.1956
+link_slice,setup_slack_ns,0.081204
+link_slice,synth_cells,18512
+link_slice,timed_endpoints,28935
+link_slice,wire_length_um,319686

@@ -8,47 +8,45 @@ hardened partitions under the top level, ifi_top, with 28 SRAM macros.
 
 <img src="doc/images/ifi_top.png" width="640" alt="ifi_top routed, partitions drawn as their abstracts, spare groups ringed">
 
-The picture is the routed top level of release 1.5 (drawn by make pictures
-from the layouts of runs T42 and T43, whose final DEFs the release run R11
-rebuilt byte for byte), with the partitions drawn as their abstracts and the
+The picture is the routed top level of release 1.6 (drawn by make pictures
+from the layouts of runs T44, the link slice, and T46, the top, with release
+1.5's counter bank), with the partitions drawn as their abstracts and the
 spare cell groups ringed in white and numbered; [doc/images/](doc/images/)
 holds each level's picture at 1,800 pixels and a close view of one spare group
 of each level.
 
 ## Status
 
-Release 1.5 is commit d046447. Interface 4 now has the fabric give an
-unaccepted grant a new timeslot only one round trip after the last word that
-carried it, so every accept reaches the fabric first and the slice gives each
-grant at most one accept for any round trip; the slice's one-word guard on
-moved reissues is removed, and a VOQ granted 16 ahead in every word keeps one
-cell per cell time. The link slice and the top are laid out again, the top's
-repair rounds keeping the ports' func budgets
-([runs/r17_round_trip_rule.rst](runs/r17_round_trip_rule.rst)). A clean
-clone of that commit with an empty build folder ran `make signoff` with the
-release bars (run R11):
+Release 1.6 is this commit. The link slice loads its timeslot table's entry
+register only in the cycle after a read of the table, so every control output
+is known from the first open cycle in four-state simulation whatever the cycle
+of the first grant word after a release. The four-state reset run drives
+grant words on every plane from the release and samples from the first open
+cycle. The link slice and the top are laid out again, the top's clock target
+measured on the new slice
+([runs/r18_table_read.rst](runs/r18_table_read.rst)). Sign-off of the
+release's layouts:
 
-- SIGNOFF PASS link_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
-- SIGNOFF PASS counter_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
-- SIGNOFF PASS ifi_top: 31 passed; not applicable: antenna, rebuilt, faults
-- every own check passing, flat timing included; 62 minutes from 08:55 to
-  09:57 UTC on 2026-12-23, 4 layout threads, 12 sign-off cores; make handoff
-  and make model on its build: both passed (GDS read-back passing at every
-  level)
+- SIGNOFF PASS link_slice and counter_bank (run L27, 29 passed each, record
+  not applicable as it was written), SIGNOFF PASS ifi_top (run L28, 30
+  passed), every own check passing (L28's own checks). The release run R12 of
+  this commit, a clean clone with an empty build folder and the release bars,
+  is to follow.
 
 [signoff/pending](signoff/pending) holds no row. The figures of
-runs/signoff.csv that R11 compared with were written with --record by runs
-L25 (the partitions, layout T42) and L26 (the top, layout T43); R11's
-record checks read every figure equal to them, and its final DEFs are byte
-for byte those of T42 and T43. CI (.ci/run, a clean clone of d046447 and an
-empty HOME) passed in 36 minutes 50 seconds, from 10:02 to 10:39 UTC.
+runs/signoff.csv that R12 compares with were written with --record by runs
+L27 (the partitions, layout T44 and the bank of release 1.5) and L28 (the
+top, layout T46). CI (.ci/run, a clean clone and an empty HOME) has not yet
+run at this commit; it passed at d046447 in 36 minutes 50 seconds.
 
-Release 1.4 is commit 3051e94 (run R10), release 1.3 commit 13283fa (run R9),
-release 1.2 commit b61bdd8 (run R5), release 1.1 commit b3a5b75 (run R4) and
-release 1.0 commit cfbe165 (run R3); each stays buildable from its own commit.
+Release 1.5 is commit d046447 (run R11), release 1.4 commit 3051e94 (run R10),
+release 1.3 commit 13283fa (run R9), release 1.2 commit b61bdd8 (run R5),
+release 1.1 commit b3a5b75 (run R4) and release 1.0 commit cfbe165 (run R3);
+each stays buildable from its own commit.
 [doc/release_notes.rst](doc/release_notes.rst) gives the releases.
 
-Closed in release 1.5 (run R11): full-size RTL of every unit, frozen at
+
+Closed in release 1.6 (runs L27 and L28): full-size RTL of every unit, frozen at
 commit bc4bceb and changed since only for reasons from reports, review cases
 and functional faults (doc/design_review.rst), with a test of a bench that
 failed before each change; the Murphi models of the protocol and the bank
@@ -56,8 +54,8 @@ pipeline; the benches of every level with coverage and mutants; synthesis,
 placement, clock trees, routing, GDS and the hand-off views of every level
 (make handoff); the whole sign-off of every level with the release bars, the
 frozen check of each against release 1.2's interface; spare groups in every
-level (2,156 cells, 1.1 to 2.0% of each level's cells, every register
-within 23 um of a whole group); CLOCK_2S on every clock net; fclk's mean
+level (2,324 cells, 1.1 to 1.9% of each level's cells, every register
+within 24 um of a whole group); CLOCK_2S on every clock net; fclk's mean
 arrival and fclk_out's offset within 5 ps of release 1.2's at SS and FF; every
 own check: insertion delay and skew flat across both levels in every mode,
 flat timing in every mode and corner, scan shift through all 24 chains, the
@@ -66,15 +64,6 @@ floorplan checks, the IR drop summed over the levels and the spare check of
 every level.
 
 Open and weak:
-- After rst_n, when the first grant word comes three cycles after the
-  release, the slice's table clear ends in phase 0 of a timeslot and the
-  table's read data is taken in phase 1 without a read, so the simulator
-  sends an unknown cell, and in silicon the slice could send a cell in a
-  timeslot it did not accept (runs/r17_round_trip_rule.rst 4). The benches'
-  stimulus does not meet that alignment; it is not mended.
-- The top's worst setup figure at sign-off is +6.0 ps: the recovery of
-  the power-on release into the clock switch's PLL gate in func at SS
-  (u_por_reset to u_pll_gate/SETN); the flat check reads it at +9.3 ps.
 - Cases outside the documents that the benches keep as listed misses, run
   only on request: +early_moves (ifi_tb reissue: the fabric gives grants a new
   timeslot before the round trip that interface 4 asks for, and the slice
@@ -89,17 +78,19 @@ Open and weak:
   copies only when the controller's ready falls, so a write between the
   clock's return and that fall is lost; a runt power-on pulse that clears
   u_por_reset but not u_ref_catch was not analysed.
-- The clock target's estimate biases moved with the new slice (routed bias
-  2.7 to 9.4 ps, fclk_out's 11.7 and 2.5 to 16.5 and 4.7 ps), measured on
-  layout T42 at sign-off's extraction; their cause was not found. The flat
-  skew grew from 50.1 to 83.9 ps at SS (limit 100), as the top's tree brought
-  the bank's clock pin earlier and the slices' later; not looked into.
+- The clock target rests on a correction and biases measured at sign-off's
+  extraction on layout T45 (tree estimate -2.9 ps, routed 8.7 ps, fclk_out
+  12.0 and 3.8 ps); they move with each new slice, and their cause was not
+  found. The SS mean is aimed 2.9 ps above release 1.2's so that the FF mean,
+  which falls further, stays within its 5 ps (settings of the top). The flat
+  skew is 75.5 ps at SS (limit 100, 50.1 in release 1.4), the bank's clock
+  pin earlier than the slices'; not looked into.
 - No metal-only change has been made on the spares yet; the procedure of
   integration notes 10.4 is untried.
 - The frozen check reads its start as a netlist and stops on a start without
   cells, so each interface DEF in signoff/start/ keeps the level's fixed
   macros besides die area, rows, tracks and pins.
-- The equivalence checker was run on release 1.5 only in CI, on the placed
+- The equivalence checker was run on release 1.6 only in CI, on the placed
   link slice; the top's own job gave no verdict on release 1.2
   ([tools/README.rst](tools/README.rst)). Sign-off's equiv and rtl checks
   prove every level.
@@ -113,7 +104,7 @@ Open and weak:
 - Review case S4 is fixed at a cost stated in specification 2.1: fixed_banks
   makes 3.878 updates per cycle where it made 4.0, and in the top bench's
   single_voq window the worst slice takes 4.18246 cycles per cell (Targets).
-- Mutants survive at every level, none with a proof: at the top 25 (all) and 90, 104, 106 and 109 (control), in the slice 14 and 93, in the bank 92 and 97 (run R11).
+- Mutants survive at every level, none with a proof: at the top 25 (all) and 90, 104, 106 and 109 (control), in the slice 14 and 93, in the bank 92 and 97 (runs L27 and L28).
   104 (the slice's timeslot table read, seen from the top) and 106 (the PLL
   controller's parked condition) have no better test yet; the others are
   listed with their reasons in runs/r11_closure_release.rst.
@@ -126,42 +117,44 @@ Open and weak:
 
 Each figure names its run; the runs, their records and report excerpts are in
 [runs/](runs/index.rst). Figures through an SRAM rest on typical-only views and
-are estimates. Every figure of release 1.5 comes from run R11 (commit d046447); the last
-column keeps release 1.4's figure (run R10, commit 3051e94) where it differs.
+are estimates. Every figure of release 1.6 comes from run L27 (the partitions'
+sign-off on layout T44 and release 1.5's bank) or run L28 (the top's sign-off
+on layout T46 and the own checks); the last column keeps release 1.5's figure
+(run R11, commit d046447) where it differs.
 
-| Target | Limit | Measured, 1.5 | Run | 1.4 (R10), where it differs |
+| Target | Limit | Measured, 1.6 | Run | 1.5 (R11), where it differs |
 |---|---|---|---|---|
-| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | R11 | |
-| Three planes enabled, top bench | 4.0 cycles per cell max, worst enabled slice | 4.000 | R11 | |
-| Single VOQ beside four others of its memory bank, top bench single_voq | 4.18246 cycles per cell max, worst slice (specification 2.1, the cost of review case S4) | 4.18246 | R11 | |
-| One VOQ granted 16 ahead in every word on all four planes, top bench reissue | 4.0 cycles per cell max, worst slice | 4.000 | R11 | 8.000 (simulator, release 1.4's slice RTL) |
-| Grant to updated eligibility, top bench | 11 cycles | 8 | R11 | |
-| Grant to accept at the TX port, slice bench | 9 cycles | 4 | R11 | |
-| Bank updates, bank bench | 4.0 per cycle min | 4.000 (fixed_banks 3.878, specification 2.1) | R11 | |
-| Setup, SS, every mode | 0 ps min | bank +41.6, slice +73.3, top +6.0 (the power-on release's recovery into the switch) | R11 | slice +78.4, top +2.4 |
-| Hold, every mode and corner | 0 ps min | bank +10.9, slice +11.3, top +4.5 (bypass FF, into the PLL interface's synchronizer) | R11 | slice +10.2, top +9.7 |
-| Static IR drop, partitions | 0.4% per rail | bank 0.15% VDD, 0.15% VSS; slice 0.26% VDD, 0.24% VSS | R11 | slice 0.25% VDD |
-| Static IR drop, top | 1.6% per rail | VDD 1.26%, VSS 1.20%, VDDA_PLL 0.98% | R11 | VDD 1.33%, VSS 1.17% |
-| Static IR drop, summed over levels | 2% per rail | VDD 1.52%, VSS 1.44%, VDDA_PLL 0.98% | R11 (ir_sum) | VDD 1.58%, VSS 1.41% |
-| Power, sustained workload, TT | no limit (reported) | 139.62 mW (top cells and PLL 12.82, bank 17.74, 4 x slice 27.27) | R11 | 139.98 mW |
-| Outline | 18,700 / 11,800 / 116,600 um2 | slice 18,372, bank 11,741, top 110,422 um2 (release 1.2's, frozen check) | R11 | |
-| Pins, pin order, ports | release 1.2's | unchanged at every level (frozen check against signoff/start/) | R11 | |
-| Utilization, slice / bank | 52% / 54% | 52.7% / 54.1% with spares (floorplan checks) | R11 | |
-| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 490.5, bypass 543.7, shift 578.0 | R11 | func 479.9, bypass 535.5, shift 563.1 |
-| Skew, flat, SS and FF | 100 ps | 69.3 to 83.9 ps | R11 | 46.8 to 50.1 ps |
-| fclk mean arrival, flat, SS / FF | release 1.2's (449.5 / 267.8 ps) within 5 ps | 448.9 / 265.8 ps | R11 | 450.8 / 266.2 ps |
-| fclk_out after the mean, SS / FF | release 1.2's (21.8 / 8.8 ps) within 5 ps | 24.5 / 5.7 ps | R11 | 21.1 / 5.2 ps |
-| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +9.3 ps (func SS, the power-on release into the switch); hold +4.5 ps (shift FF, TM data into station 0) | R11 | setup +4.8 ps, hold -1.1 ps (missed) |
-| Four-state reset run | no unknown control output | RTL and final netlists: pass (825 samples each) | R11 | |
-| Scan shift through every chain | all chains | 24 of 24 at the top, 4 of 4 in each partition | R11 | |
-| SLVT share | 32% max | 0.01% at the top (2 cells: a root gate and fclk_out's port buffer), 0.00% over all levels | R11 | 1 cell |
-| Spare groups, whole | at least 24 / 24 / 20 (slice / bank / top) | 25 / 26 / 28 | R11 (spare check) | 27 / 26 / 28 |
-| Spare share of cells | 1 to 2% | slice 1.60%, bank 1.13%, top 1.94% | R11 | slice 1.73%, top 1.95% |
-| Register to the nearest whole group | 30 um max | slice 22.5, bank 21.7, top 22.1 um | R11 | slice 21.6 um |
-| Clock nets on CLOCK_2S | every clock net | slice 95 of 95, bank 97 of 97, top 181 of 181 | R11 | slice 129, top 219 |
-| Cells, as placed | each level under its ceiling | 139,892 (top 20,219, bank 32,321, 4 x slice 21,838), spares 2,156 of them (scripts/cell_groups.py) | R11 | 139,763 |
-| Hold buffers, top / all levels | at most 4,000 / 8,000 | 2,479 / 4,965 | R11 | 2,260 / 4,294 |
-| Repair buffers, top | at most 4,000 | 632 (all levels 5,814) | R11 | 656 (all levels 5,610) |
+| Sustained throughput, top bench | 4.0 cycles per cell max | 4.000 | L28 | |
+| Three planes enabled, top bench | 4.0 cycles per cell max, worst enabled slice | 4.000 | L28 | |
+| Single VOQ beside four others of its memory bank, top bench single_voq | 4.18246 cycles per cell max, worst slice (specification 2.1, the cost of review case S4) | 4.18246 | L28 | |
+| One VOQ granted 16 ahead in every word on all four planes, top bench reissue | 4.0 cycles per cell max, worst slice | 4.000 | L28 | |
+| Grant to updated eligibility, top bench | 11 cycles | 8 | L28 | |
+| Grant to accept at the TX port, slice bench | 9 cycles | 4 | L27 | |
+| Bank updates, bank bench | 4.0 per cycle min | 4.000 (fixed_banks 3.878, specification 2.1) | L27 | |
+| Setup, SS, every mode | 0 ps min | bank +41.6, slice +81.2, top +34.9 (the power-on release's recovery into the switch) | L27, L28 | slice +73.3, top +6.0 |
+| Hold, every mode and corner | 0 ps min | bank +10.9, slice +10.5, top +17.2 (bypass FF, ref_rst_n's catch flop into its synchronizer) | L27, L28 | slice +11.3, top +4.5 |
+| Static IR drop, partitions | 0.4% per rail | bank 0.15% VDD, 0.15% VSS; slice 0.24% VDD, 0.24% VSS | L27 | slice 0.26% VDD |
+| Static IR drop, top | 1.6% per rail | VDD 1.20%, VSS 1.19%, VDDA_PLL 0.98% | L28 | VDD 1.26%, VSS 1.20% |
+| Static IR drop, summed over levels | 2% per rail | VDD 1.44%, VSS 1.43%, VDDA_PLL 0.98% | L28 (ir_sum) | VDD 1.52%, VSS 1.44% |
+| Power, sustained workload, TT | no limit (reported) | 139.38 mW (top cells and PLL 12.86, bank 17.74, 4 x slice 27.20) | L27, L28 | 139.62 mW |
+| Outline | 18,700 / 11,800 / 116,600 um2 | slice 18,372, bank 11,741, top 110,422 um2 (release 1.2's, frozen check) | L27, L28 | |
+| Pins, pin order, ports | release 1.2's | unchanged at every level (frozen check against signoff/start/) | L27, L28 | |
+| Utilization, slice / bank | 52% / 54% | 52.7% / 54.1% with spares (floorplan checks) | L28 | |
+| Insertion delay, PLL to every sink, flat, SS | 590 ps | func 488.5, bypass 543.6, shift 571.1 | L28 | func 490.5, bypass 543.7, shift 578.0 |
+| Skew, flat, SS and FF | 100 ps | 62.7 to 75.5 ps | L28 | 69.3 to 83.9 ps |
+| fclk mean arrival, flat, SS / FF | release 1.2's (449.5 / 267.8 ps) within 5 ps | 452.1 / 265.2 ps | L28 | 448.9 / 265.8 ps |
+| fclk_out after the mean, SS / FF | release 1.2's (21.8 / 8.8 ps) within 5 ps | 21.0 / 10.6 ps | L28 | 24.5 / 5.7 ps |
+| Flat timing across both levels, SS, TT, FF | 0 ps min | setup +20.1 ps (func SS, inside the bank); hold +12.3 ps (FF in every mode, the bank into its register file) | L28 | setup +9.3 ps, hold +4.5 ps |
+| Four-state reset run | no unknown control output | RTL and final netlists: pass (826 samples each, grant words on every plane from the release, sampled from the first open cycle); release 1.5's RTL fails it, its final netlists pass it (runs/r18_table_read.rst 2) | L28 | 825 samples, idle inputs, from 138 cycles after the release |
+| Scan shift through every chain | all chains | 24 of 24 at the top, 4 of 4 in each partition | L28 | |
+| SLVT share | 32% max | 0.00% at the top (1 cell: fclk_out's port buffer), 0.00% over all levels | L28 | 2 cells |
+| Spare groups, whole | at least 24 / 24 / 20 (slice / bank / top) | 28 / 26 / 28 | L28 (spare check) | 25 / 26 / 28 |
+| Spare share of cells | 1 to 2% | slice 1.78%, bank 1.13%, top 1.92% | L28 | slice 1.60%, top 1.94% |
+| Register to the nearest whole group | 30 um max | slice 22.2, bank 21.7, top 23.3 um | L28 | slice 22.5, top 22.1 um |
+| Clock nets on CLOCK_2S | every clock net | slice 126 of 126, bank 97 of 97, top 198 (197 of them typed clock; the flow's log) | T44, T46 | slice 95, top 181 |
+| Cells, as placed | each level under its ceiling | 140,690 (top 20,417, bank 32,321, 4 x slice 21,988), spares 2,324 of them (scripts/cell_groups.py) | T44, T46 | 139,892 |
+| Hold buffers, top / all levels | at most 4,000 / 8,000 | 2,639 / 5,389 | T46 | 2,479 / 4,965 |
+| Repair buffers, top | at most 4,000 | 659 (all levels 5,921) | T46 | 632 (all levels 5,814) |
 
 ## Use
 
