@@ -9,7 +9,7 @@ Kaersutite-IFI release notes
 1 Release 1.6
 =============
 
-Release 1.6 is the commit that carries these notes. It changes the link slice's timeslot table and
+Release 1.6 is commit 3092a30. It changes the link slice's timeslot table and
 lays out the link slice and the top again (runs/r18_table_read.rst):
 
 - The slice loads its table entry register only in the cycle after a read of
@@ -35,10 +35,13 @@ T46) with --record.
    ============ ============================================================
    Level        Verdict
    ============ ============================================================
-   link_slice   to follow (run L27: SIGNOFF PASS, 29 passed)
-   counter_bank to follow (run L27: SIGNOFF PASS, 29 passed)
-   ifi_top      to follow (run L28: SIGNOFF PASS, 30 passed)
-   own checks   to follow (run L28: all passing, flat timing included)
+   link_slice   SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                levels, faults
+   counter_bank SIGNOFF PASS: 30 passed; not applicable: antenna, rebuilt,
+                levels, faults
+   ifi_top      SIGNOFF PASS: 31 passed; not applicable: antenna, rebuilt,
+                faults
+   own checks   all passing, flat timing included
    ============ ============================================================
 
 Table 2 gives the figures of release 1.6 that differ from release 1.5;

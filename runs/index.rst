@@ -950,3 +950,13 @@ holds the report lines, the diagnosis and what followed.
      - 0
      - 110,422 (top die)
      - r18_table_read.rst
+   * - R12
+     - all
+     - release 1.6: clean make signoff of 3092a30 with --release beside the locked set: SIGNOFF PASS link_slice (30), counter_bank (30), ifi_top (31), record check equal to L27 and L28; every own check passed
+     - +81.2 / +41.6 / +34.9
+     - 0
+     - +10.5 / +10.9 / +17.2
+     - n/a
+     - 0
+     - 110,422 (top die)
+     - r18_table_read.rst

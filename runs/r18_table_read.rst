@@ -187,7 +187,28 @@ Release notes Table 2 gives every figure that moved. Why each moved:
   clock target of T46; the top's clock nets (181 to 198), hold buffers (2,479
   to 2,639) and IR drop follow its new tree and repair.
 
-6 What was not checked
+6 Release run
+=============
+
+Run R12 cloned commit 3092a30 beside the locked set into an empty build
+folder and ran make signoff with the release bars (SIGNOFF_FLAGS=--release, 4
+layout threads, 12 sign-off cores), from 18:26 to 19:20 UTC. Synthesis and
+layout rebuilt every level to final DEFs equal byte for byte to those of T44,
+release 1.5's bank and T46. The verdicts, from runs/excerpts/:
+
+::
+
+   SIGNOFF PASS link_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS counter_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS ifi_top: 31 passed; not applicable: antenna, rebuilt, faults
+
+Each record check read every figure equal to runs/signoff.csv. The own checks
+all passed, the four-state reset run on the RTL and the final netlists among
+them (826 samples each). make handoff and make model passed on its build. CI
+(.ci/run, a clean clone of 3092a30 and an empty HOME) passed in 38 minutes 39 seconds,
+from 18:26 to 19:05 UTC, beside R12.
+
+7 What was not checked
 ======================
 
 - The old final netlists pass the four-state reset run, so the run fails

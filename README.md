@@ -17,27 +17,31 @@ of each level.
 
 ## Status
 
-Release 1.6 is this commit. The link slice loads its timeslot table's entry
+Release 1.6 is commit 3092a30. The link slice loads its timeslot table's entry
 register only in the cycle after a read of the table, so every control output
 is known from the first open cycle in four-state simulation whatever the cycle
 of the first grant word after a release. The four-state reset run drives
 grant words on every plane from the release and samples from the first open
 cycle. The link slice and the top are laid out again, the top's clock target
 measured on the new slice
-([runs/r18_table_read.rst](runs/r18_table_read.rst)). Sign-off of the
-release's layouts:
+([runs/r18_table_read.rst](runs/r18_table_read.rst)). A clean
+clone of that commit with an empty build folder ran `make signoff` with the
+release bars (run R12):
 
-- SIGNOFF PASS link_slice and counter_bank (run L27, 29 passed each, record
-  not applicable as it was written), SIGNOFF PASS ifi_top (run L28, 30
-  passed), every own check passing (L28's own checks). The release run R12 of
-  this commit, a clean clone with an empty build folder and the release bars,
-  is to follow.
+- SIGNOFF PASS link_slice: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- SIGNOFF PASS counter_bank: 30 passed; not applicable: antenna, rebuilt, levels, faults
+- SIGNOFF PASS ifi_top: 31 passed; not applicable: antenna, rebuilt, faults
+- every own check passing, flat timing included; 18:26 to 19:20 UTC on
+  2026-12-23, 4 layout threads, 12 sign-off cores; make handoff and make
+  model on its build: both passed (GDS read-back passing at every level)
 
 [signoff/pending](signoff/pending) holds no row. The figures of
-runs/signoff.csv that R12 compares with were written with --record by runs
+runs/signoff.csv that R12 compared with were written with --record by runs
 L27 (the partitions, layout T44 and the bank of release 1.5) and L28 (the
-top, layout T46). CI (.ci/run, a clean clone and an empty HOME) has not yet
-run at this commit; it passed at d046447 in 36 minutes 50 seconds.
+top, layout T46); R12's record checks read every figure equal to them, and
+its final DEFs are byte for byte those of T44, release 1.5's bank and T46.
+CI (.ci/run, a clean clone of 3092a30 and an empty HOME) passed in
+38 minutes 39 seconds, from 18:26 to 19:05 UTC, beside R12.
 
 Release 1.5 is commit d046447 (run R11), release 1.4 commit 3051e94 (run R10),
 release 1.3 commit 13283fa (run R9), release 1.2 commit b61bdd8 (run R5),
@@ -119,7 +123,8 @@ Each figure names its run; the runs, their records and report excerpts are in
 [runs/](runs/index.rst). Figures through an SRAM rest on typical-only views and
 are estimates. Every figure of release 1.6 comes from run L27 (the partitions'
 sign-off on layout T44 and release 1.5's bank) or run L28 (the top's sign-off
-on layout T46 and the own checks); the last column keeps release 1.5's figure
+on layout T46 and the own checks), each equal in the release run R12 of
+commit 3092a30; the last column keeps release 1.5's figure
 (run R11, commit d046447) where it differs.
 
 | Target | Limit | Measured, 1.6 | Run | 1.5 (R11), where it differs |
